@@ -5,7 +5,7 @@ Hopak-HRA takes hairpinned packets back from the lookup result stage on ``hp_``,
 merges them with new traffic from the parser on ``nt_`` and sends both to the
 lookup pipeline on ``mo_``. Its registers are on an AHB-Lite slave on ``hclk``.
 This document gives everything that is seen at the ports and registers. The
-plan (doc/plan.rst) gives the structure behind it.
+Hopak-HRA plan gives the structure behind it.
 
 Ports
 -----
@@ -214,7 +214,8 @@ back to ``hp_`` (an integration setting), and ``LIMIT`` is ``CREDIT_LIMIT``.
 1. A read from a queue is never gated by credits.
 2. A credit is returned while ``promised`` < ``LIMIT`` and ``free`` > ``R``.
    While a held packet waits for room and ``promised`` >= ``D`` + 32, no credit
-   is returned, so that the free space goes to the held packet.
+   is returned, so that the free space goes to the held packet. Below ``D`` + 32
+   the credit goes first and the held packet waits.
 3. A packet of ``L`` segments from the bypass FIFO starts on ``mo_`` only while
    ``promised`` >= ``D`` + ``L``.
 4. A held packet reserves its whole length when it is admitted, and is
@@ -224,6 +225,14 @@ back to ``hp_`` (an integration setting), and ``LIMIT`` is ``CREDIT_LIMIT``.
 5. The settings in use are clamped: ``D`` to 32 .. 867, then ``LIMIT`` to
    ``D`` + 32 .. 899. ``D`` may not be below 32, the longest packet, even when
    the real lookup pipeline is shorter.
+
+The lookup stage must take every segment of a packet from ``mo_`` before it
+waits for that packet's credits. Its pipeline, with any buffer ahead of its
+credit check, therefore holds at least one whole packet (32 segments), and
+``D`` counts that buffer. Without this, a lookup stage that stalls ``mo_`` in
+the middle of a packet that will hairpin again can wait for credits that only
+the rest of that packet would return, and the loop deadlocks whatever ``D``
+says.
 
 No credit is returned while the core is in reset, in the first four cycles
 after the core reset is released, or while traffic is disabled.

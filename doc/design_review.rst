@@ -1,0 +1,220 @@
+Hopak-HRA design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+customer's requirements and the plan, and who reported faults that they could
+show with a failing case. A second review of the revised plan added five
+cases. Every finding was accepted, and the plan and the interface
+specification carry the fixes. Each row names the testbench run, model or
+physical check that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Cut-through on a single-port queue
+     - Back-to-back one-segment hairpins into one queue: reads of packets 0
+       to 2 displace writes of packets 3 to 5 and the two-entry skid
+       overflows at cycle 10, losing a credited segment. With writes first
+       instead, segment 0 of a 32-segment packet leaves at cycle 39.
+     - Serious
+     - The skid is gone. After the second review, each bank serves a read
+       first, holds delayed writes in a four-entry write buffer and forwards
+       them to reads, and a packet's segments are striped over the banks.
+     - latency run; order run with back-to-back one-segment hairpins
+   * - Queue port bandwidth under load and for one heavy flow
+     - With the queue fixed by ``flow_hash[1:0]``, a hairpin starting in the
+       queue being read stalls the read about one packet in eight (about
+       0.94 segments per cycle), and one flow at half the line rate needs two
+       accesses a cycle on one queue (0.5 segments per cycle).
+     - Serious
+     - The placer chooses the queue per packet, away from the queue being
+       read and the other stream's queue. Per-flow order is kept by tags at
+       the arbiter.
+     - workload run (flows spread) and heavy run, each printing
+       ``merged_segments_per_cycle``
+   * - Held packet ahead of an earlier hairpin of its flow
+     - Hairpin H and new-traffic N of one flow arrive in one cycle. N is held
+       behind H at the tracker but has no translator stages, reaches the
+       queue at cycle 3 or 4 against H's cycle 5, and leaves first.
+     - Serious
+     - The placer assigns segment places and the descriptor slot at the
+       tracker stage, in tracker order.
+     - order run with SOPs of one flow on both inputs 0 to 3 cycles apart;
+       the tracker pipeline model
+   * - Held packet ahead of an earlier bypass packet of its flow
+     - B0 of flow F waits in the bypass FIFO behind a head blocked by the
+       credit rule. A hairpin of F arrives, so B1 of F is held and can leave
+       before B0.
+     - Serious
+     - A packet that would be held waits at ``nt_`` while the bypass FIFO
+       holds a packet of its flow.
+     - order run with the bypass head held back by credits
+   * - Order lost on tracker overflow
+     - With every entry in use, a held packet of an unknown flow behind an
+       untracked hairpin is counted nowhere, so the flow's next packet
+       bypasses it.
+     - Serious
+     - Four bucket overflow entries tag every unknown flow of a bucket while
+       the table is full.
+     - overflow run, with more flows than ``TRACKER_ENTRIES``
+   * - Bypass credit check deadlocks with every queue full
+     - ``D`` = 32, a full buffer, 32 hairpin segments in flight and
+       ``promised`` = 32. A 32-segment bypass packet passes ``promised`` >=
+       ``D``, the segments in flight spend every credit, and the lookup stage
+       then stalls ``mo_`` waiting for one more.
+     - Serious
+     - A bypass packet of ``L`` segments needs ``promised`` >= ``D`` + ``L``,
+       and ``LIMIT`` >= ``D`` + 32.
+     - full run with ``D`` larger than a packet; the protocol model
+   * - First credit after a core reset lost
+     - Our reset synchronizer releases one edge before the lookup stage's,
+       and the credit returned in our first cycle is dropped, so one credit
+       is counted that the lookup stage never had.
+     - Serious
+     - No credit is returned in the first four cycles after the core reset
+       is released.
+     - resets run with the lookup model released a cycle late, and an
+       access in the first cycle after each reset
+   * - Tracker cycle too long
+     - Keys taken from the pin registers 184 um away: 82 ps clock to output,
+       140 ps of wire and fanout, compare, a 32-bit AND, a 128-way OR and
+       the allocation add up to 700 to 760 ps against about 628 ps usable.
+     - Serious
+     - Keys are registered beside the table, the free entry is chosen a
+       cycle ahead, and the compare logic is in SLVT. The latency becomes 12
+       of 14 cycles.
+     - placed timing at SS (trial netlist run record); latency run
+   * - Elbow tracks overfilled
+     - Two write streams and two read buses into the SE arm need 1,900 to
+       2,500 horizontal wires across x = 184 against about 2,000 usable.
+     - Serious
+     - The SE arm's two banks are muxed before the elbow register, so one
+       read bus crosses. With striping both write streams cross again, about
+       1,700 wires in all, which the plan derives and keeps under watch.
+     - global route congestion map
+   * - Macro power counted twice
+     - The kit's macro Liberty charges 1.345 pJ on each clock edge (about
+       4.1 mW at 1.47 GHz with leakage) and ``power.macro_mw`` adds on top,
+       so 3.0 mW becomes 7.1 mW a macro.
+     - Serious
+     - The power and IR runs read a build-time copy of the macro Liberty
+       without power tables, with ``power.macro_mw`` = 3.0.
+     - power check (60 mW for the 20 macros); IR run
+   * - UDP zero checksum
+     - A non-zero delta added to a UDP checksum of 0 gives a wrong checksum.
+     - Minor
+     - A checksum of 0 stays 0, and a computed 0 is sent as 0xFFFF.
+     - order run with UDP packets whose checksum is 0, checked against the
+       reference model
+   * - Counts updated too late
+     - With occupancy raised only at the macro write, up to seven segments
+       in transit are uncounted, and seven extra credits can be returned
+       into a nearly full buffer.
+     - Minor
+     - Each count moves at the first stage that sees its event, and
+       segments in transit are counted against the rules.
+     - full and credit runs, with an assertion that no assigned place is
+       written twice before it is read
+   * - Settings unchecked
+     - ``CREDIT_LIMIT`` below ``D`` + 32, or written mid-traffic, leaves
+       ``nt_tready`` low for good.
+     - Minor
+     - The settings are clamped in hardware, written only while traffic is
+       disabled, and applied together.
+     - ahb run, writing values out of range and mid-traffic
+   * - BIST during traffic
+     - March C- overwrites queued packets and descriptors while the lookup
+       stage still holds credits.
+     - Minor
+     - BIST starts only if traffic has not been enabled since the last core
+       reset, and the queues are cleared after it.
+     - bist run, including a start refused after traffic was enabled
+   * - Credit return shared round robin over queues
+     - A 32-segment read from one queue earned it only 8 credits.
+     - Minor
+     - None needed. Credits are now one pool for the whole buffer.
+     - credit run, which checks the pool's accounting
+   * - Bump column lost by 1 um
+     - Pads at x = 165 to 185 overlap a notch at x >= 184 and are dropped,
+       leaving the hairpin ingress 59 to 77 um from its rail's nearest bump
+       (1.65 times the drop).
+     - Minor
+     - The bump grid is registered to the outline so that the last column
+       and row clear the notch by at most 5 um.
+     - IR run (its map), and the bump list of the floorplan check
+   * - Cell area estimate low
+     - 23,000 to 25,000 scan flops alone take 8,300 to 9,000 um2, so the
+       cells are nearer 14,000 to 15,000 um2 and the outline about 4% larger
+       each way.
+     - Minor
+     - The first synthesis with scan flops sets the outline.
+     - the first synthesis run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Lookup depth shorter than a packet
+     - A 16-deep lookup pipeline, the queues full, ``promised`` = 17 and a
+       32-segment packet that hairpins again. The lookup stage waits for 32
+       credits while ``mo_`` stalls, and the credit loop deadlocks.
+     - Serious
+     - The hardware clamps ``D`` to at least 32, the longest packet, even
+       when the real pipeline is shorter. The lookup side takes a whole
+       packet from ``mo_`` before it waits for that packet's credits. The
+       protocol model includes a lookup pipeline shorter than a packet.
+     - full run with a 16-cycle lookup model; the protocol model
+   * - Hairpin writes blocking in-order reads
+     - Hairpin writes took the port of the one queue being read in order, so
+       one heavy flow could not sustain one segment per cycle.
+     - Serious
+     - Each packet's segments are striped over the four banks (slot ``j`` of
+       queue ``q`` in bank ``j % 4``, row ``64*q + j/4``). Each bank serves a
+       read first and holds delayed writes in a four-entry write buffer that
+       forwards to reads.
+     - heavy run with mixed lengths and a directed pattern
+   * - Latency of a long hairpin
+     - The forwarded first segment of a long hairpin had passed before the
+       read could take it, so 32-segment hairpins missed the 14-cycle
+       latency.
+     - Serious
+     - With striping the read trails the write on other banks, and a read
+       of a segment still in the write buffer takes it from there.
+     - latency run with 32-segment packets
+   * - Held packet tagged before it had room
+     - A held packet that took its tag before it had room kept every later
+       packet of its flow waiting behind it, and with the buffer full of them
+       it never got room.
+     - Serious
+     - Admission, tag, count, reservation and placement of a held packet are
+       one step, taken only when it has room. A held packet waiting for room
+       changes no state, and hairpins pass it.
+     - directed case in the credit run; the protocol model, which also shows
+       the old behaviour failing
+   * - Sign of the checksum delta
+     - The delta's sign was undefined, so the parser and the translator
+       could patch in opposite directions and every patched checksum would
+       be wrong.
+     - Serious
+     - The delta is the one's-complement sum of ``~m + m'`` over the changed
+       words, and the new checksum is ``~(~HC + delta)`` (RFC 1624,
+       equation 3), as stated in the interface specification.
+     - order run with the example of RFC 1624 as a directed packet, checked
+       against the reference model

@@ -1,0 +1,772 @@
+Hopak-HRA plan
+==============
+
+Hopak-HRA takes hairpinned packets back from the lookup result stage, tags
+and counts them per flow, rewrites their realm and checksums so that the
+second lookup sees them arriving from outside, and buffers them in four
+queues. A credit arbiter merges them with new traffic from the parser onto
+the bus into the lookup pipeline and returns buffer credits to the lookup
+stage. A flow tracker keeps every flow's packets in the order in which they
+entered the block.
+
+The block is one flat level in ASAP7: about 80,000 cells and 20
+``fakeram_256x128`` macros, with ``core_clk`` at 1.47 GHz (0.680 ns, SS,
+0.63 V, 100 C) and the AHB-Lite registers on ``hclk`` at 400 MHz. The ports,
+metadata, framing, credit rules, ordering, resets, registers and BIST as seen
+from outside are specified in the Hopak-HRA interface specification. This
+plan describes the structure behind them, and the floorplan, power and
+clocking of the block.
+
+Units and pipeline
+------------------
+
+Memories, clock gates and synchronizers are used only through their wrappers
+(``hra_sram``, ``hra_clock_gate``, ``hra_sync``, ``hra_reset_sync``). The top
+module ``hopak_hra`` takes one parameter, ``TRACKER_ENTRIES`` (planned 128,
+accepted 32 to 160, set after the first synthesis).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Instance
+     - Function
+   * - ``hra_hp_ingress``
+     - ``u_hp_ingress``
+     - Input register at the ``hp_`` pins, segment counter, SOP detect,
+       ``L`` from the length, credit bookkeeping at the SOP.
+   * - ``hra_tracker``
+     - ``u_tracker``
+     - Associative table of ``TRACKER_ENTRIES`` entries plus four bucket
+       overflow entries. Search A (hairpin SOP) and search B (new-traffic
+       SOP, which sees A) in one cycle, one release port, four tag-read
+       ports. Keys are registered beside the table.
+   * - ``hra_loopback``
+     - ``u_loopback``
+     - Realm set to 0, IPv4 and L4 checksums patched from the deltas, deltas
+       cleared. Two stages on every segment.
+   * - ``hra_nt_ingress``
+     - ``u_nt_ingress``
+     - Input register and three-entry FIFO at the ``nt_`` pins so that
+       ``nt_tready`` comes from a register, tracker query, then either the
+       bypass FIFO or the held stream.
+   * - ``hra_placer``
+     - ``u_placer``
+     - At each admitted SOP, in tracker order, picks the queue and assigns
+       the start slot and descriptor slot. Keeps the tail, descriptor tail
+       and free count of each queue.
+   * - ``hra_write_port``
+     - ``u_write_port``
+     - Two write streams (hairpin and held) into the four banks, each
+       segment tagged with its bank and row.
+   * - ``hra_queue`` (x4)
+     - ``u_queue0`` .. ``u_queue3``
+     - Bank ``b``: four data macros (``u_data0`` .. ``u_data3``) forming one
+       512-bit row, the bank port register, the write buffer, the read
+       register, and the descriptor macro ``u_desc`` with the ring, valid
+       bits and head register of logical queue ``b``.
+   * - ``hra_arbiter``
+     - ``u_arbiter``
+     - Packet-granular choice among the four queue heads and the bypass
+       FIFO, per-flow eligibility by tag, reads, credit return.
+   * - ``hra_egress``
+     - ``u_egress``
+     - Arm read mux, elbow register, source mux, egress register at ``mo_``
+       with a four-entry skid, ``mo_tkeep`` and ``mo_tlast`` rebuilt from the
+       length.
+   * - ``hra_ahb_regs``
+     - ``u_ahb_regs``
+     - AHB-Lite slave, registers, and the two handshakes that carry the
+       configuration word to the core and the status word back.
+   * - ``hra_mbist``
+     - ``u_mbist``
+     - March C- over all 20 macros in parallel through the bank port and read
+       registers.
+   * - ``hra_reset_sync``
+     - ``u_core_reset_sync``, ``u_fabric_reset_sync``
+     - Asynchronous assertion, two-stage release, bypassed by ``test_mode``.
+   * - ``hra_sram``
+     - ``u_data0`` .. ``u_data3``, ``u_desc``
+     - One macro (``u_macro``). Read data appears the cycle after the read
+       and holds until the next access.
+   * - ``hra_sync``
+     - in ``u_ahb_regs``
+     - Two-flop synchronizer for the handshake requests and acknowledges.
+   * - ``hra_clock_gate``
+     - in the units
+     - ``ICG`` cell with its test enable on ``scan_en``.
+
+Hairpin path
+~~~~~~~~~~~~
+
+An uncontended hairpin passes twelve register stages. Cycle 0 is the cycle in
+which the SOP is sampled at ``hp_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``hra_hp_ingress``
+     - Pin register. SOP and ``L`` decoded, ``promised`` lowered and
+       ``reserved`` raised by ``L``.
+   * - 1
+     - ``hra_tracker``
+     - Key register beside the table (flow hash, ``L``, SOP). Data follows in
+       a parallel register.
+   * - 2
+     - ``hra_tracker``, ``hra_placer``
+     - Search A gives tag and tracker index. The placer gives queue, start
+       slot and descriptor slot.
+   * - 3
+     - ``hra_loopback``
+     - One's-complement sums of the checksum words and deltas.
+   * - 4
+     - ``hra_loopback``
+     - Final checksum, UDP zero rules, realm and deltas cleared in the
+       metadata.
+   * - 5
+     - ``hra_write_port``
+     - Write stream register: segment with its bank and row. Segment 0
+       carries the descriptor.
+   * - 6
+     - ``hra_queue``
+     - Bank port register drives the macros, write at the end of the cycle.
+       The descriptor becomes visible to its queue.
+   * - 7
+     - ``hra_arbiter``
+     - Choice among the four heads and the bypass FIFO.
+   * - 8
+     - ``hra_queue``
+     - Read row in the bank port register.
+   * - 9
+     - ``hra_queue``
+     - Read register beside the bank, or the segment taken from the write
+       buffer.
+   * - 10
+     - ``hra_egress``
+     - Arm mux and elbow register.
+   * - 11
+     - ``hra_egress``
+     - Egress register at ``mo_``.
+
+This uses 12 of the 14 cycles allowed. Input and tracking take three, the
+translator two, the write two, arbitration and the read three, and the egress
+two. We keep the two spare cycles for timing closure, because the tracker and
+the elbow crossing are the paths most likely to need another register. The
+figure holds for any packet length because a read trails the write of the
+same packet by two segments on other banks (see the next section). The
+latency run measures it with 32-segment packets.
+
+The checksum fields can lie in any of the first five segments
+(``l4_offset`` reaches 255). Offsets are even and segments are 64 bytes, so a
+16-bit field never straddles two segments and each segment is patched on its
+own.
+
+New traffic
+~~~~~~~~~~~
+
+New traffic takes cycle 0 at the pins, cycle 1 at the key register and cycle
+2 at search B, in the same cycle as search A and after it. A packet whose flow
+has packets in the block (an entry hit, a hairpin of the same flow in search
+A, or a busy overflow entry of its bucket) is held. Other packets go to the
+bypass FIFO, which holds four segments with their metadata and flow hash.
+
+A held packet is admitted only when ``free`` >= ``R`` + ``L``, the queue that
+the placer offers it has ``L`` free slots, and the bypass FIFO holds no packet
+of its flow. Admission, tag, count, reservation and placement are then one
+step in that cycle. Until then the new-traffic pipeline stalls at the key
+register, ``nt_tready`` falls and no state changes. Held segments go through
+the held write stream without translation, and the descriptor becomes
+visible when the last segment is pushed, so a held packet is read only when
+complete.
+
+Arbiter and egress
+~~~~~~~~~~~~~~~~~~
+
+A queue head is eligible when its tag equals its tracker entry's next tag
+out. The bypass head is eligible when a whole SOP is at the FIFO head and
+``promised`` >= ``D`` + ``L``. The arbiter chooses round robin over eligible
+sources, alternating recirculated and new traffic when both are eligible, and
+chooses the next packet one cycle before the current one ends so that
+packets follow without a gap. The release to the tracker is made at the
+choice of a tracked packet, and ``reserved`` falls by one per segment read.
+
+``mo_tready`` only enables the skid. Reads are issued only while the skid can
+take every segment between the bank port register and ``mo_``, which is at
+most four.
+
+Striped buffer
+--------------
+
+The buffer has 1,024 segment places in four logical queues of 256. Slot ``j``
+of queue ``q`` is held in bank ``j % 4`` at row ``64*q + j/4``. A packet takes
+consecutive slots of one queue, so its segments rotate over the four banks
+from a start bank set by the queue's tail. One stream, either a hairpin being
+written or a packet being read, therefore meets each bank at most once in
+four cycles within a packet. A read that trails a write of the same packet by
+a fixed distance meets it on a bank only if the distance is a multiple of
+four, and on the uncontended hairpin it is two.
+
+Reads go first so that a packet being read, even one of a single heavy flow,
+keeps one segment per cycle while writes to the same bank wait. Each bank
+does one access per cycle, in this order:
+
+1. a read,
+2. the oldest entry of the bank's write buffer,
+3. a new write.
+
+The write buffer has four entries of row and 512 data bits and takes up to
+two pushes a cycle, one from each stream. A read of a row that is still in the
+buffer takes the data from the buffer, so a read never waits for a write to
+reach the macro. A place is never written twice before it is read, so a read
+matches at most one entry.
+
+When a bank's buffer holds three or more entries, its oldest write goes first
+and a read of that bank in that cycle is delayed by one cycle. Packet
+boundaries can bunch accesses to one bank, and this keeps the buffer from
+overflowing. A debug signal counts these cycles, and the workload and heavy
+runs will show whether they occur at all (to be measured).
+
+The descriptor macro of each queue is a ring of 256 descriptors with a valid
+bit per slot kept in flops. A head refill read has priority over a descriptor
+write, and writes wait in a two-entry buffer. A descriptor for an empty queue
+goes straight into the head register.
+
+Every macro input is driven straight from the bank port register beside the
+bank, and every macro output lands in the read register beside it.
+
+Descriptors
+-----------
+
+One descriptor per packet is kept in its queue's descriptor macro. The
+metadata layout is given in the interface specification, section Metadata.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Content
+   * - 95:0
+     - ``metadata``
+     - ``tuser`` as it will leave on ``mo_``. For a hairpin this is after
+       translation (realm 0, deltas 0). A held packet keeps its own.
+   * - 103:96
+     - ``start``
+     - first slot of the packet in its queue
+   * - 111:104
+     - ``index``
+     - tracker entry, ``TRACKER_ENTRIES`` + bucket for an overflow entry
+       (``INDEX_WIDTH`` = 8 for 128 and 160 entries, zero-extended below)
+   * - 122:112
+     - ``tag``
+     - the packet's per-flow tag
+   * - 123
+     - ``recirculated``
+     - 1 for a hairpin
+   * - 127:124
+     -
+     - zero
+
+``L`` is not stored. It is derived from the stored length by the framing rule
+(``L`` = 32 for a length of 0 or above 2048), which keeps the descriptor
+within the macro's 128 bits. Every descriptor is tracked, so no tracked flag
+is needed.
+
+Credits
+-------
+
+The credit rules, numbered 1 to 5, are given in the interface
+specification, section Hairpin input and credits. Internally, each count
+moves at the first stage that sees its event (``promised`` and ``reserved``
+at the hairpin ingress register, ``reserved`` again at the admission of a
+held packet), and segments in transit between stages are counted against
+the rules, so that no credit is returned for a place that is about to be
+taken.
+
+We call ``demand`` the segments that the lookup stage will still need credits
+for: the segments that have left on ``mo_`` and can still return on ``hp_``,
+and those already credited by the lookup stage that have not arrived yet. The
+lookup pipeline holds at most ``D`` segments, so ``demand`` is at most ``D``
+plus the rest of the packet now leaving on ``mo_``.
+
+Why the rules hold
+~~~~~~~~~~~~~~~~~~
+
+- ``free`` >= ``R`` always. Only a credit return (while ``free`` > ``R``) and
+  a held admission (while ``free`` >= ``R`` + ``L``) lower ``free``. A hairpin
+  SOP moves ``L`` from ``promised`` to ``reserved`` and leaves ``free`` as it
+  was.
+- ``promised`` >= ``demand`` always. A hairpin arrival lowers both by ``L``.
+  A bypass packet adds ``L`` to ``demand`` only after rule 3 has seen
+  ``promised`` >= ``D`` + ``L``. A queued segment that is read adds one to
+  ``demand``. While ``promised`` < ``D`` + 32 the place it frees lifts
+  ``free`` above ``R`` and is returned as a credit, because credits go ahead
+  of held packets in that range and both reads and credits run at one a
+  cycle. From ``D`` + 32 up the margin covers ``D`` in flight and a whole
+  packet.
+- The lookup stage never waits for a credit, provided it has taken every
+  segment of a packet from ``mo_`` before it checks that packet's credits. The
+  credits for a queued packet are returned as that packet is read, so they are
+  all there by then.
+- Reads always make room. A read is never gated by credits (rule 1), ``mo_``
+  never stalls for credits, and the oldest queued packet is always eligible by
+  tag. Every read raises ``free`` or ``promised``.
+- A hairpin always finds a queue with room. It arrives only while the lookup
+  stage holds ``L`` credits, so at least ``R`` + ``L`` places are unassigned.
+  A queue's free slots are contiguous in its ring, so if no queue could take
+  the packet, each would have at most ``L`` - 1 free and the total would be at
+  most 4(``L`` - 1). That needs ``R`` <= 3 ``L`` - 4, which is 92 for
+  ``L`` = 32. ``R`` = 93 = 3 x 31 is the smallest value that rules this out.
+  The same argument places an admitted held packet, and after admission
+  ``free`` >= ``R`` still holds for the hairpins.
+- A held packet is never starved. Once ``promised`` >= ``D`` + 32, no credit
+  is returned while it waits, so reads raise ``free`` until it is admitted.
+
+So with every queue full the lookup stage holds a credit for every hairpin
+in flight, reads continue and the arbiter cannot deadlock.
+
+Lookup depth of at least 32
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 16-deep lookup pipeline with the queues full and ``promised`` at 17 fails.
+A 32-segment packet is read and will hairpin again, its first 16 segments fill
+the pipeline and return 16 credits, and the lookup stage then waits for 32
+credits while ``mo_`` stalls, so the rest of the packet is never read. The
+hardware therefore clamps ``D`` to at least 32, the longest packet, even when
+the real pipeline is shorter (rule 5). The lookup side must take a whole
+packet from ``mo_`` before it waits for that packet's credits, and a pipeline
+shorter than 32 segments needs a buffer ahead of its credit check to do so.
+The integration notes state this obligation.
+
+Held admission in one step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If a held packet took its tag before it had room, every later packet of its
+flow would wait behind it by tag. With the buffer full of those packets, no
+read could make the room it waits for, and its flow would be blocked for
+good. Admission, tag, count, reservation and placement are therefore one step,
+taken only when the packet has room. A held packet that waits changes no
+state, and hairpins of its flow pass it and take the earlier tags.
+
+Models
+~~~~~~
+
+The protocol model covers the credit, queue and tracker protocol at two
+queues, two tracker entries and short packets, with ``R`` scaled to those
+sizes and a lookup pipeline shorter than a packet. It keeps the lookup stage's
+in-flight segments and credit count, and it also contains the old held
+behaviour (tag before room) to show that failing. The tracker pipeline model
+follows the tracker, placer and admission cycle by cycle with its tables,
+including searches A and B in one cycle, release and allocation on one entry,
+and the bypass compare. What each model leaves out is recorded with its
+results.
+
+Ordering and the tracker
+------------------------
+
+The ordering seen at the ports is specified in the interface specification,
+sections Ordering and Where requests meet. Inside, a tracker entry holds a
+valid bit, the 32-bit flow hash, the next tag in and the next tag out. Their
+difference is the count of the flow's packets in the block. Tags are 11 bits.
+At most 1,024 packets fit in the buffer, plus a few in the pipeline stages,
+so a flow's tags never wrap onto a packet still in the block.
+
+- On a miss with a free entry, and the bucket's overflow entry idle, the entry
+  is allocated with tag 0.
+- On a miss with no free entry, or with the bucket's overflow entry busy, the
+  overflow entry of bucket ``flow_hash[1:0]`` gives the tag. Overflow entries
+  are never freed and are idle while their count is 0.
+- Search B sees search A of the same cycle. Both on one flow give B the tag
+  after A's.
+- An entry is freed when a release brings its count to 0 and no packet joins
+  it in that cycle. A release and a join in one cycle move both counters.
+- The free entry for an allocation is chosen a cycle ahead from the
+  registered valid bits, so an entry freed in cycle ``t`` can be allocated
+  from ``t`` + 2.
+
+The placer puts each packet in any queue with room, preferring the one with
+the most free slots for the hairpin and the next best for a held packet, so a
+flow's packets can sit in several queues. A head leaves only when its tag is
+its flow's next tag out. The oldest queued packet is at the head of its
+queue and is the oldest of its flow, so it is always eligible and this order
+cannot deadlock. One heavy flow spreads over all four queues. The placer's choice is computed a cycle ahead from the next
+counts and registered, so the tracker cycle only reads it.
+
+Resets
+------
+
+What each reset alone does at the ports is given in the interface
+specification, section Clocks and resets. Each reset is asserted
+asynchronously and released through ``hra_reset_sync`` in its own domain.
+Every other register has a synchronous reset or none (pure data qualified by
+a valid bit). Every clock gate is held open while its domain's reset is
+asserted, so that the synchronous reset reaches the gated registers.
+
+Each reset must be held low for at least 8 cycles of its own clock. This is
+enough for the following reasons.
+
+- The synchronized reset falls at once with the pin and rises two edges after
+  it, so the registers of the domain see it for at least 10 edges. One edge
+  clears every register, and every pipeline with it, because all are reset
+  together. The rest is margin for the reset net's distribution, which is
+  timed as an ordinary synchronous path.
+- The macros hold no state that matters. Queue contents are qualified by the
+  pointers and valid bits, which are registers.
+- The two handshakes between the domains are four-phase and use levels, not
+  pulses. A side in reset drives its request or acknowledge to 0, which is the
+  idle level, and the other side then completes its phase. After release the
+  core takes the next configuration word, and ignores the toggle bits of the
+  first word so that a stale BIST start or counter clear is not repeated.
+- ``core_rst_n`` is shared with the lookup stage and the parser, so their
+  credit counters clear with ours. No credit is returned in the first four
+  cycles after the core's release, which covers a lookup stage released a few
+  edges later.
+
+The resets run tests each reset alone and both together in mid-traffic, with
+an access in the first cycle after each. The reset_min run holds each at
+8 cycles from a random state and in each cycle of a crossing.
+
+Registers
+---------
+
+The register map is given in the interface specification, section
+Registers. The registers live on the fabric side. The core side holds the
+clamped ``D`` and ``LIMIT`` in use, the traffic enable, the counters, the
+error bits and the BIST status. A configuration word carries ``TRAFFIC_EN``,
+``D``, ``LIMIT`` and toggle bits for the BIST start and the counter clear to
+the core. A status word carries the status, errors, counters, ``promised`` and
+``reserved`` back. Both words cross continuously through their handshakes, so
+a snapshot is at most 16 ``hclk`` cycles old. The core applies a new ``D`` and
+``LIMIT`` together, only while its traffic is disabled.
+
+Memory BIST
+-----------
+
+``hra_mbist`` runs March C- over all 20 macros in parallel. March C- takes
+10 operations per word, 2,560 for the 256 words, so a run takes about 2,600
+core cycles with the start crossing and the read pipeline. Each bank drives
+its five macros from its own bank port register with the BIST row and a
+replicated data bit, registers the read data beside the macros, compares it
+with the expected bit, and returns one registered mismatch bit per macro. The
+controller ORs the 20 bits into the result.
+
+BIST starts only if traffic has not been enabled since the last core reset,
+and traffic stays disabled while it runs, so no credit can be outstanding.
+The queues, write buffers, descriptor valid bits and head registers are
+cleared at the end, because BIST has overwritten every place.
+
+Scan and clock gating
+---------------------
+
+- Full scan with ``SDFH`` flops. Their output inverts, which the stitching
+  and the shift simulation must allow for.
+- 16 chains, stitched by location after global placement. Chains 0 to 14
+  hold the ``core_clk`` domain and chain 15 the ``hclk`` domain, so no chain
+  crosses a domain.
+- Clock gates are ``ICG`` cells through ``hra_clock_gate``, with ``SE`` on
+  ``scan_en``.
+- The two reset synchronizers keep their asynchronous reset, are left off the
+  chains and are bypassed by ``test_mode``.
+- In ``shift`` both clocks run at 100 MHz from their own pins, with
+  ``scan_en`` and ``test_mode`` at 1. Hold in shift is met by the stitch order
+  and buffers on the scan path, and is checked at every corner.
+- The macros are not scanned. Memory BIST covers them.
+
+Chain lengths are balanced within each domain once the first stitched
+netlist gives the flop counts (to be measured).
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Macros, 20 x 16.72 x 84 um (LEF footprint)
+     - 28,090 um2
+   * - Cells with scan flops, first estimate
+     - 14,000 to 15,000 um2
+   * - of which 23,000 to 25,000 ``SDFHx1`` at 0.3645 um2
+     - 8,400 to 9,100 um2
+   * - L-shaped core at 63% utilization
+     - 66,800 to 68,400 um2
+   * - Bounding box, 1.6:1, L = 0.75 of the box
+     - 378 x 236 to 382 x 239 um
+   * - First sketch for the scripts
+     - 370 x 230 um, notch at x >= 185, y >= 115
+
+Utilization counts cells, taps and macros over the L. The L is three
+quarters of a 1.6:1 box, so its area is 1.2 H\ :sup:`2` for a box height H.
+The first sketch of 370 x 230 um holds 63,800 um2 and fits only 12,100 um2 of
+cells at 63%, so it is 2 to 4% small each way against the estimate above.
+The striped write buffers add about 8,300 flops (four banks of four entries of
+520 bits), about 3,000 um2 before their forwarding muxes, which the estimate
+does not yet include. The outline is set from the first synthesis with scan
+flops and frozen with the RTL. Until then the scripts use the first sketch,
+and the coordinates below are given for it.
+
+The notch gets a hard placement blockage, routing obstructions on every
+layer, and no rows, straps or bumps. The LEF abstract leaves it free for the
+neighbour's memory.
+
+Quadrants
+~~~~~~~~~
+
+- NW quadrant (x < 185, y >= 115): the convergence zone, without macros. The
+  egress stage lies along the north edge, the new-traffic ingress along the
+  west edge, and the hairpin ingress and translator along the notch's
+  east-facing edge. The tracker and placer sit between the two SOP sources,
+  with the arbiter and bypass FIFO between them and the egress.
+- SW arm (x < 185, y < 115): banks 0 and 1 (``u_queue0``, ``u_queue1``).
+- SE arm (x >= 185, y < 115): banks 2 and 3 (``u_queue2``, ``u_queue3``).
+  Their read data is muxed inside the arm before the elbow register.
+- The AHB-Lite registers, the crossings and the BIST controller sit on the
+  south edge near x = 185, beside their pins.
+
+Macros
+~~~~~~
+
+The macros stand upright, R0 or MY, with the pin edge (the 84 um side, pins
+on M4) facing a pin channel. Within a bank the macros pair up back to back
+across a shared channel, MY on its west side and R0 on its east side, and
+the descriptor macro faces a channel of its own. Each bank's five macros stand
+together, and the bank port register, write buffer and read register sit at
+the mouths of its channels on the side nearest the elbow.
+
+Each arm holds ten macros in one row, 167 um of its 185 um width, so the six
+channels of an arm are about 3 um wide and serve for pin access only. The
+pins reach the register strip on M5 to M7 over the macros, which block only
+M1 to M4. The macro row takes 84 um of the arm's 115 um height, which leaves
+about 31 um for the register strip on the elbow side and the south-edge logic
+(estimate). The margin is thin in both directions, and the synthesized
+outline will widen it.
+
+Elbow crossing
+~~~~~~~~~~~~~~
+
+Everything between the SE arm and the rest of the block crosses x = 185
+below the notch. With striping both write streams reach all four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Bus across the elbow
+     - Wires
+   * - Hairpin write stream (data, row, bank, valid)
+     - about 520
+   * - Held write stream
+     - about 520
+   * - Read bus of the SE arm, after its mux
+     - about 520
+   * - Controls, head state, BIST
+     - about 150
+   * - Total
+     - about 1,700
+   * - Descriptor writes and head metadata of queues 2 and 3, if not sent
+       on the data wires
+     - up to about 250 more
+
+Across the 115 um of the arm, M6 gives about 1,800 horizontal tracks over the
+macros, and M4 about 650 more in the strips above and below the macro row.
+After the power grid we count about 2,000 usable. The crossing is tight, and
+we judge it on the first global route congestion map.
+
+Pins
+~~~~
+
+Horizontal edges take pins on M5 and M7, and vertical edges on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Edge
+     - Ports
+     - Pins
+   * - Notch's east-facing edge (x = 185, y 115 to 230)
+     - ``hp_*``, ``hp_credit_valid``
+     - 675 over 115 um
+   * - West edge, NW quadrant (y 115 to 230)
+     - ``nt_*``
+     - 675 over 115 um
+   * - North edge, west of the notch (x 0 to 185)
+     - ``mo_*``
+     - 687 over 185 um
+   * - South edge
+     - AHB-Lite, ``bist_*``, ``scan_*``, ``test_mode``, clocks and resets
+     - 126
+
+``core_clk`` enters on the south edge at about x = 154, below the centroid of
+the L at (154, 96), so the tree starts close to it. The AHB-Lite pins lie
+near x = 185 beside the registers, and the scan pins are spread along the
+edge to suit the stitching.
+
+Bumps and power grid
+--------------------
+
+Bumps lie on a 50 um grid with VDD and VSS in a checkerboard and 20 um pads,
+none touching the notch. The grid is registered to the outline so that the
+last column west of the notch and the last row south of it clear it by at
+most 5 um. A column that just misses the notch would leave the hairpin
+ingress 60 to 80 um from its nearest bump.
+
+For the first sketch the pad centres are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Pad centres (um)
+   * - Below y = 115
+     - x = 22, 72, 122, 172, 222, 272, 322 and y = 52, 102
+   * - NW quadrant
+     - x = 22, 72, 122, 172 and y = 152, 202
+
+Numbering the columns and rows from the southwest pad, a pad is VDD where the
+two numbers add up to an even number and VSS elsewhere. That gives 22 bumps,
+11 on each rail. The column at x = 172 and the row at
+y = 102 clear the notch by 3 um. A row at y = 2 would overhang the south edge
+and is left out, so the south edge is about 40 um from its nearest pads.
+
+Each bump feeds the M9 straps under its pad, and these are the only sources
+given to the IR analysis. M8 and M9 carry the mesh, M7 straps link it to the
+lower grid, and via stacks tie the M7 straps to the M1 rails of the rows and
+to the macros' M4 supply stripes. Signals stop at M7. The NW quadrant and the
+elbow are fed from bumps on one side only, so the M7 strap pitch there is half
+that elsewhere. Those straps take M7 tracks from the buses through the same
+area, which we check on the first global route congestion map.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of 3% of each rail at 1.25 times peak power.
+Static drop is linear in the current, so the limit at peak power is
+3% / 1.25 = 2.4%, which is the specification's limit for the IR run. Peak
+power is that of the saturated workload run, with every macro counted at
+3.0 mW. The block is one flat level whose own M9 straps take the bumps, so the
+whole budget is the block's. Peak power and the drop are to be measured.
+
+Macro power
+~~~~~~~~~~~
+
+The kit's macro Liberty charges 1.345 pJ on each clock edge, rising and
+falling, whether or not the macro is accessed. At 1.47 GHz that is 3.95 mW,
+about 4 mW, before 0.13 mW of leakage. The sign-off power figure adds
+``power.macro_mw`` per macro on top of the Liberty, so the power and IR runs
+read a build-time copy of the macro Liberty with its power tables removed and
+its timing untouched, and set ``power.macro_mw`` = 3.0. That is 60 mW for
+the 20 macros.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Figure
+   * - ``core_clk`` period
+     - 680 ps
+   * - Uncertainty, setup and hold
+     - 20 ps, 8 ps
+   * - Derate on cells (OCV)
+     - 5%
+   * - Derate on the macros' typical-only view
+     - 10%
+   * - Macro read, clock to ``rd_out``
+     - 218 ps, 240 ps derated (estimate)
+   * - Macro setup and hold
+     - 50 ps each, 55 ps derated (estimate)
+   * - Macro to read register, wire and setup
+     - 420 ps (estimate)
+   * - Port register to macro, clock to output and wire
+     - 605 ps (estimate)
+
+The macro Liberty is a single view at 0.7 V and 25 C, with no SS or FF
+corner, so every macro figure is an estimate. To meet the macros' hold
+without chains of delay cells, the clock tree reaches each macro ahead of its
+port registers. With the macro clock earlier by ``d``, the port register's
+clock to output and wire need only exceed 63 ps minus ``d``, and the write
+path loses ``d`` of its 605 ps.
+
+Port budgets are measured from the mean clock arrival at the port registers.
+What is left inside the block is the period less the external delay and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Ports
+     - External delay
+     - Inside the block
+   * - ``hp_`` inputs, ``hp_credit_valid``
+     - 360 ps
+     - 300 ps
+   * - ``nt_`` inputs, ``nt_tready``
+     - 310 ps
+     - 350 ps
+   * - ``mo_`` outputs, ``mo_tready``
+     - 270 ps
+     - 390 ps
+   * - AHB-Lite, ``bist_done``, ``bist_fail`` (``hclk``)
+     - 1,250 ps
+     - 1,230 ps
+   * - ``scan_*``, ``test_mode``
+     - 30% of the period
+     - the rest of the period
+
+The block is one flat level, so no budget is shared out between levels and
+a check of flat timing across a hierarchy does not apply to it.
+
+Every port of the three streams is registered at the pins, and ``mo_tready``
+drives only the skid enable. The long internal paths are the tracker's search
+and update (key fanout to every entry, 32-bit compare, hit, allocation, tags),
+the eligibility of the four heads, the reads across the elbow, and the macro
+pins. The tracker's compare logic is budgeted in SLVT, and the SLVT share of
+all cells (at most 32%) is to be measured after synthesis.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 680 ps
+     - Everything but the AHB-Lite registers. ``shift``: 10 ns.
+   * - ``hclk``
+     - 2.5 ns
+     - AHB-Lite registers and the fabric side of the crossings.
+       ``shift``: 10 ns.
+
+The clocks are asynchronous. Only the configuration word and the status word
+cross, each qualified by its own four-phase handshake through ``hra_sync``.
+The BIST start and the counter clear travel as toggle bits in the
+configuration word, and ``bist_done`` and ``bist_fail`` are taken from the
+status word on the fabric side.
+
+Each crossing path is bounded to 680 ps without clock latency in both
+directions, and hold is not checked between the two clocks. A word is held
+stable from request to acknowledge, so this bound lets it settle well before
+the two-stage synchronizer presents the request. In ``shift`` the two clocks
+come from their own pins and no chain crosses between them.
