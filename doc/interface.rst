@@ -328,6 +328,12 @@ Clocks and resets
 ``core_clk`` and ``hclk`` are asynchronous. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own
 domain. Each reset must be held low for at least 8 cycles of its own clock.
+A reset ends at the second rising edge of its clock after the pin rises,
+when the synchronizer releases the logic. A transfer offered before that
+(an AHB-Lite address phase, a new-traffic segment, a hairpin) is not taken:
+``nt_tready`` is still 0, ``hp_`` is ignored, and an AHB-Lite transfer gets
+OKAY with no effect. Every port takes transfers from the first cycle after
+its reset ends.
 
 .. list-table::
    :header-rows: 1
