@@ -235,7 +235,8 @@ the rest of that packet would return, and the loop deadlocks whatever ``D``
 says.
 
 No credit is returned while the core is in reset, in the first four cycles
-after the core reset is released, or while traffic is disabled.
+after the core reset is released, before traffic has first been enabled since
+the core reset, or while BIST runs.
 
 Ordering
 --------
@@ -347,12 +348,16 @@ its reset ends.
        is ignored. After release the core takes the register settings again
        from the fabric side within 16 ``hclk`` cycles, starts with traffic
        disabled until then, and returns no credit in its first four cycles.
+       The outputs are 0 from the second rising edge of ``core_clk`` after
+       the pin falls (the reset synchronizer asserts at once, and every
+       register behind it is reset synchronously).
        The registers keep their values. ``bist_done`` and ``bist_fail`` fall
        once the new status reaches the fabric side.
    * - ``hresetn`` alone
      - The registers return to their reset values, so traffic is disabled
-       once that reaches the core: ``nt_tready`` falls, no credit is returned,
-       and queued packets and hairpins in flight still leave on ``mo_``. While
+       once that reaches the core: ``nt_tready`` falls, and packets in the
+       queues and the bypass FIFO and hairpins in flight still leave on
+       ``mo_``, with credits returned as in Traffic enable below. While
        it is low, ``hreadyout`` is 1 and no transfer is accepted.
        ``bist_done`` and ``bist_fail`` are 0 until the core status arrives.
    * - both
@@ -409,12 +414,13 @@ renewed at least every 16 ``hclk`` cycles.
      - ``DEPTH_IN_USE``
      - RO
      - 32
-     - [9:0] ``D`` after clamping, as the core uses it
+     - [9:0] ``D`` after clamping, as the core uses it. It reads 32 only
+       until the settings first reach the core after a reset
    * - 0x018
      - ``LIMIT_IN_USE``
      - RO
      - 64
-     - [9:0] ``LIMIT`` after clamping, as the core uses it
+     - [9:0] ``LIMIT`` after clamping, as the core uses it, likewise
    * - 0x01C
      - ``ERROR``
      - RO
@@ -470,9 +476,13 @@ while its traffic is disabled.
 Traffic enable
 --------------
 
-With traffic disabled, ``nt_tready`` is 0 and no credit is returned. Hairpins
-in flight are still accepted and every queued packet still leaves on ``mo_``.
-Setting ``TRAFFIC_EN`` lets new traffic in and starts the credit return.
+With traffic disabled, ``nt_tready`` is 0. Hairpins in flight are still
+accepted, and every packet in the queues and the bypass FIFO still leaves on
+``mo_``. Credits are returned by rule 2 once traffic has been enabled since
+the last core reset, whether it is enabled now or not, so that a bypass packet
+that rule 3 holds back still gets out. Before the first enable after a core
+reset no credit is returned, so that no hairpin can be in a queue when BIST
+starts.
 
 Memory BIST
 -----------
