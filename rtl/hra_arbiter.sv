@@ -1,0 +1,425 @@
+// Packet choice among the queue heads and the bypass FIFO, segment reads and the credit counts.
+module hra_arbiter #(
+  parameter int INDEX_WIDTH = 8,
+  parameter int DESC_WIDTH = 116 + INDEX_WIDTH,
+  parameter int EGRESS_DEPTH = 6
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              clear,
+  input  logic                              counter_clear,
+  input  logic                              traffic_enable,
+  input  logic                              bist_busy,
+  input  logic [9:0]                        depth,
+  input  logic [9:0]                        limit,
+
+  // queue heads
+  input  logic [3:0]                        head_valid,
+  input  logic [3:0][DESC_WIDTH-1:0]        head_desc,
+  input  logic [3:0][5:0]                   head_segments,
+  input  logic [3:0]                        next_valid,
+  input  logic [3:0][DESC_WIDTH-1:0]        next_desc,
+  output logic [3:0]                        head_pop,
+
+  // tracker
+  output logic [3:0][INDEX_WIDTH-1:0]       head_index,
+  input  logic [3:0][10:0]                  head_tag_out,
+  output logic                              release_valid,
+  output logic [INDEX_WIDTH-1:0]            release_index,
+
+  // bypass FIFO
+  input  logic                              bypass_available,
+  input  logic                              bypass_ready0,
+  input  logic [5:0]                        bypass_segments0,
+  input  logic                              bypass_ready1,
+  input  logic [5:0]                        bypass_segments1,
+  output logic                              bypass_token,
+
+  // bank reads
+  input  logic [3:0]                        bank_busy,
+  output logic [3:0]                        read_valid,
+  output logic [7:0]                        read_row,
+  output logic                              free_valid,
+  output logic [1:0]                        free_queue,
+
+  // sideband to the egress, in step with the read registers
+  output logic                              lane_valid,
+  output logic                              lane_bypass,
+  output logic [1:0]                        lane_bank,
+  output logic                              lane_last,
+  output logic [95:0]                       lane_user,
+  output logic [10:0]                       lane_tag,
+  output logic                              lane_recirculated,
+  input  logic                              accepted,       // segment taken on mo_
+
+  // credits
+  input  logic                              hp_sop,
+  input  logic [5:0]                        hp_segments,
+  input  logic                              held_admit,
+  input  logic [5:0]                        held_segments,
+  input  logic                              held_waiting,
+  input  logic                              held_offer,     // new-traffic SOP with room at the key register
+  output logic                              hp_credit_valid,
+  output logic [10:0]                       promised,
+  output logic [10:0]                       reserved,
+  output logic [10:0]                       free_now,
+  output logic                              traffic_active,
+  output logic                              traffic_seen,
+  output logic [31:0]                       credit_count
+);
+
+  localparam logic [10:0] RESERVE = 11'd93;
+
+  logic [10:0] free;
+  localparam int OUTSTANDING_WIDTH = $clog2(EGRESS_DEPTH + 1);
+
+  // HEAD FIELDS
+  logic [3:0][10:0]            head_tag;
+  logic [3:0][7:0]             head_start;
+  logic [3:0]                  head_recirculated;
+  logic [3:0][95:0]            head_user;
+  logic [3:0][10:0]            next_tag;
+  logic [3:0][INDEX_WIDTH-1:0] next_index;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_user[q] = head_desc[q][95:0];
+      head_tag[q] = head_desc[q][106:96];
+      head_start[q] = head_desc[q][114:107];
+      head_recirculated[q] = head_desc[q][115];
+      head_index[q] = head_desc[q][116 +: INDEX_WIDTH];
+      next_tag[q] = next_desc[q][106:96];
+      next_index[q] = next_desc[q][116 +: INDEX_WIDTH];
+    end
+  end
+
+  // READER STATE
+  logic                         active;
+  logic                         source_bypass;
+  logic [1:0]                   reader_queue;
+  logic [7:0]                   reader_slot;
+  logic [5:0]                   remaining;
+  logic [95:0]                  reader_user;
+  logic [10:0]                  reader_tag;
+  logic                         reader_recirculated;
+  logic [OUTSTANDING_WIDTH-1:0] outstanding;     // issued, not yet taken on mo_
+  logic                         can_issue;
+  logic                         issue;
+  logic                         final_segment;
+  logic                         need;
+
+  always_comb begin
+    if (source_bypass)
+      can_issue = bypass_available;
+    else
+      can_issue = ~bank_busy[reader_slot[1:0]];
+  end
+
+  assign issue = active & can_issue & (outstanding < OUTSTANDING_WIDTH'(EGRESS_DEPTH));
+  assign final_segment = (remaining == 6'd1);
+  assign need = ~active | (issue & final_segment);
+
+  // HEAD ELIGIBILITY
+  // A head may leave when its tag equals its flow's next tag out. The
+  // registered flag already counts the release of the packet chosen at the
+  // last edge and the one being chosen now, which the tracker has not seen yet.
+  logic [3:0]       eligible;
+  logic [3:0]       settled;
+  logic [3:0]       candidate;
+  logic [3:0]       queue_grant;
+  logic [3:0][3:0]  same_flow;
+  logic [3:0]       hit_last;
+  logic [3:0]       hit_now;
+  logic [3:0]       stay_eligible;
+  logic [3:0]       next_follows;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        same_flow[q][p] = (p != q) && (head_index[q] == head_index[p]);
+      end
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      hit_last[q] = release_valid & (release_index == head_index[q]);
+      hit_now[q] = |(queue_grant & same_flow[q]);
+      if (hit_last[q] & hit_now[q])
+        stay_eligible[q] = (head_tag[q] == head_tag_out[q] + 11'd2);
+      else if (hit_last[q] | hit_now[q])
+        stay_eligible[q] = (head_tag[q] == head_tag_out[q] + 11'd1);
+      else
+        stay_eligible[q] = (head_tag[q] == head_tag_out[q]);
+      next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
+      candidate[q] = head_valid[q] & settled[q] & eligible[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      eligible <= 4'b0000;
+      settled <= 4'b0000;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (head_pop[q]) begin
+          settled[q] <= next_valid[q] & (next_index[q] == head_index[q]);
+          eligible[q] <= next_follows[q];
+        end else begin
+          settled[q] <= head_valid[q];
+          eligible[q] <= head_valid[q] & stay_eligible[q];
+        end
+      end
+    end
+  end
+
+  // BYPASS ELIGIBILITY
+  // Rule 3 against promised - D, kept as its own register.
+  logic              bypass_ready;
+  logic [5:0]        bypass_segments;
+  logic signed [11:0] promised_over_depth;
+  logic              bypass_candidate;
+
+  assign bypass_ready = (issue & source_bypass) ? bypass_ready1 : bypass_ready0;
+  assign bypass_segments = (issue & source_bypass) ? bypass_segments1 : bypass_segments0;
+  assign bypass_candidate = bypass_ready & (promised_over_depth >= $signed({6'd0, bypass_segments}));
+
+  // CHOICE
+  // Round robin over the queues, and queue and bypass packets in turn when both are ready.
+  logic       last_was_queue;
+  logic [1:0] last_queue;
+  logic       pick_bypass;
+  logic       pick_queue;
+  logic [1:0] granted_queue;
+  logic       grant;
+
+  assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue);
+  assign pick_queue = need & (|candidate) & ~pick_bypass;
+
+  always_comb begin
+    granted_queue = last_queue;
+    for (int k = 4; k >= 1; k--) begin
+      if (candidate[2'(last_queue + 2'(k))])
+        granted_queue = 2'(last_queue + 2'(k));
+    end
+    for (int q = 0; q < 4; q++) begin
+      queue_grant[q] = pick_queue & (granted_queue == 2'(q));
+    end
+  end
+
+  assign grant = pick_bypass | pick_queue;
+  assign head_pop = queue_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      last_was_queue <= 1'b0;
+      last_queue <= 2'd3;
+      release_valid <= 1'b0;
+    end else begin
+      if (grant)
+        last_was_queue <= pick_queue;
+      if (pick_queue)
+        last_queue <= granted_queue;
+      release_valid <= pick_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_queue)
+      release_index <= head_index[granted_queue];
+  end
+
+  // READER
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      active <= 1'b0;
+      source_bypass <= 1'b0;
+    end else if (grant) begin
+      active <= 1'b1;
+      source_bypass <= pick_bypass;
+    end else if (issue & final_segment) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      reader_queue <= granted_queue;
+      reader_slot <= head_start[granted_queue];
+      remaining <= pick_bypass ? bypass_segments : head_segments[granted_queue];
+      reader_user <= head_user[granted_queue];
+      reader_tag <= head_tag[granted_queue];
+      reader_recirculated <= head_recirculated[granted_queue];
+    end else if (issue) begin
+      reader_slot <= reader_slot + 8'd1;
+      remaining <= remaining - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      outstanding <= '0;
+    else
+      outstanding <= outstanding + OUTSTANDING_WIDTH'(issue) - OUTSTANDING_WIDTH'(accepted);
+  end
+
+  // READ REQUESTS
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_valid[b] = issue & ~source_bypass & (reader_slot[1:0] == 2'(b));
+    end
+  end
+
+  assign read_row = {reader_queue, reader_slot[7:2]};
+  assign free_valid = issue & ~source_bypass;
+  assign free_queue = reader_queue;
+  assign bypass_token = issue & source_bypass;
+
+  // SIDEBAND LANE
+  // Three stages, in step with the bank port register, the macro and the read register.
+  logic [2:0]       stage_valid;
+  logic [2:0]       stage_bypass;
+  logic [2:0][1:0]  stage_bank;
+  logic [2:0]       stage_last;
+  logic [2:0][95:0] stage_user;
+  logic [2:0][10:0] stage_tag;
+  logic [2:0]       stage_recirculated;
+  logic [2:0]       stage_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      stage_valid <= 3'b000;
+    else
+      stage_valid <= {stage_valid[1:0], issue};
+  end
+
+  hra_clock_gate u_lane0_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (stage_clock[0])
+  );
+
+  hra_clock_gate u_lane1_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gclk        (stage_clock[1])
+  );
+
+  hra_clock_gate u_lane2_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gclk        (stage_clock[2])
+  );
+
+  always_ff @(posedge stage_clock[0]) begin
+    stage_bypass[0] <= source_bypass;
+    stage_bank[0] <= reader_slot[1:0];
+    stage_last[0] <= final_segment;
+    stage_user[0] <= reader_user;
+    stage_tag[0] <= reader_tag;
+    stage_recirculated[0] <= reader_recirculated;
+  end
+
+  always_ff @(posedge stage_clock[1]) begin
+    stage_bypass[1] <= stage_bypass[0];
+    stage_bank[1] <= stage_bank[0];
+    stage_last[1] <= stage_last[0];
+    stage_user[1] <= stage_user[0];
+    stage_tag[1] <= stage_tag[0];
+    stage_recirculated[1] <= stage_recirculated[0];
+  end
+
+  always_ff @(posedge stage_clock[2]) begin
+    stage_bypass[2] <= stage_bypass[1];
+    stage_bank[2] <= stage_bank[1];
+    stage_last[2] <= stage_last[1];
+    stage_user[2] <= stage_user[1];
+    stage_tag[2] <= stage_tag[1];
+    stage_recirculated[2] <= stage_recirculated[1];
+  end
+
+  assign lane_valid = stage_valid[2];
+  assign lane_bypass = stage_bypass[2];
+  assign lane_bank = stage_bank[2];
+  assign lane_last = stage_last[2];
+  assign lane_user = stage_user[2];
+  assign lane_tag = stage_tag[2];
+  assign lane_recirculated = stage_recirculated[2];
+
+  // TRAFFIC STATE
+  logic [2:0] settle_count;       // no credit in the first four cycles after reset
+  logic       settled_after_reset;
+
+  assign traffic_active = traffic_enable & ~bist_busy;
+  assign settled_after_reset = (settle_count == 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 3'd0;
+      traffic_seen <= 1'b0;
+    end else begin
+      if (!settled_after_reset)
+        settle_count <= settle_count + 3'd1;
+      if (traffic_enable)
+        traffic_seen <= 1'b1;
+    end
+  end
+
+  // CREDITS
+  // A held admission reaches free and reserved a cycle late, because it comes
+  // late from the tracker, and free_now accounts for it in the meantime. When
+  // a new-traffic SOP with room waits at the key register and free = R + L,
+  // no credit is returned, so that an admission cannot take free below R.
+  logic               read_segment;
+  logic [10:0]        hp_amount;
+  logic [10:0]        pending_amount;
+  logic [10:0]        depth_margin;
+  logic               held_first;
+  logic               tight;
+  logic               credit;
+  logic [10:0]        promised_next;
+
+  assign read_segment = issue & ~source_bypass;
+  assign hp_amount = hp_sop ? 11'(hp_segments) : 11'd0;
+  assign free_now = free - pending_amount;
+  assign depth_margin = 11'(depth) + 11'd32;
+  assign held_first = held_waiting & (promised >= depth_margin);
+  assign tight = (free_now <= RESERVE + 11'(held_segments));
+  assign credit = traffic_active & settled_after_reset & (promised < 11'(limit)) & (free_now > RESERVE) & ~held_first & ~(held_offer & tight);
+  assign promised_next = promised - hp_amount + 11'(credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hp_credit_valid <= 1'b0;
+      promised <= 11'd0;
+      reserved <= 11'd0;
+      free <= 11'd1024;
+      pending_amount <= 11'd0;
+      promised_over_depth <= -12'sd32;
+    end else begin
+      hp_credit_valid <= credit;
+      promised <= promised_next;
+      reserved <= reserved + pending_amount + hp_amount - 11'(read_segment);
+      free <= free_now + 11'(read_segment) - 11'(credit);
+      pending_amount <= held_admit ? 11'(held_segments) : 11'd0;
+      promised_over_depth <= $signed({1'b0, promised_next}) - $signed({2'b00, depth});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear)
+      credit_count <= 32'd0;
+    else if (credit)
+      credit_count <= credit_count + 32'd1;
+  end
+
+  // CHECKS
+  free_not_negative: assert property (@(posedge clk) disable iff (!rst_n) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
+  free_keeps_reserve: assert property (@(posedge clk) disable iff (!rst_n) free_now >= RESERVE);
+  credit_below_limit: assert property (@(posedge clk) disable iff (!rst_n) credit |-> promised < 11'(limit));
+  hairpin_was_promised: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> promised >= 11'(hp_segments));
+  reads_follow_reservations: assert property (@(posedge clk) disable iff (!rst_n) read_segment |-> reserved != 11'd0);
+
+endmodule

@@ -1,0 +1,261 @@
+// Arm read mux, elbow register, source mux and the output FIFO at mo_.
+module hra_egress #(
+  parameter int DEPTH = 6
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                counter_clear,
+
+  input  logic                lane_valid,
+  input  logic                lane_bypass,
+  input  logic [1:0]          lane_bank,
+  input  logic                lane_last,
+  input  logic [95:0]         lane_user,
+  input  logic [10:0]         lane_tag,
+  input  logic                lane_recirculated,
+  input  logic [3:0][511:0]   read_data,
+
+  input  logic [511:0]        bypass_data,
+  input  logic [95:0]         bypass_user,
+  input  logic                bypass_last,
+  output logic                bypass_pop,
+
+  output logic                mo_tvalid,
+  input  logic                mo_tready,
+  output logic [511:0]        mo_tdata,
+  output logic [63:0]         mo_tkeep,
+  output logic                mo_tlast,
+  output logic [95:0]         mo_tuser,
+  output logic [10:0]         mo_tag,
+  output logic                mo_recirculated,
+
+  output logic                accepted,
+  output logic [31:0]         packet_count
+);
+
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  function automatic logic [63:0] last_keep_of(input logic [11:0] length);
+    logic [5:0] tail;
+    tail = length[5:0];
+    if (length == 12'd0 || length > 12'd2048 || tail == 6'd0) begin
+      last_keep_of = '1;
+    end else begin
+      last_keep_of = (64'd1 << tail) - 64'd1;
+    end
+  endfunction
+
+  // ELBOW REGISTER
+  logic         elbow_valid;
+  logic         elbow_bypass;
+  logic [511:0] elbow_data;
+  logic         elbow_last;
+  logic [95:0]  elbow_user;
+  logic [10:0]  elbow_tag;
+  logic         elbow_recirculated;
+  logic         elbow_clock;
+  logic         elbow_data_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      elbow_valid <= 1'b0;
+    else
+      elbow_valid <= lane_valid;
+  end
+
+  hra_clock_gate u_elbow_gate (
+    .clk         (clk),
+    .enable      (lane_valid),
+    .test_enable (scan_en),
+    .gclk        (elbow_clock)
+  );
+
+  hra_clock_gate u_elbow_data_gate (
+    .clk         (clk),
+    .enable      (lane_valid & ~lane_bypass),
+    .test_enable (scan_en),
+    .gclk        (elbow_data_clock)
+  );
+
+  always_ff @(posedge elbow_clock) begin
+    elbow_bypass <= lane_bypass;
+    elbow_last <= lane_last;
+    elbow_user <= lane_user;
+    elbow_tag <= lane_tag;
+    elbow_recirculated <= lane_recirculated;
+  end
+
+  always_ff @(posedge elbow_data_clock) begin
+    elbow_data <= read_data[lane_bank];
+  end
+
+  // SOURCE MUX
+  logic         source_valid;
+  logic [511:0] source_data;
+  logic [95:0]  source_user;
+  logic         source_last;
+  logic [10:0]  source_tag;
+  logic         source_recirculated;
+
+  assign source_valid = elbow_valid;
+  assign bypass_pop = elbow_valid & elbow_bypass;
+  assign source_data = elbow_bypass ? bypass_data : elbow_data;
+  assign source_user = elbow_bypass ? bypass_user : elbow_user;
+  assign source_last = elbow_bypass ? bypass_last : elbow_last;
+  assign source_tag = elbow_bypass ? 11'd0 : elbow_tag;
+  assign source_recirculated = ~elbow_bypass & elbow_recirculated;
+
+  // SKID
+  // The egress register and the skid hold every segment in flight from the
+  // reader, so mo_tready only moves them and never reaches back.
+  localparam int SKID = DEPTH - 1;
+  localparam int POINTER_WIDTH = $clog2(SKID);
+
+  logic [511:0]             skid_data [SKID];
+  logic [95:0]              skid_user [SKID];
+  logic [SKID-1:0]          skid_last;
+  logic [10:0]              skid_tag [SKID];
+  logic [SKID-1:0]          skid_recirculated;
+  logic [POINTER_WIDTH-1:0] skid_write;
+  logic [POINTER_WIDTH-1:0] skid_read;
+  logic [COUNT_WIDTH-1:0]   skid_count;
+  logic                     output_valid;
+  logic                     output_free;
+  logic                     from_skid;
+  logic                     from_source;
+  logic                     skid_push;
+  logic [SKID-1:0]          skid_clock;
+
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    if (pointer == POINTER_WIDTH'(SKID - 1))
+      step = '0;
+    else
+      step = pointer + 1'b1;
+  endfunction
+
+  assign accepted = output_valid & mo_tready;
+  assign output_free = ~output_valid | mo_tready;
+  assign from_skid = output_free & (skid_count != '0);
+  assign from_source = output_free & (skid_count == '0) & source_valid;
+  assign skid_push = source_valid & ~from_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_write <= '0;
+      skid_read <= '0;
+      skid_count <= '0;
+    end else begin
+      if (skid_push)
+        skid_write <= step(skid_write);
+      if (from_skid)
+        skid_read <= step(skid_read);
+      skid_count <= skid_count + COUNT_WIDTH'(skid_push) - COUNT_WIDTH'(from_skid);
+    end
+  end
+
+  for (genvar i = 0; i < SKID; i++) begin : g_skid
+    logic [511:0] data;
+    logic [95:0]  user;
+    logic         last;
+    logic [10:0]  tag;
+    logic         recirculated;
+
+    hra_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_push & (skid_write == POINTER_WIDTH'(i))),
+      .test_enable (scan_en),
+      .gclk        (skid_clock[i])
+    );
+
+    always_ff @(posedge skid_clock[i]) begin
+      data <= source_data;
+      user <= source_user;
+      last <= source_last;
+      tag <= source_tag;
+      recirculated <= source_recirculated;
+    end
+
+    assign skid_data[i] = data;
+    assign skid_user[i] = user;
+    assign skid_last[i] = last;
+    assign skid_tag[i] = tag;
+    assign skid_recirculated[i] = recirculated;
+  end
+
+  // EGRESS REGISTER
+  // The skid head and the source each get their TKEEP ahead of the late select by mo_tready.
+  logic [511:0] head_data;
+  logic [95:0]  head_user;
+  logic         head_last;
+  logic [10:0]  head_tag;
+  logic         head_recirculated;
+  logic [63:0]  head_keep;
+  logic [63:0]  source_keep;
+  logic         output_clock;
+
+  always_comb begin
+    head_data = skid_data[0];
+    head_user = skid_user[0];
+    head_last = skid_last[0];
+    head_tag = skid_tag[0];
+    head_recirculated = skid_recirculated[0];
+    for (int i = 1; i < SKID; i++) begin
+      if (skid_read == POINTER_WIDTH'(i)) begin
+        head_data = skid_data[i];
+        head_user = skid_user[i];
+        head_last = skid_last[i];
+        head_tag = skid_tag[i];
+        head_recirculated = skid_recirculated[i];
+      end
+    end
+  end
+
+  assign head_keep = head_last ? last_keep_of(head_user[43:32]) : '1;
+  assign source_keep = source_last ? last_keep_of(source_user[43:32]) : '1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      output_valid <= 1'b0;
+    else if (output_free)
+      output_valid <= from_skid | from_source;
+  end
+
+  assign mo_tvalid = output_valid;
+
+  hra_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (from_skid | from_source),
+    .test_enable (scan_en),
+    .gclk        (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (from_skid) begin
+      mo_tdata <= head_data;
+      mo_tuser <= head_user;
+      mo_tlast <= head_last;
+      mo_tkeep <= head_keep;
+      mo_tag <= head_tag;
+      mo_recirculated <= head_recirculated;
+    end else begin
+      mo_tdata <= source_data;
+      mo_tuser <= source_user;
+      mo_tlast <= source_last;
+      mo_tkeep <= source_keep;
+      mo_tag <= source_tag;
+      mo_recirculated <= source_recirculated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear)
+      packet_count <= 32'd0;
+    else if (accepted & mo_tlast)
+      packet_count <= packet_count + 32'd1;
+  end
+
+  // CHECKS
+  skid_has_room: assert property (@(posedge clk) disable iff (!rst_n) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
+
+endmodule

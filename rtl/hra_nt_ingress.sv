@@ -1,0 +1,483 @@
+// New-traffic input, tracker query, bypass FIFO and the held stream.
+module hra_nt_ingress #(
+  parameter int BYPASS_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         counter_clear,
+  input  logic         traffic_enable,
+
+  input  logic         nt_tvalid,
+  output logic         nt_tready,
+  input  logic [511:0] nt_tdata,
+  input  logic [63:0]  nt_tkeep,
+  input  logic         nt_tlast,
+  input  logic [95:0]  nt_tuser,
+
+  // key register, read by the tracker and the placer
+  output logic         key_sop,
+  output logic [31:0]  key_hash,
+  output logic [5:0]   key_segments,
+  output logic [95:0]  key_user,
+  output logic         room,
+  input  logic         tracked,
+  input  logic         admit,
+  input  logic         overflow,
+  input  logic         hp_overflow,     // a hairpin SOP took an overflow entry
+  input  logic         hp_sop,          // hairpin SOP at its key register
+  input  logic [31:0]  hp_hash,
+
+  // admission conditions
+  input  logic [10:0]  free,
+  input  logic         placer_room,
+  input  logic [1:0]   placer_queue,
+  input  logic [7:0]   placer_slot,
+
+  // held stream
+  input  logic         held_ready,
+  output logic         held_load,
+  output logic         held_valid,
+  output logic [511:0] held_data,
+  output logic [1:0]   held_queue,
+  output logic [7:0]   held_slot,
+  output logic         held_last,
+  output logic         held_waiting,
+
+  // bypass FIFO, issue side and output side
+  input  logic         bypass_token,
+  input  logic         bypass_pop,
+  output logic         bypass_available,
+  output logic         bypass_ready0,
+  output logic [5:0]   bypass_segments0,
+  output logic         bypass_ready1,
+  output logic [5:0]   bypass_segments1,
+  output logic [511:0] bypass_data,
+  output logic [95:0]  bypass_user,
+  output logic         bypass_last,
+
+  output logic [31:0]  packet_count,
+  output logic [31:0]  held_count,
+  output logic [31:0]  overflow_count,
+  output logic [1:0]   error_flags      // length, framing
+);
+
+  localparam int POINTER_WIDTH = $clog2(BYPASS_DEPTH);
+  localparam logic [10:0] RESERVE = 11'd93;
+
+  function automatic logic [5:0] segments_of(input logic [11:0] length);
+    if (length == 12'd0 || length > 12'd2048) begin
+      segments_of = 6'd32;
+    end else begin
+      segments_of = 6'(length[11:6]) + 6'(length[5:0] != 6'd0);
+    end
+  endfunction
+
+  function automatic logic [63:0] last_keep_of(input logic [11:0] length);
+    logic [5:0] tail;
+    tail = length[5:0];
+    if (length == 12'd0 || length > 12'd2048 || tail == 6'd0) begin
+      last_keep_of = '1;
+    end else begin
+      last_keep_of = (64'd1 << tail) - 64'd1;
+    end
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    if (pointer == POINTER_WIDTH'(BYPASS_DEPTH - 1))
+      step = '0;
+    else
+      step = pointer + 1'b1;
+  endfunction
+
+  // INPUT FIFO
+  // Two entries at the pins. The ready is registered and looks only at the
+  // count after this cycle, so it never depends on a transfer in flight.
+  logic [1:0]   fifo_count;
+  logic         ready_q;
+  logic [511:0] first_data;
+  logic [63:0]  first_keep;
+  logic         first_last;
+  logic [95:0]  first_user;
+  logic [511:0] second_data;
+  logic [63:0]  second_keep;
+  logic         second_last;
+  logic [95:0]  second_user;
+  logic         fifo_push;
+  logic         fifo_pop;
+  logic [1:0]   fifo_remaining;
+  logic         first_from_second;
+  logic         first_from_pins;
+  logic         second_from_pins;
+  logic         first_clock;
+  logic         second_clock;
+
+  assign fifo_push = nt_tvalid & nt_tready;
+  assign fifo_remaining = fifo_count - 2'(fifo_pop);
+  assign first_from_second = fifo_pop & (fifo_count == 2'd2);
+  assign first_from_pins = fifo_push & (fifo_remaining == 2'd0);
+  assign second_from_pins = fifo_push & (fifo_remaining == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      fifo_count <= fifo_remaining + 2'(fifo_push);
+      ready_q <= traffic_enable & ((fifo_remaining + 2'(fifo_push)) < 2'd2);
+    end
+  end
+
+  assign nt_tready = ready_q;
+
+  hra_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_from_second | first_from_pins),
+    .test_enable (scan_en),
+    .gclk        (first_clock)
+  );
+
+  hra_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_from_pins),
+    .test_enable (scan_en),
+    .gclk        (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_data <= first_from_second ? second_data : nt_tdata;
+    first_keep <= first_from_second ? second_keep : nt_tkeep;
+    first_last <= first_from_second ? second_last : nt_tlast;
+    first_user <= first_from_second ? second_user : nt_tuser;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_data <= nt_tdata;
+    second_keep <= nt_tkeep;
+    second_last <= nt_tlast;
+    second_user <= nt_tuser;
+  end
+
+  // FRAMING
+  logic [4:0]  expected_index;
+  logic [5:0]  packet_segments;
+  logic [63:0] packet_last_keep;
+  logic [95:0] packet_user;
+  logic        head_first;
+  logic [11:0] head_length;
+  logic [5:0]  head_segments;
+  logic [63:0] head_last_keep;
+  logic        head_final;
+  logic [63:0] head_expected_keep;
+  logic [95:0] head_user;
+
+  assign head_first = (expected_index == 5'd0);
+  assign head_length = first_user[43:32];
+  assign head_segments = head_first ? segments_of(head_length) : packet_segments;
+  assign head_last_keep = head_first ? last_keep_of(head_length) : packet_last_keep;
+  assign head_final = (6'(expected_index) == head_segments - 6'd1);
+  assign head_expected_keep = head_final ? head_last_keep : '1;
+  assign head_user = head_first ? first_user : packet_user;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      expected_index <= 5'd0;
+    else if (fifo_pop)
+      expected_index <= head_final ? 5'd0 : expected_index + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop & head_first) begin
+      packet_segments <= head_segments;
+      packet_last_keep <= head_last_keep;
+      packet_user <= first_user;
+    end
+  end
+
+  // KEY REGISTER
+  logic         key_valid;
+  logic         key_first;
+  logic         key_last;
+  logic [511:0] key_data;
+  logic         advance;
+  logic         key_clock;
+
+  assign fifo_pop = (fifo_count != 2'd0) & (~key_valid | advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      key_valid <= 1'b0;
+    else if (fifo_pop)
+      key_valid <= 1'b1;
+    else if (advance)
+      key_valid <= 1'b0;
+  end
+
+  hra_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gclk        (key_clock)
+  );
+
+  always_ff @(posedge key_clock) begin
+    key_first <= head_first;
+    key_last <= head_final;
+    key_segments <= head_segments;
+    key_data <= first_data;
+    key_user <= head_user;
+  end
+
+  assign key_sop = key_valid & key_first;
+  assign key_hash = key_user[31:0];
+
+  // BYPASS FIFO STATE
+  logic [BYPASS_DEPTH-1:0]  entry_valid;
+  logic [511:0]             entry_data [BYPASS_DEPTH];
+  logic [95:0]              entry_user [BYPASS_DEPTH];
+  logic [BYPASS_DEPTH-1:0]  entry_first;
+  logic [BYPASS_DEPTH-1:0]  entry_last;
+  logic [5:0]               entry_segments [BYPASS_DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] issue_pointer;      // next segment to be issued by the reader
+  logic [POINTER_WIDTH:0]   entry_count;
+  logic [POINTER_WIDTH:0]   token_count;       // issued, not yet taken at the head
+  logic [POINTER_WIDTH:0]   unissued;
+  logic                     bypass_space;
+  logic                     flow_in_bypass;    // a packet of the key register's flow is in the FIFO
+  logic                     entry_write;
+  logic                     entry_keep;
+
+  assign bypass_space = (entry_count < (POINTER_WIDTH+1)'(BYPASS_DEPTH));
+  assign unissued = entry_count - token_count;
+
+  // The compare runs a cycle ahead, on the packet about to enter the key
+  // register, and counts a segment being written now. A packet that leaves
+  // meanwhile only delays the SOP by a cycle.
+  logic [31:0] compare_hash;
+  logic        flow_found;
+
+  assign compare_hash = fifo_pop ? head_user[31:0] : key_hash;
+
+  always_comb begin
+    flow_found = entry_write & (key_hash == compare_hash);
+    for (int i = 0; i < BYPASS_DEPTH; i++) begin
+      flow_found = flow_found | (entry_valid[i] & (entry_user[i][31:0] == compare_hash));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flow_in_bypass <= 1'b0;
+    else
+      flow_in_bypass <= flow_found;
+  end
+
+  // ADMISSION AND ROUTING
+  // A SOP moves on only when both of its possible routes have room, so the
+  // tracker's late hit selects the route and never gates a wide register.
+  logic mode_held;               // route of the packet at the key register
+  logic [1:0] packet_queue;
+  logic [7:0] packet_slot;
+  logic free_room;
+  logic sop_room;
+  logic route_held;
+
+  assign free_room = (free >= RESERVE + 11'(key_segments));
+  assign sop_room = free_room & placer_room & ~flow_in_bypass & held_ready & bypass_space;
+  assign room = key_sop & sop_room;
+
+  // SAME-FLOW BYPASS
+  // An untracked SOP whose flow still has a packet in the bypass FIFO follows
+  // it one cycle later. The tracker found the flow untracked in that cycle, and
+  // only a hairpin SOP of the same bucket could have changed that since.
+  logic key_waited;
+  logic untracked_before;
+  logic hp_bucket_before;
+  logic hp_bucket_now;
+  logic follow_bypass;
+
+  assign hp_bucket_now = hp_sop & (hp_hash[1:0] == key_hash[1:0]);
+  assign follow_bypass = key_sop & flow_in_bypass & key_waited & untracked_before & ~hp_bucket_before & ~hp_bucket_now & bypass_space;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_waited <= 1'b0;
+      untracked_before <= 1'b0;
+      hp_bucket_before <= 1'b0;
+    end else begin
+      key_waited <= key_sop & ~advance;
+      untracked_before <= ~tracked;
+      hp_bucket_before <= hp_bucket_now;
+    end
+  end
+
+  always_comb begin
+    if (!key_valid)
+      advance = 1'b0;
+    else if (key_first)
+      advance = sop_room | follow_bypass;
+    else if (mode_held)
+      advance = held_ready;
+    else
+      advance = bypass_space;
+  end
+
+  assign route_held = key_first ? tracked : mode_held;
+
+  always_ff @(posedge clk) begin
+    if (advance & key_first) begin
+      mode_held <= tracked;
+      packet_queue <= placer_queue;
+      packet_slot <= placer_slot + 8'd1;
+    end else if (advance & mode_held) begin
+      packet_slot <= packet_slot + 8'd1;
+    end
+  end
+
+  assign held_load = key_first ? sop_room : (advance & mode_held);
+  assign held_valid = route_held;
+  assign held_data = key_data;
+  assign held_queue = key_first ? placer_queue : packet_queue;
+  assign held_slot = key_first ? placer_slot : packet_slot;
+  assign held_last = key_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_waiting <= 1'b0;
+    else
+      held_waiting <= key_sop & tracked & ~sop_room;
+  end
+
+  // BYPASS FIFO
+  // The entry is written on every SOP that moves on and kept only when the
+  // tracker sends the packet this way.
+  logic [BYPASS_DEPTH-1:0] entry_clock;
+
+  assign entry_write = advance & (key_first | ~mode_held);
+  assign entry_keep = advance & ~route_held;
+
+  for (genvar i = 0; i < BYPASS_DEPTH; i++) begin : g_entry
+    hra_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write & (write_pointer == POINTER_WIDTH'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[i])
+    );
+
+    logic [511:0] data;
+    logic [95:0]  user;
+    logic         first;
+    logic         last;
+    logic [5:0]   segments;
+
+    always_ff @(posedge entry_clock[i]) begin
+      data <= key_data;
+      user <= key_user;
+      first <= key_first;
+      last <= key_last;
+      segments <= key_segments;
+    end
+
+    assign entry_data[i] = data;
+    assign entry_user[i] = user;
+    assign entry_first[i] = first;
+    assign entry_last[i] = last;
+    assign entry_segments[i] = segments;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      issue_pointer <= '0;
+      entry_count <= '0;
+      token_count <= '0;
+    end else begin
+      for (int i = 0; i < BYPASS_DEPTH; i++) begin
+        if (entry_keep && write_pointer == POINTER_WIDTH'(i))
+          entry_valid[i] <= 1'b1;
+        else if (bypass_pop && read_pointer == POINTER_WIDTH'(i))
+          entry_valid[i] <= 1'b0;
+      end
+      if (entry_keep)
+        write_pointer <= step(write_pointer);
+      if (bypass_pop)
+        read_pointer <= step(read_pointer);
+      if (bypass_token)
+        issue_pointer <= step(issue_pointer);
+      entry_count <= entry_count + (POINTER_WIDTH+1)'(entry_keep) - (POINTER_WIDTH+1)'(bypass_pop);
+      token_count <= token_count + (POINTER_WIDTH+1)'(bypass_token) - (POINTER_WIDTH+1)'(bypass_pop);
+    end
+  end
+
+  // ISSUE SIDE
+  logic [POINTER_WIDTH-1:0] issue_next;
+  logic                     issue_first;
+  logic                     next_first;
+
+  assign issue_next = step(issue_pointer);
+
+  always_comb begin
+    issue_first = 1'b0;
+    next_first = 1'b0;
+    bypass_segments0 = 6'd0;
+    bypass_segments1 = 6'd0;
+    bypass_data = '0;
+    bypass_user = '0;
+    bypass_last = 1'b0;
+    for (int i = 0; i < BYPASS_DEPTH; i++) begin
+      if (issue_pointer == POINTER_WIDTH'(i)) begin
+        issue_first = entry_first[i];
+        bypass_segments0 = entry_segments[i];
+      end
+      if (issue_next == POINTER_WIDTH'(i)) begin
+        next_first = entry_first[i];
+        bypass_segments1 = entry_segments[i];
+      end
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        bypass_data = entry_data[i];
+        bypass_user = entry_user[i];
+        bypass_last = entry_last[i];
+      end
+    end
+  end
+
+  assign bypass_available = (unissued != '0);
+  assign bypass_ready0 = (unissued != '0) & issue_first;
+  assign bypass_ready1 = (unissued > (POINTER_WIDTH+1)'(1)) & next_first;
+
+  // ERRORS AND COUNTERS
+  logic length_error;
+  logic framing_error;
+
+  assign length_error = fifo_pop & head_first & (head_length == 12'd0 || head_length > 12'd2048);
+  assign framing_error = fifo_pop & ((first_last != head_final) | (first_keep != head_expected_keep));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear) begin
+      error_flags <= 2'b00;
+      packet_count <= 32'd0;
+      held_count <= 32'd0;
+      overflow_count <= 32'd0;
+    end else begin
+      error_flags <= error_flags | {framing_error, length_error};
+      if (fifo_pop & head_first)
+        packet_count <= packet_count + 32'd1;
+      if (admit)
+        held_count <= held_count + 32'd1;
+      if (admit & overflow & hp_overflow)
+        overflow_count <= overflow_count + 32'd2;
+      else if ((admit & overflow) | hp_overflow)
+        overflow_count <= overflow_count + 32'd1;
+    end
+  end
+
+  // CHECKS
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) bypass_pop |-> entry_count != '0);
+  follower_untracked: assert property (@(posedge clk) disable iff (!rst_n) follow_bypass |-> !tracked);
+  no_token_past_fill: assert property (@(posedge clk) disable iff (!rst_n) bypass_token |-> unissued != '0);
+
+endmodule

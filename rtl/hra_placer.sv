@@ -1,0 +1,190 @@
+// Queue choice and place assignment for each tracked SOP, in tracker order.
+module hra_placer #(
+  parameter int INDEX_WIDTH = 8,
+  parameter int DESC_WIDTH = 116 + INDEX_WIDTH
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   clear,
+
+  input  logic                   hp_sop,
+  input  logic [5:0]             hp_segments,
+  input  logic [95:0]            hp_user,
+  input  logic [10:0]            hp_tag,
+  input  logic [INDEX_WIDTH-1:0] hp_index,
+  output logic [1:0]             hp_queue,
+  output logic [7:0]             hp_slot,
+
+  input  logic                   held_sop,        // new-traffic SOP at the key register
+  input  logic [5:0]             held_segments,
+  input  logic                   held_admit,
+  input  logic [95:0]            held_user,
+  input  logic [10:0]            held_tag,
+  input  logic [INDEX_WIDTH-1:0] held_index,
+  output logic [1:0]             held_queue,
+  output logic [7:0]             held_slot,
+  output logic                   held_room,
+
+  input  logic                   free_valid,      // one slot read out
+  input  logic [1:0]             free_queue,
+
+  output logic                   hp_desc_valid,
+  output logic [1:0]             hp_desc_queue,
+  output logic [DESC_WIDTH-1:0]  hp_desc,
+  output logic                   held_desc_valid,
+  output logic [1:0]             held_desc_queue,
+  output logic [DESC_WIDTH-1:0]  held_desc
+);
+
+  // QUEUE STATE
+  logic [3:0][7:0] tail;          // next slot to assign
+  logic [3:0][8:0] room;          // slots not assigned
+
+  // QUEUE CHOICE
+  // The hairpin takes the queue with most room, the held packet the next best
+  // while a hairpin SOP is placed in the same cycle. Ties go to the lower queue.
+  logic [3:0][3:0] beats;
+  logic [3:0]      best;
+  logic [3:0]      second;
+  logic [1:0]      best_queue;
+  logic [1:0]      second_queue;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (i < j)
+          beats[i][j] = (room[i] >= room[j]);
+        else
+          beats[i][j] = (room[i] > room[j]);
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      best[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j != i)
+          best[i] = best[i] & beats[i][j];
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      second[i] = ~best[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i)
+          second[i] = second[i] & (beats[i][j] | best[j]);
+      end
+    end
+
+    best_queue = 2'd0;
+    second_queue = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (best[i])
+        best_queue = 2'(i);
+      if (second[i])
+        second_queue = 2'(i);
+    end
+  end
+
+  logic [3:0] held_choice;
+  logic [3:0] held_fits;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      held_fits[q] = (room[q] >= 9'(held_segments));
+    end
+  end
+
+  assign held_choice = hp_sop ? second : best;
+  assign hp_queue = best_queue;
+  assign hp_slot = tail[best_queue];
+  assign held_queue = hp_sop ? second_queue : best_queue;
+  assign held_slot = tail[held_queue];
+  assign held_room = |(held_choice & held_fits);
+
+  // STATE UPDATE
+  // Both outcomes of the held admission are ready before it arrives from the tracker.
+  logic [3:0]      hp_here;
+  logic [3:0]      held_here;
+  logic [3:0][7:0] tail_plain;
+  logic [3:0][7:0] tail_held;
+  logic [3:0][8:0] room_plain;
+  logic [3:0][8:0] room_held;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      hp_here[q] = hp_sop & (hp_queue == 2'(q));
+      held_here[q] = held_admit & held_choice[q];
+      tail_plain[q] = tail[q] + (hp_here[q] ? 8'(hp_segments) : 8'd0);
+      tail_held[q] = tail[q] + 8'(held_segments);
+      room_plain[q] = room[q] - (hp_here[q] ? 9'(hp_segments) : 9'd0) + 9'(free_valid && free_queue == 2'(q));
+      room_held[q] = room[q] - 9'(held_segments) + 9'(free_valid && free_queue == 2'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      for (int q = 0; q < 4; q++) begin
+        tail[q] <= 8'd0;
+        room[q] <= 9'd256;
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        tail[q] <= held_here[q] ? tail_held[q] : tail_plain[q];
+        room[q] <= held_here[q] ? room_held[q] : room_plain[q];
+      end
+    end
+  end
+
+  // DESCRIPTOR WRITES
+  // A hairpin leaves with realm 0 and both deltas 0.
+  logic [95:0] hp_user_out;
+  logic        hp_desc_clock;
+  logic        held_desc_clock;
+
+  always_comb begin
+    hp_user_out = hp_user;
+    hp_user_out[46:44] = 3'd0;
+    hp_user_out[95:64] = 32'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      hp_desc_valid <= 1'b0;
+      held_desc_valid <= 1'b0;
+    end else begin
+      hp_desc_valid <= hp_sop;
+      held_desc_valid <= held_admit;
+    end
+  end
+
+  hra_clock_gate u_hp_desc_gate (
+    .clk         (clk),
+    .enable      (hp_sop),
+    .test_enable (scan_en),
+    .gclk        (hp_desc_clock)
+  );
+
+  hra_clock_gate u_held_desc_gate (
+    .clk         (clk),
+    .enable      (held_sop),
+    .test_enable (scan_en),
+    .gclk        (held_desc_clock)
+  );
+
+  always_ff @(posedge hp_desc_clock) begin
+    hp_desc_queue <= hp_queue;
+    hp_desc <= {hp_index, 1'b1, tail[hp_queue], hp_tag, hp_user_out};
+  end
+
+  always_ff @(posedge held_desc_clock) begin
+    held_desc_queue <= held_queue;
+    held_desc <= {held_index, 1'b0, tail[held_queue], held_tag, held_user};
+  end
+
+  // CHECKS
+  hairpin_has_room: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> room[hp_queue] >= 9'(hp_segments));
+  held_has_room: assert property (@(posedge clk) disable iff (!rst_n) held_admit |-> room[held_queue] >= 9'(held_segments));
+  queues_differ: assert property (@(posedge clk) disable iff (!rst_n) hp_sop && held_admit |-> hp_queue != held_queue);
+
+endmodule
