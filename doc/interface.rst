@@ -219,7 +219,9 @@ back to ``hp_`` (an integration setting), and ``LIMIT`` is ``CREDIT_LIMIT``.
 3. A packet of ``L`` segments from the bypass FIFO starts on ``mo_`` only while
    ``promised`` >= ``D`` + ``L``.
 4. A held packet reserves its whole length when it is admitted, and is
-   admitted only while ``free`` >= ``R`` + ``L``. Admission, tag, count and
+   admitted only while ``free`` >= ``R`` + ``L``. Below ``D`` + 32, where
+   the credit goes first, it needs ``free`` >= ``R`` + ``L`` + 1, so that it
+   never takes the place of that cycle's credit. Admission, tag, count and
    placement are one step: a held packet that is not admitted changes no state,
    and hairpins pass it.
 5. The settings in use are clamped: ``D`` to 32 .. 867, then ``LIMIT`` to
@@ -246,8 +248,14 @@ new-traffic packet whose flow has tracked packets in the block) or untracked
 (new traffic of any other flow, sent through the bypass FIFO).
 
 - Tracked packets of one flow leave on ``mo_`` in the order in which their
-  SOPs passed the tracker stage. The tracker stage sees SOPs in the order of
-  their SOP cycles at the pins. In one cycle the hairpin goes first.
+  SOPs passed the tracker stage. In one cycle the hairpin goes first.
+- A hairpin reaches the tracker stage two cycles after its SOP is sampled.
+  A new-traffic SOP does so two cycles after it is taken at ``nt_`` unless it
+  waits there, behind a packet that is held back or for room of its own, and
+  hairpins of its flow that arrive meanwhile pass it. A new-traffic packet
+  therefore never overtakes a hairpin of its flow that was sampled before
+  it was taken, and the order between a hairpin and a waiting new-traffic
+  packet of one flow is otherwise free.
 - A tracked packet carries its flow's tag on ``mo_tag``. Tags of one flow count
   up by one per packet from 0, modulo 2048, and restart at 0 once the flow
   has no tracked packet in the block.
@@ -476,7 +484,9 @@ while its traffic is disabled.
 Traffic enable
 --------------
 
-With traffic disabled, ``nt_tready`` is 0. Hairpins in flight are still
+With traffic disabled, ``nt_`` takes no new packet: a packet whose first
+segment was taken before is taken whole, and ``nt_tready`` is 0 from its end
+on. Hairpins in flight are still
 accepted, and every packet in the queues and the bypass FIFO still leaves on
 ``mo_``. Credits are returned by rule 2 once traffic has been enabled since
 the last core reset, whether it is enabled now or not, so that a bypass packet
