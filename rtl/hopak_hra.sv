@@ -85,6 +85,7 @@ module hopak_hra #(
   logic [10:0]          promised;
   logic [10:0]          reserved;
   logic [10:0]          free;
+  logic                 credits_first;
   logic                 traffic_active;
   logic                 traffic_seen;
   logic [2:0]           hp_errors;
@@ -301,7 +302,9 @@ module hopak_hra #(
   logic [95:0]  bypass_user;
   logic         bypass_last;
 
-  hra_nt_ingress u_nt_ingress (
+  hra_nt_ingress #(
+    .INDEX_WIDTH (INDEX_WIDTH)
+  ) u_nt_ingress (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -321,10 +324,14 @@ module hopak_hra #(
     .tracked          (nt_tracked),
     .admit            (nt_admit),
     .overflow         (nt_overflow),
+    .index            (nt_index),
+    .release_valid    (release_valid),
+    .release_index    (release_index),
     .hp_overflow      (hp_overflow),
     .hp_sop           (hp_place),
     .hp_hash          (hp_key_hash),
     .free             (free),
+    .credits_first    (credits_first),
     .placer_room      (held_room),
     .placer_queue     (held_queue),
     .placer_slot      (held_slot),
@@ -587,6 +594,7 @@ module hopak_hra #(
   logic [10:0] lane_tag;
   logic        lane_recirculated;
   logic        accepted;
+  logic        leave;
 
   hra_arbiter #(
     .INDEX_WIDTH (INDEX_WIDTH),
@@ -630,6 +638,7 @@ module hopak_hra #(
     .lane_tag          (lane_tag),
     .lane_recirculated (lane_recirculated),
     .accepted          (accepted),
+    .leave             (leave),
     .hp_sop            (hp_sop_valid),
     .hp_segments       (hp_sop_segments),
     .held_admit        (nt_admit),
@@ -640,6 +649,7 @@ module hopak_hra #(
     .promised          (promised),
     .reserved          (reserved),
     .free_now          (free),
+    .credits_first     (credits_first),
     .traffic_active    (traffic_active),
     .traffic_seen      (traffic_seen),
     .credit_count      (core_counters[5])
@@ -672,6 +682,7 @@ module hopak_hra #(
     .mo_tag            (mo_tag),
     .mo_recirculated   (mo_recirculated),
     .accepted          (accepted),
+    .leave             (leave),
     .packet_count      (core_counters[2])
   );
 

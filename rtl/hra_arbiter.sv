@@ -2,7 +2,8 @@
 module hra_arbiter #(
   parameter int INDEX_WIDTH = 8,
   parameter int DESC_WIDTH = 116 + INDEX_WIDTH,
-  parameter int EGRESS_DEPTH = 6
+  parameter int EGRESS_DEPTH = 6,
+  parameter int FLIGHT_DEPTH = 8
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -52,6 +53,7 @@ module hra_arbiter #(
   output logic [10:0]                       lane_tag,
   output logic                              lane_recirculated,
   input  logic                              accepted,       // segment taken on mo_
+  input  logic                              leave,          // last segment of a queued packet taken on mo_
 
   // credits
   input  logic                              hp_sop,
@@ -64,6 +66,7 @@ module hra_arbiter #(
   output logic [10:0]                       promised,
   output logic [10:0]                       reserved,
   output logic [10:0]                       free_now,
+  output logic                              credits_first,  // a held admission leaves room for a credit
   output logic                              traffic_active,
   output logic                              traffic_seen,
   output logic [31:0]                       credit_count
@@ -120,19 +123,67 @@ module hra_arbiter #(
   assign final_segment = (remaining == 6'd1);
   assign need = ~active | (issue & final_segment);
 
+  // PACKETS IN FLIGHT
+  // A chosen packet stays counted in the tracker until its last segment has
+  // left on mo_. The ring holds the tracker index of every queued packet
+  // from its choice until the tracker takes its release.
+  localparam int FLIGHT_WIDTH = $clog2(FLIGHT_DEPTH);
+
+  logic [INDEX_WIDTH-1:0]  flight_index [FLIGHT_DEPTH];
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [FLIGHT_WIDTH-1:0] flight_write;
+  logic [FLIGHT_WIDTH-1:0] flight_read;
+  logic [3:0]              queue_grant;
+  logic                    pick_queue;
+  logic [1:0]              granted_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      flight_valid <= '0;
+      flight_write <= '0;
+      flight_read <= '0;
+      release_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+        if (pick_queue && flight_write == FLIGHT_WIDTH'(i))
+          flight_valid[i] <= 1'b1;
+        else if (release_valid && flight_read == FLIGHT_WIDTH'(i))
+          flight_valid[i] <= 1'b0;
+      end
+      if (pick_queue)
+        flight_write <= flight_write + 1'b1;
+      if (release_valid)
+        flight_read <= flight_read + 1'b1;
+      release_valid <= leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+      if (pick_queue && flight_write == FLIGHT_WIDTH'(i))
+        flight_index[i] <= head_index[granted_queue];
+    end
+  end
+
+  assign release_index = flight_index[flight_read];
+
   // HEAD ELIGIBILITY
-  // A head may leave when its tag equals its flow's next tag out. The
-  // registered flag already counts the release of the packet chosen at the
-  // last edge and the one being chosen now, which the tracker has not seen yet.
-  logic [3:0]       eligible;
-  logic [3:0]       settled;
-  logic [3:0]       candidate;
-  logic [3:0]       queue_grant;
-  logic [3:0][3:0]  same_flow;
-  logic [3:0]       hit_last;
-  logic [3:0]       hit_now;
-  logic [3:0]       stay_eligible;
-  logic [3:0]       next_follows;
+  // A head may leave when its tag equals its flow's next tag out plus the
+  // packets of its flow in flight. The registered flag also counts the packet
+  // being chosen now. The in-flight count is taken off the head's tag, so
+  // that the late tag read meets only the compare.
+  localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
+
+  logic [3:0]                  eligible;
+  logic [3:0]                  settled;
+  logic [3:0]                  candidate;
+  logic [3:0][3:0]             same_flow;
+  logic [3:0][COUNT_WIDTH-1:0] in_flight;
+  logic [3:0][10:0]            tag_less_flight;
+  logic [3:0][10:0]            tag_less_one_more;
+  logic [3:0]                  hit_now;
+  logic [3:0]                  stay_eligible;
+  logic [3:0]                  next_follows;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -142,14 +193,17 @@ module hra_arbiter #(
     end
 
     for (int q = 0; q < 4; q++) begin
-      hit_last[q] = release_valid & (release_index == head_index[q]);
+      in_flight[q] = '0;
+      for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+        in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_index[q]);
+      end
+      tag_less_flight[q] = head_tag[q] - 11'(in_flight[q]);
+      tag_less_one_more[q] = tag_less_flight[q] - 11'd1;
       hit_now[q] = |(queue_grant & same_flow[q]);
-      if (hit_last[q] & hit_now[q])
-        stay_eligible[q] = (head_tag[q] == head_tag_out[q] + 11'd2);
-      else if (hit_last[q] | hit_now[q])
-        stay_eligible[q] = (head_tag[q] == head_tag_out[q] + 11'd1);
+      if (hit_now[q])
+        stay_eligible[q] = (tag_less_one_more[q] == head_tag_out[q]);
       else
-        stay_eligible[q] = (head_tag[q] == head_tag_out[q]);
+        stay_eligible[q] = (tag_less_flight[q] == head_tag_out[q]);
       next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
@@ -188,8 +242,6 @@ module hra_arbiter #(
   logic       last_was_queue;
   logic [1:0] last_queue;
   logic       pick_bypass;
-  logic       pick_queue;
-  logic [1:0] granted_queue;
   logic       grant;
 
   assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue);
@@ -213,19 +265,12 @@ module hra_arbiter #(
     if (!rst_n || clear) begin
       last_was_queue <= 1'b0;
       last_queue <= 2'd3;
-      release_valid <= 1'b0;
     end else begin
       if (grant)
         last_was_queue <= pick_queue;
       if (pick_queue)
         last_queue <= granted_queue;
-      release_valid <= pick_queue;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_queue)
-      release_index <= head_index[granted_queue];
   end
 
   // READER
@@ -369,14 +414,18 @@ module hra_arbiter #(
 
   // CREDITS
   // A held admission reaches free and reserved a cycle late, because it comes
-  // late from the tracker, and free_now accounts for it in the meantime. When
-  // a new-traffic SOP with room waits at the key register and free = R + L,
-  // no credit is returned, so that an admission cannot take free below R.
+  // late from the tracker, and free_now accounts for it in the meantime.
+  // Below D + 32 the credit goes first, so a held packet is admitted only with
+  // one segment more than it needs, which is left for this cycle's credit. The
+  // margin does not wait for the credit decision, to keep the admission path
+  // short. From D + 32 up the held packet goes first, and no credit is
+  // returned while it waits or while its admission now would take free below R.
   logic               read_segment;
   logic [10:0]        hp_amount;
   logic [10:0]        pending_amount;
   logic [10:0]        depth_margin;
-  logic               held_first;
+  logic               credit_open;
+  logic               held_priority;
   logic               tight;
   logic               credit;
   logic [10:0]        promised_next;
@@ -385,9 +434,11 @@ module hra_arbiter #(
   assign hp_amount = hp_sop ? 11'(hp_segments) : 11'd0;
   assign free_now = free - pending_amount;
   assign depth_margin = 11'(depth) + 11'd32;
-  assign held_first = held_waiting & (promised >= depth_margin);
+  assign credit_open = traffic_seen & ~bist_busy & settled_after_reset & (promised < 11'(limit)) & (free_now > RESERVE);
+  assign held_priority = (promised >= depth_margin);
+  assign credits_first = ~held_priority;
   assign tight = (free_now <= RESERVE + 11'(held_segments));
-  assign credit = traffic_active & settled_after_reset & (promised < 11'(limit)) & (free_now > RESERVE) & ~held_first & ~(held_offer & tight);
+  assign credit = credit_open & ~(held_priority & (held_waiting | (held_offer & tight)));
   assign promised_next = promised - hp_amount + 11'(credit);
 
   always_ff @(posedge clk) begin
@@ -418,6 +469,8 @@ module hra_arbiter #(
   // CHECKS
   free_not_negative: assert property (@(posedge clk) disable iff (!rst_n) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
   free_keeps_reserve: assert property (@(posedge clk) disable iff (!rst_n) free_now >= RESERVE);
+  flight_has_room: assert property (@(posedge clk) disable iff (!rst_n) pick_queue |-> !flight_valid[flight_write]);
+  release_in_flight: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> flight_valid[flight_read]);
   credit_below_limit: assert property (@(posedge clk) disable iff (!rst_n) credit |-> promised < 11'(limit));
   hairpin_was_promised: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> promised >= 11'(hp_segments));
   reads_follow_reservations: assert property (@(posedge clk) disable iff (!rst_n) read_segment |-> reserved != 11'd0);

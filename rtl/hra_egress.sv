@@ -31,6 +31,7 @@ module hra_egress #(
   output logic                mo_recirculated,
 
   output logic                accepted,
+  output logic                leave,          // last segment of a queued packet taken
   output logic [31:0]         packet_count
 );
 
@@ -117,6 +118,7 @@ module hra_egress #(
   logic [SKID-1:0]          skid_last;
   logic [10:0]              skid_tag [SKID];
   logic [SKID-1:0]          skid_recirculated;
+  logic [SKID-1:0]          skid_queued;
   logic [POINTER_WIDTH-1:0] skid_write;
   logic [POINTER_WIDTH-1:0] skid_read;
   logic [COUNT_WIDTH-1:0]   skid_count;
@@ -160,6 +162,7 @@ module hra_egress #(
     logic         last;
     logic [10:0]  tag;
     logic         recirculated;
+    logic         queued;
 
     hra_clock_gate u_skid_gate (
       .clk         (clk),
@@ -174,6 +177,7 @@ module hra_egress #(
       last <= source_last;
       tag <= source_tag;
       recirculated <= source_recirculated;
+      queued <= ~elbow_bypass;
     end
 
     assign skid_data[i] = data;
@@ -181,6 +185,7 @@ module hra_egress #(
     assign skid_last[i] = last;
     assign skid_tag[i] = tag;
     assign skid_recirculated[i] = recirculated;
+    assign skid_queued[i] = queued;
   end
 
   // EGRESS REGISTER
@@ -190,6 +195,8 @@ module hra_egress #(
   logic         head_last;
   logic [10:0]  head_tag;
   logic         head_recirculated;
+  logic         head_queued;
+  logic         output_queued;
   logic [63:0]  head_keep;
   logic [63:0]  source_keep;
   logic         output_clock;
@@ -200,6 +207,7 @@ module hra_egress #(
     head_last = skid_last[0];
     head_tag = skid_tag[0];
     head_recirculated = skid_recirculated[0];
+    head_queued = skid_queued[0];
     for (int i = 1; i < SKID; i++) begin
       if (skid_read == POINTER_WIDTH'(i)) begin
         head_data = skid_data[i];
@@ -207,6 +215,7 @@ module hra_egress #(
         head_last = skid_last[i];
         head_tag = skid_tag[i];
         head_recirculated = skid_recirculated[i];
+        head_queued = skid_queued[i];
       end
     end
   end
@@ -230,14 +239,17 @@ module hra_egress #(
     .gclk        (output_clock)
   );
 
+  // The data select looks only at the skid count, so mo_tready reaches the
+  // clock gate enable alone and not the select of every output bit.
   always_ff @(posedge output_clock) begin
-    if (from_skid) begin
+    if (skid_count != '0) begin
       mo_tdata <= head_data;
       mo_tuser <= head_user;
       mo_tlast <= head_last;
       mo_tkeep <= head_keep;
       mo_tag <= head_tag;
       mo_recirculated <= head_recirculated;
+      output_queued <= head_queued;
     end else begin
       mo_tdata <= source_data;
       mo_tuser <= source_user;
@@ -245,8 +257,11 @@ module hra_egress #(
       mo_tkeep <= source_keep;
       mo_tag <= source_tag;
       mo_recirculated <= source_recirculated;
+      output_queued <= ~elbow_bypass;
     end
   end
+
+  assign leave = accepted & mo_tlast & output_queued;
 
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear)

@@ -1,6 +1,7 @@
 // New-traffic input, tracker query, bypass FIFO and the held stream.
 module hra_nt_ingress #(
-  parameter int BYPASS_DEPTH = 8
+  parameter int BYPASS_DEPTH = 8,
+  parameter int INDEX_WIDTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,12 +25,16 @@ module hra_nt_ingress #(
   input  logic         tracked,
   input  logic         admit,
   input  logic         overflow,
+  input  logic [INDEX_WIDTH-1:0] index,
+  input  logic         release_valid,   // a packet of release_index leaves the tracker now
+  input  logic [INDEX_WIDTH-1:0] release_index,
   input  logic         hp_overflow,     // a hairpin SOP took an overflow entry
   input  logic         hp_sop,          // hairpin SOP at its key register
   input  logic [31:0]  hp_hash,
 
   // admission conditions
   input  logic [10:0]  free,
+  input  logic         credits_first,   // leave one segment for a credit in this cycle
   input  logic         placer_room,
   input  logic [1:0]   placer_queue,
   input  logic [7:0]   placer_slot,
@@ -197,6 +202,8 @@ module hra_nt_ingress #(
   // KEY REGISTER
   logic         key_valid;
   logic         key_first;
+  logic         admitted;       // SOP admitted while the bypass FIFO was full, not yet moved on
+  logic         fresh;          // SOP still to be routed
   logic         key_last;
   logic [511:0] key_data;
   logic         advance;
@@ -228,7 +235,8 @@ module hra_nt_ingress #(
     key_user <= head_user;
   end
 
-  assign key_sop = key_valid & key_first;
+  assign fresh = key_first & ~admitted;
+  assign key_sop = key_valid & fresh;
   assign key_hash = key_user[31:0];
 
   // BYPASS FIFO STATE
@@ -253,17 +261,18 @@ module hra_nt_ingress #(
   assign unissued = entry_count - token_count;
 
   // The compare runs a cycle ahead, on the packet about to enter the key
-  // register, and counts a segment being written now. A packet that leaves
-  // meanwhile only delays the SOP by a cycle.
+  // register, and counts a SOP being written now. Only SOP entries count,
+  // because a packet whose SOP has left the FIFO goes out whole ahead of any
+  // later packet. A packet that leaves meanwhile only delays the SOP by a cycle.
   logic [31:0] compare_hash;
   logic        flow_found;
 
   assign compare_hash = fifo_pop ? head_user[31:0] : key_hash;
 
   always_comb begin
-    flow_found = entry_write & (key_hash == compare_hash);
+    flow_found = entry_write & key_first & (key_hash == compare_hash);
     for (int i = 0; i < BYPASS_DEPTH; i++) begin
-      flow_found = flow_found | (entry_valid[i] & (entry_user[i][31:0] == compare_hash));
+      flow_found = flow_found | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == compare_hash));
     end
   end
 
@@ -275,87 +284,110 @@ module hra_nt_ingress #(
   end
 
   // ADMISSION AND ROUTING
-  // A SOP moves on only when both of its possible routes have room, so the
-  // tracker's late hit selects the route and never gates a wide register.
+  // In its first cycle at the key register a SOP moves on only when both of
+  // its possible routes have room, so the tracker's late answer selects the
+  // route and never gates a wide register. A SOP that has room on the held
+  // route is offered to the tracker even so, and when admitted it follows
+  // into the held stream a cycle later. A SOP that waits reuses the answer of
+  // the cycle before, which still holds unless a hairpin SOP of its bucket or
+  // a release of its entry came in between, and then waits only for the room
+  // of its own route.
   logic mode_held;               // route of the packet at the key register
   logic [1:0] packet_queue;
   logic [7:0] packet_slot;
   logic free_room;
-  logic sop_room;
+  logic held_room;
+  logic both_room;
   logic route_held;
-
-  assign free_room = (free >= RESERVE + 11'(key_segments));
-  assign sop_room = free_room & placer_room & ~flow_in_bypass & held_ready & bypass_space;
-  assign room = key_sop & sop_room;
-
-  // SAME-FLOW BYPASS
-  // An untracked SOP whose flow still has a packet in the bypass FIFO follows
-  // it one cycle later. The tracker found the flow untracked in that cycle, and
-  // only a hairpin SOP of the same bucket could have changed that since.
   logic key_waited;
-  logic untracked_before;
+  logic tracked_before;
   logic hp_bucket_before;
   logic hp_bucket_now;
-  logic follow_bypass;
+  logic released_before;
+  logic route_known;
+  logic known_held;
+  logic known_bypass;
+  logic sop_advance;
+
+  assign free_room = (free >= RESERVE + 11'(key_segments) + 11'(credits_first));
+  assign held_room = free_room & placer_room & ~flow_in_bypass & held_ready;
+  assign both_room = held_room & bypass_space;
 
   assign hp_bucket_now = hp_sop & (hp_hash[1:0] == key_hash[1:0]);
-  assign follow_bypass = key_sop & flow_in_bypass & key_waited & untracked_before & ~hp_bucket_before & ~hp_bucket_now & bypass_space;
+  assign route_known = key_waited & (tracked_before ? ~released_before : (~hp_bucket_before & ~hp_bucket_now));
+  assign known_held = route_known & tracked_before;
+  assign known_bypass = route_known & ~tracked_before;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_waited <= 1'b0;
-      untracked_before <= 1'b0;
+      admitted <= 1'b0;
+      tracked_before <= 1'b0;
       hp_bucket_before <= 1'b0;
+      released_before <= 1'b0;
     end else begin
       key_waited <= key_sop & ~advance;
-      untracked_before <= ~tracked;
+      admitted <= key_valid & key_first & (admitted | admit) & ~advance;
+      tracked_before <= tracked;
       hp_bucket_before <= hp_bucket_now;
+      released_before <= release_valid & (release_index == index);
     end
   end
 
   always_comb begin
+    if (known_held)
+      sop_advance = held_room;
+    else if (known_bypass)
+      sop_advance = bypass_space;
+    else
+      sop_advance = both_room;
+  end
+
+  assign room = key_sop & ~known_bypass & held_room;
+
+  always_comb begin
     if (!key_valid)
       advance = 1'b0;
-    else if (key_first)
-      advance = sop_room | follow_bypass;
+    else if (fresh)
+      advance = sop_advance;
     else if (mode_held)
       advance = held_ready;
     else
       advance = bypass_space;
   end
 
-  assign route_held = key_first ? tracked : mode_held;
+  assign route_held = fresh ? tracked : mode_held;
 
   always_ff @(posedge clk) begin
-    if (advance & key_first) begin
+    if (key_sop & (advance | admit)) begin
       mode_held <= tracked;
       packet_queue <= placer_queue;
-      packet_slot <= placer_slot + 8'd1;
+      packet_slot <= placer_slot + 8'(advance);
     end else if (advance & mode_held) begin
       packet_slot <= packet_slot + 8'd1;
     end
   end
 
-  assign held_load = key_first ? sop_room : (advance & mode_held);
+  assign held_load = fresh ? (room & sop_advance) : (advance & mode_held);
   assign held_valid = route_held;
   assign held_data = key_data;
-  assign held_queue = key_first ? placer_queue : packet_queue;
-  assign held_slot = key_first ? placer_slot : packet_slot;
+  assign held_queue = fresh ? placer_queue : packet_queue;
+  assign held_slot = fresh ? placer_slot : packet_slot;
   assign held_last = key_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       held_waiting <= 1'b0;
     else
-      held_waiting <= key_sop & tracked & ~sop_room;
+      held_waiting <= key_sop & tracked & ~held_room;
   end
 
   // BYPASS FIFO
-  // The entry is written on every SOP that moves on and kept only when the
-  // tracker sends the packet this way.
+  // The entry is written on every SOP that moves on with room in the FIFO
+  // and kept only when the tracker sends the packet this way.
   logic [BYPASS_DEPTH-1:0] entry_clock;
 
-  assign entry_write = advance & (key_first | ~mode_held);
+  assign entry_write = advance & (fresh ? ~known_held : ~mode_held);
   assign entry_keep = advance & ~route_held;
 
   for (genvar i = 0; i < BYPASS_DEPTH; i++) begin : g_entry
@@ -477,7 +509,8 @@ module hra_nt_ingress #(
 
   // CHECKS
   no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) bypass_pop |-> entry_count != '0);
-  follower_untracked: assert property (@(posedge clk) disable iff (!rst_n) follow_bypass |-> !tracked);
+  known_route_holds: assert property (@(posedge clk) disable iff (!rst_n) key_sop && route_known |-> tracked == tracked_before);
+  bypass_write_has_space: assert property (@(posedge clk) disable iff (!rst_n) entry_write |-> bypass_space);
   no_token_past_fill: assert property (@(posedge clk) disable iff (!rst_n) bypass_token |-> unissued != '0);
 
 endmodule
