@@ -1,0 +1,109 @@
+ifndef STAGES
+include flow/flow.mk
+endif
+
+PYTHON ?= python3
+CHECK_STAGE ?= $(word 1,$(subst :, ,$(lastword $(STAGES))))
+CHECK_DB ?= $(FLOW_BUILD)/$(CHECK_STAGE).odb
+CHECK_CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
+CHECK_BUILD ?= $(FLOW_BUILD)/checks
+VT_SLVT_LIMIT ?= 32   # percent of cells
+
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+MACRO_MODEL = tb/models/fakeram_256x128.v
+RTL_MODELS = $(MACRO_MODEL) tb/models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: check-scan check-scan-selftest check-reset-state check-reset-state-selftest check-vt check-vt-selftest
+
+# Netlist runs take SIMULATE_GATES from the tools include, which runs the kit's cell models without
+# their specify blocks. A run without it fails.
+define need_gate_simulator
+	@test -n '$(SIMULATE_GATES)' || { echo "FAIL SIMULATE_GATES is not set (tools/tools.mk)"; exit 1; }
+	@test -n '$(CELL_MODELS)' || { echo "FAIL no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+endef
+
+# NETLIST AND CHAIN TRACE
+$(CHECK_BUILD)/netlist.v: $(CHECK_DB) checks/scan_chains.tcl
+	@mkdir -p $(CHECK_BUILD)
+	SCAN_DB=$(CHECK_DB) SCAN_CHAINS=$(CHECK_BUILD)/chains.txt SCAN_NETLIST=$@.tmp \
+	    $(RUN_STAGE) checks/scan_chains.tcl > $(CHECK_BUILD)/netlist.log 2>&1 || { tail -20 $(CHECK_BUILD)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+# SCAN SHIFT
+# The flow writes its chain report beside the stitched database, and no later stage changes it.
+$(CHECK_CHAIN_REPORT): $(CHECK_DB) ;
+
+# netlist, run folder
+SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --trace $(CHECK_BUILD)/chains.txt --report $(CHECK_CHAIN_REPORT) \
+    $(addprefix --model ,$(CELL_MODELS) $(MACRO_MODEL)) --simulate '$(SIMULATE_GATES)' --netlist $(1) --work $(2)
+
+check-scan: $(CHECK_BUILD)/netlist.v $(CHECK_CHAIN_REPORT)
+	$(need_gate_simulator)
+	$(call SCAN_SHIFT,$<,$(CHECK_BUILD)/scan)
+
+# The check must fail on two damaged copies of the netlist: one with scan_in[0] and scan_in[2]
+# swapped, so that each of those chains shifts the other's pattern, and one with an SI pin in the
+# middle of the netlist tied low.
+SCAN_SELFTEST = $(CHECK_BUILD)/scan_selftest
+
+check-scan-selftest: $(CHECK_BUILD)/netlist.v $(CHECK_CHAIN_REPORT)
+	$(need_gate_simulator)
+	@mkdir -p $(SCAN_SELFTEST)
+	sed -e 's/(scan_in\[0\])/(SWAPPED)/' -e 's/(scan_in\[2\])/(scan_in[0])/' -e 's/(SWAPPED)/(scan_in[2])/' \
+	    $< > $(SCAN_SELFTEST)/swapped.v
+	@test $$(diff $< $(SCAN_SELFTEST)/swapped.v | grep -c '^>') -ge 2 || { echo "FAIL the scan inputs were not swapped"; exit 1; }
+	@if $(call SCAN_SHIFT,$(SCAN_SELFTEST)/swapped.v,$(SCAN_SELFTEST)/swapped) > $(SCAN_SELFTEST)/swapped.log 2>&1; then \
+	    echo "FAIL scan shift passed with scan_in[0] and scan_in[2] swapped"; exit 1; fi
+	@grep -q "FAIL chain 0 did not shift" $(SCAN_SELFTEST)/swapped.log && grep -q "FAIL chain 2 did not shift" $(SCAN_SELFTEST)/swapped.log \
+	    || { echo "FAIL scan shift missed the swapped chains"; cat $(SCAN_SELFTEST)/swapped.log; exit 1; }
+	@echo "scan shift caught the swapped scan inputs: $$(grep -c MISMATCH $(SCAN_SELFTEST)/swapped.log) mismatches shown"
+	awk '/\.SI\(_[0-9]+_\)/ && ++count == 5000 { sub(/\.SI\(_[0-9]+_\)/, ".SI(1'"'"'b0)") } { print }' \
+	    $< > $(SCAN_SELFTEST)/cut.v
+	@test $$(diff $< $(SCAN_SELFTEST)/cut.v | grep -c '^>') -eq 1 || { echo "FAIL no SI pin was cut"; exit 1; }
+	@if $(call SCAN_SHIFT,$(SCAN_SELFTEST)/cut.v,$(SCAN_SELFTEST)/cut) > $(SCAN_SELFTEST)/cut.log 2>&1; then \
+	    echo "FAIL scan shift passed with a cut chain"; exit 1; fi
+	@grep "did not shift" $(SCAN_SELFTEST)/cut.log | sed 's/^FAIL /scan shift caught the cut: /'
+
+# RESET STATE
+# RTL or netlist arguments, run folder
+RESET_STATE = $(PYTHON) checks/reset_state.py $(1) --work $(2)
+RESET_RTL = --design design.json --tracker-entries $(TRACKER_ENTRIES) $(addprefix --model ,$(RTL_MODELS)) --simulate '$(SIMULATE)'
+
+check-reset-state: $(CHECK_BUILD)/netlist.v design.json $(RTL_FILES)
+	$(need_gate_simulator)
+	@echo "RTL:"; $(call RESET_STATE,$(RESET_RTL),$(CHECK_BUILD)/reset_rtl); rtl=$$?; \
+	echo "netlist of $(CHECK_STAGE):"; \
+	$(call RESET_STATE,--netlist $< $(addprefix --model ,$(CELL_MODELS) $(MACRO_MODEL)) --simulate '$(SIMULATE_GATES)',$(CHECK_BUILD)/reset_netlist); \
+	netlist=$$?; test $$rtl -eq 0 -a $$netlist -eq 0
+
+# The check must fail on a copy of the RTL whose arbiter leaves hp_credit_valid out of its reset.
+RESET_SELFTEST = $(CHECK_BUILD)/reset_selftest
+
+check-reset-state-selftest: design.json $(RTL_FILES)
+	@mkdir -p $(RESET_SELFTEST)
+	sed "/hp_credit_valid <= 1'b0;/d" rtl/hra_arbiter.sv > $(RESET_SELFTEST)/hra_arbiter.sv
+	@! cmp -s rtl/hra_arbiter.sv $(RESET_SELFTEST)/hra_arbiter.sv || { echo "FAIL the reset of hp_credit_valid was not removed"; exit 1; }
+	@if $(call RESET_STATE,$(RESET_RTL) --replace rtl/hra_arbiter.sv=$(RESET_SELFTEST)/hra_arbiter.sv,$(RESET_SELFTEST)) \
+	    > $(RESET_SELFTEST)/check.log 2>&1; then echo "FAIL reset state passed without the reset of hp_credit_valid"; exit 1; fi
+	@grep -q "FAIL hp_credit_valid is not known" $(RESET_SELFTEST)/check.log \
+	    || { echo "FAIL reset state missed hp_credit_valid"; cat $(RESET_SELFTEST)/check.log; exit 1; }
+	@echo "reset state caught hp_credit_valid: $$(grep 'ERROR.*hp_credit_valid' $(RESET_SELFTEST)/check.log | sed 's/.*: //')"
+
+# THRESHOLD SHARE
+check-vt: $(CHECK_DB)
+	VT_DB=$(CHECK_DB) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) $(RUN_STAGE) checks/vt_share.tcl
+
+# The check must fail with the limit set under the measured share, and on a copy of the database
+# with its RVT cells turned into SLVT.
+VT_SELFTEST = $(CHECK_BUILD)/vt_selftest
+
+check-vt-selftest: $(CHECK_DB)
+	@mkdir -p $(VT_SELFTEST)
+	@if VT_DB=$(CHECK_DB) VT_SLVT_LIMIT=1 $(RUN_STAGE) checks/vt_share.tcl > $(VT_SELFTEST)/limit.log 2>&1; then \
+	    echo "FAIL vt share passed a limit of 1%"; exit 1; fi
+	@grep "^FAIL SLVT share" $(VT_SELFTEST)/limit.log | sed 's/^FAIL /vt share caught a 1% limit: /'
+	VT_DB=$(CHECK_DB) VT_COPY=$(VT_SELFTEST)/swapped.odb $(RUN_STAGE) checks/vt_swap.tcl > $(VT_SELFTEST)/swap.log 2>&1 \
+	    || { tail -5 $(VT_SELFTEST)/swap.log; exit 1; }
+	@if VT_DB=$(VT_SELFTEST)/swapped.odb VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) $(RUN_STAGE) checks/vt_share.tcl > $(VT_SELFTEST)/swapped.log 2>&1; then \
+	    echo "FAIL vt share passed a database with its RVT cells made SLVT"; exit 1; fi
+	@grep "^FAIL SLVT share" $(VT_SELFTEST)/swapped.log | sed 's/^FAIL /vt share caught the swapped cells: /'
