@@ -48,9 +48,9 @@ accepted 32 to 160, set after the first synthesis).
        cleared. Two stages on every segment.
    * - ``hra_nt_ingress``
      - ``u_nt_ingress``
-     - Input register and three-entry FIFO at the ``nt_`` pins so that
-       ``nt_tready`` comes from a register, tracker query, then either the
-       bypass FIFO or the held stream.
+     - Two-entry input FIFO at the ``nt_`` pins so that ``nt_tready`` comes
+       from a register, tracker query, then either the bypass FIFO or the
+       held stream.
    * - ``hra_placer``
      - ``u_placer``
      - At each admitted SOP, in tracker order, picks the queue and assigns
@@ -63,17 +63,18 @@ accepted 32 to 160, set after the first synthesis).
    * - ``hra_queue`` (x4)
      - ``u_queue0`` .. ``u_queue3``
      - Bank ``b``: four data macros (``u_data0`` .. ``u_data3``) forming one
-       512-bit row, the bank port register, the write buffer, the read
+       512-bit row, the bank port register, the write buffers, the read
        register, and the descriptor macro ``u_desc`` with the ring, valid
-       bits and head register of logical queue ``b``.
+       bits and head FIFO of logical queue ``b``.
    * - ``hra_arbiter``
      - ``u_arbiter``
      - Packet-granular choice among the four queue heads and the bypass
-       FIFO, per-flow eligibility by tag, reads, credit return.
+       FIFO, per-flow eligibility by tag, reads, tracker release, credit
+       return.
    * - ``hra_egress``
      - ``u_egress``
      - Arm read mux, elbow register, source mux, egress register at ``mo_``
-       with a four-entry skid, ``mo_tkeep`` and ``mo_tlast`` rebuilt from the
+       with a five-entry skid, ``mo_tkeep`` and ``mo_tlast`` rebuilt from the
        length.
    * - ``hra_ahb_regs``
      - ``u_ahb_regs``
@@ -170,35 +171,74 @@ own.
 New traffic
 ~~~~~~~~~~~
 
-New traffic takes cycle 0 at the pins, cycle 1 at the key register and cycle
-2 at search B, in the same cycle as search A and after it. A packet whose flow
-has packets in the block (an entry hit, a hairpin of the same flow in search
-A, or a busy overflow entry of its bucket) is held. Other packets go to the
-bypass FIFO, which holds four segments with their metadata and flow hash.
+New traffic enters a two-entry FIFO at the pins. ``nt_tready`` is a register
+set from the FIFO count after the current cycle, so it never waits on a
+transfer in flight. The FIFO entries do not move, and a pop only steps the
+read slot. The head then takes cycle 1 at the key register and cycle 2 at
+search B, in the same cycle as search A and after it. A packet whose flow has
+packets in the block (an entry hit, a hairpin of the same flow in search A,
+or a busy overflow entry of its bucket) is held. Other packets go to the
+bypass FIFO, which holds eight segments with their metadata and flow hash.
 
-A held packet is admitted only when ``free`` >= ``R`` + ``L``, the queue that
-the placer offers it has ``L`` free slots, and the bypass FIFO holds no packet
-of its flow. Admission, tag, count, reservation and placement are then one
-step in that cycle. Until then the new-traffic pipeline stalls at the key
-register, ``nt_tready`` falls and no state changes. Held segments go through
-the held write stream without translation, and the descriptor becomes
-visible when the last segment is pushed, so a held packet is read only when
-complete.
+A held packet is admitted only when all of these hold:
+
+- ``free`` >= ``R`` + ``L``, or ``R`` + ``L`` + 1 while ``promised`` <
+  ``D`` + 32, so that it never takes the place of a credit returned in the
+  same cycle (rule 4),
+- the queue that the placer offers it has ``L`` free slots,
+- the bypass FIFO holds no packet of its flow,
+- the held write stream can take its first segment.
+
+Admission, tag, count, reservation and placement are then one step in that
+cycle. The admission comes late in the cycle from the tracker, so it reaches
+``free`` and ``reserved`` one cycle later. The arbiter takes the pending
+length off ``free`` in that cycle, so that rules 2 and 4 never see the space
+twice. A held packet that is not admitted changes no state. Held segments go
+through the held write stream without translation, and the descriptor
+becomes visible when the last segment is pushed, so a held packet is read
+only when complete.
+
+A SOP moves on from the key register in its first cycle only when both of
+its routes have room, so that the tracker's late answer only selects the
+route and never gates a wide register. A SOP that waits keeps the answer of
+its first cycle, which still holds unless a hairpin SOP of its bucket or a
+release of its entry came in between, and from then on waits only for the
+room of its own route. While it waits, ``nt_tready`` falls once the FIFO is
+full, and hairpins of its flow that arrive meanwhile pass it.
+
+Traffic disable takes effect at a packet boundary. A counter at the pins
+follows the framing of the packet being taken, from the length on its SOP,
+and keeps ``nt_tready`` up until the last segment of a packet that has
+started. A bypass packet can be chosen before all of it has arrived, so a
+packet cut short at the pins would stop the reader and every queue behind
+it.
 
 Arbiter and egress
 ~~~~~~~~~~~~~~~~~~
 
-A queue head is eligible when its tag equals its tracker entry's next tag
-out. The bypass head is eligible when a whole SOP is at the FIFO head and
-``promised`` >= ``D`` + ``L``. The arbiter chooses round robin over eligible
-sources, alternating recirculated and new traffic when both are eligible, and
-chooses the next packet one cycle before the current one ends so that
-packets follow without a gap. The release to the tracker is made at the
-choice of a tracked packet, and ``reserved`` falls by one per segment read.
+A queue head is eligible when its tag equals its flow's next tag out plus
+the packets of its flow in flight, that is chosen but not yet released. The
+flag is registered and also counts the packet chosen in the same cycle, so
+the late tag read meets only a compare. An eight-entry ring holds the
+tracker index of each chosen queued packet until its release. The bypass head
+is eligible when a whole SOP is at the FIFO head and ``promised`` >= ``D`` +
+``L``. The arbiter chooses round robin over eligible sources, alternating
+recirculated and new traffic when both are eligible, and chooses the next
+packet one cycle before the current one ends so that packets follow without
+a gap. ``reserved`` falls by one per segment read.
 
-``mo_tready`` only enables the skid. Reads are issued only while the skid can
-take every segment between the bank port register and ``mo_``, which is at
-most four.
+The tracker release of a queued packet is made when its last segment is taken
+on ``mo_``, not at the choice. Until then the packet still counts for its
+flow, so a new-traffic packet of that flow that arrives meanwhile is held
+behind it and cannot overtake it through the bypass FIFO.
+
+``mo_tready`` only enables the egress register and the skid. The handshake
+is registered before it reaches the reader's count of segments in flight,
+the tracker release and ``MO_PACKETS``. The reader issues while fewer than six
+segments lie between the bank port register and ``mo_``, counting a segment
+taken in the cycle before as gone, and the egress register and the
+five-entry skid hold all six. ``mo_tkeep`` is built at the source and kept in
+the skid with its segment.
 
 Striped buffer
 --------------
@@ -217,25 +257,28 @@ keeps one segment per cycle while writes to the same bank wait. Each bank
 does one access per cycle, in this order:
 
 1. a read,
-2. the oldest entry of the bank's write buffer,
-3. a new write.
+2. the oldest hairpin entry of the bank's write buffers,
+3. the oldest held entry,
+4. a new write, hairpin before held.
 
-The write buffer has four entries of row and 512 data bits and takes up to
-two pushes a cycle, one from each stream. A read of a row that is still in the
-buffer takes the data from the buffer, so a read never waits for a write to
-reach the macro. A place is never written twice before it is read, so a read
-matches at most one entry.
+Each bank has two write entries of row and 512 data bits for each stream, so
+it can take one push from each stream in a cycle. A read of a row that is
+still in an entry takes the data from it, so a read never waits for a write
+to reach the macro. A place is never written twice before it is read, so a
+read matches at most one entry.
 
-When a bank's buffer holds three or more entries, its oldest write goes first
-and a read of that bank in that cycle is delayed by one cycle. Packet
-boundaries can bunch accesses to one bank, and this keeps the buffer from
-overflowing. A debug signal counts these cycles, and the workload and heavy
-runs will show whether they occur at all (to be measured).
+A hairpin write never waits upstream. While both hairpin entries of a bank
+are full, the bank is closed to reads (its busy flag) until one drains, and
+the reader waits a cycle. A held segment waits in the held stream register
+while both held entries of its bank are full, and the new-traffic pipeline
+waits behind it.
 
 The descriptor macro of each queue is a ring of 256 descriptors with a valid
 bit per slot kept in flops. A head refill read has priority over a descriptor
-write, and writes wait in a two-entry buffer. A descriptor for an empty queue
-goes straight into the head register.
+write, and writes wait in a two-entry buffer. Each queue keeps a head FIFO of
+four descriptors, refilled from the ring ahead of the arbiter, so that the
+next packet's descriptor is ready when the current one is chosen. A
+descriptor for an empty queue goes straight into the head FIFO.
 
 Every macro input is driven straight from the bank port register beside the
 bank, and every macro output lands in the read register beside it.
@@ -285,10 +328,10 @@ Credits
 The credit rules, numbered 1 to 5, are given in the interface
 specification, section Hairpin input and credits. Internally, each count
 moves at the first stage that sees its event (``promised`` and ``reserved``
-at the hairpin ingress register, ``reserved`` again at the admission of a
-held packet), and segments in transit between stages are counted against
-the rules, so that no credit is returned for a place that is about to be
-taken.
+at the hairpin ingress register, ``reserved`` again one cycle after the
+admission of a held packet, with the pending length taken off ``free`` in
+between), and segments in transit between stages are counted against the
+rules, so that no credit is returned for a place that is about to be taken.
 
 We call ``demand`` the segments that the lookup stage will still need credits
 for: the segments that have left on ``mo_`` and can still return on ``hp_``,
@@ -309,7 +352,8 @@ Why the rules hold
   ``demand``. While ``promised`` < ``D`` + 32 the place it frees lifts
   ``free`` above ``R`` and is returned as a credit, because credits go ahead
   of held packets in that range and both reads and credits run at one a
-  cycle. From ``D`` + 32 up the margin covers ``D`` in flight and a whole
+  cycle. A held packet admitted in that range leaves one place more than its
+  length, which the credit of the same cycle can take. From ``D`` + 32 up the margin covers ``D`` in flight and a whole
   packet.
 - The lookup stage never waits for a credit, provided it has taken every
   segment of a packet from ``mo_`` before it checks that packet's credits. The
@@ -459,7 +503,7 @@ controller ORs the 20 bits into the result.
 
 BIST starts only if traffic has not been enabled since the last core reset,
 and traffic stays disabled while it runs, so no credit can be outstanding.
-The queues, write buffers, descriptor valid bits and head registers are
+The queues, write buffers, descriptor valid bits and head FIFOs are
 cleared at the end, because BIST has overwritten every place.
 
 Scan and clock gating

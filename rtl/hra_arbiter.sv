@@ -52,8 +52,8 @@ module hra_arbiter #(
   output logic [95:0]                       lane_user,
   output logic [10:0]                       lane_tag,
   output logic                              lane_recirculated,
-  input  logic                              accepted,       // segment taken on mo_
-  input  logic                              leave,          // last segment of a queued packet taken on mo_
+  input  logic                              accepted,       // segment taken on mo_ in the cycle before
+  input  logic                              leave,          // last segment of a queued packet taken in the cycle before
 
   // credits
   input  logic                              hp_sop,
@@ -106,7 +106,10 @@ module hra_arbiter #(
   logic [95:0]                  reader_user;
   logic [10:0]                  reader_tag;
   logic                         reader_recirculated;
-  logic [OUTSTANDING_WIDTH-1:0] outstanding;     // issued, not yet taken on mo_
+  logic [OUTSTANDING_WIDTH-1:0] outstanding;     // issued, not yet counted as taken on mo_
+  logic [OUTSTANDING_WIDTH-1:0] outstanding_next;
+  logic                         below_depth;
+  logic                         below_depth_after;  // room once the last cycle's segment taken is counted
   logic                         can_issue;
   logic                         issue;
   logic                         final_segment;
@@ -119,7 +122,7 @@ module hra_arbiter #(
       can_issue = ~bank_busy[reader_slot[1:0]];
   end
 
-  assign issue = active & can_issue & (outstanding < OUTSTANDING_WIDTH'(EGRESS_DEPTH));
+  assign issue = active & can_issue & (accepted ? below_depth_after : below_depth);
   assign final_segment = (remaining == 6'd1);
   assign need = ~active | (issue & final_segment);
 
@@ -142,7 +145,6 @@ module hra_arbiter #(
       flight_valid <= '0;
       flight_write <= '0;
       flight_read <= '0;
-      release_valid <= 1'b0;
     end else begin
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
         if (pick_queue && flight_write == FLIGHT_WIDTH'(i))
@@ -154,9 +156,10 @@ module hra_arbiter #(
         flight_write <= flight_write + 1'b1;
       if (release_valid)
         flight_read <= flight_read + 1'b1;
-      release_valid <= leave;
     end
   end
+
+  assign release_valid = leave;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FLIGHT_DEPTH; i++) begin
@@ -165,13 +168,31 @@ module hra_arbiter #(
     end
   end
 
-  assign release_index = flight_index[flight_read];
+  // The index of the oldest packet in flight is kept in its own register, so
+  // that the release reaches the tracker straight from a flop.
+  logic [FLIGHT_WIDTH-1:0] flight_after;
+  logic [INDEX_WIDTH-1:0]  release_head;
+
+  assign flight_after = flight_read + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      if (pick_queue && flight_write == flight_after)
+        release_head <= head_index[granted_queue];
+      else
+        release_head <= flight_index[flight_after];
+    end else if (pick_queue && flight_write == flight_read) begin
+      release_head <= head_index[granted_queue];
+    end
+  end
+
+  assign release_index = release_head;
 
   // HEAD ELIGIBILITY
   // A head may leave when its tag equals its flow's next tag out plus the
   // packets of its flow in flight. The registered flag also counts the packet
-  // being chosen now. The in-flight count is taken off the head's tag, so
-  // that the late tag read meets only the compare.
+  // being chosen now. The distance from the late tag read to the head's tag
+  // is formed beside the in-flight count, and the two meet only in the compare.
   localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
 
   logic [3:0]                  eligible;
@@ -179,8 +200,8 @@ module hra_arbiter #(
   logic [3:0]                  candidate;
   logic [3:0][3:0]             same_flow;
   logic [3:0][COUNT_WIDTH-1:0] in_flight;
-  logic [3:0][10:0]            tag_less_flight;
-  logic [3:0][10:0]            tag_less_one_more;
+  logic [3:0][COUNT_WIDTH-1:0] in_flight_more;
+  logic [3:0][10:0]            tag_distance;
   logic [3:0]                  hit_now;
   logic [3:0]                  stay_eligible;
   logic [3:0]                  next_follows;
@@ -197,13 +218,13 @@ module hra_arbiter #(
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
         in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_index[q]);
       end
-      tag_less_flight[q] = head_tag[q] - 11'(in_flight[q]);
-      tag_less_one_more[q] = tag_less_flight[q] - 11'd1;
+      in_flight_more[q] = in_flight[q] + COUNT_WIDTH'(1);
+      tag_distance[q] = head_tag[q] - head_tag_out[q];
       hit_now[q] = |(queue_grant & same_flow[q]);
       if (hit_now[q])
-        stay_eligible[q] = (tag_less_one_more[q] == head_tag_out[q]);
+        stay_eligible[q] = (tag_distance[q] == 11'(in_flight_more[q]));
       else
-        stay_eligible[q] = (tag_less_flight[q] == head_tag_out[q]);
+        stay_eligible[q] = (tag_distance[q] == 11'(in_flight[q]));
       next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
@@ -300,11 +321,20 @@ module hra_arbiter #(
     end
   end
 
+  // The taken segment arrives a cycle late, so the room is kept in two flags,
+  // with and without it, and it only picks one of them.
+  assign outstanding_next = outstanding + OUTSTANDING_WIDTH'(issue) - OUTSTANDING_WIDTH'(accepted);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear)
+    if (!rst_n || clear) begin
       outstanding <= '0;
-    else
-      outstanding <= outstanding + OUTSTANDING_WIDTH'(issue) - OUTSTANDING_WIDTH'(accepted);
+      below_depth <= 1'b1;
+      below_depth_after <= 1'b1;
+    end else begin
+      outstanding <= outstanding_next;
+      below_depth <= (outstanding_next < OUTSTANDING_WIDTH'(EGRESS_DEPTH));
+      below_depth_after <= (outstanding_next <= OUTSTANDING_WIDTH'(EGRESS_DEPTH));
+    end
   end
 
   // READ REQUESTS
@@ -441,6 +471,27 @@ module hra_arbiter #(
   assign credit = credit_open & ~(held_priority & (held_waiting | (held_offer & tight)));
   assign promised_next = promised - hp_amount + 11'(credit);
 
+  // The sums are formed ahead of the late read and credit, which only select one.
+  logic [10:0] reserved_kept;
+  logic [10:0] reserved_less_read;
+  logic [10:0] free_up;
+  logic [10:0] free_down;
+  logic [10:0] free_next;
+
+  assign reserved_kept = reserved + pending_amount + hp_amount;
+  assign reserved_less_read = reserved_kept - 11'd1;
+  assign free_up = free_now + 11'd1;
+  assign free_down = free_now - 11'd1;
+
+  always_comb begin
+    if (read_segment & ~credit)
+      free_next = free_up;
+    else if (credit & ~read_segment)
+      free_next = free_down;
+    else
+      free_next = free_now;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hp_credit_valid <= 1'b0;
@@ -452,8 +503,8 @@ module hra_arbiter #(
     end else begin
       hp_credit_valid <= credit;
       promised <= promised_next;
-      reserved <= reserved + pending_amount + hp_amount - 11'(read_segment);
-      free <= free_now + 11'(read_segment) - 11'(credit);
+      reserved <= read_segment ? reserved_less_read : reserved_kept;
+      free <= free_next;
       pending_amount <= held_admit ? 11'(held_segments) : 11'd0;
       promised_over_depth <= $signed({1'b0, promised_next}) - $signed({2'b00, depth});
     end
@@ -462,7 +513,7 @@ module hra_arbiter #(
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear)
       credit_count <= 32'd0;
-    else if (credit)
+    else if (hp_credit_valid)
       credit_count <= credit_count + 32'd1;
   end
 
@@ -470,6 +521,7 @@ module hra_arbiter #(
   free_not_negative: assert property (@(posedge clk) disable iff (!rst_n) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
   free_keeps_reserve: assert property (@(posedge clk) disable iff (!rst_n) free_now >= RESERVE);
   flight_has_room: assert property (@(posedge clk) disable iff (!rst_n) pick_queue |-> !flight_valid[flight_write]);
+  release_head_matches: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> release_head == flight_index[flight_read]);
   release_in_flight: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> flight_valid[flight_read]);
   credit_below_limit: assert property (@(posedge clk) disable iff (!rst_n) credit |-> promised < 11'(limit));
   hairpin_was_promised: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> promised >= 11'(hp_segments));

@@ -30,8 +30,8 @@ module hra_egress #(
   output logic [10:0]         mo_tag,
   output logic                mo_recirculated,
 
-  output logic                accepted,
-  output logic                leave,          // last segment of a queued packet taken
+  output logic                accepted,       // a segment was taken on mo_ in the cycle before
+  output logic                leave,          // last segment of a queued packet taken in the cycle before
   output logic [31:0]         packet_count
 );
 
@@ -98,6 +98,7 @@ module hra_egress #(
   logic         source_last;
   logic [10:0]  source_tag;
   logic         source_recirculated;
+  logic [63:0]  source_keep;
 
   assign source_valid = elbow_valid;
   assign bypass_pop = elbow_valid & elbow_bypass;
@@ -116,6 +117,7 @@ module hra_egress #(
   logic [511:0]             skid_data [SKID];
   logic [95:0]              skid_user [SKID];
   logic [SKID-1:0]          skid_last;
+  logic [63:0]              skid_keep [SKID];
   logic [10:0]              skid_tag [SKID];
   logic [SKID-1:0]          skid_recirculated;
   logic [SKID-1:0]          skid_queued;
@@ -123,6 +125,7 @@ module hra_egress #(
   logic [POINTER_WIDTH-1:0] skid_read;
   logic [COUNT_WIDTH-1:0]   skid_count;
   logic                     output_valid;
+  logic                     taken;
   logic                     output_free;
   logic                     from_skid;
   logic                     from_source;
@@ -136,7 +139,7 @@ module hra_egress #(
       step = pointer + 1'b1;
   endfunction
 
-  assign accepted = output_valid & mo_tready;
+  assign taken = output_valid & mo_tready;
   assign output_free = ~output_valid | mo_tready;
   assign from_skid = output_free & (skid_count != '0);
   assign from_source = output_free & (skid_count == '0) & source_valid;
@@ -160,6 +163,7 @@ module hra_egress #(
     logic [511:0] data;
     logic [95:0]  user;
     logic         last;
+    logic [63:0]  keep;
     logic [10:0]  tag;
     logic         recirculated;
     logic         queued;
@@ -175,6 +179,7 @@ module hra_egress #(
       data <= source_data;
       user <= source_user;
       last <= source_last;
+      keep <= source_keep;
       tag <= source_tag;
       recirculated <= source_recirculated;
       queued <= ~elbow_bypass;
@@ -183,13 +188,14 @@ module hra_egress #(
     assign skid_data[i] = data;
     assign skid_user[i] = user;
     assign skid_last[i] = last;
+    assign skid_keep[i] = keep;
     assign skid_tag[i] = tag;
     assign skid_recirculated[i] = recirculated;
     assign skid_queued[i] = queued;
   end
 
   // EGRESS REGISTER
-  // The skid head and the source each get their TKEEP ahead of the late select by mo_tready.
+  // TKEEP is built once at the source and kept in the skid with its segment.
   logic [511:0] head_data;
   logic [95:0]  head_user;
   logic         head_last;
@@ -198,13 +204,13 @@ module hra_egress #(
   logic         head_queued;
   logic         output_queued;
   logic [63:0]  head_keep;
-  logic [63:0]  source_keep;
   logic         output_clock;
 
   always_comb begin
     head_data = skid_data[0];
     head_user = skid_user[0];
     head_last = skid_last[0];
+    head_keep = skid_keep[0];
     head_tag = skid_tag[0];
     head_recirculated = skid_recirculated[0];
     head_queued = skid_queued[0];
@@ -213,6 +219,7 @@ module hra_egress #(
         head_data = skid_data[i];
         head_user = skid_user[i];
         head_last = skid_last[i];
+        head_keep = skid_keep[i];
         head_tag = skid_tag[i];
         head_recirculated = skid_recirculated[i];
         head_queued = skid_queued[i];
@@ -220,7 +227,6 @@ module hra_egress #(
     end
   end
 
-  assign head_keep = head_last ? last_keep_of(head_user[43:32]) : '1;
   assign source_keep = source_last ? last_keep_of(source_user[43:32]) : '1;
 
   always_ff @(posedge clk) begin
@@ -261,12 +267,27 @@ module hra_egress #(
     end
   end
 
-  assign leave = accepted & mo_tlast & output_queued;
+  // HANDSHAKE REGISTER
+  // mo_tready arrives late in the cycle, so the handshake is registered before
+  // it reaches the reader's count, the tracker release and the counter.
+  logic taken_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      taken_last <= 1'b0;
+      leave <= 1'b0;
+    end else begin
+      accepted <= taken;
+      taken_last <= taken & mo_tlast;
+      leave <= taken & mo_tlast & output_queued;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear)
       packet_count <= 32'd0;
-    else if (accepted & mo_tlast)
+    else if (taken_last)
       packet_count <= packet_count + 32'd1;
   end
 

@@ -100,68 +100,108 @@ module hra_nt_ingress #(
   // count after this cycle, so it never depends on a transfer in flight.
   logic [1:0]   fifo_count;
   logic         ready_q;
+  logic [511:0] slot_data [2];
+  logic [63:0]  slot_keep [2];
+  logic         slot_last [2];
+  logic [95:0]  slot_user [2];
+  logic         write_slot;
+  logic         read_slot;
   logic [511:0] first_data;
   logic [63:0]  first_keep;
   logic         first_last;
   logic [95:0]  first_user;
-  logic [511:0] second_data;
-  logic [63:0]  second_keep;
-  logic         second_last;
-  logic [95:0]  second_user;
   logic         fifo_push;
   logic         fifo_pop;
   logic [1:0]   fifo_remaining;
-  logic         first_from_second;
-  logic         first_from_pins;
-  logic         second_from_pins;
-  logic         first_clock;
-  logic         second_clock;
+  logic [1:0]   slot_clock;
 
   assign fifo_push = nt_tvalid & nt_tready;
   assign fifo_remaining = fifo_count - 2'(fifo_pop);
-  assign first_from_second = fifo_pop & (fifo_count == 2'd2);
-  assign first_from_pins = fifo_push & (fifo_remaining == 2'd0);
-  assign second_from_pins = fifo_push & (fifo_remaining == 2'd1);
+
+  // PACKET BOUNDARY AT THE PINS
+  // Traffic disable stops nt_ only between packets, so a packet already
+  // started is taken whole and a bypass read of it never starves. The length
+  // is kept raw, so that only a short decode lies behind the pins.
+  logic [4:0]  pins_index;        // index of the next segment at the pins
+  logic [11:0] pins_length;
+  logic        pins_single;
+  logic        pins_final;
+
+  assign pins_single = (nt_tuser[43:32] != 12'd0) & (nt_tuser[43:32] <= 12'd64);
+  assign pins_final = (6'(pins_index) == segments_of(pins_length) - 6'd1);
+
+  // Both outcomes of a transfer are ready before nt_tvalid arrives.
+  logic [4:0] pins_index_pushed;
+  logic       pins_inside_pushed;
+  logic       ready_pushed;
+  logic       ready_idle;
+
+  always_comb begin
+    if (pins_index == 5'd0) begin
+      pins_index_pushed = {4'd0, ~pins_single};
+      pins_inside_pushed = ~pins_single;
+    end else begin
+      pins_index_pushed = pins_final ? 5'd0 : pins_index + 5'd1;
+      pins_inside_pushed = ~pins_final;
+    end
+  end
+
+  assign ready_pushed = (traffic_enable | pins_inside_pushed) & (fifo_remaining == 2'd0);
+  assign ready_idle = (traffic_enable | (pins_index != 5'd0)) & (fifo_remaining != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= 2'd0;
       ready_q <= 1'b0;
+      pins_index <= 5'd0;
     end else begin
       fifo_count <= fifo_remaining + 2'(fifo_push);
-      ready_q <= traffic_enable & ((fifo_remaining + 2'(fifo_push)) < 2'd2);
+      ready_q <= fifo_push ? ready_pushed : ready_idle;
+      if (fifo_push)
+        pins_index <= pins_index_pushed;
     end
+  end
+
+  // Loaded in every cycle between packets, so nt_tvalid stays off its enable.
+  always_ff @(posedge clk) begin
+    if (pins_index == 5'd0)
+      pins_length <= nt_tuser[43:32];
   end
 
   assign nt_tready = ready_q;
 
-  hra_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_from_second | first_from_pins),
-    .test_enable (scan_en),
-    .gclk        (first_clock)
-  );
+  // The entries never move, so the late pop only steps the read slot and
+  // never selects the data of a wide register.
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    hra_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (fifo_push & (write_slot == 1'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock[i])
+    );
 
-  hra_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_from_pins),
-    .test_enable (scan_en),
-    .gclk        (second_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    first_data <= first_from_second ? second_data : nt_tdata;
-    first_keep <= first_from_second ? second_keep : nt_tkeep;
-    first_last <= first_from_second ? second_last : nt_tlast;
-    first_user <= first_from_second ? second_user : nt_tuser;
+    always_ff @(posedge slot_clock[i]) begin
+      slot_data[i] <= nt_tdata;
+      slot_keep[i] <= nt_tkeep;
+      slot_last[i] <= nt_tlast;
+      slot_user[i] <= nt_tuser;
+    end
   end
 
-  always_ff @(posedge second_clock) begin
-    second_data <= nt_tdata;
-    second_keep <= nt_tkeep;
-    second_last <= nt_tlast;
-    second_user <= nt_tuser;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      write_slot <= write_slot ^ fifo_push;
+      read_slot <= read_slot ^ fifo_pop;
+    end
   end
+
+  assign first_data = slot_data[read_slot];
+  assign first_keep = slot_keep[read_slot];
+  assign first_last = slot_last[read_slot];
+  assign first_user = slot_user[read_slot];
 
   // FRAMING
   logic [4:0]  expected_index;
@@ -173,7 +213,6 @@ module hra_nt_ingress #(
   logic [5:0]  head_segments;
   logic [63:0] head_last_keep;
   logic        head_final;
-  logic [63:0] head_expected_keep;
   logic [95:0] head_user;
 
   assign head_first = (expected_index == 5'd0);
@@ -181,7 +220,6 @@ module hra_nt_ingress #(
   assign head_segments = head_first ? segments_of(head_length) : packet_segments;
   assign head_last_keep = head_first ? last_keep_of(head_length) : packet_last_keep;
   assign head_final = (6'(expected_index) == head_segments - 6'd1);
-  assign head_expected_keep = head_final ? head_last_keep : '1;
   assign head_user = head_first ? first_user : packet_user;
 
   always_ff @(posedge clk) begin
@@ -191,8 +229,10 @@ module hra_nt_ingress #(
       expected_index <= head_final ? 5'd0 : expected_index + 5'd1;
   end
 
+  // Loaded while the head is a SOP, whether or not it moves on, so that the
+  // late pop stays off the enable. The values are used only after that SOP.
   always_ff @(posedge clk) begin
-    if (fifo_pop & head_first) begin
+    if (head_first) begin
       packet_segments <= head_segments;
       packet_last_keep <= head_last_keep;
       packet_user <= first_user;
@@ -205,6 +245,7 @@ module hra_nt_ingress #(
   logic         admitted;       // SOP admitted while the bypass FIFO was full, not yet moved on
   logic         fresh;          // SOP still to be routed
   logic         key_last;
+  logic [10:0]  key_need;       // R + L of the packet at the key register
   logic [511:0] key_data;
   logic         advance;
   logic         key_clock;
@@ -231,6 +272,7 @@ module hra_nt_ingress #(
     key_first <= head_first;
     key_last <= head_final;
     key_segments <= head_segments;
+    key_need <= RESERVE + 11'(head_segments);
     key_data <= first_data;
     key_user <= head_user;
   end
@@ -258,23 +300,46 @@ module hra_nt_ingress #(
   logic                     entry_keep;
 
   assign bypass_space = (entry_count < (POINTER_WIDTH+1)'(BYPASS_DEPTH));
+
+  // Both counts are ready before the tracker's answer decides which is kept.
+  logic [POINTER_WIDTH:0]   count_kept;
+  logic [POINTER_WIDTH:0]   count_plain;
+  logic [POINTER_WIDTH-1:0] write_after;
+
+  assign count_plain = entry_count - (POINTER_WIDTH+1)'(bypass_pop);
+  assign count_kept = entry_count + (POINTER_WIDTH+1)'(!bypass_pop);
+  assign write_after = step(write_pointer);
   assign unissued = entry_count - token_count;
 
   // The compare runs a cycle ahead, on the packet about to enter the key
   // register, and counts a SOP being written now. Only SOP entries count,
   // because a packet whose SOP has left the FIFO goes out whole ahead of any
   // later packet. A packet that leaves meanwhile only delays the SOP by a cycle.
-  logic [31:0] compare_hash;
+  logic        found_head;
+  logic        found_key;
   logic        flow_found;
 
-  assign compare_hash = fifo_pop ? head_user[31:0] : key_hash;
+  // Every compare runs in full, on both input slots and the key register,
+  // and the read slot and the late pop pick one of them at the end. The slot
+  // at the head holds a SOP whenever the pop takes the compare's result.
+  logic [1:0] found_slot;
 
   always_comb begin
-    flow_found = entry_write & key_first & (key_hash == compare_hash);
+    found_key = entry_write & key_first;
+    for (int k = 0; k < 2; k++) begin
+      found_slot[k] = entry_write & key_first & (key_hash == slot_user[k][31:0]);
+    end
     for (int i = 0; i < BYPASS_DEPTH; i++) begin
-      flow_found = flow_found | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == compare_hash));
+      found_key = found_key | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == key_hash));
+      for (int k = 0; k < 2; k++) begin
+        found_slot[k] = found_slot[k] | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == slot_user[k][31:0]));
+      end
     end
   end
+
+  assign found_head = found_slot[read_slot];
+
+  assign flow_found = fifo_pop ? found_head : found_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -295,6 +360,7 @@ module hra_nt_ingress #(
   logic mode_held;               // route of the packet at the key register
   logic [1:0] packet_queue;
   logic [7:0] packet_slot;
+  logic [7:0] placer_slot_after;
   logic free_room;
   logic held_room;
   logic both_room;
@@ -309,7 +375,7 @@ module hra_nt_ingress #(
   logic known_bypass;
   logic sop_advance;
 
-  assign free_room = (free >= RESERVE + 11'(key_segments) + 11'(credits_first));
+  assign free_room = credits_first ? (free > key_need) : (free >= key_need);
   assign held_room = free_room & placer_room & ~flow_in_bypass & held_ready;
   assign both_room = held_room & bypass_space;
 
@@ -362,7 +428,7 @@ module hra_nt_ingress #(
     if (key_sop & (advance | admit)) begin
       mode_held <= tracked;
       packet_queue <= placer_queue;
-      packet_slot <= placer_slot + 8'(advance);
+      packet_slot <= advance ? placer_slot_after : placer_slot;
     end else if (advance & mode_held) begin
       packet_slot <= packet_slot + 8'd1;
     end
@@ -373,6 +439,7 @@ module hra_nt_ingress #(
   assign held_data = key_data;
   assign held_queue = fresh ? placer_queue : packet_queue;
   assign held_slot = fresh ? placer_slot : packet_slot;
+  assign placer_slot_after = placer_slot + 8'd1;
   assign held_last = key_last;
 
   always_ff @(posedge clk) begin
@@ -435,14 +502,25 @@ module hra_nt_ingress #(
           entry_valid[i] <= 1'b0;
       end
       if (entry_keep)
-        write_pointer <= step(write_pointer);
+        write_pointer <= write_after;
       if (bypass_pop)
         read_pointer <= step(read_pointer);
       if (bypass_token)
         issue_pointer <= step(issue_pointer);
-      entry_count <= entry_count + (POINTER_WIDTH+1)'(entry_keep) - (POINTER_WIDTH+1)'(bypass_pop);
+      entry_count <= entry_keep ? count_kept : count_plain;
       token_count <= token_count + (POINTER_WIDTH+1)'(bypass_token) - (POINTER_WIDTH+1)'(bypass_pop);
     end
+  end
+
+  // The output side reads the FIFO head through a one-hot select, which has no
+  // decode ahead of the wide mux in the egress cycle.
+  logic [BYPASS_DEPTH-1:0] read_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_select <= BYPASS_DEPTH'(1);
+    else if (bypass_pop)
+      read_select <= {read_select[BYPASS_DEPTH-2:0], read_select[BYPASS_DEPTH-1]};
   end
 
   // ISSUE SIDE
@@ -469,10 +547,10 @@ module hra_nt_ingress #(
         next_first = entry_first[i];
         bypass_segments1 = entry_segments[i];
       end
-      if (read_pointer == POINTER_WIDTH'(i)) begin
-        bypass_data = entry_data[i];
-        bypass_user = entry_user[i];
-        bypass_last = entry_last[i];
+      if (read_select[i]) begin
+        bypass_data = bypass_data | entry_data[i];
+        bypass_user = bypass_user | entry_user[i];
+        bypass_last = bypass_last | entry_last[i];
       end
     end
   end
@@ -482,11 +560,49 @@ module hra_nt_ingress #(
   assign bypass_ready1 = (unissued > (POINTER_WIDTH+1)'(1)) & next_first;
 
   // ERRORS AND COUNTERS
-  logic length_error;
-  logic framing_error;
+  // The errors and the counts are taken a cycle after their events, which
+  // keeps the late pop and the tracker's answer off the counters.
+  logic        length_error;
+  logic        framing_error;
+  logic        popped;
+  logic        popped_first;
+  logic        popped_final;
+  logic        popped_last;
+  logic [63:0] popped_keep;
+  logic        length_wrong;
+  logic [63:0] popped_expected_keep;
 
-  assign length_error = fifo_pop & head_first & (head_length == 12'd0 || head_length > 12'd2048);
-  assign framing_error = fifo_pop & ((first_last != head_final) | (first_keep != head_expected_keep));
+  // packet_last_keep still holds the popped segment's packet in the cycle
+  // after the pop, even after its last segment.
+  assign popped_expected_keep = popped_final ? packet_last_keep : '1;
+  assign length_error = popped & popped_first & length_wrong;
+  assign framing_error = popped & ((popped_last != popped_final) | (popped_keep != popped_expected_keep));
+
+  logic admitted_event;
+  logic admitted_overflow;
+  logic hp_overflow_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+      admitted_event <= 1'b0;
+      admitted_overflow <= 1'b0;
+      hp_overflow_event <= 1'b0;
+    end else begin
+      popped <= fifo_pop;
+      admitted_event <= admit;
+      admitted_overflow <= admit & overflow;
+      hp_overflow_event <= hp_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_first <= head_first;
+    popped_final <= head_final;
+    popped_last <= first_last;
+    popped_keep <= first_keep;
+    length_wrong <= (head_length == 12'd0 || head_length > 12'd2048);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
@@ -496,13 +612,13 @@ module hra_nt_ingress #(
       overflow_count <= 32'd0;
     end else begin
       error_flags <= error_flags | {framing_error, length_error};
-      if (fifo_pop & head_first)
+      if (popped & popped_first)
         packet_count <= packet_count + 32'd1;
-      if (admit)
+      if (admitted_event)
         held_count <= held_count + 32'd1;
-      if (admit & overflow & hp_overflow)
+      if (admitted_overflow & hp_overflow_event)
         overflow_count <= overflow_count + 32'd2;
-      else if ((admit & overflow) | hp_overflow)
+      else if (admitted_overflow | hp_overflow_event)
         overflow_count <= overflow_count + 32'd1;
     end
   end
@@ -511,6 +627,7 @@ module hra_nt_ingress #(
   no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) bypass_pop |-> entry_count != '0);
   known_route_holds: assert property (@(posedge clk) disable iff (!rst_n) key_sop && route_known |-> tracked == tracked_before);
   bypass_write_has_space: assert property (@(posedge clk) disable iff (!rst_n) entry_write |-> bypass_space);
+  read_select_matches: assert property (@(posedge clk) disable iff (!rst_n) read_select == BYPASS_DEPTH'(1) << read_pointer);
   no_token_past_fill: assert property (@(posedge clk) disable iff (!rst_n) bypass_token |-> unissued != '0);
 
 endmodule

@@ -55,6 +55,20 @@ module hra_queue #(
 
   localparam int COUNT_WIDTH = $clog2(HEAD_DEPTH + 1);
 
+  // BIST SELECT
+  // Each bank keeps its own copy of the BIST flag, so that the controller's
+  // flag does not fan out to every port register of four banks. The copy rises
+  // in the cycle of the first BIST access and falls a cycle after the flag,
+  // when the controller no longer accesses the macros.
+  logic bist_local;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bist_local <= 1'b0;
+    else
+      bist_local <= bist_active;
+  end
+
   function automatic logic [5:0] segments_of(input logic [11:0] length);
     if (length == 12'd0 || length > 12'd2048) begin
       segments_of = 6'd32;
@@ -66,7 +80,9 @@ module hra_queue #(
   // WRITE BUFFERS
   // Each stream has its own two entries. A hairpin write never waits upstream,
   // so two hairpin entries close the bank to reads until one drains. A held
-  // write waits in the write port while its two entries are full.
+  // write waits in the write port while its two entries are full. A push is
+  // copied into the tail entry even when it goes straight to the macro, and
+  // is counted only when it stays, so the late read stays off the clock gates.
   logic [7:0]   hp_entry_row [2];
   logic [511:0] hp_entry_data [2];
   logic         hp_head;
@@ -89,11 +105,11 @@ module hra_queue #(
 
   assign busy = (hp_count == 2'd2);
   assign held_full = (held_count == 2'd2);
-  assign read_now = read_valid & ~bist_active;
-  assign drain_hp = ~bist_active & ~read_now & (hp_count != 2'd0);
-  assign drain_held = ~bist_active & ~read_now & (hp_count == 2'd0) & (held_count != 2'd0);
-  assign direct_hp = ~bist_active & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & hp_push;
-  assign direct_held = ~bist_active & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & ~hp_push & held_push;
+  assign read_now = read_valid & ~bist_local;
+  assign drain_hp = ~bist_local & ~read_now & (hp_count != 2'd0);
+  assign drain_held = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count != 2'd0);
+  assign direct_hp = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & hp_push;
+  assign direct_held = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & ~hp_push & held_push;
   assign store_hp = hp_push & ~direct_hp;
   assign store_held = held_push & ~direct_held;
   assign hp_tail = hp_head ^ hp_count[0];
@@ -121,14 +137,14 @@ module hra_queue #(
 
     hra_clock_gate u_hp_entry_gate (
       .clk         (clk),
-      .enable      (store_hp & (hp_tail == 1'(i))),
+      .enable      (hp_push & (hp_tail == 1'(i))),
       .test_enable (scan_en),
       .gclk        (hp_clock[i])
     );
 
     hra_clock_gate u_held_entry_gate (
       .clk         (clk),
-      .enable      (store_held & (held_tail == 1'(i))),
+      .enable      (held_push & (held_tail == 1'(i))),
       .test_enable (scan_en),
       .gclk        (held_clock[i])
     );
@@ -192,14 +208,14 @@ module hra_queue #(
       port_we <= 1'b0;
       port_read <= 1'b0;
     end else begin
-      port_ce <= bist_active ? bist_ce : (read_now | port_write);
-      port_we <= bist_active ? bist_we : port_write;
-      port_read <= bist_active ? (bist_ce & ~bist_we) : read_now;
+      port_ce <= bist_local ? bist_ce : (read_now | port_write);
+      port_we <= bist_local ? bist_we : port_write;
+      port_read <= bist_local ? (bist_ce & ~bist_we) : read_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bist_active)
+    if (bist_local)
       port_row <= bist_addr;
     else if (read_now)
       port_row <= read_row;
@@ -215,21 +231,28 @@ module hra_queue #(
     port_entry <= forward_entry;
   end
 
+  // The data register loads whenever a write is waiting, read or not, so the
+  // late read request reaches only the write enable. The select follows the
+  // write order and needs no read either.
+  logic write_waiting;
+
+  assign write_waiting = (hp_count != 2'd0) | (held_count != 2'd0) | hp_push | held_push;
+
   hra_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (bist_active | port_write),
+    .enable      (bist_local | write_waiting),
     .test_enable (scan_en),
     .gclk        (port_clock)
   );
 
   always_ff @(posedge port_clock) begin
-    if (bist_active)
+    if (bist_local)
       port_data <= {512{bist_data}};
-    else if (drain_hp)
+    else if (hp_count != 2'd0)
       port_data <= hp_entry_data[hp_head];
-    else if (drain_held)
+    else if (held_count != 2'd0)
       port_data <= held_entry_data[held_head];
-    else if (direct_hp)
+    else if (hp_push)
       port_data <= hp_data;
     else
       port_data <= held_data;
@@ -381,11 +404,14 @@ module hra_queue #(
   assign in_flight = 3'(desc_port_read) + 3'(desc_macro_read) + 3'(desc_land_valid);
   assign ring_ready = (read_pointer != written_pointer);
   assign ring_blocked = (waiting_count != 3'd0) & (waiting_slot[waiting_head] == read_pointer);
-  assign head_room = ((COUNT_WIDTH+1)'(head_count) + (COUNT_WIDTH+1)'(in_flight) - (COUNT_WIDTH+1)'(head_pop) < (COUNT_WIDTH+1)'(HEAD_DEPTH));
-  assign ring_read = ~bist_active & ring_ready & ~ring_blocked & head_room & (pending_count != 2'd2);
-  assign ring_drain = ~bist_active & ~ring_read & (pending_count != 2'd0);
+  // The pop of this cycle is not counted, because it comes late from the
+  // arbiter. A full head FIFO then refills a cycle later, while its second
+  // entry is already waiting.
+  assign head_room = ((COUNT_WIDTH+1)'(head_count) + (COUNT_WIDTH+1)'(in_flight) < (COUNT_WIDTH+1)'(HEAD_DEPTH));
+  assign ring_read = ~bist_local & ring_ready & ~ring_blocked & head_room & (pending_count != 2'd2);
+  assign ring_drain = ~bist_local & ~ring_read & (pending_count != 2'd0);
   assign ring_bypass = in_hp & (read_pointer == write_pointer) & (in_flight == 3'd0) & (head_count < COUNT_WIDTH'(HEAD_DEPTH));
-  assign ring_direct = ~bist_active & ~ring_read & (pending_count == 2'd0) & in_valid & ~ring_bypass;
+  assign ring_direct = ~bist_local & ~ring_read & (pending_count == 2'd0) & in_valid & ~ring_bypass;
   assign store_pending = in_valid & ~ring_bypass & ~ring_direct;
 
   always_ff @(posedge clk) begin
@@ -429,8 +455,8 @@ module hra_queue #(
       desc_macro_read <= 1'b0;
       desc_land_valid <= 1'b0;
     end else begin
-      desc_port_ce <= bist_active ? bist_ce : (ring_read | ring_drain | ring_direct);
-      desc_port_we <= bist_active ? bist_we : (ring_drain | ring_direct);
+      desc_port_ce <= bist_local ? bist_ce : (ring_read | ring_drain | ring_direct);
+      desc_port_we <= bist_local ? bist_we : (ring_drain | ring_direct);
       desc_port_read <= ring_read;
       desc_macro_read <= desc_port_read;
       desc_land_valid <= desc_macro_read;
@@ -438,7 +464,7 @@ module hra_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (bist_active)
+    if (bist_local)
       desc_port_addr <= bist_addr;
     else if (ring_read)
       desc_port_addr <= read_pointer[7:0];
@@ -448,13 +474,13 @@ module hra_queue #(
 
   hra_clock_gate u_desc_port_gate (
     .clk         (clk),
-    .enable      (bist_active | ring_drain | ring_direct),
+    .enable      (bist_local | ring_drain | ring_direct),
     .test_enable (scan_en),
     .gclk        (desc_port_clock)
   );
 
   always_ff @(posedge desc_port_clock) begin
-    if (bist_active)
+    if (bist_local)
       desc_port_data <= {128{bist_data}};
     else if (ring_drain)
       desc_port_data <= 128'(pending_desc[pending_head]);
@@ -480,7 +506,7 @@ module hra_queue #(
       bist_read_stage <= 1'b0;
       bist_land <= 1'b0;
     end else begin
-      bist_read_stage <= bist_active & bist_ce & ~bist_we;
+      bist_read_stage <= bist_local & bist_ce & ~bist_we;
       bist_land <= bist_read_stage;
     end
   end
@@ -539,10 +565,17 @@ module hra_queue #(
     logic [DESC_WIDTH-1:0] desc;
     logic [5:0]            segments;
 
+    // The pop only opens the clock gate. Whenever the entry is loaded, the
+    // one above it is taken if it holds a descriptor, so the data select
+    // needs the count alone.
     if (i + 1 < HEAD_DEPTH) begin : g_shift_data
+      logic from_above;
+
+      assign from_above = (COUNT_WIDTH'(i + 1) < head_count);
+
       always_ff @(posedge head_clock[i]) begin
-        desc <= shift_in ? head_entry[i + 1] : arrival_desc;
-        segments <= shift_in ? head_entry_segments[i + 1] : arrival_segments;
+        desc <= from_above ? head_entry[i + 1] : arrival_desc;
+        segments <= from_above ? head_entry_segments[i + 1] : arrival_segments;
       end
     end else begin : g_last_data
       always_ff @(posedge head_clock[i]) begin
@@ -563,14 +596,16 @@ module hra_queue #(
   assign next_desc = (head_count > COUNT_WIDTH'(1)) ? head_entry[1] : arrival_desc;
 
   // BIST COMPARE
+  // Every word is all zeros or all ones, so each macro reduces its own word
+  // and the expected bit only picks the result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_fail <= 5'b00000;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        compare_fail[m] <= compare_valid & (read_data[128*m +: 128] != {128{compare_data}});
+        compare_fail[m] <= compare_valid & (compare_data ? ~(&read_data[128*m +: 128]) : (|read_data[128*m +: 128]));
       end
-      compare_fail[4] <= compare_valid & (desc_land != {128{compare_data}});
+      compare_fail[4] <= compare_valid & (compare_data ? ~(&desc_land) : (|desc_land));
     end
   end
 
