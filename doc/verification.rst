@@ -1,0 +1,289 @@
+Hopak-HRA verification
+======================
+
+The top-level testbench ``hopak_hra_tb`` drives the block only at its ports
+and checks every output against a reference model written from the Hopak-HRA
+interface specification, not from the RTL. It instantiates ``hopak_hra`` once,
+as ``dut``, with its default parameters, runs ``core_clk`` at the period given
+by ``+period_ns`` and ``hclk`` at 2.5 ns with a random phase, and selects one of
+twelve runs with ``+test=NAME``. A run passes when its last line is
+``BENCH PASS``. Every check that fails prints a line starting with
+``BENCH FAIL``, and the run then ends with ``BENCH FAIL`` too.
+
+The bench reads outputs and drives inputs at the falling edge of each clock,
+so every handshake is decided half a cycle before the rising edge that takes
+it. It judges no output before a reset has acted, and sets every variable of
+its own at declaration, because the gate-level runs start from a random
+state. Every run begins with both resets and reads ``DEPTH_IN_USE`` and
+``LIMIT_IN_USE`` in the first cycle after ``hresetn`` ends, which must give
+either their clamp minimum or the settings in use.
+
+Models
+------
+
+The reference model (``model/hra_reference.sv``) holds what the
+specification states:
+
+- the metadata layout, framing by ``length`` (an out-of-range length is taken
+  as 2,048 bytes), and the ``mo_tkeep`` and ``mo_tlast`` that the length gives,
+- the translation of a recirculated packet: realm and deltas cleared, the
+  IPv4, TCP and UDP checksums patched by ``HC' = ~(~HC +' delta)``, the UDP
+  zero rules, and no patch behind an odd offset,
+- the per-flow order and tags,
+- the credits as seen at the ports,
+- the register map, reset values, write rules and the clamping of the
+  settings.
+
+Around it the bench has three models of the block's neighbours.
+
+- The lookup stage takes every packet from ``mo_``, holds it for a pipeline
+  depth that the run sets, and returns a chosen share of the segments as new
+  hairpins of the same length on ``hp_``, on consecutive cycles. It counts one
+  credit per pulse of ``hp_credit_valid``, starts a hairpin only with a credit
+  for each segment, and stalls ``mo_`` only when the packet that waits for
+  credits has been taken whole, as the integration rules require. Its reset
+  synchronizer can be made one stage longer than the block's.
+- The parser offers new traffic on ``nt_`` and keeps ``nt_tvalid`` high in the
+  saturated runs.
+- The AHB-Lite master makes single or back-to-back transfers and checks that
+  each is zero-wait with OKAY, or gets the two-cycle ERROR response where one
+  is due.
+
+Every packet carries a unique id in bytes 0 to 3, which no checksum field can
+reach, and the scoreboard matches each packet on ``mo_`` to its input by that
+id. It checks every kept byte, the metadata on every segment, ``mo_tkeep``,
+``mo_tlast``, ``mo_recirculated``, and that a segment held by ``mo_tready`` low
+does not change. A watchdog fails a run that makes no progress for 6,000 core
+cycles while packets are inside, and a run that exceeds its cycle budget.
+
+Order and tags
+--------------
+
+The runs use a few flows with short packets wherever order is the subject,
+so that tags stay small and any reordering shows as a tag or id mismatch. For
+each flow the bench keeps the packets that have entered, in the order of
+their SOPs at the pins (the hairpin first in one cycle), and checks on each
+departure:
+
+- a new-traffic packet never leaves before an earlier packet of its flow,
+- a hairpin never leaves before an earlier hairpin of its flow,
+- a hairpin leaves before an earlier new-traffic packet of its flow only if
+  that packet was untracked, or could have waited at ``nt_`` for room of its
+  own, behind a packet held back, or behind a bypass packet of its flow,
+- the tags of the tracked packets of a flow count up by one in the order in
+  which they leave, and restart at 0 only when the flow can have been empty,
+- an untracked packet leaves with tag 0.
+
+Whether a flow was empty when a packet reached the tracker depends on when the
+block released the previous packet. We accept both answers inside a window:
+from 16 segments on ``mo_`` before the previous packet's SOP there to 16 cycles
+after its EOP. Outside the window only one answer is right. A packet may have
+waited at ``nt_`` when, from its SOP to four cycles after the passing hairpin's
+SOP, ``nt_tready`` was low or the parser offered nothing (so that a stall could
+not be seen), or the buffer may have been too full to admit it. The check is
+therefore strict only where the parser never idles, as in the saturated runs,
+and the meeting cases of the ``order`` run check the tags against the
+specification directly. The bench bounds the buffer from above by
+the credits held and the segments of every packet inside.
+
+In the overflow run, tags count per bucket, so the per-flow tag checks are
+off there while the order checks stay. Its first part checks the tags exactly
+instead. While ``mo_`` is held nothing is released, so the first flows take
+the table's entries in the order of their first hairpin and every later flow
+counts in the overflow entry of its bucket. The tags seen must fit that for
+one table size between 32 and 164 entries, which the bench finds from the
+data.
+
+Credits
+-------
+
+From the lookup stage's count and the hairpins it has sent, the bench checks
+the rules at the ports:
+
+- no credit while the core is in reset, in the first four cycles after it,
+  before traffic has been enabled since the core reset, or while BIST runs,
+  and none that a lookup stage released a cycle late would lose,
+- the credits held never exceed ``LIMIT`` in use (rule 2), with the old value
+  allowed for 24 ``hclk`` cycles after a change,
+- the credits held and the hairpin segments still inside, less 8 segments in
+  the read pipeline, leave at least ``R`` = 93 places free (rule 2), which
+  also catches a place assigned twice,
+- a bypass packet starts on ``mo_`` only after a cycle, since its arrival or the
+  previous SOP on ``mo_``, in which the credits held and the hairpins just sent
+  covered ``D`` + ``L`` (rule 3),
+- with the buffer empty, exactly ``LIMIT`` credits are returned,
+- after a drain, ``PROMISED`` equals the lookup stage's count, ``RESERVED`` is 0,
+  and the packet and credit counters equal the bench's counts.
+
+Runs
+----
+
+The twelve runs take about 2 s together in an optimised Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Saturated: the parser never idles, ``mo_tready`` stays high, 48 flows of
+       new traffic and 24 hairpin flows, 12 of them shared, mixed lengths,
+       and the lookup stage returns 53% of the segments at ``D`` = 64. After
+       1,500 cycles a window of 4,000 cycles gives
+       ``merged_segments_per_cycle`` and ``recirculated_share``. This is the
+       power workload.
+   * - ``heavy``
+     - As ``workload`` with all traffic in one flow, mixed lengths, and a
+       directed pattern of eight one-segment packets and then a 32-segment
+       packet every other round. Prints the same two figures.
+   * - ``latency``
+     - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
+       Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
+       in which the SOP is sampled on ``hp_`` to the one in which it leaves on
+       ``mo_``, and fails above 14.
+   * - ``order``
+     - The example of RFC 1624 on the IPv4, TCP and UDP fields, in the first
+       and the fifth segment, UDP checksums of zero and computed zeros, and
+       the same fields on new traffic; 96 back-to-back one-segment hairpins,
+       once into a free ``mo_`` and once with ``mo_`` held until all are in;
+       held packets of up to 32 segments arriving with the parser idle three
+       cycles in four;
+       hairpin and new-traffic SOPs of one flow 0 to 3 cycles apart in either
+       order, with the flow absent and inside, against the tags that the
+       specification gives; a bypass packet held back by rule 3 while a
+       hairpin and a held packet of its flow arrive; and 2,500 cycles of
+       short packets of three flows on both inputs with ``mo_tready`` at 70%.
+   * - ``full``
+     - Every queue filled to the admission limit with ``mo_`` held, checked by
+       ``STATUS`` (a held packet waits) and by ``PROMISED`` + ``RESERVED`` >= 900,
+       then 3,000 cycles of traffic. Once with ``D`` = 48 against a pipeline of
+       48 cycles, and once with ``D`` and ``LIMIT`` written as 16 (in use 32 and
+       64) against a 16-cycle pipeline with 32-segment packets only.
+   * - ``overflow``
+     - 480 one-segment hairpins of 240 flows with ``mo_`` held, whose tags must
+       fit a filling table; then 240 more with new traffic of 60 of those flows
+       and of 60 unknown flows, and ``OVERFLOW_PACKETS`` must count. Then normal
+       traffic again with the tag checks on.
+   * - ``credit``
+     - ``LIMIT`` = 64 returned exactly into an empty buffer; traffic within it;
+       traffic disabled with everything inside still leaving; a held packet
+       of 32 segments without room while hairpins of its flow keep arriving
+       and leaving; a core reset in mid-traffic. The lookup stage's reset is
+       released a cycle late.
+   * - ``resets``
+     - Each reset alone and both together in mid-traffic. A write in the cycle
+       before ``hresetn`` ends must have no effect and one in the first cycle
+       after it must take effect; a packet is offered from the first cycle
+       after the core reset and an access is made in the first ``hclk`` cycle
+       after it; garbage is driven on ``hp_`` until the core reset ends; after
+       ``hresetn`` with traffic left disabled everything inside must leave. The
+       lookup stage's reset is released a cycle late.
+   * - ``reset_min``
+     - Resets of exactly 8 cycles from the start and then, with traffic
+       running, a core reset at each of 24 core cycles, a fabric reset at each
+       of 12 ``hclk`` cycles and both at each of 12 ``hclk`` cycles after a
+       register write, so that the continuous handshakes are cut in every
+       phase. Each time traffic must resume.
+   * - ``ahb``
+     - Reset values, writable fields, clamping of out-of-range settings,
+       read-only and unmapped addresses, every other size and misalignment
+       (two-cycle ERROR, no effect), IDLE, BUSY and unselected transfers,
+       back-to-back transfers with a read right after a write, settings written
+       in mid-traffic (ignored, ``ERROR[5]``), ``COUNTER_CLEAR`` followed by
+       traffic that must be counted in full, and no transfer taken while
+       ``hresetn`` is low.
+   * - ``bist``
+     - A pass over all 20 memories (at least 2,560 cycles, ``bist_fail`` 0),
+       traffic enabled while it runs and held off until it ends, a start
+       refused after traffic, a core reset that stops it, and a full run again
+       followed by traffic over the cleared queues.
+   * - ``errors``
+     - Lengths at the segment edges (1 to 3, 63 to 65, 127 to 129, 2,047 and
+       2,048 bytes), lengths 0 and above 2,048, ``tlast`` and ``tkeep`` against
+       the length, and odd offsets, each on the input it applies to, with the
+       one ``ERROR`` bit that it sets; then a core reset that clears ``ERROR``.
+
+Review coverage
+---------------
+
+Each finding of the design review is covered as follows. The five cases of
+the second review are the last five rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Finding
+     - Covered by
+   * - Cut-through on a single-port queue
+     - ``latency`` (its figure) and the 96 back-to-back one-segment hairpins of
+       ``order``, with every credited segment checked on ``mo_``
+   * - Queue port bandwidth under load and for one heavy flow
+     - ``workload`` and ``heavy``, each printing ``merged_segments_per_cycle``
+   * - Held packet ahead of an earlier hairpin of its flow
+     - ``order``, SOPs of one flow on both inputs 0 to 3 cycles apart
+   * - Held packet ahead of an earlier bypass packet of its flow
+     - ``order``, the bypass packet held back by rule 3
+   * - Order lost on tracker overflow
+     - ``overflow``, 240 flows against at most 164 entries
+   * - Bypass credit check deadlocks with every queue full
+     - ``full`` with ``D`` larger than a packet; the rule 3 check in every run
+   * - First credit after a core reset lost
+     - ``resets`` and ``credit`` with the lookup stage released a cycle late;
+       the first-four-cycles check after every core reset
+   * - Tracker cycle too long
+     - ``latency`` for the added stage; the timing itself is the placed run's
+   * - Elbow tracks overfilled
+     - not the bench's: the global route congestion map
+   * - Macro power counted twice
+     - not the bench's: the power check, with ``workload`` giving the activity
+   * - UDP zero checksum
+     - ``order`` and the reference model
+   * - Counts updated too late
+     - ``full`` and ``credit``: the free-place check at the ports after every
+       credit and cycle, and every segment compared on ``mo_``
+   * - Settings unchecked
+     - ``ahb`` (out of range and in mid-traffic) and ``full`` (16 and 16)
+   * - BIST during traffic
+     - ``bist``, including the start refused after traffic
+   * - Credit return shared round robin over queues
+     - ``credit``: exactly ``LIMIT`` credits, and the counters after each drain
+   * - Bump column lost by 1 um
+     - not the bench's: the IR run and the floorplan check
+   * - Cell area estimate low
+     - not the bench's: the first synthesis record
+   * - Lookup depth shorter than a packet
+     - ``full``, the 16-cycle lookup pipeline with 32-segment packets
+   * - Hairpin writes blocking in-order reads
+     - ``heavy``, with mixed lengths and the directed pattern
+   * - Latency of a long hairpin
+     - ``latency``, whose worst case includes 32-segment packets
+   * - Held packet tagged before it had room
+     - ``credit``, the held packet without room, which must see hairpins of its
+       flow pass it and the block not hang
+   * - Sign of the checksum delta
+     - ``order``, the example of RFC 1624 against the reference model
+
+Counterexamples of the protocol models are added as directed cases to the
+``order``, ``full`` or ``credit`` run, beside the case they extend.
+
+Running
+-------
+
+``make bench-sim`` runs every run in the simulator at two seeds, and
+``make bench-verilator`` builds the bench with Verilator and runs each run
+from a random start. The sign-off bench lists, after the macro model,
+``model/hra_reference.sv``, ``tb/hra_bench_pkg.sv`` and ``tb/hopak_hra_tb.sv``,
+with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
+
+What the bench cannot see
+-------------------------
+
+- Places inside the buffer. A place written twice shows only as a corrupted
+  packet or as the free-place bound being broken.
+- The exact cycle in which the tracker releases a flow, hence the window in
+  which both tags are accepted.
+- Timing. The latency and throughput figures are in clock cycles.
+- A BIST fault. The memory models are fault-free, so only the passing result
+  is checked.
