@@ -11,6 +11,7 @@ include flow/flow.mk
 -include tb/bench.mk
 -include tb/unit/unit.mk
 -include tb/unit/regs.mk
+-include checks/checks.mk
 
 SIGNOFF_CONFIG = signoff/hopak_hra.toml
 SIGNOFF_JOBS ?= 4

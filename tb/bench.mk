@@ -1,0 +1,50 @@
+# TOP-LEVEL BENCH
+# Every run in the simulator at a few seeds, then every run of a Verilator build from a random start,
+# as the gate-level runs begin. A run fails unless its last line is BENCH PASS.
+
+ifndef SIMULATE
+include tools/tools.mk
+endif
+
+BENCH_TOP ?= hopak_hra_tb
+BENCH_RUNS ?= workload heavy latency order full overflow credit resets reset_min ahb bist errors
+BENCH_SEEDS ?= 1 2
+BENCH_DIR ?= build/bench
+BENCH_CLOCK = +period_ns=0.68
+BENCH_SOURCES = design.json tb/tb.f $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tb/models/*.v)
+BENCH_VERILATOR ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -j 4
+
+.PHONY: bench bench-sim bench-verilator
+
+bench: bench-sim bench-verilator
+
+# The design's own file list comes first, then the bench's
+$(BENCH_DIR)/files.f: design.json tb/tb.f
+	@mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	cat tb/tb.f >> $@
+
+bench-sim: $(BENCH_DIR)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  for seed in $(BENCH_SEEDS); do \
+	    $(call SIM_RUN,$<,$(BENCH_TOP),$$seed,+test=$$run $(BENCH_CLOCK)) \
+	      > $(BENCH_DIR)/$$run.$$seed.log 2>&1; \
+	    tail -n 1 $(BENCH_DIR)/$$run.$$seed.log | grep -qx 'BENCH PASS' \
+	      || { echo "bench-sim: $$run at seed $$seed failed, see $(BENCH_DIR)/$$run.$$seed.log"; exit 1; }; \
+	  done; \
+	done
+	@echo "bench-sim: BENCH PASS"
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) -f $< -o bench \
+	  > $(BENCH_DIR)/verilator.log 2>&1
+
+bench-verilator: $(BENCH_DIR)/obj/bench
+	@for run in $(BENCH_RUNS); do \
+	  $< +test=$$run +seed=3 +verilator+seed+3 +verilator+rand+reset+2 $(BENCH_CLOCK) \
+	    | grep -v '^- ' > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
+	  tail -n 1 $(BENCH_DIR)/$$run.verilator.log | grep -qx 'BENCH PASS' \
+	    || { echo "bench-verilator: $$run failed, see $(BENCH_DIR)/$$run.verilator.log"; exit 1; }; \
+	done
+	@echo "bench-verilator: BENCH PASS"
