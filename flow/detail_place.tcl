@@ -1,0 +1,47 @@
+source flow/load.tcl
+load_stage 3_2_scan_stitch
+
+set reports $build/reports
+file mkdir $reports
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+run_hook before_setup_repair
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/placed_wns.txt
+report_tns -digits 1 >> $reports/placed_wns.txt
+report_checks -path_delay max -group_path_count 30 -format end > $reports/placed_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/placed_paths.txt
+report_checks -path_delay max -group_path_count 500 -format summary \
+    -to [concat [all_registers -clock core_clk -data_pins] [all_outputs]] > $reports/placed_worst_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+report_design_area > $reports/placed_area.txt
+
+# THRESHOLD SHARES
+# SLVT may make up at most 32% of the cells.
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match TAPCELL* $master]} continue
+    incr cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { dict incr counts $vt }
+}
+set vt_report [open $reports/placed_vt.txt w]
+puts $vt_report "cells $cells"
+dict for {vt count} $counts {
+    puts $vt_report "$vt $count [format %.1f%% [expr {100.0 * $count / $cells}]]"
+}
+close $vt_report
+
+save_stage 3_3_detail_place

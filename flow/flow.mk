@@ -1,0 +1,113 @@
+include tools/tools.mk
+
+FLOW_TOP ?= hopak_hra
+SYNTH_BUILD ?= build/synth
+FLOW_BUILD ?= build/layout
+FLOW_THREADS ?= 8
+TRACKER_ENTRIES ?= 32
+SYNTH_EFFORT ?= high
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIBS_SLOW = $(foreach vt,LVT RVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib
+
+# DFFHQx4 has no scan twin, the falling-edge flops and latches have no place in this design, and the
+# double-clock gates are only larger.
+DONT_USE = DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC*
+
+FLOW_SDC = constraints/$(FLOW_TOP).func.sdc
+SDC_FILES = $(wildcard constraints/$(FLOW_TOP).*.sdc)
+
+export FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_SDC PLATFORM_DIR LIBS_SLOW DONT_USE
+export FLOW_NETLIST = $(SYNTH_BUILD)/$(FLOW_TOP).v
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-selftest flow-inputs-changed
+
+# CONTENT STAMPS
+# A stage is redone when the sum of its inputs' contents changes, whatever their dates. The stamp is
+# rewritten only then, so the targets behind it stay current on a fresh checkout.
+define stamp_inputs
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; $(TOOL_VERSIONS); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+flow-inputs-changed:
+
+# SYNTHESIS
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+SYNTH_WORDS = $(FLOW_TOP) TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(SYNTH_EFFORT) $(DONT_USE) $(LIBS_SLOW)
+
+$(SYNTH_BUILD)/$(FLOW_TOP).inputs: $(SYNTH_INPUTS) flow-inputs-changed
+	$(call stamp_inputs,$@,$(SYNTH_INPUTS),$(SYNTH_WORDS))
+
+$(FLOW_NETLIST): $(SYNTH_BUILD)/$(FLOW_TOP).inputs
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="TRACKER_ENTRIES=$(TRACKER_ENTRIES)" \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(FLOW_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(SYNTH_BUILD)/reports \
+	$(SYNTHESIZE) > $(SYNTH_BUILD)/$(FLOW_TOP).log 2>&1
+	mv $@.tmp $@
+
+synth: $(FLOW_NETLIST)
+
+# LAYOUT STAGES
+# stage name, script, previous database
+STAGES = \
+    2_1_floorplan:floorplan:$(FLOW_NETLIST) \
+    2_2_pins:pins:$(FLOW_BUILD)/2_1_floorplan.odb \
+    2_3_macros:macros:$(FLOW_BUILD)/2_2_pins.odb \
+    2_4_taps:taps:$(FLOW_BUILD)/2_3_macros.odb \
+    2_5_scan_swap:scan_swap:$(FLOW_BUILD)/2_4_taps.odb \
+    2_6_grid:grid:$(FLOW_BUILD)/2_5_scan_swap.odb \
+    3_1_global_place:global_place:$(FLOW_BUILD)/2_6_grid.odb \
+    3_2_scan_stitch:scan_stitch:$(FLOW_BUILD)/3_1_global_place.odb \
+    3_3_detail_place:detail_place:$(FLOW_BUILD)/3_2_scan_stitch.odb
+
+STAGE_COMMON = flow/flow.mk flow/load.tcl $(STAGE_HOOKS) $(SDC_FILES)
+
+define stage_rule
+$(FLOW_BUILD)/$(1).inputs: flow/$(2).tcl $(3) $(STAGE_COMMON) flow-inputs-changed
+	$$(call stamp_inputs,$$@,flow/$(2).tcl $(3) $(STAGE_COMMON),$(LIBS_SLOW) $(FLOW_THREADS))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	$$(RUN_STAGE) flow/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/stage_times.txt
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+floorplan: $(FLOW_BUILD)/2_6_grid.odb
+place: $(FLOW_BUILD)/3_3_detail_place.odb
+
+# PICTURE
+$(FLOW_BUILD)/layout.png: flow/picture.tcl $(FLOW_BUILD)/3_3_detail_place.odb
+	PICTURE_DEF=$(FLOW_BUILD)/3_3_detail_place.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+picture: $(FLOW_BUILD)/layout.png
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(RUN_VIEWER) checks/floorplan_check.tcl
+
+check-floorplan: $(FLOW_BUILD)/3_3_detail_place.odb
+	CHECK_DEF=$(FLOW_BUILD)/3_3_detail_place.def $(CHECK_FLOORPLAN)
+
+# The check must fail on a copy of the placed design with one macro turned upside down.
+check-floorplan-selftest: $(FLOW_BUILD)/3_3_detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/selftest
+	sed -E '0,/u_queue0.u_data0.u_macro fakeram_256x128/s/(u_queue0.u_data0.u_macro fakeram_256x128 .*\) )(N|FN) ;/\1S ;/' \
+	    $(FLOW_BUILD)/3_3_detail_place.def > $(FLOW_BUILD)/selftest/rotated_macro.def
+	@! cmp -s $(FLOW_BUILD)/3_3_detail_place.def $(FLOW_BUILD)/selftest/rotated_macro.def
+	@if CHECK_DEF=$(FLOW_BUILD)/selftest/rotated_macro.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
+	    echo "floorplan check passed a rotated macro"; exit 1; \
+	else grep -q "orientation" $(FLOW_BUILD)/selftest/check.log && echo "floorplan check caught the rotated macro"; fi

@@ -1,0 +1,137 @@
+source flow/load.tcl
+load_stage 2_5_scan_swap
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [expr {$width / 2.0}]
+set notch_y [expr {$height / 2.0}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M7 straps down to the rails, and the M8/M9 mesh that the bumps feed. Signals
+# keep M1 to M7. The cut pitch on the upper vias keeps their arrays to the spacing of V8.
+define_pdn_grid -name core -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The buffer macros have their supply on M4 stripes under an M1-M4 obstruction, so the M7 straps
+# that cross them drop straight onto those stripes.
+define_pdn_grid -name buffers -macro -cells fakeram_256x128 -halo 0.54
+add_pdn_connect -grid buffers -layers {M4 M7}
+
+pdngen
+
+# NOTCH
+# No strap or via of the grid may stand in the notch: straps that run into it are cut at its edge.
+proc inside_notch {box} {
+    global notch_x notch_y dbu
+    expr {[$box xMax] > round($notch_x * $dbu) && [$box yMax] > round($notch_y * $dbu)}
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![inside_notch $box]} continue
+            incr trimmed
+            if {[$box isVia]} {
+                odb::dbSBox_destroy $box
+                continue
+            }
+            set x1 [$box xMin]
+            set y1 [$box yMin]
+            set x2 [$box xMax]
+            set y2 [$box yMax]
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            set edge_x [expr {round($notch_x * $dbu)}]
+            set edge_y [expr {round($notch_y * $dbu)}]
+            if {$x1 < $edge_x} {
+                odb::dbSBox_create $swire $layer $x1 $y1 [expr {min($x2, $edge_x)}] $y2 $shape
+            }
+            if {$y1 < $edge_y} {
+                odb::dbSBox_create $swire $layer [expr {max($x1, $edge_x)}] $y1 $x2 [expr {min($y2, $edge_y)}] $shape
+            }
+        }
+    }
+}
+puts "grid shapes cut at the notch: $trimmed"
+
+# BUMPS
+# Bumps stand on a 50 um grid with 20 um pads, VDD and VSS alternating as a checkerboard that starts
+# with VDD at the southwest pad. The grid is
+# registered to the outline so that the last column west of the notch and the last row south of it
+# clear the notch by 3 um. Each bump is a pin on the M9 straps of its net under its pad.
+set pitch 50.0
+set pad 20.0
+set clearance 3.0
+set column_x [expr {$notch_x - $clearance - $pad / 2}]
+set row_y [expr {$notch_y - $clearance - $pad / 2}]
+set first_column [expr {-int(floor(($column_x - $pad / 2) / $pitch))}]
+set last_column [expr {int(floor(($width - $pad / 2 - $column_x) / $pitch))}]
+set first_row [expr {-int(floor(($row_y - $pad / 2) / $pitch))}]
+set last_row [expr {int(floor(($height - $pad / 2 - $row_y) / $pitch))}]
+
+set m9 [$tech findLayer M9]
+set terms {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    dict set terms $net_name $bterm
+}
+
+set record [open $build/bumps.txt w]
+for {set column $first_column} {$column <= $last_column} {incr column} {
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+        set x [expr {$column_x + $column * $pitch}]
+        set y [expr {$row_y + $row * $pitch}]
+        set box [list [expr {round(($x - $pad / 2) * $dbu)}] [expr {round(($y - $pad / 2) * $dbu)}] \
+                      [expr {round(($x + $pad / 2) * $dbu)}] [expr {round(($y + $pad / 2) * $dbu)}]]
+        if {[lindex $box 2] >= round($notch_x * $dbu) && [lindex $box 3] >= round($notch_y * $dbu)} continue
+        set net_name [expr {($column - $first_column + $row - $first_row) % 2 == 0 ? "VDD" : "VSS"}]
+        set bpin [odb::dbBPin_create [dict get $terms $net_name]]
+        set feeds 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach strap [$swire getWires] {
+                if {[$strap isVia] || [$strap getTechLayer] ne $m9} continue
+                set x1 [expr {max([$strap xMin], [lindex $box 0])}]
+                set y1 [expr {max([$strap yMin], [lindex $box 1])}]
+                set x2 [expr {min([$strap xMax], [lindex $box 2])}]
+                set y2 [expr {min([$strap yMax], [lindex $box 3])}]
+                if {$x2 <= $x1 || $y2 <= $y1} continue
+                odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
+                incr feeds
+            }
+        }
+        if {$feeds == 0} {
+            error "bump at $x $y has no M9 strap of $net_name under it"
+        }
+        $bpin setPlacementStatus FIRM
+        puts $record "$net_name [format %.2f $x] [format %.2f $y] $feeds"
+    }
+}
+close $record
+
+save_stage 2_6_grid

@@ -1,0 +1,34 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+foreach lib $::env(LIBS_SLOW) {
+    read_liberty $lib
+}
+set_dont_use $::env(DONT_USE)
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Hooks of the tool in use, such as its own repair settings, are kept apart from the flow.
+if {[info exists ::env(STAGE_HOOKS)] && $::env(STAGE_HOOKS) ne ""} {
+    source $::env(STAGE_HOOKS)
+}
+proc run_hook {name} {
+    if {[llength [info commands hook_$name]]} { hook_$name }
+}

@@ -1,0 +1,88 @@
+source flow/load.tcl
+load_stage 2_2_pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set notch_x [expr {$width / 2.0}]
+set margin 2.16
+set site 0.054
+
+# QUEUE GROUPS
+# Each queue's five macros stay together, data0 to data3 and then the descriptor macro.
+set groups {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^u_queue([0-3])\.u_(data[0-3]|desc)\.u_macro$} [$inst getName] -> queue slot]} {
+        error "macro [$inst getName] belongs to no queue"
+    }
+    dict lappend groups $queue [list $slot $inst]
+}
+foreach queue {0 1 2 3} {
+    if {![dict exists $groups $queue] || [llength [dict get $groups $queue]] != 5} {
+        error "queue $queue has no group of five macros"
+    }
+    dict set groups $queue [lmap entry [lsort -index 0 [dict get $groups $queue]] { lindex $entry 1 }]
+}
+
+# ARMS
+# Banks 0 and 1 fill the SW arm and banks 2 and 3 the SE arm, flush with the south edge of the core
+# so that no short row lies below them, with banks 1 and 2 at the elbow. In a bank the data macros
+# pair up across a shared pin channel, MY on its west side and R0 on its east side, and the
+# descriptor macro faces a channel of its own on the elbow side. The six channels of an arm share
+# out what its ten macros leave of its width.
+set macro [[lindex [dict get $groups 0] 0] getMaster]
+set macro_width [expr {double([$macro getWidth]) / $dbu}]
+set macro_height [expr {double([$macro getHeight]) / $dbu}]
+
+proc place_macro {inst orient x} {
+    global dbu margin
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($margin * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# A bank as a row of slots from west to east: a macro with its orientation, or a channel.
+proc bank_row {insts elbow_side} {
+    lassign $insts data0 data1 data2 data3 desc
+    set row [list [list $data0 MY] channel [list $data1 R0] [list $data2 MY] channel [list $data3 R0]]
+    if {$elbow_side eq "east"} {
+        concat $row [list [list $desc MY] channel]
+    } else {
+        concat [list channel [list $desc R0]] $row
+    }
+}
+
+set arms [list \
+    [list $margin $notch_x [concat [bank_row [dict get $groups 0] east] [bank_row [dict get $groups 1] east]]] \
+    [list $notch_x [expr {$width - $margin}] [concat [bank_row [dict get $groups 2] west] [bank_row [dict get $groups 3] west]]]]
+
+set record [open $build/macros.txt w]
+foreach arm $arms {
+    lassign $arm left right slots
+    set channels [llength [lsearch -all $slots channel]]
+    set macros [expr {[llength $slots] - $channels}]
+    set channel [expr {floor(($right - $left - $macros * $macro_width) / $channels / $site) * $site}]
+    if {$channel < 1.0} {
+        error "arm from $left to $right um leaves [format %.2f $channel] um a channel"
+    }
+    puts $record "arm [format %.2f $left] [format %.2f $right] channel_um [format %.3f $channel]"
+    set x [expr {$left + ($right - $left - $macros * $macro_width - $channels * $channel) / 2.0}]
+    set x [expr {$margin + round(($x - $margin) / $site) * $site}]
+    foreach slot $slots {
+        if {$slot eq "channel"} {
+            set x [expr {$x + $channel}]
+            continue
+        }
+        place_macro {*}$slot $x
+        set x [expr {$x + $macro_width}]
+    }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]] {
+    set box [$inst getBBox]
+    puts $record "[$inst getName] [$inst getOrient] [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]]"
+}
+close $record
+
+save_stage 2_3_macros
