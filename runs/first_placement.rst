@@ -4,9 +4,8 @@ First placement
 The first real RTL was taken through synthesis, floorplan, pins, macros,
 taps, scan swap, power grid, global placement, scan stitching and detailed
 placement at SS. The RTL was still moving while we ran, so the figures below
-come from the last run, on the units of commit b44127e with the arbiter,
-egress, new-traffic ingress and queue units as they stood an hour later. The
-flow is rebuilt by ``make place``.
+come from the last run, on commit 6b36208 with eight units still being edited.
+The flow is rebuilt by ``make place``.
 
 Tracker size
 ------------
@@ -37,8 +36,8 @@ cells, so the smallest in the accepted range is nearest.
 
 Synthesis at high effort gave fewer cells and a shorter clock than medium on
 the same RTL (97,256 cells against 107,206, and an estimated miss of 246 ps
-against 339 ps), in 27 s, so the flow uses it. The last run has 99,561 cells,
-36,260 of them flops, and an SLVT share of 7.3% after synthesis.
+against 339 ps), in 27 s, so the flow uses it. The last run has 99,145 cells,
+36,280 of them flops, and an SLVT share of 10.5% after synthesis.
 
 Outline
 -------
@@ -55,7 +54,7 @@ The notch corner is put on a site and a row boundary.
 
    * - Item
      - Figure
-   * - Cells with scan flops (99,541 cells, 36,256 flops)
+   * - Cells with scan flops (99,125 cells, 36,276 flops)
      - 18,400 um2
    * - Macros
      - 28,090 um2
@@ -92,17 +91,17 @@ Results
    * - Figure
      - Result
    * - Placed cells (taps left out)
-     - 118,380
+     - 116,723
    * - Utilization of the L after repair
-     - 65.0%
+     - 64.6%
    * - Vt shares, LVT / RVT / SLVT
-     - 17.2% / 63.3% / 19.5%
+     - 16.4% / 70.8% / 12.8%
    * - Worst setup slack at SS, ideal clocks
-     - -152.2 ps
+     - -76.2 ps
    * - Total negative slack
-     - -64.5 ns
+     - -0.13 ns (2 ends)
    * - Scan chains
-     - 15 of 2,396 or 2,397 flops on ``core_clk``, one of 313 on ``hclk``
+     - 15 of 2,397 or 2,398 flops on ``core_clk``, one of 313 on ``hclk``
    * - Flops that capture from the other clock
      - 273, none at the end of a chain
 
@@ -119,20 +118,21 @@ Run times on 8 threads:
    * - Synthesis
      - 27 s
    * - Floorplan, pins, macros, taps, scan swap, grid
-     - 5 s
+     - 6 s
    * - Global placement
-     - 11 s
+     - 10 s
    * - Scan stitching
      - 2 s
    * - Repair and detailed placement
-     - 59 s
+     - 47 s
 
 Repair
 ------
 
-Repair at first stopped on the worst end and left most others failing. With
-repair going on to the ends that can still be met, it closes most of them.
-Both runs started from the same placed database.
+Repair at first stopped on the worst end and left most others failing. Going
+on to the ends that can still be met closes most of them, and a low price of
+area against period closes more for no extra area, since the core has room.
+Each pair of rows started from the same placed database.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +140,23 @@ Both runs started from the same placed database.
    * - Setup repair
      - Worst slack
      - Total negative slack
+     - Placed area
    * - Stops at the worst end
      - -134.4 ps
      - -4.44 ns
+     -
    * - Goes on to the ends within reach
      - -45.0 ps
      - -0.55 ns
+     -
+   * - Ends within reach, a later RTL
+     - -136.5 ps
+     - -0.64 ns
+     - 47,727 um2
+   * - Ends within reach, area at a low price
+     - -60.5 ps
+     - -0.06 ns
+     - 47,698 um2
 
 Putting the valid, ready and last pins of each stream in the middle of its bus
 made no clear difference on one snapshot of the RTL (-137.9 ps against
@@ -155,7 +166,8 @@ Worst paths
 -----------
 
 The target at placement is -34 ps. What is left is logic depth in the RTL, not
-placement: the worst paths run through 20 to 25 gates before any long wire.
+placement: the failing paths run through 20 gates or more before any long
+wire. In the last run two ends fail.
 
 .. list-table::
    :header-rows: 1
@@ -163,42 +175,43 @@ placement: the worst paths run through 20 to 25 gates before any long wire.
    * - Startpoint
      - Endpoint
      - Slack (ps)
-     - Ends
-   * - ``u_ahb_regs.cfg_depth``
-     - ``u_nt_ingress.overflow_count``
-     - -152.2
-     - 29
-   * - ``u_nt_ingress.key_segments``
+   * - ``u_arbiter.pending_amount``
      - ``u_arbiter.promised_over_depth``
-     - -144.7
-     - 9
-   * - ``u_tracker.pending_index_q``
-     - ``u_nt_ingress.overflow_count``
-     - -142.3
-     - 3
+     - -76.2
+   * - ``u_placer.room``
+     - ``u_arbiter.promised_over_depth``
+     - -52.6
+
+Earlier snapshots of the RTL failed on these groups, which the RTL has partly
+changed since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Worst slack (ps)
+   * - ``u_queue*.g_head[*].desc`` (tracker index and tag)
+     - ``u_arbiter.eligible``
+     - -136.5
+   * - ``u_ahb_regs.cfg_depth``
+     - ``u_nt_ingress.overflow_count``, ``u_tracker.tag_in_q``, ``tag_out_q``
+     - -152.2
    * - ``u_tracker.pending_q``
      - ``u_nt_ingress.held_count``
      - -140.6
-     - 30
-   * - ``u_ahb_regs.cfg_depth``
-     - ``u_tracker.tag_out_q``, ``tag_in_q``
-     - -111.0
-     - 365
-   * - ``u_egress.accepted``
-     - ``u_queue0.desc_port_data``
-     - -83.0
-     - 28
    * - ``u_hp_ingress.key_hash``
-     - ``u_arbiter.pending_amount``
-     - -66.2
-     - 6
+     - ``u_placer.held_desc``, ``u_nt_ingress.overflow_count``
+     - -63.8
+   * - ``mo_tready``
+     - ``u_egress.mo_tdata``, ``mo_tkeep``
+     - -71.3
 
-The settings in use (``cfg_depth`` and the thresholds derived from it) change
-only while traffic is disabled, so they can be registered as ready-made
-thresholds beside the units that compare against them. The counters
-(``overflow_count``, ``held_count``) can count one cycle after their event.
-Earlier snapshots also showed ``mo_tready`` reaching the enable of every
-egress flop (-71 ps on 59 ends), which the RTL has since removed.
+The settings in use (``cfg_depth`` and what is derived from it) change only
+while traffic is disabled, so they can be registered as ready thresholds
+beside the units that compare against them. The counters can count one cycle
+after their event, and the head eligibility can read the tracker's tag a cycle
+ahead.
 
 Open
 ----
