@@ -26,7 +26,8 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages give the equivalence check its hints; without them its proof does not finish.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 write_netlist $::env(SYNTH_NETLIST)
 report_results > $report_dir/results.txt
