@@ -267,6 +267,11 @@ still in an entry takes the data from it, so a read never waits for a write
 to reach the macro. A place is never written twice before it is read, so a
 read matches at most one entry.
 
+The read register loads two cycles after the read, and in the cycle between
+a full hairpin buffer drains its oldest entry and refills it with the next
+push. A read that matched the entry being drained then takes its data from
+the bank port register, which holds the same copy for the write.
+
 A hairpin write never waits upstream. While both hairpin entries of a bank
 are full, the bank is closed to reads (its busy flag) until one drains, and
 the reader waits a cycle. A held segment waits in the held stream register
@@ -276,9 +281,15 @@ waits behind it.
 The descriptor macro of each queue is a ring of 256 descriptors with a valid
 bit per slot kept in flops. A head refill read has priority over a descriptor
 write, and writes wait in a two-entry buffer. Each queue keeps a head FIFO of
-four descriptors, refilled from the ring ahead of the arbiter, so that the
+six descriptors, refilled from the ring ahead of the arbiter, so that the
 next packet's descriptor is ready when the current one is chosen. A
 descriptor for an empty queue goes straight into the head FIFO.
+
+A refill takes about five cycles from the pop that makes room to the
+descriptor being eligible at the head. Runs of one-segment packets of one
+flow can all go to one queue, and four entries then left a gap of a cycle
+in every five packets on the heavy run (0.989 segments per cycle). Six
+entries cover the refill, and the run holds one segment per cycle.
 
 Every macro input is driven straight from the bank port register beside the
 bank, and every macro output lands in the read register beside it.
@@ -452,6 +463,9 @@ asynchronously and released through ``hra_reset_sync`` in its own domain.
 Every other register has a synchronous reset or none (pure data qualified by
 a valid bit). Every clock gate is held open while its domain's reset is
 asserted, so that the synchronous reset reaches the gated registers.
+Every control output comes straight from a flop with a synchronous reset.
+The egress data register has none, so ``mo_tlast`` has a flop of its own on
+the free-running clock, loaded with the same enable.
 
 Each reset must be held low for at least 8 cycles of its own clock. This is
 enough for the following reasons.

@@ -1,6 +1,6 @@
 // Hairpin recirculation arbiter and loopback translator of one lookup pipeline.
 module hopak_hra #(
-  parameter int TRACKER_ENTRIES = 128
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

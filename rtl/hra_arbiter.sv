@@ -518,13 +518,15 @@ module hra_arbiter #(
   end
 
   // CHECKS
-  free_not_negative: assert property (@(posedge clk) disable iff (!rst_n) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
-  free_keeps_reserve: assert property (@(posedge clk) disable iff (!rst_n) free_now >= RESERVE);
-  flight_has_room: assert property (@(posedge clk) disable iff (!rst_n) pick_queue |-> !flight_valid[flight_write]);
-  release_head_matches: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> release_head == flight_index[flight_read]);
-  release_in_flight: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> flight_valid[flight_read]);
-  credit_below_limit: assert property (@(posedge clk) disable iff (!rst_n) credit |-> promised < 11'(limit));
-  hairpin_was_promised: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> promised >= 11'(hp_segments));
-  reads_follow_reservations: assert property (@(posedge clk) disable iff (!rst_n) read_segment |-> reserved != 11'd0);
+  // Where the state from power-up is unknown until the first reset, a check
+  // waits for it to be known.
+  free_not_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount})) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
+  free_keeps_reserve: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, pending_amount})) free_now >= RESERVE);
+  flight_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick_queue |-> !flight_valid[flight_write]);
+  release_head_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> release_head == flight_index[flight_read]);
+  release_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> flight_valid[flight_read]);
+  credit_below_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit |-> promised < 11'(limit));
+  hairpin_was_promised: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
+  reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

@@ -251,7 +251,6 @@ module hra_egress #(
     if (skid_count != '0) begin
       mo_tdata <= head_data;
       mo_tuser <= head_user;
-      mo_tlast <= head_last;
       mo_tkeep <= head_keep;
       mo_tag <= head_tag;
       mo_recirculated <= head_recirculated;
@@ -259,12 +258,20 @@ module hra_egress #(
     end else begin
       mo_tdata <= source_data;
       mo_tuser <= source_user;
-      mo_tlast <= source_last;
       mo_tkeep <= source_keep;
       mo_tag <= source_tag;
       mo_recirculated <= source_recirculated;
       output_queued <= ~elbow_bypass;
     end
+  end
+
+  // mo_tlast is a control output and must be known from reset, so it has
+  // its own flop on the free-running clock, loaded as the gated ones are.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mo_tlast <= 1'b0;
+    else if (from_skid | from_source)
+      mo_tlast <= (skid_count != '0) ? head_last : source_last;
   end
 
   // HANDSHAKE REGISTER
@@ -292,6 +299,6 @@ module hra_egress #(
   end
 
   // CHECKS
-  skid_has_room: assert property (@(posedge clk) disable iff (!rst_n) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
+  skid_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
 
 endmodule

@@ -624,10 +624,12 @@ module hra_nt_ingress #(
   end
 
   // CHECKS
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) bypass_pop |-> entry_count != '0);
-  known_route_holds: assert property (@(posedge clk) disable iff (!rst_n) key_sop && route_known |-> tracked == tracked_before);
-  bypass_write_has_space: assert property (@(posedge clk) disable iff (!rst_n) entry_write |-> bypass_space);
-  read_select_matches: assert property (@(posedge clk) disable iff (!rst_n) read_select == BYPASS_DEPTH'(1) << read_pointer);
-  no_token_past_fill: assert property (@(posedge clk) disable iff (!rst_n) bypass_token |-> unissued != '0);
+  // Where the state from power-up is unknown until the first reset, a check
+  // waits for it to be known.
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
+  known_route_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
+  bypass_write_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> bypass_space);
+  read_select_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
+  no_token_past_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_token |-> unissued != '0);
 
 endmodule

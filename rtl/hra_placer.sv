@@ -183,8 +183,8 @@ module hra_placer #(
   end
 
   // CHECKS
-  hairpin_has_room: assert property (@(posedge clk) disable iff (!rst_n) hp_sop |-> room[hp_queue] >= 9'(hp_segments));
-  held_has_room: assert property (@(posedge clk) disable iff (!rst_n) held_admit |-> room[held_queue] >= 9'(held_segments));
-  queues_differ: assert property (@(posedge clk) disable iff (!rst_n) hp_sop && held_admit |-> hp_queue != held_queue);
+  hairpin_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> room[hp_queue] >= 9'(hp_segments));
+  held_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> room[held_queue] >= 9'(held_segments));
+  queues_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop && held_admit |-> hp_queue != held_queue);
 
 endmodule

@@ -3,7 +3,7 @@ module hra_queue #(
   parameter int QUEUE = 0,
   parameter int INDEX_WIDTH = 8,
   parameter int DESC_WIDTH = 116 + INDEX_WIDTH,
-  parameter int HEAD_DEPTH = 4
+  parameter int HEAD_DEPTH = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -166,9 +166,10 @@ module hra_queue #(
   end
 
   // FORWARDING
-  // A read of a row still in a buffer takes the youngest copy. The entry
-  // cannot be overwritten before the read register loads, because it drains
-  // no earlier than the cycle after the read and refills a cycle after that.
+  // A read of a row still in a buffer takes the youngest copy. A full hairpin
+  // buffer drains and refills the same entry in the cycle after the read, so
+  // a forwarded entry that drains then is taken from the port data register,
+  // which holds its copy for the write a cycle longer.
   logic       forward_hit;
   logic [1:0] forward_entry;          // {held, position}
 
@@ -230,6 +231,10 @@ module hra_queue #(
     port_forward <= read_now & forward_hit;
     port_entry <= forward_entry;
   end
+
+  logic forward_drained;
+
+  assign forward_drained = port_entry[1] ? (drain_held & (port_entry[0] == held_head)) : (drain_hp & (port_entry[0] == hp_head));
 
   // The data register loads whenever a write is waiting, read or not, so the
   // late read request reaches only the write enable. The select follows the
@@ -300,6 +305,7 @@ module hra_queue #(
   // READ REGISTER
   logic       macro_read;
   logic       macro_forward;
+  logic       macro_from_port;
   logic [1:0] macro_entry;
   logic       read_clock;
 
@@ -312,6 +318,7 @@ module hra_queue #(
 
   always_ff @(posedge clk) begin
     macro_forward <= port_forward;
+    macro_from_port <= port_forward & forward_drained;
     macro_entry <= port_entry;
   end
 
@@ -325,6 +332,8 @@ module hra_queue #(
   always_ff @(posedge read_clock) begin
     if (!macro_forward)
       read_data <= macro_data;
+    else if (macro_from_port)
+      read_data <= port_data;
     else if (macro_entry[1])
       read_data <= held_entry_data[macro_entry[0]];
     else
@@ -610,14 +619,17 @@ module hra_queue #(
   end
 
   // CHECKS
-  no_read_into_busy_bank: assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> !busy);
-  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(store_hp && !drain_hp && hp_count == 2'd2));
-  held_entries_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(store_held && !drain_held && held_count == 2'd2));
-  read_trails_write: assert property (@(posedge clk) disable iff (!rst_n) read_valid && hp_push |-> read_row != hp_row);
-  one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (!rst_n) !(in_hp && in_held));
-  head_arrival_fits: assert property (@(posedge clk) disable iff (!rst_n) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
-  pop_only_valid_head: assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);
-  completion_expected: assert property (@(posedge clk) disable iff (!rst_n) held_done |-> waiting_count != 3'd0 || in_held);
-  ring_not_overrun: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);
+  // Where the state from power-up is unknown until the first reset, a check
+  // waits for it to be known.
+  no_read_into_busy_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> !busy);
+  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
+  held_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
+  forward_entry_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
+  read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != hp_row);
+  one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
+  head_arrival_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
+  pop_only_valid_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
+  completion_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_done |-> waiting_count != 3'd0 || in_held);
+  ring_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);
 
 endmodule

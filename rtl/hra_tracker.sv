@@ -458,6 +458,6 @@ module hra_tracker #(
     end
   end
 
-  release_of_idle_entry: assert property (@(posedge clk) disable iff (!rst_n) r_valid |-> release_live);
+  release_of_idle_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> release_live);
 
 endmodule

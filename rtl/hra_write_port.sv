@@ -104,6 +104,6 @@ module hra_write_port (
   end
 
   // CHECKS
-  load_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n) held_load |-> held_ready);
+  load_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_load |-> held_ready);
 
 endmodule
