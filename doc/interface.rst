@@ -219,9 +219,10 @@ back to ``hp_`` (an integration setting), and ``LIMIT`` is ``CREDIT_LIMIT``.
 3. A packet of ``L`` segments from the bypass FIFO starts on ``mo_`` only while
    ``promised`` >= ``D`` + ``L``.
 4. A held packet reserves its whole length when it is admitted, and is
-   admitted only while ``free`` >= ``R`` + ``L``. Below ``D`` + 32, where
-   the credit goes first, it needs ``free`` >= ``R`` + ``L`` + 1, so that it
-   never takes the place of that cycle's credit. Admission, tag, count and
+   admitted only while ``free`` >= ``R`` + ``L`` + max(0, ``D`` + 32 -
+   ``promised``). Below ``D`` + 32 the credits go first, so a held packet
+   never takes a place that must still become a credit before ``promised``
+   covers every hairpin that the lookup pipeline can return. Admission, tag, count and
    placement are one step: a held packet that is not admitted changes no state,
    and hairpins pass it.
 5. The settings in use are clamped: ``D`` to 32 .. 867, then ``LIMIT`` to

@@ -1,0 +1,265 @@
+Protocol models
+===============
+
+The credit loop and the flow tracker are checked with two Murphi models before
+the arbiter and tracker RTL. The protocol model (``murphi/protocol.m``) holds
+messages: credits, hairpin segments from the lookup stage, new-traffic packets,
+queue reads and tracker releases, with every step atomic and any interleaving
+allowed. The pipeline model (``murphi/pipeline.m``) steps the tracker stage one
+core cycle at a time. Both run with ``make model`` (see Running below).
+
+Protocol model
+--------------
+
+The model is the block at the smallest size at which packets compete for
+places and credits. The sizes are scaled from the interface specification
+(section Hairpin input and credits) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Design
+     - Model
+   * - queues
+     - 4
+     - 2
+   * - places per queue, buffer
+     - 256, 1,024
+     - 4, 8
+   * - packet length ``L``
+     - 1 to 32 segments
+     - 1 to 2 segments
+   * - ``R`` = (queues - 1) x (longest - 1)
+     - 93
+     - 1
+   * - ``D`` clamp, ``LIMIT`` range
+     - ``D`` >= 32, ``D`` + 32 .. 1024 - ``R`` - 32
+     - ``D`` >= 2, ``D`` + 2 .. 5
+   * - bypass FIFO
+     - 4 segments
+     - 2 segments
+   * - flows, table entries
+     - any, ``TRACKER_ENTRIES`` + 4 overflow
+     - 1 or 2, 1 + 1 overflow
+   * - tag space
+     - 2,048
+     - 9
+
+``LIMIT`` is chosen at the start state over its whole clamped range. With two
+flows and one table entry, the second flow of a full table goes through the
+overflow entry. The lookup
+pipeline is a FIFO of ``PIPE_DEPTH`` segments fed by ``mo_``. The lookup stage
+decides whether a packet will be hairpinned when it enters the pipeline, so a
+hairpin SOP at the head cannot escape by being forwarded. It sends a hairpin
+only with credits for the whole packet, and ``mo_`` stalls while the pipeline is
+full. The placer may choose any queue with room, which covers every preference
+policy. A new-traffic packet waits in the key register until it goes to the
+bypass FIFO or is admitted as a held packet.
+
+The model checks:
+
+- ownership: a place is written only once before it is read, only inside the
+  places of its packet, and ``reserved`` equals the places assigned in the
+  queues,
+- data: every place read carries the flow, tag and segment number of the head
+  descriptor,
+- order: every packet carries the count of packets of its flow that must leave
+  first (tracked packets, and new-traffic packets), which must be zero when it
+  is chosen,
+- no overflow: ``reserved`` + ``promised`` <= 1024 scaled, ``free`` >= ``R``, and a
+  credited hairpin always finds a queue with room,
+- credits: whenever the lookup stage lacks credits for the hairpin at its
+  head, the block can still return them without the lookup stage moving,
+- tracker counts: each entry's count equals its packets in the queues,
+- unexpected messages: a continuation outside a packet, a SOP inside a packet
+  and a segment for a packet without places are errors,
+- deadlock (Murphi's own check) and a liveness property that the buffer can
+  always drain from every reachable state.
+
+Pipeline model
+--------------
+
+The pipeline model has three flows, two table entries and one overflow entry
+(one bucket), two queues of two descriptors and tags of five values, one more
+than the descriptors, so that tags wrap. Each cycle takes a
+hairpin SOP at search A, the waiting new-traffic SOP at search B, a release
+from the arbiter and a new key, all chosen freely. Only these same-cycle paths
+are modelled:
+
+- search B sees the entry that search A allocated or joined in that cycle,
+- an entry released to zero stays when a packet joins it in that cycle,
+- the offered free entry is picked from the registered valid bits, so a freed
+  entry is offered two cycles later,
+- a queue head compares its tag against the registered next tag out, so a
+  release is seen one cycle later.
+
+A hairpin descriptor becomes visible two cycles after the tracker stage and a
+held one after one cycle, so a held packet reaches its queue first, as in the
+third serious case of the design review. The model checks that counts equal the packets of
+each entry, that tags of one entry are distinct and lie in its window, that a
+flow's packets share one entry and leave in tracker order, that the offered
+entry is idle and idle entries hold zero tags, and that some queue head is
+always the next packet of its entry, so the heads cannot block each other.
+
+Results
+-------
+
+Every run uses four threads. Times are on the project machine with rumur
+2025.02.02, and the whole of ``make model`` takes about five and a half minutes.
+A run that fails stops at its first error, so its state count varies a little
+between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Expected
+     - Result
+     - States
+     - Time
+   * - ``protocol_long``
+     - pipeline 3, ``D`` = 3
+     - pass
+     - pass
+     - 347,856
+     - 10 s
+   * - ``protocol_short``
+     - pipeline 1, ``D`` = 2 (clamped)
+     - pass
+     - pass
+     - 147,234
+     - 3 s
+   * - ``protocol_flows``
+     - pipeline 1, ``D`` = 2, two flows, no liveness
+     - pass
+     - pass
+     - 15,885,970
+     - 103 s
+   * - ``pipeline``
+     - three flows, two entries
+     - pass
+     - pass
+     - 633,304
+     - 171 s
+   * - ``protocol_unclamped``
+     - pipeline 1, ``D`` = 1
+     - fail
+     - credit invariant fails
+     - 298,528
+     - 2 s
+   * - ``protocol_tag_first``
+     - pipeline 3, ``D`` = 3, tag before room
+     - fail
+     - deadlock
+     - 3,224
+     - 0 s
+   * - ``protocol_no_margin``
+     - pipeline 1, ``D`` = 2, held admission without the credit margin
+     - fail
+     - credit invariant fails
+     - 70,818
+     - 1 s
+   * - ``pipeline_b_blind``
+     - search B reads only the registered table
+     - fail
+     - bypass of a tracked flow
+     - 8
+     - 0 s
+
+Decisions
+---------
+
+These were needed to write the models and belong in the specification.
+
+- Rule 4 needs a margin. A held packet is admitted only while ``free`` >=
+  ``R`` + ``L`` + max(0, ``D`` + 32 - ``promised``). Without it a held packet can
+  take the place that a read has just freed, and that read no longer turns
+  into a credit (counterexample 3). With it, ``protocol_short`` and
+  ``protocol_long`` pass.
+- A held packet counts as waiting for rule 2 whenever a tracked packet sits in
+  the new-traffic key register without being admitted, for any reason.
+- A packet leaves its tracker count when the arbiter chooses it. The next
+  packet of its flow can then get the same tag while the tail of the first is
+  still arriving or being read, so the write stream addresses places, never
+  tags, and the testbench must expect a tag to repeat on ``mo_`` once a flow
+  has drained.
+- An overflow entry returns both tags to zero when its count returns to zero,
+  like a freed table entry.
+- The tag space must exceed the number of places. A flow can hold one packet
+  per place, so 11-bit tags suffice for 1,024 places.
+- The credit check allows for the return rate. Credits come back one at a
+  time, so the lookup stage may lack a credit for a cycle. The model requires
+  that the block can still return the missing credits from ``free`` and from
+  the reads of the packet in progress that fit into the lookup pipeline.
+
+Counterexamples
+---------------
+
+Each is a testbench case. The scaled traces are translated to design sizes.
+
+1. **Lookup pipeline shorter than a packet, without the clamp.** Real lookup
+   pipeline of 8 segments with ``D`` taken as 8. Fill the buffer with hairpins
+   until ``free`` = ``R`` and ``promised`` is below 32, then let the arbiter
+   start a 32-segment packet that the lookup model hairpins. Its SOP reaches
+   the lookup stage with fewer than 32 credits, the pipeline is full, so the
+   rest of the packet cannot leave the queue and no place is freed. The model
+   found this at pipeline 1 and ``D`` = 1, with ``reserved`` = 6, ``promised``
+   = 0 and one credit left to return. The testbench writes ``LOOKUP_DEPTH`` = 8,
+   checks that ``DEPTH_IN_USE`` reads 32, and runs the same sequence with an
+   8-stage lookup model without a stall.
+2. **Held packet tagged before it has room.** ``D`` = 64, ``LIMIT`` =
+   1024 - 93 - 32. A hairpin H1 of flow F arrives, then a 32-segment
+   new-traffic packet N of F, while ``promised`` is at ``LIMIT`` and ``free``
+   is below ``R`` + 32. With tag first, N takes tag 0 and waits. H1 leaves,
+   H2 of F arrives with tag 1 and waits behind N's tag. No read, credit or
+   admission can then happen. The testbench must see H2 leave first and N
+   admitted after it.
+3. **Held packet admitted while credits are short.** An 8-stage lookup model,
+   ``D`` = 32, ``LIMIT`` = 64. Hairpins spend ``promised`` to near zero while
+   held packets of a tracked flow keep arriving. Without the margin each freed
+   place goes to a held packet, and a 32-segment packet whose SOP enters the
+   lookup stage then waits with the pipeline full. The testbench must see
+   ``nt_tready`` held low in this phase and no gap on ``hp_``.
+4. **Search B blind to search A.** A hairpin SOP of a new flow F and a
+   new-traffic SOP of F reach the tracker in one cycle. Search B must see the
+   entry that A allocates and hold the packet behind the hairpin. If it reads
+   only the registered table, the new-traffic packet goes through the bypass
+   FIFO while F has a packet in the block. The order run covers it with the
+   two SOPs 0 to 3 cycles apart.
+
+What the models leave out
+-------------------------
+
+- The protocol model has at most two flows and one table entry. The run with
+  two flows leaves out the liveness property, whose proof did not finish in
+  five minutes after the 15.9 million states had been explored, and relies on
+  Murphi's deadlock check. An earlier version with three flows and two
+  entries passed 47 million states in five minutes without finishing, so two
+  table entries are checked in the pipeline model only.
+- The protocol model keeps tags relative to the next tag out of their entry.
+  Tags are only compared for equality, so this hides only the wrap, which the
+  pipeline model covers.
+- A held packet's data is written at admission. Segment timing, bank
+  conflicts, the striped buffer, the write buffers and the egress skid are not
+  modelled, nor are resets, traffic enable, register changes and BIST.
+- Credit returns are not limited to one a cycle and have no register delay or
+  four-cycle hold-off after reset. The credit run in the testbench covers
+  these.
+- The pipeline model makes a hairpin descriptor visible two cycles after the
+  tracker stage instead of four. With four it passed 2.0 million states in
+  five minutes without finishing. Its packets are one segment long, queue room
+  is an input, and it has one bucket.
+- The pipeline model checks that the heads cannot block each other with an
+  invariant. Its liveness proof in Murphi did not finish in time.
+
+Running
+-------
+
+``make model`` runs every configuration and fails when a passing run finds an
+error, when an expected failure does not end with its error, or when a run
+exceeds five minutes. It needs the Debian package ``rumur`` (``apt-get install -y
+rumur``) and a C compiler, and it is not part of CI. Generated C, binaries and
+logs go to ``build/murphi`` (``MODEL_BUILD``), and the verifiers are compiled with
+``-O2 -mcx16`` and run with four threads (``MODEL_THREADS``).
