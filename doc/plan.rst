@@ -344,6 +344,15 @@ admission of a held packet, with the pending length taken off ``free`` in
 between), and segments in transit between stages are counted against the
 rules, so that no credit is returned for a place that is about to be taken.
 
+Because ``free`` + ``promised`` = 1024 - ``reserved``, the margin of rule 4 is
+met below ``D`` + 32 exactly when 1024 - ``reserved`` - (``D`` + 32) >= ``R`` +
+``L``, and that sum does not change when a credit is returned. The arbiter
+therefore registers one admission room, ``free`` from ``D`` + 32 up and that
+sum below it (never less than 0), takes the pending held length off after the
+register, and the new-traffic ingress compares it with ``R`` + ``L``. No held
+packet is admitted in the cycle after ``LOOKUP_DEPTH`` changes, because the
+registered room still holds the old depth then.
+
 We call ``demand`` the segments that the lookup stage will still need credits
 for: the segments that have left on ``mo_`` and can still return on ``hp_``,
 and those already credited by the lookup stage that have not arrived yet. The
@@ -363,9 +372,10 @@ Why the rules hold
   ``demand``. While ``promised`` < ``D`` + 32 the place it frees lifts
   ``free`` above ``R`` and is returned as a credit, because credits go ahead
   of held packets in that range and both reads and credits run at one a
-  cycle. A held packet admitted in that range leaves one place more than its
-  length, which the credit of the same cycle can take. From ``D`` + 32 up the margin covers ``D`` in flight and a whole
-  packet.
+  cycle. A held packet admitted in that range leaves ``D`` + 32 -
+  ``promised`` places beyond its length, at least one, so a credit of the
+  same cycle still finds ``free`` above ``R``. From ``D`` + 32 up the margin
+  covers ``D`` in flight and a whole packet.
 - The lookup stage never waits for a credit, provided it has taken every
   segment of a packet from ``mo_`` before it checks that packet's credits. The
   credits for a queued packet are returned as that packet is read, so they are

@@ -84,8 +84,7 @@ module hopak_hra #(
   logic [5:0][31:0]     core_counters;
   logic [10:0]          promised;
   logic [10:0]          reserved;
-  logic [10:0]          free;
-  logic                 credits_first;
+  logic [10:0]          admission_free;
   logic                 traffic_active;
   logic                 traffic_seen;
   logic [2:0]           hp_errors;
@@ -330,8 +329,7 @@ module hopak_hra #(
     .hp_overflow      (hp_overflow),
     .hp_sop           (hp_place),
     .hp_hash          (hp_key_hash),
-    .free             (free),
-    .credits_first    (credits_first),
+    .admission_free   (admission_free),
     .placer_room      (held_room),
     .placer_queue     (held_queue),
     .placer_slot      (held_slot),
@@ -648,8 +646,7 @@ module hopak_hra #(
     .hp_credit_valid   (hp_credit_valid),
     .promised          (promised),
     .reserved          (reserved),
-    .free_now          (free),
-    .credits_first     (credits_first),
+    .admission_free    (admission_free),
     .traffic_active    (traffic_active),
     .traffic_seen      (traffic_seen),
     .credit_count      (core_counters[5])

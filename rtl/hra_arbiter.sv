@@ -65,8 +65,7 @@ module hra_arbiter #(
   output logic                              hp_credit_valid,
   output logic [10:0]                       promised,
   output logic [10:0]                       reserved,
-  output logic [10:0]                       free_now,
-  output logic                              credits_first,  // a held admission leaves room for a credit
+  output logic [10:0]                       admission_free, // free less the margin of rule 4
   output logic                              traffic_active,
   output logic                              traffic_seen,
   output logic [31:0]                       credit_count
@@ -445,19 +444,18 @@ module hra_arbiter #(
   // CREDITS
   // A held admission reaches free and reserved a cycle late, because it comes
   // late from the tracker, and free_now accounts for it in the meantime.
-  // Below D + 32 the credit goes first, so a held packet is admitted only with
-  // one segment more than it needs, which is left for this cycle's credit. The
-  // margin does not wait for the credit decision, to keep the admission path
-  // short. From D + 32 up the held packet goes first, and no credit is
-  // returned while it waits or while its admission now would take free below R.
+  // From D + 32 up the held packet goes first, and no credit is returned while
+  // it waits or while its admission now would take free below R.
   logic               read_segment;
   logic [10:0]        hp_amount;
   logic [10:0]        pending_amount;
+  logic [10:0]        free_now;
   logic [10:0]        depth_margin;
   logic               credit_open;
   logic               held_priority;
   logic               tight;
   logic               credit;
+  logic [10:0]        promised_less_hp;
   logic [10:0]        promised_next;
 
   assign read_segment = issue & ~source_bypass;
@@ -466,10 +464,10 @@ module hra_arbiter #(
   assign depth_margin = 11'(depth) + 11'd32;
   assign credit_open = traffic_seen & ~bist_busy & settled_after_reset & (promised < 11'(limit)) & (free_now > RESERVE);
   assign held_priority = (promised >= depth_margin);
-  assign credits_first = ~held_priority;
   assign tight = (free_now <= RESERVE + 11'(held_segments));
   assign credit = credit_open & ~(held_priority & (held_waiting | (held_offer & tight)));
-  assign promised_next = promised - hp_amount + 11'(credit);
+  assign promised_less_hp = promised - hp_amount;
+  assign promised_next = promised_less_hp + 11'(credit);
 
   // The sums are formed ahead of the late read and credit, which only select one.
   logic [10:0] reserved_kept;
@@ -491,6 +489,47 @@ module hra_arbiter #(
     else
       free_next = free_now;
   end
+
+  // ADMISSION ROOM
+  // Below D + 32 rule 4 asks for free >= R + L + D + 32 - promised, which is
+  // 1024 - reserved - (D + 32) >= R + L because free + promised = 1024 - reserved.
+  // That form does not move with a credit, so a credit in the admission cycle
+  // is always covered. The room is registered with the next counts and only
+  // the pending held length is taken off after the register.
+  logic               priority_kept;
+  logic               priority_credited;
+  logic               priority_next;
+  logic signed [11:0] spare_kept;
+  logic signed [11:0] spare_less_read;
+  logic signed [11:0] spare_next;
+  logic signed [11:0] admission_base;
+  logic signed [11:0] admission_difference;
+  logic [9:0]         depth_seen;
+  logic               depth_steady;
+
+  assign priority_kept = (promised_less_hp >= depth_margin);
+  assign priority_credited = (promised_less_hp >= depth_margin - 11'd1);
+  assign priority_next = credit ? priority_credited : priority_kept;
+  assign spare_kept = 12'sd1024 - $signed({1'b0, depth_margin}) - $signed({1'b0, reserved_kept});
+  assign spare_less_read = spare_kept + 12'sd1;
+  assign spare_next = read_segment ? spare_less_read : spare_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      admission_base <= 12'sd0;
+    else
+      admission_base <= priority_next ? $signed({1'b0, free_next}) : spare_next;
+  end
+
+  // A new depth reaches the registered room a cycle late, so no held packet is
+  // admitted in the cycle after the depth setting changes.
+  always_ff @(posedge clk) begin
+    depth_seen <= depth;
+  end
+
+  assign depth_steady = (depth_seen == depth);
+  assign admission_difference = admission_base - $signed({1'b0, pending_amount});
+  assign admission_free = (admission_difference[11] | ~depth_steady) ? 11'd0 : admission_difference[10:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -527,6 +566,8 @@ module hra_arbiter #(
   release_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> flight_valid[flight_read]);
   credit_below_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit |-> promised < 11'(limit));
   hairpin_was_promised: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
+  admission_follows_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount, depth_seen})) depth_steady && $past(rst_n) === 1'b1 |-> admission_free == (held_priority ? free_now : ((12'sd1024 - $signed({1'b0, reserved}) - $signed({1'b0, pending_amount}) - $signed({1'b0, depth_margin}) < 12'sd0) ? 11'd0 : 11'(1024 - reserved - pending_amount - depth_margin))));
+  held_admit_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> admission_free >= RESERVE + 11'(held_segments));
   reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

@@ -33,8 +33,7 @@ module hra_nt_ingress #(
   input  logic [31:0]  hp_hash,
 
   // admission conditions
-  input  logic [10:0]  free,
-  input  logic         credits_first,   // leave one segment for a credit in this cycle
+  input  logic [10:0]  admission_free,  // free less the margin that credits still need
   input  logic         placer_room,
   input  logic [1:0]   placer_queue,
   input  logic [7:0]   placer_slot,
@@ -375,7 +374,7 @@ module hra_nt_ingress #(
   logic known_bypass;
   logic sop_advance;
 
-  assign free_room = credits_first ? (free > key_need) : (free >= key_need);
+  assign free_room = (admission_free >= key_need);
   assign held_room = free_room & placer_room & ~flow_in_bypass & held_ready;
   assign both_room = held_room & bypass_space;
 
