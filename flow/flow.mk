@@ -19,6 +19,14 @@ LIBS_SLOW = $(foreach vt,LVT RVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(LIB_DIR)/fakeram_256x128.lib
+# The macro has one typical view, which stands in at both corners under its own derate.
+LIBS_FAST = $(foreach vt,LVT RVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib
 
 # DFFHQx4 has no scan twin, the falling-edge flops and latches have no place in this design, and the
 # double-clock gates are only larger.
@@ -27,10 +35,10 @@ DONT_USE = DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC*
 FLOW_SDC = constraints/$(FLOW_TOP).func.sdc
 SDC_FILES = $(wildcard constraints/$(FLOW_TOP).*.sdc)
 
-export FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_SDC PLATFORM_DIR LIBS_SLOW DONT_USE
+export FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_SDC PLATFORM_DIR LIBS_SLOW LIBS_FAST DONT_USE
 export FLOW_NETLIST = $(SYNTH_BUILD)/$(FLOW_TOP).v
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-selftest flow-inputs-changed
+.PHONY: synth floorplan place cts route final picture check-floorplan check-floorplan-selftest flow-inputs-changed
 
 # CONTENT STAMPS
 # A stage is redone when the sum of its inputs' contents changes, whatever their dates. The stamp is
@@ -70,13 +78,18 @@ STAGES = \
     2_6_grid:grid:$(FLOW_BUILD)/2_5_scan_swap.odb \
     3_1_global_place:global_place:$(FLOW_BUILD)/2_6_grid.odb \
     3_2_scan_stitch:scan_stitch:$(FLOW_BUILD)/3_1_global_place.odb \
-    3_3_detail_place:detail_place:$(FLOW_BUILD)/3_2_scan_stitch.odb
+    3_3_detail_place:detail_place:$(FLOW_BUILD)/3_2_scan_stitch.odb \
+    4_1_cts:cts:$(FLOW_BUILD)/3_3_detail_place.odb \
+    5_1_global_route:global_route:$(FLOW_BUILD)/4_1_cts.odb \
+    5_2_detail_route:detail_route:$(FLOW_BUILD)/5_1_global_route.odb \
+    6_1_fill:fill:$(FLOW_BUILD)/5_2_detail_route.odb \
+    6_2_eco:eco:$(FLOW_BUILD)/6_1_fill.odb
 
 STAGE_COMMON = flow/flow.mk flow/load.tcl $(STAGE_HOOKS) $(SDC_FILES)
 
 define stage_rule
 $(FLOW_BUILD)/$(1).inputs: flow/$(2).tcl $(3) $(STAGE_COMMON) flow-inputs-changed
-	$$(call stamp_inputs,$$@,flow/$(2).tcl $(3) $(STAGE_COMMON),$(LIBS_SLOW) $(FLOW_THREADS))
+	$$(call stamp_inputs,$$@,flow/$(2).tcl $(3) $(STAGE_COMMON),$(LIBS_SLOW) $(LIBS_FAST) $(FLOW_THREADS))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	@echo "stage $(1)"
@@ -89,10 +102,32 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage)
 
 floorplan: $(FLOW_BUILD)/2_6_grid.odb
 place: $(FLOW_BUILD)/3_3_detail_place.odb
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+
+# FINAL VIEWS
+# The ECO stage writes final.odb, final.def and final.v. The GDS is streamed from the DEF with the
+# kit's cell layouts, and the macro keeps no layout of its own.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/6_2_eco.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW_BUILD)/final.def GDS_FILE=$@.tmp \
+	    $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -5 $(FLOW_BUILD)/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# The power and IR runs of sign-off read the macro's timing without its power tables, because the
+# 3.0 mW a macro is charged with comes on top of them.
+MACRO_TIMING_LIB = $(FLOW_BUILD)/kit/fakeram_256x128.lib
+
+$(MACRO_TIMING_LIB): flow/macro_timing_lib.awk $(LIB_DIR)/fakeram_256x128.lib
+	@mkdir -p $(dir $@)
+	awk -f flow/macro_timing_lib.awk $(LIB_DIR)/fakeram_256x128.lib > $@
+
+final: $(FLOW_BUILD)/final.gds $(MACRO_TIMING_LIB)
 
 # PICTURE
-$(FLOW_BUILD)/layout.png: flow/picture.tcl $(FLOW_BUILD)/3_3_detail_place.odb
-	PICTURE_DEF=$(FLOW_BUILD)/3_3_detail_place.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+$(FLOW_BUILD)/layout.png: flow/picture.tcl $(FLOW_BUILD)/6_2_eco.odb
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 picture: $(FLOW_BUILD)/layout.png
 

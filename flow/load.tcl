@@ -9,8 +9,19 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-foreach lib $::env(LIBS_SLOW) {
-    read_liberty $lib
+# The stages from the clock tree on also repair hold at the fast corner, so they read both corners.
+if {[info exists ::env(LIBS_FAST)] && [info exists two_corners]} {
+    define_corners slow fast
+    foreach lib $::env(LIBS_SLOW) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIBS_SLOW) {
+        read_liberty $lib
+    }
 }
 set_dont_use $::env(DONT_USE)
 

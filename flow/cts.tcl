@@ -1,0 +1,174 @@
+set two_corners 1
+source flow/load.tcl
+load_stage 3_3_detail_place
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# MACRO CLOCK PINS
+# The tree builder would put the 20 macros on a tree of their own, clocked well apart from their
+# registers. Their clock pins are taken off while the tree is built and hung on the register tree after it.
+set macros {}
+set macro_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    dict set macro_nets $inst [[[$inst findITerm clk] getNet] getName]
+    [$inst findITerm clk] disconnect
+}
+
+# CLOCK WIRES
+# The platform's clock wire is a mean over the lower layers. The tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# TREES
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels {*}[run_hook cts_options]
+estimate_parasitics -placement
+
+# MACROS AHEAD OF THEIR REGISTERS
+# The macros need 50 ps of hold at every corner. Each one is clocked from the lowest net on the way up
+# the tree from its earliest input register at which its own clock pin leads that register by
+# macro_lead at SS (about half of that at FF), so that hold is met by the tree and not by chains of
+# delay cells. Only nets that the tree's buffers make of the macro's own clock net qualify, since the
+# port registers sit behind clock gates and the macros must not. A buffer of its own beside the
+# driver of that net carries the 25 fF pin and the long wire, which would otherwise slow the whole
+# branch below the net.
+set macro_lead 70.0
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+proc arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# A flop behind one inverter or buffer counts as driving the macro pin.
+proc port_flops {macro} {
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        for {set step 0} {$step < 2 && $net ne "NULL"} {incr step} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set flops $inst 1
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    dict keys $flops
+}
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+proc buffer_input {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+    [$driver getInst] findITerm A
+}
+
+# The nets on the way from a register's clock net to the root, leaf first, that the tree's buffers
+# made of the named net.
+proc same_clock_nets {net original} {
+    set found {}
+    while {$net ne "NULL"} {
+        set up $net
+        while {$up ne "NULL" && [$up getName] ne $original} {
+            set input [buffer_input $up]
+            set up [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        if {$up ne "NULL"} { lappend found $net }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [clock_input [$driver getInst]]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return $found
+}
+
+set record [open $reports/macro_clocks.txt w]
+foreach macro $macros {
+    set earliest ""
+    set earliest_time 1e9
+    foreach flop [port_flops $macro] {
+        set time [arrival [$flop findITerm CLK]]
+        if {$time < $earliest_time} {
+            set earliest $flop
+            set earliest_time $time
+        }
+    }
+    if {$earliest eq ""} { error "[$macro getName] has no register at its inputs" }
+
+    set clock_pin [$macro findITerm clk]
+    set buffer [odb::dbInst_create $block $macro_buffer "[$macro getName]_clock_buffer"]
+    set buffer_net [odb::dbNet_create $block "[$macro getName]_clock"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin connect $buffer_net
+    set buffer_input [$buffer findITerm A]
+
+    set best_net ""
+    set best_lead -1e9
+    foreach net [same_clock_nets [[$earliest findITerm CLK] getNet] [dict get $macro_nets $macro]] {
+        set driver [$net getFirstOutput]
+        set near [expr {$driver eq "NULL" ? $macro : [$driver getInst]}]
+        $buffer setLocation {*}[$near getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set lead [expr {$earliest_time - [arrival $clock_pin]}]
+        $buffer_input disconnect
+        if {$lead > $best_lead} {
+            set best_net $net
+            set best_near $near
+            set best_lead $lead
+        }
+        if {$lead >= $macro_lead} break
+    }
+    if {$best_net eq ""} { error "[$macro getName] found no clock net above [$earliest getName]" }
+    $buffer setLocation {*}[$best_near getLocation]
+    $buffer_input connect $best_net
+    puts $record "[$macro getName] [$best_net getName] lead [format %.1f $best_lead] earliest [$earliest getName]"
+}
+close $record
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+run_hook before_setup_repair
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/cts_wns.txt
+report_tns -digits 1 >> $reports/cts_wns.txt
+report_worst_slack -min -digits 1 >> $reports/cts_wns.txt
+report_clock_skew >> $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner fast > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_design_area > $reports/cts_area.txt
+
+save_stage 4_1_cts

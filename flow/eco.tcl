@@ -1,0 +1,54 @@
+set two_corners 1
+source flow/load.tcl
+load_stage 6_1_fill
+
+set reports $build/reports
+file mkdir $reports
+set_propagated_clock [all_clocks]
+
+# FINAL VIEWS AS ROUTED
+# Extraction drops the router's patches, so the views are written before it and again only after
+# an edit.
+proc write_final {} {
+    write_db $::build/final.odb
+    write_def $::build/final.def
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $::build/final.v
+    save_stage 6_2_eco
+}
+write_final
+
+# TIMING ON EXTRACTED WIRES
+proc extract_and_report {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set file $::reports/${name}_wns.txt
+    report_worst_slack -max -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::reports/${name}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -corner fast > $::reports/${name}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_electrical.txt
+    report_design_area > $::reports/${name}_area.txt
+}
+extract_and_report routed
+
+# ECO
+# The last setup and hold misses are repaired on the extracted wires, and only the nets that the
+# repair touched are routed again.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts "eco: setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
+if {$setup_slack < 0 || $hold_slack < 0} {
+    remove_fillers
+    global_route -start_incremental
+    run_hook before_setup_repair
+    if {$setup_slack < 0} { repair_timing -setup }
+    repair_timing -hold -hold_margin 2
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    global_connect
+    check_placement
+    write_final
+    extract_and_report eco
+}

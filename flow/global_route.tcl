@@ -1,0 +1,46 @@
+set two_corners 1
+source flow/load.tcl
+load_stage 4_1_cts
+
+set reports $build/reports
+file mkdir $reports
+
+# ROUTING LAYERS
+# Signals stop at M7 because M8 and M9 carry the supply mesh. M1 holds the rails and the cell pins,
+# and clocks keep off M2 and M3, where the pin access is densest.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/routed_global_wns.txt
+
+# REPAIR ON THE ROUTES
+repair_design
+run_hook before_setup_repair
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+# The technology LEF carries no antenna rules, so the check normally finds nothing and no diode is added.
+if {[check_antennas -report_file $reports/antenna_global.txt] > 0} {
+    repair_antennas
+    detailed_placement
+    check_placement
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/routed_global_wns.txt
+report_tns -digits 1 >> $reports/routed_global_wns.txt
+report_worst_slack -min -digits 1 >> $reports/routed_global_wns.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/routed_global_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_global_electrical.txt
+report_design_area > $reports/routed_global_area.txt
+
+save_stage 5_1_global_route
