@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 TRACKER_ENTRIES ?= 32
+# CI proves the placed netlist; routing is not yet part of CI.
+EQUIV_STAGE ?= 3_3_detail_place
 export TRACKER_ENTRIES
 
 include tools/tools.mk

@@ -1,0 +1,50 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - First synthesis, TRACKER_ENTRIES 128 / 64 / 32
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,953 / 45,214 / 43,657
+     - b44127e
+   * - First placement (first_placement.rst)
+     - detailed placement
+     - -45.0
+     - -0.55
+     - not run
+     - not run
+     - not run
+     - 74,103 core
+     - e180616
+   * - Placement after the forwarding fix
+     - detailed placement
+     - -59.7
+     - -0.32
+     - not run
+     - not run
+     - not run
+     - 74,103 core
+     - 271a9d5
+
+Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
+caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
+table, a hairpin of length 0, the queue clear after BIST, the renewal of the
+fabric-side snapshot, the clamp on the first transfer after a core reset, the
+placer's queue choice, the bank write buffer under back-pressure, the
+found-slot logic of the new-traffic ingress, the reset of the tracker tags, and
+one BIST busy mutant that changes no output. They need better tests.
