@@ -40,6 +40,24 @@ Runs
      - not run
      - 74,103 core
      - 271a9d5
+   * - First full pass, run 3 (first_full_pass.rst)
+     - global route, failed
+     - -160.1
+     - -12.5
+     - +1.3 ps
+     - 383,127 tracks
+     - not run
+     - 48,432 cells
+     - 271a9d5
+   * - First full pass, run 4, macro registers fenced
+     - global route, failed
+     - -162.7
+     - -5.2
+     - +4.1 ps
+     - 529,775 tracks
+     - not run
+     - 50,336 cells
+     - 271a9d5
 
 Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
 caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
