@@ -28,7 +28,7 @@ test: ci-function unit place ci-early check-floorplan check-floorplan-selftest e
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
 
-ci-early: $(FLOW_BUILD)/3_3_detail_place.odb
+ci-early: $(FLOW_BUILD)/3_3_detail_place.odb $(MACRO_TIMING_LIB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_detail_place.def --out build/signoff/early
 
 unit: unit-tracker unit-regs unit-mbist
