@@ -146,3 +146,8 @@ check-floorplan-selftest: $(FLOW_BUILD)/3_3_detail_place.odb
 	@if CHECK_DEF=$(FLOW_BUILD)/selftest/rotated_macro.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
 	    echo "floorplan check passed a rotated macro"; exit 1; \
 	else grep -q "orientation" $(FLOW_BUILD)/selftest/check.log && echo "floorplan check caught the rotated macro"; fi
+
+# SUPPLY POINTS OF THE IR RUN
+power-sources: $(FLOW_BUILD)/2_6_grid.odb
+	python3 flow/power_sources.py $(FLOW_BUILD)/power_sources.txt signoff/hopak_hra.toml \
+	    "outline $$(awk '/^die_um/ {print $$2 " x " $$3 " um"}' $(FLOW_BUILD)/floorplan.txt)"

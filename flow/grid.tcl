@@ -103,6 +103,7 @@ foreach net_name {VDD VSS} {
 }
 
 set record [open $build/bumps.txt w]
+set sources [open $build/power_sources.txt w]
 for {set column $first_column} {$column <= $last_column} {incr column} {
     for {set row $first_row} {$row <= $last_row} {incr row} {
         set x [expr {$column_x + $column * $pitch}]
@@ -122,6 +123,7 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
                 set y2 [expr {min([$strap yMax], [lindex $box 3])}]
                 if {$x2 <= $x1 || $y2 <= $y1} continue
                 odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
+                puts $sources "$net_name M9 [format %.3f [expr {($x1 + $x2) / 2.0 / $dbu}]] [format %.3f $y]"
                 incr feeds
             }
         }
@@ -133,5 +135,6 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
     }
 }
 close $record
+close $sources
 
 save_stage 2_6_grid

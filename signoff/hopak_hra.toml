@@ -37,8 +37,8 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
 
 # POWER
-# Each bump feeds the M9 straps under its 20 um pad, at the pad's centre line. The points follow the
-# bump grid of the grid stage for the frozen outline (405.00 x 253.26 um).
+# Each bump feeds the M9 straps under its 20 um pad, at the pad's centre line. `make power-sources`
+# copies the points from the grid stage's record after the outline changes.
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 3.0
