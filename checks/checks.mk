@@ -11,7 +11,7 @@ VT_SLVT_LIMIT ?= 32   # percent of cells
 
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 MACRO_MODEL = tb/models/fakeram_256x128.v
-RTL_MODELS = $(MACRO_MODEL) tb/models/ICGx1_ASAP7_75t_L.v
+RTL_MODELS = $(MACRO_MODEL) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
 
 .PHONY: check-scan check-scan-selftest check-reset-state check-reset-state-selftest check-vt check-vt-selftest
 
