@@ -110,3 +110,48 @@ sources.VSS = [
     ["M9", 399.639, 16.515],
     ["M9", 399.639, 112.315],
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+# Each reset is asserted at its pin and released through its own two-stage synchronizer. With test_mode
+# at 0 the pin reaches nothing but those two stages.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages"]
+reason = "core reset pin, asynchronous to core_clk, asserted at once and released by u_core_reset_sync two core_clk edges after the pin rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stages"]
+reason = "fabric reset pin, asynchronous to hclk, asserted at once and released by u_fabric_reset_sync two hclk edges after the pin rises"
+
+# The configuration word goes to the core and the status word back, each under a four-phase handshake
+# whose request and acknowledge are levels, each through a two-flop hra_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_request", "u_ahb_regs.config_ack"]
+reason = "configuration handshake: the request crosses to core_clk through u_config_request_sync and the acknowledge back to hclk through u_config_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.status_request", "u_ahb_regs.status_ack"]
+reason = "status handshake: the request crosses to hclk through u_status_request_sync and the acknowledge back to core_clk through u_status_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.config_hold"]
+to = ["u_ahb_regs.config_word"]
+reason = "configuration word, loaded on hclk before the request rises and held until the acknowledge returns; the core loads it only on the synchronized request from u_config_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.status_hold"]
+to = ["u_ahb_regs.status_snapshot"]
+reason = "status word, loaded on core_clk before the request rises and held until the acknowledge returns; the fabric side loads it only on the synchronized request from u_status_request_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "hresetn"]
+reason = "test_mode bypasses both reset synchronizers, so each pin resets its domain's logic directly (interface specification, Clocks and resets), and the shift constraints time the pins as data of their own clock"
