@@ -155,3 +155,23 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "hresetn"]
 reason = "test_mode bypasses both reset synchronizers, so each pin resets its domain's logic directly (interface specification, Clocks and resets), and the shift constraints time the pins as data of their own clock"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hp_tuser[44]", "hp_tuser[45]", "hp_tuser[46]"]
+reason = "realm of a hairpin, which always leaves with realm 0 and nothing else reads the field (interface specification, Merged output)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; every access is a single zero-wait word at haddr (interface specification, Registers), so SEQ acts as NONSEQ and BUSY as IDLE, as the AHB-Lite protocol allows a slave"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+    "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+    "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
+]
+reason = "no writable field lies above bit 9: CTRL holds bits 2 to 0, LOOKUP_DEPTH and CREDIT_LIMIT bits 9 to 0, and the other registers are read-only (interface specification, Registers)"
