@@ -58,6 +58,24 @@ Runs
      - not run
      - 50,336 cells
      - 271a9d5
+   * - Placement before the crossings fix (crossings_placed.rst)
+     - detailed placement
+     - -36.9
+     - -0.08
+     - not run
+     - not run
+     - not run
+     - 43,631 synthesized
+     - 1a39db2
+   * - Crossings fix, kit AO22 bypass (crossings_placed.rst)
+     - detailed placement
+     - -120.0
+     - -2.36
+     - not run
+     - not run
+     - not run
+     - 43,575 synthesized
+     - d90155a
 
 Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
 caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
