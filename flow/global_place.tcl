@@ -5,9 +5,10 @@ load_stage 2_6_grid
 # Left free, the placer scattered each bank over all three quadrants, and every scattered cell pulled
 # its bus across the elbow. Banks 0 and 1 are kept in the SW arm and banks 2 and 3 in the SE arm. The
 # netlist is flat, so only registers, gates and macros carry their bank in the name. A logic cell goes
-# with an arm when every register it feeds, or every register that feeds it, lies in that arm, so the
-# write and read muxes stay beside their banks while shared control stays free. The head descriptors
-# stay free, since they serve the arbiter.
+# with an arm when every register that feeds it lies in that arm, or when every register it feeds lies
+# there and one that feeds it does. The write and read muxes then stay beside their banks, while the
+# write port's stream select stays before the elbow. The head descriptors stay free, since they serve
+# the arbiter.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -16,8 +17,16 @@ set notch_y [expr {[$die yMax] / 2}]
 set margin [expr {round(2.16 * $dbu)}]
 
 proc arm_of_name {name} {
-    if {[regexp {^u_queue([0-3])\.(g_buffer|g_pending|pending_|waiting_|write_pointer|written_pointer|port_|read_data|macro_|desc_port|desc_land|compare_fail|u_data|u_desc|u_port_gate|u_read_gate)} $name -> bank]} {
+    if {[regexp {^u_queue([0-3])\.(g_buffer|g_pending|pending_|waiting_|write_pointer|written_pointer|port_|read_data|read_selected|macro_|desc_port|desc_land|compare_fail|u_data|u_desc|u_port_gate|u_read_gate)} $name -> bank]} {
         return [expr {$bank < 2 ? 1 : 2}]
+    }
+    # The write port's register of each arm, bits 0 to 511 for the SW arm and 512 to 1023 for the SE arm.
+    if {[regexp {^u_write_port\.arm_(data|row)\\?\[([0-9]+)\\?\]} $name -> field bit]} {
+        set width [expr {$field eq "data" ? 512 : 8}]
+        return [expr {$bit < $width ? 1 : 2}]
+    }
+    if {[regexp {^u_write_port\.g_arm\\?\[([01])\\?\]} $name -> arm]} {
+        return [expr {$arm + 1}]
     }
     if {[string match {u_*} $name]} {
         return 4
@@ -56,9 +65,7 @@ proc cone {inst direction} {
             } else {
                 set arms [expr {$arms | [cone $next $direction]}]
             }
-            if {$arms & 4} break
         }
-        if {$arms & 4} break
     }
     set cone_memo($key) $arms
     return $arms
@@ -83,10 +90,10 @@ foreach inst [$block getInsts] {
     if {$arm == 0} {
         set fanout [cone $inst out]
         set fanin [cone $inst in]
-        if {$fanout == 1 || $fanout == 2} {
-            set arm $fanout
-        } elseif {$fanin == 1 || $fanin == 2} {
+        if {$fanin == 1 || $fanin == 2} {
             set arm $fanin
+        } elseif {($fanout == 1 || $fanout == 2) && ($fanin & $fanout)} {
+            set arm $fanout
         }
     }
     if {$arm == 1 || $arm == 2} {

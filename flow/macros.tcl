@@ -85,4 +85,21 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $record
 
+# CHANNELS
+# The channels carry the macro pins' escape to M5 and M6, so no cell is placed in them. Logic left
+# there crowded the pin access at the channel mouths.
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+set channels 0
+foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+    set gap_x1 [[$left getBBox] xMax]
+    set gap_x2 [[$right getBBox] xMin]
+    if {$gap_x2 <= $gap_x1} continue
+    set y1 [expr {min([[$left getBBox] yMin], [[$right getBBox] yMin])}]
+    set y2 [expr {max([[$left getBBox] yMax], [[$right getBBox] yMax])}]
+    odb::dbBlockage_create $block $gap_x1 $y1 $gap_x2 $y2
+    incr channels
+}
+puts "placement blockages over $channels channels"
+
 save_stage 2_3_macros
