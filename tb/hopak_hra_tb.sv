@@ -164,6 +164,14 @@ module hopak_hra_tb;
   localparam int HISTORY = 8192;
   int      promise_history[HISTORY] = '{default: 0};
 
+  // places that rule 4 counts as taken, as the block may have seen them at least, cycle by cycle
+  int      taken_history[HISTORY] = '{default: 0};
+  longint  nt_inside = 0;            // new-traffic segments taken at nt_ and not yet out on mo_
+  longint  held_evidence[int unsigned];   // cycle by which a new-traffic SOP had moved on
+  int unsigned awaiting_id[$];       // new-traffic SOPs not yet known to have moved on
+  int      awaiting_count[$];        // segments taken at nt_ after each of them
+  int      nt_unreserved = 11;       // bypass FIFO, input FIFO and key register
+
   // lookup stage model
   int          lookup_sync = 2;      // its reset synchronizer, one stage more when released late
   int          lookup_delay = 64;
@@ -366,6 +374,10 @@ module hopak_hra_tb;
     count_credits = 0;
     order.held = 0;
     order.bypassed = 0;
+    nt_inside = 0;
+    held_evidence.delete();
+    awaiting_id.delete();
+    awaiting_count.delete();
   endfunction
 
   function automatic void drive_hp_idle();
@@ -410,6 +422,7 @@ module hopak_hra_tb;
       mo_tready = 1'b1;
       order.record(cycle, 1'b0, 1'b0);
       promise_history[cycle % HISTORY] = 0;
+      taken_history[cycle % HISTORY] = 0;
       progress_cycle = cycle;
       return;
     end
@@ -456,6 +469,7 @@ module hopak_hra_tb;
     // without an offer on nt_ a stall there cannot be seen, so it counts as one
     order.record(cycle, credits.tight(), nt_stall_cycle == cycle || nt_tvalid !== 1'b1);
     promise_history[cycle % HISTORY] = credits.promised + recent_hairpins(3);
+    taken_history[cycle % HISTORY] = places_taken();
     if (!lookup_stalled)
       pipe_time++;
     else
@@ -637,6 +651,41 @@ module hopak_hra_tb;
                      packet.describe(), best, first, depth_now() + packet.segments()));
   endfunction
 
+  // Rule 4 asks free >= R + L + max(0, D + 32 - promised), which is
+  // reserved + max(promised, D + 32) <= 1024 - R - L. The bound below never exceeds the
+  // block's own left-hand side: hairpins it has not counted yet, segments in the read
+  // pipeline and new traffic that holds no place are taken off.
+  function automatic int places_taken();
+    int reserved_low;
+    int promised_low;
+    reserved_low = credits.hairpin_inside + int'(nt_inside) - recent_hairpins(4) - credits.read_slack - nt_unreserved;
+    if (reserved_low < 0)
+      reserved_low = 0;
+    promised_low = credits.promised;
+    return reserved_low + (promised_low > depth_now() + MAX_SEGMENTS ? promised_low : depth_now() + MAX_SEGMENTS);
+  endfunction
+
+  // A held packet was admitted in some cycle from its SOP to the cycle by which its SOP had
+  // moved on, and rule 4 must have allowed it there.
+  function automatic void check_held_admission(hra_packet packet);
+    longint last;
+    bit allowed;
+    if (!held_evidence.exists(packet.id))
+      return;
+    last = held_evidence[packet.id];
+    held_evidence.delete(packet.id);
+    if (last - packet.arrival >= HISTORY - 2 || cycle - packet.arrival >= HISTORY - 2)
+      return;
+    allowed = 1'b0;
+    for (longint c = packet.arrival - 1; c <= last; c++)
+      if (taken_history[c % HISTORY] + HELD_BACK + packet.segments() <= BUFFER_SEGMENTS)
+        allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("credit: held %s was admitted between cycles %0d and %0d, while at least %0d places were reserved or still owed as credits (rule 4 needs at most %0d)",
+                     packet.describe(), packet.arrival, last, taken_history[last % HISTORY],
+                     BUFFER_SEGMENTS - HELD_BACK - packet.segments()));
+  endfunction
+
   function automatic int limit_now();
     return $realtime < settings_grace_until && limit_high > registers.limit_in_use() ? limit_high : registers.limit_in_use();
   endfunction
@@ -685,10 +734,13 @@ module hopak_hra_tb;
       if (mo_recirculated !== packet.recirculated)
         fail($sformatf("mo_: %s left with mo_recirculated %b", packet.describe(), mo_recirculated));
       if (order.depart(packet, int'(mo_tag), cycle, mo_segments)) begin
-        if (!packet.recirculated)
+        if (!packet.recirculated) begin
           count_held++;
+          check_held_admission(packet);
+        end
       end else begin
         check_bypass_credits(packet);
+        held_evidence.delete(packet.id);
       end
       previous_mo_sop = cycle;
       count_mo++;
@@ -715,6 +767,8 @@ module hopak_hra_tb;
       fail($sformatf("mo_: %s segment %0d changed mo_tag or mo_recirculated", packet.describe(), mo_index));
 
     credits.emitted(packet.recirculated);
+    if (!packet.recirculated)
+      nt_inside--;
     packet.emitted++;
     mo_index++;
     if (mo_index == packet.segments()) begin
@@ -759,6 +813,22 @@ module hopak_hra_tb;
         order.arrive(nt_packet, cycle, mo_segments);
         credits.new_traffic_sop(nt_packet.segments());
         count_nt++;
+      end
+      nt_inside++;
+      // The input FIFO holds two segments behind the key register, so the third segment
+      // after a SOP is taken only once that SOP has moved on.
+      foreach (awaiting_count[i]) begin
+        awaiting_count[i]++;
+        if (awaiting_count[i] == 3)
+          held_evidence[awaiting_id[i]] = cycle;
+      end
+      while (awaiting_count.size() != 0 && awaiting_count[0] >= 3) begin
+        void'(awaiting_id.pop_front());
+        void'(awaiting_count.pop_front());
+      end
+      if (nt_index == 0) begin
+        awaiting_id.push_back(nt_packet.id);
+        awaiting_count.push_back(0);
       end
       nt_index++;
       if (nt_index == nt_packet.segments())

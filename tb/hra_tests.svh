@@ -297,6 +297,50 @@
     enable_traffic();
   endtask
 
+  // Two new-traffic packets of one flow back to back, with a hairpin of the flow reaching the
+  // tracker between them. After a core reset no credit is held, so rule 3 keeps the first in
+  // the bypass FIFO for about D cycles, and the second, tracked now, must wait at nt_ until
+  // the first has left.
+  task automatic bypass_pair_held_back();
+    logic [31:0] flow;
+    hra_packet first;
+    hra_packet second;
+    hra_packet hairpin;
+    longint start;
+    int arose;
+    note("order: a bypass packet and a held packet of one flow back to back");
+    arose = 0;
+    for (int offset = -1; offset <= 3; offset++) begin
+      disable_traffic();
+      write_settings(400, 432);
+      pulse_core_reset(10);
+      core_wait(8);
+      enable_traffic();
+      wait_credits(4, 400);
+      flow = 32'($urandom());
+      start = cycle + 4;
+      first = make_packet(1'b0, flow, SEGMENT_BYTES);
+      second = make_packet(1'b0, flow, SEGMENT_BYTES);
+      hairpin = make_packet(1'b1, flow, SEGMENT_BYTES);
+      send_new(first, start);
+      send_new(second, start);
+      send_hairpin(hairpin, start + offset);
+      drain(2000, "back-to-back pair");
+      note($sformatf("order: pair at cycles %0d and %0d, hairpin at %0d; tags %0d, %0d and %0d; out at %0d, %0d and %0d",
+                     first.arrival, second.arrival, hairpin.arrival, first.tag, second.tag, hairpin.tag,
+                     first.departure, second.departure, hairpin.departure));
+      if (hairpin.arrival > first.arrival && hairpin.arrival <= second.arrival && !first.tracked)
+        arose++;
+    end
+    note($sformatf("order: a hairpin came between the two packets of the pair %0d times", arose));
+    if (arose == 0)
+      fail("order: no hairpin reached the tracker between the two packets of the pair, so the case did not arise");
+    disable_traffic();
+    write_settings(DEPTH_RESET, LIMIT_RESET);
+    enable_traffic();
+    wait_credits(128, 800);
+  endtask
+
   // Small distinct tags: a few flows, short packets on both inputs
   task automatic small_tag_mix();
     logic [31:0] flows[$];
@@ -340,6 +384,7 @@
     slow_held_packets();
     meeting_cases();
     bypass_held_back();
+    bypass_pair_held_back();
     small_tag_mix();
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
     check_counters("after the order run", 0);
@@ -451,6 +496,67 @@
     return mismatches;
   endfunction
 
+  // A full table with no overflow: new traffic of every tracked flow must be held behind
+  // the hairpins of its flow, whichever entry the flow holds.
+  task automatic full_table_new_traffic(int entries);
+    logic [31:0] flows[$];
+    note($sformatf("overflow: new traffic of each of %0d flows that fill the table", entries));
+    order.flush();
+    order.tag_checks = 1'b1;
+    set_flows(flows, entries);
+    wait_credits(3 * entries, 1200);
+    mo_hold = 1'b1;
+    for (int round = 0; round < 2; round++)
+      foreach (flows[i])
+        send_hairpin(make_packet(1'b1, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
+    while (directed.size() != 0)
+      core_wait(8);
+    core_wait(16);
+    foreach (flows[i])
+      send_new(make_packet(1'b0, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
+    while (nt_queue.size() != 0 || nt_packet != null)
+      core_wait(8);
+    core_wait(16);
+    drain(4000, "new traffic of a full table");
+  endtask
+
+  // With the table full, hairpins of new flows and new traffic of those and of unknown flows,
+  // all in bucket 2 and then all in bucket 3, reach the tracker in the same cycles and join the
+  // overflow entry together. A tag given twice or taken from another bucket hangs the bucket.
+  task automatic overflow_meetings(int entries);
+    logic [31:0] flows[$];
+    logic [31:0] flow;
+    logic [1:0]  bucket;
+    longint      start;
+    int          waited;
+    note("overflow: both inputs joining the overflow entries of buckets 2 and 3");
+    order.flush();
+    order.tag_checks = 1'b0;
+    set_flows(flows, entries);
+    wait_credits(entries + 100, 1200);
+    mo_hold = 1'b1;
+    foreach (flows[i])
+      send_hairpin(make_packet(1'b1, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
+    while (directed.size() != 0)
+      core_wait(8);
+    core_wait(16);
+    start = cycle + 4;
+    for (int i = 0; i < 64; i++) begin
+      bucket = i < 32 ? 2'd2 : 2'd3;
+      flow = {30'($urandom()), bucket};
+      send_hairpin(make_packet(1'b1, flow, SEGMENT_BYTES), start + 2 * i);
+      send_new(make_packet(1'b0, flow, SEGMENT_BYTES));
+      send_new(make_packet(1'b0, {30'($urandom()), bucket}, SEGMENT_BYTES));
+    end
+    waited = 0;
+    while ((directed.size() != 0 || nt_queue.size() != 0 || nt_packet != null) && waited < 2000) begin
+      core_wait(8);
+      waited += 8;
+    end
+    core_wait(16);
+    drain(6000, "both inputs on the overflow entries");
+  endtask
+
   task automatic test_overflow();
     logic [31:0] flows[$];
     hra_packet sent[$];
@@ -517,6 +623,9 @@
     mo_ready_percent = 100;
     check_counters("after tracker overflow", 1);
 
+    full_table_new_traffic(best_entries);
+    overflow_meetings(best_entries);
+
     // tracking returns to normal once the block has drained
     note("overflow: normal traffic again");
     order.flush();
@@ -575,6 +684,47 @@
       fail("credit: no hairpin passed the held packet that waited for room, so the case did not arise");
   endtask
 
+  // Counterexample 3 of the protocol model at design sizes: an 8-stage lookup pipeline at
+  // D = 32 and LIMIT = 64. The buffer is filled with 32-segment hairpins of one flow until no
+  // credit comes back, so promised is below 32, and short new-traffic packets of that flow
+  // wait to be held. Then every packet on mo_ comes back. The places freed by reads must
+  // become credits until promised covers D + 32, or the lookup stage waits for the credits
+  // of a 32-segment hairpin that it has taken whole while the reads that would free them
+  // wait behind it. Every admission is also checked against rule 4 at the ports.
+  task automatic held_while_credits_short();
+    logic [31:0] flows[$];
+    int short_waits;
+    note("credit: held packets while credits are short");
+    disable_traffic();
+    write_settings(32, 64);
+    check_settings_in_use("for held packets while credits are short");
+    set_flows(flows, 1);
+    parser_flows = flows;
+    hairpin_flows = flows;
+    lookup_delay = 8;
+    enable_traffic();
+    wait_credits(64, 800);
+    mo_hold = 1'b1;
+    spend_credits(flows, 0, MAX_SEGMENTS, 64, 4000);
+    note($sformatf("credit: %0d credits held with the buffer full", lookup_credits));
+    length_mode = LENGTH_SHORT;
+    parser_auto = 1'b1;
+    core_wait(200);
+    mo_hold = 1'b0;
+    lookup_share = 100;
+    short_waits = 0;
+    for (int i = 0; i < 3000; i++) begin
+      core_wait(1);
+      if (nt_stall_cycle == cycle && lookup_credits < depth_now() + MAX_SEGMENTS)
+        short_waits++;
+    end
+    drain(8000, "held packets while credits are short");
+    note($sformatf("credit: nt_ stalled in %0d cycles with fewer than D + 32 credits held", short_waits));
+    if (short_waits == 0)
+      fail("credit: no new-traffic packet waited while credits were short, so the case did not arise");
+    length_mode = LENGTH_MIXED;
+  endtask
+
   task automatic test_credit();
     logic [31:0] flows[$];
     disable_traffic();
@@ -611,6 +761,7 @@
     check_counters("after traffic was disabled", 0);
 
     held_without_room();
+    held_while_credits_short();
 
     // a core reset in mid-traffic, with the lookup stage released a cycle late
     disable_traffic();
@@ -659,6 +810,68 @@
     reg_expect(REG_CREDIT_LIMIT, 32'(LIMIT_RESET), '1, "CREDIT_LIMIT written before hresetn ended");
     reg_expect(REG_LOOKUP_DEPTH, 32'(depth), '1, "LOOKUP_DEPTH written in the first cycle after hresetn ended");
     reg_write(REG_CREDIT_LIMIT, 32'(limit));
+  endtask
+
+  // Settings written while the core is in reset must not reach it before the word sent after
+  // the reset, and the two settings change together. Each read of DEPTH_IN_USE or
+  // LIMIT_IN_USE gives the old settings (a snapshot from before the reset), the clamp
+  // minimum, or the new settings, in that order.
+  function automatic int settings_step(int value, int old_value, int minimum, int new_value);
+    if (value == old_value) return 0;
+    if (value == minimum) return 1;
+    if (value == new_value) return 2;
+    return -1;
+  endfunction
+
+  task automatic settings_across_core_reset();
+    int old_depth;
+    int old_limit;
+    int new_depth;
+    int new_limit;
+    int seen;
+    int step;
+    logic [11:0] addresses[];
+    bit writes[];
+    logic [31:0] data[];
+    logic [31:0] results[];
+    note("resets: settings written during a core reset");
+    addresses = '{REG_DEPTH_IN_USE, REG_LIMIT_IN_USE, REG_DEPTH_IN_USE, REG_LIMIT_IN_USE};
+    writes = '{1'b0, 1'b0, 1'b0, 1'b0};
+    data = '{32'd0, 32'd0, 32'd0, 32'd0};
+    for (int round = 0; round < 4; round++) begin
+      old_depth = round % 2 ? 200 : 40;
+      old_limit = round % 2 ? 300 : 100;
+      new_depth = round % 2 ? 40 : 200;
+      new_limit = round % 2 ? 100 : 300;
+      disable_traffic();
+      write_settings(old_depth, old_limit);
+      check_settings_in_use("before a core reset");
+      #($urandom_range(679, 0) * 0.001);
+      assert_core_reset();
+      core_wait(2);
+      write_settings(new_depth, new_limit);
+      core_wait(12 + $urandom_range(8));
+      release_core_reset();
+      seen = 0;
+      for (int poll = 0; poll < 24; poll++) begin
+        ahb_pipelined(addresses, writes, data, results);
+        for (int i = 0; i < 4; i++) begin
+          if (i % 2 == 0)
+            step = settings_step(int'(results[i][9:0]), old_depth, DEPTH_MIN, new_depth);
+          else
+            step = settings_step(int'(results[i][9:0]), old_limit, DEPTH_MIN + MAX_SEGMENTS, new_limit);
+          if (step < 0 || step < seen)
+            fail($sformatf("resets: %s reads %0d after a core reset, having read step %0d (old %0d/%0d, minimum, new %0d/%0d)",
+                           i % 2 ? "LIMIT_IN_USE" : "DEPTH_IN_USE", results[i][9:0], seen,
+                           old_depth, old_limit, new_depth, new_limit));
+          else
+            seen = step;
+        end
+      end
+      if (seen != 2)
+        fail("resets: the settings written during a core reset did not reach the core");
+    end
+    write_settings(DEPTH_RESET, LIMIT_RESET);
   endtask
 
   task automatic test_resets();
@@ -737,6 +950,8 @@
     core_wait(1200);
     drain(6000, "after both resets");
     check_counters("after both resets", 0);
+
+    settings_across_core_reset();
   endtask
 
   // SHORTEST RESETS, IN EACH CYCLE OF A CROSSING
