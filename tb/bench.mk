@@ -1,6 +1,7 @@
 # TOP-LEVEL BENCH
 # Every run in the simulator at a few seeds, then every run of a Verilator build from a random start,
-# as the gate-level runs begin. A run fails unless its last line is BENCH PASS.
+# as the gate-level runs begin. A run fails unless its last line is BENCH PASS and the simulator
+# exits with 0. The simulator reports a failed assertion and runs on to BENCH PASS, but exits with 1.
 
 ifndef SIMULATE
 include tools/tools.mk
@@ -12,7 +13,7 @@ BENCH_SEEDS ?= 1 2
 BENCH_DIR ?= build/bench
 BENCH_CLOCK = +period_ns=0.68
 BENCH_SOURCES = design.json tb/tb.f $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tb/models/*.v)
-BENCH_VERILATOR ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+BENCH_VERILATOR ?= verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique -j 4
 
 .PHONY: bench bench-sim bench-verilator
@@ -30,8 +31,9 @@ bench-sim: $(BENCH_DIR)/files.f
 	  for seed in $(BENCH_SEEDS); do \
 	    $(call SIM_RUN,$<,$(BENCH_TOP),$$seed,+test=$$run $(BENCH_CLOCK)) \
 	      > $(BENCH_DIR)/$$run.$$seed.log 2>&1; \
-	    tail -n 1 $(BENCH_DIR)/$$run.$$seed.log | grep -qx 'BENCH PASS' \
-	      || { echo "bench-sim: $$run at seed $$seed failed, see $(BENCH_DIR)/$$run.$$seed.log"; exit 1; }; \
+	    status=$$?; \
+	    [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.$$seed.log | grep -qx 'BENCH PASS' \
+	      || { echo "bench-sim: $$run at seed $$seed failed (exit $$status), see $(BENCH_DIR)/$$run.$$seed.log"; exit 1; }; \
 	  done; \
 	done
 	@echo "bench-sim: BENCH PASS"
@@ -43,8 +45,10 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 bench-verilator: $(BENCH_DIR)/obj/bench
 	@for run in $(BENCH_RUNS); do \
 	  $< +test=$$run +seed=3 +verilator+seed+3 +verilator+rand+reset+2 $(BENCH_CLOCK) \
-	    | grep -v '^- ' > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
-	  tail -n 1 $(BENCH_DIR)/$$run.verilator.log | grep -qx 'BENCH PASS' \
-	    || { echo "bench-verilator: $$run failed, see $(BENCH_DIR)/$$run.verilator.log"; exit 1; }; \
+	    > $(BENCH_DIR)/$$run.verilator.out 2>&1; \
+	  status=$$?; \
+	  grep -v '^- ' $(BENCH_DIR)/$$run.verilator.out > $(BENCH_DIR)/$$run.verilator.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.verilator.log | grep -qx 'BENCH PASS' \
+	    || { echo "bench-verilator: $$run failed (exit $$status), see $(BENCH_DIR)/$$run.verilator.log"; exit 1; }; \
 	done
 	@echo "bench-verilator: BENCH PASS"
