@@ -500,6 +500,7 @@
   // the hairpins of its flow, whichever entry the flow holds.
   task automatic full_table_new_traffic(int entries);
     logic [31:0] flows[$];
+    int          waited;
     note($sformatf("overflow: new traffic of each of %0d flows that fill the table", entries));
     order.flush();
     order.tag_checks = 1'b1;
@@ -514,14 +515,19 @@
     core_wait(16);
     foreach (flows[i])
       send_new(make_packet(1'b0, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
-    while (nt_queue.size() != 0 || nt_packet != null)
+    waited = 0;
+    while ((nt_queue.size() != 0 || nt_packet != null) && waited < 2000) begin
       core_wait(8);
+      waited += 8;
+    end
+    if (nt_queue.size() != 0 || nt_packet != null)
+      fail($sformatf("overflow: %0d new-traffic packets of a full table not taken at nt_ with room for them", nt_queue.size() + 1));
     core_wait(16);
     drain(4000, "new traffic of a full table");
   endtask
 
   // With the table full, hairpins of new flows and new traffic of those and of unknown flows,
-  // all in bucket 2 and then all in bucket 3, reach the tracker in the same cycles and join the
+  // 16 flows in each bucket in turn, reach the tracker in the same cycles and join the
   // overflow entry together. A tag given twice or taken from another bucket hangs the bucket.
   task automatic overflow_meetings(int entries);
     logic [31:0] flows[$];
@@ -529,7 +535,7 @@
     logic [1:0]  bucket;
     longint      start;
     int          waited;
-    note("overflow: both inputs joining the overflow entries of buckets 2 and 3");
+    note("overflow: both inputs joining the overflow entries");
     order.flush();
     order.tag_checks = 1'b0;
     set_flows(flows, entries);
@@ -542,7 +548,7 @@
     core_wait(16);
     start = cycle + 4;
     for (int i = 0; i < 64; i++) begin
-      bucket = i < 32 ? 2'd2 : 2'd3;
+      bucket = 2'(i / 16);
       flow = {30'($urandom()), bucket};
       send_hairpin(make_packet(1'b1, flow, SEGMENT_BYTES), start + 2 * i);
       send_new(make_packet(1'b0, flow, SEGMENT_BYTES));
