@@ -111,9 +111,22 @@ the rules at the ports:
 - a bypass packet starts on ``mo_`` only after a cycle, since its arrival or the
   previous SOP on ``mo_``, in which the credits held and the hairpins just sent
   covered ``D`` + ``L`` (rule 3),
+- a held packet is admitted only in a cycle, from its SOP at ``nt_`` to the
+  third new-traffic segment taken after it, in which rule 4 allowed it
+  (described below),
 - with the buffer empty, exactly ``LIMIT`` credits are returned,
 - after a drain, ``PROMISED`` equals the lookup stage's count, ``RESERVED`` is 0,
   and the packet and credit counters equal the bench's counts.
+
+Rule 4 reads ``reserved`` + max(``promised``, ``D`` + 32) <= 1024 - ``R`` -
+``L``. The bench bounds the left side from below with the credits held, the
+hairpin segments inside (less those sent in the last four cycles, which the
+block has not counted yet, and 8 in the read pipeline) and the new-traffic
+segments inside (less 11, the bypass FIFO, the input FIFO and the key
+register, which hold no place). The input FIFO holds two segments behind the
+key register, so the third segment taken after a SOP shows that the SOP has
+moved on. A held packet fails the check when the bound exceeds the limit in
+every cycle of that window.
 
 Runs
 ----
@@ -152,7 +165,11 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        hairpin and new-traffic SOPs of one flow 0 to 3 cycles apart in either
        order, with the flow absent and inside, against the tags that the
        specification gives; a bypass packet held back by rule 3 while a
-       hairpin and a held packet of its flow arrive; and 2,500 cycles of
+       hairpin and a held packet of its flow arrive; two new-traffic packets
+       of one flow back to back after a core reset at ``D`` = 400, so that
+       rule 3 keeps the first in the bypass FIFO for about 400 cycles, with a
+       hairpin of the flow sent -1 to 3 cycles after the first (the second
+       must wait at ``nt_``); and 2,500 cycles of
        short packets of three flows on both inputs with ``mo_tready`` at 70%.
    * - ``full``
      - Every queue filled to the admission limit with ``mo_`` held, checked by
@@ -163,22 +180,33 @@ The twelve runs take about 2 s together in an optimised Verilator build.
    * - ``overflow``
      - 480 one-segment hairpins of 240 flows with ``mo_`` held, whose tags must
        fit a filling table; then 240 more with new traffic of 60 of those flows
-       and of 60 unknown flows, and ``OVERFLOW_PACKETS`` must count. Then normal
-       traffic again with the tag checks on.
+       and of 60 unknown flows, and ``OVERFLOW_PACKETS`` must count. Then, with
+       ``mo_`` held, two hairpins of each of as many flows as the table has
+       entries and then new traffic of each (every entry of a full table, no
+       overflow), which must all be taken at ``nt_`` within 2,000 cycles, and
+       a full table with a hairpin and two new-traffic packets (one of the
+       hairpin's flow, one unknown) for each of 16 new flows in each bucket in
+       turn, timed so that both inputs join one overflow entry in the same
+       cycles. Then normal traffic again with the tag checks on.
    * - ``credit``
      - ``LIMIT`` = 64 returned exactly into an empty buffer; traffic within it;
        traffic disabled with everything inside still leaving; a held packet
        of 32 segments without room while hairpins of its flow keep arriving
-       and leaving; a core reset in mid-traffic. The lookup stage's reset is
-       released a cycle late.
+       and leaving; counterexample 3 of the protocol models (below); a core
+       reset in mid-traffic. The lookup stage's reset is released a cycle
+       late.
    * - ``resets``
      - Each reset alone and both together in mid-traffic. A write in the cycle
        before ``hresetn`` ends must have no effect and one in the first cycle
        after it must take effect; a packet is offered from the first cycle
        after the core reset and an access is made in the first ``hclk`` cycle
        after it; garbage is driven on ``hp_`` until the core reset ends; after
-       ``hresetn`` with traffic left disabled everything inside must leave. The
-       lookup stage's reset is released a cycle late.
+       ``hresetn`` with traffic left disabled everything inside must leave.
+       Last, four times, settings written while the core is in reset, with
+       ``DEPTH_IN_USE`` and ``LIMIT_IN_USE`` read back to back for 120 ``hclk``
+       cycles after it. Each read must give the old settings, the clamp
+       minimum or the new settings, never an earlier one of these after a
+       later one. The lookup stage's reset is released a cycle late.
    * - ``reset_min``
      - Resets of exactly 8 cycles from the start and then, with traffic
        running, a core reset at each of 24 core cycles, a fabric reset at each
@@ -268,14 +296,124 @@ the second review are the last five rows.
 Counterexamples of the protocol models are added as directed cases to the
 ``order``, ``full`` or ``credit`` run, beside the case they extend.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Counterexample
+     - Covered by
+   * - 1, lookup pipeline shorter than a packet
+     - ``full``, ``D`` and ``LIMIT`` written as 16 against a 16-cycle pipeline
+   * - 2, held packet tagged before it has room
+     - ``credit``, the held packet of 32 segments without room
+   * - 3, held packet admitted while credits are short
+     - ``credit``: ``D`` = 32, ``LIMIT`` = 64 and an 8-cycle lookup model. With
+       ``mo_`` held the buffer is filled with 32-segment hairpins of one flow
+       until no credit comes back (9 credits held at seed 1), short new-traffic
+       packets of that flow then wait to be held, and after ``mo_`` is released
+       every packet comes back as a hairpin for 3,000 cycles. The rule 4 check
+       judges every admission, and the run fails unless ``nt_`` stalled while
+       fewer than ``D`` + 32 credits were held.
+   * - 4, search B blind to search A
+     - ``order``, SOPs of one flow on both inputs 0 to 3 cycles apart
+
+Counterexample 3 was seen to fail on the old rule in a throw-away copy whose
+arbiter offered ``free`` as the admission room (``admission_base`` loaded with
+``free_next`` only): in the simulator at seed 1 the credit run failed with
+``held packet 305 (new traffic, 1 segments) was admitted between cycles 8805
+and 9008, while at least 973 places were reserved or still owed as credits
+(rule 4 needs at most 930)``. The block itself had admitted it with 921 places
+reserved and 9 credits held.
+
 Running
 -------
 
 ``make bench-sim`` runs every run in the simulator at two seeds, and
-``make bench-verilator`` builds the bench with Verilator and runs each run
-from a random start. The sign-off bench lists, after the macro model,
+``make bench-verilator`` builds the bench with Verilator (with ``--assert``) and
+runs each run from a random start. A run passes only when its last line is
+``BENCH PASS`` and the simulator exits with 0. The simulator reports a failed
+assertion of the RTL and runs on to ``BENCH PASS``, but exits with 1, and
+Verilator stops the run at a failed assertion, with or without ``--assert``
+(5.046 runs assertions unless built with ``--no-assert``). The sign-off bench,
+built without either option, therefore also fails such a run. In a throw-away
+copy whose bench forced ``dut.u_tracker.release_live`` low, the latency run
+logged ``concurrent assertion failed`` at ``rtl/hra_tracker.sv:461`` and ended
+with ``BENCH PASS``. The earlier make target passed it and the present one
+fails it with exit 1. The sign-off bench lists, after the macro model,
 ``model/hra_reference.sv``, ``tb/hra_bench_pkg.sv`` and ``tb/hopak_hra_tb.sv``,
 with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/hopak_hra.toml -j 4 --only
+lock,design,bench,coverage,mutants``, commit 30e0202) caught 22 of 30 mutants over
+all modules and 15 of 20 in control logic, against 26 and 14 needed, with
+lines at 99.6% and branches at 99.3%. The prover could not take the design
+(a loop and the macro model), so no survivor was replaced. The survivors are
+listed below, with the reason why the bench does not catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - 1, ``hra_mbist.sv:88``, ``busy`` held at 1 in the drain branch
+     - Equivalent. The branch is reached only while ``busy`` is 1.
+   * - 4, clock gate test pin stuck at 0 (bank 2 port register)
+     - Equivalent in functional operation, where ``scan_en`` is 0.
+   * - 8, ``hra_arbiter.sv:228``, ``settled[0]`` stuck at 1
+     - Equivalent. ``eligible`` is only ever set together with ``settled``.
+   * - 9, ``hra_ahb_regs.sv:164``, the next word loaded before the
+       acknowledge falls
+     - No difference at the specified clocks. The core is 3.7 times faster
+       than ``hclk``, sees every request fall and rise and takes every word,
+       so the settings only arrive sooner. It would show with a core clock
+       slower than ``hclk``, which the specification does not cover.
+   * - 11, ``hra_hp_ingress.sv:40``, length 0 term of the last ``tkeep``
+     - Equivalent. A length of 0 has its low six bits at 0, which gives the
+       same all-ones ``tkeep``.
+   * - 19, ``hra_queue.sv:237``, forwarding from a held entry of bank 3
+       draining in the next cycle
+     - Seen at the ports (a wrong segment when a read forwards from one held
+       write-buffer entry while the other drains), but no run fills both held
+       entries of bank 3 at a read of one of them. Open.
+   * - 24, ``hra_mbist.sv:78``, ``drain_count[3]`` held at 1 while idle
+     - Equivalent. The count is cleared at each start and read only while
+       BIST runs.
+   * - 28 and 99, ``hra_queue.sv:119``, ``hp_head`` reset to 1 (banks 3 and 0)
+     - Equivalent. The two hairpin entries are used only relative to
+       ``hp_head``.
+   * - 102, ``hra_ahb_regs.sv:319``, status word loaded in every cycle but the
+       load cycle
+     - No difference in simulation. The fabric side takes a word a few core
+       cycles newer, and the specification only bounds its age. The change
+       is a crossing hazard, which the crossing check judges.
+   * - 105, ``hra_ahb_regs.sv:314``, status request dropped a cycle after
+       it rises
+     - No difference in simulation. The request pulses every other core
+       cycle, the fabric side still sees it rise, and the snapshot is renewed
+       sooner. Like 102 it is a crossing hazard.
+   * - 107, ``hra_queue.sv:423``, bypassed descriptor also written to the ring
+     - Equivalent. It lands in its own slot, which the read pointer has
+       passed and which is written again before it is read.
+   * - 108, ``hra_tracker.sv:319``, tracker tags without reset
+     - Equivalent for resets of the specified length. Entries that are not
+       live load tags of 0 in every cycle, and their valid bits are reset.
+
+The new cases caught mutants 2 and 20 (overflow tags), 13 (queue choice: with
+``mo_`` held a held packet of a full table waited with room), 26 (entry 30 of a
+full table), 96 (settings clamped from the word dropped after a core reset)
+and 104 (the SOP written into the bypass FIFO missing from the flow compare).
+
+The throughput figures are printed, not checked. Mutant 13 lowers the
+``heavy`` figure at seed 1 from 1.0000 to 0.9995, but the RTL itself idles a
+few cycles in some windows. In the Verilator build of that mutant check with
+no mutant on, ``workload`` gave 0.9982 to 1.0000 over seeds 1 to 12 (below 1.0000 at seeds 3, 4, 6, 7 and 10) and ``heavy``
+0.9995 at seed 28 of 40. At seed 7 the output idled for 7 cycles with three
+packets inside and ``nt_tready`` low. The specification claims one segment
+per cycle, so this is open against the RTL.
 
 What the bench cannot see
 -------------------------

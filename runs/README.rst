@@ -59,10 +59,11 @@ Runs
      - 50,336 cells
      - 271a9d5
 
-Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
-caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
-table, a hairpin of length 0, the queue clear after BIST, the renewal of the
-fabric-side snapshot, the clamp on the first transfer after a core reset, the
-placer's queue choice, the bank write buffer under back-pressure, the
-found-slot logic of the new-traffic ingress, the reset of the tracker tags, and
-one BIST busy mutant that changes no output. They need better tests.
+Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
+commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
+runs before the new cases caught 18 and 13. The control draw passes. The
+survivors are mutant 19 (forwarding from a held write-buffer entry of bank 3,
+seen at the ports but not reached) and 12 that change no output at the
+specified clocks in simulation, with the reasons in doc/verification.rst. Six of
+the eight survivors of the whole draw are equivalent, so this draw cannot give
+more than 24 of 30.

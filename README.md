@@ -26,7 +26,7 @@ No layout picture is committed yet, since no routed layout exists.
 | Placed setup slack at SS, within -34 ps | -59.7 ps | placement, 271a9d5 |
 | SLVT share, at most 32% | 19.5% after placement | checks/vt_share, e180616 |
 | Coverage, 90% lines and branches | pass | sign-off coverage |
-| Mutants, 26 of 30 and 14 of 20 | 18 of 30, 13 of 20 | sign-off mutants (open) |
+| Mutants, 26 of 30 and 14 of 20 | 22 of 30, 15 of 20 | sign-off mutants, 30e0202 (open) |
 | Equivalence of the placed netlist | proved | make equiv |
 | Static IR drop 2.4% at peak | not measured | |
 
