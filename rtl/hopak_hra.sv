@@ -397,6 +397,7 @@ module hopak_hra #(
   logic [3:0]                  read_valid;
   logic [7:0]                  read_row;
   logic [3:0][511:0]           read_data;
+  logic [3:0]                  read_selected;
   logic [3:0]                  head_valid;
   logic [3:0][DESC_WIDTH-1:0]  head_desc;
   logic [3:0][5:0]             head_segments;
@@ -431,6 +432,7 @@ module hopak_hra #(
     .read_valid      (read_valid[0]),
     .read_row        (read_row),
     .read_data       (read_data[0]),
+    .read_selected   (read_selected[0]),
     .hp_desc_valid   (hp_desc_valid),
     .hp_desc_queue   (hp_desc_queue),
     .hp_desc         (hp_desc),
@@ -474,6 +476,7 @@ module hopak_hra #(
     .read_valid      (read_valid[1]),
     .read_row        (read_row),
     .read_data       (read_data[1]),
+    .read_selected   (read_selected[1]),
     .hp_desc_valid   (hp_desc_valid),
     .hp_desc_queue   (hp_desc_queue),
     .hp_desc         (hp_desc),
@@ -517,6 +520,7 @@ module hopak_hra #(
     .read_valid      (read_valid[2]),
     .read_row        (read_row),
     .read_data       (read_data[2]),
+    .read_selected   (read_selected[2]),
     .hp_desc_valid   (hp_desc_valid),
     .hp_desc_queue   (hp_desc_queue),
     .hp_desc         (hp_desc),
@@ -560,6 +564,7 @@ module hopak_hra #(
     .read_valid      (read_valid[3]),
     .read_row        (read_row),
     .read_data       (read_data[3]),
+    .read_selected   (read_selected[3]),
     .hp_desc_valid   (hp_desc_valid),
     .hp_desc_queue   (hp_desc_queue),
     .hp_desc         (hp_desc),
@@ -666,6 +671,7 @@ module hopak_hra #(
     .lane_tag          (lane_tag),
     .lane_recirculated (lane_recirculated),
     .read_data         (read_data),
+    .read_selected     (read_selected),
     .bypass_data       (bypass_data),
     .bypass_user       (bypass_user),
     .bypass_last       (bypass_last),

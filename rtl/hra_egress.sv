@@ -15,6 +15,7 @@ module hra_egress #(
   input  logic [10:0]         lane_tag,
   input  logic                lane_recirculated,
   input  logic [3:0][511:0]   read_data,
+  input  logic [3:0]          read_selected,
 
   input  logic [511:0]        bypass_data,
   input  logic [95:0]         bypass_user,
@@ -87,8 +88,21 @@ module hra_egress #(
     elbow_recirculated <= lane_recirculated;
   end
 
+  // ARM READ MUX
+  // Each arm ORs its two banks, gated by the banks' own read flags, which are
+  // one-hot over the four. Synthesis keeps this split, where a 4:1 mux on
+  // lane_bank could pair banks across the arms, so one bus per arm reaches the
+  // elbow register.
+  logic [1:0][511:0] arm_data;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      arm_data[a] = (read_data[2*a] & {512{read_selected[2*a]}}) | (read_data[2*a+1] & {512{read_selected[2*a+1]}});
+    end
+  end
+
   always_ff @(posedge elbow_data_clock) begin
-    elbow_data <= read_data[lane_bank];
+    elbow_data <= arm_data[lane_bank[1]];
   end
 
   // SOURCE MUX
@@ -299,6 +313,7 @@ module hra_egress #(
   end
 
   // CHECKS
+  read_from_lane_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid && !lane_bypass |-> read_selected == 4'(1 << lane_bank));
   skid_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
 
 endmodule

@@ -24,6 +24,7 @@ module hra_queue #(
   input  logic                  read_valid,
   input  logic [7:0]            read_row,
   output logic [511:0]          read_data,
+  output logic                  read_selected,    // read_data loaded at the last edge
 
   // descriptor writes
   input  logic                  hp_desc_valid,
@@ -310,10 +311,13 @@ module hra_queue #(
   logic       read_clock;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       macro_read <= 1'b0;
-    else
+      read_selected <= 1'b0;
+    end else begin
       macro_read <= port_read;
+      read_selected <= macro_read;
+    end
   end
 
   always_ff @(posedge clk) begin
