@@ -90,15 +90,13 @@ module hra_egress #(
 
   // ARM READ MUX
   // Each arm ORs its two banks, gated by the banks' own read flags, which are
-  // one-hot over the four. Synthesis keeps this split, where a 4:1 mux on
-  // lane_bank could pair banks across the arms, so one bus per arm reaches the
-  // elbow register.
-  logic [1:0][511:0] arm_data;
+  // one-hot over the four. The arm buses are kept nets, because synthesis
+  // otherwise folds the arm select into the SE arm's gates and two wires a
+  // bit cross the elbow again.
+  (* keep *) logic [1:0][511:0] arm_data;
 
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      arm_data[a] = (read_data[2*a] & {512{read_selected[2*a]}}) | (read_data[2*a+1] & {512{read_selected[2*a+1]}});
-    end
+  for (genvar a = 0; a < 2; a++) begin : g_arm
+    assign arm_data[a] = (read_data[2*a] & {512{read_selected[2*a]}}) | (read_data[2*a+1] & {512{read_selected[2*a+1]}});
   end
 
   always_ff @(posedge elbow_data_clock) begin
