@@ -358,15 +358,14 @@ module hopak_hra #(
   );
 
   // WRITE PORT
-  logic [3:0]   bank_busy;
-  logic [3:0]   bank_full;
-  logic [3:0]   hp_push;
-  logic [7:0]   hp_row;
-  logic [511:0] hp_push_data;
-  logic [3:0]   held_push;
-  logic [7:0]   held_row;
-  logic [511:0] held_push_data;
-  logic [3:0]   held_done;
+  logic [3:0]        bank_busy;
+  logic [3:0]        bank_held_empty;
+  logic [3:0]        bank_held_full;
+  logic [3:0]        hp_push;
+  logic [3:0]        held_push;
+  logic [1:0][7:0]   arm_row;
+  logic [1:0][511:0] arm_data;
+  logic [3:0]        held_done;
 
   hra_write_port u_write_port (
     .clk            (core_clk),
@@ -382,15 +381,14 @@ module hopak_hra #(
     .held_slot      (held_stream_slot),
     .held_last      (held_last),
     .held_data      (held_data),
-    .held_ready     (held_ready),
-    .bank_full      (bank_full),
-    .hp_push        (hp_push),
-    .hp_row         (hp_row),
-    .hp_push_data   (hp_push_data),
-    .held_push      (held_push),
-    .held_row       (held_row),
-    .held_push_data (held_push_data),
-    .held_done      (held_done)
+    .held_ready      (held_ready),
+    .bank_held_empty (bank_held_empty),
+    .bank_held_full  (bank_held_full),
+    .hp_push         (hp_push),
+    .held_push       (held_push),
+    .arm_row         (arm_row),
+    .arm_data        (arm_data),
+    .held_done       (held_done)
   );
 
   // QUEUES
@@ -422,13 +420,12 @@ module hopak_hra #(
     .scan_en         (scan_en),
     .clear           (clear_queues),
     .hp_push         (hp_push[0]),
-    .hp_row          (hp_row),
-    .hp_data         (hp_push_data),
     .held_push       (held_push[0]),
-    .held_row        (held_row),
-    .held_data       (held_push_data),
+    .write_row       (arm_row[0]),
+    .write_data      (arm_data[0]),
     .busy            (bank_busy[0]),
-    .held_full       (bank_full[0]),
+    .held_empty      (bank_held_empty[0]),
+    .held_full       (bank_held_full[0]),
     .read_valid      (read_valid[0]),
     .read_row        (read_row),
     .read_data       (read_data[0]),
@@ -466,13 +463,12 @@ module hopak_hra #(
     .scan_en         (scan_en),
     .clear           (clear_queues),
     .hp_push         (hp_push[1]),
-    .hp_row          (hp_row),
-    .hp_data         (hp_push_data),
     .held_push       (held_push[1]),
-    .held_row        (held_row),
-    .held_data       (held_push_data),
+    .write_row       (arm_row[0]),
+    .write_data      (arm_data[0]),
     .busy            (bank_busy[1]),
-    .held_full       (bank_full[1]),
+    .held_empty      (bank_held_empty[1]),
+    .held_full       (bank_held_full[1]),
     .read_valid      (read_valid[1]),
     .read_row        (read_row),
     .read_data       (read_data[1]),
@@ -510,13 +506,12 @@ module hopak_hra #(
     .scan_en         (scan_en),
     .clear           (clear_queues),
     .hp_push         (hp_push[2]),
-    .hp_row          (hp_row),
-    .hp_data         (hp_push_data),
     .held_push       (held_push[2]),
-    .held_row        (held_row),
-    .held_data       (held_push_data),
+    .write_row       (arm_row[1]),
+    .write_data      (arm_data[1]),
     .busy            (bank_busy[2]),
-    .held_full       (bank_full[2]),
+    .held_empty      (bank_held_empty[2]),
+    .held_full       (bank_held_full[2]),
     .read_valid      (read_valid[2]),
     .read_row        (read_row),
     .read_data       (read_data[2]),
@@ -554,13 +549,12 @@ module hopak_hra #(
     .scan_en         (scan_en),
     .clear           (clear_queues),
     .hp_push         (hp_push[3]),
-    .hp_row          (hp_row),
-    .hp_data         (hp_push_data),
     .held_push       (held_push[3]),
-    .held_row        (held_row),
-    .held_data       (held_push_data),
+    .write_row       (arm_row[1]),
+    .write_data      (arm_data[1]),
     .busy            (bank_busy[3]),
-    .held_full       (bank_full[3]),
+    .held_empty      (bank_held_empty[3]),
+    .held_full       (bank_held_full[3]),
     .read_valid      (read_valid[3]),
     .read_row        (read_row),
     .read_data       (read_data[3]),

@@ -12,12 +12,11 @@ module hra_queue #(
 
   // segment writes
   input  logic                  hp_push,
-  input  logic [7:0]            hp_row,
-  input  logic [511:0]          hp_data,
   input  logic                  held_push,
-  input  logic [7:0]            held_row,
-  input  logic [511:0]          held_data,
+  input  logic [7:0]            write_row,        // arm write bus
+  input  logic [511:0]          write_data,
   output logic                  busy,             // closed to reads while the hairpin entries drain
+  output logic                  held_empty,
   output logic                  held_full,
 
   // segment reads
@@ -79,11 +78,13 @@ module hra_queue #(
   endfunction
 
   // WRITE BUFFERS
-  // Each stream has its own two entries. A hairpin write never waits upstream,
-  // so two hairpin entries close the bank to reads until one drains. A held
-  // write waits in the write port while its two entries are full. A push is
-  // copied into the tail entry even when it goes straight to the macro, and
-  // is counted only when it stays, so the late read stays off the clock gates.
+  // Each stream has its own two entries, both loaded from the arm's one write
+  // bus, which carries at most one push a cycle. A hairpin write never waits
+  // upstream, so two hairpin entries close the bank to reads until one drains.
+  // A held write waits in the write port until its entries are sure to have
+  // room. A push is copied into the tail entry even when it goes straight to
+  // the macro, and is counted only when it stays, so the late read stays off
+  // the clock gates.
   logic [7:0]   hp_entry_row [2];
   logic [511:0] hp_entry_data [2];
   logic         hp_head;
@@ -105,6 +106,7 @@ module hra_queue #(
   logic [1:0]   held_clock;
 
   assign busy = (hp_count == 2'd2);
+  assign held_empty = (held_count == 2'd0);
   assign held_full = (held_count == 2'd2);
   assign read_now = read_valid & ~bist_local;
   assign drain_hp = ~bist_local & ~read_now & (hp_count != 2'd0);
@@ -151,13 +153,13 @@ module hra_queue #(
     );
 
     always_ff @(posedge hp_clock[i]) begin
-      hp_row_stored <= hp_row;
-      hp_data_stored <= hp_data;
+      hp_row_stored <= write_row;
+      hp_data_stored <= write_data;
     end
 
     always_ff @(posedge held_clock[i]) begin
-      held_row_stored <= held_row;
-      held_data_stored <= held_data;
+      held_row_stored <= write_row;
+      held_data_stored <= write_data;
     end
 
     assign hp_entry_row[i] = hp_row_stored;
@@ -225,10 +227,8 @@ module hra_queue #(
       port_row <= hp_entry_row[hp_head];
     else if (drain_held)
       port_row <= held_entry_row[held_head];
-    else if (direct_hp)
-      port_row <= hp_row;
     else
-      port_row <= held_row;
+      port_row <= write_row;
     port_forward <= read_now & forward_hit;
     port_entry <= forward_entry;
   end
@@ -258,10 +258,8 @@ module hra_queue #(
       port_data <= hp_entry_data[hp_head];
     else if (held_count != 2'd0)
       port_data <= held_entry_data[held_head];
-    else if (hp_push)
-      port_data <= hp_data;
     else
-      port_data <= held_data;
+      port_data <= write_data;
   end
 
   // DATA MACROS
@@ -629,7 +627,8 @@ module hra_queue #(
   hairpin_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
   held_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
   forward_entry_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
-  read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != hp_row);
+  read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
+  one_push_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hp_push && held_push));
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
   pop_only_valid_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);

@@ -1,75 +1,51 @@
-// Write stream registers that feed the translated hairpin stream and the held stream to the banks.
+// Write registers that merge the translated hairpin stream and the held stream into one write bus per arm.
 module hra_write_port (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
-  input  logic         hp_valid,
-  input  logic [1:0]   hp_queue,
-  input  logic [7:0]   hp_slot,
-  input  logic [511:0] hp_data,
+  input  logic                hp_valid,
+  input  logic [1:0]          hp_queue,
+  input  logic [7:0]          hp_slot,
+  input  logic [511:0]        hp_data,
 
-  input  logic         held_load,
-  input  logic         held_valid,
-  input  logic [1:0]   held_queue,
-  input  logic [7:0]   held_slot,
-  input  logic         held_last,
-  input  logic [511:0] held_data,
-  output logic         held_ready,
+  input  logic                held_load,
+  input  logic                held_valid,
+  input  logic [1:0]          held_queue,
+  input  logic [7:0]          held_slot,
+  input  logic                held_last,
+  input  logic [511:0]        held_data,
+  output logic                held_ready,
 
-  input  logic [3:0]   bank_full,       // held entries of the bank in use
+  input  logic [3:0]          bank_held_empty,  // no held entry of the bank in use
+  input  logic [3:0]          bank_held_full,   // both held entries of the bank in use
 
-  output logic [3:0]   hp_push,
-  output logic [7:0]   hp_row,
-  output logic [511:0] hp_push_data,
-  output logic [3:0]   held_push,
-  output logic [7:0]   held_row,
-  output logic [511:0] held_push_data,
-  output logic [3:0]   held_done        // last segment of a held packet pushed, per queue
+  output logic [3:0]          hp_push,
+  output logic [3:0]          held_push,
+  output logic [1:0][7:0]     arm_row,
+  output logic [1:0][511:0]   arm_data,
+  output logic [3:0]          held_done         // last segment of a held packet pushed, per queue
 );
 
-  // HAIRPIN STREAM
-  // Slot j of queue q is in bank j mod 4, row 64q + j/4.
-  logic       hp_stream_valid;
-  logic [1:0] hp_stream_bank;
-  logic       hp_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hp_stream_valid <= 1'b0;
-    else
-      hp_stream_valid <= hp_valid;
-  end
-
-  hra_clock_gate u_hp_gate (
-    .clk         (clk),
-    .enable      (hp_valid),
-    .test_enable (scan_en),
-    .gclk        (hp_clock)
-  );
-
-  always_ff @(posedge hp_clock) begin
-    hp_stream_bank <= hp_slot[1:0];
-    hp_row <= {hp_queue, hp_slot[7:2]};
-    hp_push_data <= hp_data;
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      hp_push[b] = hp_stream_valid & (hp_stream_bank == 2'(b));
-    end
-  end
-
   // HELD STREAM
-  // A held segment waits here while the held entries of its bank are full.
-  logic       held_stream_valid;
-  logic [1:0] held_stream_queue;
-  logic [1:0] held_stream_bank;
-  logic       held_stream_last;
-  logic       held_go;
-  logic       held_clock;
+  // A held segment waits here while the held entries of its bank may be full
+  // when it arrives, or while a hairpin segment takes its arm in the same
+  // cycle. The bank count is read a cycle ahead of the push, so a push already
+  // on the bus counts as an entry in use.
+  logic         held_stream_valid;
+  logic [1:0]   held_stream_queue;
+  logic [1:0]   held_stream_bank;
+  logic         held_stream_last;
+  logic [7:0]   held_stream_row;
+  logic [511:0] held_stream_data;
+  logic         held_bank_room;
+  logic         held_arm_taken;
+  logic         held_go;
+  logic         held_clock;
 
-  assign held_go = held_stream_valid & ~bank_full[held_stream_bank];
+  assign held_bank_room = bank_held_empty[held_stream_bank] | (~bank_held_full[held_stream_bank] & ~held_push[held_stream_bank]);
+  assign held_arm_taken = hp_valid & (hp_slot[1] == held_stream_bank[1]);
+  assign held_go = held_stream_valid & held_bank_room & ~held_arm_taken;
   assign held_ready = ~held_stream_valid | held_go;
 
   always_ff @(posedge clk) begin
@@ -92,18 +68,58 @@ module hra_write_port (
     held_stream_queue <= held_queue;
     held_stream_bank <= held_slot[1:0];
     held_stream_last <= held_last;
-    held_row <= {held_queue, held_slot[7:2]};
-    held_push_data <= held_data;
+    held_stream_row <= {held_queue, held_slot[7:2]};
+    held_stream_data <= held_data;
   end
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      held_push[b] = held_go & (held_stream_bank == 2'(b));
-      held_done[b] = held_go & held_stream_last & (held_stream_queue == 2'(b));
+  // PUSH FLAGS
+  // Slot j of queue q is in bank j mod 4, row 64q + j/4, and bank b in arm b/2.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hp_push <= 4'b0000;
+      held_push <= 4'b0000;
+      held_done <= 4'b0000;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        hp_push[b] <= hp_valid & (hp_slot[1:0] == 2'(b));
+        held_push[b] <= held_go & (held_stream_bank == 2'(b));
+        held_done[b] <= held_go & held_stream_last & (held_stream_queue == 2'(b));
+      end
+    end
+  end
+
+  // ARM WRITE REGISTERS
+  // A hairpin segment takes its arm's register straight from the translator,
+  // and a held segment takes the other arm's.
+  logic [1:0] arm_clock;
+
+  for (genvar a = 0; a < 2; a++) begin : g_arm
+    logic hp_here;
+    logic held_here;
+
+    assign hp_here = hp_valid & (hp_slot[1] == 1'(a));
+    assign held_here = held_go & (held_stream_bank[1] == 1'(a));
+
+    hra_clock_gate u_arm_gate (
+      .clk         (clk),
+      .enable      (hp_here | held_here),
+      .test_enable (scan_en),
+      .gclk        (arm_clock[a])
+    );
+
+    always_ff @(posedge arm_clock[a]) begin
+      if (hp_here) begin
+        arm_row[a] <= {hp_queue, hp_slot[7:2]};
+        arm_data[a] <= hp_data;
+      end else begin
+        arm_row[a] <= held_stream_row;
+        arm_data[a] <= held_stream_data;
+      end
     end
   end
 
   // CHECKS
   load_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_load |-> held_ready);
+  one_push_per_arm: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones({hp_push[1:0], held_push[1:0]}) <= 1 && $countones({hp_push[3:2], held_push[3:2]}) <= 1);
 
 endmodule
