@@ -602,8 +602,11 @@ module hra_queue #(
   assign head_valid = (head_count != '0);
   assign head_desc = head_entry[0];
   assign head_segments = head_entry_segments[0];
-  // The next head is the second entry, or the arrival when only one entry is held.
-  assign next_valid = (head_count > COUNT_WIDTH'(1)) | ((head_count == COUNT_WIDTH'(1)) & arrival);
+  // The next head is the second entry, or the arrival from the ring when only
+  // one entry is held. A hairpin descriptor that bypasses the ring is not
+  // offered in its arrival cycle, because its first segment reaches the bank
+  // two cycles later, and a choice now would read it in the cycle of its push.
+  assign next_valid = (head_count > COUNT_WIDTH'(1)) | ((head_count == COUNT_WIDTH'(1)) & desc_land_valid);
   assign next_desc = (head_count > COUNT_WIDTH'(1)) ? head_entry[1] : arrival_desc;
 
   // BIST COMPARE
