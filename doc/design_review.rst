@@ -97,9 +97,11 @@ First review
      - Two write streams and two read buses into the SE arm need 1,900 to
        2,500 horizontal wires across x = 184 against about 2,000 usable.
      - Serious
-     - The SE arm's two banks are muxed before the elbow register, so one
-       read bus crosses. With striping both write streams cross again, about
-       1,700 wires in all, which the plan derives and keeps under watch.
+     - Each arm has one write bus from its own register in the write port,
+       and a held segment waits while a hairpin takes its arm. The SE arm's
+       two banks are combined before the elbow register, so one write bus
+       and one read bus cross, about 1,630 wires in all, which the plan
+       derives.
      - global route congestion map
    * - Macro power counted twice
      - The kit's macro Liberty charges 1.345 pJ on each clock edge (about

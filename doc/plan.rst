@@ -58,8 +58,9 @@ accepted 32 to 160, set after the first synthesis).
        and free count of each queue.
    * - ``hra_write_port``
      - ``u_write_port``
-     - Two write streams (hairpin and held) into the four banks, each
-       segment tagged with its bank and row.
+     - The hairpin and held streams merged into one write register per arm,
+       each segment tagged with its bank and row. The held stream register
+       holds a held segment while it waits.
    * - ``hra_queue`` (x4)
      - ``u_queue0`` .. ``u_queue3``
      - Bank ``b``: four data macros (``u_data0`` .. ``u_data3``) forming one
@@ -132,7 +133,7 @@ which the SOP is sampled at ``hp_``.
        metadata.
    * - 5
      - ``hra_write_port``
-     - Write stream register: segment with its bank and row. Segment 0
+     - Arm write register: segment with its bank and row. Segment 0
        carries the descriptor.
    * - 6
      - ``hra_queue``
@@ -150,7 +151,8 @@ which the SOP is sampled at ``hp_``.
        buffer.
    * - 10
      - ``hra_egress``
-     - Arm mux and elbow register.
+     - Each arm's two banks combined beside the arm, then the arm select
+       and the elbow register.
    * - 11
      - ``hra_egress``
      - Egress register at ``mo_``.
@@ -240,6 +242,12 @@ taken in the cycle before as gone, and the egress register and the
 five-entry skid hold all six. ``mo_tkeep`` is built at the source and kept in
 the skid with its segment.
 
+Each bank raises a read flag in the cycle after its read register loads, and
+only the bank being read raises it. Each arm ORs its two read registers, each
+gated by its own flag, and ``lane_bank[1]`` then selects the arm at the elbow
+register. The two arm buses are kept as nets through synthesis, so that one
+512-bit read bus leaves each arm.
+
 Striped buffer
 --------------
 
@@ -261,8 +269,10 @@ does one access per cycle, in this order:
 3. the oldest held entry,
 4. a new write, hairpin before held.
 
-Each bank has two write entries of row and 512 data bits for each stream, so
-it can take one push from each stream in a cycle. A read of a row that is
+Each arm has one write bus of row and 512 data bits from its own register in
+the write port, so at most one segment enters an arm per cycle. Each bank
+keeps two write entries for each stream, and both kinds are loaded from the
+arm's bus. A read of a row that is
 still in an entry takes the data from it, so a read never waits for a write
 to reach the macro. A place is never written twice before it is read, so a
 read matches at most one entry.
@@ -272,11 +282,17 @@ a full hairpin buffer drains its oldest entry and refills it with the next
 push. A read that matched the entry being drained then takes its data from
 the bank port register, which holds the same copy for the write.
 
-A hairpin write never waits upstream. While both hairpin entries of a bank
-are full, the bank is closed to reads (its busy flag) until one drains, and
-the reader waits a cycle. A held segment waits in the held stream register
-while both held entries of its bank are full, and the new-traffic pipeline
-waits behind it.
+A hairpin write never waits upstream, and it always takes its arm's register
+in the cycle after the translator. While both hairpin entries of a bank are
+full, the bank is closed to reads (its busy flag) until one drains, and the
+reader waits a cycle. A held segment waits in the held stream register while
+a hairpin segment goes to the same arm in that cycle, or while its bank's
+held entries could be full when it arrives. The write port reads the bank's
+count a cycle ahead of the push, so a held push already on the arm bus counts
+as an entry in use. The new-traffic pipeline waits behind a waiting held
+segment. Within a packet both streams step through the banks in turn, so
+after one wait the held stream runs in the other arm from the hairpin
+stream and seldom waits again.
 
 The descriptor macro of each queue is a ring of 256 descriptors with a valid
 bit per slot kept in flops. A head refill read has priority over a descriptor
@@ -284,6 +300,13 @@ write, and writes wait in a two-entry buffer. Each queue keeps a head FIFO of
 six descriptors, refilled from the ring ahead of the arbiter, so that the
 next packet's descriptor is ready when the current one is chosen. A
 descriptor for an empty queue goes straight into the head FIFO.
+
+The head FIFO offers the arbiter its second entry as the next head, so that
+a packet of the same flow can be chosen as the current one is popped. A
+descriptor that is still arriving is offered only when it comes from the
+ring. A hairpin descriptor that goes straight into the head FIFO arrives two
+cycles ahead of its first segment, and a choice in its arrival cycle would
+read that segment in the cycle of its push, before the bank holds it.
 
 A refill takes about five cycles from the pop that makes room to the
 descriptor being eligible at the head. Runs of one-segment packets of one
@@ -599,7 +622,8 @@ Quadrants
   with the arbiter and bypass FIFO between them and the egress.
 - SW arm (x < 185, y < 115): banks 0 and 1 (``u_queue0``, ``u_queue1``).
 - SE arm (x >= 185, y < 115): banks 2 and 3 (``u_queue2``, ``u_queue3``).
-  Their read data is muxed inside the arm before the elbow register.
+  Their read data is combined inside the arm before the elbow register, and
+  one write bus enters the arm.
 - The AHB-Lite registers, the crossings and the BIST controller sit on the
   south edge near x = 185, beside their pins.
 
@@ -625,7 +649,9 @@ Elbow crossing
 ~~~~~~~~~~~~~~
 
 Everything between the SE arm and the rest of the block crosses x = 185
-below the notch. With striping both write streams reach all four banks.
+below the notch. One write bus enters the arm from its register in the write
+port, and one read bus leaves it for the elbow register. The widths below
+are counted from the RTL at ``TRACKER_ENTRIES`` = 32 (122-bit descriptors).
 
 .. list-table::
    :header-rows: 1
@@ -633,24 +659,30 @@ below the notch. With striping both write streams reach all four banks.
 
    * - Bus across the elbow
      - Wires
-   * - Hairpin write stream (data, row, bank, valid)
-     - about 520
-   * - Held write stream
-     - about 520
-   * - Read bus of the SE arm, after its mux
-     - about 520
-   * - Controls, head state, BIST
-     - about 150
+   * - Write bus of the SE arm (data, row, push flags, held completions)
+     - 526
+   * - Read bus of the SE arm, after its arm combine
+     - 512
+   * - Read requests and bank state (valid, row, busy, held entries)
+     - 16
+   * - Descriptor writes of both streams, to every queue
+     - 250
+   * - Head state of queues 2 and 3 (head descriptor, length, next tag and
+       index, valid, pop)
+     - about 300
+   * - BIST, clear, reset and scan enable
+     - about 25
    * - Total
-     - about 1,700
-   * - Descriptor writes and head metadata of queues 2 and 3, if not sent
-       on the data wires
-     - up to about 250 more
+     - about 1,630
+
+Before the arms had their own buses, both 512-bit write streams and both
+banks' read registers crossed, about 2,650 wires by the same count.
 
 Across the 115 um of the arm, M6 gives about 1,800 horizontal tracks over the
 macros, and M4 about 650 more in the strips above and below the macro row.
-After the power grid we count about 2,000 usable. The crossing is tight, and
-we judge it on the first global route congestion map.
+After the power grid we count about 2,000 usable. The crossing now fits with
+about a fifth of them to spare, which the next global route congestion map
+must confirm.
 
 Pins
 ~~~~
