@@ -104,21 +104,31 @@ module hra_placer #(
 
   // STATE UPDATE
   // Both outcomes of the held admission are ready before it arrives from the tracker.
+  // The slot read out comes late from the reader, so the room is formed with and
+  // without it and the read only selects.
   logic [3:0]      hp_here;
   logic [3:0]      held_here;
+  logic [3:0]      free_here;
   logic [3:0][7:0] tail_plain;
   logic [3:0][7:0] tail_held;
+  logic [3:0][8:0] room_up;
   logic [3:0][8:0] room_plain;
+  logic [3:0][8:0] room_plain_up;
   logic [3:0][8:0] room_held;
+  logic [3:0][8:0] room_held_up;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       hp_here[q] = hp_sop & (hp_queue == 2'(q));
       held_here[q] = held_admit & held_choice[q];
+      free_here[q] = free_valid & (free_queue == 2'(q));
       tail_plain[q] = tail[q] + (hp_here[q] ? 8'(hp_segments) : 8'd0);
       tail_held[q] = tail[q] + 8'(held_segments);
-      room_plain[q] = room[q] - (hp_here[q] ? 9'(hp_segments) : 9'd0) + 9'(free_valid && free_queue == 2'(q));
-      room_held[q] = room[q] - 9'(held_segments) + 9'(free_valid && free_queue == 2'(q));
+      room_up[q] = room[q] + 9'd1;
+      room_plain[q] = room[q] - (hp_here[q] ? 9'(hp_segments) : 9'd0);
+      room_plain_up[q] = room_up[q] - (hp_here[q] ? 9'(hp_segments) : 9'd0);
+      room_held[q] = room[q] - 9'(held_segments);
+      room_held_up[q] = room_up[q] - 9'(held_segments);
     end
   end
 
@@ -131,7 +141,12 @@ module hra_placer #(
     end else begin
       for (int q = 0; q < 4; q++) begin
         tail[q] <= held_here[q] ? tail_held[q] : tail_plain[q];
-        room[q] <= held_here[q] ? room_held[q] : room_plain[q];
+        case ({held_here[q], free_here[q]})
+          2'b00: room[q] <= room_plain[q];
+          2'b01: room[q] <= room_plain_up[q];
+          2'b10: room[q] <= room_held[q];
+          default: room[q] <= room_held_up[q];
+        endcase
       end
     end
   end
