@@ -455,8 +455,6 @@ module hra_arbiter #(
   logic               held_priority;
   logic               tight;
   logic               credit;
-  logic [10:0]        promised_less_hp;
-  logic [10:0]        promised_next;
 
   assign read_segment = issue & ~source_bypass;
   assign hp_amount = hp_sop ? 11'(hp_segments) : 11'd0;
@@ -466,18 +464,35 @@ module hra_arbiter #(
   assign held_priority = (promised >= depth_margin);
   assign tight = (free_now <= RESERVE + 11'(held_segments));
   assign credit = credit_open & ~(held_priority & (held_waiting | (held_offer & tight)));
+
+  // NEXT COUNTS
+  // The hairpin length is decoded at the pins, and the read and the credit come
+  // later still. Every sum is formed from registers first, the hairpin length is
+  // taken off each outcome in parallel, and the read and the credit only select.
+  logic [10:0]        promised_up;
+  logic [10:0]        promised_less_hp;
+  logic [10:0]        promised_up_less_hp;
+  logic [10:0]        promised_next;
+  logic [10:0]        reserved_pending;
+  logic [10:0]        reserved_pending_down;
+  logic [11:0]        reserved_sum;
+  logic [10:0]        reserved_kept;
+  logic [10:0]        reserved_less_read;
+  logic [10:0]        free_up;
+  logic [10:0]        free_down;
+  logic [10:0]        free_next;
+
+  assign promised_up = promised + 11'd1;
   assign promised_less_hp = promised - hp_amount;
-  assign promised_next = promised_less_hp + 11'(credit);
+  assign promised_up_less_hp = promised_up - hp_amount;
+  assign promised_next = credit ? promised_up_less_hp : promised_less_hp;
 
-  // The sums are formed ahead of the late read and credit, which only select one.
-  logic [10:0] reserved_kept;
-  logic [10:0] reserved_less_read;
-  logic [10:0] free_up;
-  logic [10:0] free_down;
-  logic [10:0] free_next;
+  assign reserved_pending = reserved + pending_amount;
+  assign reserved_pending_down = reserved_pending - 11'd1;
+  assign reserved_sum = {1'b0, reserved_pending} + {1'b0, hp_amount};
+  assign reserved_kept = reserved_sum[10:0];
+  assign reserved_less_read = reserved_pending_down + hp_amount;
 
-  assign reserved_kept = reserved + pending_amount + hp_amount;
-  assign reserved_less_read = reserved_kept - 11'd1;
   assign free_up = free_now + 11'd1;
   assign free_down = free_now - 11'd1;
 
@@ -490,15 +505,37 @@ module hra_arbiter #(
       free_next = free_now;
   end
 
+  // Where an 11-bit count wraps below zero the 12-bit sum formed beside it is
+  // 2048 too low, so bit 11 is flipped to give the same value as the count.
+  logic               kept_wraps;
+  logic               credited_wraps;
+
+  assign kept_wraps = (promised < hp_amount);
+  assign credited_wraps = (promised_up < hp_amount);
+
+  // Rule 3 against promised - D, kept as its own register.
+  logic signed [11:0] promised_less_depth;
+  logic signed [11:0] promised_up_less_depth;
+  logic signed [11:0] over_depth_kept;
+  logic signed [11:0] over_depth_credited;
+
+  assign promised_less_depth = $signed({1'b0, promised}) - $signed({2'b00, depth});
+  assign promised_up_less_depth = $signed({1'b0, promised_up}) - $signed({2'b00, depth});
+  assign over_depth_kept = (promised_less_depth - $signed({1'b0, hp_amount})) ^ {kept_wraps, 11'd0};
+  assign over_depth_credited = (promised_up_less_depth - $signed({1'b0, hp_amount})) ^ {credited_wraps, 11'd0};
+
   // ADMISSION ROOM
   // Below D + 32 rule 4 asks for free >= R + L + D + 32 - promised, which is
   // 1024 - reserved - (D + 32) >= R + L because free + promised = 1024 - reserved.
   // That form does not move with a credit, so a credit in the admission cycle
   // is always covered. The room is registered with the next counts and only
   // the pending held length is taken off after the register.
+  logic signed [11:0] promised_over_margin;
   logic               priority_kept;
   logic               priority_credited;
   logic               priority_next;
+  logic signed [11:0] spare_base;
+  logic signed [11:0] spare_base_up;
   logic signed [11:0] spare_kept;
   logic signed [11:0] spare_less_read;
   logic signed [11:0] spare_next;
@@ -507,11 +544,16 @@ module hra_arbiter #(
   logic [9:0]         depth_seen;
   logic               depth_steady;
 
-  assign priority_kept = (promised_less_hp >= depth_margin);
-  assign priority_credited = (promised_less_hp >= depth_margin - 11'd1);
+  // promised - L >= D + 32 is compared as promised - (D + 32) >= L, so that no
+  // carry follows the length. A wrapped promised - L is above any margin.
+  assign promised_over_margin = $signed({1'b0, promised}) - $signed({1'b0, depth_margin});
+  assign priority_kept = kept_wraps | (promised_over_margin >= $signed({1'b0, hp_amount}));
+  assign priority_credited = kept_wraps | (promised_over_margin + 12'sd1 >= $signed({1'b0, hp_amount}));
   assign priority_next = credit ? priority_credited : priority_kept;
-  assign spare_kept = 12'sd1024 - $signed({1'b0, depth_margin}) - $signed({1'b0, reserved_kept});
-  assign spare_less_read = spare_kept + 12'sd1;
+  assign spare_base = 12'sd1024 - $signed({1'b0, depth_margin}) - $signed({1'b0, reserved_pending});
+  assign spare_base_up = spare_base + 12'sd1;
+  assign spare_kept = (spare_base - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
+  assign spare_less_read = (spare_base_up - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
   assign spare_next = read_segment ? spare_less_read : spare_kept;
 
   always_ff @(posedge clk) begin
@@ -545,7 +587,7 @@ module hra_arbiter #(
       reserved <= read_segment ? reserved_less_read : reserved_kept;
       free <= free_next;
       pending_amount <= held_admit ? 11'(held_segments) : 11'd0;
-      promised_over_depth <= $signed({1'b0, promised_next}) - $signed({2'b00, depth});
+      promised_over_depth <= credit ? over_depth_credited : over_depth_kept;
     end
   end
 
