@@ -190,8 +190,8 @@ module hra_arbiter #(
   // HEAD ELIGIBILITY
   // A head may leave when its tag equals its flow's next tag out plus the
   // packets of its flow in flight. The registered flag also counts the packet
-  // being chosen now. The distance from the late tag read to the head's tag
-  // is formed beside the in-flight count, and the two meet only in the compare.
+  // being chosen now. The tag out that the head needs is formed from the head
+  // and the in-flight count, so the late tag read meets only an equality compare.
   localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
 
   logic [3:0]                  eligible;
@@ -199,8 +199,8 @@ module hra_arbiter #(
   logic [3:0]                  candidate;
   logic [3:0][3:0]             same_flow;
   logic [3:0][COUNT_WIDTH-1:0] in_flight;
-  logic [3:0][COUNT_WIDTH-1:0] in_flight_more;
-  logic [3:0][10:0]            tag_distance;
+  logic [3:0][10:0]            wanted_out;
+  logic [3:0][10:0]            wanted_out_more;
   logic [3:0]                  hit_now;
   logic [3:0]                  stay_eligible;
   logic [3:0]                  next_follows;
@@ -217,13 +217,13 @@ module hra_arbiter #(
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
         in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_index[q]);
       end
-      in_flight_more[q] = in_flight[q] + COUNT_WIDTH'(1);
-      tag_distance[q] = head_tag[q] - head_tag_out[q];
+      wanted_out[q] = head_tag[q] - 11'(in_flight[q]);
+      wanted_out_more[q] = wanted_out[q] - 11'd1;
       hit_now[q] = |(queue_grant & same_flow[q]);
       if (hit_now[q])
-        stay_eligible[q] = (tag_distance[q] == 11'(in_flight_more[q]));
+        stay_eligible[q] = (head_tag_out[q] == wanted_out_more[q]);
       else
-        stay_eligible[q] = (tag_distance[q] == 11'(in_flight[q]));
+        stay_eligible[q] = (head_tag_out[q] == wanted_out[q]);
       next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
