@@ -68,26 +68,39 @@ module hra_hp_ingress (
   end
 
   // FRAMING
+  // The SOP takes its framing from the length in the input register and later
+  // segments take it from the registers of the packet. Both checks are formed
+  // in parallel and the SOP flag picks one, so the length decode never meets
+  // the 64-bit keep compare in series.
   logic [4:0]   expected_index;
   logic [5:0]   packet_segments;
   logic [63:0]  packet_last_keep;
   logic         in_sop;
   logic [11:0]  in_length;
   logic [5:0]   in_segments;
-  logic [63:0]  in_last_keep;
+  logic         sop_final;
+  logic         rest_final;
   logic         in_final;
   logic [4:0]   next_index;
-  logic [63:0]  expected_keep;
+  logic         keep_all;
+  logic         sop_keep_ok;
+  logic         rest_keep_ok;
+  logic         keep_ok;
 
   assign in_sop = (in_index == 5'd0);
   assign in_length = in_user[43:32];
   assign sop_segments = segments_of(in_length);
   assign in_segments = in_sop ? sop_segments : packet_segments;
-  assign in_last_keep = in_sop ? last_keep_of(in_length) : packet_last_keep;
-  assign in_final = (6'(in_index) == in_segments - 6'd1);
+  assign sop_final = (in_length != 12'd0) & (in_length <= 12'd64);
+  assign rest_final = (6'(in_index) == packet_segments - 6'd1);
+  assign in_final = in_sop ? sop_final : rest_final;
   assign next_index = in_final ? 5'd0 : in_index + 5'd1;
-  assign expected_keep = in_final ? in_last_keep : '1;
   assign sop_valid = in_valid & in_sop;
+
+  assign keep_all = &in_keep;
+  assign sop_keep_ok = sop_final ? (in_keep == last_keep_of(in_length)) : keep_all;
+  assign rest_keep_ok = rest_final ? (in_keep == packet_last_keep) : keep_all;
+  assign keep_ok = in_sop ? sop_keep_ok : rest_keep_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -117,7 +130,7 @@ module hra_hp_ingress (
   logic odd_error;
 
   assign length_error = sop_valid & (in_length == 12'd0 || in_length > 12'd2048);
-  assign framing_error = in_valid & ((in_last != in_final) | (in_keep != expected_keep));
+  assign framing_error = in_valid & ((in_last != in_final) | ~keep_ok);
   assign odd_error = sop_valid & ((in_user[47] & in_user[48]) | ((in_user[55:54] == 2'd1 || in_user[55:54] == 2'd2) & in_user[56]));
 
   always_ff @(posedge clk) begin
