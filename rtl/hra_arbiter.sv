@@ -81,6 +81,7 @@ module hra_arbiter #(
   logic [3:0][7:0]             head_start;
   logic [3:0]                  head_recirculated;
   logic [3:0][95:0]            head_user;
+  logic [3:0][INDEX_WIDTH-1:0] head_entry;
   logic [3:0][10:0]            next_tag;
   logic [3:0][INDEX_WIDTH-1:0] next_index;
 
@@ -90,9 +91,20 @@ module hra_arbiter #(
       head_tag[q] = head_desc[q][106:96];
       head_start[q] = head_desc[q][114:107];
       head_recirculated[q] = head_desc[q][115];
-      head_index[q] = head_desc[q][116 +: INDEX_WIDTH];
+      head_entry[q] = head_desc[q][116 +: INDEX_WIDTH];
       next_tag[q] = next_desc[q][106:96];
       next_index[q] = next_desc[q][116 +: INDEX_WIDTH];
+    end
+  end
+
+  // TAG READ INDEX
+  // The tracker reads each head's tag out through a copy of the head's index,
+  // loaded whenever the queue loads its head, so that the head descriptor's
+  // other loads stay off the read. While a head is valid the copy equals it.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (head_pop[q] | ~head_valid[q])
+        head_index[q] <= next_index[q];
     end
   end
 
@@ -163,7 +175,7 @@ module hra_arbiter #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < FLIGHT_DEPTH; i++) begin
       if (pick_queue && flight_write == FLIGHT_WIDTH'(i))
-        flight_index[i] <= head_index[granted_queue];
+        flight_index[i] <= head_entry[granted_queue];
     end
   end
 
@@ -177,11 +189,11 @@ module hra_arbiter #(
   always_ff @(posedge clk) begin
     if (release_valid) begin
       if (pick_queue && flight_write == flight_after)
-        release_head <= head_index[granted_queue];
+        release_head <= head_entry[granted_queue];
       else
         release_head <= flight_index[flight_after];
     end else if (pick_queue && flight_write == flight_read) begin
-      release_head <= head_index[granted_queue];
+      release_head <= head_entry[granted_queue];
     end
   end
 
@@ -208,14 +220,14 @@ module hra_arbiter #(
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       for (int p = 0; p < 4; p++) begin
-        same_flow[q][p] = (p != q) && (head_index[q] == head_index[p]);
+        same_flow[q][p] = (p != q) && (head_entry[q] == head_entry[p]);
       end
     end
 
     for (int q = 0; q < 4; q++) begin
       in_flight[q] = '0;
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
-        in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_index[q]);
+        in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_entry[q]);
       end
       wanted_out[q] = head_tag[q] - 11'(in_flight[q]);
       wanted_out_more[q] = wanted_out[q] - 11'd1;
@@ -224,7 +236,7 @@ module hra_arbiter #(
         stay_eligible[q] = (head_tag_out[q] == wanted_out_more[q]);
       else
         stay_eligible[q] = (head_tag_out[q] == wanted_out[q]);
-      next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
+      next_follows[q] = next_valid[q] & (next_index[q] == head_entry[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
   end
@@ -236,7 +248,7 @@ module hra_arbiter #(
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (head_pop[q]) begin
-          settled[q] <= next_valid[q] & (next_index[q] == head_index[q]);
+          settled[q] <= next_valid[q] & (next_index[q] == head_entry[q]);
           eligible[q] <= next_follows[q];
         end else begin
           settled[q] <= head_valid[q];
@@ -610,6 +622,15 @@ module hra_arbiter #(
   hairpin_was_promised: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
   admission_follows_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount, depth_seen})) depth_steady && $past(rst_n) === 1'b1 |-> admission_free == (held_priority ? free_now : ((12'sd1024 - $signed({1'b0, reserved}) - $signed({1'b0, pending_amount}) - $signed({1'b0, depth_margin}) < 12'sd0) ? 11'd0 : 11'(1024 - reserved - pending_amount - depth_margin))));
   held_admit_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> admission_free >= RESERVE + 11'(held_segments));
+  logic [3:0] read_index_follows;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      read_index_follows[q] = ~head_valid[q] | (head_index[q] == head_entry[q]);
+    end
+  end
+
+  tag_read_follows_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &read_index_follows);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule
