@@ -200,19 +200,31 @@ module hra_arbiter #(
   assign release_index = release_head;
 
   // HEAD ELIGIBILITY
-  // A head may leave when its tag equals its flow's next tag out plus the
+  // A head may leave when its tag less its flow's next tag out equals the
   // packets of its flow in flight. The registered flag also counts the packet
-  // being chosen now. The tag out that the head needs is formed from the head
-  // and the in-flight count, so the late tag read meets only an equality compare.
+  // being chosen now. That difference is below 2^LOW_WIDTH, so the tag out must
+  // match the head's tag less the count in the low bits, and the head's upper
+  // bits, or one less where the low bits borrow. Both sides are formed apart
+  // and meet only in narrow equality compares.
   localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
+  localparam int LOW_WIDTH = $clog2(FLIGHT_DEPTH + 2);
+  localparam int HIGH_WIDTH = 11 - LOW_WIDTH;
 
   logic [3:0]                  eligible;
   logic [3:0]                  settled;
   logic [3:0]                  candidate;
   logic [3:0][3:0]             same_flow;
   logic [3:0][COUNT_WIDTH-1:0] in_flight;
-  logic [3:0][10:0]            wanted_out;
-  logic [3:0][10:0]            wanted_out_more;
+  logic [3:0][LOW_WIDTH-1:0]   count_kept;
+  logic [3:0][LOW_WIDTH-1:0]   count_more;
+  logic [3:0][LOW_WIDTH-1:0]   head_low;
+  logic [3:0][HIGH_WIDTH-1:0]  head_high;
+  logic [3:0][LOW_WIDTH-1:0]   out_low;
+  logic [3:0][HIGH_WIDTH-1:0]  out_high;
+  logic [3:0]                  high_same;
+  logic [3:0]                  high_below;
+  logic [3:0]                  match_kept;
+  logic [3:0]                  match_more;
   logic [3:0]                  hit_now;
   logic [3:0]                  stay_eligible;
   logic [3:0]                  next_follows;
@@ -229,13 +241,18 @@ module hra_arbiter #(
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
         in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_entry[q]);
       end
-      wanted_out[q] = head_tag[q] - 11'(in_flight[q]);
-      wanted_out_more[q] = wanted_out[q] - 11'd1;
+      count_kept[q] = LOW_WIDTH'(in_flight[q]);
+      count_more[q] = LOW_WIDTH'(in_flight[q]) + LOW_WIDTH'(1);
+
+      {head_high[q], head_low[q]} = head_tag[q];
+      {out_high[q], out_low[q]} = head_tag_out[q];
+      high_same[q] = (out_high[q] == head_high[q]);
+      high_below[q] = (out_high[q] == head_high[q] - HIGH_WIDTH'(1));
+      match_kept[q] = (out_low[q] == head_low[q] - count_kept[q]) & ((head_low[q] < count_kept[q]) ? high_below[q] : high_same[q]);
+      match_more[q] = (out_low[q] == head_low[q] - count_more[q]) & ((head_low[q] < count_more[q]) ? high_below[q] : high_same[q]);
+
       hit_now[q] = |(queue_grant & same_flow[q]);
-      if (hit_now[q])
-        stay_eligible[q] = (head_tag_out[q] == wanted_out_more[q]);
-      else
-        stay_eligible[q] = (head_tag_out[q] == wanted_out[q]);
+      stay_eligible[q] = hit_now[q] ? match_more[q] : match_kept[q];
       next_follows[q] = next_valid[q] & (next_index[q] == head_entry[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
