@@ -452,14 +452,22 @@ module hra_nt_ingress #(
   // The entry is written on every SOP that moves on with room in the FIFO
   // and kept only when the tracker sends the packet this way.
   logic [BYPASS_DEPTH-1:0] entry_clock;
+  logic                    entry_load;
 
   assign entry_write = advance & (fresh ? ~known_held : ~mode_held);
   assign entry_keep = advance & ~route_held;
 
+  // The entry's clock gate opens from registers alone, while a segment that
+  // may go this way waits at the key register with room in the FIFO, because
+  // the advance comes too late for the gate ahead of its 600 registers. The
+  // entry at the write pointer is free then, so loading it early or more than
+  // once changes nothing that is read.
+  assign entry_load = key_valid & bypass_space & (fresh ? ~known_held : ~mode_held);
+
   for (genvar i = 0; i < BYPASS_DEPTH; i++) begin : g_entry
     hra_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write & (write_pointer == POINTER_WIDTH'(i))),
+      .enable      (entry_load & (write_pointer == POINTER_WIDTH'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clock[i])
     );
@@ -628,6 +636,8 @@ module hra_nt_ingress #(
   no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
   known_route_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
   bypass_write_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> bypass_space);
+  bypass_load_covers_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> entry_load);
+  bypass_load_into_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer]);
   read_select_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
   no_token_past_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_token |-> unissued != '0);
 
