@@ -58,6 +58,15 @@ Runs
      - not run
      - 50,336 cells
      - 271a9d5
+   * - Placed timing fixes (placed_timing_fixes.rst)
+     - detailed placement
+     - +8.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 48,465 placed
+     - 337c341
 
 Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
 caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
