@@ -81,6 +81,7 @@ module hra_arbiter #(
   logic [3:0][7:0]             head_start;
   logic [3:0]                  head_recirculated;
   logic [3:0][95:0]            head_user;
+  logic [3:0][INDEX_WIDTH-1:0] head_entry;
   logic [3:0][10:0]            next_tag;
   logic [3:0][INDEX_WIDTH-1:0] next_index;
 
@@ -90,9 +91,20 @@ module hra_arbiter #(
       head_tag[q] = head_desc[q][106:96];
       head_start[q] = head_desc[q][114:107];
       head_recirculated[q] = head_desc[q][115];
-      head_index[q] = head_desc[q][116 +: INDEX_WIDTH];
+      head_entry[q] = head_desc[q][116 +: INDEX_WIDTH];
       next_tag[q] = next_desc[q][106:96];
       next_index[q] = next_desc[q][116 +: INDEX_WIDTH];
+    end
+  end
+
+  // TAG READ INDEX
+  // The tracker reads each head's tag out through a copy of the head's index,
+  // loaded whenever the queue loads its head, so that the head descriptor's
+  // other loads stay off the read. While a head is valid the copy equals it.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (head_pop[q] | ~head_valid[q])
+        head_index[q] <= next_index[q];
     end
   end
 
@@ -163,7 +175,7 @@ module hra_arbiter #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < FLIGHT_DEPTH; i++) begin
       if (pick_queue && flight_write == FLIGHT_WIDTH'(i))
-        flight_index[i] <= head_index[granted_queue];
+        flight_index[i] <= head_entry[granted_queue];
     end
   end
 
@@ -177,30 +189,42 @@ module hra_arbiter #(
   always_ff @(posedge clk) begin
     if (release_valid) begin
       if (pick_queue && flight_write == flight_after)
-        release_head <= head_index[granted_queue];
+        release_head <= head_entry[granted_queue];
       else
         release_head <= flight_index[flight_after];
     end else if (pick_queue && flight_write == flight_read) begin
-      release_head <= head_index[granted_queue];
+      release_head <= head_entry[granted_queue];
     end
   end
 
   assign release_index = release_head;
 
   // HEAD ELIGIBILITY
-  // A head may leave when its tag equals its flow's next tag out plus the
+  // A head may leave when its tag less its flow's next tag out equals the
   // packets of its flow in flight. The registered flag also counts the packet
-  // being chosen now. The distance from the late tag read to the head's tag
-  // is formed beside the in-flight count, and the two meet only in the compare.
+  // being chosen now. That difference is below 2^LOW_WIDTH, so the tag out must
+  // match the head's tag less the count in the low bits, and the head's upper
+  // bits, or one less where the low bits borrow. Both sides are formed apart
+  // and meet only in narrow equality compares.
   localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
+  localparam int LOW_WIDTH = $clog2(FLIGHT_DEPTH + 2);
+  localparam int HIGH_WIDTH = 11 - LOW_WIDTH;
 
   logic [3:0]                  eligible;
   logic [3:0]                  settled;
   logic [3:0]                  candidate;
   logic [3:0][3:0]             same_flow;
   logic [3:0][COUNT_WIDTH-1:0] in_flight;
-  logic [3:0][COUNT_WIDTH-1:0] in_flight_more;
-  logic [3:0][10:0]            tag_distance;
+  logic [3:0][LOW_WIDTH-1:0]   count_kept;
+  logic [3:0][LOW_WIDTH-1:0]   count_more;
+  logic [3:0][LOW_WIDTH-1:0]   head_low;
+  logic [3:0][HIGH_WIDTH-1:0]  head_high;
+  logic [3:0][LOW_WIDTH-1:0]   out_low;
+  logic [3:0][HIGH_WIDTH-1:0]  out_high;
+  logic [3:0]                  high_same;
+  logic [3:0]                  high_below;
+  logic [3:0]                  match_kept;
+  logic [3:0]                  match_more;
   logic [3:0]                  hit_now;
   logic [3:0]                  stay_eligible;
   logic [3:0]                  next_follows;
@@ -208,23 +232,28 @@ module hra_arbiter #(
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       for (int p = 0; p < 4; p++) begin
-        same_flow[q][p] = (p != q) && (head_index[q] == head_index[p]);
+        same_flow[q][p] = (p != q) && (head_entry[q] == head_entry[p]);
       end
     end
 
     for (int q = 0; q < 4; q++) begin
       in_flight[q] = '0;
       for (int i = 0; i < FLIGHT_DEPTH; i++) begin
-        in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_index[q]);
+        in_flight[q] = in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == head_entry[q]);
       end
-      in_flight_more[q] = in_flight[q] + COUNT_WIDTH'(1);
-      tag_distance[q] = head_tag[q] - head_tag_out[q];
+      count_kept[q] = LOW_WIDTH'(in_flight[q]);
+      count_more[q] = LOW_WIDTH'(in_flight[q]) + LOW_WIDTH'(1);
+
+      {head_high[q], head_low[q]} = head_tag[q];
+      {out_high[q], out_low[q]} = head_tag_out[q];
+      high_same[q] = (out_high[q] == head_high[q]);
+      high_below[q] = (out_high[q] == head_high[q] - HIGH_WIDTH'(1));
+      match_kept[q] = (out_low[q] == head_low[q] - count_kept[q]) & ((head_low[q] < count_kept[q]) ? high_below[q] : high_same[q]);
+      match_more[q] = (out_low[q] == head_low[q] - count_more[q]) & ((head_low[q] < count_more[q]) ? high_below[q] : high_same[q]);
+
       hit_now[q] = |(queue_grant & same_flow[q]);
-      if (hit_now[q])
-        stay_eligible[q] = (tag_distance[q] == 11'(in_flight_more[q]));
-      else
-        stay_eligible[q] = (tag_distance[q] == 11'(in_flight[q]));
-      next_follows[q] = next_valid[q] & (next_index[q] == head_index[q]) & (next_tag[q] == head_tag[q] + 11'd1);
+      stay_eligible[q] = hit_now[q] ? match_more[q] : match_kept[q];
+      next_follows[q] = next_valid[q] & (next_index[q] == head_entry[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       candidate[q] = head_valid[q] & settled[q] & eligible[q];
     end
   end
@@ -236,7 +265,7 @@ module hra_arbiter #(
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (head_pop[q]) begin
-          settled[q] <= next_valid[q] & (next_index[q] == head_index[q]);
+          settled[q] <= next_valid[q] & (next_index[q] == head_entry[q]);
           eligible[q] <= next_follows[q];
         end else begin
           settled[q] <= head_valid[q];
@@ -455,8 +484,6 @@ module hra_arbiter #(
   logic               held_priority;
   logic               tight;
   logic               credit;
-  logic [10:0]        promised_less_hp;
-  logic [10:0]        promised_next;
 
   assign read_segment = issue & ~source_bypass;
   assign hp_amount = hp_sop ? 11'(hp_segments) : 11'd0;
@@ -466,18 +493,35 @@ module hra_arbiter #(
   assign held_priority = (promised >= depth_margin);
   assign tight = (free_now <= RESERVE + 11'(held_segments));
   assign credit = credit_open & ~(held_priority & (held_waiting | (held_offer & tight)));
+
+  // NEXT COUNTS
+  // The hairpin length is decoded at the pins, and the read and the credit come
+  // later still. Every sum is formed from registers first, the hairpin length is
+  // taken off each outcome in parallel, and the read and the credit only select.
+  logic [10:0]        promised_up;
+  logic [10:0]        promised_less_hp;
+  logic [10:0]        promised_up_less_hp;
+  logic [10:0]        promised_next;
+  logic [10:0]        reserved_pending;
+  logic [10:0]        reserved_pending_down;
+  logic [11:0]        reserved_sum;
+  logic [10:0]        reserved_kept;
+  logic [10:0]        reserved_less_read;
+  logic [10:0]        free_up;
+  logic [10:0]        free_down;
+  logic [10:0]        free_next;
+
+  assign promised_up = promised + 11'd1;
   assign promised_less_hp = promised - hp_amount;
-  assign promised_next = promised_less_hp + 11'(credit);
+  assign promised_up_less_hp = promised_up - hp_amount;
+  assign promised_next = credit ? promised_up_less_hp : promised_less_hp;
 
-  // The sums are formed ahead of the late read and credit, which only select one.
-  logic [10:0] reserved_kept;
-  logic [10:0] reserved_less_read;
-  logic [10:0] free_up;
-  logic [10:0] free_down;
-  logic [10:0] free_next;
+  assign reserved_pending = reserved + pending_amount;
+  assign reserved_pending_down = reserved_pending - 11'd1;
+  assign reserved_sum = {1'b0, reserved_pending} + {1'b0, hp_amount};
+  assign reserved_kept = reserved_sum[10:0];
+  assign reserved_less_read = reserved_pending_down + hp_amount;
 
-  assign reserved_kept = reserved + pending_amount + hp_amount;
-  assign reserved_less_read = reserved_kept - 11'd1;
   assign free_up = free_now + 11'd1;
   assign free_down = free_now - 11'd1;
 
@@ -490,15 +534,37 @@ module hra_arbiter #(
       free_next = free_now;
   end
 
+  // Where an 11-bit count wraps below zero the 12-bit sum formed beside it is
+  // 2048 too low, so bit 11 is flipped to give the same value as the count.
+  logic               kept_wraps;
+  logic               credited_wraps;
+
+  assign kept_wraps = (promised < hp_amount);
+  assign credited_wraps = (promised_up < hp_amount);
+
+  // Rule 3 against promised - D, kept as its own register.
+  logic signed [11:0] promised_less_depth;
+  logic signed [11:0] promised_up_less_depth;
+  logic signed [11:0] over_depth_kept;
+  logic signed [11:0] over_depth_credited;
+
+  assign promised_less_depth = $signed({1'b0, promised}) - $signed({2'b00, depth});
+  assign promised_up_less_depth = $signed({1'b0, promised_up}) - $signed({2'b00, depth});
+  assign over_depth_kept = (promised_less_depth - $signed({1'b0, hp_amount})) ^ {kept_wraps, 11'd0};
+  assign over_depth_credited = (promised_up_less_depth - $signed({1'b0, hp_amount})) ^ {credited_wraps, 11'd0};
+
   // ADMISSION ROOM
   // Below D + 32 rule 4 asks for free >= R + L + D + 32 - promised, which is
   // 1024 - reserved - (D + 32) >= R + L because free + promised = 1024 - reserved.
   // That form does not move with a credit, so a credit in the admission cycle
   // is always covered. The room is registered with the next counts and only
   // the pending held length is taken off after the register.
+  logic signed [11:0] promised_over_margin;
   logic               priority_kept;
   logic               priority_credited;
   logic               priority_next;
+  logic signed [11:0] spare_base;
+  logic signed [11:0] spare_base_up;
   logic signed [11:0] spare_kept;
   logic signed [11:0] spare_less_read;
   logic signed [11:0] spare_next;
@@ -507,11 +573,16 @@ module hra_arbiter #(
   logic [9:0]         depth_seen;
   logic               depth_steady;
 
-  assign priority_kept = (promised_less_hp >= depth_margin);
-  assign priority_credited = (promised_less_hp >= depth_margin - 11'd1);
+  // promised - L >= D + 32 is compared as promised - (D + 32) >= L, so that no
+  // carry follows the length. A wrapped promised - L is above any margin.
+  assign promised_over_margin = $signed({1'b0, promised}) - $signed({1'b0, depth_margin});
+  assign priority_kept = kept_wraps | (promised_over_margin >= $signed({1'b0, hp_amount}));
+  assign priority_credited = kept_wraps | (promised_over_margin + 12'sd1 >= $signed({1'b0, hp_amount}));
   assign priority_next = credit ? priority_credited : priority_kept;
-  assign spare_kept = 12'sd1024 - $signed({1'b0, depth_margin}) - $signed({1'b0, reserved_kept});
-  assign spare_less_read = spare_kept + 12'sd1;
+  assign spare_base = 12'sd1024 - $signed({1'b0, depth_margin}) - $signed({1'b0, reserved_pending});
+  assign spare_base_up = spare_base + 12'sd1;
+  assign spare_kept = (spare_base - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
+  assign spare_less_read = (spare_base_up - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
   assign spare_next = read_segment ? spare_less_read : spare_kept;
 
   always_ff @(posedge clk) begin
@@ -545,7 +616,7 @@ module hra_arbiter #(
       reserved <= read_segment ? reserved_less_read : reserved_kept;
       free <= free_next;
       pending_amount <= held_admit ? 11'(held_segments) : 11'd0;
-      promised_over_depth <= $signed({1'b0, promised_next}) - $signed({2'b00, depth});
+      promised_over_depth <= credit ? over_depth_credited : over_depth_kept;
     end
   end
 
@@ -568,6 +639,15 @@ module hra_arbiter #(
   hairpin_was_promised: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
   admission_follows_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount, depth_seen})) depth_steady && $past(rst_n) === 1'b1 |-> admission_free == (held_priority ? free_now : ((12'sd1024 - $signed({1'b0, reserved}) - $signed({1'b0, pending_amount}) - $signed({1'b0, depth_margin}) < 12'sd0) ? 11'd0 : 11'(1024 - reserved - pending_amount - depth_margin))));
   held_admit_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> admission_free >= RESERVE + 11'(held_segments));
+  logic [3:0] read_index_follows;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      read_index_follows[q] = ~head_valid[q] | (head_index[q] == head_entry[q]);
+    end
+  end
+
+  tag_read_follows_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &read_index_follows);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

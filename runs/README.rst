@@ -76,6 +76,15 @@ Runs
      - not run
      - 43,575 synthesized
      - d90155a
+   * - Placed timing fixes (placed_timing_fixes.rst)
+     - detailed placement
+     - +8.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 48,465 placed
+     - 337c341
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
