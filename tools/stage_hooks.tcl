@@ -8,9 +8,9 @@ proc hook_before_setup_repair {} {
 
 # CLOCK TREE
 # The tree builder spends skew on timing unless it is bounded. The bound keeps the port registers
-# within the 30 ps of the mean clock arrival, and the slew aim keeps the clock pins under 60 ps at TT
-# with the tree built at SS. Copies of the clock gates go down the tree beside their registers,
-# since a gate at the root leaves its enable path a third of the period short.
+# within the 30 ps of the mean clock arrival, and the slew aim keeps the register clock pins under the
+# 60 ps limit at SS. The builder's own copies of the clock gates stood up to 220 um from the centre of
+# their registers, so the stage script copies the gates itself and the builder copies none.
 proc hook_cts_options {} {
-    list -max_skew 25 -max_slew 50 -clone_clock_gates
+    list -max_skew 25 -max_slew 50
 }
