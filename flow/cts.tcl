@@ -18,6 +18,108 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk] disconnect
 }
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Most registers sit behind a clock gate, and a gate's registers can spread over the whole width of
+# the block. The tree builder then puts the gate at the top of a deep branch, and the gate's clock leads
+# its registers by a third of the period, which its enable loses. Each gate is therefore copied once for
+# every cluster of its registers, and each copy stands at its cluster's centre, so that at most one level
+# of the tree lies below it. Clusters are halved along their longer side until they are small enough.
+set gate_cluster_size 32
+set gate_cluster_span 40.0
+
+proc cluster_sinks {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {[llength $sinks] <= $::gate_cluster_size && $span <= $::gate_cluster_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $sinks {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low {}
+    set high {}
+    foreach pair [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $pair 1] }
+    foreach pair [lrange $keyed $half end] { lappend high [lindex $pair 1] }
+    concat [cluster_sinks $low] [cluster_sinks $high]
+}
+
+proc centre_of {sinks} {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# The scan flops of a cluster carry scan_en on their SE pins, so a copy takes its test enable from there
+# and the scan_en tree stays local.
+proc local_scan_enable {cluster fallback} {
+    foreach iterm $cluster {
+        set pin [[$iterm getInst] findITerm SE]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { return [$pin getNet] }
+    }
+    return $fallback
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    set test_enable [[$gate findITerm SE] getNet]
+    set index 0
+    foreach cluster [cluster_sinks $sinks] {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach pin {CLK ENA} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm SE] connect [local_scan_enable $cluster $test_enable]
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr gate_copies
+        }
+        $copy setLocation {*}[centre_of $cluster]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $gates], copies made: $gate_copies"
+
+# The enables now fan out to every copy.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # CLOCK WIRES
 # The platform's clock wire is a mean over the lower layers. The tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
