@@ -135,10 +135,15 @@ estimate_parasitics -placement
 # the tree from its earliest input register at which its own clock pin leads that register by
 # macro_lead at SS (about half of that at FF), so that hold is met by the tree and not by chains of
 # delay cells. Only nets that the tree's buffers make of the macro's own clock net qualify, since the
-# port registers sit behind clock gates and the macros must not. A buffer of its own beside the
-# driver of that net carries the 25 fF pin and the long wire, which would otherwise slow the whole
-# branch below the net.
+# port registers sit behind clock gates and the macros must not. The clock port's own net is left out,
+# because a wire on it slows the root of the whole tree.
+#
+# A buffer beside the driver of the chosen net carries the long wire, which would otherwise slow the
+# whole branch below the net, and one at the clock pin, which sits on the macro's top edge, drives the
+# 25 fF pin with a sharp edge.
 set macro_lead 70.0
+set macro_reach 150.0
+set macro_step 45.0
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
 proc arrival {iterm} {
@@ -191,7 +196,7 @@ proc same_clock_nets {net original} {
             set input [buffer_input $up]
             set up [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         }
-        if {$up ne "NULL"} { lappend found $net }
+        if {$up ne "NULL" && [$net getName] ne $original} { lappend found $net }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set input [clock_input [$driver getInst]]
@@ -200,7 +205,49 @@ proc same_clock_nets {net original} {
     return $found
 }
 
-set record [open $reports/macro_clocks.txt w]
+# The feed from the chosen net to the buffer at the pin is repeated every macro_step, because the clock
+# wires are resistive enough that a long one alone would blunt the edge.
+proc feed_length {net driver} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lassign [$driver getLocation] pin_x pin_y
+    expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc build_feed {macro net driver} {
+    set block [ord::get_db_block]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lassign [$driver getLocation] pin_x pin_y
+    set count [expr {max(1, int(ceil([feed_length $net $driver] / $::macro_step)))}]
+    set parts {}
+    set input $net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $::macro_buffer "[$macro getName]_clock_feed$step"]
+        $buffer setLocation [expr {$x + ($pin_x - $x) * $step / $count}] [expr {$y + ($pin_y - $y) * $step / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set output [odb::dbNet_create $block "[$macro getName]_clock_feed$step"]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        lappend parts $buffer $output
+        set input $output
+    }
+    [$driver findITerm A] connect $input
+    return $parts
+}
+
+proc remove_feed {parts} {
+    foreach {buffer net} $parts {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+set macro_earliest {}
+proc macro_lead {macro} {
+    expr {[dict get $::macro_earliest $macro] - [arrival [$macro findITerm clk]]}
+}
+
+set macro_taps {}
 foreach macro $macros {
     set earliest ""
     set earliest_time 1e9
@@ -212,41 +259,54 @@ foreach macro $macros {
         }
     }
     if {$earliest eq ""} { error "[$macro getName] has no register at its inputs" }
+    dict set macro_earliest $macro $earliest_time
 
     set clock_pin [$macro findITerm clk]
-    set buffer [odb::dbInst_create $block $macro_buffer "[$macro getName]_clock_buffer"]
-    set buffer_net [odb::dbNet_create $block "[$macro getName]_clock"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm Y] connect $buffer_net
-    $clock_pin connect $buffer_net
-    set buffer_input [$buffer findITerm A]
+    set pin_box [$clock_pin getBBox]
+    set driver [odb::dbInst_create $block $macro_buffer "[$macro getName]_clock_driver"]
+    set driver_net [odb::dbNet_create $block "[$macro getName]_clock"]
+    $driver_net setSigType CLOCK
+    [$driver findITerm Y] connect $driver_net
+    $clock_pin connect $driver_net
+    $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$macro_buffer getWidth]) / 2}] [$pin_box yMax]
+    $driver setPlacementStatus PLACED
 
+    # The buffers take time of their own, so a net is tried only if it arrives early enough for the
+    # delay that the last try showed.
+    # Nets farther than macro_reach are tried only if no nearer one leads.
     set best_net ""
     set best_lead -1e9
-    foreach net [same_clock_nets [[$earliest findITerm CLK] getNet] [dict get $macro_nets $macro]] {
-        set driver [$net getFirstOutput]
-        set near [expr {$driver eq "NULL" ? $macro : [$driver getInst]}]
-        $buffer setLocation {*}[$near getLocation]
-        $buffer setPlacementStatus PLACED
-        $buffer_input connect $net
-        estimate_parasitics -placement
-        set lead [expr {$earliest_time - [arrival $clock_pin]}]
-        $buffer_input disconnect
-        if {$lead > $best_lead} {
-            set best_net $net
-            set best_near $near
-            set best_lead $lead
+    foreach reach [list $macro_reach 1e9] {
+        set latest [expr {$earliest_time - $macro_lead}]
+        foreach net [same_clock_nets [[$earliest findITerm CLK] getNet] [dict get $macro_nets $macro]] {
+            set time [arrival [$net getFirstOutput]]
+            if {$time > $latest || [feed_length $net $driver] > $reach} continue
+            set feed [build_feed $macro $net $driver]
+            estimate_parasitics -placement
+            set lead [macro_lead $macro]
+            remove_feed $feed
+            if {$lead > $best_lead} {
+                set best_net $net
+                set best_lead $lead
+            }
+            if {$lead >= $macro_lead} break
+            set latest [expr {$time - ($macro_lead - $lead)}]
         }
-        if {$lead >= $macro_lead} break
+        if {$best_lead >= $macro_lead} break
     }
     if {$best_net eq ""} { error "[$macro getName] found no clock net above [$earliest getName]" }
-    $buffer setLocation {*}[$best_near getLocation]
-    $buffer_input connect $best_net
-    puts $record "[$macro getName] [$best_net getName] lead [format %.1f $best_lead] earliest [$earliest getName]"
+    build_feed $macro $best_net $driver
+    dict set macro_taps $macro [$best_net getName]
 }
-close $record
 detailed_placement
 estimate_parasitics -placement
+
+# The leads are read once every macro hangs on the tree, since each buffer loads its net.
+set record [open $reports/macro_clocks.txt w]
+foreach macro $macros {
+    puts $record [format "%s %s lead %.1f" [$macro getName] [dict get $macro_taps $macro] [macro_lead $macro]]
+}
+close $record
 report_clock_skew > $reports/cts_skew.txt
 
 # TIMING AFTER THE TREE
@@ -272,5 +332,61 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 5 -corner fast > $reports/cts_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 report_design_area > $reports/cts_area.txt
+report_checks -path_delay max -format end -group_path_count 10 -endpoint_path_count 1 > $reports/cts_endpoints.txt
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock gate enables, worst first
+set rows {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend rows [list [get_property [pin_of [$inst findITerm ENA]] slack_max] \
+        [get_property [pin_of [$inst findITerm CLK]] arrival_max_rise] [$inst getName]]
+}
+set record [open $reports/cts_gates.txt w]
+foreach row [lsort -real -index 0 $rows] {
+    puts $record [format "%8.1f %8.1f %s" {*}$row]
+}
+close $record
+
+# Clock arrival at the port registers, late at SS and early at FF
+set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set late {}
+set early {}
+foreach cell $port_cells {
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+    dict lappend late $clock [get_property $pin arrival_max_rise]
+    dict lappend early $clock [get_property $pin arrival_min_rise]
+}
+set record [open $reports/cts_port_clocks.txt w]
+foreach clock [dict keys $late] {
+    foreach {corner times} [list SS [dict get $late $clock] FF [dict get $early $clock]] {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $record [format "%s %s: %d registers, mean %.1f ps, %.1f to %+.1f ps about it" $clock $corner \
+            [llength $times] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+            [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+    }
+}
+close $record
+
+# Slew at every pin of the clock nets at SS, over 60 ps
+set record [open $reports/cts_clock_slew.txt w]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set slew [get_property [pin_of $iterm] slew_max]
+        if {$slew ne "" && $slew > 60.0} {
+            puts $record [format "%.1f %s" $slew [get_full_name [pin_of $iterm]]]
+        }
+    }
+}
+close $record
 
 save_stage 4_1_cts
