@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 # its registers by a third of the period, which its enable loses. Each gate is therefore copied once for
 # every cluster of its registers, and each copy stands at its cluster's centre, so that at most one level
 # of the tree lies below it. Clusters are halved along their longer side until they are small enough.
-set gate_cluster_size 32
-set gate_cluster_span 40.0
+set gate_cluster_size 16
+set gate_cluster_span 25.0
 
 proc cluster_sinks {sinks} {
     set xs {}
