@@ -8,7 +8,8 @@ file mkdir $reports
 
 # MACRO CLOCK PINS
 # The tree builder would put the 20 macros on a tree of their own, clocked well apart from their
-# registers. Their clock pins are taken off while the tree is built and hung on the register tree after it.
+# registers. Their clock pins are taken off while the tree is built and hung on the register tree
+# after it.
 set macros {}
 set macro_nets {}
 foreach inst [$block getInsts] {
@@ -20,10 +21,11 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Most registers sit behind a clock gate, and a gate's registers can spread over the whole width of
-# the block. The tree builder then puts the gate at the top of a deep branch, and the gate's clock leads
-# its registers by a third of the period, which its enable loses. Each gate is therefore copied once for
-# every cluster of its registers, and each copy stands at its cluster's centre, so that at most one level
-# of the tree lies below it. Clusters are halved along their longer side until they are small enough.
+# the block. The tree builder then puts the gate at the top of a deep branch, and the gate's clock
+# leads its registers by a third of the period, which its enable loses. Each gate is therefore copied
+# once for every cluster of its registers, and each copy stands at its cluster's centre, so that at
+# most one level of the tree lies below it. Clusters are halved along their longer side until they
+# are small enough.
 set gate_cluster_size 16
 set gate_cluster_span 25.0
 
@@ -66,8 +68,8 @@ proc centre_of {sinks} {
     list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
 }
 
-# The scan flops of a cluster carry scan_en on their SE pins, so a copy takes its test enable from there
-# and the scan_en tree stays local.
+# The scan flops of a cluster carry scan_en on their SE pins, so a copy takes its test enable from
+# there and the scan_en tree stays local.
 proc local_scan_enable {cluster fallback} {
     foreach iterm $cluster {
         set pin [[$iterm getInst] findITerm SE]
@@ -138,9 +140,9 @@ estimate_parasitics -placement
 # port registers sit behind clock gates and the macros must not. The clock port's own net is left out,
 # because a wire on it slows the root of the whole tree.
 #
-# A buffer beside the driver of the chosen net carries the long wire, which would otherwise slow the
-# whole branch below the net, and one at the clock pin, which sits on the macro's top edge, drives the
-# 25 fF pin with a sharp edge.
+# Repeaters from beside the driver of the chosen net carry the long wire, which would otherwise slow
+# the whole branch below the net, and a buffer at the clock pin, which sits on the macro's top edge,
+# drives the 25 fF pin with a sharp edge.
 set macro_lead 70.0
 set macro_reach 150.0
 set macro_step 45.0
@@ -205,8 +207,8 @@ proc same_clock_nets {net original} {
     return $found
 }
 
-# The feed from the chosen net to the buffer at the pin is repeated every macro_step, because the clock
-# wires are resistive enough that a long one alone would blunt the edge.
+# The feed from the chosen net to the buffer at the pin is repeated every macro_step, because the
+# clock wires are resistive enough that a long one alone would blunt the edge.
 proc feed_length {net driver} {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     lassign [$driver getLocation] pin_x pin_y
@@ -222,7 +224,8 @@ proc build_feed {macro net driver} {
     set input $net
     for {set step 0} {$step < $count} {incr step} {
         set buffer [odb::dbInst_create $block $::macro_buffer "[$macro getName]_clock_feed$step"]
-        $buffer setLocation [expr {$x + ($pin_x - $x) * $step / $count}] [expr {$y + ($pin_y - $y) * $step / $count}]
+        $buffer setLocation [expr {$x + ($pin_x - $x) * $step / $count}] \
+            [expr {$y + ($pin_y - $y) * $step / $count}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $input
         set output [odb::dbNet_create $block "[$macro getName]_clock_feed$step"]
@@ -268,12 +271,12 @@ foreach macro $macros {
     $driver_net setSigType CLOCK
     [$driver findITerm Y] connect $driver_net
     $clock_pin connect $driver_net
-    $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$macro_buffer getWidth]) / 2}] [$pin_box yMax]
+    $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$macro_buffer getWidth]) / 2}] \
+        [$pin_box yMax]
     $driver setPlacementStatus PLACED
 
     # The buffers take time of their own, so a net is tried only if it arrives early enough for the
-    # delay that the last try showed.
-    # Nets farther than macro_reach are tried only if no nearer one leads.
+    # delay that the last try showed, and a net farther than macro_reach only if no nearer one leads.
     set best_net ""
     set best_lead -1e9
     foreach reach [list $macro_reach 1e9] {
@@ -304,7 +307,8 @@ estimate_parasitics -placement
 # The leads are read once every macro hangs on the tree, since each buffer loads its net.
 set record [open $reports/macro_clocks.txt w]
 foreach macro $macros {
-    puts $record [format "%s %s lead %.1f" [$macro getName] [dict get $macro_taps $macro] [macro_lead $macro]]
+    puts $record [format "%s %s lead %.1f" [$macro getName] [dict get $macro_taps $macro] \
+        [macro_lead $macro]]
 }
 close $record
 report_clock_skew > $reports/cts_skew.txt
@@ -332,7 +336,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 5 -corner fast > $reports/cts_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 report_design_area > $reports/cts_area.txt
-report_checks -path_delay max -format end -group_path_count 10 -endpoint_path_count 1 > $reports/cts_endpoints.txt
+report_checks -path_delay max -format end -group_path_count 10 -endpoint_path_count 1 \
+    > $reports/cts_endpoints.txt
 
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -368,8 +373,8 @@ set record [open $reports/cts_port_clocks.txt w]
 foreach clock [dict keys $late] {
     foreach {corner times} [list SS [dict get $late $clock] FF [dict get $early $clock]] {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        puts $record [format "%s %s: %d registers, mean %.1f ps, %.1f to %+.1f ps about it" $clock $corner \
-            [llength $times] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+        puts $record [format "%s %s: %d registers, mean %.1f ps, %.1f to %+.1f ps about it" \
+            $clock $corner [llength $times] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
             [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
     }
 }
