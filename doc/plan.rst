@@ -838,3 +838,23 @@ directions, and hold is not checked between the two clocks. A word is held
 stable from request to acknowledge, so this bound lets it settle well before
 the two-stage synchronizer presents the request. In ``shift`` the two clocks
 come from their own pins and no chain crosses between them.
+
+Clock tree
+~~~~~~~~~~
+
+Nine in ten registers sit behind a clock gate, and the registers of one gate
+can spread over the whole width of the block. A gate at the top of its own
+branch would lead its registers by most of the insertion delay, which its
+enable would lose. Before the tree is built, each gate is therefore copied
+once for every cluster of at most 16 of its registers within 25 um, and the
+copy is placed at the cluster's centre. The tree ends in the gates, so a
+gate's clock leads its registers only by the gate's own delay and at most one
+level below it. Each copy takes its test enable from a scan flop of its own
+cluster.
+
+The macros are hung on the tree after it is built, from the lowest net on the
+way up from their earliest port register that gives them a lead of 70 ps at
+SS, through repeaters and a buffer at the clock pin. The tree is built for a
+slew of 50 ps at the register clock pins at SS, under the 60 ps limit, and
+with a skew bound of 25 ps, so that the port registers stay within 30 ps of
+their mean arrival.

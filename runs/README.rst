@@ -58,6 +58,24 @@ Runs
      - not run
      - 50,336 cells
      - 271a9d5
+   * - Clock tree, run A, the stage as it stood (clock_tree.rst)
+     - clock tree
+     - -113.3
+     - -2.13
+     - +6.7 ps
+     - not run
+     - not run
+     - 50,747
+     - 1a39db2
+   * - Clock tree, run D, gate copies beside their registers
+     - clock tree
+     - -109.4
+     - -14.95
+     - +5.8 ps
+     - not run
+     - not run
+     - 50,838
+     - 86dbd5e
 
 Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
 caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full
