@@ -85,6 +85,24 @@ Runs
      - not run
      - 48,465 placed
      - 337c341
+   * - Clock tree, run A, the stage as it stood (clock_tree.rst)
+     - clock tree
+     - -113.3
+     - -2.13
+     - +6.7 ps
+     - not run
+     - not run
+     - 50,747
+     - 1a39db2
+   * - Clock tree, run D, gate copies beside their registers
+     - clock tree
+     - -109.4
+     - -14.95
+     - +5.8 ps
+     - not run
+     - not run
+     - 50,838
+     - 86dbd5e
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
