@@ -170,11 +170,15 @@ module hra_nt_ingress #(
   assign nt_tready = ready_q;
 
   // The entries never move, so the late pop only steps the read slot and
-  // never selects the data of a wide register.
+  // never selects the data of a wide register. The slot at the write pointer
+  // is loaded in every cycle with nt_tready high, whether or not nt_tvalid is,
+  // because the gate's clock runs ahead of the registers that it feeds and an
+  // enable from the pins would arrive too late for it. That slot is free
+  // whenever nt_tready is high, and only the count says what it holds.
   for (genvar i = 0; i < 2; i++) begin : g_slot
     hra_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (fifo_push & (write_slot == 1'(i))),
+      .enable      (nt_tready & (write_slot == 1'(i))),
       .test_enable (scan_en),
       .gclk        (slot_clock[i])
     );
@@ -636,6 +640,7 @@ module hra_nt_ingress #(
   no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
   known_route_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
   bypass_write_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> bypass_space);
+  slot_load_into_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) nt_tready |-> (fifo_count == 2'd0) || (fifo_count == 2'd1 && write_slot != read_slot));
   bypass_load_covers_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> entry_load);
   bypass_load_into_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer]);
   read_select_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
