@@ -67,6 +67,15 @@ Runs
      - not run
      - 48,465 placed
      - 337c341
+   * - Slot gate change, placed and clock tree (placed_timing_fixes.rst)
+     - clock tree
+     - +2.3 placed, -99.6 after the tree
+     - 0.0, -0.89
+     - +5.8 ps
+     - not run
+     - not run
+     - 48,428 placed
+     - 6ee35c4
 
 Mutant survivors of the last run (sign-off mutants, 18 of 30 and 13 of 20
 caught): overflow entry tags in buckets 2 and 3, tracker entry 30 of a full

@@ -23,7 +23,7 @@ No layout picture is committed yet, since no routed layout exists.
 | Recirculated share | 0.53 (workload), 0.50 (heavy) | bench, 271a9d5 |
 | Uncontended hairpin latency, at most 14 cycles | 11 | bench latency run, 271a9d5 |
 | Cells, about 80,000 | about 100,000 at TRACKER_ENTRIES = 32 (149,161 at 128) | first synthesis, b44127e |
-| Placed setup slack at SS, within -34 ps | +8.8 ps | placement, 337c341 |
+| Placed setup slack at SS, within -34 ps | +2.3 ps (-99.6 ps after the clock tree) | placement, 6ee35c4 |
 | SLVT share, at most 32% | 19.5% after placement | checks/vt_share, e180616 |
 | Coverage, 90% lines and branches | pass | sign-off coverage |
 | Mutants, 26 of 30 and 14 of 20 | 18 of 30, 13 of 20 | sign-off mutants (open) |
