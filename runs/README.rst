@@ -103,6 +103,15 @@ Runs
      - not run
      - 50,838
      - 86dbd5e
+   * - Slot gate change, placed and clock tree (placed_timing_fixes.rst)
+     - clock tree
+     - +2.3 placed, -99.6 after the tree
+     - 0.0, -0.89
+     - +5.8 ps
+     - not run
+     - not run
+     - 48,428 placed
+     - 6ee35c4
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
