@@ -1,10 +1,10 @@
 set two_corners 1
+set tree_built 1
 source flow/load.tcl
 load_stage 6_1_fill
 
 set reports $build/reports
 file mkdir $reports
-set_propagated_clock [all_clocks]
 
 # FINAL VIEWS AS ROUTED
 # Extraction drops the router's patches, so the views are written before it and again only after
@@ -18,8 +18,12 @@ proc write_final {} {
 write_final
 
 # TIMING ON EXTRACTED WIRES
+# The timer takes extracted wires only through a SPEF, read once for each corner.
 proc extract_and_report {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    read_spef -corner slow $::build/$name.spef
+    read_spef -corner fast $::build/$name.spef
     set file $::reports/${name}_wns.txt
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file

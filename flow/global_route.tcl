@@ -1,4 +1,5 @@
 set two_corners 1
+set tree_built 1
 source flow/load.tcl
 load_stage 4_1_cts
 

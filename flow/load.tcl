@@ -25,9 +25,17 @@ if {[info exists ::env(LIBS_FAST)] && [info exists two_corners]} {
 }
 set_dont_use $::env(DONT_USE)
 
+# The stages after the clock tree time the built tree, and the port budgets count from its mean
+# arrival, so the constraints are read with the tree flag set.
 proc load_stage {name} {
     read_db $::build/$name.odb
+    if {[info exists ::tree_built]} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(FLOW_SDC)
+    if {[info exists ::tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform/setRC.tcl
 }
 
