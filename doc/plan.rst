@@ -314,6 +314,16 @@ flow can all go to one queue, and four entries then left a gap of a cycle
 in every five packets on the heavy run (0.989 segments per cycle). Six
 entries cover the refill, and the run holds one segment per cycle.
 
+Six entries are enough only while the descriptor port is free for the
+refills. Every descriptor write into a queue takes that port for a cycle.
+When held packets went to the queue with the most room, they went to the
+queue being read, because reads free its slots, and a run of one-segment
+held packets then shared the port with that queue's refills. Its head FIFO
+ran empty and the output lost two or three cycles (heavy run at seeds 2, 4
+and 31 of 1 to 40 in the simulator, 0.9992 to 0.9995). A held packet
+therefore goes to a queue that the reader is not on whenever such a queue
+fits it (see Ordering and the tracker).
+
 Every macro input is driven straight from the bank port register beside the
 bank, and every macro output lands in the read register beside it.
 
@@ -479,9 +489,12 @@ so a flow's tags never wrap onto a packet still in the block.
   registered valid bits, so an entry freed in cycle ``t`` can be allocated
   from ``t`` + 2.
 
-The placer puts each packet in any queue with room, preferring the one with
-the most free slots for the hairpin and the next best for a held packet, so a
-flow's packets can sit in several queues. A head leaves only when its tag is
+The placer puts each packet in any queue with room, so a flow's packets can
+sit in several queues. The hairpin takes the queue with the most free slots.
+A held packet takes, of the other queues when a hairpin is placed in the
+same cycle, the one with the most free slots among those that fit it and
+are not being read, and only when none of them fits the one with the most
+free slots. A head leaves only when its tag is
 its flow's next tag out. The oldest queued packet is at the head of its
 queue and is the oldest of its flow, so it is always eligible and this order
 cannot deadlock. One heavy flow spreads over all four queues. The placer's choice is computed a cycle ahead from the next

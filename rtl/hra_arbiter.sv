@@ -323,13 +323,16 @@ module hra_arbiter #(
   end
 
   // READER
+  // The reader's queue steers the placer from reset on, so it has a reset.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       active <= 1'b0;
       source_bypass <= 1'b0;
+      reader_queue <= 2'd0;
     end else if (grant) begin
       active <= 1'b1;
       source_bypass <= pick_bypass;
+      reader_queue <= granted_queue;
     end else if (issue & final_segment) begin
       active <= 1'b0;
     end
@@ -337,7 +340,6 @@ module hra_arbiter #(
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      reader_queue <= granted_queue;
       reader_slot <= head_start[granted_queue];
       remaining <= pick_bypass ? bypass_segments : head_segments[granted_queue];
       reader_user <= head_user[granted_queue];

@@ -42,13 +42,10 @@ module hra_placer #(
   logic [3:0][8:0] room;          // slots not assigned
 
   // QUEUE CHOICE
-  // The hairpin takes the queue with most room, the held packet the next best
-  // while a hairpin SOP is placed in the same cycle. Ties go to the lower queue.
+  // The hairpin takes the queue with most room. Ties go to the lower queue.
   logic [3:0][3:0] beats;
   logic [3:0]      best;
-  logic [3:0]      second;
   logic [1:0]      best_queue;
-  logic [1:0]      second_queue;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -68,37 +65,52 @@ module hra_placer #(
       end
     end
 
-    for (int i = 0; i < 4; i++) begin
-      second[i] = ~best[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j != i)
-          second[i] = second[i] & (beats[i][j] | best[j]);
-      end
-    end
-
     best_queue = 2'd0;
-    second_queue = 2'd0;
     for (int i = 0; i < 4; i++) begin
       if (best[i])
         best_queue = 2'(i);
-      if (second[i])
-        second_queue = 2'(i);
     end
   end
 
-  logic [3:0] held_choice;
-  logic [3:0] held_fits;
+  // A held packet goes to a queue that fits it and that the reader is not
+  // on, when there is one. Its descriptor write would otherwise share the
+  // descriptor port with the head refills of the queue being read, and a run
+  // of short packets of one flow then empties that queue's head FIFO.
+  logic [3:0]      held_choice;
+  logic [3:0]      held_fits;
+  logic [3:0]      held_preferred;
+  logic [3:0][3:0] held_beats;
+  logic [3:0]      hp_taken;
+  logic [1:0]      held_choice_queue;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       held_fits[q] = (room[q] >= 9'(held_segments));
+      held_preferred[q] = held_fits[q] & (free_queue != 2'(q));
+      hp_taken[q] = hp_sop & best[q];
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        held_beats[i][j] = (held_preferred[i] & ~held_preferred[j]) | ((held_preferred[i] == held_preferred[j]) & beats[i][j]);
+      end
+    end
+
+    held_choice_queue = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      held_choice[i] = ~hp_taken[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i)
+          held_choice[i] = held_choice[i] & (held_beats[i][j] | hp_taken[j]);
+      end
+      if (held_choice[i])
+        held_choice_queue = 2'(i);
     end
   end
 
-  assign held_choice = hp_sop ? second : best;
   assign hp_queue = best_queue;
   assign hp_slot = tail[best_queue];
-  assign held_queue = hp_sop ? second_queue : best_queue;
+  assign held_queue = held_choice_queue;
   assign held_slot = tail[held_queue];
   assign held_room = |(held_choice & held_fits);
 
