@@ -248,6 +248,53 @@ gated by its own flag, and ``lane_bank[1]`` then selects the arm at the elbow
 register. The two arm buses are kept as nets through synthesis, so that one
 512-bit read bus leaves each arm.
 
+Throughput
+~~~~~~~~~~
+
+Both saturated runs must carry a segment in every cycle of their window. We
+ran each at seeds 1 to 40 in the simulator, after the placer change of the
+section Ordering and the tracker (commit 96626d7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Run
+     - Seeds below 1.0
+     - Lowest
+     - Mean
+   * - ``heavy``
+     - none (3 before the change)
+     - 1.0000 (0.9992)
+     - 1.0000
+   * - ``workload``
+     - 9
+     - 0.9985
+     - 0.9999
+
+The Verilator build of ``make bench`` (seed 3) gives 1.0000 for ``heavy``
+and 0.9995 for ``workload``, before and after the change, and the sign-off
+bench run measures 1.0 for both at its own seed. The workload's lost
+cycles have a cause of their own. In every one of them the reader found no
+eligible packet, because the queues held at most a head that had just
+arrived and new traffic was the only source. Any stall of the new-traffic
+path then shows on ``mo_``:
+
+- a held packet is read only when complete, so while one streams in (up to
+  32 cycles) only what is already inside can leave,
+- a SOP whose route is not yet known waits a cycle at the key register
+  while a packet of its flow is in the bypass FIFO, and a hairpin SOP of its
+  bucket makes the route of a waiting SOP unknown again,
+- a held segment waits while a hairpin takes its arm, up to three cycles a
+  packet.
+
+The bypass FIFO holds eight segments, so new traffic builds no reserve beyond
+that while the reader is on a long queued packet. In the simulator at seeds
+1 to 40, a 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990,
+about 5,000 more flops, measured before the placer change), and bypass packets first while they hold up
+``nt_``, or queued packets always first, left 10 and 8. None of these is
+taken, and this shortfall is open.
+
 Striped buffer
 --------------
 
