@@ -42,9 +42,12 @@ module hra_placer #(
   logic [3:0][8:0] room;          // slots not assigned
 
   // QUEUE CHOICE
-  // The hairpin takes the queue with most room. Ties go to the lower queue.
+  // The hairpin takes the queue with most room, and the next best is kept for
+  // a held packet while a hairpin SOP is placed in the same cycle. Ties go to
+  // the lower queue.
   logic [3:0][3:0] beats;
   logic [3:0]      best;
+  logic [3:0]      second;
   logic [1:0]      best_queue;
 
   always_comb begin
@@ -65,6 +68,14 @@ module hra_placer #(
       end
     end
 
+    for (int i = 0; i < 4; i++) begin
+      second[i] = ~best[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i)
+          second[i] = second[i] & (beats[i][j] | best[j]);
+      end
+    end
+
     best_queue = 2'd0;
     for (int i = 0; i < 4; i++) begin
       if (best[i])
@@ -75,44 +86,58 @@ module hra_placer #(
   // A held packet goes to a queue that fits it and that the reader is not
   // on, when there is one. Its descriptor write would otherwise share the
   // descriptor port with the head refills of the queue being read, and a run
-  // of short packets of one flow then empties that queue's head FIFO.
+  // of short packets of one flow then empties that queue's head FIFO. Both
+  // choices are formed from the registered counts, and the fit only picks one.
   logic [3:0]      held_choice;
   logic [3:0]      held_fits;
-  logic [3:0]      held_preferred;
-  logic [3:0][3:0] held_beats;
-  logic [3:0]      hp_taken;
-  logic [1:0]      held_choice_queue;
+  logic [3:0]      unread;
+  logic [3:0][3:0] unread_beats;
+  logic [3:0]      unread_best;
+  logic [3:0]      unread_second;
+  logic [3:0]      plain_choice;
+  logic [3:0]      unread_choice;
+  logic            unread_fits;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       held_fits[q] = (room[q] >= 9'(held_segments));
-      held_preferred[q] = held_fits[q] & (free_queue != 2'(q));
-      hp_taken[q] = hp_sop & best[q];
+      unread[q] = (free_queue != 2'(q));
     end
 
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        held_beats[i][j] = (held_preferred[i] & ~held_preferred[j]) | ((held_preferred[i] == held_preferred[j]) & beats[i][j]);
+        unread_beats[i][j] = (unread[i] & ~unread[j]) | ((unread[i] == unread[j]) & beats[i][j]);
       end
     end
 
-    held_choice_queue = 2'd0;
     for (int i = 0; i < 4; i++) begin
-      held_choice[i] = ~hp_taken[i];
+      unread_best[i] = 1'b1;
+      unread_second[i] = ~best[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i)
-          held_choice[i] = held_choice[i] & (held_beats[i][j] | hp_taken[j]);
+        if (j != i) begin
+          unread_best[i] = unread_best[i] & unread_beats[i][j];
+          unread_second[i] = unread_second[i] & (unread_beats[i][j] | best[j]);
+        end
       end
-      if (held_choice[i])
-        held_choice_queue = 2'(i);
     end
   end
 
+  assign plain_choice = hp_sop ? second : best;
+  assign unread_choice = hp_sop ? unread_second : unread_best;
+  assign unread_fits = |(unread_choice & unread & held_fits);
+  assign held_choice = unread_fits ? unread_choice : plain_choice;
   assign hp_queue = best_queue;
   assign hp_slot = tail[best_queue];
-  assign held_queue = held_choice_queue;
   assign held_slot = tail[held_queue];
   assign held_room = |(held_choice & held_fits);
+
+  always_comb begin
+    held_queue = 2'd0;
+    for (int q = 0; q < 4; q++) begin
+      if (held_choice[q])
+        held_queue = 2'(q);
+    end
+  end
 
   // STATE UPDATE
   // Both outcomes of the held admission are ready before it arrives from the tracker.
