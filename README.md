@@ -19,7 +19,7 @@ No layout picture is committed yet, since no routed layout exists.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Merged output, segments per cycle (both saturated runs) | 1.0000 | bench, 271a9d5 |
+| Merged output, segments per cycle (both saturated runs) | 1.0 at the sign-off bench seed; over simulator seeds 1 to 40, heavy 1.0000 and workload 0.9985 to 1.0000 (open, see the plan's Throughput section) | sign-off bench and seed sweep, 96626d7 |
 | Recirculated share | 0.53 (workload), 0.50 (heavy) | bench, 271a9d5 |
 | Uncontended hairpin latency, at most 14 cycles | 11 | bench latency run, 271a9d5 |
 | Cells, about 80,000 | about 100,000 at TRACKER_ENTRIES = 32 (149,161 at 128) | first synthesis, b44127e |
