@@ -544,8 +544,10 @@ are not being read, and only when none of them fits the one with the most
 free slots. A head leaves only when its tag is
 its flow's next tag out. The oldest queued packet is at the head of its
 queue and is the oldest of its flow, so it is always eligible and this order
-cannot deadlock. One heavy flow spreads over all four queues. The placer's choice is computed a cycle ahead from the next
-counts and registered, so the tracker cycle only reads it.
+cannot deadlock. One heavy flow spreads over all four queues. The placer
+forms its choices from its registered counts, and the hairpin SOP and the
+held packet's fit only select among them, so little of the choice lies in
+the tracker cycle.
 
 Resets
 ------
