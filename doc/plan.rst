@@ -248,6 +248,53 @@ gated by its own flag, and ``lane_bank[1]`` then selects the arm at the elbow
 register. The two arm buses are kept as nets through synthesis, so that one
 512-bit read bus leaves each arm.
 
+Throughput
+~~~~~~~~~~
+
+Both saturated runs must carry a segment in every cycle of their window. We
+ran each at seeds 1 to 40 in the simulator, after the placer change of the
+section Ordering and the tracker (commit 96626d7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Run
+     - Seeds below 1.0
+     - Lowest
+     - Mean
+   * - ``heavy``
+     - none (3 before the change)
+     - 1.0000 (0.9992)
+     - 1.0000
+   * - ``workload``
+     - 9
+     - 0.9985
+     - 0.9999
+
+The Verilator build of ``make bench`` (seed 3) gives 1.0000 for ``heavy``
+and 0.9995 for ``workload``, before and after the change, and the sign-off
+bench run measures 1.0 for both at its own seed. The workload's lost
+cycles have a cause of their own. In every one of them the reader found no
+eligible packet, because the queues held at most a head that had just
+arrived and new traffic was the only source. Any stall of the new-traffic
+path then shows on ``mo_``:
+
+- a held packet is read only when complete, so while one streams in (up to
+  32 cycles) only what is already inside can leave,
+- a SOP whose route is not yet known waits a cycle at the key register
+  while a packet of its flow is in the bypass FIFO, and a hairpin SOP of its
+  bucket makes the route of a waiting SOP unknown again,
+- a held segment waits while a hairpin takes its arm, up to three cycles a
+  packet.
+
+The bypass FIFO holds eight segments, so new traffic builds no reserve beyond
+that while the reader is on a long queued packet. In the simulator at seeds
+1 to 40, a 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990,
+about 5,000 more flops, measured before the placer change), and bypass packets first while they hold up
+``nt_``, or queued packets always first, left 10 and 8. None of these is
+taken, and this shortfall is open.
+
 Striped buffer
 --------------
 
@@ -313,6 +360,16 @@ descriptor being eligible at the head. Runs of one-segment packets of one
 flow can all go to one queue, and four entries then left a gap of a cycle
 in every five packets on the heavy run (0.989 segments per cycle). Six
 entries cover the refill, and the run holds one segment per cycle.
+
+Six entries are enough only while the descriptor port is free for the
+refills. Every descriptor write into a queue takes that port for a cycle.
+When held packets went to the queue with the most room, they went to the
+queue being read, because reads free its slots, and a run of one-segment
+held packets then shared the port with that queue's refills. Its head FIFO
+ran empty and the output lost two or three cycles (heavy run at seeds 2, 4
+and 31 of 1 to 40 in the simulator, 0.9992 to 0.9995). A held packet
+therefore goes to a queue that the reader is not on whenever such a queue
+fits it (see Ordering and the tracker).
 
 Every macro input is driven straight from the bank port register beside the
 bank, and every macro output lands in the read register beside it.
@@ -479,13 +536,18 @@ so a flow's tags never wrap onto a packet still in the block.
   registered valid bits, so an entry freed in cycle ``t`` can be allocated
   from ``t`` + 2.
 
-The placer puts each packet in any queue with room, preferring the one with
-the most free slots for the hairpin and the next best for a held packet, so a
-flow's packets can sit in several queues. A head leaves only when its tag is
+The placer puts each packet in any queue with room, so a flow's packets can
+sit in several queues. The hairpin takes the queue with the most free slots.
+A held packet takes, of the other queues when a hairpin is placed in the
+same cycle, the one with the most free slots among those that fit it and
+are not being read, and only when none of them fits the one with the most
+free slots. A head leaves only when its tag is
 its flow's next tag out. The oldest queued packet is at the head of its
 queue and is the oldest of its flow, so it is always eligible and this order
-cannot deadlock. One heavy flow spreads over all four queues. The placer's choice is computed a cycle ahead from the next
-counts and registered, so the tracker cycle only reads it.
+cannot deadlock. One heavy flow spreads over all four queues. The placer
+forms its choices from its registered counts, and the hairpin SOP and the
+held packet's fit only select among them, so little of the choice lies in
+the tracker cycle.
 
 Resets
 ------
