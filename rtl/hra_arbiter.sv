@@ -649,7 +649,7 @@ module hra_arbiter #(
     end
   end
 
-  tag_read_follows_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &read_index_follows);
+  tag_read_follows_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

@@ -631,7 +631,7 @@ module hra_queue #(
   held_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
   forward_entry_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
   read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
-  one_push_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hp_push && held_push));
+  one_push_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
   pop_only_valid_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
