@@ -107,3 +107,64 @@ check-vt-selftest: $(CHECK_DB)
 	@if VT_DB=$(VT_SELFTEST)/swapped.odb VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) $(RUN_STAGE) checks/vt_share.tcl > $(VT_SELFTEST)/swapped.log 2>&1; then \
 	    echo "FAIL vt share passed a database with its RVT cells made SLVT"; exit 1; fi
 	@grep "^FAIL SLVT share" $(VT_SELFTEST)/swapped.log | sed 's/^FAIL /vt share caught the swapped cells: /'
+
+# CLOCK TREE
+# Insertion delay and skew of the port registers in func, and the slew at every pin of the tree in
+# both modes, at SS and FF. The limits come from the constraints, or from the variables below.
+CLOCK_MODES = func shift
+CLOCK_SLEW_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
+# database, mode, report
+CLOCK_CHECK = CLOCK_DB=$(1) CLOCK_MODE=$(2) CLOCK_REPORT=$(3) $(RUN_STAGE) checks/clock_tree.tcl
+
+.PHONY: check-clocks check-clocks-selftest check-floorplan-final check-floorplan-final-selftest ir-map ir-map-selftest
+
+check-clocks: $(CHECK_DB) checks/clock_tree.tcl
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; rm -f $(CHECK_BUILD)/clocks.txt; \
+	for mode in $(CLOCK_MODES); do \
+	    report=$(CHECK_BUILD)/clocks_$$mode.txt; rm -f $$report; \
+	    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	        $(call CLOCK_CHECK,$(CHECK_DB),$$mode,$$report) > $(CHECK_BUILD)/clocks_$$mode.log 2>&1 || status=1; \
+	    if test -s $$report; then cat $$report | tee -a $(CHECK_BUILD)/clocks.txt; echo | tee -a $(CHECK_BUILD)/clocks.txt; \
+	    else echo "FAIL the clock check wrote no report in $$mode" | tee -a $(CHECK_BUILD)/clocks.txt; tail -5 $(CHECK_BUILD)/clocks_$$mode.log; status=1; fi; \
+	done; \
+	echo "report: $(CHECK_BUILD)/clocks.txt"; exit $$status
+
+# The check must fail on a copy of the func constraints with a 20 ps clock-path slew limit, with a
+# skew limit of 2 ps forced, and on the placed database, which has no tree.
+CLOCK_SELFTEST = $(CHECK_BUILD)/clock_selftest
+
+check-clocks-selftest: $(CHECK_DB) $(FLOW_BUILD)/3_3_detail_place.odb checks/clock_tree.tcl
+	@mkdir -p $(CLOCK_SELFTEST)
+	{ cat constraints/$(FLOW_TOP).func.sdc; echo "set_max_transition -clock_path 20 [all_clocks]"; } > $(CLOCK_SELFTEST)/slew_limit.sdc
+	@if CLOCK_SDC=$(CLOCK_SELFTEST)/slew_limit.sdc CLOCK_SKEW_LIMIT=2 $(call CLOCK_CHECK,$(CHECK_DB),func,$(CLOCK_SELFTEST)/forced.txt) \
+	    > $(CLOCK_SELFTEST)/forced.log 2>&1; then echo "FAIL clock check passed limits of 20 ps slew and 2 ps skew"; exit 1; fi
+	@grep -q "^clock slew limit 20 ps, from slew_limit.sdc" $(CLOCK_SELFTEST)/forced.txt \
+	    || { echo "FAIL clock check did not read the limit from the constraints"; cat $(CLOCK_SELFTEST)/forced.txt; exit 1; }
+	@grep -q "^FAIL .* clock pins over 20 ps" $(CLOCK_SELFTEST)/forced.txt && grep -q "^FAIL skew of" $(CLOCK_SELFTEST)/forced.txt \
+	    || { echo "FAIL clock check missed a forced limit"; cat $(CLOCK_SELFTEST)/forced.txt; exit 1; }
+	@{ grep -m1 "^FAIL skew of" $(CLOCK_SELFTEST)/forced.txt; grep -m1 "^FAIL .* clock pins over" $(CLOCK_SELFTEST)/forced.txt; } \
+	    | sed 's/^FAIL /clock check caught a forced limit: /'
+	@if $(call CLOCK_CHECK,$(FLOW_BUILD)/3_3_detail_place.odb,func,$(CLOCK_SELFTEST)/placed.txt) \
+	    > $(CLOCK_SELFTEST)/placed.log 2>&1; then echo "FAIL clock check passed a database without a tree"; exit 1; fi
+	@grep "^FAIL no clock tree" $(CLOCK_SELFTEST)/placed.txt | sed 's/^FAIL /clock check caught the placed database: /' | grep . \
+	    || { echo "FAIL clock check missed the missing tree"; cat $(CLOCK_SELFTEST)/placed.txt; exit 1; }
+
+# FLOORPLAN ON THE FINAL LAYOUT
+# The floorplan and scan targets again, on the routed and repaired layout. Utilization is reported there.
+FINAL_DEF = $(FLOW_BUILD)/final.def
+
+check-floorplan-final: $(CHECK_DB)
+	CHECK_DEF=$(FINAL_DEF) CHECK_LAYOUT_STAGE=final $(CHECK_FLOORPLAN)
+
+check-floorplan-final-selftest: $(CHECK_DB)
+	@mkdir -p $(CHECK_BUILD)/floorplan_selftest
+	sed -E '0,/u_queue0.u_data0.u_macro fakeram_256x128/s/(u_queue0.u_data0.u_macro fakeram_256x128 .*\) )(N|FN) ;/\1S ;/' \
+	    $(FINAL_DEF) > $(CHECK_BUILD)/floorplan_selftest/rotated_macro.def
+	@! cmp -s $(FINAL_DEF) $(CHECK_BUILD)/floorplan_selftest/rotated_macro.def || { echo "FAIL no macro was rotated"; exit 1; }
+	@if CHECK_DEF=$(CHECK_BUILD)/floorplan_selftest/rotated_macro.def CHECK_LAYOUT_STAGE=final $(CHECK_FLOORPLAN) \
+	    > $(CHECK_BUILD)/floorplan_selftest/check.log 2>&1; then echo "FAIL floorplan check passed a rotated macro"; exit 1; fi
+	@grep "^FAIL macro .* orientation" $(CHECK_BUILD)/floorplan_selftest/check.log | sed 's/^FAIL /floorplan check caught: /' | grep . \
+	    || { echo "FAIL floorplan check missed the rotated macro"; tail -5 $(CHECK_BUILD)/floorplan_selftest/check.log; exit 1; }
+
