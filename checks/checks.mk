@@ -168,3 +168,31 @@ check-floorplan-final-selftest: $(CHECK_DB)
 	@grep "^FAIL macro .* orientation" $(CHECK_BUILD)/floorplan_selftest/check.log | sed 's/^FAIL /floorplan check caught: /' | grep . \
 	    || { echo "FAIL floorplan check missed the rotated macro"; tail -5 $(CHECK_BUILD)/floorplan_selftest/check.log; exit 1; }
 
+# IR MAP
+# Drawn from the voltage files of the whole sign-off run's ir check, at 1.25 times peak power.
+SIGNOFF_FULL = build/signoff/full
+IR_MAP = $(PYTHON) checks/ir_map.py
+
+ir-map:
+	@mkdir -p $(CHECK_BUILD)
+	$(IR_MAP) $(SIGNOFF_FULL) $(CHECK_BUILD)/ir_map.png
+
+# The map must give the scaled drop of the case in tests/cases/ir_map, and fail on a copy without
+# its VSS file and on one with a voltage that is no number.
+IR_SELFTEST = $(CHECK_BUILD)/ir_selftest
+
+ir-map-selftest:
+	@rm -rf $(IR_SELFTEST) && mkdir -p $(IR_SELFTEST)
+	$(IR_MAP) tests/cases/ir_map $(IR_SELFTEST)/case.png --bin 30 > $(IR_SELFTEST)/case.log
+	@grep -q "^VDD: worst drop at 1.25 times peak power 21.15 mV, 3.02% of 0.7 V at cell_42 .* over the 3.0% line" $(IR_SELFTEST)/case.log \
+	    || { echo "FAIL IR map gave the wrong drop for the case"; cat $(IR_SELFTEST)/case.log; exit 1; }
+	cp -r tests/cases/ir_map $(IR_SELFTEST)/missing && rm $(IR_SELFTEST)/missing/ir/VSS.voltage.csv
+	@if $(IR_MAP) $(IR_SELFTEST)/missing $(IR_SELFTEST)/missing.png > $(IR_SELFTEST)/missing.log 2>&1; then \
+	    echo "FAIL IR map passed a run without its VSS file"; exit 1; fi
+	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/missing.log
+	cp -r tests/cases/ir_map $(IR_SELFTEST)/garbled && sed -i '20s/,0\.6[0-9]*$$/,0.69x/' $(IR_SELFTEST)/garbled/ir/VDD.voltage.csv
+	@! cmp -s tests/cases/ir_map/ir/VDD.voltage.csv $(IR_SELFTEST)/garbled/ir/VDD.voltage.csv || { echo "FAIL no voltage was garbled"; exit 1; }
+	@if $(IR_MAP) $(IR_SELFTEST)/garbled $(IR_SELFTEST)/garbled.png > $(IR_SELFTEST)/garbled.log 2>&1; then \
+	    echo "FAIL IR map passed a voltage that is no number"; exit 1; fi
+	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/garbled.log
+

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
+import math
 import struct
 import sys
 import zlib
@@ -10,26 +12,41 @@ from pathlib import Path
 # own drop scaled by 1.25.
 SCALE = 1.25
 LIMIT_PCT = 3.0
+COLUMNS = ("Instance", "X location", "Y location", "Voltage")
+
+
+class Unreadable(Exception):
+    pass
 
 
 def read_drops(path, supply, is_ground):
     points = []
-    with open(path) as stream:
-        for row in csv.DictReader(stream):
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        missing = [name for name in COLUMNS if name not in (reader.fieldnames or [])]
+        if missing:
+            raise Unreadable(f"{path} has no column {', '.join(missing)} (header {reader.fieldnames})")
+        for line, row in enumerate(reader, start=2):
             try:
                 x = float(row["X location"])
                 y = float(row["Y location"])
                 volts = float(row["Voltage"])
-            except (KeyError, ValueError):
-                continue
+            except (TypeError, ValueError):
+                raise Unreadable(f"{path} line {line} is not a number row: {row}")
+            if not all(math.isfinite(value) for value in (x, y, volts)):
+                raise Unreadable(f"{path} line {line} is not a number row: {row}")
             drop = volts if is_ground else supply - volts
-            points.append((x, y, SCALE * max(drop, 0.0)))
+            points.append((x, y, SCALE * max(drop, 0.0), row["Instance"]))
+    if not points:
+        raise Unreadable(f"{path} holds no voltages")
     return points
 
 
 def colour(share):
-    # blue through green and yellow to red
-    share = min(max(share, 0.0), 1.0)
+    # blue through green and yellow to red at the line, magenta over it
+    if share >= 1.0:
+        return (200, 0, 200)
+    share = max(share, 0.0)
     stops = [(0.0, (30, 60, 200)), (0.35, (40, 170, 90)), (0.7, (240, 210, 40)), (1.0, (220, 30, 30))]
     for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
         if share <= high:
@@ -52,57 +69,104 @@ def write_png(path, width, height, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
+def run_figures(folder):
+    path = folder / "report.json"
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+        figures = report["figures"]
+        status = report["checks"]["ir"]["status"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path} gives no ir check: {error!r}")
+    return status, figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", help="the sign-off run's out folder")
     parser.add_argument("png")
-    parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner in volts")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner in volts (TT)")
     parser.add_argument("--bin", type=float, default=2.0, help="map cell in um")
+    parser.add_argument("--nets", default="VDD:power,VSS:ground")
     args = parser.parse_args()
 
-    folder = Path(args.out) / "ir"
-    nets = {"VDD": False, "VSS": True}
-    drops = {}
-    for net, is_ground in nets.items():
-        path = folder / f"{net}.voltage.csv"
-        if not path.exists():
-            sys.exit(f"no {path}")
-        drops[net] = read_drops(path, args.supply, is_ground)
-        if not drops[net]:
-            sys.exit(f"{path} holds no voltages")
+    folder = Path(args.out)
+    nets = {}
+    for entry in args.nets.split(","):
+        name, kind = entry.split(":")
+        nets[name] = kind == "ground"
 
-    xs = [x for points in drops.values() for x, _, _ in points]
-    ys = [y for points in drops.values() for _, y, _ in points]
+    # VOLTAGES OF THE RUN
+    # The ir check writes one voltage file a supply net, a row for each supply pin of each instance.
+    try:
+        status, figures = run_figures(folder)
+        drops = {net: read_drops(folder / "ir" / f"{net}.voltage.csv", args.supply, is_ground)
+                 for net, is_ground in nets.items()}
+    except (OSError, Unreadable) as error:
+        print(f"FAIL IR map: {error}")
+        return 1
+    print(f"sign-off ir check: {status}, ir_drop_pct {figures.get('ir_drop_pct', 'not given')} at peak power "
+          f"{figures.get('power_mw', 'not given')} mW")
+
+    xs = [x for points in drops.values() for x, _, _, _ in points]
+    ys = [y for points in drops.values() for _, y, _, _ in points]
     x0, y0 = min(xs), min(ys)
     columns = int((max(xs) - x0) / args.bin) + 1
     rows = int((max(ys) - y0) / args.bin) + 1
     limit = LIMIT_PCT / 100.0 * args.supply
 
     # MAPS
-    # One panel a net, side by side, each cell showing its worst drop against the limit. Cells without
-    # an instance stay grey, so the notch and the macros show.
+    # One panel a net, side by side, each cell showing its worst drop against the line. Cells without
+    # a supply pin stay grey, so the notch and the macros show. Cells at or over the line are drawn
+    # magenta and the line itself black, where a cell over it meets one under it.
     gap = 4
-    width = 2 * columns + gap
+    bar = 12
+    width = len(nets) * columns + (len(nets) - 1) * gap
     pixels = [[(200, 200, 200)] * width for _ in range(rows)]
+    over_line = 0
     for panel, net in enumerate(nets):
         worst = {}
-        for x, y, drop in drops[net]:
+        for x, y, drop, _ in drops[net]:
             key = (int((x - x0) / args.bin), int((y - y0) / args.bin))
             worst[key] = max(worst.get(key, 0.0), drop)
+        left = panel * (columns + gap)
         for (column, row), drop in worst.items():
-            pixels[rows - 1 - row][panel * (columns + gap) + column] = colour(drop / limit)
-        for row in range(rows):
-            for column in range(columns, columns + gap):
-                pixels[row][column] = (255, 255, 255)
-        top = max(drop for _, _, drop in drops[net])
-        print(f"{net}: worst drop at {SCALE} times peak power {1e3 * top:.2f} mV, "
-              f"{100 * top / args.supply:.2f}% of {args.supply} V (limit {LIMIT_PCT}%)")
+            pixels[rows - 1 - row][left + column] = colour(drop / limit)
+        for (column, row), drop in worst.items():
+            if drop < limit:
+                continue
+            for step_column, step_row in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                other = worst.get((column + step_column, row + step_row))
+                if other is not None and other < limit:
+                    pixels[rows - 1 - row][left + column] = (0, 0, 0)
+        if panel:
+            for row in range(rows):
+                for column in range(left - gap, left):
+                    pixels[row][column] = (255, 255, 255)
+        x, y, top, instance = max(drops[net], key=lambda point: point[2])
+        share = 100 * top / args.supply
+        over_line += share > LIMIT_PCT
+        print(f"{net}: worst drop at {SCALE} times peak power {1e3 * top:.2f} mV, {share:.2f}% of {args.supply} V "
+              f"at {instance} ({x:g}, {y:g}) um, {'over' if share > LIMIT_PCT else 'within'} the {LIMIT_PCT}% line")
+
+    # SCALE BAR
+    # From no drop at the left to 1.5 times the line at the right, with the line as a black mark.
+    pixels.append([(255, 255, 255)] * width)
+    for _ in range(bar):
+        scale_row = [colour(1.5 * column / (width - 1)) for column in range(width)]
+        mark = round((width - 1) / 1.5)
+        scale_row[mark] = (0, 0, 0)
+        pixels.append(scale_row)
 
     zoom = max(1, 900 // width)
     big = [[pixel for pixel in row for _ in range(zoom)] for row in pixels for _ in range(zoom)]
-    write_png(args.png, width * zoom, rows * zoom, big)
-    print(f"wrote {args.png}: VDD left, VSS right, blue none to red at the limit")
+    write_png(args.png, width * zoom, len(pixels) * zoom, big)
+    print(f"wrote {args.png}: {', '.join(nets)} from left to right, bin {args.bin} um, "
+          f"blue for no drop to red at {LIMIT_PCT}%, magenta over it, black the {LIMIT_PCT}% line")
+    if over_line:
+        print(f"IR map: {over_line} net(s) over {LIMIT_PCT}% at {SCALE} times peak power")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
