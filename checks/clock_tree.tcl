@@ -35,7 +35,7 @@ proc run_checks {} {
     source $::platform/setRC.tcl
     set_propagated_clock [all_clocks]
     if {[design_is_routed]} {
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
         set wires "extracted"
     } else {
         estimate_parasitics -placement
