@@ -196,3 +196,23 @@ ir-map-selftest:
 	    echo "FAIL IR map passed a voltage that is no number"; exit 1; fi
 	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/garbled.log
 
+# SIGN-OFF
+# The whole sign-off run goes first and alone, since it takes about 36 GB. The own checks follow one
+# at a time on the final layout, each run even after one has failed (-k), so that one run shows
+# every miss. The run's recipe holds no sub-make, so that make -n only prints it.
+SIGNOFF_CHECKS = check-scan check-scan-selftest check-reset-state check-reset-state-selftest \
+    check-vt check-vt-selftest check-floorplan-final check-floorplan-final-selftest \
+    check-clocks check-clocks-selftest ir-map ir-map-selftest
+
+.PHONY: signoff signoff-run
+
+signoff-run: $(CHECK_DB) $(FLOW_BUILD)/final.gds $(MACRO_TIMING_LIB)
+	@mkdir -p $(dir $(SIGNOFF_FULL))
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log
+
+signoff: signoff-run
+	@status=0; $(MAKE) -k -j1 --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	verdict=$$(tail -1 $(SIGNOFF_FULL).log 2>/dev/null); echo "sign-off run: $${verdict:-no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	if test $$status -ne 0; then echo "make signoff: failed (see the sign-off verdict and the checks above)"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
