@@ -425,3 +425,78 @@ What the bench cannot see
 - Timing. The latency and throughput figures are in clock cycles.
 - A BIST fault. The memory models are fault-free, so only the passing result
   is checked.
+
+Sign-off checks
+---------------
+
+``make signoff`` builds the layout to GDS and then runs the whole sign-off
+command, first and on its own, since it takes 20 to 30 minutes and about
+36 GB. The project's own checks follow one at a time on the final layout
+(``6_2_eco.odb`` and ``final.def``). Each one runs even when one before it
+has failed, and ``make signoff`` fails at the end, naming every miss, unless
+the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a
+``-selftest`` target that must see it fail on a damaged input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - Holds the final layout to
+     - Failing case
+   * - ``check-scan``
+     - Every chain shifts a pattern from ``scan_in`` to ``scan_out`` in the
+       simulator, with the length and polarity that the flow reports.
+     - ``scan_in[0]`` and ``scan_in[2]`` swapped, an SI pin tied low
+   * - ``check-reset-state``
+     - No control output of the RTL or of the final netlist is unknown after
+       both resets, in a four-state simulation from X.
+     - ``hp_credit_valid`` left out of the arbiter's reset
+   * - ``check-vt``
+     - SLVT is at most 32% of the cells. Taps, fill and decap are left out.
+     - a limit of 1%, and every RVT cell made SLVT
+   * - ``check-floorplan-final``
+     - The floorplan and scan targets of placement: outline, notch keep-out,
+       pin edges, macro orientation and arms, chains and their clocks. The
+       utilization of the L is reported.
+     - one macro turned upside down
+   * - ``check-clocks``
+     - Insertion delay and skew of the port registers, and the slew at every
+       pin of both clock trees, at SS and FF.
+     - a clock-path slew limit of 20 ps and a skew limit of 2 ps, and the
+       placed database, which has no tree
+   * - ``ir-map``
+     - The IR-drop map at 1.25 times peak power.
+     - a missing VSS file, and a voltage that is no number
+
+The utilization of the L counts cells, taps and macros over the L, with fill
+left out. Its window of 62 to 66% holds at placement only. The clock tree and
+the repairs add cells after that, and the plan sets no bound for the routed
+layout, so the final figure is reported without a verdict.
+
+The clock check reads the final database with both corners' libraries and
+propagated clocks, once for each mode. The port registers are those with a
+path from or to a port of ``hp_``, ``nt_``, ``mo_``, the AHB-Lite ports or
+``bist_`` in ``func``. For each interface and clock it gives the least,
+greatest and mean insertion delay (late arrival of the rising edge, derates
+included) and the skew between them, at SS and FF. The plan gives no limit
+for these, and the constraints set no clock-path slew limit
+(``set_max_transition -clock_path``), so the figures are reported without a
+verdict in ``build/layout/checks/clocks.txt``. The sign-off command's own
+clock check judges the spread of the port registers and the clock-pin slew.
+Once a mode's constraints set a clock-path limit, every pin of the tree
+(buffers, gates, register and macro clock pins) is held to it in that mode at
+both corners, and a pin over it fails ``make signoff``.
+
+The IR map reads the voltage files that the sign-off ``ir`` check writes,
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` under the run's folder, with
+one row for each supply pin of each instance (``Instance``, ``Terminal``,
+``Layer``, ``X location``, ``Y location``, ``Voltage``). Static drop is linear
+in the current, so every drop is scaled by 1.25 and set against 3% of the
+0.7 V typical supply. The map shows each rail's worst drop in 2 um squares,
+with squares over 3% in magenta and the 3% line in black. It fails on a
+missing or unreadable file. The verdict on the drop is the ``ir`` check's
+own, at 2.4% of the unscaled drop. The power and ir checks need a routed
+layout, since their extraction stops with ``extraction found no routed net``
+on the placed one. The map has therefore been drawn only from the case in
+``tests/cases/ir_map`` so far.

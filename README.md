@@ -36,6 +36,9 @@ No layout picture is committed yet, since no routed layout exists.
   benches, synthesis to detailed placement, the early constraint check, the
   floorplan check and its failing case, equivalence).
 - `make model`: the Murphi models (needs the Debian package rumur).
+- `make signoff`: the whole sign-off run on the final layout, then the
+  project's own checks and their failing cases (doc/verification.rst,
+  Sign-off checks).
 - `make place`, `make picture`, `make bench`.
 
 Needed tools: the synthesis, layout, simulation and equivalence tools named in
