@@ -120,7 +120,7 @@ def main():
     # a supply pin stay grey, so the notch and the macros show. Cells at or over the line are drawn
     # magenta and the line itself black, where a cell over it meets one under it.
     gap = 4
-    bar = 12
+    bar = max(2, rows // 12)
     width = len(nets) * columns + (len(nets) - 1) * gap
     pixels = [[(200, 200, 200)] * width for _ in range(rows)]
     over_line = 0
