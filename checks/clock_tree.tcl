@@ -35,7 +35,10 @@ proc run_checks {} {
     source $::platform/setRC.tcl
     set_propagated_clock [all_clocks]
     if {[design_is_routed]} {
-        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        set spef [file rootname $::report_file].spef
+        write_spef $spef
+        read_spef $spef
         set wires "extracted"
     } else {
         estimate_parasitics -placement
