@@ -107,3 +107,112 @@ check-vt-selftest: $(CHECK_DB)
 	@if VT_DB=$(VT_SELFTEST)/swapped.odb VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) $(RUN_STAGE) checks/vt_share.tcl > $(VT_SELFTEST)/swapped.log 2>&1; then \
 	    echo "FAIL vt share passed a database with its RVT cells made SLVT"; exit 1; fi
 	@grep "^FAIL SLVT share" $(VT_SELFTEST)/swapped.log | sed 's/^FAIL /vt share caught the swapped cells: /'
+
+# CLOCK TREE
+# Insertion delay and skew of the port registers in func, and the slew at every pin of the tree in
+# both modes, at SS and FF. The limits come from the constraints, or from the variables below.
+CLOCK_MODES = func shift
+CLOCK_SLEW_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
+# database, mode, report
+CLOCK_CHECK = CLOCK_DB=$(1) CLOCK_MODE=$(2) CLOCK_REPORT=$(3) $(RUN_STAGE) checks/clock_tree.tcl
+
+.PHONY: check-clocks check-clocks-selftest check-floorplan-final check-floorplan-final-selftest ir-map ir-map-selftest
+
+check-clocks: $(CHECK_DB) checks/clock_tree.tcl
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; rm -f $(CHECK_BUILD)/clocks.txt; \
+	for mode in $(CLOCK_MODES); do \
+	    report=$(CHECK_BUILD)/clocks_$$mode.txt; rm -f $$report; \
+	    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	        $(call CLOCK_CHECK,$(CHECK_DB),$$mode,$$report) > $(CHECK_BUILD)/clocks_$$mode.log 2>&1 || status=1; \
+	    if test -s $$report; then cat $$report | tee -a $(CHECK_BUILD)/clocks.txt; echo | tee -a $(CHECK_BUILD)/clocks.txt; \
+	    else echo "FAIL the clock check wrote no report in $$mode" | tee -a $(CHECK_BUILD)/clocks.txt; tail -5 $(CHECK_BUILD)/clocks_$$mode.log; status=1; fi; \
+	done; \
+	echo "report: $(CHECK_BUILD)/clocks.txt"; exit $$status
+
+# The check must fail on a copy of the func constraints with a 20 ps clock-path slew limit, with a
+# skew limit of 2 ps forced, and on the placed database, which has no tree.
+CLOCK_SELFTEST = $(CHECK_BUILD)/clock_selftest
+
+check-clocks-selftest: $(CHECK_DB) $(FLOW_BUILD)/3_3_detail_place.odb checks/clock_tree.tcl
+	@mkdir -p $(CLOCK_SELFTEST)
+	{ cat constraints/$(FLOW_TOP).func.sdc; echo "set_max_transition -clock_path 20 [all_clocks]"; } > $(CLOCK_SELFTEST)/slew_limit.sdc
+	@if CLOCK_SDC=$(CLOCK_SELFTEST)/slew_limit.sdc CLOCK_SKEW_LIMIT=2 $(call CLOCK_CHECK,$(CHECK_DB),func,$(CLOCK_SELFTEST)/forced.txt) \
+	    > $(CLOCK_SELFTEST)/forced.log 2>&1; then echo "FAIL clock check passed limits of 20 ps slew and 2 ps skew"; exit 1; fi
+	@grep -q "^clock slew limit 20 ps, from slew_limit.sdc" $(CLOCK_SELFTEST)/forced.txt \
+	    || { echo "FAIL clock check did not read the limit from the constraints"; cat $(CLOCK_SELFTEST)/forced.txt; exit 1; }
+	@grep -q "^FAIL .* clock pins over 20 ps" $(CLOCK_SELFTEST)/forced.txt && grep -q "^FAIL skew of" $(CLOCK_SELFTEST)/forced.txt \
+	    || { echo "FAIL clock check missed a forced limit"; cat $(CLOCK_SELFTEST)/forced.txt; exit 1; }
+	@{ grep -m1 "^FAIL skew of" $(CLOCK_SELFTEST)/forced.txt; grep -m1 "^FAIL .* clock pins over" $(CLOCK_SELFTEST)/forced.txt; } \
+	    | sed 's/^FAIL /clock check caught a forced limit: /'
+	@if $(call CLOCK_CHECK,$(FLOW_BUILD)/3_3_detail_place.odb,func,$(CLOCK_SELFTEST)/placed.txt) \
+	    > $(CLOCK_SELFTEST)/placed.log 2>&1; then echo "FAIL clock check passed a database without a tree"; exit 1; fi
+	@grep "^FAIL no clock tree" $(CLOCK_SELFTEST)/placed.txt | sed 's/^FAIL /clock check caught the placed database: /' | grep . \
+	    || { echo "FAIL clock check missed the missing tree"; cat $(CLOCK_SELFTEST)/placed.txt; exit 1; }
+
+# FLOORPLAN ON THE FINAL LAYOUT
+# The floorplan and scan targets again, on the routed and repaired layout. Utilization is reported there.
+FINAL_DEF = $(FLOW_BUILD)/final.def
+
+check-floorplan-final: $(CHECK_DB)
+	CHECK_DEF=$(FINAL_DEF) CHECK_LAYOUT_STAGE=final $(CHECK_FLOORPLAN)
+
+check-floorplan-final-selftest: $(CHECK_DB)
+	@mkdir -p $(CHECK_BUILD)/floorplan_selftest
+	sed -E '0,/u_queue0.u_data0.u_macro fakeram_256x128/s/(u_queue0.u_data0.u_macro fakeram_256x128 .*\) )(N|FN) ;/\1S ;/' \
+	    $(FINAL_DEF) > $(CHECK_BUILD)/floorplan_selftest/rotated_macro.def
+	@! cmp -s $(FINAL_DEF) $(CHECK_BUILD)/floorplan_selftest/rotated_macro.def || { echo "FAIL no macro was rotated"; exit 1; }
+	@if CHECK_DEF=$(CHECK_BUILD)/floorplan_selftest/rotated_macro.def CHECK_LAYOUT_STAGE=final $(CHECK_FLOORPLAN) \
+	    > $(CHECK_BUILD)/floorplan_selftest/check.log 2>&1; then echo "FAIL floorplan check passed a rotated macro"; exit 1; fi
+	@grep "^FAIL macro .* orientation" $(CHECK_BUILD)/floorplan_selftest/check.log | sed 's/^FAIL /floorplan check caught: /' | grep . \
+	    || { echo "FAIL floorplan check missed the rotated macro"; tail -5 $(CHECK_BUILD)/floorplan_selftest/check.log; exit 1; }
+
+# IR MAP
+# Drawn from the voltage files of the whole sign-off run's ir check, at 1.25 times peak power.
+SIGNOFF_FULL = build/signoff/full
+IR_MAP = $(PYTHON) checks/ir_map.py
+
+ir-map:
+	@mkdir -p $(CHECK_BUILD)
+	$(IR_MAP) $(SIGNOFF_FULL) $(CHECK_BUILD)/ir_map.png
+
+# The map must give the scaled drop of the case in tests/cases/ir_map, and fail on a copy without
+# its VSS file and on one with a voltage that is no number.
+IR_SELFTEST = $(CHECK_BUILD)/ir_selftest
+
+ir-map-selftest:
+	@rm -rf $(IR_SELFTEST) && mkdir -p $(IR_SELFTEST)
+	$(IR_MAP) tests/cases/ir_map $(IR_SELFTEST)/case.png --bin 30 > $(IR_SELFTEST)/case.log
+	@grep -q "^VDD: worst drop at 1.25 times peak power 21.15 mV, 3.02% of 0.7 V at cell_42 .* over the 3.0% line" $(IR_SELFTEST)/case.log \
+	    || { echo "FAIL IR map gave the wrong drop for the case"; cat $(IR_SELFTEST)/case.log; exit 1; }
+	cp -r tests/cases/ir_map $(IR_SELFTEST)/missing && rm $(IR_SELFTEST)/missing/ir/VSS.voltage.csv
+	@if $(IR_MAP) $(IR_SELFTEST)/missing $(IR_SELFTEST)/missing.png > $(IR_SELFTEST)/missing.log 2>&1; then \
+	    echo "FAIL IR map passed a run without its VSS file"; exit 1; fi
+	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/missing.log
+	cp -r tests/cases/ir_map $(IR_SELFTEST)/garbled && sed -i '20s/,0\.6[0-9]*$$/,0.69x/' $(IR_SELFTEST)/garbled/ir/VDD.voltage.csv
+	@! cmp -s tests/cases/ir_map/ir/VDD.voltage.csv $(IR_SELFTEST)/garbled/ir/VDD.voltage.csv || { echo "FAIL no voltage was garbled"; exit 1; }
+	@if $(IR_MAP) $(IR_SELFTEST)/garbled $(IR_SELFTEST)/garbled.png > $(IR_SELFTEST)/garbled.log 2>&1; then \
+	    echo "FAIL IR map passed a voltage that is no number"; exit 1; fi
+	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/garbled.log
+
+# SIGN-OFF
+# The whole sign-off run goes first and alone, since it takes about 36 GB. The own checks follow one
+# at a time on the final layout, each run even after one has failed (-k), so that one run shows
+# every miss. The run's recipe holds no sub-make, so that make -n only prints it.
+SIGNOFF_CHECKS = check-scan check-scan-selftest check-reset-state check-reset-state-selftest \
+    check-vt check-vt-selftest check-floorplan-final check-floorplan-final-selftest \
+    check-clocks check-clocks-selftest ir-map ir-map-selftest
+
+.PHONY: signoff signoff-run
+
+signoff-run: $(CHECK_DB) $(FLOW_BUILD)/final.gds $(MACRO_TIMING_LIB)
+	@mkdir -p $(dir $(SIGNOFF_FULL))
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log
+
+signoff: signoff-run
+	@status=0; $(MAKE) -k -j1 --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	verdict=$$(tail -1 $(SIGNOFF_FULL).log 2>/dev/null); echo "sign-off run: $${verdict:-no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	if test $$status -ne 0; then echo "make signoff: failed (see the sign-off verdict and the checks above)"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
