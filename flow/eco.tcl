@@ -12,7 +12,7 @@ file mkdir $reports
 proc write_final {} {
     write_db $::build/final.odb
     write_def $::build/final.def
-    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $::build/final.v
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::build/final.v
     save_stage 6_2_eco
 }
 write_final
@@ -50,7 +50,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement
     write_final
