@@ -18,9 +18,11 @@ proc write_final {} {
 write_final
 
 # TIMING ON EXTRACTED WIRES
-# The timer takes extracted wires only through a SPEF, read once for each corner.
+# The timer takes extracted wires only through a SPEF, read once for each corner. A net that the router
+# left touching another (a short in its last violations) is extracted as it stands, so that timing is
+# still reported; the shorts stay in the router's report and in the sign-off DRC.
 proc extract_and_report {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
     write_spef $::build/$name.spef
     read_spef -corner slow $::build/$name.spef
     read_spef -corner fast $::build/$name.spef
@@ -49,7 +51,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_timing -hold -hold_margin 2
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+        -droute_time_limit 900
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement
