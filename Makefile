@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 TRACKER_ENTRIES ?= 32
-# CI proves the placed netlist; routing is not yet part of CI.
+# CI proves the placed netlist it builds and the routed netlist committed in release/.
 EQUIV_STAGE ?= 3_3_detail_place
 export TRACKER_ENTRIES
 
@@ -21,9 +21,10 @@ SIGNOFF_JOBS ?= 4
 .PHONY: test ci-function ci-early unit signoff signoff-quick
 
 # CI
-# The function checks of sign-off, the unit benches, the flow as far as it reaches, the early
-# constraint check on the placed layout, the floorplan check and its own failure case, and equivalence.
-test: ci-function unit place ci-early check-floorplan check-floorplan-selftest equiv
+# The function checks of sign-off, the unit benches, the flow through detailed placement, the early
+# constraint check on the placed layout, the floorplan check and its own failure case, and equivalence
+# of the placed netlist and of the committed routed one.
+test: ci-function unit place ci-early check-floorplan check-floorplan-selftest equiv equiv-routed
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function

@@ -952,3 +952,15 @@ SS, through repeaters and a buffer at the clock pin. The tree is built for a
 slew of 50 ps at the register clock pins at SS, under the 60 ps limit, and
 with a skew bound of 25 ps, so that the port registers stay within 30 ps of
 their mean arrival.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a86996, the last commit that changes ``rtl/``.
+It holds one write bus and one read bus for each arm, the timing fixes of the
+placed runs, the placer's choice of a queue that the reader is not on, and the
+assertion guards for unknown state before the first reset. The outline is
+frozen with it at 408.35 x 255.42 um, the notch at x >= 204.17 um and
+y >= 127.71 um, from that commit's synthesis (102,335 cells). Later RTL
+changes need a reason from a report, a review finding or a failing test, and
+each names it in its commit.

@@ -46,5 +46,8 @@ unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected:
     sys.exit("cells without a layout: %s" % " ".join(unexpected[:20]))
 
-layout.write(out_file)
+# The make rule writes to a temporary name first, so the format is given rather than read from it.
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(out_file, options)
 print("wrote %s: %d cells, empty %s" % (out_file, len(used), " ".join(empty)))
