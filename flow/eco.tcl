@@ -6,6 +6,19 @@ load_stage 6_1_fill
 set reports $build/reports
 file mkdir $reports
 
+# NAMES
+# The clock tree stage gave each macro's clock feed buffer the name of the net it drives. A netlist
+# reader takes both into one name space and stops, so the buffers are renamed.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        $inst rename "${name}_buffer"
+        incr renamed
+    }
+}
+puts "instances renamed apart from their nets: $renamed"
+
 # FINAL VIEWS AS ROUTED
 # Extraction drops the router's patches, so the views are written before it and again only after
 # an edit.
