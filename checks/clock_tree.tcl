@@ -35,7 +35,8 @@ proc run_checks {} {
     source $::platform/setRC.tcl
     set_propagated_clock [all_clocks]
     if {[design_is_routed]} {
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        # The router's last shorts stay in its report and in the sign-off DRC; extraction goes on past them.
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
         set spef [file rootname $::report_file].spef
         write_spef $spef
         read_spef $spef
