@@ -3,7 +3,8 @@ First whole sign-off run
 
 The routed layout of the frozen RTL (2a86996, flow scripts of 1d12a21) went
 through ``signoff run signoff/hopak_hra.toml -j 2`` in both modes, func and
-shift, at the one level. The block is flat, so flat timing across a hierarchy
+shift, at the one level, as far as its DRC step. The lines of both runs are
+in signoff_first_excerpt.txt. The block is flat, so flat timing across a hierarchy
 does not apply. The layout has 102,335 synthesized cells, 51,511 um2 of cells
 after the ECO stage and 68.3% utilization of the L.
 
@@ -38,9 +39,18 @@ Results
    * - ir
      - fail (1 of 2)
      - VSS drop 4.47% against 2.4%, at the west edge of the NW quadrant (3.0, 223.0 um), 37 um from the first bump column
-   * - slack, clocks, drc, routing, gatesim, mutants, goals and the rest
-     - see the closing lines below
-     -
+   * - routing
+     - fail (4 of 8)
+     - 3 shorts on M2 and M4 and 3 M1 corner spacings at the elbow, x 204 to 232 um
+   * - gatesim
+     - pass (24 of 24)
+     - the bench on the routed netlist, memory BIST included
+   * - slack (separate run with ``--only slack,clocks,goals``)
+     - open (42 of 45)
+     - setup -150.3 ps at func/SS, 1,590 of 82,057 endpoints missing; hold -0.98 ps at SS on ``nt_tdata[504]``
+   * - drc, mutants, clocks, goals, levels, faults, record
+     - not reached
+     - the whole run was stopped at DRC after 55 of 214 windows (about 40 minutes) when the session ran out of time, and the separate run timed out after slack
 
 Own checks
 ----------

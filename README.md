@@ -16,7 +16,8 @@ The run records are in runs/.
 ## Status
 
 Not signed off. The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze) and
-one routed layout of it has been through the whole sign-off run. Its misses
+one routed layout of it has been through the whole sign-off run as far as
+DRC, which was stopped unfinished. Its misses
 stand in signoff/pending with their figures, and the table below gives the
 targets. The run records are runs/elbow_routing.rst and runs/signoff_first.rst.
 
@@ -27,15 +28,16 @@ targets. The run records are runs/elbow_routing.rst and runs/signoff_first.rst.
 | Uncontended hairpin latency, at most 14 cycles | 11 | bench latency run, 2a86996 |
 | Cells, about 80,000 | 102,335 at TRACKER_ENTRIES = 32 (149,161 at 128) | synthesis, 2a86996; b44127e |
 | Placed setup slack at SS, within -34 ps | -134.6 ps on the frozen RTL; +2.3 ps at 6ee35c4 (open) | placement, 2a86996; 6ee35c4 |
-| Setup slack at SS after routing | -155.4 ps, TNS -144.7 ns (open) | ECO stage on extracted wires, 2a86996 |
-| Hold slack at FF after routing | +6.5 ps | ECO stage, 2a86996 |
+| Setup slack at SS after routing | -150.3 ps, 1,590 endpoints missing (open) | sign-off slack, 2a86996 |
+| Hold slack after routing | -0.98 ps at SS on one input path (open) | sign-off slack, 2a86996 |
 | Global route overflow | no gcell short of tracks | global route, 2a86996 |
-| Router DRC | 5 left (2 shorts, 3 corner spacing) (open) | detailed route and ECO, 2a86996 |
+| Routing rules | 3 shorts and 3 corner spacings at the elbow (open); sign-off DRC stopped before its end | sign-off routing, 2a86996 |
 | Coverage, 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage, 30e0202 |
 | Mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 15 of 20 | sign-off mutants, 30e0202 |
 | Equivalence of the placed netlist | proved in CI | make equiv, 2a86996 |
 | Equivalence of the routed netlist | sign-off equiv passes; the project's own proof gives no answer (open) | sign-off run, make equiv-routed, 2a86996 |
-| Static IR drop 2.4% at peak | see runs/signoff_first.rst | sign-off ir, 2a86996 |
+| Static IR drop 2.4% at peak | VSS 4.47% at the west edge (open) | sign-off ir, 2a86996 |
+| Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, 2a86996 |
 
 ## Use
 
