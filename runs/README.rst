@@ -112,6 +112,34 @@ Runs
      - not run
      - 48,428 placed
      - 6ee35c4
+   * - Elbow trials, regions and buses by arm (elbow_routing.rst)
+     - detailed placement and global route probes
+     - -36.9 to -431.7
+     - 
+     - not run
+     - 12 to 29% of the die over, down to no gcell short
+     - not run
+     - 
+     - 1a39db2 to cbaedd6
+   * - First routed pass (elbow_routing.rst)
+     - detailed route, stopped at iteration 8
+     - -347.5 at global route (ideal clocks)
+     - -236.2
+     - +9.6 ps
+     - no gcell short of tracks
+     - 286 router violations when stopped
+     - 51,115
+     - 895e0d0
+   * - Frozen RTL, routed (elbow_routing.rst, signoff_first.rst)
+     - ECO, GDS, sign-off as far as DRC
+     - -150.3 (sign-off, func/SS)
+     - -135.2 (sign-off)
+     - -0.98 ps at SS
+     - no gcell short of tracks
+     - 3 shorts, 3 corner spacings
+     - 51,511
+     - 2a86996
+
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the

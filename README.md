@@ -38,6 +38,7 @@ targets. The run records are runs/elbow_routing.rst and runs/signoff_first.rst.
 | Equivalence of the routed netlist | sign-off equiv passes; the project's own proof gives no answer (open) | sign-off run, make equiv-routed, 2a86996 |
 | Static IR drop 2.4% at peak | VSS 4.47% at the west edge (open) | sign-off ir, 2a86996 |
 | Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, 2a86996 |
+| IR map at 1.25 times peak, as a picture | not drawn: the stopped run wrote no report for checks/ir_map.py (open) | |
 
 ## Use
 
