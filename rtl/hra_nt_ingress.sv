@@ -99,10 +99,12 @@ module hra_nt_ingress #(
   // count after this cycle, so it never depends on a transfer in flight.
   logic [1:0]   fifo_count;
   logic         ready_q;
-  logic [511:0] slot_data [2];
-  logic [63:0]  slot_keep [2];
-  logic         slot_last [2];
-  logic [95:0]  slot_user [2];
+  // Packed, so that each slot is a plain register: the two slots have
+  // clocks of their own, which a memory array cannot hold.
+  logic [1:0][511:0] slot_data;
+  logic [1:0][63:0]  slot_keep;
+  logic [1:0]        slot_last;
+  logic [1:0][95:0]  slot_user;
   logic         write_slot;
   logic         read_slot;
   logic [511:0] first_data;
