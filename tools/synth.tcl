@@ -26,14 +26,23 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# The stages give the equivalence check its hints; without them its proof does not finish.
-synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+# LAYOUT ESTIMATE
+# The port budgets count from the mean clock arrival and the clock gates are copied beside their
+# registers, so the tree adds no latency that a path has to carry. With the default tree of 202 ps the
+# ports seemed out of reach, every path was built for a period of over 800 ps, and placement missed
+# by 135 ps.
+set_layout_estimate -figures {latency 0}
+
+# The stages give the equivalence check its hints; without them its proof does not finish. The period
+# is left free, with 1% of it worth 3% of area, which aims every path below the clock.
+synthesize -effort $::env(SYNTH_EFFORT) -tradeoff 3 -stages $::env(SYNTH_STAGES)
 
 write_netlist $::env(SYNTH_NETLIST)
 report_results > $report_dir/results.txt
 report_cell_usage -flat > $report_dir/cell_usage.txt
 report_checks -path_count 20 -format end > $report_dir/worst_endpoints.txt
 report_checks -path_count 5 > $report_dir/worst_paths.txt
+report_estimate -path_count 4 > $report_dir/estimate.txt
 
 # CELL COUNT
 set total 0
