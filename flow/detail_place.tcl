@@ -1,8 +1,19 @@
 source flow/load.tcl
 load_stage 3_2_scan_stitch
 
+# CLOCK GATE LEAD
+# Under ideal clocks the repairs time each clock gate's enable against the lead of a whole subtree,
+# which no gate has here: the clock tree stage copies the gates beside their registers, and the copies
+# lead them by about 30 ps. The gates' clock pins carry that lead until the tree is built.
+set gate_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]
+set_clock_latency -30 $gate_clocks
+
 set reports $build/reports
 file mkdir $reports
+
+# PORT BUFFERS
+run_hook before_design_repair
+buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

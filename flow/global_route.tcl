@@ -22,6 +22,7 @@ repair_design
 run_hook before_setup_repair
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10
 detailed_placement
 check_placement
 global_route -start_incremental
