@@ -19,12 +19,14 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M7 straps down to the rails, and the M8/M9 mesh that the bumps feed. Signals
 # keep M1 to M7. The cut pitch on the upper vias keeps their arrays to the spacing of V8.
+# The mesh carries most of the drop from a bump to the far corner of a quadrant, so its straps are
+# close to the widest that the rules allow (2 um) at the least pitch that keeps 1 um between them.
 define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M8 -width 1.9 -pitch 6.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.9 -pitch 6.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -78,7 +80,8 @@ puts "grid shapes cut at the notch: $trimmed"
 # Bumps stand on a 50 um grid with 20 um pads, VDD and VSS alternating as a checkerboard that starts
 # with VDD at the southwest pad. The grid is
 # registered to the outline so that the last column west of the notch and the last row south of it
-# clear the notch by 3 um. Each bump is a pin on the M9 straps of its net under its pad.
+# clear the notch by 3 um. Each bump is a pin on the M9 straps of its net under its pad, and the IR
+# analysis feeds each of those straps at points 4 um apart along the pad.
 set pitch 50.0
 set pad 20.0
 set clearance 3.0
@@ -123,7 +126,11 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
                 set y2 [expr {min([$strap yMax], [lindex $box 3])}]
                 if {$x2 <= $x1 || $y2 <= $y1} continue
                 odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
-                puts $sources "$net_name M9 [format %.3f [expr {($x1 + $x2) / 2.0 / $dbu}]] [format %.3f $y]"
+                set points [expr {max(1, int(($y2 - $y1) / (4.0 * $dbu)))}]
+                for {set point 0} {$point < $points} {incr point} {
+                    set point_y [expr {($y1 + ($point + 0.5) * ($y2 - $y1) / $points) / $dbu}]
+                    puts $sources "$net_name M9 [format %.3f [expr {($x1 + $x2) / 2.0 / $dbu}]] [format %.3f $point_y]"
+                }
                 incr feeds
             }
         }

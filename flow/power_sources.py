@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the supply points of the sign-off IR run into the project's sign-off file.
 
-The grid stage records one point per M9 strap under each bump (build/layout/power_sources.txt). This
+The grid stage records points 4 um apart along each M9 strap under each bump (build/layout/power_sources.txt). This
 script replaces the sources.VDD and sources.VSS lists of the [power] table with those points, so the
 IR run feeds the grid exactly where the bumps are. Generated lines are marked as such.
 """
