@@ -140,6 +140,24 @@ Runs
      - 51,511
      - 2a86996
 
+   * - Synthesis settings, runs A to F (synthesis_estimate.rst)
+     - detailed placement
+     - -192.3 to -21.0
+     - -124.2 to -0.27
+     - not run
+     - not run
+     - not run
+     - 104,248 cells synthesized (run F)
+     - c63d727
+   * - Clock gate lead at placement, run I (synthesis_estimate.rst)
+     - detailed placement
+     - +17.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 48,613 placed (run F)
+     - d111612
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
