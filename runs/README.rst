@@ -156,7 +156,7 @@ Runs
      - not run
      - not run
      - not run
-     - 48,613 placed (run F)
+     - 48,791 placed
      - d111612
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
