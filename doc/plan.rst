@@ -964,3 +964,17 @@ frozen with it at 408.35 x 255.42 um, the notch at x >= 204.17 um and
 y >= 127.71 um, from that commit's synthesis (102,335 cells). Later RTL
 changes need a reason from a report, a review finding or a failing test, and
 each names it in its commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c63d727
+     - The two input FIFO slots of ``hra_nt_ingress`` are packed registers
+       instead of an unpacked array.
+     - The sign-off RTL check read the array, written under two gated clocks,
+       as a memory and stopped. Synthesis gives the same netlist.
