@@ -51,23 +51,25 @@ proc extract_and_report {name} {
 extract_and_report routed
 
 # ECO
-# The last setup, hold and slew misses are repaired on the extracted wires, and only the nets that the
-# repair touched are routed again. The router also goes on from its last violations.
+# Only hold misses are repaired on the routed database, and the router then goes on from its own
+# wires to clear its last violations. Setup and slew repair are left out: in the congested elbow the
+# incremental global route moved thousands of nets around each change, and the router could not take
+# them in again (a full setup repair left 14,023 violations and lost 186 ps; a repair of few cells,
+# 298 hold and 138 slew buffers left 3,014 and lost 118 ps).
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "eco: setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
-remove_fillers
-global_route -start_incremental
-run_hook before_setup_repair
-if {$setup_slack < 0} { repair_timing -setup }
-repair_timing -hold -hold_margin 2
-repair_design -slew_margin 10
-detailed_placement
-global_route -end_incremental
+if {$hold_slack < 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 2
+    detailed_placement
+    global_route -end_incremental
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    check_placement
+}
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -droute_time_limit 900
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
 write_final
 extract_and_report eco
