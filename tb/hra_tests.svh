@@ -361,6 +361,26 @@
     parser_gap = 0;
   endtask
 
+  // Held segments against a full write buffer
+  // One-segment packets of two flows, with the parser always offering, make
+  // the held stream write into banks that reads and hairpin writes keep busy.
+  // Both held entries of each bank then fill, and the held stream waits for
+  // room.
+  task automatic held_write_buffers();
+    logic [31:0] flows[$];
+    note("order: one-segment packets of two flows into full held write buffers");
+    set_flows(flows, 2);
+    wait_credits(96, 800);
+    for (int i = 0; i < 3000; i++) begin
+      if ($urandom_range(99) < 40 && directed.size() < 2)
+        send_hairpin(make_packet(1'b1, flows[$urandom_range(1)], $urandom_range(SEGMENT_BYTES, 4)));
+      if (nt_queue.size() < 2)
+        send_new(make_packet(1'b0, flows[$urandom_range(1)], $urandom_range(SEGMENT_BYTES, 4)));
+      core_wait(1);
+    end
+    drain(3000, "held write buffers");
+  endtask
+
   // A held packet is read only once complete, however slowly it arrives
   task automatic slow_held_packets();
     logic [31:0] flow;
@@ -386,6 +406,7 @@
     bypass_held_back();
     bypass_pair_held_back();
     small_tag_mix();
+    held_write_buffers();
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
     check_counters("after the order run", 0);
   endtask
