@@ -169,8 +169,11 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        of one flow back to back after a core reset at ``D`` = 400, so that
        rule 3 keeps the first in the bypass FIFO for about 400 cycles, with a
        hairpin of the flow sent -1 to 3 cycles after the first (the second
-       must wait at ``nt_``); and 2,500 cycles of
-       short packets of three flows on both inputs with ``mo_tready`` at 70%.
+       must wait at ``nt_``); 2,500 cycles of
+       short packets of three flows on both inputs with ``mo_tready`` at 70%;
+       and 3,000 cycles of one-segment packets of two flows, with the parser
+       always offering and a hairpin in two cycles of five, which fill both
+       held write-buffer entries of every bank.
    * - ``full``
      - Every queue filled to the admission limit with ``mo_`` held, checked by
        ``STATUS`` (a held packet waits) and by ``PROMISED`` + ``RESERVED`` >= 900,
@@ -376,9 +379,11 @@ listed below, with the reason why the bench does not catch them.
        same all-ones ``tkeep``.
    * - 19, ``hra_queue.sv:237``, forwarding from a held entry of bank 3
        draining in the next cycle
-     - Seen at the ports (a wrong segment when a read forwards from one held
-       write-buffer entry while the other drains), but no run fills both held
-       entries of bank 3 at a read of one of them. Open.
+     - Seen at the ports only as a wrong segment when a read forwards from the
+       younger held write-buffer entry while the older one drains. The
+       one-segment case of ``order`` fills both held entries of every bank,
+       but no read has been seen to forward from a held entry at all. Open,
+       see below.
    * - 24, ``hra_mbist.sv:78``, ``drain_count[3]`` held at 1 while idle
      - Equivalent. The count is cleared at each start and read only while
        BIST runs.
@@ -401,6 +406,19 @@ listed below, with the reason why the bench does not catch them.
    * - 108, ``hra_tracker.sv:319``, tracker tags without reset
      - Equivalent for resets of the specified length. Entries that are not
        live load tags of 0 in every cycle, and their valid bits are reset.
+
+A read forwards from a held entry only if the segment stays there until its
+packet is read. It stays only while its bank is read or holds a hairpin
+entry in every cycle, and a held packet is read at the earliest six cycles
+after its last push, since its descriptor is released only then. We counted
+these events per bank in throw-away copies of ``hra_queue``, over the twelve
+runs and over more than 50,000 directed patterns of one-segment hairpins and
+held packets from a core reset, some of them tuned by search. A held segment
+stayed at most 7 cycles and was always drained at least 3 cycles before its
+read. A copy with the held comparison of ``forward_drained`` inverted in
+bank 3, and one with the held entry of ``k`` = 1 in the forward search
+inverted there, therefore passed every run in the simulator. We do not know
+yet whether the write port's rules make the held forwarding unreachable.
 
 The new cases caught mutants 2 and 20 (overflow tags), 13 (queue choice: with
 ``mo_`` held a held packet of a full table waited with room), 26 (entry 30 of a
