@@ -171,7 +171,7 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        hairpin of the flow sent -1 to 3 cycles after the first (the second
        must wait at ``nt_``); 2,500 cycles of
        short packets of three flows on both inputs with ``mo_tready`` at 70%;
-       and 3,000 cycles of one-segment packets of two flows, with the parser
+       and 5,000 cycles of one-segment packets of two flows, with the parser
        always offering and a hairpin in two cycles of five, which fill both
        held write-buffer entries of every bank.
    * - ``full``

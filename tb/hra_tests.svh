@@ -371,7 +371,7 @@
     note("order: one-segment packets of two flows into full held write buffers");
     set_flows(flows, 2);
     wait_credits(96, 800);
-    for (int i = 0; i < 3000; i++) begin
+    for (int i = 0; i < 5000; i++) begin
       if ($urandom_range(99) < 40 && directed.size() < 2)
         send_hairpin(make_packet(1'b1, flows[$urandom_range(1)], $urandom_range(SEGMENT_BYTES, 4)));
       if (nt_queue.size() < 2)
