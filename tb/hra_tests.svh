@@ -880,6 +880,30 @@
     write_settings(DEPTH_RESET, LIMIT_RESET);
   endtask
 
+  // With test_mode at 1 the pin resets the core directly, so the outputs must fall with it.
+  // No garbage is driven on hp_, because the block leaves reset as soon as the pin rises.
+  task automatic core_reset_in_test_mode();
+    note("resets: core reset in test mode");
+    background_traffic();
+    core_wait(600);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_wait(20);
+    #($urandom_range(679, 0) * 0.001);
+    core_rst_n = 1'b0;
+    core_wait(12);
+    release_core_reset();
+    core_wait(4);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+
+    enable_traffic();
+    wait_status(STATUS_TRAFFIC, 1'b1, 64, "after a core reset in test mode");
+    core_wait(800);
+    drain(6000, "after a core reset in test mode");
+    check_counters("after a core reset in test mode", 0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     background_traffic();
@@ -957,6 +981,7 @@
     drain(6000, "after both resets");
     check_counters("after both resets", 0);
 
+    core_reset_in_test_mode();
     settings_across_core_reset();
   endtask
 
