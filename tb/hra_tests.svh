@@ -501,13 +501,20 @@
   task automatic full_table_new_traffic(int entries);
     logic [31:0] flows[$];
     int          waited;
+    int          rounds;
     note($sformatf("overflow: new traffic of each of %0d flows that fill the table", entries));
     order.flush();
     order.tag_checks = 1'b1;
     set_flows(flows, entries);
     wait_credits(3 * entries, 1200);
+
+    // Ten packets per flow at 32 entries take every entry's out tag past 8 while another
+    // flow's packet leaves between two of its own, so each head is judged on its entry's tag.
+    rounds = 320 / entries;
+    if (rounds < 2)
+      rounds = 2;
     mo_hold = 1'b1;
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < rounds; round++)
       foreach (flows[i])
         send_hairpin(make_packet(1'b1, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
     while (directed.size() != 0)
