@@ -269,8 +269,10 @@
     set_flows(others, 2);
     flow = 32'($urandom());
 
+    // Keep D + 1 credits, so that after the hairpin below promised sits at exactly D with the
+    // buffer full and no credit returned. Rule 3 then holds the blocker back by its length alone.
     mo_hold = 1'b1;
-    spend_credits(others, 1, 1, 64, 4000);
+    spend_credits(others, depth_now() + 1, 1, 64, 4000);
     blocker = make_packet(1'b0, 32'($urandom()), 3 * SEGMENT_BYTES);
     first = make_packet(1'b0, flow, SEGMENT_BYTES);
     send_new(blocker);
