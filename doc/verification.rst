@@ -164,8 +164,9 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        cycles in four;
        hairpin and new-traffic SOPs of one flow 0 to 3 cycles apart in either
        order, with the flow absent and inside, against the tags that the
-       specification gives; a bypass packet held back by rule 3 while a
-       hairpin and a held packet of its flow arrive; two new-traffic packets
+       specification gives; a bypass packet held back by rule 3, with
+       ``promised`` at exactly ``D`` and the buffer full, while a hairpin and
+       a held packet of its flow arrive; two new-traffic packets
        of one flow back to back after a core reset at ``D`` = 400, so that
        rule 3 keeps the first in the bypass FIFO for about 400 cycles, with a
        hairpin of the flow sent -1 to 3 cycles after the first (the second
@@ -181,9 +182,10 @@ The twelve runs take about 2 s together in an optimised Verilator build.
      - 480 one-segment hairpins of 240 flows with ``mo_`` held, whose tags must
        fit a filling table; then 240 more with new traffic of 60 of those flows
        and of 60 unknown flows, and ``OVERFLOW_PACKETS`` must count. Then, with
-       ``mo_`` held, two hairpins of each of as many flows as the table has
+       ``mo_`` held, ten hairpins of each of as many flows as the table has
        entries and then new traffic of each (every entry of a full table, no
-       overflow), which must all be taken at ``nt_`` within 2,000 cycles, and
+       overflow, every out tag past 8), which must all be taken at ``nt_``
+       within 2,000 cycles, and
        a full table with a hairpin and two new-traffic packets (one of the
        hairpin's flow, one unknown) for each of 16 new flows in each bucket in
        turn, timed so that both inputs join one overflow entry in the same
@@ -202,7 +204,9 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        after the core reset and an access is made in the first ``hclk`` cycle
        after it; garbage is driven on ``hp_`` until the core reset ends; after
        ``hresetn`` with traffic left disabled everything inside must leave.
-       Last, four times, settings written while the core is in reset, with
+       A core reset in mid-traffic with ``test_mode`` at 1 must clear the
+       outputs directly, without the synchronizer. Last, four times,
+       settings written while the core is in reset, with
        ``DEPTH_IN_USE`` and ``LIMIT_IN_USE`` read back to back for 120 ``hclk``
        cycles after it. Each read must give the old settings, the clamp
        minimum or the new settings, never an earlier one of these after a
@@ -406,6 +410,47 @@ The new cases caught mutants 2 and 20 (overflow tags), 13 (queue choice: with
 ``mo_`` held a held packet of a full table waited with room), 26 (entry 30 of a
 full table), 96 (settings clamped from the word dropped after a core reset)
 and 104 (the SOP written into the bypass FIFO missing from the flow compare).
+
+A later check over all modules left three survivors that a better test
+could reach. The bench now catches each of them in a throw-away copy of the
+RTL with the change made by hand (Verilator, seeds 1 to 3), and passes on the
+RTL itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Caught by
+   * - 14, ``hra_reset_sync.sv:27``, input ``A2`` of the core synchronizer's
+       bypass cell stuck at 1
+     - ``resets``, the core reset with ``test_mode`` at 1: ``reset: mo_tvalid
+       1, nt_tready 1, hp_credit_valid 1 while core_rst_n is low``
+   * - 16, ``hra_tracker.sv:440``, bit 3 of one entry's out tag stuck at 0 at
+       the head tag read
+     - ``overflow``, ten hairpins of each flow of a full table. At seed 3 the
+       copy was run once for each of the 32 entries, and each hangs the
+       flows behind the mutated entry: ``drain: 45 packets still inside, 0
+       returns, 0 directed hairpins and 0 new-traffic packets waiting after 4000 cycles
+       (new traffic of a full table)`` for entry 0
+   * - 23, ``hra_arbiter.sv:555``, bit 10 of ``over_depth_kept`` inverted
+     - ``order``, the bypass packet held back by rule 3: ``credit: bypass
+       packet 1160 (new traffic, flow e001ebbf, 192 bytes, 3 segments)
+       started with at most 33 credits promised since cycle 4251, below D + L
+       = 35 (rule 3)`` at seed 3
+
+Mutant 23 needs no large count. The kept value ``promised`` - ``D`` - ``L``
+lies between -867 and 867, so bit 10 is set exactly when it is negative.
+Inverting the bit lifts every value from 0 to 867 above 1,024, and the bypass
+becomes eligible once ``promised`` reaches ``D`` instead of ``D`` + ``L``, in
+each cycle without a credit. It shows only with a bypass packet waiting while
+``promised`` lies between ``D`` and ``D`` + ``L`` - 1 and no credit comes, which
+a full buffer gives. Before, the case left ``promised`` near 0.
+
+Mutant 16 needs an out tag of 8 or more read while the head of that flow
+waits. A head that directly follows the previous packet of its flow in the
+same queue is eligible by its tag alone, so the table is filled with flows
+taken in turn and each head is judged on its entry's out tag.
 
 The throughput figures are printed, not checked. Mutant 13 lowers the
 ``heavy`` figure at seed 1 from 1.0000 to 0.9995, but the RTL itself idles a
