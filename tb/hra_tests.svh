@@ -269,8 +269,10 @@
     set_flows(others, 2);
     flow = 32'($urandom());
 
+    // Keep D + 1 credits, so that after the hairpin below promised sits at exactly D with the
+    // buffer full and no credit returned. Rule 3 then holds the blocker back by its length alone.
     mo_hold = 1'b1;
-    spend_credits(others, 1, 1, 64, 4000);
+    spend_credits(others, depth_now() + 1, 1, 64, 4000);
     blocker = make_packet(1'b0, 32'($urandom()), 3 * SEGMENT_BYTES);
     first = make_packet(1'b0, flow, SEGMENT_BYTES);
     send_new(blocker);
@@ -522,13 +524,20 @@
   task automatic full_table_new_traffic(int entries);
     logic [31:0] flows[$];
     int          waited;
+    int          rounds;
     note($sformatf("overflow: new traffic of each of %0d flows that fill the table", entries));
     order.flush();
     order.tag_checks = 1'b1;
     set_flows(flows, entries);
     wait_credits(3 * entries, 1200);
+
+    // Ten packets per flow at 32 entries take every entry's out tag past 8 while another
+    // flow's packet leaves between two of its own, so each head is judged on its entry's tag.
+    rounds = 320 / entries;
+    if (rounds < 2)
+      rounds = 2;
     mo_hold = 1'b1;
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < rounds; round++)
       foreach (flows[i])
         send_hairpin(make_packet(1'b1, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
     while (directed.size() != 0)
@@ -901,6 +910,30 @@
     write_settings(DEPTH_RESET, LIMIT_RESET);
   endtask
 
+  // With test_mode at 1 the pin resets the core directly, so the outputs must fall with it.
+  // No garbage is driven on hp_, because the block leaves reset as soon as the pin rises.
+  task automatic core_reset_in_test_mode();
+    note("resets: core reset in test mode");
+    background_traffic();
+    core_wait(600);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_wait(20);
+    #($urandom_range(679, 0) * 0.001);
+    core_rst_n = 1'b0;
+    core_wait(12);
+    release_core_reset();
+    core_wait(4);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+
+    enable_traffic();
+    wait_status(STATUS_TRAFFIC, 1'b1, 64, "after a core reset in test mode");
+    core_wait(800);
+    drain(6000, "after a core reset in test mode");
+    check_counters("after a core reset in test mode", 0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     background_traffic();
@@ -978,6 +1011,7 @@
     drain(6000, "after both resets");
     check_counters("after both resets", 0);
 
+    core_reset_in_test_mode();
     settings_across_core_reset();
   endtask
 
