@@ -489,6 +489,19 @@ What the bench cannot see
 - A BIST fault. The memory models are fault-free, so only the passing result
   is checked.
 
+Known weakness
+--------------
+
+The RTL assertions are disabled while the internal reset is low or unknown,
+but not before the first reset. From a random start state the synchronized
+reset can already read high at time 0, and then an assertion can fire on the
+random state. With ``+seed=5`` and ``+verilator+rand+reset+2`` the ``resets``,
+``order`` and ``overflow`` runs stop at 0 ns on ``read_select_matches`` in
+``hra_nt_ingress``, with the bench unchanged. The sign-off bench (seed 1) and
+the gate-level runs, which have no assertions, are not affected. The cure is a
+guard that waits for the first reset, which is an RTL change after the freeze
+and is not made yet.
+
 Sign-off checks
 ---------------
 
