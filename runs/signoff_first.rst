@@ -74,3 +74,59 @@ build/own_checks.log):
 
 Timing from the ECO stage on extracted wires: setup -155.4 ps at SS
 (TNS -144.7 ns), hold +6.5 ps at FF.
+
+Complete run
+------------
+
+The same layout went through the whole run again, to its end, with ``-j 4``
+(2 h 14 min, 17 GB at most), from the working tree of c63d727, whose RTL
+differs only by the packed FIFO slots (doc/plan.rst, RTL freeze). The lines
+are in signoff_first_complete_excerpt.txt. The verdict was SIGNOFF FAIL: 18
+checks passed, three failed (rtl and goals only because their pending rows had
+nothing left to cover, record because runs/signoff.csv had no row yet), and
+eight stayed open on their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Figure or reason
+   * - lock, size, design, structure, bench, placement, coverage, equiv, crossings, grid, gatesim, parasitics, corners, macros, power, exceptions, constrained, sdc
+     - pass
+     -
+   * - rtl
+     - pass, but for its stale pending row
+     - the final netlist matches the RTL by proof
+   * - goals
+     - pass, but for its stale pending row
+     - merged output 1.0, recirculated share 0.5325, latency 11 cycles
+   * - record
+     - error
+     - no row in runs/signoff.csv (the run had no ``--record``)
+   * - slack
+     - open
+     - setup -150.3 ps at func/SS, 1,590 of 82,057 endpoints missing; hold -0.98 ps at SS on ``nt_tdata[504]``
+   * - electrical
+     - open
+     - slew over 0.32 ns at 279 pins at SS; 14 ports with no buffer (``haddr``, ``hready``, ``hsize`` and more)
+   * - clocks
+     - open
+     - port register skew 44.1 ps at SS against 34 ps (155 of 2,767 port registers), 37.9 ps at TT, 34.1 ps at FF, at ``u_egress.mo_tdata``
+   * - ir
+     - open
+     - VSS 4.35% against 2.4% at (3.0, 223.0 um)
+   * - drc
+     - open
+     - 23 V6 spacing markers in via arrays at x 210.13 um beside the macro at x 210 um, 3 V0.M1.AUX.3 markers; 214 of 1,066 windows checked, 193,714 markers of the 18 rules that stock blocks break not judged
+   * - routing, lvs
+     - open
+     - 3 shorts (M2, M4) and 3 M1 corner spacings at the elbow
+   * - mutants
+     - open
+     - 23 of 30 caught (2 proved equivalent, 1 set aside), against 26; control logic passed
+
+The IR map of this run at 1.25 times peak power, drawn by ``make ir-map`` from
+the run's own voltage files, is doc/ir_map_first_layout.png: VDD peaks at
+2.70% and VSS at 5.43% in the NW quadrant, over the 3.0% line on the west
+edge.
