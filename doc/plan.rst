@@ -978,3 +978,12 @@ Changes after the freeze:
        instead of an unpacked array.
      - The sign-off RTL check read the array, written under two gated clocks,
        as a memory and stopped. Synthesis gives the same netlist.
+   * - f0df277
+     - No RTL change. Synthesis now aims every path below the clock, which
+       gives 104,248 cells (102,335 before), and the floorplan stage sizes
+       the L from that netlist at 63%: 409.10 x 255.96 um, the notch at
+       x >= 204.55 um and y >= 127.98 um.
+     - The placed slack of the frozen outline's netlist was -134.6 ps against
+       -34 ps (runs, synthesis estimate). The outline grew by 0.2%; the floorplan
+       stage does not hold the frozen outline, so the sizes above are those of
+       the second layout.
