@@ -984,7 +984,6 @@ Changes after the freeze:
        the L from that netlist at 63%: 409.10 x 255.96 um, the notch at
        x >= 204.55 um and y >= 127.98 um.
      - The placed slack of the frozen outline's netlist was -134.6 ps against
-       -34 ps (run record, Synthesis estimate and placed timing). The outline grew by
-       0.2%; the floorplan
-       stage does not hold the frozen outline, so the sizes above are those of
-       the second layout.
+       -34 ps (run record, Synthesis estimate and placed timing). The outline
+       grew by 0.2%. The floorplan stage does not hold the frozen outline, so
+       the sizes above are those of the second layout.
