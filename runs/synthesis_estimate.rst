@@ -3,10 +3,10 @@ Synthesis estimate and placed timing
 
 On the frozen RTL the placed worst slack at SS was -134.6 ps (TNS -82.4 ns),
 against +2.3 ps on nearly the same RTL at 6ee35c4. The synthesis log shows why
-the netlist moves so much between close texts::
-
-    Note: [FLOW-040] 102355 cells, 37884 of them registers, area 43946.7; the clock of 680 ps is missed by 165 ps, at core_clk
-    Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach ... other paths may miss by as much as the worst
+the netlist moves so much between close texts: synthesis found the clock
+missed by 165 ps by its estimate of the layout, took the clock to be out of
+reach and warned that other paths may then miss by as much as the worst. The
+lines are kept with the tool notes (tools/logs/placed_timing.txt).
 
 With the clock out of reach, synthesis aims every path at what the worst one
 can make, so the whole netlist is built for a period near 845 ps and placement
@@ -88,11 +88,10 @@ Clock gate lead at placement
 With setting F in the flow, the port buffers and the new supply mesh, placement
 with eight threads ended at -63.9 ps (TNS -0.81 ns). The worst path, from
 ``u_queue2.g_head[0].desc[121]`` to ``u_arbiter.eligible[2]``, was still made
-of the smallest LVT cells: repair had stopped early. Its log explains why::
-
-    [INFO LPN-0037] Under ideal clocks, placement and repairs time the enables of clock gates for the tree to come
-    0 | ... | -144.698 | -9178.2 | 270 | u_queue3.g_head\[0\].u_head_gate.u_icg/ENA
-    [INFO RSZ-9960] The target was taken to be out of reach ... Fewer steps were taken
+of the smallest LVT cells: repair had stopped early. Its log says that under
+ideal clocks it times each clock gate enable for the tree to come, that the
+worst end at the start was a gate enable at -144.7 ps, and that it took the
+target to be out of reach and took fewer steps (tools/logs/placed_timing.txt).
 
 Repair charged each clock gate enable with the lead of a whole subtree, could
 not meet it, and gave up on the rest. Our tree stage copies each gate beside its
