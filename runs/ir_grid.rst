@@ -49,4 +49,32 @@ Change
   under the 2 um width limit and with 1.1 um between a VDD and a VSS strap.
   Neither layer carries signals, so routing is not affected.
 
-The drop of the new layout is in the runs table once its IR check has run.
+Result
+------
+
+On the second layout (commit c23c7b7, 554 feed points) the sign-off IR check,
+run on its own with slack, electrical and clocks, read a static drop of 1.25%
+on VDD and 1.45% on VSS at peak power, against 2.4%. At 1.25 times peak that is
+about 1.8%, under the 3% of the specification. The first layout read 4.35% on
+VSS in its complete whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Mesh
+     - Feed
+     - VDD
+     - VSS
+   * - first (2a86996 flow)
+     - M8/M9 1.6 um at 10 um
+     - 64 points, one per strap at the pad centre
+     - not reported (passed)
+     - 4.35%
+   * - second (c23c7b7)
+     - M8/M9 1.9 um at 6 um
+     - 554 points, every 4 um along each strap under a pad
+     - 1.25%
+     - 1.45%
+
+Not checked: the current density of the mesh, which sign-off does not judge.
