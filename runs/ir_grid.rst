@@ -69,7 +69,7 @@ VSS in its complete whole run.
    * - first (2a86996 flow)
      - M8/M9 1.6 um at 10 um
      - 64 points, one per strap at the pad centre
-     - not reported (passed)
+     - 2.16%
      - 4.35%
    * - second (c23c7b7)
      - M8/M9 1.9 um at 6 um
