@@ -158,6 +158,33 @@ Runs
      - not run
      - 48,791 placed
      - d111612
+   * - Complete whole sign-off run of the first layout (signoff_first.rst)
+     - sign-off, every check
+     - -150.3 (sign-off, func/SS)
+     - -135.2 (sign-off)
+     - -0.98 ps at SS
+     - no gcell short of tracks
+     - 23 V6 and 3 V0 markers, 3 shorts, 3 corner spacings
+     - 51,511
+     - 2a86996 (checked from c63d727)
+   * - Second routed layout (routed_second.rst)
+     - ECO, GDS
+     - -230.6 (flow, extracted)
+     - -44.2
+     - +7.7 ps
+     - 3.8% of the die over 100%
+     - 168 router violations
+     - 51,793
+     - c23c7b7
+   * - Second layout, sign-off slack, electrical, IR and clocks run alone (ir_grid.rst)
+     - sign-off, four checks
+     - -220.5 (sign-off, func/SS), 650 endpoints
+     - -40.6 (sign-off)
+     - met
+     - 
+     - 
+     - IR VDD 1.25%, VSS 1.45%
+     - c23c7b7
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
