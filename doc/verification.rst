@@ -353,6 +353,13 @@ with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
 Mutants
 -------
 
+The whole sign-off run of the second layout (commit c23c7b7, with the bench
+cases for mutants 14, 16 and 23 below) caught 26 of 30 mutants over all
+modules and 16 of 20 in control logic, and the mutant check passed. Two
+mutants were proved equivalent and one set aside. The survivors of that draw
+are 10, 19, 27 and 30 over all modules, and 98, 101, 104 and 106 in control
+logic. The tables below keep the earlier draws and their reasons.
+
 The sign-off mutant check (``signoff run signoff/hopak_hra.toml -j 4 --only
 lock,design,bench,coverage,mutants``, commit 30e0202) caught 22 of 30 mutants over
 all modules and 15 of 20 in control logic, against 26 and 14 needed, with
