@@ -36,7 +36,7 @@ runs/signoff.csv. The lines are in signoff_second_excerpt.txt.
      - 66 V6 spacing markers in the via arrays over the macros (the grid's M4 to M7 connection), and 11 markers of the router's leftovers at the elbow; 214 of 1,066 windows checked
    * - routing, lvs
      - open
-     - 63 shorts and 103 other router violations, most at the elbow
+     - 63 shorts and 121 other rule markers of the router check (45 of them M1 corner spacings), mostly around the elbow
 
 Against the first layout's whole run, IR, mutants, rtl and goals now pass,
 the port buffers are in, hold is met and the clock skew miss is down to two
