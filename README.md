@@ -7,7 +7,7 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Routed layout: the L-shaped core with the notch, the 20 macros along the south edge and the placement density of the cells](doc/layout.png)
+![Second routed layout (commit c23c7b7): the L-shaped core with the notch, the 20 macros along the south edge and the placement density of the cells](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the tools and their versions are in tools/README.rst.
@@ -15,30 +15,46 @@ The run records are in runs/.
 
 ## Status
 
-Not signed off. The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze) and
-one routed layout of it has been through the whole sign-off run as far as
-DRC, which was stopped unfinished. Its misses
-stand in signoff/pending with their figures, and the table below gives the
-targets. The run records are runs/elbow_routing.rst and runs/signoff_first.rst.
+Not signed off. The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which
+lists the changes since). Two routed layouts exist:
+
+- The first layout (flow of 1d12a21) went through the whole sign-off run in
+  both modes, func and shift, to its end (runs/signoff_first.rst). It missed
+  slack, electrical, clocks, IR, DRC, routing, LVS and mutants.
+- The second layout (flow of f0df277 to 2da032b, commit c23c7b7) has a
+  synthesis aimed below the clock, the clock gate lead at placement, port
+  buffers and a wider supply mesh. It meets placed timing and IR drop, but the
+  router left 168 violations at the elbow (runs/routed_second.rst). Its whole
+  sign-off run ended SIGNOFF OPEN: 22 checks passed (IR, mutants and rtl among
+  them), and routing, DRC, LVS, slack, clocks and electrical are open
+  (runs/signoff_second.rst).
+
+Every miss stands in signoff/pending with its figure. The block is flat, so
+flat timing across a hierarchy does not apply.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed; over simulator seeds 1 to 40 heavy 1.0000 at all, workload below 1.0 at 9 (lowest 0.9985) (open) | bench sweep, 3630964; sign-off goals, 2a86996 |
-| Recirculated share, at least 0.5 | 0.508 lowest over seeds 1 to 40 | bench sweep, 3630964 |
-| Uncontended hairpin latency, at most 14 cycles | 11 | bench latency run, 2a86996 |
-| Cells, about 80,000 | 102,335 at TRACKER_ENTRIES = 32 (149,161 at 128) | synthesis, 2a86996; b44127e |
-| Placed setup slack at SS, within -34 ps | -134.6 ps on the frozen RTL; +2.3 ps at 6ee35c4 (open) | placement, 2a86996; 6ee35c4 |
-| Setup slack at SS after routing | -150.3 ps, 1,590 endpoints missing (open) | sign-off slack, 2a86996 |
-| Hold slack after routing | -0.98 ps at SS on one input path (open) | sign-off slack, 2a86996 |
-| Global route overflow | no gcell short of tracks | global route, 2a86996 |
-| Routing rules | 3 shorts and 3 corner spacings at the elbow (open); sign-off DRC stopped before its end | sign-off routing, 2a86996 |
-| Coverage, 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage, 30e0202 |
-| Mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 15 of 20 | sign-off mutants, 30e0202 |
-| Equivalence of the placed netlist | proved in CI | make equiv, 2a86996 |
-| Equivalence of the routed netlist | sign-off equiv passes; the project's own proof gives no answer (open) | sign-off run, make equiv-routed, 2a86996 |
-| Static IR drop 2.4% at peak | VSS 4.47% at the west edge (open) | sign-off ir, 2a86996 |
-| Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, 2a86996 |
-| IR map at 1.25 times peak, as a picture | not drawn: the stopped run wrote no report for checks/ir_map.py (open) | |
+| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed; over simulator seeds 1 to 40 heavy 1.0000 at all, workload below 1.0 at 9 (lowest 0.9985) (open) | bench sweep, 3630964; sign-off goals, c63d727 |
+| Recirculated share, at least 0.5 | 0.5325 at the sign-off seed, 0.508 lowest over seeds 1 to 40 | sign-off goals, c63d727; bench sweep, 3630964 |
+| Uncontended hairpin latency, at most 14 cycles | 11 | sign-off goals, c63d727 |
+| Cells, about 80,000 | 104,248 at TRACKER_ENTRIES = 32 (149,161 at 128) | synthesis, f0df277; b44127e |
+| Placed setup slack at SS, within -34 ps | +17.5 ps (TNS 0) | placement, d111612, repeated by CI at 52347cc |
+| Setup slack at SS after routing | -220.5 ps at func/SS, 650 endpoints (open); -150.3 ps on the first layout | sign-off slack, c23c7b7; first layout |
+| Hold slack after routing | +8.2 ps | sign-off slack, c23c7b7 |
+| Global route | 3.8% of the die over 100% at the elbow (2.8% on the first layout) | global route, c23c7b7 |
+| Routing rules | 63 shorts and 121 other markers, mostly at the elbow (open); the first layout had 3 shorts and 3 corner spacings | sign-off routing, c23c7b7; first layout |
+| DRC | 66 V6 spacing markers in the macro via arrays and 11 router leftovers (open) | sign-off drc, c23c7b7 |
+| Slew at most 0.32 ns | 203 pins over at SS (open); 279 on the first layout | sign-off electrical, c23c7b7 |
+| Port register skew, 5% of the period | 36.1 ps against 34 ps at SS on 2 registers (open); clock pin slew 79.8 ps against 60 ps at TT on 7 pins (open) | sign-off clocks, c23c7b7 |
+| Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% (was 4.35% VSS on the first layout) | sign-off ir, c23c7b7 |
+| IR map at 1.25 times peak, as a picture | doc/ir_map_second_layout.png; doc/ir_map_first_layout.png | make ir-map on the sign-off runs |
+| Coverage, 90% lines and branches | 99.55% lines, 99.09% branches | sign-off coverage, c23c7b7 |
+| Mutants, 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, c23c7b7 |
+| Equivalence of the placed netlist | proved in CI | make equiv, 52347cc |
+| Equivalence of the routed netlist | sign-off equiv and rtl pass; the project's own proof gives no answer, so CI proves the placed netlist only (open) | sign-off run, c23c7b7; make equiv-routed, first layout |
+| Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, c23c7b7 |
+| SLVT share at most 32%, utilization of the L | 25.88% SLVT; L at 68.44% | own checks, c23c7b7 |
+| Scan chains and reset state | 16 chains shift 37,880 flops; all 8 control outputs known after reset | own checks, c23c7b7 |
 
 ## Use
 
