@@ -513,8 +513,8 @@ Sign-off checks
 ---------------
 
 ``make signoff`` builds the layout to GDS and then runs the whole sign-off
-command, first and on its own, since it takes 20 to 30 minutes and about
-36 GB. The project's own checks follow one at a time on the final layout
+command, first and on its own, since it takes over two hours with four cores
+and up to 17 GB. The project's own checks follow one at a time on the final layout
 (``6_2_eco.odb`` and ``final.def``). Each one runs even when one before it
 has failed, and ``make signoff`` fails at the end, naming every miss, unless
 the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a

@@ -42,6 +42,15 @@ Against the first layout's whole run, IR, mutants, rtl and goals now pass,
 the port buffers are in, hold is met and the clock skew miss is down to two
 registers. Setup, slew and routing are worse, all at the congested elbow.
 
+The project's own checks (``make -k`` of the ``make signoff`` targets, on
+``6_2_eco.odb``) all passed and each caught its failing case: 16 chains shift
+37,880 flops, all 8 control outputs are known after reset, SLVT is 25.88% of
+the cells, the L is 68.44% used (51,793 of 75,681 um2), and the worst clock
+slew is 100.8 ps at SS at a register clock pin, with no clock-path limit in
+the constraints. Port register skew by the own check at SS: hp\_ 51.1 ps,
+nt\_ 14.0 ps, mo\_ 55.0 ps, AHB-Lite 2.8 ps; it reads the latest arrival and
+so reads more than sign-off.
+
 The IR map at 1.25 times peak power, drawn by ``make ir-map`` from this run's
 voltage files, is doc/ir_map_second_layout.png: VDD peaks at 1.56% and VSS at
 1.82%, under the 3.0% line everywhere.
