@@ -48,8 +48,8 @@ The project's own checks (``make -k`` of the ``make signoff`` targets, on
 the cells, the L is 68.44% used (51,793 of 75,681 um2), and the worst clock
 slew is 100.8 ps at SS at a register clock pin, with no clock-path limit in
 the constraints. Port register skew by the own check at SS: hp\_ 51.1 ps,
-nt\_ 14.0 ps, mo\_ 55.0 ps, AHB-Lite 2.8 ps; it reads the latest arrival and
-so reads more than sign-off.
+nt\_ 14.0 ps, mo\_ 55.0 ps, AHB-Lite 2.8 ps; it takes the latest less the
+earliest arrival, where sign-off takes the distance from the mean.
 
 The IR map at 1.25 times peak power, drawn by ``make ir-map`` from this run's
 voltage files, is doc/ir_map_second_layout.png: VDD peaks at 1.56% and VSS at
