@@ -108,3 +108,9 @@ min = 0.5
 [[goal]]
 figure = "bench_max_uncontended_hairpin_latency_cycles"
 max = 14
+
+# OUTLINE
+# Frozen with the RTL: the 1.6:1 box of the L at 63% starting utilization, 409.10 x 255.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 104720
