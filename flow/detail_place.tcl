@@ -16,8 +16,10 @@ run_hook before_design_repair
 buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZE
+# A repeater at least every 120 um keeps a wire across the elbow under the slew limit at SS once it
+# is routed on M4 to M7 with detours.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 120
 detailed_placement
 estimate_parasitics -placement
 run_hook before_setup_repair

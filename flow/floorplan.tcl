@@ -36,33 +36,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is the die less a margin, and the L is that core less the northeast quarter of the die
-# pulled back by the same margin, so its area is (W - 2m)(H - 2m) - WH/4 with H = W/1.6. The tap
-# cells stand every two tap distances along a row, offset in alternate rows, and each row piece has
-# two end caps (about 2.5 a row once the macros cut them). The size is found by iterating on that.
-set utilization 0.63
-set aspect 1.6
+# The outline is frozen with the RTL: the 1.6:1 box of the L at 63% starting utilization, with the
+# notch corner on a site (0.054 um) and a row boundary (0.27 um). The die is 2 x 3788 sites by 2 x 474
+# rows.
 set margin 2.16
-set tap_distance 25.0
-set tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_L]]
-set tap_estimate 0.0
-for {set round 0} {$round < 5} {incr round} {
-    set l_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-    set a [expr {0.75 / $aspect}]
-    set b [expr {-2.0 * $margin * (1.0 + 1.0 / $aspect)}]
-    set c [expr {4.0 * $margin * $margin - $l_area}]
-    set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-    set height [expr {$width / $aspect}]
-    set rows [expr {($height - 2 * $margin) / $row_height}]
-    set tap_estimate [expr {(($l_area - $macro_area) / $row_height / (2.0 * $tap_distance) + 2.5 * $rows) * $tap_area}]
-}
-
-# The notch corner lies on a site (0.054 um) and a row boundary (0.27 um).
-set notch_x [expr {round($width / 2.0 / $site_width) * $site_width}]
-set notch_y [expr {round($height / 2.0 / $row_height) * $row_height}]
+set notch_x [expr {3788 * $site_width}]
+set notch_y [expr {474 * $row_height}]
 set width [expr {2.0 * $notch_x}]
 set height [expr {2.0 * $notch_y}]
 set core_l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $width * $height / 4.0}]
+set tap_area [expr {[master_area [$db findMaster TAPCELL_ASAP7_75t_L]] * ($core_l_area - $macro_area) / $row_height / 50.0}]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
@@ -98,15 +81,14 @@ puts $record "cells $cells"
 puts $record "flops_counted_as_scan $flops"
 puts $record "cell_area_um2 [format %.1f $cell_area]"
 puts $record "macro_area_um2 [format %.1f $macro_area]"
-puts $record "tap_estimate_um2 [format %.1f $tap_estimate]"
-puts $record "utilization_target $utilization"
-puts $record "l_area_needed_um2 [format %.1f $l_area]"
+puts $record "tap_estimate_um2 [format %.1f $tap_area]"
 puts $record "die_um [format %.2f $width] [format %.2f $height]"
 puts $record "aspect [format %.4f [expr {$width / $height}]]"
 puts $record "notch_um [format %.2f $notch_x] [format %.2f $notch_y]"
 puts $record "margin_um $margin"
+puts $record "die_area_um2 [format %.1f [expr {$width * $height}]]"
 puts $record "core_l_area_um2 [format %.1f $core_l_area]"
-puts $record "utilization_at_floorplan [format %.4f [expr {($cell_area + $macro_area + $tap_estimate) / $core_l_area}]]"
+puts $record "utilization_at_floorplan [format %.4f [expr {($cell_area + $macro_area + $tap_area) / $core_l_area}]]"
 close $record
 
 save_stage 2_1_floorplan

@@ -10,7 +10,10 @@ file mkdir $reports
 # Signals stop at M7 because M8 and M9 carry the supply mesh. M1 holds the rails and the cell pins,
 # and clocks keep off M2 and M3, where the pin access is densest.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The cell pins crowd M2 and M3, while M4 to M7 carry only wires and the vias that land on them.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -18,7 +21,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/routed_global_wns.txt
 
 # REPAIR ON THE ROUTES
-repair_design
+repair_design -max_wire_length 120
 run_hook before_setup_repair
 repair_timing -setup
 repair_timing -hold -hold_margin 5

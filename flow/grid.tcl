@@ -9,6 +9,8 @@ set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set notch_x [expr {$width / 2.0}]
 set notch_y [expr {$height / 2.0}]
+set margin 2.16
+set row_height 0.27
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -33,10 +35,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The buffer macros have their supply on M4 stripes under an M1-M4 obstruction, so the M7 straps
-# that cross them drop straight onto those stripes.
+# The buffer macros have their supply on M4 stripes under an M1-M4 obstruction, every 0.384 um. Stacks
+# from each stripe straight to the M7 straps put an M6 pad on every second M6 track under each strap,
+# and M6 is the only horizontal layer over the macros, so the horizontal wires to the SE arm piled up
+# at the strap columns. M5 straps take the stripes, and a few M6 straps join them to M7.
+# The V6 arrays keep the 45 nm cut spacing of the rules.
 define_pdn_grid -name buffers -macro -cells fakeram_256x128 -halo 0.54
-add_pdn_connect -grid buffers -layers {M4 M7}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
@@ -75,6 +84,44 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "grid shapes cut at the notch: $trimmed"
+
+# STACKS AT THE ELBOW
+# Each rail drops a via stack from M2 to M7 at every strap of its net, and the stacks' M4 and M6
+# pads block a horizontal track in every 0.54 um at each strap column. Over the strip above the SE
+# macros and at the elbow, where every wire to the rest of the L runs horizontally, a rail takes only
+# every other stack of its net, staggered between neighbouring rails, which halves the pads in a column.
+# A rail there is then fed every 21.6 um instead of 10.8 um.
+set stagger_box [list 150.0 [expr {$margin + 84.0}] $width [expr {$notch_y + 12.0}]]
+set removed 0
+foreach net_name {VDD VSS} {
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} continue
+            lassign [$box getViaXY] x y
+            set x_um [expr {$x / double($dbu)}]
+            set y_um [expr {$y / double($dbu)}]
+            lassign $stagger_box x1 y1 x2 y2
+            if {$x_um < $x1 || $x_um > $x2 || $y_um < $y1 || $y_um > $y2} continue
+            dict lappend stacks $x $box
+        }
+    }
+    set first_x [tcl::mathfunc::min {*}[dict keys $stacks]]
+    foreach x [dict keys $stacks] {
+        set column [expr {round(($x - $first_x) / double($dbu) / 10.8)}]
+        foreach box [dict get $stacks $x] {
+            set rail [expr {round([lindex [$box getViaXY] 1] / double($dbu) / (2 * $row_height))}]
+            if {($rail + $column) % 2} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "stack vias taken out at the elbow: $removed"
 
 # BUMPS
 # Bumps stand on a 50 um grid with 20 um pads, VDD and VSS alternating as a checkerboard that starts
