@@ -6,6 +6,8 @@ SYNTH_VERSION = gatesyn --version
 # A stage script runs in one session, reading the previous stage's database and writing its own.
 RUN_STAGE = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
 export STAGE_HOOKS = tools/stage_hooks.tcl
+# Commands of its own that the project checks call, such as its wiring check.
+export CHECK_HOOKS = tools/check_hooks.tcl
 PNR_VERSION = laypnr --version
 
 # PICTURES
