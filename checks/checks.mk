@@ -196,6 +196,80 @@ ir-map-selftest:
 	    echo "FAIL IR map passed a voltage that is no number"; exit 1; fi
 	@sed 's/^FAIL /IR map caught: /' $(IR_SELFTEST)/garbled.log
 
+# FLOW CHECKS
+# The routed stage against its constraints in each mode, with the router's violations and any negative
+# slack held to the pending rows. The layout items are checked once, in the first mode.
+FLOW_CHECK_STAGE ?= 5_2_detail_route
+FLOW_CHECK_DB = $(FLOW_BUILD)/$(FLOW_CHECK_STAGE).odb
+FLOW_CHECK_BUILD = $(CHECK_BUILD)/flow
+FLOW_CHECK_MODES = func shift
+ROUTER_REPORT = $(FLOW_BUILD)/reports/route_drc.rpt
+PENDING = signoff/pending
+
+# database, mode, constraints, pending rows, router report, run folder, layout items (1 or 0)
+FLOW_CHECK = FLOW_CHECK_DB=$(1) FLOW_CHECK_MODE=$(2) FLOW_CHECK_SDC=$(3) FLOW_CHECK_PENDING=$(4) \
+    FLOW_CHECK_ROUTER_REPORT=$(5) FLOW_CHECK_WORK=$(6) FLOW_CHECK_REPORT=$(6)/$(2).txt FLOW_CHECK_LAYOUT=$(7) \
+    $(RUN_STAGE) checks/flow_checks.tcl > $(6)/$(2).log 2>&1
+
+# run folder, mode
+define show_flow_check
+if test -s $(1)/$(2).txt; then grep -E '^(PASS|FAIL|note) ' $(1)/$(2).log; else echo "FAIL the $(2) flow check wrote no report"; tail -20 $(1)/$(2).log; fi
+endef
+
+.PHONY: check-flow check-flow-selftest
+
+check-flow: $(FLOW_CHECK_DB) checks/flow_checks.tcl
+	@rm -rf $(FLOW_CHECK_BUILD) && mkdir -p $(FLOW_CHECK_BUILD)
+	@status=0; layout=1; \
+	for mode in $(FLOW_CHECK_MODES); do \
+	    $(call FLOW_CHECK,$(FLOW_CHECK_DB),$$mode,constraints/$(FLOW_TOP).$$mode.sdc,$(PENDING),$(ROUTER_REPORT),$(FLOW_CHECK_BUILD),$$layout) || status=1; \
+	    $(call show_flow_check,$(FLOW_CHECK_BUILD),$$mode); \
+	    layout=0; \
+	done; \
+	exit $$status
+
+# The check must fail on a damaged copy of each input: the database with a macro moved off its tracks
+# onto its neighbour, a supply pin cut, a loose piece of VDD and a net's wires removed; the func constraints without the
+# delays of hp_credit_valid, with a pin that does not exist and with 1 ns of setup uncertainty; the
+# router report with one more short; and the pending rows without routing and slack.
+FLOW_SELFTEST = $(CHECK_BUILD)/flow_selftest
+
+check-flow-selftest: $(FLOW_CHECK_DB) checks/flow_checks.tcl checks/flow_damage.tcl
+	@rm -rf $(FLOW_SELFTEST) && mkdir -p $(FLOW_SELFTEST)
+	DAMAGE_DB=$(FLOW_CHECK_DB) DAMAGE_COPY=$(FLOW_SELFTEST)/damaged.odb $(RUN_STAGE) checks/flow_damage.tcl \
+	    > $(FLOW_SELFTEST)/damage.log 2>&1 || { tail -20 $(FLOW_SELFTEST)/damage.log; exit 1; }
+	grep -v hp_credit_valid constraints/$(FLOW_TOP).func.sdc > $(FLOW_SELFTEST)/func.sdc
+	echo 'set_false_path -to [get_pins u_missing_cell/D]' >> $(FLOW_SELFTEST)/func.sdc
+	echo 'set_clock_uncertainty -setup 1000 [all_clocks]' >> $(FLOW_SELFTEST)/func.sdc
+	@test $$(grep -c hp_credit_valid constraints/$(FLOW_TOP).func.sdc) -ge 2 || { echo "FAIL no delay of hp_credit_valid was removed"; exit 1; }
+	{ cat $(ROUTER_REPORT); printf 'violation type: Short\n\tsrcs: net:selftest_a net:selftest_b\n\tbbox = (10.0000, 10.0000) - (10.0180, 10.0180) on Layer M2\n'; } \
+	    > $(FLOW_SELFTEST)/route_drc.rpt
+	grep -v -E '^[^ ]+:(routing|slack)(:| )' $(PENDING) > $(FLOW_SELFTEST)/pending || true
+	@if $(call FLOW_CHECK,$(FLOW_SELFTEST)/damaged.odb,func,$(FLOW_SELFTEST)/func.sdc,$(FLOW_SELFTEST)/pending,$(FLOW_SELFTEST)/route_drc.rpt,$(FLOW_SELFTEST),1); then \
+	    echo "FAIL flow check passed the damaged inputs"; exit 1; fi
+	@report=$(FLOW_SELFTEST)/func.txt; \
+	macro=$$(sed -n 's/^damaged macro: \([^ ]*\) .*/\1/p' $(FLOW_SELFTEST)/damage.log); \
+	supply=$$(sed -n 's/^damaged supply: //p' $(FLOW_SELFTEST)/damage.log); \
+	net=$$(sed -n 's/^damaged wires: //p' $(FLOW_SELFTEST)/damage.log); \
+	test -n "$$macro" -a -n "$$supply" -a -n "$$net" || { echo "FAIL the damage script named no damage"; cat $(FLOW_SELFTEST)/damage.log; exit 1; }; \
+	missed=0; \
+	for expected in \
+	    "FAIL constraints/func: \[get_pins u_missing_cell/D\] matches nothing" \
+	    "FAIL endpoints/func: hp_credit_valid is not constrained" \
+	    "FAIL macros: $$macro at .* pins off their tracks" \
+	    "FAIL macros: .*overlaps" \
+	    "FAIL placement: " \
+	    "FAIL supply: $$supply " \
+	    "FAIL supply: shapes of VDD are not all joined" \
+	    "FAIL wires: $$net has no wires" \
+	    "FAIL opens: $$net is open" \
+	    "FAIL router: .* pending lists no routing row" \
+	    "FAIL setup/func: .* pending lists no slack row"; do \
+	    line=$$(grep -m1 -e "$$expected" $$report) \
+	        && echo "flow check caught: $${line#FAIL }" || { echo "FAIL flow check missed: $$expected"; missed=1; }; \
+	done; \
+	test $$missed -eq 0
+
 # SIGN-OFF
 # The whole sign-off run goes first and alone, since it takes about 36 GB. The own checks follow one
 # at a time on the final layout, each run even after one has failed (-k), so that one run shows
