@@ -19,19 +19,28 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/hopak_hra.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test ci-function ci-early unit signoff signoff-quick
+.PHONY: test ci-function ci-early ci-scan unit signoff signoff-quick
 
 # CI
-# The function checks of sign-off, the unit benches, the flow through detailed placement, the early
-# constraint check on the placed layout, the floorplan check and its own failure case, and equivalence
-# of the placed netlist.
-test: ci-function unit place ci-early check-floorplan check-floorplan-selftest equiv
+# The function checks of sign-off with mutants and coverage, the unit benches, the flow through
+# detailed routing with the flow checks and their failing cases, the early constraint check on the
+# placed layout, the floorplan and scan checks with their failing cases, and equivalence. Run it with
+# make -j, since sign-off and the unit benches go beside the flow and each check starts once its stage
+# is written.
+CI_STAGE = 5_2_detail_route
+
+test: ci-function unit route check-flow check-flow-selftest ci-early check-floorplan check-floorplan-selftest ci-scan equiv
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 ci-early: $(FLOW_BUILD)/3_3_detail_place.odb $(MACRO_TIMING_LIB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_detail_place.def --out build/signoff/early
+
+# The chains are traced and shifted in the routed netlist, so that the buffers that repair adds on
+# them are simulated too.
+ci-scan: $(FLOW_BUILD)/$(CI_STAGE).odb
+	$(MAKE) --no-print-directory check-scan check-scan-selftest CHECK_STAGE=$(CI_STAGE)
 
 unit: unit-tracker unit-regs unit-mbist
 
