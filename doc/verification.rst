@@ -583,3 +583,172 @@ own, at 2.4% of the unscaled drop. The power and ir checks need a routed
 layout, since their extraction stops with ``extraction found no routed net``
 on the placed one. The map has therefore been drawn only from the case in
 ``tests/cases/ir_map`` so far.
+
+Continuous integration
+----------------------
+
+CI runs ``make test`` through ``.ci/run`` on a clean clone. The script
+installs the Debian packages that the recipes call (make, g++ for the
+Verilator builds, python3, diffutils and the usual shell tools) and stops if
+``build/`` holds anything, so that every result is made in the run and a step
+that make can't rebuild shows at once. Nothing is read from the home folder.
+``make -k -j 4`` runs these steps, each as soon as its inputs exist, and goes on
+past a failure so that one run shows every miss:
+
+- ``ci-function``: sign-off's lock, design, bench, mutants and coverage
+  checks.
+- ``unit``: the unit benches.
+- ``route``: synthesis and every layout stage to ``5_2_detail_route``, at full
+  size.
+- ``check-flow`` and ``check-flow-selftest`` on the routed stage.
+- ``ci-early``: ``signoff run --early`` on the placed DEF.
+- ``check-floorplan`` and ``check-floorplan-selftest`` on the placed DEF.
+- ``ci-scan``: ``check-scan`` and ``check-scan-selftest`` on the routed netlist,
+  so that buffers added on the chains by repair are simulated too.
+- ``equiv``: the placed netlist against the RTL.
+
+Each flow stage takes ``FLOW_THREADS`` (8) threads and each sign-off run
+``SIGNOFF_JOBS`` (4) jobs. About 20 threads are busy while the placed layout is
+checked, and 8 to 12 while the router runs.
+
+Flow checks
+~~~~~~~~~~~
+
+``checks/flow_checks.tcl`` reads the routed stage's database, the constraints
+of one mode, the router's report (``reports/route_drc.rpt``) and
+``signoff/pending``. ``make check-flow`` runs it in ``func`` with every item
+below and then in ``shift`` with the constraint, endpoint and slack items. A
+router violation or a negative slack passes only where pending has a row for
+the design's ``routing`` or ``slack`` check. A report line that the script
+can't read, a constraint file that stops, or a failed extraction fails the
+item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Item
+     - Fails on
+     - Damaged input of ``check-flow-selftest``
+   * - ``constraints``
+     - an object query (``get_ports``, ``get_pins``, ``get_cells``,
+       ``get_nets``, ``get_clocks``, ``get_lib_cells``, ``get_lib_pins``) that
+       matches nothing, with or without ``-quiet``
+     - ``set_false_path -to [get_pins u_missing_cell/D]`` added
+   * - ``endpoints``
+     - an endpoint listed by ``check_setup -unconstrained_endpoints``, input
+       ports that drive no cell excepted (they are noted)
+     - the delays of ``hp_credit_valid`` removed
+   * - ``macros``
+     - a macro that is not fixed, reaches outside the core, lies off the
+       manufacturing grid, has a signal pin off the tracks of its layer, or
+       overlaps a hard placement blockage or another macro
+     - the second macro from the west moved half a width onto the first and
+       13 nm up
+   * - ``placement``
+     - any fault of ``check_placement``
+     - the same macro
+   * - ``supply``
+     - a supply pin on no supply net of its kind, or a supply net whose
+       shapes ``check_power_grid`` finds apart
+     - one cell's VDD pin cut, and a loose piece of VDD on M5
+   * - ``wires``
+     - a net of two pins or more without wires
+     - one net's wires removed
+   * - ``opens``
+     - a net whose wires leave one of its pins apart, by the layout tool's
+       wiring check
+     - the same net
+   * - ``router``
+     - a violation in the router's report without a routing row in pending
+     - one short added, and pending without its routing row
+   * - ``setup``, ``hold``
+     - a negative worst slack over SS and FF on extracted wires without a
+       slack row in pending
+     - 1 ns of setup uncertainty added, and pending without its slack row
+
+On the routed stage of the second layout (commit c23c7b7), checked at commit
+b845eb4, every item passed except ``supply``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Result
+   * - ``supply``
+     - failed: 7,570 of 297,070 supply pins are on no net. They are the VDD
+       and VSS pins of the 3,785 clock gate copies and macro clock buffers that
+       the clock tree stage adds, which get their supply connection only from
+       ``global_connect`` in the fill stage.
+   * - ``router``
+     - 169 violations (66 shorts, 46 corner spacing, 35 end-of-line keep-out,
+       16 end-of-line spacing, 3 cut spacing, 3 metal spacing), listed as
+       ``hopak_hra:routing``
+   * - ``setup``, ``hold``
+     - func -230.6 ps, listed as ``hopak_hra:slack``, and +7.7 ps; shift
+       +457.1 ps and +7.7 ps
+   * - ``endpoints``
+     - none in either mode. The 26 unread inputs (``hwdata[31:10]``,
+       ``htrans[0]``, ``hp_tuser[46:44]``) are noted.
+   * - ``opens``
+     - none. The wiring check also reports 8 loops.
+   * - the others
+     - passed (20 macros, 148,220 routed nets)
+
+The selftest saw every item fail on its damaged input.
+
+Times
+~~~~~
+
+The CI parts were timed on this machine as below. The routed stage and the
+router's report were copies from the second layout's build, and the flow
+itself was not rerun for CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Step
+     - Time
+     - Run
+   * - ``signoff run --only lock,design,bench,mutants,coverage -j 3``, with an
+       empty home folder
+     - 893 s (mutants 892 s of it, bench 142 s, coverage 200 s)
+     - commit 85778ff
+   * - ``check-flow``, both modes, 3 threads
+     - 53 s, 2.4 GB
+     - commit b845eb4, second layout
+   * - ``check-flow-selftest``, 3 threads
+     - 25 s
+     - commit b845eb4, second layout
+   * - ``check-scan`` and ``check-scan-selftest`` on ``5_2_detail_route``
+     - 9 s and 22 s
+     - commit b845eb4, second layout
+   * - detailed routing stage, 8 threads
+     - 2,360 s
+     - second layout (stage times of its build)
+   * - ``make test`` from a clean clone
+     - not yet timed on the present flow
+     -
+
+CI aims at 30 minutes and misses that. The router alone takes 39 minutes at 8
+threads. Synthesis (49 s), placement (86 s), the clock tree (199 s) and global
+routing (400 s) come before it in the same build, and the checks of the routed
+stage take about a minute after it, so the flow sets the time at about 53
+minutes. The sign-off function checks (15 minutes) finish beside it. More
+router threads are the only change that shortens this without weakening the
+flow.
+
+Not covered
+~~~~~~~~~~~
+
+- A constraint that names an object as a bare string, without a ``get_``
+  command, is not traced by the constraint item.
+- An exception that matches objects but no path is judged only by sign-off's
+  early run, on the placed layout.
+- Slack is the worst over both corners. It is not split by corner, and it
+  comes from the layout tool's extraction, which read -230.6 ps where the
+  sign-off run of the same layout read -220.5 ps.
+- The open check depends on the layout tool's wiring check through a hook. A
+  tool without one fails the item until a hook is written.

@@ -58,9 +58,12 @@ flat timing across a hierarchy does not apply.
 
 ## Use
 
-- `make test`: what CI runs (sign-off lock, design and bench checks, unit
-  benches, synthesis to detailed placement, the early constraint check, the
-  floorplan check and its failing case, equivalence of the placed netlist).
+- `make test`: what CI runs, from an empty build folder and best with `make
+  -j 4` (sign-off lock, design, bench, mutant and coverage checks, unit
+  benches, the flow through detailed routing with the flow checks, the early
+  constraint check, the floorplan and scan checks with their failing cases,
+  equivalence of the placed netlist; doc/verification.rst, Continuous
+  integration).
 - `make final`: the whole flow to `build/layout/final.gds`; `make
   release-netlist` writes the routed netlist into release/, and `make
   equiv-routed` tries to prove it (no answer yet, see below).
