@@ -213,7 +213,8 @@ FLOW_CHECK = FLOW_CHECK_DB=$(1) FLOW_CHECK_MODE=$(2) FLOW_CHECK_SDC=$(3) FLOW_CH
 
 # run folder, mode
 define show_flow_check
-if test -s $(1)/$(2).txt; then grep -E '^(PASS|FAIL|note) ' $(1)/$(2).log; else echo "FAIL the $(2) flow check wrote no report"; tail -20 $(1)/$(2).log; fi
+grep -E '^(PASS|FAIL|note) ' $(1)/$(2).log; \
+grep -q "^flow checks ($(2)): " $(1)/$(2).log || { echo "FAIL the $(2) flow check stopped before its verdict"; tail -5 $(1)/$(2).log; }
 endef
 
 .PHONY: check-flow check-flow-selftest
