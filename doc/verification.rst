@@ -701,8 +701,9 @@ The selftest saw every item fail on its damaged input.
 Times
 ~~~~~
 
-The CI parts were timed on this machine as below. The routed stage and the
-router's report were copies from the second layout's build, and the flow
+The CI parts were timed on this machine as below, each with an empty home
+folder, while other jobs shared the machine. The placed and routed stages and
+the router's report were copies from the second layout's build, and the flow
 itself was not rerun for CI.
 
 .. list-table::
@@ -712,10 +713,15 @@ itself was not rerun for CI.
    * - Step
      - Time
      - Run
-   * - ``signoff run --only lock,design,bench,mutants,coverage -j 3``, with an
-       empty home folder
-     - 893 s (mutants 892 s of it, bench 142 s, coverage 200 s)
+   * - ``signoff run --only lock,design,bench,mutants,coverage -j 3``
+     - 893 s (bench done at 142 s, coverage at 200 s, mutants at 892 s)
      - commit 85778ff
+   * - ``unit``
+     - 59 s
+     - commit 8c33141
+   * - ``ci-early`` (``signoff run --early -j 3``)
+     - 406 s
+     - commit 8c33141, second layout
    * - ``check-flow``, both modes, 3 threads
      - 53 s, 2.4 GB
      - commit b845eb4, second layout
