@@ -366,6 +366,7 @@ module hopak_hra #(
   logic [1:0][7:0]   arm_row;
   logic [1:0][511:0] arm_data;
   logic [3:0]        held_done;
+  logic [3:0]        held_queue_push;
 
   hra_write_port u_write_port (
     .clk            (core_clk),
@@ -388,7 +389,8 @@ module hopak_hra #(
     .held_push       (held_push),
     .arm_row         (arm_row),
     .arm_data        (arm_data),
-    .held_done       (held_done)
+    .held_done       (held_done),
+    .held_queue_push (held_queue_push)
   );
 
   // QUEUES
@@ -402,6 +404,9 @@ module hopak_hra #(
   logic [3:0]                  next_valid;
   logic [3:0][DESC_WIDTH-1:0]  next_desc;
   logic [3:0]                  head_pop;
+  logic [3:0]                  head_open;
+  logic [3:0]                  open_active;
+  logic [3:0][5:0]             open_pushed;
   logic                        mem_ce;
   logic                        mem_we;
   logic [7:0]                  mem_addr;
@@ -437,12 +442,16 @@ module hopak_hra #(
     .held_desc_queue (held_desc_queue),
     .held_desc       (held_desc),
     .held_done       (held_done[0]),
+    .held_queue_push (held_queue_push[0]),
     .head_valid      (head_valid[0]),
     .head_desc       (head_desc[0]),
     .head_segments   (head_segments[0]),
     .next_valid      (next_valid[0]),
     .next_desc       (next_desc[0]),
     .head_pop        (head_pop[0]),
+    .head_open       (head_open[0]),
+    .open_active     (open_active[0]),
+    .open_pushed     (open_pushed[0]),
     .bist_active     (bist_active),
     .bist_ce         (mem_ce),
     .bist_we         (mem_we),
@@ -480,12 +489,16 @@ module hopak_hra #(
     .held_desc_queue (held_desc_queue),
     .held_desc       (held_desc),
     .held_done       (held_done[1]),
+    .held_queue_push (held_queue_push[1]),
     .head_valid      (head_valid[1]),
     .head_desc       (head_desc[1]),
     .head_segments   (head_segments[1]),
     .next_valid      (next_valid[1]),
     .next_desc       (next_desc[1]),
     .head_pop        (head_pop[1]),
+    .head_open       (head_open[1]),
+    .open_active     (open_active[1]),
+    .open_pushed     (open_pushed[1]),
     .bist_active     (bist_active),
     .bist_ce         (mem_ce),
     .bist_we         (mem_we),
@@ -523,12 +536,16 @@ module hopak_hra #(
     .held_desc_queue (held_desc_queue),
     .held_desc       (held_desc),
     .held_done       (held_done[2]),
+    .held_queue_push (held_queue_push[2]),
     .head_valid      (head_valid[2]),
     .head_desc       (head_desc[2]),
     .head_segments   (head_segments[2]),
     .next_valid      (next_valid[2]),
     .next_desc       (next_desc[2]),
     .head_pop        (head_pop[2]),
+    .head_open       (head_open[2]),
+    .open_active     (open_active[2]),
+    .open_pushed     (open_pushed[2]),
     .bist_active     (bist_active),
     .bist_ce         (mem_ce),
     .bist_we         (mem_we),
@@ -566,12 +583,16 @@ module hopak_hra #(
     .held_desc_queue (held_desc_queue),
     .held_desc       (held_desc),
     .held_done       (held_done[3]),
+    .held_queue_push (held_queue_push[3]),
     .head_valid      (head_valid[3]),
     .head_desc       (head_desc[3]),
     .head_segments   (head_segments[3]),
     .next_valid      (next_valid[3]),
     .next_desc       (next_desc[3]),
     .head_pop        (head_pop[3]),
+    .head_open       (head_open[3]),
+    .open_active     (open_active[3]),
+    .open_pushed     (open_pushed[3]),
     .bist_active     (bist_active),
     .bist_ce         (mem_ce),
     .bist_we         (mem_we),
@@ -612,6 +633,9 @@ module hopak_hra #(
     .next_valid        (next_valid),
     .next_desc         (next_desc),
     .head_pop          (head_pop),
+    .head_open         (head_open),
+    .open_active       (open_active),
+    .open_pushed       (open_pushed),
     .head_index        (head_index),
     .head_tag_out      (head_tag_out),
     .release_valid     (release_valid),

@@ -22,6 +22,9 @@ module hra_arbiter #(
   input  logic [3:0]                        next_valid,
   input  logic [3:0][DESC_WIDTH-1:0]        next_desc,
   output logic [3:0]                        head_pop,
+  input  logic [3:0]                        head_open,      // head is a held packet still arriving
+  input  logic [3:0]                        open_active,
+  input  logic [3:0][5:0]                   open_pushed,
 
   // tracker
   output logic [3:0][INDEX_WIDTH-1:0]       head_index,
@@ -125,12 +128,19 @@ module hra_arbiter #(
   logic                         issue;
   logic                         final_segment;
   logic                         need;
+  logic                         follow;          // reading a held packet that is still arriving
+  logic [5:0]                   issued_count;
+  logic                         pushed_ahead;
+
+  // A held packet read while it arrives is read only up to its last pushed
+  // segment, which is in the bank's write buffer or macro from the next cycle.
+  assign pushed_ahead = ~follow | ~open_active[reader_queue] | (issued_count < open_pushed[reader_queue]);
 
   always_comb begin
     if (source_bypass)
       can_issue = bypass_available;
     else
-      can_issue = ~bank_busy[reader_slot[1:0]];
+      can_issue = ~bank_busy[reader_slot[1:0]] & pushed_ahead;
   end
 
   assign issue = active & can_issue & (accepted ? below_depth_after : below_depth);
@@ -213,6 +223,8 @@ module hra_arbiter #(
   logic [3:0]                  eligible;
   logic [3:0]                  settled;
   logic [3:0]                  candidate;
+  logic [3:0]                  head_ready;
+  logic [3:0]                  complete_ready;
   logic [3:0][3:0]             same_flow;
   logic [3:0][COUNT_WIDTH-1:0] in_flight;
   logic [3:0][LOW_WIDTH-1:0]   count_kept;
@@ -254,9 +266,14 @@ module hra_arbiter #(
       hit_now[q] = |(queue_grant & same_flow[q]);
       stay_eligible[q] = hit_now[q] ? match_more[q] : match_kept[q];
       next_follows[q] = next_valid[q] & (next_index[q] == head_entry[q]) & (next_tag[q] == head_tag[q] + 11'd1);
-      candidate[q] = head_valid[q] & settled[q] & eligible[q];
+      head_ready[q] = head_valid[q] & settled[q] & eligible[q];
     end
   end
+
+  // A held packet that is still arriving is chosen only when no complete head
+  // is ready, because the reader then follows the pace of the parser.
+  assign complete_ready = head_ready & ~head_open;
+  assign candidate = (|complete_ready) ? complete_ready : head_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -339,15 +356,26 @@ module hra_arbiter #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      follow <= 1'b0;
+    else if (grant)
+      follow <= pick_queue & head_open[granted_queue];
+    else
+      follow <= follow & open_active[reader_queue];
+  end
+
+  always_ff @(posedge clk) begin
     if (grant) begin
       reader_slot <= head_start[granted_queue];
       remaining <= pick_bypass ? bypass_segments : head_segments[granted_queue];
       reader_user <= head_user[granted_queue];
       reader_tag <= head_tag[granted_queue];
       reader_recirculated <= head_recirculated[granted_queue];
+      issued_count <= 6'd0;
     end else if (issue) begin
       reader_slot <= reader_slot + 8'd1;
       remaining <= remaining - 6'd1;
+      issued_count <= issued_count + 6'd1;
     end
   end
 

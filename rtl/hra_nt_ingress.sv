@@ -1,6 +1,6 @@
 // New-traffic input, tracker query, bypass FIFO and the held stream.
 module hra_nt_ingress #(
-  parameter int BYPASS_DEPTH = 8,
+  parameter int BYPASS_DEPTH = 12,
   parameter int INDEX_WIDTH = 8
 ) (
   input  logic         clk,
@@ -66,6 +66,8 @@ module hra_nt_ingress #(
   output logic [1:0]   error_flags      // length, framing
 );
 
+  // A bypass segment keeps its entry until the egress takes it, four cycles
+  // after its issue, so twelve entries leave eight ahead of the reader.
   localparam int POINTER_WIDTH = $clog2(BYPASS_DEPTH);
   localparam logic [10:0] RESERVE = 11'd93;
 

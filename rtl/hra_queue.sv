@@ -33,6 +33,7 @@ module hra_queue #(
   input  logic [1:0]            held_desc_queue,
   input  logic [DESC_WIDTH-1:0] held_desc,
   input  logic                  held_done,
+  input  logic                  held_queue_push,
 
   // head descriptors
   output logic                  head_valid,
@@ -41,6 +42,9 @@ module hra_queue #(
   output logic                  next_valid,
   output logic [DESC_WIDTH-1:0] next_desc,
   input  logic                  head_pop,
+  output logic                  head_open,        // head is a held packet still arriving
+  output logic                  open_active,
+  output logic [5:0]            open_pushed,      // its segments pushed so far
 
   // memory BIST
   input  logic                  bist_active,
@@ -361,14 +365,42 @@ module hra_queue #(
   logic [8:0] read_pointer;
 
   // INCOMPLETE HELD PACKETS
-  // A held descriptor is not read until its last segment has been pushed.
-  // Held packets complete in the order in which they were admitted.
+  // Held packets complete in the order in which they were admitted. The
+  // oldest incomplete one may leave the ring before its last segment has been
+  // pushed, and is then open until it completes. The next one waits in the
+  // ring until then.
   logic [8:0] waiting_slot [4];
   logic [1:0] waiting_head;
   logic [2:0] waiting_count;
   logic       waiting_both;
 
   assign waiting_both = in_held & held_done & (waiting_count == 3'd0);
+
+  // OPEN HELD PACKET
+  logic       open_pending;   // oldest incomplete held descriptor read from the ring
+  logic       open_read;
+  logic [2:0] open_stage;     // in step with the ring read, the macro and the landing register
+  logic       arrival_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      open_pending <= 1'b0;
+      open_stage <= 3'b000;
+      open_pushed <= 6'd0;
+    end else begin
+      if (held_done)
+        open_pending <= 1'b0;
+      else if (open_read)
+        open_pending <= 1'b1;
+      open_stage <= {open_stage[1:0], open_read} & {3{~held_done}};
+      if (held_done)
+        open_pushed <= 6'd0;
+      else if (held_queue_push)
+        open_pushed <= open_pushed + 6'd1;
+    end
+  end
+
+  assign open_active = open_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -414,7 +446,7 @@ module hra_queue #(
 
   assign in_flight = 3'(desc_port_read) + 3'(desc_macro_read) + 3'(desc_land_valid);
   assign ring_ready = (read_pointer != written_pointer);
-  assign ring_blocked = (waiting_count != 3'd0) & (waiting_slot[waiting_head] == read_pointer);
+  assign ring_blocked = open_pending & (waiting_count > 3'd1) & (waiting_slot[2'(waiting_head + 2'd1)] == read_pointer);
   // The pop of this cycle is not counted, because it comes late from the
   // arbiter. A full head FIFO then refills a cycle later, while its second
   // entry is already waiting.
@@ -424,6 +456,7 @@ module hra_queue #(
   assign ring_bypass = in_hp & (read_pointer == write_pointer) & (in_flight == 3'd0) & (head_count < COUNT_WIDTH'(HEAD_DEPTH));
   assign ring_direct = ~bist_local & ~ring_read & (pending_count == 2'd0) & in_valid & ~ring_bypass;
   assign store_pending = in_valid & ~ring_bypass & ~ring_direct;
+  assign open_read = ring_read & (waiting_count != 3'd0) & (waiting_slot[waiting_head] == read_pointer) & ~open_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -541,8 +574,10 @@ module hra_queue #(
   logic [5:0]             arrival_segments;
   logic [COUNT_WIDTH-1:0] after_pop;
   logic [HEAD_DEPTH-1:0]  head_clock;
+  logic [HEAD_DEPTH-1:0]  head_entry_open;
 
   assign arrival = desc_land_valid | ring_bypass;
+  assign arrival_open = desc_land_valid & open_stage[2] & ~held_done;
   assign arrival_desc = desc_land_valid ? desc_land[DESC_WIDTH-1:0] : in_desc;
   assign arrival_segments = segments_of(arrival_desc[43:32]);
   assign after_pop = head_count - COUNT_WIDTH'(head_pop);
@@ -597,7 +632,24 @@ module hra_queue #(
 
     assign head_entry[i] = desc;
     assign head_entry_segments[i] = segments;
+
+    logic open_above;
+
+    if (i + 1 < HEAD_DEPTH) begin : g_open_above
+      assign open_above = (COUNT_WIDTH'(i + 1) < head_count) ? head_entry_open[i + 1] : arrival_open;
+    end else begin : g_open_last
+      assign open_above = arrival_open;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear || held_done)
+        head_entry_open[i] <= 1'b0;
+      else if (shift_in | arrive_here)
+        head_entry_open[i] <= open_above;
+    end
   end
+
+  assign head_open = head_entry_open[0];
 
   assign head_valid = (head_count != '0);
   assign head_desc = head_entry[0];
@@ -631,6 +683,7 @@ module hra_queue #(
   held_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
   forward_entry_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
   read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
+  read_trails_held_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && held_push |-> read_row != write_row);
   one_push_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));

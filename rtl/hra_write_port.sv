@@ -24,7 +24,8 @@ module hra_write_port (
   output logic [3:0]          held_push,
   output logic [1:0][7:0]     arm_row,
   output logic [1:0][511:0]   arm_data,
-  output logic [3:0]          held_done         // last segment of a held packet pushed, per queue
+  output logic [3:0]          held_done,        // last segment of a held packet pushed, per queue
+  output logic [3:0]          held_queue_push   // a held segment pushed, per queue
 );
 
   // HELD STREAM
@@ -79,11 +80,13 @@ module hra_write_port (
       hp_push <= 4'b0000;
       held_push <= 4'b0000;
       held_done <= 4'b0000;
+      held_queue_push <= 4'b0000;
     end else begin
       for (int b = 0; b < 4; b++) begin
         hp_push[b] <= hp_valid & (hp_slot[1:0] == 2'(b));
         held_push[b] <= held_go & (held_stream_bank == 2'(b));
         held_done[b] <= held_go & held_stream_last & (held_stream_queue == 2'(b));
+        held_queue_push[b] <= held_go & (held_stream_queue == 2'(b));
       end
     end
   end
