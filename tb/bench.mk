@@ -10,6 +10,10 @@ endif
 BENCH_TOP ?= hopak_hra_tb
 BENCH_RUNS ?= workload heavy latency order full overflow credit resets reset_min ahb bist errors
 BENCH_SEEDS ?= 1 2
+# The saturated runs fail below one segment a cycle. Each case is a run at a simulator seed
+# of its own (run:seed); workload at 25 once gave 0.9985.
+BENCH_FULL_RATE ?= workload heavy
+BENCH_CASES ?= workload:25
 BENCH_DIR ?= build/bench
 BENCH_CLOCK = +period_ns=0.68
 BENCH_SOURCES = design.json tb/tb.f $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tb/models/*.v)
@@ -27,14 +31,14 @@ $(BENCH_DIR)/files.f: design.json tb/tb.f
 	cat tb/tb.f >> $@
 
 bench-sim: $(BENCH_DIR)/files.f
-	@for run in $(BENCH_RUNS); do \
-	  for seed in $(BENCH_SEEDS); do \
-	    $(call SIM_RUN,$<,$(BENCH_TOP),$$seed,+test=$$run $(BENCH_CLOCK)) \
-	      > $(BENCH_DIR)/$$run.$$seed.log 2>&1; \
-	    status=$$?; \
-	    [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.$$seed.log | grep -qx 'BENCH PASS' \
-	      || { echo "bench-sim: $$run at seed $$seed failed (exit $$status), see $(BENCH_DIR)/$$run.$$seed.log"; exit 1; }; \
-	  done; \
+	@for job in $(foreach run,$(BENCH_RUNS),$(foreach seed,$(BENCH_SEEDS),$(run):$(seed))) $(BENCH_CASES); do \
+	  run=$${job%%:*}; seed=$${job##*:}; \
+	  rate=$$(case " $(BENCH_FULL_RATE) " in *" $$run "*) echo +full_rate;; esac); \
+	  $(call SIM_RUN,$<,$(BENCH_TOP),$$seed,+test=$$run $$rate $(BENCH_CLOCK)) \
+	    > $(BENCH_DIR)/$$run.$$seed.log 2>&1; \
+	  status=$$?; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.$$seed.log | grep -qx 'BENCH PASS' \
+	    || { echo "bench-sim: $$run at seed $$seed failed (exit $$status), see $(BENCH_DIR)/$$run.$$seed.log"; exit 1; }; \
 	done
 	@echo "bench-sim: BENCH PASS"
 

@@ -231,6 +231,7 @@ module hopak_hra_tb;
   longint window_segments = 0;
   longint window_recirculated = 0;
   int     window_idle_notes = 0;
+  bit     full_rate = 1'b0;           // every cycle of the window must carry a segment
 
   // FINISH
   function automatic void finish_run();
@@ -1083,6 +1084,9 @@ module hopak_hra_tb;
                    window_cycles, window_segments, window_recirculated, lookup_stall_cycles));
     $display("FIGURE merged_segments_per_cycle %0.4f", per_cycle);
     $display("FIGURE recirculated_share %0.4f", share);
+    if (full_rate && window_segments < window_cycles)
+      fail($sformatf("throughput: %0d segments in a window of %0d cycles, below one a cycle",
+                     window_segments, window_cycles));
   endtask
 
   function automatic void set_flows(ref logic [31:0] flows[$], input int count);
@@ -1175,6 +1179,8 @@ module hopak_hra_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if ($test$plusargs("full_rate"))
+      full_rate = 1'b1;
     if ($value$plusargs("period_ns=%f", period))
       core_half = period / 2.0;
     hclk_phase = $urandom_range(2499, 0) * 0.001;
