@@ -658,17 +658,25 @@ module hra_arbiter #(
   end
 
   // CHECKS
-  // Where the state from power-up is unknown until the first reset, a check
-  // waits for it to be known.
-  free_not_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount})) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
-  free_keeps_reserve: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, pending_amount})) free_now >= RESERVE);
-  flight_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick_queue |-> !flight_valid[flight_write]);
-  release_head_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> release_head == flight_index[flight_read]);
-  release_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> flight_valid[flight_read]);
-  credit_below_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit |-> promised < 11'(limit));
-  hairpin_was_promised: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
-  admission_follows_rule: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount, depth_seen})) depth_steady && $past(rst_n) === 1'b1 |-> admission_free == (held_priority ? free_now : ((12'sd1024 - $signed({1'b0, reserved}) - $signed({1'b0, pending_amount}) - $signed({1'b0, depth_margin}) < 12'sd0) ? 11'd0 : 11'(1024 - reserved - pending_amount - depth_margin))));
-  held_admit_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> admission_free >= RESERVE + 11'(held_segments));
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  free_not_negative: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount})) free_now <= 11'd1024 && free_now == 11'd1024 - reserved - pending_amount - promised);
+  free_keeps_reserve: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({free, pending_amount})) free_now >= RESERVE);
+  flight_has_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pick_queue |-> !flight_valid[flight_write]);
+  release_head_matches: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) release_valid |-> release_head == flight_index[flight_read]);
+  release_in_flight: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) release_valid |-> flight_valid[flight_read]);
+  credit_below_limit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit |-> promised < 11'(limit));
+  hairpin_was_promised: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) hp_sop |-> promised >= 11'(hp_segments));
+  admission_follows_rule: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({free, reserved, promised, pending_amount, depth_seen})) depth_steady && $past(rst_n) === 1'b1 |-> admission_free == (held_priority ? free_now : ((12'sd1024 - $signed({1'b0, reserved}) - $signed({1'b0, pending_amount}) - $signed({1'b0, depth_margin}) < 12'sd0) ? 11'd0 : 11'(1024 - reserved - pending_amount - depth_margin))));
+  held_admit_has_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_admit |-> admission_free >= RESERVE + 11'(held_segments));
   logic [3:0] read_index_follows;
 
   always_comb begin
@@ -677,7 +685,7 @@ module hra_arbiter #(
     end
   end
 
-  tag_read_follows_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
-  reads_follow_reservations: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
+  tag_read_follows_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
+  reads_follow_reservations: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

@@ -311,7 +311,17 @@ module hra_egress #(
   end
 
   // CHECKS
-  read_from_lane_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid && !lane_bypass |-> read_selected == 4'(1 << lane_bank));
-  skid_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  read_from_lane_bank: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lane_valid && !lane_bypass |-> read_selected == 4'(1 << lane_bank));
+  skid_has_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) skid_push |-> skid_count < COUNT_WIDTH'(SKID));
 
 endmodule

@@ -639,15 +639,23 @@ module hra_nt_ingress #(
   end
 
   // CHECKS
-  // Where the state from power-up is unknown until the first reset, a check
-  // waits for it to be known.
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
-  known_route_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
-  bypass_write_has_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> bypass_space);
-  slot_load_into_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) nt_tready |-> (fifo_count == 2'd0) || (fifo_count == 2'd1 && write_slot != read_slot));
-  bypass_load_covers_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_write |-> entry_load);
-  bypass_load_into_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer]);
-  read_select_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
-  no_token_past_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass_token |-> unissued != '0);
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
+  known_route_holds: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
+  bypass_write_has_space: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> bypass_space);
+  slot_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) nt_tready |-> (fifo_count == 2'd0) || (fifo_count == 2'd1 && write_slot != read_slot));
+  bypass_load_covers_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> entry_load);
+  bypass_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer]);
+  read_select_matches: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
+  no_token_past_fill: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_token |-> unissued != '0);
 
 endmodule

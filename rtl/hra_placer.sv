@@ -235,8 +235,18 @@ module hra_placer #(
   end
 
   // CHECKS
-  hairpin_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop |-> room[hp_queue] >= 9'(hp_segments));
-  held_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_admit |-> room[held_queue] >= 9'(held_segments));
-  queues_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hp_sop && held_admit |-> hp_queue != held_queue);
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  hairpin_has_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) hp_sop |-> room[hp_queue] >= 9'(hp_segments));
+  held_has_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_admit |-> room[held_queue] >= 9'(held_segments));
+  queues_differ: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) hp_sop && held_admit |-> hp_queue != held_queue);
 
 endmodule

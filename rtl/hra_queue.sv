@@ -676,19 +676,27 @@ module hra_queue #(
   end
 
   // CHECKS
-  // Where the state from power-up is unknown until the first reset, a check
-  // waits for it to be known.
-  no_read_into_busy_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> !busy);
-  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
-  held_entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
-  forward_entry_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
-  read_trails_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
-  read_trails_held_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid && held_push |-> read_row != write_row);
-  one_push_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
-  one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
-  head_arrival_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
-  pop_only_valid_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
-  completion_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_done |-> waiting_count != 3'd0 || in_held);
-  ring_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  no_read_into_busy_bank: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid |-> !busy);
+  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
+  held_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
+  forward_entry_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
+  read_trails_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
+  read_trails_held_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && held_push |-> read_row != write_row);
+  one_push_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
+  one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
+  head_arrival_fits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
+  pop_only_valid_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) head_pop |-> head_valid);
+  completion_expected: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_done |-> waiting_count != 3'd0 || in_held);
+  ring_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);
 
 endmodule

@@ -446,6 +446,16 @@ module hra_tracker #(
   end
 
   // CHECKS
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   logic                       release_live;
 
   always_comb begin
@@ -458,6 +468,6 @@ module hra_tracker #(
     end
   end
 
-  release_of_idle_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> release_live);
+  release_of_idle_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) r_valid |-> release_live);
 
 endmodule

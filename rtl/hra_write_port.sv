@@ -122,7 +122,17 @@ module hra_write_port (
   end
 
   // CHECKS
-  load_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_load |-> held_ready);
-  one_push_per_arm: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones({hp_push[1:0], held_push[1:0]}) <= 1 && $countones({hp_push[3:2], held_push[3:2]}) <= 1);
+  // A check starts only after a reset of the core domain has been seen, since
+  // the state before the first reset is arbitrary. The flag loads nothing, so
+  // synthesis keeps no cell of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  load_only_when_ready: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_load |-> held_ready);
+  one_push_per_arm: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones({hp_push[1:0], held_push[1:0]}) <= 1 && $countones({hp_push[3:2], held_push[3:2]}) <= 1);
 
 endmodule
