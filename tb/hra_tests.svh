@@ -1062,8 +1062,48 @@
           fail($sformatf("reset_min: no packet left on mo_ after reset kind %0d at offset %0d", kind, offset));
       end
     end
+    crossing_cuts();
     drain(6000, "reset_min");
     check_counters("after the shortest resets", 0);
+  endtask
+
+  // Both resets released in the same instant restart both handshakes from idle, so a reset of
+  // one domain k cycles later cuts the same phase of their first round trip (15 ns, about 22
+  // core or 6 hclk cycles) in every repeat. The offsets span more than two round trips.
+  task automatic crossing_cuts();
+    longint count_before;
+    int offsets;
+    note("reset_min: cuts after both resets");
+    for (int kind = 0; kind < 2; kind++) begin
+      offsets = kind == 0 ? 56 : 16;
+      for (int offset = 0; offset < offsets; offset++) begin
+        #($urandom_range(2499, 0) * 0.001);
+        hp_garbage = 1'b1;
+        core_rst_n = 1'b0;
+        assert_fabric_reset();
+        #(RESET_CYCLES * 2.0 * hclk_half);
+        core_rst_n = 1'b1;
+        hresetn = 1'b1;
+        if (kind == 0) begin
+          core_wait(offset);
+          pulse_core_reset(RESET_CYCLES);
+        end else begin
+          hclk_wait(offset);
+          pulse_fabric_reset(RESET_CYCLES);
+        end
+        hclk_wait(4);
+        reg_expect(REG_LOOKUP_DEPTH, 32'(DEPTH_RESET), '1, "LOOKUP_DEPTH after both resets and a cut");
+        write_settings(40, 100);
+        enable_traffic();
+        wait_status(STATUS_TRAFFIC, 1'b1, 64, $sformatf("cut of kind %0d at offset %0d after both resets", kind, offset));
+        if (offset % 4 == 3)
+          check_settings_in_use("after a cut of the first handshakes");
+        count_before = count_mo;
+        core_wait(160);
+        if (count_mo == count_before)
+          fail($sformatf("reset_min: no packet left on mo_ after a cut of kind %0d at offset %0d after both resets", kind, offset));
+      end
+    end
   endtask
 
   // AHB-LITE
