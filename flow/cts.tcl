@@ -304,6 +304,9 @@ foreach macro $macros {
 detailed_placement
 estimate_parasitics -placement
 
+# The gate copies and the macros' clock buffers are new cells, so their supply pins are joined here.
+global_connect
+
 # The leads are read once every macro hangs on the tree, since each buffer loads its net.
 set record [open $reports/macro_clocks.txt w]
 foreach macro $macros {

@@ -39,6 +39,8 @@ proc extract_and_report {name} {
     write_spef $::build/$name.spef
     read_spef -corner slow $::build/$name.spef
     read_spef -corner fast $::build/$name.spef
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
     set file $::reports/${name}_wns.txt
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file
@@ -51,25 +53,35 @@ proc extract_and_report {name} {
 extract_and_report routed
 
 # ECO
-# Only hold misses are repaired on the routed database, and the router then goes on from its own
-# wires to clear its last violations. Setup and slew repair are left out: in the congested elbow the
-# incremental global route moved thousands of nets around each change, and the router could not take
-# them in again (a full setup repair left 14,023 violations and lost 186 ps; a repair of few cells,
-# 298 hold and 138 slew buffers left 3,014 and lost 118 ps).
+# The layout tool's own routed repair, where it has one, mends setup, hold and limits on extracted
+# wires and reroutes only the nets it changes. Otherwise only hold misses are repaired, and the router
+# then goes on from its own wires: in the congested elbow the incremental global route of a full setup
+# repair moved thousands of nets, which the router could not take in again.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts "eco: setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
-if {$hold_slack < 0} {
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {[llength [info commands hook_eco_repair]]} {
     remove_fillers
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 2
-    detailed_placement
-    global_route -end_incremental
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    hook_eco_repair
+    filler_placement $fillers
     global_connect
     check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+        -droute_time_limit 900
+} else {
+    if {$hold_slack < 0} {
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -hold -hold_margin 2
+        detailed_placement
+        global_route -end_incremental
+        filler_placement $fillers
+        global_connect
+        check_placement
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+        -droute_time_limit 900
 }
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
-    -droute_time_limit 900
 write_final
 extract_and_report eco

@@ -20,6 +20,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/routed_global_wns.txt
 
+# The port budgets count from the register nearest the mean clock arrival, and the routes move the
+# arrivals, so the constraints are read again on the routed estimate.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # REPAIR ON THE ROUTES
 repair_design -max_wire_length 120
 run_hook before_setup_repair
