@@ -9,6 +9,7 @@ export TRACKER_ENTRIES
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/cuts.mk
 -include tools/equiv.mk
 -include murphi/model.mk
 -include tb/bench.mk
