@@ -15,6 +15,7 @@ include flow/flow.mk
 -include tb/unit/unit.mk
 -include tb/unit/regs.mk
 -include checks/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/hopak_hra.toml
 SIGNOFF_JOBS ?= 4

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner in volts (TT)")
     parser.add_argument("--bin", type=float, default=2.0, help="map cell in um")
     parser.add_argument("--nets", default="VDD:power,VSS:ground")
+    parser.add_argument("--data", help="folder for each net's drops at 1.25 times peak power, one CSV a net")
     args = parser.parse_args()
 
     folder = Path(args.out)
@@ -107,6 +108,18 @@ def main():
         return 1
     print(f"sign-off ir check: {status}, ir_drop_pct {figures.get('ir_drop_pct', 'not given')} at peak power "
           f"{figures.get('power_mw', 'not given')} mW")
+
+    if args.data:
+        folder_out = Path(args.data)
+        folder_out.mkdir(parents=True, exist_ok=True)
+        for net, points in drops.items():
+            path = folder_out / f"{net}.drop.csv"
+            with open(path, "w", newline="") as stream:
+                writer = csv.writer(stream)
+                writer.writerow(("instance", "x_um", "y_um", "drop_mv", "drop_pct"))
+                for x, y, drop, instance in sorted(points, key=lambda point: -point[2]):
+                    writer.writerow((instance, f"{x:g}", f"{y:g}", f"{1e3 * drop:.3f}", f"{100 * drop / args.supply:.3f}"))
+            print(f"wrote {path}: {len(points)} supply pins, worst first, drop at {SCALE} times peak power")
 
     xs = [x for points in drops.values() for x, _, _, _ in points]
     ys = [y for points in drops.values() for _, y, _, _ in points]
