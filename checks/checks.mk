@@ -108,6 +108,32 @@ check-vt-selftest: $(CHECK_DB)
 	    echo "FAIL vt share passed a database with its RVT cells made SLVT"; exit 1; fi
 	@grep "^FAIL SLVT share" $(VT_SELFTEST)/swapped.log | sed 's/^FAIL /vt share caught the swapped cells: /'
 
+# MEMORY BIST ON THE NETLIST
+# BIST, started by a register write over AHB-Lite, must read and write every word of all 20 macros as
+# March C- does, and must fail with one stuck bit in each macro in turn.
+CHECK_JOBS ?= 3
+BIST_MACROS = $(PYTHON) checks/bist_macros.py $(addprefix --model ,$(CELL_MODELS)) --simulate '$(SIMULATE_GATES)' \
+    --jobs $(CHECK_JOBS) --netlist $(1) --work $(2)
+
+.PHONY: check-bist check-bist-selftest
+
+check-bist: $(CHECK_BUILD)/netlist.v checks/bist_macros.py checks/bist_tb.sv checks/bist_fakeram.v
+	$(need_gate_simulator)
+	$(call BIST_MACROS,$<,$(CHECK_BUILD)/bist)
+
+# The check must fail on a copy of the netlist whose first macro has its chip enable tied low.
+BIST_SELFTEST = $(CHECK_BUILD)/bist_selftest
+
+check-bist-selftest: $(CHECK_BUILD)/netlist.v checks/bist_macros.py checks/bist_tb.sv checks/bist_fakeram.v
+	$(need_gate_simulator)
+	@mkdir -p $(BIST_SELFTEST)
+	awk '/\.ce_in\(/ && !done { sub(/\.ce_in\([^)]*\)/, ".ce_in(1'"'"'b0)"); done = 1 } { print }' $< > $(BIST_SELFTEST)/disabled.v
+	@test $$(diff $< $(BIST_SELFTEST)/disabled.v | grep -c '^>') -eq 1 || { echo "FAIL no chip enable was tied low"; exit 1; }
+	@if $(call BIST_MACROS,$(BIST_SELFTEST)/disabled.v,$(BIST_SELFTEST)/run) > $(BIST_SELFTEST)/check.log 2>&1; then \
+	    echo "FAIL bist check passed a macro that is never enabled"; exit 1; fi
+	@grep -m1 "^FAIL .*u_macro: each word" $(BIST_SELFTEST)/check.log | sed 's/^FAIL /bist check caught the disabled macro: /' | grep . \
+	    || { echo "FAIL bist check missed the disabled macro"; tail -5 $(BIST_SELFTEST)/check.log; exit 1; }
+
 # CLOCK TREE
 # Insertion delay and skew of the port registers in func, and the slew at every pin of the tree in
 # both modes, at SS and FF. The limits come from the constraints, or from the variables below.
@@ -200,7 +226,7 @@ ir-map-selftest:
 # The whole sign-off run goes first and alone, since it takes about 36 GB. The own checks follow one
 # at a time on the final layout, each run even after one has failed (-k), so that one run shows
 # every miss. The run's recipe holds no sub-make, so that make -n only prints it.
-SIGNOFF_CHECKS = check-scan check-scan-selftest check-reset-state check-reset-state-selftest \
+SIGNOFF_CHECKS = check-scan check-scan-selftest check-reset-state check-reset-state-selftest check-bist check-bist-selftest \
     check-vt check-vt-selftest check-floorplan-final check-floorplan-final-selftest \
     check-clocks check-clocks-selftest ir-map ir-map-selftest
 
