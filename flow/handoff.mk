@@ -72,6 +72,7 @@ $(HANDOFF_BUILD)/sdc/hopak_hra.func.$(1).sdc: flow/handoff_constraints.tcl flow/
 	@mkdir -p $$(dir $$@)
 	HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_MODE_SDC=constraints/$(FLOW_TOP).func.sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
 	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$$@.tmp HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/views.func.$(1).sdc \
+	HANDOFF_PORTS=$(HANDOFF_BUILD)/sdc/ports.func.$(1).txt \
 	    $(HANDOFF_SESSION) flow/handoff_constraints.tcl > $(HANDOFF_WORK)/sdc.func.$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/sdc.func.$(1).log; exit 1; }
 	mv $$@.tmp $$@
@@ -79,7 +80,7 @@ $(HANDOFF_BUILD)/sdc/hopak_hra.func.$(1).sdc: flow/handoff_constraints.tcl flow/
 $(HANDOFF_BUILD)/sdc/hopak_hra.shift.$(1).sdc: flow/handoff_constraints.tcl flow/handoff_corner.tcl $(SDC_FILES) $(HANDOFF_SPEF)
 	@mkdir -p $$(dir $$@)
 	HANDOFF_MODE=shift HANDOFF_CORNER=$(1) HANDOFF_MODE_SDC=constraints/$(FLOW_TOP).shift.sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" \
-	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$$@.tmp \
+	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$$@.tmp HANDOFF_PORTS=$(HANDOFF_BUILD)/sdc/ports.shift.$(1).txt \
 	    $(HANDOFF_SESSION) flow/handoff_constraints.tcl > $(HANDOFF_WORK)/sdc.shift.$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/sdc.shift.$(1).log; exit 1; }
 	mv $$@.tmp $$@

@@ -76,6 +76,37 @@ puts $stream $header
 puts $stream [join $lines \n]
 close $stream
 
+# PORT SLACK
+# The worst setup and hold slack of each interface under the project's own constraints, for the
+# integration notes.
+set stream [open $::env(HANDOFF_PORTS) w]
+puts $stream "worst slack (ps) of each interface, mode $mode, corner $corner"
+foreach {label direction ports} {
+    hp_in from {hp_t*}
+    hp_credit_valid to {hp_credit_valid}
+    nt_in from {nt_tvalid nt_tdata* nt_tkeep* nt_tlast nt_tuser*}
+    nt_tready to {nt_tready}
+    mo_out to {mo_tvalid mo_tdata* mo_tkeep* mo_tlast mo_tuser* mo_tag* mo_recirculated}
+    mo_tready from {mo_tready}
+    ahb_in from {hsel haddr* htrans* hwrite hsize* hwdata* hready}
+    ahb_out to {hrdata* hreadyout hresp bist_done bist_fail}
+    scan_in from {scan_in* scan_en test_mode}
+    scan_out to {scan_out*}
+} {
+    set figures {}
+    foreach delay {max min} {
+        with_output_to_variable text [list report_checks -$direction [get_ports $ports] -path_delay $delay \
+            -format end -group_path_count 1]
+        set worst none
+        foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+            if {$worst eq "none" || $slack < $worst} { set worst $slack }
+        }
+        lappend figures [dict get {max setup min hold} $delay] $worst
+    }
+    puts $stream [format "%-16s %s" $label $figures]
+}
+close $stream
+
 # The timing views are written without the driving cells, which would otherwise count in every arc.
 if {[info exists ::env(HANDOFF_VIEWS_SDC)]} {
     set stream [open $::env(HANDOFF_VIEWS_SDC) w]
