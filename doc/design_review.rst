@@ -6,7 +6,8 @@ customer's requirements and the plan, and who reported faults that they could
 show with a failing case. A second review of the revised plan added five
 cases. Every finding was accepted, and the plan and the interface
 specification carry the fixes. Each row names the testbench run, model or
-physical check that covers it.
+physical check that covers it. Where a row names a bench run, sign-off runs
+it on the RTL, on the synthesized netlist and on the final routed netlist.
 
 First review
 ------------
@@ -92,7 +93,8 @@ First review
      - Keys are registered beside the table, the free entry is chosen a
        cycle ahead, and the compare logic is in SLVT. The latency becomes 12
        of 14 cycles.
-     - placed timing at SS (trial netlist run record); latency run
+     - placed timing at SS (run record "Synthesis estimate and placed
+       timing"); latency run
    * - Elbow tracks overfilled
      - Two write streams and two read buses into the SE arm need 1,900 to
        2,500 horizontal wires across x = 184 against about 2,000 usable.
@@ -102,7 +104,9 @@ First review
        two banks are combined before the elbow register, so one write bus
        and one read bus cross, about 1,630 wires in all, which the plan
        derives.
-     - global route congestion map
+     - global route congestion maps in the run record "Elbow congestion and
+       the first routed layout". The elbow still holds the router's 63 shorts
+       of the second layout, an open item of sign-off
    * - Macro power counted twice
      - The kit's macro Liberty charges 1.345 pJ on each clock edge (about
        4.1 mW at 1.47 GHz with leakage) and ``power.macro_mw`` adds on top,
@@ -110,7 +114,8 @@ First review
      - Serious
      - The power and IR runs read a build-time copy of the macro Liberty
        without power tables, with ``power.macro_mw`` = 3.0.
-     - power check (60 mW for the 20 macros); IR run
+     - power check of the whole sign-off run of the second layout (62.0 mW
+       for the 20 macros); IR check of the same run
    * - UDP zero checksum
      - A non-zero delta added to a UDP checksum of 0 gives a wrong checksum.
      - Minor
@@ -139,7 +144,8 @@ First review
      - Minor
      - BIST starts only if traffic has not been enabled since the last core
        reset, and the queues are cleared after it.
-     - bist run, including a start refused after traffic was enabled
+     - bist run, including a start refused after traffic was enabled; the
+       BIST check on the final netlist (``make check-bist``)
    * - Credit return shared round robin over queues
      - A 32-segment read from one queue earned it only 8 credits.
      - Minor
@@ -152,14 +158,16 @@ First review
      - Minor
      - The bump grid is registered to the outline so that the last column
        and row clear the notch by at most 5 um.
-     - IR run (its map), and the bump list of the floorplan check
+     - IR map of the second layout (1.56% on VDD and 1.82% on VSS at 1.25
+       times peak power), and the bump list of the floorplan check
    * - Cell area estimate low
      - 23,000 to 25,000 scan flops alone take 8,300 to 9,000 um2, so the
        cells are nearer 14,000 to 15,000 um2 and the outline about 4% larger
        each way.
      - Minor
      - The first synthesis with scan flops sets the outline.
-     - the first synthesis run record
+     - runs table, row First synthesis; the outline is sized from the
+       synthesized netlist by the floorplan stage (plan, section Sizes)
 
 Second review
 -------------

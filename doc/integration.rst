@@ -2,55 +2,167 @@ Hopak-HRA integration notes
 ===========================
 
 Hopak-HRA sits between the lookup result stage, the parser and the input of
-one lookup pipeline. It is a flat hard block with 20 SRAM macros, an L-shaped
-outline whose northeast quarter is left free for the neighbour's binding-table
-memory, and its own power grid fed from the bumps above it. Every port, the
-metadata, the credit rules and the register map are specified in the
-Hopak-HRA interface specification. These notes cover what the chip around the
-block must provide.
+one lookup pipeline. It is a flat hard block of 409.10 x 255.96 um with 20
+``fakeram_256x128`` macros, whose northeast quarter (x >= 204.552 um,
+y >= 127.980 um) is left free for the neighbour's binding-table memory. The
+block has its own power mesh on M8 and M9, fed from the bumps above it.
+Every port, the metadata, the credit rules and the register map are specified
+in the Hopak-HRA interface specification. These notes cover what the chip
+around the block must provide and what it receives.
 
-Ports and clocks
-----------------
+The views listed below were built from the second routed layout, which is
+not signed off. Its sign-off run ended SIGNOFF OPEN (setup, slew, clock skew
+and slew, DRC, routing and LVS are open at the elbow, as the run record
+"Whole sign-off run of the second layout" gives). The views will be built
+again from the final layout by the same target.
+
+Pins
+----
+
+Coordinates are from the block's origin at its southwest corner. Each pin is
+a 0.4 um deep rectangle at the edge. Vertical edges carry pins on M4 and M6,
+horizontal edges on M5 and M7, alternating along the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 16 32
+   :widths: 24 34 12 30
 
-   * - Interface
-     - Peer
+   * - Edge
+     - Ports
+     - Pins
+     - Place and layers
+   * - West, NW quadrant
+     - ``nt_*``, ``nt_tready``
+     - 675
+     - x = 0, y 130.2 to 253.7, M4 and M6
+   * - North, west of the notch
+     - ``mo_*``
+     - 687
+     - y = 255.96, x 2.3 to 202.2, M5 and M7
+   * - Notch's east-facing edge
+     - ``hp_*``, ``hp_credit_valid``
+     - 675
+     - x = 204.052 to 204.452, y 130.2 to 253.7, M4 and M6
+   * - South
+     - AHB-Lite, ``bist_*``, ``scan_*``, ``test_mode``, clocks, resets
+     - 126
+     - y = 0, x 13.2 to 396.0, M5 and M7
+
+The pins on the notch edge stop 0.1 um short of it, so that they keep their
+spacing from the notch obstruction. The chip's wires to them must reach
+0.1 um into the block's outline there. The abstract leaves that strip open.
+
+On the south edge ``core_clk`` is at x = 171.2 um and ``hclk`` at 184.8 um
+(both M5), with the resets beside them. The AHB-Lite pins lie between
+x = 186.1 and 222.6 um, and the scan pins are spread along the whole edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift
+     - Mean arrival at the port registers (SS / TT / FF)
+   * - ``core_clk``
+     - 1.47 GHz (680 ps)
+     - 100 MHz
+     - 408 / 302 / 243 ps
+   * - ``hclk``
+     - 400 MHz (2.5 ns), asynchronous to ``core_clk``
+     - 100 MHz
+     - 199 / 148 / 119 ps
+
+The arrivals are measured from the clock pin on the routed tree, midway
+between the early and late arrival of the register that the port
+constraints refer to (``make handoff`` on the second layout). The chip must
+clock the registers that talk to our ports at these arrivals, because the
+port budgets below count from them.
+
+Each reset is asserted asynchronously and released by a two-stage
+synchronizer in its own domain. Each must be held low for at least 8 cycles of
+its own clock, which is 5.44 ns for ``core_rst_n`` and 20 ns for ``hresetn``.
+Both may be asserted in any order. No port accepts a transfer while the logic
+behind it is in reset, and every port takes transfers from the first cycle
+after its reset ends.
+
+- ``core_rst_n`` alone clears the queues, the tracker, the credit counts, the
+  counters and ``ERROR``, and stops BIST. The registers keep their values. No
+  credit is returned in the first four cycles after release.
+- ``hresetn`` alone returns the registers to their reset values, so traffic
+  is disabled once that reaches the core. Packets already in the block still
+  leave on ``mo_``.
+- ``core_rst_n`` is shared with the lookup stage and the parser, so that their
+  credit counters clear with ours.
+- With ``test_mode`` at 1 the synchronizers are bypassed and the pins reset
+  the logic directly.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip may use outside
+the block, counted from the mean clock arrival at the block's port registers.
+The block has the rest of the period, less 20 ps of setup uncertainty, and
+the table gives the slack that it leaves there. Every input is assumed to be
+driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 16 40
+
+   * - Ports
      - Clock
-     - Edge
-   * - ``hp_*``, ``hp_credit_valid``
-     - lookup result stage
+     - Budget outside the block
+     - Worst setup / hold slack inside, SS, TT, FF (ps)
+   * - ``hp_*`` inputs
      - ``core_clk``
-     - notch's east-facing edge
-   * - ``nt_*``
-     - parser
+     - 360 ps
+     - -140 / 52, 14 / 33, 95 / 22
+   * - ``hp_credit_valid``
      - ``core_clk``
-     - west edge, north half
-   * - ``mo_*``
-     - lookup pipeline input
+     - 360 ps
+     - 97 / 94, 162 / 63, 197 / 43
+   * - ``nt_*`` inputs
      - ``core_clk``
-     - north edge, west of the notch
-   * - AHB-Lite, ``bist_done``, ``bist_fail``
-     - fabric
+     - 310 ps
+     - -1 / 30, 118 / 24, 171 / 18
+   * - ``nt_tready``
+     - ``core_clk``
+     - 310 ps
+     - 99 / 136, 176 / 92, 220 / 66
+   * - ``mo_*`` outputs
+     - ``core_clk``
+     - 270 ps
+     - -142 / 97, 10 / 59, 83 / 38
+   * - ``mo_tready``
+     - ``core_clk``
+     - 270 ps
+     - -36 / 62, 91 / 42, 161 / 32
+   * - AHB-Lite inputs
      - ``hclk``
-     - south edge
-   * - ``scan_*``, ``test_mode``
-     - chip test controller
-     - both
-     - south edge
-   * - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``
-     - clock and reset generation
-     -
-     - south edge
+     - 1.25 ns
+     - 613 / 135, 812 / 85, 921 / 60
+   * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
+     - ``hclk``
+     - 1.25 ns
+     - 396 / 295, 660 / 201, 784 / 140
+   * - ``scan_*``, ``test_mode`` (func)
+     - either
+     - 30% of the period
+     - -11 / 63, 154 / 44, 228 / 30
 
-``core_clk`` runs at 1.47 GHz and ``hclk`` at 400 MHz, asynchronous to each
-other. In scan shift both run at 100 MHz. The port budgets that the block
-meets are in the plan, section Timing budget. The chip must meet the
-complementary external delays (360 ps on ``hp_``, 310 ps on ``nt_``, 270 ps on
-``mo_`` and 1.25 ns on AHB-Lite), measured from the mean clock arrival at the
-block's port registers.
+In ``shift`` every port has 30% of the 10 ns period outside the block, and
+the worst setup slack at SS is 6.1 ns.
+
+The figures are the worst slack of each group under the project's
+constraints, from the hand-off run on the second layout (``make handoff``,
+``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and extraction.
+Sign-off's timer on the same layout reads the merged outputs 45 ps better at
+SS (-96.9 ps at ``mo_tdata[435]``) and the hairpin inputs at TT within 3 ps
+(+16.7 ps at ``hp_tdata[19]``). The misses at SS are open items of that
+layout. Hold is met at every port at every corner.
 
 Lookup depth and credits
 ------------------------
@@ -58,9 +170,9 @@ Lookup depth and credits
 ``LOOKUP_DEPTH`` (``D``) is set per chip. It must be at least the number of
 segments that can be in flight from ``mo_`` back to ``hp_``, counting every
 stage of the lookup pipeline and any buffer in it. The hardware raises any
-value below 32 to 32, the longest packet. A larger value is always safe, and
+value below 32 to 32, the longest packet. A larger value is always safe and
 costs only buffer space held back for the lookup stage. ``CREDIT_LIMIT`` is
-clamped to ``D`` + 32 at least. Both are written while ``CTRL.TRAFFIC_EN`` is
+clamped to at least ``D`` + 32. Both are written while ``CTRL.TRAFFIC_EN`` is
 0, and traffic is enabled after them.
 
 The lookup stage must:
@@ -78,71 +190,154 @@ The lookup stage must:
 
 If any of these is broken, the credit loop can deadlock with the queues full.
 
-Resets
-------
+Bumps and power
+---------------
 
-``core_rst_n`` is shared by the block, the lookup stage and the parser. Their
-credit counters clear with the block's, which returns no credit in its first
-four cycles after release, so a lookup stage whose synchronizer releases a few
-edges later loses none. ``hresetn`` resets the registers alone, and the block
-keeps draining its queues (see the interface specification, section Clocks
-and resets).
-
-Each reset must be held low for at least 8 cycles of its own clock, which is
-5.44 ns for ``core_rst_n`` and 20 ns for ``hresetn``. Both may be asserted
-asynchronously and in any order. With ``test_mode`` at 1 the reset pins act
-on the logic directly.
-
-Floorplan and notch
--------------------
-
-The block's outline is a 1.6:1 box with its northeast quarter notched out.
-The first sketch is 370 x 230 um with the notch at x >= 185, y >= 115. The
-final outline is set by the first synthesis and frozen with the RTL, and the
-LEF abstract gives it exactly. The notch has no cells, rows, straps, bumps or
-routing of the block on any layer, and is left free for the neighbour's
-memory. The lookup result stage sits across the notch, so the ``hp_`` wires
-should run straight to the notch's east-facing edge.
-
-Signals stop at M7. M8 and M9 inside the outline carry the block's own power
-mesh and are not available for routing over the block.
-
-Power bumps
------------
-
-The block takes VDD and VSS from bumps on a 50 um grid above it, in a
-checkerboard with 20 um pads. The grid is registered to the block's outline so
-that the last column west of the notch and the last row south of it clear
-the notch by at most 5 um, and no pad touches the notch. For the first sketch
-that is 22 bumps, 11 on each rail (the plan, section Bumps and power grid,
-gives the positions). The chip's bump map must keep this registration,
-because the static IR drop is signed off from exactly these bumps, and the
-whole drop budget is the block's.
-
-Hand-off views
---------------
+The block takes VDD and VSS from 32 bumps on a 50 um grid, 16 on each rail,
+in a checkerboard with 20 um pads. Each bump lands on the M9 straps under its
+pad, and these points are the only supply sources of the block's IR analysis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+
+   * - Region
+     - Pad centres (um)
+     - Bumps
+   * - Below the notch row (y < 127.98)
+     - x = 41.55 + 50 k for k = 0 to 7, y = 14.98, 64.98, 114.98
+     - 24
+   * - NW quadrant
+     - x = 41.55, 91.55, 141.55, 191.55, y = 164.98, 214.98
+     - 8
+
+The pad at (41.55, 14.98) is VDD, and the rails alternate along each row and
+column. The last column west of the notch and the last row south of it clear
+the notch by 3.0 um. No pad may touch the notch, whose bumps belong to the
+neighbour.
+
+The specification limits the static drop to 3% of each rail at 1.25 times
+peak power. The block is one flat level with the bumps straight above it, so
+the whole budget is given to the block, measured from ideal bumps. Peak
+power is 133.4 mW in the sustained workload run, with each macro counted at
+3.0 mW. At 1.25 times that, the worst drop is 1.56% on VDD and 1.82% on VSS
+(the map below). The rest, 1.44% on VDD and 1.18% on VSS, is all that the
+package and the chip's bump supply may add before the block's cells see more
+than 3%.
+
+.. image:: ir_map_second_layout.png
+   :alt: static drop of VDD and VSS at 1.25 times peak power
+
+The map and the drop figures come from the IR check of the whole sign-off run
+of the second layout, scaled by 1.25. ``make handoff`` writes the same data
+for each rail, a row for each supply pin, worst first.
+
+Test
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
+domain (2,504 or 2,505 flops each) and chain 15 the ``hclk`` domain (313
+flops), 37,880 flops in all, so no chain crosses a domain. The scan flops
+have an inverting output, which the patterns must allow for (the interface
+specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and
+``test_mode`` are held at 1 and both clocks run at up to 100 MHz from their
+own pins. In functional operation both must be held at 0. The clock gates
+take ``scan_en`` as their test enable.
+
+Memory BIST runs March C- over all 20 macros in parallel.
+
+1. After a core reset, and before traffic is first enabled, write 1 to
+   ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
+   refused and sets ``STATUS`` bit 4.
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist a run took 2,596
+   core cycles (1.77 us).
+3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
+   cleared after BIST, and traffic may then be enabled.
+
+A core reset stops BIST and clears ``bist_done`` and ``bist_fail``.
+
+Views
+-----
+
+``make handoff`` builds every view into ``build/handoff/`` from the final
+routed database of the layout folder given by ``FLOW_BUILD``, and lists them
+with their checksums, the database and the commit in ``manifest.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
 
    * - View
+     - Corner and mode
      - Content
-   * - GDS
-     - full layout, macros merged
-   * - LEF abstract
-     - outline with the notch, pins, and obstructions on M1 to M9
-   * - Liberty
-     - timing model of the block at each sign-off corner
-   * - Netlist
-     - final netlist with scan chains, as signed off
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for the functional and shift modes
-   * - IR map
-     - static drop of each rail at 1.25 times peak power
+   * - ``hopak_hra.gds``
+     - all
+     - the layout with the kit's cells merged. The die boundary is the L, and
+       no layer has a shape in the notch (``make check-notch``). The macro
+       has no layout in the kit, so ``fakeram_256x128`` is an empty cell that
+       the chip's memory layout must replace
+   * - ``hopak_hra.lef``
+     - all
+     - abstract, described below
+   * - ``hopak_hra_SS.lib``, ``_TT``, ``_FF``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), func
+     - timing model from the routed layout with its parasitics
+   * - ``hopak_hra.v``
+     - all
+     - routed netlist with the scan chains, without taps and fill
+   * - ``spef/hopak_hra.CORNER.spef``
+     - SS, TT, FF
+     - extracted parasitics. The kit has one set of extraction rules, so the
+       three files hold the same extraction
+   * - ``sdc/hopak_hra.MODE.CORNER.sdc``
+     - func and shift, each at SS, TT, FF
+     - constraints that stand alone
+   * - ``ir/VDD.drop.csv``, ``ir/VSS.drop.csv``, ``ir/ir_map.png``
+     - TT power corner
+     - drop at 1.25 times peak power
 
-``make handoff`` builds every view from the final routed database into
-``build/handoff/``. The macro figures in the timing model rest on the macro's
-typical-only view and are estimates.
+The LEF abstract gives the bounding box as the block's size, because a LEF
+macro is a rectangle. The L is expressed by the obstructions: M1 to M7 are
+covered over the L and nowhere else, with a hole around each pin that is one
+spacing wider than the pin and reaches the edge. The notch has no pin and no
+obstruction on any layer, so the neighbour's memory can be placed there. The
+kit's technology LEF has no overlap layer, so the abstract cannot state the
+L outline as such, and a placer that checks overlaps by the bounding box will
+report one with the neighbour's memory. M8 and M9 are given as they stand,
+as the straps of the ``VDD`` and ``VSS`` pins, and are not otherwise
+obstructed. The abstract has no antenna figures.
+
+The timing models were written one corner at a time, each in a session that
+read only that corner's libraries and the constraints without the driving
+cells, so that no arc counts a driver. They hold the functional mode, with
+``scan_en`` and ``test_mode`` at 0, so the scan ports have no arcs. No port
+path starts or ends at a macro, so no arc rests on the macro's typical-only
+view. Each model's library comment says so and would list the pins if one
+did. The crossing bounds between the two clocks are not in the models, and no
+port arc needs them.
+
+The standalone constraints replace the reference register that the
+project's constraints take from the routed tree with plain figures. An input
+delay holds the budget plus the late clock arrival at that register, and an
+output delay the budget less the early one. Against the project's
+constraints the inputs time the same, and the outputs up to about 20 ps
+tighter, because the plain figures give no credit for the clock path that a
+port register shares with the reference register.
+
+What must not change
+--------------------
+
+- The bump positions and rails. The IR drop is signed off from exactly these
+  bumps, with no other source.
+- The straps on M8 and M9 over the block. No chip wiring may cut or narrow
+  them, and no chip signal may be routed over the L on M8 or M9. The abstract
+  does not obstruct the gaps between the straps, so the chip's router needs a
+  routing blockage over the L on those two layers.
+- The block's orientation. It may not be mirrored or turned, since the bump
+  grid and the notch would no longer match.
+- The notch. The block needs nothing there, and the neighbour's memory may
+  fill it on every layer.
+- ``test_mode`` and ``scan_en`` at 0 in functional operation.
+- The reset lengths, the credit rules of the lookup stage, and a
+  ``LOOKUP_DEPTH`` of at least the real round trip.
+- The clock arrival at the registers that talk to our ports. The budgets above
+  assume the chip's registers are clocked at the block's mean arrival.

@@ -604,7 +604,8 @@ Memory BIST
 
 ``hra_mbist`` runs March C- over all 20 macros in parallel. March C- takes
 10 operations per word, 2,560 for the 256 words, so a run takes about 2,600
-core cycles with the start crossing and the read pipeline. Each bank drives
+core cycles with the start crossing and the read pipeline (2,596 on the
+routed netlist of the second layout). Each bank drives
 its five macros from its own bank port register with the BIST row and a
 replicated data bit, registers the read data beside the macros, compares it
 with the expected bit, and returns one registered mismatch bit per macro. The
@@ -632,8 +633,8 @@ Scan and clock gating
   and buffers on the scan path, and is checked at every corner.
 - The macros are not scanned. Memory BIST covers them.
 
-Chain lengths are balanced within each domain once the first stitched
-netlist gives the flop counts (to be measured).
+Chain lengths are balanced within each domain. On the second layout chains 0
+to 14 hold 2,504 or 2,505 flops each and chain 15 holds 313, 37,880 in all.
 
 Floorplan
 ---------
@@ -659,6 +660,10 @@ Sizes
      - 378 x 236 to 382 x 239 um
    * - First sketch for the scripts
      - 370 x 230 um, notch at x >= 185, y >= 115
+   * - Released outline, sized from the synthesized netlist (104,228 cells,
+       37,880 flops, 19,380 um2 of cells)
+     - 409.10 x 255.96 um, notch at x >= 204.55, y >= 127.98, L of
+       75,681 um2 at 63.0%
 
 Utilization counts cells, taps and macros over the L. The L is three
 quarters of a 1.6:1 box, so its area is 1.2 H\ :sup:`2` for a box height H.
@@ -666,9 +671,10 @@ The first sketch of 370 x 230 um holds 63,800 um2 and fits only 12,100 um2 of
 cells at 63%, so it is 2 to 4% small each way against the estimate above.
 The striped write buffers add about 8,300 flops (four banks of four entries of
 520 bits), about 3,000 um2 before their forwarding muxes, which the estimate
-does not yet include. The outline is set from the first synthesis with scan
-flops and frozen with the RTL. Until then the scripts use the first sketch,
-and the coordinates below are given for it.
+did not include. The floorplan stage sets the outline from the synthesized
+netlist at 63%, and the coordinates below are those of the released outline.
+After routing and repair the cells take 23,578 um2 and the L is 68.4% used
+(whole sign-off run and own checks of the second layout).
 
 The notch gets a hard placement blockage, routing obstructions on every
 layer, and no rows, straps or bumps. The LEF abstract leaves it free for the
@@ -677,17 +683,17 @@ neighbour's memory.
 Quadrants
 ~~~~~~~~~
 
-- NW quadrant (x < 185, y >= 115): the convergence zone, without macros. The
+- NW quadrant (x < 204.55, y >= 127.98): the convergence zone, without macros. The
   egress stage lies along the north edge, the new-traffic ingress along the
   west edge, and the hairpin ingress and translator along the notch's
   east-facing edge. The tracker and placer sit between the two SOP sources,
   with the arbiter and bypass FIFO between them and the egress.
-- SW arm (x < 185, y < 115): banks 0 and 1 (``u_queue0``, ``u_queue1``).
-- SE arm (x >= 185, y < 115): banks 2 and 3 (``u_queue2``, ``u_queue3``).
+- SW arm (x < 204.55, y < 127.98): banks 0 and 1 (``u_queue0``, ``u_queue1``).
+- SE arm (x >= 204.55, y < 127.98): banks 2 and 3 (``u_queue2``, ``u_queue3``).
   Their read data is combined inside the arm before the elbow register, and
   one write bus enters the arm.
 - The AHB-Lite registers, the crossings and the BIST controller sit on the
-  south edge near x = 185, beside their pins.
+  south edge near x = 204, beside their pins.
 
 Macros
 ~~~~~~
@@ -699,18 +705,18 @@ the descriptor macro faces a channel of its own. Each bank's five macros stand
 together, and the bank port register, write buffer and read register sit at
 the mouths of its channels on the side nearest the elbow.
 
-Each arm holds ten macros in one row, 167 um of its 185 um width, so the six
-channels of an arm are about 3 um wide and serve for pin access only. The
-pins reach the register strip on M5 to M7 over the macros, which block only
-M1 to M4. The macro row takes 84 um of the arm's 115 um height, which leaves
-about 31 um for the register strip on the elbow side and the south-edge logic
-(estimate). The margin is thin in both directions, and the synthesized
-outline will widen it.
+Each arm holds ten macros in one row along the south edge, 167 um of its
+202 um width, so the channels of an arm are 5.8 um wide. They carry
+placement blockages and serve for pin access only. The pins reach the register
+strip on M5 to M7 over the macros, which block only M1 to M4. The macro row
+takes 84 um of the arm's 126 um height (y = 2.16 to 86.16 um), which leaves
+about 42 um for the register strip on the elbow side and the south-edge
+logic.
 
 Elbow crossing
 ~~~~~~~~~~~~~~
 
-Everything between the SE arm and the rest of the block crosses x = 185
+Everything between the SE arm and the rest of the block crosses x = 204.55
 below the notch. One write bus enters the arm from its register in the write
 port, and one read bus leaves it for the elbow register. The widths below
 are counted from the RTL at ``TRACKER_ENTRIES`` = 32 (122-bit descriptors).
@@ -740,11 +746,11 @@ are counted from the RTL at ``TRACKER_ENTRIES`` = 32 (122-bit descriptors).
 Before the arms had their own buses, both 512-bit write streams and both
 banks' read registers crossed, about 2,650 wires by the same count.
 
-Across the 115 um of the arm, M6 gives about 1,800 horizontal tracks over the
-macros, and M4 about 650 more in the strips above and below the macro row.
-After the power grid we count about 2,000 usable. The crossing now fits with
-about a fifth of them to spare, which the next global route congestion map
-must confirm.
+Across the arm, the router gives that line about 2,300 to 2,600 horizontal
+tracks, since over the macros only M6 runs horizontally. The crossing fits in
+global routing, but it stays the most crowded place of the layout. The second
+routed layout left 63 shorts and its worst setup paths there (run records
+"Elbow congestion and the first routed layout" and "Second routed layout").
 
 Pins
 ~~~~
@@ -758,23 +764,24 @@ Horizontal edges take pins on M5 and M7, and vertical edges on M4 and M6.
    * - Edge
      - Ports
      - Pins
-   * - Notch's east-facing edge (x = 185, y 115 to 230)
+   * - Notch's east-facing edge (x = 204.55, y 130.2 to 253.7)
      - ``hp_*``, ``hp_credit_valid``
-     - 675 over 115 um
-   * - West edge, NW quadrant (y 115 to 230)
+     - 675 over 123 um
+   * - West edge, NW quadrant (y 130.2 to 253.7)
      - ``nt_*``
-     - 675 over 115 um
-   * - North edge, west of the notch (x 0 to 185)
+     - 675 over 123 um
+   * - North edge, west of the notch (x 2.3 to 202.2)
      - ``mo_*``
-     - 687 over 185 um
+     - 687 over 200 um
    * - South edge
      - AHB-Lite, ``bist_*``, ``scan_*``, ``test_mode``, clocks and resets
      - 126
 
-``core_clk`` enters on the south edge at about x = 154, below the centroid of
-the L at (154, 96), so the tree starts close to it. The AHB-Lite pins lie
-near x = 185 beside the registers, and the scan pins are spread along the
-edge to suit the stitching.
+``core_clk`` enters on the south edge at x = 171.2, below the centroid of the
+L at (170.5, 106.7), so the tree starts close to it. The AHB-Lite pins lie
+between x = 186.1 and 222.6 beside the registers, and the scan pins are
+spread along the edge to suit the stitching. The pins on the notch edge stop
+0.1 um short of it, to keep their spacing from the notch's obstructions.
 
 Bumps and power grid
 --------------------
@@ -785,7 +792,7 @@ last column west of the notch and the last row south of it clear it by at
 most 5 um. A column that just misses the notch would leave the hairpin
 ingress 60 to 80 um from its nearest bump.
 
-For the first sketch the pad centres are:
+For the released outline the pad centres are:
 
 .. list-table::
    :header-rows: 1
@@ -793,16 +800,15 @@ For the first sketch the pad centres are:
 
    * - Region
      - Pad centres (um)
-   * - Below y = 115
-     - x = 22, 72, 122, 172, 222, 272, 322 and y = 52, 102
+   * - Below y = 127.98
+     - x = 41.55 + 50 k for k = 0 to 7, and y = 14.98, 64.98, 114.98
    * - NW quadrant
-     - x = 22, 72, 122, 172 and y = 152, 202
+     - x = 41.55, 91.55, 141.55, 191.55 and y = 164.98, 214.98
 
 Numbering the columns and rows from the southwest pad, a pad is VDD where the
-two numbers add up to an even number and VSS elsewhere. That gives 22 bumps,
-11 on each rail. The column at x = 172 and the row at
-y = 102 clear the notch by 3 um. A row at y = 2 would overhang the south edge
-and is left out, so the south edge is about 40 um from its nearest pads.
+two numbers add up to an even number and VSS elsewhere. That gives 32 bumps,
+16 on each rail. The column at x = 191.55 and the row at y = 114.98 clear the
+notch by 3.0 um.
 
 Each bump feeds the M9 straps under its pad, and these are the only sources
 given to the IR analysis. M8 and M9 carry the mesh, M7 straps link it to the
@@ -820,7 +826,10 @@ Static drop is linear in the current, so the limit at peak power is
 3% / 1.25 = 2.4%, which is the specification's limit for the IR run. Peak
 power is that of the saturated workload run, with every macro counted at
 3.0 mW. The block is one flat level whose own M9 straps take the bumps, so the
-whole budget is the block's. Peak power and the drop are to be measured.
+whole budget is the block's. On the second layout the saturated workload
+ran at 133.4 mW, and the drop at that power was 1.25% on VDD and 1.45% on VSS
+against 2.4%, that is 1.56% and 1.82% at 1.25 times peak power (run record
+"Whole sign-off run of the second layout").
 
 Macro power
 ~~~~~~~~~~~
@@ -900,8 +909,8 @@ Every port of the three streams is registered at the pins, and ``mo_tready``
 drives only the skid enable. The long internal paths are the tracker's search
 and update (key fanout to every entry, 32-bit compare, hit, allocation, tags),
 the eligibility of the four heads, the reads across the elbow, and the macro
-pins. The tracker's compare logic is budgeted in SLVT, and the SLVT share of
-all cells (at most 32%) is to be measured after synthesis.
+pins. The tracker's compare logic is budgeted in SLVT. On the second layout
+SLVT cells are 25.9% of all cells, against at most 32%.
 
 Clocks and crossings
 --------------------

@@ -535,6 +535,12 @@ the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a
      - No control output of the RTL or of the final netlist is unknown after
        both resets, in a four-state simulation from X.
      - ``hp_credit_valid`` left out of the arbiter's reset
+   * - ``check-bist``
+     - BIST, started by a register write over AHB-Lite on the final netlist,
+       reads and writes every word of all 20 macros five times with no
+       unknown control, passes, and fails with bit 77 of any one macro stuck
+       at 0 (20 more runs).
+     - the chip enable of one macro tied low
    * - ``check-vt``
      - SLVT is at most 32% of the cells. Taps, fill and decap are left out.
      - a limit of 1%, and every RVT cell made SLVT
@@ -551,6 +557,24 @@ the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a
    * - ``ir-map``
      - The IR-drop map at 1.25 times peak power.
      - a missing VSS file, and a voltage that is no number
+   * - ``handoff``, ``check-notch``
+     - The hand-off views are built from the final layout, and no layer of
+       the hand-off GDS and no pin or obstruction of the LEF abstract reaches
+       into the notch.
+     - the flow's own GDS, whose die box and placement keep-out cover the
+       notch, and an abstract with an M4 rectangle planted in the notch
+
+The scan, reset-state and BIST checks simulate the netlist that
+``checks/scan_chains.tcl`` writes from the last stage's database, the routed
+``6_2_eco.odb``, with taps and fill left out. Sign-off's gate simulation runs
+every bench run, BIST included, on its own netlist of the same layout, but it
+sees only ``bist_done`` and ``bist_fail``. ``check-bist`` adds what that
+cannot show, namely that every macro is tested and that a fault in any one of
+them reaches the result. On the second layout all three passed: 16 chains
+shift 37,880 flops, all 8 control outputs are known after reset, and BIST
+took 2,596 core cycles, touched every word of the 20 macros five times each
+way and caught 20 of 20 stuck bits. The BIST check and its self-test took 96 s
+with three simulations at a time.
 
 The utilization of the L counts cells, taps and macros over the L, with fill
 left out. Its window of 62 to 66% holds at placement only. The clock tree and
