@@ -260,7 +260,10 @@ Views
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 routed database of the layout folder given by ``FLOW_BUILD``, and lists them
-with their checksums, the database and the commit in ``manifest.txt``.
+with their checksums, the database and the commit in ``manifest.txt``. The
+abstract is also kept in ``release/hopak_hra.lef`` for the reader. It is a
+generated file, and sign-off fails when it differs from the one built from
+the layout, so it is committed again with every new layout.
 
 .. list-table::
    :header-rows: 1

@@ -576,6 +576,13 @@ took 2,596 core cycles, touched every word of the 20 macros five times each
 way and caught 20 of 20 stuck bits. The BIST check and its self-test took 96 s
 with three simulations at a time.
 
+The timing models mark every pin whose paths start or end at a buffer macro
+as an estimate. On the second layout no port path touches a macro, so no pin
+is marked. The marking itself was seen to work once, in a run by hand of the
+model script in which the hairpin input registers ``u_hp_ingress.in_data[1*]``
+stood in for the macros: it marked the 111 ``hp_tdata`` pins that feed them.
+That run is not a make target.
+
 The utilization of the L counts cells, taps and macros over the L, with fill
 left out. Its window of 62 to 66% holds at placement only. The clock tree and
 the repairs add cells after that, and the plan sets no bound for the routed
