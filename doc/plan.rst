@@ -9,8 +9,8 @@ the bus into the lookup pipeline and returns buffer credits to the lookup
 stage. A flow tracker keeps every flow's packets in the order in which they
 entered the block.
 
-The block is one flat level in ASAP7: about 80,000 cells and 20
-``fakeram_256x128`` macros, with ``core_clk`` at 1.47 GHz (0.680 ns, SS,
+The block is one flat level in ASAP7: planned at about 80,000 cells and
+synthesized to 104,228, and 20 ``fakeram_256x128`` macros, with ``core_clk`` at 1.47 GHz (0.680 ns, SS,
 0.63 V, 100 C) and the AHB-Lite registers on ``hclk`` at 400 MHz. The ports,
 metadata, framing, credit rules, ordering, resets, registers and BIST as seen
 from outside are specified in the Hopak-HRA interface specification. This
@@ -960,7 +960,10 @@ way up from their earliest port register that gives them a lead of 70 ps at
 SS, through repeaters and a buffer at the clock pin. The tree is built for a
 slew of 50 ps at the register clock pins at SS, under the 60 ps limit, and
 with a skew bound of 25 ps, so that the port registers stay within 30 ps of
-their mean arrival.
+their mean arrival. On the second layout sign-off found two port registers
+36.1 ps from the mean at SS, against its limit of 34 ps, and seven register
+clock pins at 79.8 ps of slew at TT, against 60 ps. Both are open items of
+that layout.
 
 RTL freeze
 ----------
