@@ -583,6 +583,13 @@ model script in which the hairpin input registers ``u_hp_ingress.in_data[1*]``
 stood in for the macros: it marked the 111 ``hp_tdata`` pins that feed them.
 That run is not a make target.
 
+The standalone constraints were read once, by hand, into OpenSTA
+with the hand-off netlist and SPEF alone (func at SS): they read without an
+error, and the worst hairpin input path came out at -139.87 ps against
+-139.93 ps under the project's own constraints. The generator stops on any
+constraint line that it cannot fold into plain figures, which it did on a
+copy of the func constraints with one input delay written as an expression.
+
 The utilization of the L counts cells, taps and macros over the L, with fill
 left out. Its window of 62 to 66% holds at placement only. The clock tree and
 the repairs add cells after that, and the plan sets no bound for the routed

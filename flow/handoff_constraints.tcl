@@ -44,7 +44,12 @@ proc inline_sdc {path} {
 set arrival {}
 set lines {}
 foreach line [inline_sdc $source_sdc] {
+    # The only file sourced by its full path is the helper that finds the reference register, which
+    # the figures below replace.
     if {[regexp {^\s*source\s+/} $line]} continue
+    if {[regexp {^\s*source\s} $line]} {
+        error "handoff constraints: a sourced file that the hand-off can't take in: $line"
+    }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
         lassign [reference_arrival $clock] pin early late
         dict set arrival $name [list $clock $early $late]
