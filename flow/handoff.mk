@@ -3,7 +3,8 @@
 # builds them from another layout. They go to HANDOFF_BUILD.
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_BUILD)/work
-HANDOFF_DB = $(FLOW_BUILD)/6_2_eco.odb
+# The last stage of the flow writes the final database with final.def and final.v beside it.
+HANDOFF_DB = $(FLOW_BUILD)/$(word 1,$(subst :, ,$(lastword $(STAGES)))).odb
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 
