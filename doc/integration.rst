@@ -77,7 +77,7 @@ Clocks and resets
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the second layout). The chip must
+constraints refer to (``make handoff`` on the second layout, commit f7949cf). The chip must
 clock the registers that talk to our ports at these arrivals, because the
 port budgets below count from them.
 
@@ -157,8 +157,9 @@ In ``shift`` every port has 30% of the 10 ns period outside the block, and
 the worst setup slack at SS is 6.1 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the second layout (``make handoff``,
-``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and extraction.
+constraints, from the hand-off run on the second layout (``make handoff`` at
+commit f7949cf, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
+extraction.
 Sign-off's timer on the same layout reads the merged outputs 45 ps better at
 SS (-96.9 ps at ``mo_tdata[435]``) and the hairpin inputs at TT within 3 ps
 (+16.7 ps at ``hp_tdata[19]``). The misses at SS are open items of that
@@ -248,8 +249,9 @@ Memory BIST runs March C- over all 20 macros in parallel.
 1. After a core reset, and before traffic is first enabled, write 1 to
    ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
    refused and sets ``STATUS`` bit 4.
-2. ``STATUS`` bit 1 shows BIST running. On the final netlist a run took 2,596
-   core cycles (1.77 us).
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the second
+   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` at
+   commit c567cef).
 3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
    cleared after BIST, and traffic may then be enabled.
 
