@@ -77,9 +77,9 @@ Clocks and resets
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the second layout, commit f7949cf). The chip must
-clock the registers that talk to our ports at these arrivals, because the
-port budgets below count from them.
+constraints refer to (``make handoff`` on the second layout, commit
+f7949cf). The chip must clock the registers that talk to our ports at these
+arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
 synchronizer in its own domain. Each must be held low for at least 8 cycles of
