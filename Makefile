@@ -2,8 +2,9 @@
 
 SHELL := /bin/bash
 TRACKER_ENTRIES ?= 32
-# CI proves the placed netlist it builds. The routed netlist in release/ is not yet proved: with the
-# clock gate copies of the tree the prover gives no answer (make equiv-routed, exit 2).
+# CI proves the placed netlist it builds. The routed netlist, which make release-netlist writes into
+# the build folder, is not yet proved: with the clock gate copies of the tree the prover gives no
+# answer (make equiv-routed, exit 2).
 EQUIV_STAGE ?= 3_3_detail_place
 export TRACKER_ENTRIES
 
