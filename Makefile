@@ -2,9 +2,8 @@
 
 SHELL := /bin/bash
 TRACKER_ENTRIES ?= 32
-# CI proves the placed netlist it builds. The routed netlist, which make release-netlist writes into
-# the build folder, is not yet proved: with the clock gate copies of the tree the prover gives no
-# answer (make equiv-routed, exit 2).
+# make equiv proves the placed netlist. make equiv-routed proves the routed netlist of RELEASE_STAGE
+# through the placed one, since with the clock gate copies of the tree a direct proof gives no answer.
 EQUIV_STAGE ?= 3_3_detail_place
 export TRACKER_ENTRIES
 

@@ -583,3 +583,114 @@ own, at 2.4% of the unscaled drop. The power and ir checks need a routed
 layout, since their extraction stops with ``extraction found no routed net``
 on the placed one. The map has therefore been drawn only from the case in
 ``tests/cases/ir_map`` so far.
+
+Equivalence
+-----------
+
+The equivalence check proves the placed and the routed netlist against the
+RTL. Every run of the netlist, from any power-up state, must be a run of the
+RTL, seen at all outputs and at all pins of the 20 macros, with ``scan_en``
+and ``test_mode`` held at 0. The RTL is read at the flow's ``TRACKER_ENTRIES``,
+and the netlist is written from the stage's database without the
+``scan_out`` ports and the physical cells. The tool, its job and the items
+that the claim leaves out (scan mode, crossings, glitches, memory contents)
+are described in the Tools notes, section Equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - Proves
+     - Failing case
+   * - ``equiv``
+     - the placed netlist (``EQUIV_STAGE``) against the RTL
+     - ``equiv-selftest``, one gate in the cone of
+       ``u_loopback.second_ip_value[5]`` changed in the placed netlist
+   * - ``equiv-routed``
+     - the routed netlist (``RELEASE_STAGE``, the ECO stage by default)
+       against the RTL, through the placed netlist
+     - ``equiv-routed-selftest``, the same gate changed in the routed netlist
+
+``make release-netlist`` writes the routed netlist into
+``build/layout/release``, and ``equiv-routed`` reads it from there. Where the
+flow ends at detailed routing, as in CI, ``RELEASE_STAGE=5_2_detail_route``
+selects that stage. A check passes only on a proof. A difference, an
+undecided proof, a refused input or a crash fails it.
+
+Routed netlist
+~~~~~~~~~~~~~~
+
+The routed netlist could not be proved against the RTL in one job. The
+synthesis stages guide the checker from the RTL to the synthesized netlist,
+in which each of the 95 clock gates of the RTL is one cell, and the relation
+that they give pairs storage cells by name. The clock tree builder copies the
+gates beside their registers, so the routed netlist holds 3,799 gates, 3,704
+of them copies. The checker found no partner for the original gates or their
+copies, and 63,754 compare points stayed open, the first of them registers on
+gated clocks. We also ran the job with the resets named and registers without reset
+chosen after reset (which the checker proposed), with clock gates read as
+enables, with copies of clock gates allowed, and with the placed netlist as a
+hint or as the last synthesis stage. None of these gave an answer in 600 s.
+
+The placed netlist against the routed one, without the synthesis stages, is
+proved in 20 s. The unguided search relates each copy to its gate, because
+the two netlists differ only in the copies and the buffers. ``equiv-routed``
+therefore runs two jobs:
+
+1. the RTL against the placed netlist, with the synthesis stages,
+2. the placed netlist against the routed netlist.
+
+Both jobs make the same claim, and the claim is transitive: a run of the
+routed netlist is a run of the placed netlist, which in turn is a run of the
+RTL. The two passes together prove the routed netlist against the RTL. The
+placed netlist is not trusted, since any netlist that passes both jobs would
+do.
+
+Results on the netlists of the second layout (synthesis and layout of
+c23c7b7), three threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 28 12 12
+
+   * - Run
+     - Netlist
+     - Result
+     - Time
+     - Peak memory
+   * - RTL against routed in one job, the job of commit 85778ff run by hand
+     - ``5_2_detail_route``
+     - no answer, 63,754 points open
+     - 588 s (budget 600 s)
+     - 2.5 GB
+   * - the same, resets named, registers without reset chosen after reset
+     - ``5_2_detail_route``
+     - no answer
+     - 600 s
+     - 2.8 GB
+   * - ``make equiv-routed``, commit b988477
+     - ``6_2_eco``
+     - proved (both jobs)
+     - 27 s and 22 s, 49 s in all
+     - 2.4 GB
+   * - ``make equiv-routed RELEASE_STAGE=5_2_detail_route``, commit b988477
+     - ``5_2_detail_route``
+     - proved (both jobs)
+     - 26 s and 20 s, 48 s in all
+     - 2.3 GB
+   * - ``make equiv-routed-selftest``, commit b988477
+     - ``6_2_eco``, one NAND2 made a NOR2
+     - difference found at ``u_queue0.u_data3.u_macro.wd_in[124]``
+     - 112 s
+     - 1.0 GB
+   * - ``make equiv``, commit 954fd6e
+     - ``3_3_detail_place``
+     - proved
+     - 27 s
+     - 2.4 GB
+
+Neither the one-job proof of the ECO netlist nor the routed proof at
+``TRACKER_ENTRIES`` other than 32 was run. The clock gate copies take their
+enables through separate buffers, and each copy is timed on its own. This
+check does not see timing, which sign-off covers.
