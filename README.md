@@ -51,7 +51,7 @@ flat timing across a hierarchy does not apply.
 | Coverage, 90% lines and branches | 99.55% lines, 99.09% branches | sign-off coverage, c23c7b7 |
 | Mutants, 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, c23c7b7 |
 | Equivalence of the placed netlist | proved in CI | make equiv, 52347cc |
-| Equivalence of the routed netlist | sign-off equiv and rtl pass; the project's own proof gives no answer, so CI proves the placed netlist only (open) | sign-off run, c23c7b7; make equiv-routed, first layout |
+| Equivalence of the routed netlist | sign-off equiv and rtl pass; the project's own proof passes in two jobs through the placed netlist (49 s) | sign-off run, c23c7b7; make equiv-routed at b988477 on the netlists of c23c7b7 |
 | Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, c23c7b7 |
 | SLVT share at most 32%, utilization of the L | 25.88% SLVT; L at 68.44% | own checks, c23c7b7 |
 | Scan chains and reset state | 16 chains shift 37,880 flops; all 8 control outputs known after reset | own checks, c23c7b7 |
@@ -62,8 +62,8 @@ flat timing across a hierarchy does not apply.
   benches, synthesis to detailed placement, the early constraint check, the
   floorplan check and its failing case, equivalence of the placed netlist).
 - `make final`: the whole flow to `build/layout/final.gds`; `make
-  release-netlist` writes the routed netlist into release/, and `make
-  equiv-routed` tries to prove it (no answer yet, see below).
+  release-netlist` writes the routed netlist into the build folder, and `make
+  equiv-routed` proves it against the RTL (verification notes, Equivalence).
 - `make model`: the Murphi models (needs the Debian package rumur).
 - `make signoff`: the whole sign-off run on the final layout, then the
   project's own checks and their failing cases (doc/verification.rst,
