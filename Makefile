@@ -21,17 +21,18 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/hopak_hra.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test ci-function ci-early ci-scan unit signoff signoff-quick
+.PHONY: test ci-function ci-early ci-scan ci-equiv unit signoff signoff-quick
 
 # CI
 # The function checks of sign-off with mutants and coverage, the unit benches, the flow through
 # detailed routing with the flow checks and their failing cases, the early constraint check on the
-# placed layout, the floorplan and scan checks with their failing cases, and equivalence. Run it with
+# placed layout, the floorplan and scan checks with their failing cases, and equivalence of the routed
+# netlist (through the placed one) with its failing case. Run it with
 # make -j, since sign-off and the unit benches go beside the flow and each check starts once its stage
 # is written.
 CI_STAGE = 5_2_detail_route
 
-test: ci-function unit route check-flow check-flow-selftest ci-early check-floorplan check-floorplan-selftest ci-scan equiv
+test: ci-function unit route check-flow check-flow-selftest ci-early check-floorplan check-floorplan-selftest ci-scan ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -43,6 +44,9 @@ ci-early: $(FLOW_BUILD)/3_3_detail_place.odb $(MACRO_TIMING_LIB)
 # them are simulated too.
 ci-scan: $(FLOW_BUILD)/$(CI_STAGE).odb
 	$(MAKE) --no-print-directory check-scan check-scan-selftest CHECK_STAGE=$(CI_STAGE)
+
+ci-equiv: $(FLOW_BUILD)/$(CI_STAGE).odb
+	$(MAKE) --no-print-directory equiv-routed equiv-routed-selftest RELEASE_STAGE=$(CI_STAGE)
 
 unit: unit-tracker unit-regs unit-mbist
 
