@@ -14,6 +14,8 @@ BENCH_SEEDS ?= 1 2
 # of its own (run:seed); workload at 25 once gave 0.9985.
 BENCH_FULL_RATE ?= workload heavy
 BENCH_CASES ?= workload:25
+# From a random start at seed 5 these runs once stopped at 0 ns on an RTL assertion.
+BENCH_RANDOM_CASES ?= resets:5 order:5 overflow:5
 BENCH_DIR ?= build/bench
 BENCH_CLOCK = +period_ns=0.68
 BENCH_SOURCES = design.json tb/tb.f $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tb/models/*.v)
@@ -47,12 +49,13 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 	  > $(BENCH_DIR)/verilator.log 2>&1
 
 bench-verilator: $(BENCH_DIR)/obj/bench
-	@for run in $(BENCH_RUNS); do \
-	  $< +test=$$run +seed=3 +verilator+seed+3 +verilator+rand+reset+2 $(BENCH_CLOCK) \
-	    > $(BENCH_DIR)/$$run.verilator.out 2>&1; \
+	@for job in $(addsuffix :3,$(BENCH_RUNS)) $(BENCH_RANDOM_CASES); do \
+	  run=$${job%%:*}; seed=$${job##*:}; \
+	  $< +test=$$run +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 $(BENCH_CLOCK) \
+	    > $(BENCH_DIR)/$$run.$$seed.verilator.out 2>&1; \
 	  status=$$?; \
-	  grep -v '^- ' $(BENCH_DIR)/$$run.verilator.out > $(BENCH_DIR)/$$run.verilator.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.verilator.log | grep -qx 'BENCH PASS' \
-	    || { echo "bench-verilator: $$run failed (exit $$status), see $(BENCH_DIR)/$$run.verilator.log"; exit 1; }; \
+	  grep -v '^- ' $(BENCH_DIR)/$$run.$$seed.verilator.out > $(BENCH_DIR)/$$run.$$seed.verilator.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BENCH_DIR)/$$run.$$seed.verilator.log | grep -qx 'BENCH PASS' \
+	    || { echo "bench-verilator: $$run at seed $$seed failed (exit $$status), see $(BENCH_DIR)/$$run.$$seed.verilator.log"; exit 1; }; \
 	done
 	@echo "bench-verilator: BENCH PASS"
