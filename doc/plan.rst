@@ -9,8 +9,8 @@ the bus into the lookup pipeline and returns buffer credits to the lookup
 stage. A flow tracker keeps every flow's packets in the order in which they
 entered the block.
 
-The block is one flat level in ASAP7: about 80,000 cells and 20
-``fakeram_256x128`` macros, with ``core_clk`` at 1.47 GHz (0.680 ns, SS,
+The block is one flat level in ASAP7: about 111,000 cells (section Sizes)
+and 20 ``fakeram_256x128`` macros, with ``core_clk`` at 1.47 GHz (0.680 ns, SS,
 0.63 V, 100 C) and the AHB-Lite registers on ``hclk`` at 400 MHz. The ports,
 metadata, framing, credit rules, ordering, resets, registers and BIST as seen
 from outside are specified in the Hopak-HRA interface specification. This
@@ -670,6 +670,83 @@ does not yet include. The outline is set from the first synthesis with scan
 flops and frozen with the RTL. Until then the scripts use the first sketch,
 and the coordinates below are given for it.
 
+The first estimate planned about 80,000 cells. The synthesized netlist
+replaces it as the planned size. With ``TRACKER_ENTRIES`` = 32, the bottom of
+its range, the RTL at the freeze gave 104,248 cells and 37,884 flops with
+the synthesis settings of the second layout. The RTL of
+commit 03dcde8 gives 110,990 cells, of which 40,436 are flops, 99 are clock
+gates and 20 are macros, and 45,177 um2 of cell area with the 28,090 um2 of
+the macros. That is just past the 110,000 cells up to which sign-off fits
+this machine at one level, so the tracker has no room to grow. The netlist
+names its flops by unit, and its logic cells by number only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Unit
+     - Flops, frozen RTL
+     - Flops, 03dcde8
+     - Held in
+   * - ``hra_nt_ingress``
+     - 7,316
+     - 9,793
+     - bypass FIFO entries of 616 bits (8, now 12), two input FIFO slots,
+       key register
+   * - ``hra_queue`` (4)
+     - 4 x 4,493
+     - 4 x 4,509
+     - four write buffer entries of 520 bits, bank port and read registers,
+       six head descriptors and the descriptor port of each bank
+   * - ``hra_egress``
+     - 4,784
+     - 4,784
+     - five-entry skid, elbow and egress registers
+   * - ``hra_tracker``
+     - 1,871
+     - 1,871
+     - flow hashes and tags of the 32 entries, tags of the four overflow
+       entries
+   * - ``hra_write_port``
+     - 1,578
+     - 1,582
+     - two arm write registers and the held stream register
+   * - ``hra_hp_ingress``
+     - 1,436
+     - 1,436
+     - pin register and key register
+   * - ``hra_loopback``
+     - 1,246
+     - 1,246
+     - two translator stages
+   * - ``hra_arbiter``
+     - 685
+     - 692
+     - sideband lane, reader, credit counts
+   * - ``hra_ahb_regs``
+     - 634
+     - 634
+     - status snapshot, both crossing words, registers
+   * - ``hra_placer``
+     - 318
+     - 318
+     - descriptors on their way to the queues, tails and room
+   * - ``hra_mbist``
+     - 40
+     - 40
+     - March C- controller
+   * - ``hra_reset_sync`` (2)
+     - 4
+     - 4
+     - synchronizer stages
+   * - Total
+     - 37,884
+     - 40,436
+     -
+
+The counts were taken from the instance names of the two netlists, the one
+behind the second layout and one synthesized from commit 03dcde8.
+
 The notch gets a hard placement blockage, routing obstructions on every
 layer, and no rows, straps or bumps. The LEF abstract leaves it free for the
 neighbour's memory.
@@ -987,3 +1064,20 @@ Changes after the freeze:
        -34 ps (run record, Synthesis estimate and placed timing). The outline
        grew by 0.2%. The floorplan stage does not hold the frozen outline, so
        the sizes above are those of the second layout.
+   * - 0662a5f
+     - The oldest incomplete held packet of a queue leaves the descriptor
+       ring before its last segment and is read up to its last pushed
+       segment, only when no complete head is ready. The bypass FIFO has 12
+       entries instead of 8. Synthesis gives 110,990 cells.
+     - Failing test: ``workload`` fell below one segment per cycle at 9 of
+       seeds 1 to 40 (0.9985 at seed 25), while a held packet streamed in and
+       nothing else was inside (Hopak-HRA verification, section Throughput).
+       Its test is ``workload`` at seed 25 with ``+full_rate``. The hairpin
+       latency stays at 11 cycles.
+   * - 03dcde8
+     - Every assertion also waits for a flag set by the first core reset
+       (``reset_seen``), which loads nothing. The netlist is unchanged.
+     - Failing test: from a random start at seed 5, ``resets``, ``order`` and
+       ``overflow`` stopped at 0 ns on an assertion (Hopak-HRA verification,
+       section Random start). Its test is those three runs at seed 5 in
+       ``make bench-verilator``.
