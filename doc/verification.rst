@@ -145,11 +145,13 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        and the lookup stage returns 53% of the segments at ``D`` = 64. After
        1,500 cycles a window of 4,000 cycles gives
        ``merged_segments_per_cycle`` and ``recirculated_share``. This is the
-       power workload.
+       power workload. With ``+full_rate`` the run fails when a cycle of the
+       window carries no segment.
    * - ``heavy``
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
        directed pattern of eight one-segment packets and then a 32-segment
-       packet every other round. Prints the same two figures.
+       packet every other round. Prints the same two figures and takes
+       ``+full_rate`` too.
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -218,8 +220,10 @@ The twelve runs take about 2 s together in an optimised Verilator build.
      - Resets of exactly 8 cycles from the start and then, with traffic
        running, a core reset at each of 24 core cycles, a fabric reset at each
        of 12 ``hclk`` cycles and both at each of 12 ``hclk`` cycles after a
-       register write, so that the continuous handshakes are cut in every
-       phase. Each time traffic must resume.
+       register write. Last, both resets released in the same instant and
+       then a core reset at each of 56 core cycles, or a fabric reset at each
+       of 16 ``hclk`` cycles, after that release. Each time traffic must
+       resume with the settings written after it.
    * - ``ahb``
      - Reset values, writable fields, clamping of out-of-range settings,
        read-only and unmapped addresses, every other size and misalignment
@@ -335,20 +339,159 @@ reserved and 9 credits held.
 Running
 -------
 
-``make bench-sim`` runs every run in the simulator at two seeds, and
-``make bench-verilator`` builds the bench with Verilator (with ``--assert``) and
-runs each run from a random start. A run passes only when its last line is
+``make bench-sim`` runs every run in the simulator at two seeds, with
+``+full_rate`` on ``workload`` and ``heavy``, and then the cases of
+``BENCH_CASES`` (``workload`` at simulator seed 25). ``make bench-verilator``
+builds the bench with Verilator (with ``--assert``), runs each run from a
+random start at seed 3, and then the cases of ``BENCH_RANDOM_CASES``
+(``resets``, ``order`` and ``overflow`` from a random start at seed 5). A run
+passes only when its last line is
 ``BENCH PASS`` and the simulator exits with 0. The simulator reports a failed
 assertion of the RTL and runs on to ``BENCH PASS``, but exits with 1, and
 Verilator stops the run at a failed assertion, with or without ``--assert``
 (5.046 runs assertions unless built with ``--no-assert``). The sign-off bench,
 built without either option, therefore also fails such a run. In a throw-away
 copy whose bench forced ``dut.u_tracker.release_live`` low, the latency run
-logged ``concurrent assertion failed`` at ``rtl/hra_tracker.sv:461`` and ended
-with ``BENCH PASS``. The earlier make target passed it and the present one
+reported a failed assertion at ``rtl/hra_tracker.sv:461`` and ended with
+``BENCH PASS``. The earlier make target passed it and the present one
 fails it with exit 1. The sign-off bench lists, after the macro model,
 ``model/hra_reference.sv``, ``tb/hra_bench_pkg.sv`` and ``tb/hopak_hra_tb.sv``,
 with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
+
+Throughput
+----------
+
+Both saturated runs must carry a segment in every cycle of their window.
+With the RTL of commit 85778ff the simulator gave ``workload`` below 1.0 at 9
+of seeds 1 to 40 (seeds 2, 13, 15, 16, 17, 18, 25, 35 and 38, lowest 0.9985 at
+seed 25), while ``heavy`` stayed at 1.0000. At seed 25 the bench logged six
+idle cycles:
+
+.. code-block:: text
+
+   [2399.040 ns] idle output in cycle 3528: 3 packets inside (0 hairpin segments), 512 credits held, nt_tready 1, mo_packet none
+   [2402.440 ns] idle output in cycle 3533: 4 packets inside (0 hairpin segments), 512 credits held, nt_tready 1, mo_packet none
+   [3891.300 ns] window of 4000 cycles: 3994 segments, 2113 recirculated, lookup stalled 0 cycles in the run
+   FIGURE merged_segments_per_cycle 0.9985
+
+We followed the reader and the new-traffic path cycle by cycle in a
+throw-away copy of the bench. From cycle 3496 the key register passed a
+30-segment held packet at one segment per cycle, with ``nt_tready`` high
+throughout. A held packet was read only when complete, because its
+descriptor stayed blocked in the ring until its last segment was pushed. No
+hairpin was inside, since the lookup stage had no return due and held all 512
+credits, and the bypass FIFO held a single one-segment packet. The reader
+issued that packet in cycle 3522 and then found no eligible source for six
+cycles. The held packet's last segment left the key register in cycle 3526,
+its descriptor reached the head of its queue in cycle 3533, and ``mo_`` idled
+from 3528 to 3533. The window was not at fault. Every segment of the held
+packet had been taken on ``nt_`` before the first idle cycle, so a segment
+could have left in each of them.
+
+The fix (commit 0662a5f) has two parts.
+
+- The oldest incomplete held packet of a queue leaves the descriptor ring
+  before its last segment, and its head FIFO entry is marked open until it
+  completes. The write port counts the held segments pushed into each queue,
+  and the reader follows an open packet only up to its last pushed segment,
+  which is in the bank's write buffer or macro from the next cycle. An open
+  head is chosen only when no complete head is ready.
+- With the read-ahead alone, 7 of seeds 1 to 40 still lost one or two cycles.
+  In each the reader ran out of new traffic when a SOP waited a cycle at the
+  key register for its route, or a head arrived a cycle after the reader
+  needed it. A bypass segment keeps its FIFO entry until the egress takes it,
+  four cycles after its issue, so the 8-entry FIFO held only four segments
+  ahead of the reader. The FIFO now has 12 entries, which gives the eight
+  ahead that the plan intended.
+
+The two middle rows are throw-away copies of commit 0662a5f with another
+``BYPASS_DEPTH``. Cells are from synthesis with ``TRACKER_ENTRIES`` = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - RTL
+     - ``workload``, seeds 1 to 40
+     - ``workload``, more seeds
+     - ``heavy``, seeds 1 to 40
+     - Cells
+   * - 85778ff
+     - 9 below 1.0, lowest 0.9985
+     - not run
+     - 0 below
+     - 104,248
+   * - read-ahead, 8 entries
+     - 7 below, lowest 0.9995
+     - 29 of seeds 1 to 200, lowest 0.9990
+     - not run
+     - 104,816
+   * - read-ahead, 10 entries
+     - 0 below
+     - 1 of seeds 1 to 200 (0.9998)
+     - 0 below
+     - 107,125
+   * - 0662a5f, 12 entries
+     - 0 below
+     - 0 of seeds 1 to 400
+     - 0 below
+     - 110,990
+
+After the fix ``recirculated_share`` lies between 0.5188 and 0.5385 over
+seeds 1 to 400 of ``workload`` (0.5240 to 0.5370 over seeds 1 to 40 before),
+and the hairpin latency stays at 11 cycles. ``make bench-sim`` now runs both
+saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
+25. On the RTL of commit 85778ff that case ended with ``BENCH FAIL [3891.300
+ns] throughput: 3994 segments in a window of 4000 cycles, below one a cycle``.
+
+The 12 entries cost 2,477 flops in ``hra_nt_ingress`` and most of the 6,742
+cells that the netlist gained, which takes it just past 110,000 cells. With
+10 entries the netlist has 107,125 cells and the miss above remains.
+
+Reset tests
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset test of the specification
+     - Covered by
+   * - Each reset alone in mid-traffic
+     - ``resets``: the core reset and then the fabric reset alone during
+       background traffic, then both together. ``reset_min``: each alone at
+       8 cycles with traffic running.
+   * - An access in the first cycle after each reset ends
+     - ``resets``. After ``hresetn``, a write in the last ``hclk`` cycle of the
+       reset must have no effect and one in the first cycle after it must take
+       effect. After ``core_rst_n``, the parser offers a packet from the
+       cycle in which the pin rises and an AHB-Lite read is made in the first
+       ``hclk`` cycle. The packet is not taken then, because traffic stays
+       disabled until the settings reach the core, and the bench checks that
+       ``nt_tready`` stays 0 and that garbage on ``hp_`` is ignored. No hairpin
+       can be sent in that cycle, since no credit is returned in the first four.
+   * - Minimum reset length from a random start state
+     - ``reset_min`` starts with both resets at exactly 8 cycles, and
+       ``make bench-verilator`` runs it from a random start. The sign-off
+       gate-level runs start every run from three random states and from all
+       ones. Not covered in full: a single reset at 8 cycles from a random
+       start, because the other domain would then keep its random state. A
+       single reset at 8 cycles is run from a reset state, in mid-traffic.
+   * - A reset in each cycle of a clock crossing
+     - ``reset_min``, the cuts after both resets. Both handshakes restart from
+       idle when both resets end in the same instant, and their round trip
+       takes 15 ns (about 22 core or 6 ``hclk`` cycles), so a reset of one
+       domain at each of 56 core or 16 ``hclk`` cycles after that instant
+       hits every cycle of the first round trips. The earlier sweeps after a
+       register write hit the handshakes at an unknown phase. Not covered:
+       later round trips, whose phase against the other clock drifts.
+
+The cuts after both resets were added for this table. Their checks were seen
+to fail on throw-away copies of ``hra_ahb_regs`` whose configuration or status
+request had no reset: ``status: STATUS[0] did not become 1 within 64 hclk
+cycles (cut of kind 0 at offset 0 after both resets)``. They add about 17 us
+to ``reset_min``, and the twelve runs took 2.8 s together in the sign-off
+bench at commit 53d9e78.
 
 Mutants
 -------
@@ -496,18 +639,41 @@ What the bench cannot see
 - A BIST fault. The memory models are fault-free, so only the passing result
   is checked.
 
-Known weakness
---------------
+Random start
+------------
 
-The RTL assertions are disabled while the internal reset is low or unknown,
-but not before the first reset. From a random start state the synchronized
-reset can already read high at time 0, and then an assertion can fire on the
-random state. With ``+seed=5`` and ``+verilator+rand+reset+2`` the ``resets``,
-``order`` and ``overflow`` runs stop at 0 ns on ``read_select_matches`` in
-``hra_nt_ingress``, with the bench unchanged. The sign-off bench (seed 1) and
-the gate-level runs, which have no assertions, are not affected. The cure is a
-guard that waits for the first reset, which is an RTL change after the freeze
-and is not made yet.
+From a random start state the synchronized reset can read high at time 0,
+before any reset has acted. The RTL assertions were disabled only while that
+reset was low or unknown, so they could fire on the random state. In the
+Verilator build of ``make bench-verilator`` with ``+seed=5``,
+``+verilator+seed+5`` and ``+verilator+rand+reset+2``, the ``resets``,
+``order`` and ``overflow`` runs of commit 85778ff stopped at once:
+
+.. code-block:: text
+
+   [0.000 ns] %Error: hra_nt_ingress.sv:648: Assertion failed in hopak_hra_tb.dut.u_nt_ingress.read_select_matches: 'assert' failed.
+
+Since commit 03dcde8 every assertion also waits for ``reset_seen``, a flag of
+its own module that is set at a clock edge with the core reset low. All RTL
+assertions are in core-domain units. The flag starts at 0 from its
+declaration, which a random start does not change, and it loads nothing, so
+synthesis keeps no cell of it (the netlists of 0662a5f and 03dcde8 are the
+same). The three runs now end with ``BENCH PASS`` and are cases of
+``make bench-verilator``. A real fault still stops a run: a throw-away copy
+with ``read_select`` reset to 2 instead of 1 fails ``read_select_matches`` at
+the first edge after the reset ends, from the same random start.
+
+Known weaknesses
+----------------
+
+- A held packet that is read while it arrives holds the reader at the pace
+  of the parser. It is chosen only when no complete head is ready, but once
+  chosen, a parser that pauses inside the packet also pauses ``mo_``, as a
+  bypass packet already does. No run measures throughput with a slow
+  parser.
+- The throughput claim rests on the two saturated runs. Over seeds 1 to 400
+  no window of ``workload`` lost a cycle, but the margin is small: with
+  10 bypass entries one seed in 200 lost one.
 
 Sign-off checks
 ---------------
