@@ -439,14 +439,18 @@ The two middle rows are throw-away copies of commit 0662a5f with another
 
 After the fix ``recirculated_share`` lies between 0.5188 and 0.5385 over
 seeds 1 to 400 of ``workload`` (0.5240 to 0.5370 over seeds 1 to 40 before),
-and the hairpin latency stays at 11 cycles. ``make bench-sim`` now runs both
+and the hairpin latency stays at 11 cycles. The Verilator build of
+``make bench-verilator`` at commit e6ff5e3 gives 1.0000 for both saturated
+runs with ``+full_rate`` at each of ``+seed=1`` to ``+seed=40`` from a random
+start. ``make bench-sim`` now runs both
 saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
 25. On the RTL of commit 85778ff that case ended with ``BENCH FAIL [3891.300
 ns] throughput: 3994 segments in a window of 4000 cycles, below one a cycle``.
 
 The 12 entries cost 2,477 flops in ``hra_nt_ingress`` and most of the 6,742
-cells that the netlist gained, which takes it just past 110,000 cells. With
-10 entries the netlist has 107,125 cells and the miss above remains.
+cells that the netlist of 0662a5f gained. Commit d1b5ba0 drops a compare
+that no input reached and synthesizes to 109,914 cells. With 10 entries the
+netlist has 107,125 cells and the miss above remains.
 
 Reset tests
 -----------
@@ -620,13 +624,11 @@ waits. A head that directly follows the previous packet of its flow in the
 same queue is eligible by its tag alone, so the table is filled with flows
 taken in turn and each head is judged on its entry's out tag.
 
-The throughput figures are printed, not checked. Mutant 13 lowers the
-``heavy`` figure at seed 1 from 1.0000 to 0.9995, but the RTL itself idles a
-few cycles in some windows. In the Verilator build of that mutant check with
-no mutant on, ``workload`` gave 0.9982 to 1.0000 over seeds 1 to 12 (below 1.0000 at seeds 3, 4, 6, 7 and 10) and ``heavy``
-0.9995 at seed 28 of 40. At seed 7 the output idled for 7 cycles with three
-packets inside and ``nt_tready`` low. The specification claims one segment
-per cycle, so this is open against the RTL.
+The sign-off bench prints the throughput figures without ``+full_rate``, and
+its goals judge them. Mutant 13 lowers the ``heavy`` figure at seed 1 from
+1.0000 to 0.9995. Before the read-ahead, the Verilator build of that mutant
+check gave ``workload`` 0.9982 to 1.0000 over seeds 1 to 12 with no mutant
+on. The read-ahead closed that shortfall (section Throughput).
 
 What the bench cannot see
 -------------------------
@@ -660,8 +662,12 @@ declaration, which a random start does not change, and it loads nothing, so
 synthesis keeps no cell of it (the netlists of 0662a5f and 03dcde8 are the
 same). The three runs now end with ``BENCH PASS`` and are cases of
 ``make bench-verilator``. A real fault still stops a run: a throw-away copy
-with ``read_select`` reset to 2 instead of 1 fails ``read_select_matches`` at
-the first edge after the reset ends, from the same random start.
+with ``read_select`` reset to 2 instead of 1 stopped ``resets`` and ``order``
+from the same random start at the first edge after the reset ended:
+
+.. code-block:: text
+
+   [11.000 ns] %Error: hra_nt_ingress.sv:658: Assertion failed in hopak_hra_tb.dut.u_nt_ingress.read_select_matches: 'assert' failed.
 
 Known weaknesses
 ----------------
