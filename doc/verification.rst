@@ -500,6 +500,33 @@ bench at commit 53d9e78.
 Mutants
 -------
 
+The mutant check of commit b828992, whose RTL is that of d1b5ba0
+(``signoff run signoff/hopak_hra.toml -j 3 --only mutants,coverage``), caught
+27 of 30 mutants over all modules and 15 of 20 in control logic and passed,
+with lines at 99.64% and branches at 99.31%. Two mutants were proved
+equivalent and one set aside. The survivors are 10, 19 and 29 over all
+modules and 91, 100, 103, 106 and 108 in control logic. Mutants 10, 19, 29,
+100, 103 and 106 make the same changes as 9, 19, 28, 99, 102 and 105 of the
+table below. Mutant 108 drops ``~ring_bypass`` from ``ring_direct``, so a
+hairpin descriptor that goes straight into the head FIFO is also written to
+the ring, which is 107 of the table.
+
+Mutant 91 holds a flow compare of the input slots at 1. A SOP then finds its
+flow in the bypass FIFO when it is not there and waits a cycle at the key
+register before it goes that way. Only throughput can show it, and the
+mutant bench of that check still gave 1.0000 for ``workload`` and ``heavy``
+with ``+full_rate`` at seed 1, because the 12 bypass entries absorb the lost
+cycles. No test catches it yet.
+
+Mutant 19 survives the read-ahead too. A read may now meet a held entry of a
+packet that is still arriving, but none did: a throw-away copy that counted
+reads forwarded from held entries found none in ``workload``, ``heavy``,
+``order``, ``full`` and ``credit`` at seed 1, and the coverage check lists the
+held-entry branch of the read register (``rtl/hra_queue.sv:343``) as never
+taken. A held segment pushed while its bank is read waits in an entry, but it
+drains in the next cycle, three cycles before the reader reaches it. Only
+pending hairpin entries could keep it there longer.
+
 The whole sign-off run of the second layout (commit c23c7b7, with the bench
 cases for mutants 14, 16 and 23 below) caught 26 of 30 mutants over all
 modules and 16 of 20 in control logic, and the mutant check passed. Two
