@@ -442,7 +442,9 @@ seeds 1 to 400 of ``workload`` (0.5240 to 0.5370 over seeds 1 to 40 before),
 and the hairpin latency stays at 11 cycles. The Verilator build of
 ``make bench-verilator`` at commit e6ff5e3 gives 1.0000 for both saturated
 runs with ``+full_rate`` at each of ``+seed=1`` to ``+seed=40`` from a random
-start. ``make bench-sim`` now runs both
+start. The sign-off bench at commit a1bf396 (``--only lock,design,bench``)
+passed with ``bench_merged_segments_per_cycle`` = 1, ``recirculated_share``
+0.5323 and a latency of 11 cycles. ``make bench-sim`` now runs both
 saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
 25. On the RTL of commit 85778ff that case ended with ``BENCH FAIL [3891.300
 ns] throughput: 3994 segments in a window of 4000 cycles, below one a cycle``.
@@ -494,8 +496,8 @@ The cuts after both resets were added for this table. Their checks were seen
 to fail on throw-away copies of ``hra_ahb_regs`` whose configuration or status
 request had no reset: ``status: STATUS[0] did not become 1 within 64 hclk
 cycles (cut of kind 0 at offset 0 after both resets)``. They add about 17 us
-to ``reset_min``, and the twelve runs took 2.8 s together in the sign-off
-bench at commit 53d9e78.
+to ``reset_min``, and the twelve runs took 1.9 s together in the sign-off
+bench at commit a1bf396.
 
 Mutants
 -------
