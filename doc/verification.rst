@@ -376,8 +376,8 @@ idle cycles:
 
 We followed the reader and the new-traffic path cycle by cycle in a
 throw-away copy of the bench. From cycle 3496 the key register passed a
-30-segment held packet at one segment per cycle, with ``nt_tready`` high
-throughout. A held packet was read only when complete, because its
+30-segment held packet, one segment in nearly every cycle. A held packet was
+read only when complete, because its
 descriptor stayed blocked in the ring until its last segment was pushed. No
 hairpin was inside, since the lookup stage had no return due and held all 512
 credits, and the bypass FIFO held a single one-segment packet. The reader
