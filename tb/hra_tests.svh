@@ -50,6 +50,22 @@
     print_throughput();
     drain(8000, "heavy");
     check_counters("after the heavy flow", 0);
+    new_traffic_rate();
+  endtask
+
+  // New traffic alone, in short packets of flows that never repeat, so that
+  // every SOP finds its flow absent and must move on in its first cycle.
+  task automatic new_traffic_rate();
+    note("heavy: short new-traffic packets alone");
+    parser_flows.delete();
+    length_mode = LENGTH_SHORT;
+    parser_auto = 1'b1;
+    run_window(300, 1500);
+    if (window_segments < window_cycles)
+      fail($sformatf("throughput: %0d segments of new traffic alone in a window of %0d cycles, below one a cycle",
+                     window_segments, window_cycles));
+    drain(4000, "heavy, new traffic alone");
+    check_counters("after new traffic alone", 0);
   endtask
 
   // UNCONTENDED HAIRPIN LATENCY
