@@ -151,7 +151,9 @@ The twelve runs take about 2 s together in an optimised Verilator build.
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
        directed pattern of eight one-segment packets and then a 32-segment
        packet every other round. Prints the same two figures and takes
-       ``+full_rate`` too.
+       ``+full_rate`` too. Then, after a drain, new traffic alone in packets
+       of 1 to 4 segments of flows that never repeat, which must fill every
+       cycle of a 1,500-cycle window (no figure is printed for it).
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -440,10 +442,10 @@ The two middle rows are throw-away copies of commit 0662a5f with another
 After the fix ``recirculated_share`` lies between 0.5188 and 0.5385 over
 seeds 1 to 400 of ``workload`` (0.5240 to 0.5370 over seeds 1 to 40 before),
 and the hairpin latency stays at 11 cycles. The Verilator build of
-``make bench-verilator`` at commit e6ff5e3 gives 1.0000 for both saturated
+``make bench-verilator`` at commit 31a27ee gives 1.0000 for both saturated
 runs with ``+full_rate`` at each of ``+seed=1`` to ``+seed=40`` from a random
-start. The sign-off bench at commit a1bf396 (``--only lock,design,bench``)
-passed with ``bench_merged_segments_per_cycle`` = 1, ``recirculated_share``
+start, and ``heavy`` passes its new-traffic case at each of them. The sign-off
+bench at commit 31a27ee (``--only lock,design,bench``) passed with ``bench_merged_segments_per_cycle`` = 1, ``recirculated_share``
 0.5323 and a latency of 11 cycles. ``make bench-sim`` now runs both
 saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
 25. On the RTL of commit 85778ff that case ended with ``BENCH FAIL [3891.300
@@ -496,18 +498,18 @@ The cuts after both resets were added for this table. Their checks were seen
 to fail on throw-away copies of ``hra_ahb_regs`` whose configuration or status
 request had no reset: ``status: STATUS[0] did not become 1 within 64 hclk
 cycles (cut of kind 0 at offset 0 after both resets)``. They add about 17 us
-to ``reset_min``, and the twelve runs took 1.9 s together in the sign-off
-bench at commit a1bf396.
+to ``reset_min``, and the twelve runs took 1.8 s together in the sign-off
+bench at commit 31a27ee.
 
 Mutants
 -------
 
-The mutant check of commit b828992, whose RTL is that of d1b5ba0
+The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0
 (``signoff run signoff/hopak_hra.toml -j 3 --only mutants,coverage``), caught
-27 of 30 mutants over all modules and 15 of 20 in control logic and passed,
+27 of 30 mutants over all modules and 16 of 20 in control logic and passed,
 with lines at 99.64% and branches at 99.31%. Two mutants were proved
 equivalent and one set aside. The survivors are 10, 19 and 29 over all
-modules and 91, 100, 103, 106 and 108 in control logic. Mutants 10, 19, 29,
+modules and 100, 103, 106 and 108 in control logic. Mutants 10, 19, 29,
 100, 103 and 106 make the same changes as 9, 19, 28, 99, 102 and 105 of the
 table below. Mutant 108 drops ``~ring_bypass`` from ``ring_direct``, so a
 hairpin descriptor that goes straight into the head FIFO is also written to
@@ -515,10 +517,12 @@ the ring, which is 107 of the table.
 
 Mutant 91 holds a flow compare of the input slots at 1. A SOP then finds its
 flow in the bypass FIFO when it is not there and waits a cycle at the key
-register before it goes that way. Only throughput can show it, and the
-mutant bench of that check still gave 1.0000 for ``workload`` and ``heavy``
-with ``+full_rate`` at seed 1, because the 12 bypass entries absorb the lost
-cycles. No test catches it yet.
+register before it goes that way. It survived the check of commit b828992,
+because the 12 bypass entries absorb the lost cycles in both saturated runs
+(1.0000 with ``+full_rate`` at seed 1 in its mutant bench). The new-traffic
+case at the end of ``heavy`` was added for it and catches it. A copy of the
+RTL with either input slot's compare held at 1 carried 1,244 to 1,261
+segments in that window of 1,500 cycles.
 
 Mutant 19 survives the read-ahead too. A read may now meet a held entry of a
 packet that is still arriving, but none did: a throw-away copy that counted
