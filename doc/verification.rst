@@ -145,11 +145,15 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        and the lookup stage returns 53% of the segments at ``D`` = 64. After
        1,500 cycles a window of 4,000 cycles gives
        ``merged_segments_per_cycle`` and ``recirculated_share``. This is the
-       power workload.
+       power workload. With ``+full_rate`` the run fails when a cycle of the
+       window carries no segment.
    * - ``heavy``
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
        directed pattern of eight one-segment packets and then a 32-segment
-       packet every other round. Prints the same two figures.
+       packet every other round. Prints the same two figures and takes
+       ``+full_rate`` too. Then, after a drain, new traffic alone in packets
+       of 1 to 4 segments of flows that never repeat, which must fill every
+       cycle of a 1,500-cycle window (no figure is printed for it).
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -218,8 +222,10 @@ The twelve runs take about 2 s together in an optimised Verilator build.
      - Resets of exactly 8 cycles from the start and then, with traffic
        running, a core reset at each of 24 core cycles, a fabric reset at each
        of 12 ``hclk`` cycles and both at each of 12 ``hclk`` cycles after a
-       register write, so that the continuous handshakes are cut in every
-       phase. Each time traffic must resume.
+       register write. Last, both resets released in the same instant and
+       then a core reset at each of 56 core cycles, or a fabric reset at each
+       of 16 ``hclk`` cycles, after that release. Each time traffic must
+       resume with the settings written after it.
    * - ``ahb``
      - Reset values, writable fields, clamping of out-of-range settings,
        read-only and unmapped addresses, every other size and misalignment
@@ -335,23 +341,197 @@ reserved and 9 credits held.
 Running
 -------
 
-``make bench-sim`` runs every run in the simulator at two seeds, and
-``make bench-verilator`` builds the bench with Verilator (with ``--assert``) and
-runs each run from a random start. A run passes only when its last line is
+``make bench-sim`` runs every run in the simulator at two seeds, with
+``+full_rate`` on ``workload`` and ``heavy``, and then the cases of
+``BENCH_CASES`` (``workload`` at simulator seed 25). ``make bench-verilator``
+builds the bench with Verilator (with ``--assert``), runs each run from a
+random start at seed 3, and then the cases of ``BENCH_RANDOM_CASES``
+(``resets``, ``order`` and ``overflow`` from a random start at seed 5). A run
+passes only when its last line is
 ``BENCH PASS`` and the simulator exits with 0. The simulator reports a failed
 assertion of the RTL and runs on to ``BENCH PASS``, but exits with 1, and
 Verilator stops the run at a failed assertion, with or without ``--assert``
 (5.046 runs assertions unless built with ``--no-assert``). The sign-off bench,
 built without either option, therefore also fails such a run. In a throw-away
 copy whose bench forced ``dut.u_tracker.release_live`` low, the latency run
-logged ``concurrent assertion failed`` at ``rtl/hra_tracker.sv:461`` and ended
-with ``BENCH PASS``. The earlier make target passed it and the present one
+reported a failed assertion at ``rtl/hra_tracker.sv:461`` and ended with
+``BENCH PASS``. The earlier make target passed it and the present one
 fails it with exit 1. The sign-off bench lists, after the macro model,
 ``model/hra_reference.sv``, ``tb/hra_bench_pkg.sv`` and ``tb/hopak_hra_tb.sv``,
 with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
 
+Throughput
+----------
+
+Both saturated runs must carry a segment in every cycle of their window.
+With the RTL of commit 85778ff the simulator gave ``workload`` below 1.0 at 9
+of seeds 1 to 40 (seeds 2, 13, 15, 16, 17, 18, 25, 35 and 38, lowest 0.9985 at
+seed 25), while ``heavy`` stayed at 1.0000. At seed 25 the bench logged six
+idle cycles:
+
+.. code-block:: text
+
+   [2399.040 ns] idle output in cycle 3528: 3 packets inside (0 hairpin segments), 512 credits held, nt_tready 1, mo_packet none
+   [2402.440 ns] idle output in cycle 3533: 4 packets inside (0 hairpin segments), 512 credits held, nt_tready 1, mo_packet none
+   [3891.300 ns] window of 4000 cycles: 3994 segments, 2113 recirculated, lookup stalled 0 cycles in the run
+   FIGURE merged_segments_per_cycle 0.9985
+
+We followed the reader and the new-traffic path cycle by cycle in a
+throw-away copy of the bench. From cycle 3496 the key register passed a
+30-segment held packet, one segment in nearly every cycle. A held packet was
+read only when complete, because its
+descriptor stayed blocked in the ring until its last segment was pushed. No
+hairpin was inside, since the lookup stage had no return due and held all 512
+credits, and the bypass FIFO held a single one-segment packet. The reader
+issued that packet in cycle 3522 and then found no eligible source for six
+cycles. The held packet's last segment left the key register in cycle 3526,
+its descriptor reached the head of its queue in cycle 3533, and ``mo_`` idled
+from 3528 to 3533. The window was not at fault. Every segment of the held
+packet had been taken on ``nt_`` before the first idle cycle, so a segment
+could have left in each of them.
+
+The fix (commit 0662a5f) has two parts.
+
+- The oldest incomplete held packet of a queue leaves the descriptor ring
+  before its last segment, and its head FIFO entry is marked open until it
+  completes. The write port counts the held segments pushed into each queue,
+  and the reader follows an open packet only up to its last pushed segment,
+  which is in the bank's write buffer or macro from the next cycle. An open
+  head is chosen only when no complete head is ready.
+- With the read-ahead alone, 7 of seeds 1 to 40 still lost one or two cycles.
+  In each the reader ran out of new traffic when a SOP waited a cycle at the
+  key register for its route, or a head arrived a cycle after the reader
+  needed it. A bypass segment keeps its FIFO entry until the egress takes it,
+  four cycles after its issue, so the 8-entry FIFO held only four segments
+  ahead of the reader. The FIFO now has 12 entries, which gives the eight
+  ahead that the plan intended.
+
+The two middle rows are throw-away copies of commit 0662a5f with another
+``BYPASS_DEPTH``. Cells are from synthesis with ``TRACKER_ENTRIES`` = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - RTL
+     - ``workload``, seeds 1 to 40
+     - ``workload``, more seeds
+     - ``heavy``, seeds 1 to 40
+     - Cells
+   * - 85778ff
+     - 9 below 1.0, lowest 0.9985
+     - not run
+     - 0 below
+     - 104,248
+   * - read-ahead, 8 entries
+     - 7 below, lowest 0.9995
+     - 29 of seeds 1 to 200, lowest 0.9990
+     - not run
+     - 104,816
+   * - read-ahead, 10 entries
+     - 0 below
+     - 1 of seeds 1 to 200 (0.9998)
+     - 0 below
+     - 107,125
+   * - 0662a5f, 12 entries
+     - 0 below
+     - 0 of seeds 1 to 400
+     - 0 below
+     - 110,990
+
+After the fix ``recirculated_share`` lies between 0.5188 and 0.5385 over
+seeds 1 to 400 of ``workload`` (0.5240 to 0.5370 over seeds 1 to 40 before),
+and the hairpin latency stays at 11 cycles. The Verilator build of
+``make bench-verilator`` at commit 31a27ee gives 1.0000 for both saturated
+runs with ``+full_rate`` at each of ``+seed=1`` to ``+seed=40`` from a random
+start, and ``heavy`` passes its new-traffic case at each of them. The sign-off
+bench at commit 31a27ee (``--only lock,design,bench``) passed with ``bench_merged_segments_per_cycle`` = 1, ``recirculated_share``
+0.5323 and a latency of 11 cycles. ``make bench-sim`` now runs both
+saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
+25. On the RTL of commit 85778ff that case ended with ``BENCH FAIL [3891.300
+ns] throughput: 3994 segments in a window of 4000 cycles, below one a cycle``.
+
+The 12 entries cost 2,477 flops in ``hra_nt_ingress`` and most of the 6,742
+cells that the netlist of 0662a5f gained. Commit d1b5ba0 drops a compare
+that no input reached and synthesizes to 109,914 cells. With 10 entries the
+netlist has 107,125 cells and the miss above remains.
+
+Reset tests
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset test of the specification
+     - Covered by
+   * - Each reset alone in mid-traffic
+     - ``resets``: the core reset and then the fabric reset alone during
+       background traffic, then both together. ``reset_min``: each alone at
+       8 cycles with traffic running.
+   * - An access in the first cycle after each reset ends
+     - ``resets``. After ``hresetn``, a write in the last ``hclk`` cycle of the
+       reset must have no effect and one in the first cycle after it must take
+       effect. After ``core_rst_n``, the parser offers a packet from the
+       cycle in which the pin rises and an AHB-Lite read is made in the first
+       ``hclk`` cycle. The packet is not taken then, because traffic stays
+       disabled until the settings reach the core, and the bench checks that
+       ``nt_tready`` stays 0 and that garbage on ``hp_`` is ignored. No hairpin
+       can be sent in that cycle, since no credit is returned in the first four.
+   * - Minimum reset length from a random start state
+     - ``reset_min`` starts with both resets at exactly 8 cycles, and
+       ``make bench-verilator`` runs it from a random start. The sign-off
+       gate-level runs start every run from three random states and from all
+       ones. Not covered in full: a single reset at 8 cycles from a random
+       start, because the other domain would then keep its random state. A
+       single reset at 8 cycles is run from a reset state, in mid-traffic.
+   * - A reset in each cycle of a clock crossing
+     - ``reset_min``, the cuts after both resets. Both handshakes restart from
+       idle when both resets end in the same instant, and their round trip
+       takes 15 ns (about 22 core or 6 ``hclk`` cycles), so a reset of one
+       domain at each of 56 core or 16 ``hclk`` cycles after that instant
+       hits every cycle of the first round trips. The earlier sweeps after a
+       register write hit the handshakes at an unknown phase. Not covered:
+       later round trips, whose phase against the other clock drifts.
+
+The cuts after both resets were added for this table. Their checks were seen
+to fail on throw-away copies of ``hra_ahb_regs`` whose configuration or status
+request had no reset: ``status: STATUS[0] did not become 1 within 64 hclk
+cycles (cut of kind 0 at offset 0 after both resets)``. They add about 17 us
+to ``reset_min``, and the twelve runs took 1.8 s together in the sign-off
+bench at commit 31a27ee.
+
 Mutants
 -------
+
+The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0
+(``signoff run signoff/hopak_hra.toml -j 3 --only mutants,coverage``), caught
+27 of 30 mutants over all modules and 16 of 20 in control logic and passed,
+with lines at 99.64% and branches at 99.31%. Two mutants were proved
+equivalent and one set aside. The survivors are 10, 19 and 29 over all
+modules and 100, 103, 106 and 108 in control logic. Mutants 10, 19, 29,
+100, 103 and 106 make the same changes as 9, 19, 28, 99, 102 and 105 of the
+table below. Mutant 108 drops ``~ring_bypass`` from ``ring_direct``, so a
+hairpin descriptor that goes straight into the head FIFO is also written to
+the ring, which is 107 of the table.
+
+Mutant 91 holds a flow compare of the input slots at 1. A SOP then finds its
+flow in the bypass FIFO when it is not there and waits a cycle at the key
+register before it goes that way. It survived the check of commit b828992,
+because the 12 bypass entries absorb the lost cycles in both saturated runs
+(1.0000 with ``+full_rate`` at seed 1 in its mutant bench). The new-traffic
+case at the end of ``heavy`` was added for it and catches it. A copy of the
+RTL with either input slot's compare held at 1 carried 1,244 to 1,261
+segments in that window of 1,500 cycles.
+
+Mutant 19 survives the read-ahead too. A read may now meet a held entry of a
+packet that is still arriving, but none did: a throw-away copy that counted
+reads forwarded from held entries found none in ``workload``, ``heavy``,
+``order``, ``full`` and ``credit`` at seed 1, and the coverage check lists the
+held-entry branch of the read register (``rtl/hra_queue.sv:343``) as never
+taken. A held segment pushed while its bank is read waits in an entry, but it
+drains in the next cycle, three cycles before the reader reaches it. Only
+pending hairpin entries could keep it there longer.
 
 The whole sign-off run of the second layout (commit c23c7b7, with the bench
 cases for mutants 14, 16 and 23 below) caught 26 of 30 mutants over all
@@ -477,13 +657,11 @@ waits. A head that directly follows the previous packet of its flow in the
 same queue is eligible by its tag alone, so the table is filled with flows
 taken in turn and each head is judged on its entry's out tag.
 
-The throughput figures are printed, not checked. Mutant 13 lowers the
-``heavy`` figure at seed 1 from 1.0000 to 0.9995, but the RTL itself idles a
-few cycles in some windows. In the Verilator build of that mutant check with
-no mutant on, ``workload`` gave 0.9982 to 1.0000 over seeds 1 to 12 (below 1.0000 at seeds 3, 4, 6, 7 and 10) and ``heavy``
-0.9995 at seed 28 of 40. At seed 7 the output idled for 7 cycles with three
-packets inside and ``nt_tready`` low. The specification claims one segment
-per cycle, so this is open against the RTL.
+The sign-off bench prints the throughput figures without ``+full_rate``, and
+its goals judge them. Mutant 13 lowers the ``heavy`` figure at seed 1 from
+1.0000 to 0.9995. Before the read-ahead, the Verilator build of that mutant
+check gave ``workload`` 0.9982 to 1.0000 over seeds 1 to 12 with no mutant
+on. The read-ahead closed that shortfall (section Throughput).
 
 What the bench cannot see
 -------------------------
@@ -496,18 +674,45 @@ What the bench cannot see
 - A BIST fault. The memory models are fault-free, so only the passing result
   is checked.
 
-Known weakness
---------------
+Random start
+------------
 
-The RTL assertions are disabled while the internal reset is low or unknown,
-but not before the first reset. From a random start state the synchronized
-reset can already read high at time 0, and then an assertion can fire on the
-random state. With ``+seed=5`` and ``+verilator+rand+reset+2`` the ``resets``,
-``order`` and ``overflow`` runs stop at 0 ns on ``read_select_matches`` in
-``hra_nt_ingress``, with the bench unchanged. The sign-off bench (seed 1) and
-the gate-level runs, which have no assertions, are not affected. The cure is a
-guard that waits for the first reset, which is an RTL change after the freeze
-and is not made yet.
+From a random start state the synchronized reset can read high at time 0,
+before any reset has acted. The RTL assertions were disabled only while that
+reset was low or unknown, so they could fire on the random state. In the
+Verilator build of ``make bench-verilator`` with ``+seed=5``,
+``+verilator+seed+5`` and ``+verilator+rand+reset+2``, the ``resets``,
+``order`` and ``overflow`` runs of commit 85778ff stopped at once:
+
+.. code-block:: text
+
+   [0.000 ns] %Error: hra_nt_ingress.sv:648: Assertion failed in hopak_hra_tb.dut.u_nt_ingress.read_select_matches: 'assert' failed.
+
+Since commit 03dcde8 every assertion also waits for ``reset_seen``, a flag of
+its own module that is set at a clock edge with the core reset low. All RTL
+assertions are in core-domain units. The flag starts at 0 from its
+declaration, which a random start does not change, and it loads nothing, so
+synthesis keeps no cell of it (the netlists of 0662a5f and 03dcde8 are the
+same). The three runs now end with ``BENCH PASS`` and are cases of
+``make bench-verilator``. A real fault still stops a run: a throw-away copy
+with ``read_select`` reset to 2 instead of 1 stopped ``resets`` and ``order``
+from the same random start at the first edge after the reset ended:
+
+.. code-block:: text
+
+   [11.000 ns] %Error: hra_nt_ingress.sv:658: Assertion failed in hopak_hra_tb.dut.u_nt_ingress.read_select_matches: 'assert' failed.
+
+Known weaknesses
+----------------
+
+- A held packet that is read while it arrives holds the reader at the pace
+  of the parser. It is chosen only when no complete head is ready, but once
+  chosen, a parser that pauses inside the packet also pauses ``mo_``, as a
+  bypass packet already does. No run measures throughput with a slow
+  parser.
+- The throughput claim rests on the two saturated runs. Over seeds 1 to 400
+  no window of ``workload`` lost a cycle, but the margin is small: with
+  10 bypass entries one seed in 200 lost one.
 
 Sign-off checks
 ---------------
