@@ -365,10 +365,10 @@ module hra_queue #(
   logic [8:0] read_pointer;
 
   // INCOMPLETE HELD PACKETS
-  // A held packet is admitted only when the held stream can take its first
-  // segment, so the packet before it has pushed its last one by then and at
-  // most one held packet is incomplete. That one may leave the ring before
-  // its last segment has been pushed, and is then open until it completes.
+  // Held packets complete in the order in which they were admitted. The
+  // oldest incomplete one may leave the ring before its last segment has been
+  // pushed, and is then open until it completes. The next one waits in the
+  // ring until then.
   logic [8:0] waiting_slot [4];
   logic [1:0] waiting_head;
   logic [2:0] waiting_count;
@@ -424,6 +424,7 @@ module hra_queue #(
   logic [1:0]            pending_count;
   logic [2:0]            in_flight;
   logic                  ring_ready;
+  logic                  ring_blocked;
   logic                  head_room;
   logic                  ring_read;
   logic                  ring_drain;
@@ -445,11 +446,12 @@ module hra_queue #(
 
   assign in_flight = 3'(desc_port_read) + 3'(desc_macro_read) + 3'(desc_land_valid);
   assign ring_ready = (read_pointer != written_pointer);
+  assign ring_blocked = open_pending & (waiting_count > 3'd1) & (waiting_slot[2'(waiting_head + 2'd1)] == read_pointer);
   // The pop of this cycle is not counted, because it comes late from the
   // arbiter. A full head FIFO then refills a cycle later, while its second
   // entry is already waiting.
   assign head_room = ((COUNT_WIDTH+1)'(head_count) + (COUNT_WIDTH+1)'(in_flight) < (COUNT_WIDTH+1)'(HEAD_DEPTH));
-  assign ring_read = ~bist_local & ring_ready & head_room & (pending_count != 2'd2);
+  assign ring_read = ~bist_local & ring_ready & ~ring_blocked & head_room & (pending_count != 2'd2);
   assign ring_drain = ~bist_local & ~ring_read & (pending_count != 2'd0);
   assign ring_bypass = in_hp & (read_pointer == write_pointer) & (in_flight == 3'd0) & (head_count < COUNT_WIDTH'(HEAD_DEPTH));
   assign ring_direct = ~bist_local & ~ring_read & (pending_count == 2'd0) & in_valid & ~ring_bypass;
@@ -694,7 +696,6 @@ module hra_queue #(
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
   pop_only_valid_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) head_pop |-> head_valid);
-  one_incomplete_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) waiting_count <= 3'd1);
   completion_expected: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_done |-> waiting_count != 3'd0 || in_held);
   ring_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);
 
