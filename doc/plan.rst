@@ -679,10 +679,11 @@ After routing and repair the cells take 23,578 um2 and the L is 68.4% used
 The first estimate planned about 80,000 cells. The synthesized netlist
 replaces it as the planned size. With ``TRACKER_ENTRIES`` = 32, the bottom of
 its range, the RTL at the freeze gave 104,248 cells and 37,884 flops with
-the synthesis settings of the second layout. The RTL of commit d1b5ba0 gives
-109,914 cells, of which 40,436 are flops, 99 are clock gates and 20 are
-macros, and 45,219 um2 of cell area with the 28,090 um2 of the macros. That
-is at the 110,000 cells up to which sign-off fits this machine at one level,
+the synthesis settings of the second layout. The RTL of commit 03dcde8 gives
+110,970 cells, of which 40,436 are flops, 99 are clock gates and 20 are
+macros, and 20,606 um2 of cell area counted with scan flops (floorplan record
+of the third layout). That is at the 110,000 cells up to which sign-off fits
+this machine at one level,
 so the tracker has no room to grow. The netlist names its flops by unit, and
 its logic cells by number only.
 
@@ -692,7 +693,7 @@ its logic cells by number only.
 
    * - Unit
      - Flops, frozen RTL
-     - Flops, d1b5ba0
+     - Flops, 03dcde8
      - Held in
    * - ``hra_nt_ingress``
      - 7,316
@@ -751,7 +752,7 @@ its logic cells by number only.
      -
 
 The counts were taken from the instance names of the two netlists, the one
-behind the second layout and one synthesized from commit d1b5ba0.
+behind the second layout and the one of the third layout (commit 03dcde8).
 
 The notch gets a hard placement blockage, routing obstructions on every
 layer, and no rows, straps or bumps. The LEF abstract leaves it free for the
@@ -1093,11 +1094,3 @@ Changes after the freeze:
        ``overflow`` stopped at 0 ns on an assertion (Hopak-HRA verification,
        section Random start). Its test is those three runs at seed 5 in
        ``make bench-verilator``.
-   * - d1b5ba0
-     - The ring no longer holds back a second incomplete held packet, and an
-       assertion states that at most one is incomplete. Synthesis gives
-       109,914 cells.
-     - Part of the fix for ``workload`` above. A held packet is admitted
-       only when the held stream can take its first segment, so no input
-       reaches a second one, and a copy with the block removed passed every
-       run at seeds 1 to 3. The assertion is its test, in every run.

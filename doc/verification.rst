@@ -452,9 +452,10 @@ saturated runs with ``+full_rate`` and ``workload`` again at simulator seed
 ns] throughput: 3994 segments in a window of 4000 cycles, below one a cycle``.
 
 The 12 entries cost 2,477 flops in ``hra_nt_ingress`` and most of the 6,742
-cells that the netlist of 0662a5f gained. Commit d1b5ba0 drops a compare
-that no input reached and synthesizes to 109,914 cells. With 10 entries the
-netlist has 107,125 cells and the miss above remains.
+cells that the netlist of 0662a5f gained (110,970 cells at 03dcde8). A
+commit that dropped a compare which no input reached was reverted, because
+unreached logic is no reason for a change after the freeze. With 10 entries
+the netlist has 107,125 cells and the miss above remains.
 
 Reset tests
 -----------
@@ -504,7 +505,8 @@ bench at commit 31a27ee.
 Mutants
 -------
 
-The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0
+The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0 (one compare
+more was dropped there, and reverted since)
 (``signoff run signoff/hopak_hra.toml -j 3 --only mutants,coverage``), caught
 27 of 30 mutants over all modules and 16 of 20 in control logic and passed,
 with lines at 99.64% and branches at 99.31%. Two mutants were proved
