@@ -671,8 +671,11 @@ The first sketch of 370 x 230 um holds 63,800 um2 and fits only 12,100 um2 of
 cells at 63%, so it is 2 to 4% small each way against the estimate above.
 The striped write buffers add about 8,300 flops (four banks of four entries of
 520 bits), about 3,000 um2 before their forwarding muxes, which the estimate
-did not include. The floorplan stage sets the outline from the synthesized
-netlist at 63%, and the coordinates below are those of the released outline.
+did not include. The outline was sized from the synthesized netlist at 63%
+for the second layout, and from the third layout on the floorplan stage holds
+it as fixed numbers (2 x 3,788 sites by 2 x 474 rows, 104,714 um2 against
+the goal of at most 104,720 um2), whatever the netlist. The coordinates below
+are those of this outline.
 After routing and repair the cells take 23,578 um2 and the L is 68.4% used
 (whole sign-off run and own checks of the second layout).
 
@@ -824,11 +827,76 @@ are counted from the RTL at ``TRACKER_ENTRIES`` = 32 (122-bit descriptors).
 Before the arms had their own buses, both 512-bit write streams and both
 banks' read registers crossed, about 2,650 wires by the same count.
 
-Across the arm, the router gives that line about 2,300 to 2,600 horizontal
-tracks, since over the macros only M6 runs horizontally. The crossing fits in
-global routing, but it stays the most crowded place of the layout. The second
-routed layout left 63 shorts and its worst setup paths there (run records
-"Elbow congestion and the first routed layout" and "Second routed layout").
+The RTL count is a floor. The placer also spreads the queue logic of banks 2
+and 3 west of the elbow and other units' registers into the SE strip, and
+every such register adds wires to the crossing. ``make cut-tracks`` counts,
+on the placed layout, the nets with pins on both sides of each cut, and the
+tracks that the supply grid and the macros leave across it. A track counts
+only if nothing blocks it within 10.8 um on either side of the cut, which
+takes in a strap column of each rail and, below the notch, the macros on both
+sides of the elbow gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 22
+
+   * - Cut
+     - Layer
+     - Tracks
+     - Free
+     - Nets
+     - Nets over free tracks
+   * - Below the notch, x = 204.55, y 2.16 to 127.98
+     - M2
+     - 3,263
+     - 931
+     - 
+     - 
+   * - 
+     - M4
+     - 2,622
+     - 587
+     - 
+     - 
+   * - 
+     - M6
+     - 1,966
+     - 1,561
+     - 2,454 (2,569)
+     - 80% (84%)
+   * - Above the SW arm, y = 127.98, x 2.16 to 204.55
+     - M3
+     - 5,622
+     - 5,288
+     - 
+     - 
+   * - 
+     - M5
+     - 4,217
+     - 3,975
+     - 
+     - 
+   * - 
+     - M7
+     - 3,162
+     - 2,939
+     - 3,326 (3,318)
+     - 27%
+
+The figures are from the placement of attempt A of the third layout (frozen
+RTL, flow of 5863a52), in brackets from that of the RTL of 03dcde8 (run
+record "Third layout"). Below the notch only the 42 um strip above the SE
+macros gives M2 and M4, and over the macros M6 is the only horizontal layer.
+The M7 straps' via stacks block M4 and M6 at every strap column, and before
+the third layout the macro grid dropped a stack from every second M4 supply
+stripe of a macro to each M7 strap, which blocked M6 over the macros at the
+same columns. The cut below the notch is at 80% of its free tracks, above the
+70% we aim at, and the global router's layer adjustment takes a further 20 to
+35% of them. We cannot widen the cut: the outline is frozen and the macro
+row takes 84 um of the arm's 126 um. The third layout gains tracks at the
+cut (macro grid through M5 and M6 straps, staggered stacks above the SE
+macros) and leaves the rest of the overage to the router. The cut above the
+SW arm has room to spare.
 
 Pins
 ~~~~
@@ -1075,8 +1143,8 @@ Changes after the freeze:
        x >= 204.55 um and y >= 127.98 um.
      - The placed slack of the frozen outline's netlist was -134.6 ps against
        -34 ps (run record, Synthesis estimate and placed timing). The outline
-       grew by 0.2%. The floorplan stage does not hold the frozen outline, so
-       the sizes above are those of the second layout.
+       grew by 0.2%. From the third layout on, the floorplan stage holds this
+       outline as fixed numbers.
    * - 0662a5f
      - The oldest incomplete held packet of a queue leaves the descriptor
        ring before its last segment and is read up to its last pushed
