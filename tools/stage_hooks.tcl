@@ -8,12 +8,11 @@ proc hook_before_design_repair {} {
 # Repair goes on to the ends that can still be met once the worst end stops improving, and prices
 # area low against period, since the core has room to spare. On the first placed RTL this took the
 # worst slack from -136 to -61 ps for no more area.
-#
-# High effort and room for long late wires took the global route's worst slack from -270.6 to
-# -102.9 ps (TNS -59.2 to -6.1 ns) in one repair on the same database.
+# At high effort. Room for long late wires (-wide_late_nets) is left off: its wider wires took so many
+# tracks at the elbow that the global route after repair stopped on congestion.
 proc hook_before_setup_repair {} {
     set_effort high
-    set_opt_config -close_reachable 1 -area_per_period 30 -keep_port_buffers 1 -wide_late_nets 1
+    set_opt_config -close_reachable 1 -area_per_period 30 -keep_port_buffers 1
 }
 
 # CLOCK TREE
