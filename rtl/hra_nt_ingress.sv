@@ -1,6 +1,6 @@
 // New-traffic input, tracker query, bypass FIFO and the held stream.
 module hra_nt_ingress #(
-  parameter int BYPASS_DEPTH = 12,
+  parameter int BYPASS_DEPTH = 11,
   parameter int INDEX_WIDTH = 8
 ) (
   input  logic         clk,
@@ -66,8 +66,11 @@ module hra_nt_ingress #(
   output logic [1:0]   error_flags      // length, framing
 );
 
-  // A bypass segment keeps its entry until the egress takes it, four cycles
-  // after its issue, so twelve entries leave eight ahead of the reader.
+  // A held SOP that leaves the key register is issued about eight cycles
+  // later, and the reader needs that many bypass segments in the meantime.
+  // A bypass segment keeps its entry until the egress takes it, three cycles
+  // after its issue, and the entry is written again in that cycle, so eleven
+  // entries leave eight ahead of the reader.
   localparam int POINTER_WIDTH = $clog2(BYPASS_DEPTH);
   localparam logic [10:0] RESERVE = 11'd93;
 
@@ -306,7 +309,9 @@ module hra_nt_ingress #(
   logic                     entry_write;
   logic                     entry_keep;
 
-  assign bypass_space = (entry_count < (POINTER_WIDTH+1)'(BYPASS_DEPTH));
+  // The entry taken by the egress now is already read, so a full FIFO can
+  // take a write in the same cycle.
+  assign bypass_space = (entry_count < (POINTER_WIDTH+1)'(BYPASS_DEPTH)) | bypass_pop;
 
   // Both counts are ready before the tracker's answer decides which is kept.
   logic [POINTER_WIDTH:0]   count_kept;
@@ -654,7 +659,7 @@ module hra_nt_ingress #(
   bypass_write_has_space: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> bypass_space);
   slot_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) nt_tready |-> (fifo_count == 2'd0) || (fifo_count == 2'd1 && write_slot != read_slot));
   bypass_load_covers_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> entry_load);
-  bypass_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer]);
+  bypass_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer] || (bypass_pop && write_pointer == read_pointer));
   read_select_matches: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
   no_token_past_fill: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_token |-> unissued != '0);
 
