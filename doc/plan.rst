@@ -1077,16 +1077,22 @@ Changes after the freeze:
        -34 ps (run record, Synthesis estimate and placed timing). The outline
        grew by 0.2%. The floorplan stage does not hold the frozen outline, so
        the sizes above are those of the second layout.
-   * - 0662a5f
+   * - 0662a5f, 98534f0
      - The oldest incomplete held packet of a queue leaves the descriptor
        ring before its last segment and is read up to its last pushed
        segment, only when no complete head is ready. The bypass FIFO has 12
-       entries instead of 8. Synthesis gives 110,990 cells.
+       entries instead of 8 (110,990 cells). Commit 98534f0 loads a bypass
+       segment into the elbow register of ``hra_egress`` in its lane cycle
+       and lets a full FIFO take a write in the cycle of that read, which
+       keeps the same eight segments ahead of the reader with 11 entries.
+       Synthesis then gives 109,638 cells and 39,818 flops.
      - Failing test: ``workload`` fell below one segment per cycle at 9 of
        seeds 1 to 40 (0.9985 at seed 25), while a held packet streamed in and
        nothing else was inside (Hopak-HRA verification, section Throughput).
-       Its test is ``workload`` at seed 25 with ``+full_rate``. The hairpin
-       latency stays at 11 cycles.
+       Its test is ``workload`` at seed 25 with ``+full_rate``. With 8 to 10
+       entries after 98534f0 the miss remains (same document, section Bypass
+       FIFO depth). The 12 entries doubled the global router's overflow on
+       the frozen outline. The hairpin latency stays at 11 cycles.
    * - 03dcde8
      - Every assertion also waits for a flag set by the first core reset
        (``reset_seen``), which loads nothing. The netlist is unchanged.

@@ -401,10 +401,11 @@ The fix (commit 0662a5f) has two parts.
 - With the read-ahead alone, 7 of seeds 1 to 40 still lost one or two cycles.
   In each the reader ran out of new traffic when a SOP waited a cycle at the
   key register for its route, or a head arrived a cycle after the reader
-  needed it. A bypass segment keeps its FIFO entry until the egress takes it,
+  needed it. A bypass segment kept its FIFO entry until the egress took it,
   four cycles after its issue, so the 8-entry FIFO held only four segments
-  ahead of the reader. The FIFO now has 12 entries, which gives the eight
-  ahead that the plan intended.
+  ahead of the reader. The FIFO was given 12 entries, which gives the eight
+  ahead that the plan intended. Commit 98534f0 keeps the eight ahead with 11
+  entries (section Bypass FIFO depth below).
 
 The two middle rows are throw-away copies of commit 0662a5f with another
 ``BYPASS_DEPTH``. Cells are from synthesis with ``TRACKER_ENTRIES`` = 32.
@@ -456,6 +457,119 @@ cells that the netlist of 0662a5f gained (110,970 cells at 03dcde8). A
 commit that dropped a compare which no input reached was reverted, because
 unreached logic is no reason for a change after the freeze. With 10 entries
 the netlist has 107,125 cells and the miss above remains.
+
+Bypass FIFO depth
+~~~~~~~~~~~~~~~~~
+
+On the frozen outline the netlist of 0662a5f no longer routes, because the
+global router's overflow doubled (16,243 to 31,752 gcell tracks) with the
+same flow. We looked again at what the depth has to cover, in throw-away
+copies of the RTL that print the key register and the reader in every cycle.
+
+In the misses of 8 to 10 entries the reader had been on a long queued
+packet while the bypass FIFO filled and the key register waited behind it
+with a bypass segment. When the reader turned to the FIFO, that segment and
+then a held SOP passed the key register, and the held packet was issued
+eight cycles after its SOP left the key register (held stream, write
+buffer, head entry, settled flag and choice). The reader needs a bypass
+segment in each of those cycles, so the FIFO must hold eight unissued
+segments at that point, on top of the entries of segments already issued.
+At seed 8 with 8 entries, for example, the reader found nothing to issue in
+the three cycles before the held packet, and ``mo_`` idled for three cycles:
+
+.. code-block:: text
+
+   [3813.440 ns] idle output in cycle 5608: 2 packets inside (0 hairpin segments), 512 credits held, nt_tready 1, mo_packet none
+   [3891.300 ns] window of 4000 cycles: 3997 segments, 2124 recirculated, lookup stalled 0 cycles in the run
+   FIGURE merged_segments_per_cycle 0.9992
+
+The issued segments held their entries for four cycles, because the source
+mux of the egress read the FIFO head in the elbow cycle. Commit 98534f0
+shortens that to three cycles, at no flop.
+
+- The egress loads a bypass segment from the FIFO head into the elbow
+  register in its lane cycle, three cycles after its issue. The elbow data
+  register was not loaded for bypass segments before, and the source mux now
+  takes data, metadata and last from the elbow register alone.
+- A full FIFO takes a write in the cycle in which the egress reads its head,
+  since that entry is read for the last time then. The assertion
+  ``bypass_load_into_free`` allows exactly that case.
+
+At most three issued segments then hold entries, and 11 entries keep eight
+ahead of the reader. The hairpin latency stays at 11 cycles, because the
+elbow register is loaded in the same cycle as before. The rule 4 bound of
+the bench now leaves 14 new-traffic segments without a place (commit
+971f950), for the FIFO, the input FIFO and the key register.
+
+The first row is taken from the table above. The rows of 8, 9 and 10
+entries are throw-away copies of commit 98534f0 with another
+``BYPASS_DEPTH``. All runs are in the simulator with ``+full_rate``. Cells
+and flops are from ``make synth`` with ``TRACKER_ENTRIES`` = 32, and the
+flops are those of ``hra_nt_ingress``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 16 12 12
+
+   * - RTL
+     - ``workload``, seeds 1 to 40
+     - ``workload``, more seeds
+     - ``heavy``
+     - Cells
+     - Flops
+   * - read-ahead, 8 entries
+     - 7 below 1.0, lowest 0.9995
+     - 29 of seeds 1 to 200, lowest 0.9990
+     - not run
+     - 104,816
+     - not counted
+   * - 8 entries
+     - 1 below (seed 8, 0.9992)
+     - 12 of seeds 1 to 200, lowest 0.9975
+     - 0 of seeds 1 to 40
+     - 105,392
+     - 7,316
+   * - 9 entries
+     - 0 below
+     - 14 of seeds 41 to 400, lowest 0.9988
+     - 0 of seeds 1 to 200
+     - 108,053
+     - 7,939
+   * - 10 entries
+     - 2 below (seeds 6 and 32, 0.9998)
+     - 7 of seeds 1 to 200, lowest 0.9985
+     - 0 of seeds 1 to 40
+     - not run
+     - not run
+   * - 98534f0, 11 entries
+     - 0 below
+     - 0 of seeds 1 to 400
+     - 0 of seeds 1 to 200
+     - 109,638
+     - 9,175
+   * - 0662a5f, 12 entries
+     - 0 below
+     - 0 of seeds 1 to 400
+     - 0 of seeds 1 to 40
+     - 110,990
+     - 9,793
+
+Over seeds 1 to 40 the misses at 8 to 10 entries do not fall with the
+depth. At 9 entries seeds 1 to 40 all passed, but the later seeds miss about
+as often as at 8 and 10 entries (4 to 6%), so we did not take that depth.
+Commit 98534f0 saves 618 flops and 1,352 cells against 0662a5f, a fifth of
+what the 12 entries added. A FIFO of 8 entries would need the three issued
+segments copied elsewhere (616 bits each, the cost of the entries saved) or
+a shorter held path than eight cycles from the key register to the reader,
+which lies in the write port, the queues and the arbiter. Neither was tried.
+
+Over seeds 1 to 400 of ``workload`` at commit 98534f0,
+``recirculated_share`` lies between 0.5215 and 0.5457. The synthesis
+estimate of that netlist comes to 640 ps (612 ps at 0662a5f). A form with
+one clock gate for the whole elbow register gave 753 ps and 108,590 cells, with
+its latest path in ``hra_loopback``, so the elbow data keep their own gate.
+Placed timing of the new path from the FIFO head to the elbow register is not
+yet known.
 
 Reset tests
 -----------
