@@ -563,8 +563,19 @@ segments copied elsewhere (616 bits each, the cost of the entries saved) or
 a shorter held path than eight cycles from the key register to the reader,
 which lies in the write port, the queues and the arbiter. Neither was tried.
 
+A throw-away copy that frees the entry at the issue instead, with no copy of
+the data, fails ``workload`` at seeds 1 and 25 on ``bypass_load_into_free``
+and on the scoreboard (``mo_: SOP of an unknown packet``).
+
 Over seeds 1 to 400 of ``workload`` at commit 98534f0,
-``recirculated_share`` lies between 0.5215 and 0.5457. The synthesis
+``recirculated_share`` lies between 0.5215 and 0.5457. The Verilator build
+of ``make bench-verilator`` at commit 971f950 gives 1.0000 for both saturated
+runs with ``+full_rate`` at each of ``+seed=1`` to ``+seed=40`` from a random
+start, and ``make bench`` passes. The sign-off bench at commit ce064e7
+(``--only lock,design,bench``) passed with
+``bench_merged_segments_per_cycle`` = 1, ``recirculated_share`` 0.5337 and a
+latency of 11 cycles. The mutant and coverage checks were not run again
+after 98534f0. The synthesis
 estimate of that netlist comes to 640 ps (612 ps at 0662a5f). A form with
 one clock gate for the whole elbow register gave 753 ps and 108,590 cells, with
 its latest path in ``hra_loopback``, so the elbow data keep their own gate.
