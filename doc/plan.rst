@@ -682,12 +682,12 @@ After routing and repair the cells take 23,578 um2 and the L is 68.4% used
 The first estimate planned about 80,000 cells. The synthesized netlist
 replaces it as the planned size. With ``TRACKER_ENTRIES`` = 32, the bottom of
 its range, the RTL at the freeze gave 104,248 cells and 37,884 flops with
-the synthesis settings of the second layout. The RTL of commit 03dcde8 gives
-110,970 cells, of which 40,436 are flops, 99 are clock gates and 20 are
-macros, and 20,606 um2 of cell area counted with scan flops (floorplan record
-of the third layout). That is at the 110,000 cells up to which sign-off fits
-this machine at one level,
-so the tracker has no room to grow. The netlist names its flops by unit, and
+the synthesis settings of the second layout. The RTL of the third layout
+(commit 2f431ea) gives 105,372 cells, of which 37,959 are flops, 95 are clock
+gates and 20 are macros, and 19,441 um2 of cell area counted with scan flops
+(floorplan record of the third layout). A 12-entry bypass FIFO (commit
+03dcde8) gave 110,970 cells, which the frozen outline could not route (run
+record "Third layout"). The tracker has no room to grow at this outline. The netlist names its flops by unit, and
 its logic cells by number only.
 
 .. list-table::
@@ -696,12 +696,12 @@ its logic cells by number only.
 
    * - Unit
      - Flops, frozen RTL
-     - Flops, 03dcde8
+     - Flops, 2f431ea
      - Held in
    * - ``hra_nt_ingress``
      - 7,316
-     - 9,793
-     - bypass FIFO entries of 616 bits (8, now 12), two input FIFO slots,
+     - 7,316
+     - bypass FIFO entries of 616 bits (8), two input FIFO slots,
        key register
    * - ``hra_queue`` (4)
      - 4 x 4,493
@@ -751,11 +751,11 @@ its logic cells by number only.
      - synchronizer stages
    * - Total
      - 37,884
-     - 40,436
+     - 37,959
      -
 
 The counts were taken from the instance names of the two netlists, the one
-behind the second layout and the one of the third layout (commit 03dcde8).
+behind the second layout and the one of the third layout (commit 2f431ea).
 
 The notch gets a hard placement blockage, routing obstructions on every
 layer, and no rows, straps or bumps. The LEF abstract leaves it free for the
@@ -1153,14 +1153,18 @@ Changes after the freeze:
        segment into the elbow register of ``hra_egress`` in its lane cycle
        and lets a full FIFO take a write in the cycle of that read, which
        keeps the same eight segments ahead of the reader with 11 entries.
-       Synthesis then gives 109,638 cells and 39,818 flops.
+       Synthesis then gives 109,638 cells and 39,818 flops. Commit 2f431ea
+       keeps the read-ahead and the elbow load and returns the FIFO to 8
+       entries (105,372 cells, 37,959 flops).
      - Failing test: ``workload`` fell below one segment per cycle at 9 of
        seeds 1 to 40 (0.9985 at seed 25), while a held packet streamed in and
        nothing else was inside (Hopak-HRA verification, section Throughput).
        Its test is ``workload`` at seed 25 with ``+full_rate``. With 8 to 10
        entries after 98534f0 the miss remains (same document, section Bypass
        FIFO depth). The 12 entries doubled the global router's overflow on
-       the frozen outline. The hairpin latency stays at 11 cycles.
+       the frozen outline, so 2f431ea goes back to 8, and ``workload`` at
+       seed 8 (0.9992) stays a listed miss. The hairpin latency stays at 11
+       cycles.
    * - 03dcde8
      - Every assertion also waits for a flag set by the first core reset
        (``reset_seen``), which loads nothing. The netlist is unchanged.

@@ -582,6 +582,17 @@ its latest path in ``hra_loopback``, so the elbow data keep their own gate.
 Placed timing of the new path from the FIFO head to the elbow register is not
 yet known.
 
+Even 11 entries leave most of the growth that stopped the route, so commit
+2f431ea returns to 8 entries and keeps the read-ahead and the elbow load of
+98534f0 (105,372 cells in the third layout's synthesis). The rule 4 bound
+leaves 11 segments without a place again. The case ``workload`` at seed 25
+with ``+full_rate`` gives 1.0000, and the sign-off bench at its own seed
+passed (merged segments per cycle 1, recirculated share 0.5272, latency 11).
+``workload`` at simulator seed 8 gives 0.9992 (``make bench-sim
+BENCH_RUNS=workload BENCH_SEEDS=8 BENCH_CASES=``), and about 6% of seeds miss
+by one to five cycles in 4,000, as in the row of 8 entries above. That is a
+listed miss against the one segment per cycle of the specification.
+
 Reset tests
 -----------
 
