@@ -591,7 +591,10 @@ passed (merged segments per cycle 1, recirculated share 0.5272, latency 11).
 ``workload`` at simulator seed 8 gives 0.9992 (``make bench-sim
 BENCH_RUNS=workload BENCH_SEEDS=8 BENCH_CASES=``), and about 6% of seeds miss
 by one to five cycles in 4,000, as in the row of 8 entries above. That is a
-listed miss against the one segment per cycle of the specification.
+listed miss against the one segment per cycle of the specification. The
+mutant and coverage checks at 2f431ea (``signoff run --only
+mutants,coverage -j 3``) passed with 27 of 30 mutants over all modules and 16
+of 20 in control logic, lines at 99.64% and branches at 99.31%.
 
 Reset tests
 -----------
