@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set notch_x [expr {$width / 2.0}]
+set notch_y [expr {double([$die yMax]) / $dbu / 2.0}]
 set margin 2.16
 set site 0.054
 
@@ -101,5 +102,15 @@ foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
     incr channels
 }
 puts "placement blockages over $channels channels"
+
+# ELBOW
+# Every wire between the SE arm and the rest of the block runs through the strip above the macros at
+# the elbow, and the router left most of its violations there. Cells in that part of the strip are held
+# to a quarter of its area, so that their own wiring leaves tracks to the wires passing through. The
+# blockage is soft, since taps and end caps stand under it.
+set elbow [odb::dbBlockage_create $block [expr {round(185.0 * $dbu)}] [expr {round(($margin + 84.0) * $dbu)}] \
+    [expr {round(235.0 * $dbu)}] [expr {round(($notch_y - $margin) * $dbu)}]]
+$elbow setMaxDensity 25.0
+$elbow setSoft
 
 save_stage 2_3_macros
