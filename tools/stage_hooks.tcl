@@ -24,11 +24,3 @@ proc hook_cts_options {} {
     list -max_skew 25 -max_slew 50
 }
 
-# ROUTED REPAIR
-# Repair on extracted wires, which reroutes only the nets that it changes and undoes a round that
-# loses. Late long nets are first rerouted on faster layers.
-proc hook_eco_repair {} {
-    repair_routed_timing -rounds 3 -hold_margin 2 \
-        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_time_limit 1800]
-}
