@@ -57,4 +57,13 @@ dict for {vt count} $counts {
 }
 close $vt_report
 
+# ELBOW BLOCKAGE
+# The soft blockage over the elbow has done its work once the cells are placed, and DEF readers refuse
+# a blockage that is both soft and partial.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 save_stage 3_3_detail_place
