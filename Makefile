@@ -45,7 +45,8 @@ ci-early: $(FLOW_BUILD)/3_3_detail_place.odb $(MACRO_TIMING_LIB)
 ci-scan: $(FLOW_BUILD)/$(CI_STAGE).odb
 	$(MAKE) --no-print-directory check-scan check-scan-selftest CHECK_STAGE=$(CI_STAGE)
 
-ci-equiv: $(FLOW_BUILD)/$(CI_STAGE).odb
+# Both recursive steps stamp the stages again, so they take turns.
+ci-equiv: $(FLOW_BUILD)/$(CI_STAGE).odb | ci-scan
 	$(MAKE) --no-print-directory equiv-routed equiv-routed-selftest RELEASE_STAGE=$(CI_STAGE)
 
 unit: unit-tracker unit-regs unit-mbist

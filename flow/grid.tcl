@@ -93,6 +93,7 @@ puts "grid shapes cut at the notch: $trimmed"
 # A rail there is then fed every 21.6 um instead of 10.8 um.
 set stagger_box [list 150.0 [expr {$margin + 84.0}] $width [expr {$notch_y + 12.0}]]
 set removed 0
+set taken_out {}
 foreach net_name {VDD VSS} {
     set stacks {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -115,13 +116,29 @@ foreach net_name {VDD VSS} {
         foreach box [dict get $stacks $x] {
             set rail [expr {round([lindex [$box getViaXY] 1] / double($dbu) / (2 * $row_height))}]
             if {($rail + $column) % 2} {
+                dict set taken_out [join [$box getViaXY] ,] 1
                 odb::dbSBox_destroy $box
                 incr removed
             }
         }
     }
 }
-puts "stack vias taken out at the elbow: $removed"
+
+# The grid's fill patches on M3, M5 and M6 of a stack that was taken out would float.
+set patches 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+            set centre "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"
+            if {[dict exists $taken_out $centre]} {
+                odb::dbSBox_destroy $box
+                incr patches
+            }
+        }
+    }
+}
+puts "stack vias taken out at the elbow: $removed, with $patches fill patches"
 
 # BUMPS
 # Bumps stand on a 50 um grid with 20 um pads, VDD and VSS alternating as a checkerboard that starts
