@@ -861,9 +861,9 @@ sides of the elbow gap.
    * - 
      - M6
      - 1,966
-     - 1,561
-     - 2,454 (2,569)
-     - 80% (84%)
+     - 1,564
+     - 2,372
+     - 77%
    * - Above the SW arm, y = 127.98, x 2.16 to 204.55
      - M3
      - 5,622
@@ -880,22 +880,25 @@ sides of the elbow gap.
      - M7
      - 3,162
      - 2,939
-     - 3,326 (3,318)
-     - 27%
+     - 3,817
+     - 31%
 
-The figures are from the placement of attempt A of the third layout (frozen
-RTL, flow of 5863a52), in brackets from that of the RTL of 03dcde8 (run
-record "Third layout"). Below the notch only the 42 um strip above the SE
+The figures are from the placement of the third layout (RTL of 2f431ea, flow
+of 96c949d). On the placement of attempt A (frozen RTL, no elbow blockage)
+2,454 nets crossed below the notch (80%), and on the 12-entry RTL of 03dcde8
+2,569 (84%) (run record "Third layout"). Below the notch only the 42 um strip above the SE
 macros gives M2 and M4, and over the macros M6 is the only horizontal layer.
 The M7 straps' via stacks block M4 and M6 at every strap column, and before
 the third layout the macro grid dropped a stack from every second M4 supply
 stripe of a macro to each M7 strap, which blocked M6 over the macros at the
-same columns. The cut below the notch is at 80% of its free tracks, above the
+same columns. The cut below the notch is at 77% of its free tracks, above the
 70% we aim at, and the global router's layer adjustment takes a further 20 to
 35% of them. We cannot widen the cut: the outline is frozen and the macro
 row takes 84 um of the arm's 126 um. The third layout gains tracks at the
 cut (macro grid through M5 and M6 straps, staggered stacks above the SE
-macros) and leaves the rest of the overage to the router. The cut above the
+macros), keeps the elbow end of the strip at a quarter of its area in cells,
+and leaves the rest of the overage to the router, which closed it with no
+violation. The cut above the
 SW arm has room to spare.
 
 Pins
