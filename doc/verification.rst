@@ -1118,15 +1118,18 @@ itself was not rerun for CI.
    * - detailed routing stage, 8 threads
      - 2,360 s
      - second layout (stage times of its build)
-   * - ``make test`` from a clean clone
-     - not yet timed on the present flow
-     -
+   * - ``make test`` from a clean clone (``.ci/run``, empty home folder, exit 0)
+     - 2,118 s
+     - commit 96c949d, third layout's flow, beside a flow run of the same commit
+   * - ``make test`` from a clean clone, the run before
+     - 2,044 s, failed
+     - commit 80cb4c2 (two recursive steps stamped the stages at once, and
+       floating grid patches failed the supply item)
 
-CI aims at 30 minutes and misses that. The router alone takes 39 minutes at 8
-threads. Synthesis (49 s), placement (86 s), the clock tree (199 s) and global
-routing (400 s) come before it in the same build, and the checks of the routed
-stage take about a minute after it, so the flow sets the time at about 53
-minutes. The sign-off function checks (15 minutes) finish beside it. More
+CI aims at 30 minutes and took 35 on the third layout's flow, with another
+flow run at eight threads on the same machine. The router takes 20 minutes
+there (1,221 s, third layout), the clock tree stage 8 and global routing about
+2, and the sign-off function checks (mutants 650 s) finish beside them. More
 router threads are the only change that shortens this without weakening the
 flow.
 
