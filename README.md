@@ -7,54 +7,62 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Second routed layout (commit c23c7b7): the L-shaped core with the notch, the 20 macros along the south edge and the placement density of the cells](doc/layout.png)
+![Third routed layout (flow of 96c949d, RTL of 2f431ea): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells and the thinned elbow end of the strip above the SE macros](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
-doc/design_review.rst; the tools and their versions are in tools/README.rst.
-The run records are in runs/.
+doc/design_review.rst; the integration notes are doc/integration.rst; the
+tools and their versions are in tools/README.rst. The run records are in
+runs/.
 
 ## Status
 
-Not signed off. The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which
-lists the changes since). Two routed layouts exist:
+**Not signed off, and release 1.0 is not stated.** The hand-off views
+(`make handoff`) are built from the best routed database, the third layout.
+The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
+changes since, the last at 2f431ea). Three routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
-  both modes, func and shift, to its end (runs/signoff_first.rst). It missed
-  slack, electrical, clocks, IR, DRC, routing, LVS and mutants.
-- The second layout (flow of f0df277 to 2da032b, commit c23c7b7) has a
-  synthesis aimed below the clock, the clock gate lead at placement, port
-  buffers and a wider supply mesh. It meets placed timing and IR drop, but the
-  router left 168 violations at the elbow (runs/routed_second.rst). Its whole
-  sign-off run ended SIGNOFF OPEN: 22 checks passed (IR, mutants and rtl among
-  them), and routing, DRC, LVS, slack, clocks and electrical are open
-  (runs/signoff_second.rst).
+  both modes (runs/signoff_first.rst).
+- The second layout (c23c7b7) went through a whole sign-off run with
+  `--record`: SIGNOFF OPEN, 22 checks passed, routing, DRC, LVS, slack,
+  clocks and electrical open (runs/signoff_second.rst).
+- The third layout (RTL of 2f431ea, flow of 96c949d) holds the frozen outline,
+  joins the macros' supply through M5 and M6 straps, thins the grid's stacks
+  and the cells at the elbow, and routes with no router violation. Setup
+  still misses across the elbow, where the clock of the SE arm comes 100 ps
+  or more after that of the NW quadrant (runs/third_layout.rst). It was
+  checked by sign-off runs of single checks, since its own figures do not
+  look closed; no whole sign-off run was made on it.
 
 Every miss stands in signoff/pending with its figure. The block is flat, so
 flat timing across a hierarchy does not apply.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed; over simulator seeds 1 to 40 heavy 1.0000 at all, workload below 1.0 at 9 (lowest 0.9985) (open) | bench sweep, 3630964; sign-off goals, c63d727 |
-| Recirculated share, at least 0.5 | 0.5325 at the sign-off seed, 0.508 lowest over seeds 1 to 40 | sign-off goals, c63d727; bench sweep, 3630964 |
-| Uncontended hairpin latency, at most 14 cycles | 11 | sign-off goals, c63d727 |
-| Cells, about 80,000 | 104,248 at TRACKER_ENTRIES = 32 (149,161 at 128) | synthesis, f0df277; b44127e |
-| Placed setup slack at SS, within -34 ps | +17.5 ps (TNS 0) | placement, d111612, repeated by CI at 52347cc |
-| Setup slack at SS after routing | -220.5 ps at func/SS, 650 endpoints (open); -150.3 ps on the first layout | sign-off slack, c23c7b7; first layout |
-| Hold slack after routing | +8.2 ps | sign-off slack, c23c7b7 |
-| Global route | 3.8% of the die over 100% at the elbow (2.8% on the first layout) | global route, c23c7b7 |
-| Routing rules | 63 shorts and 121 other markers, mostly at the elbow (open); the first layout had 3 shorts and 3 corner spacings | sign-off routing, c23c7b7; first layout |
-| DRC | 66 V6 spacing markers in the macro via arrays and 11 router leftovers (open) | sign-off drc, c23c7b7 |
-| Slew at most 0.32 ns | 203 pins over at SS (open); 279 on the first layout | sign-off electrical, c23c7b7 |
-| Port register skew, 5% of the period | 36.1 ps against 34 ps at SS on 2 registers (open); clock pin slew 79.8 ps against 60 ps at TT on 7 pins (open) | sign-off clocks, c23c7b7 |
-| Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% (was 4.35% VSS on the first layout) | sign-off ir, c23c7b7 |
-| IR map at 1.25 times peak, as a picture | doc/ir_map_second_layout.png; doc/ir_map_first_layout.png | make ir-map on the sign-off runs |
-| Coverage, 90% lines and branches | 99.55% lines, 99.09% branches | sign-off coverage, c23c7b7 |
-| Mutants, 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, c23c7b7 |
-| Equivalence of the placed netlist | proved in CI | make equiv, 52347cc |
-| Equivalence of the routed netlist | sign-off equiv and rtl pass; the project's own proof passes in two jobs through the placed netlist (49 s) | sign-off run, c23c7b7; make equiv-routed at b988477 on the netlists of c23c7b7 |
-| Memory BIST and all runs on the routed netlist | pass (24 of 24) | sign-off gatesim, c23c7b7 |
-| SLVT share at most 32%, utilization of the L | 25.88% SLVT; L at 68.44% | own checks, c23c7b7 |
-| Scan chains and reset state | 16 chains shift 37,880 flops; all 8 control outputs known after reset | own checks, c23c7b7 |
+| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed and at workload seed 25; workload below 1.0 at about 6% of simulator seeds (seed 8: 0.9992) with the 8-entry bypass FIFO (listed miss) | sign-off bench, 2f431ea; make bench-sim, 2f431ea |
+| Recirculated share, at least 0.5 | 0.5272 at the sign-off seed | sign-off bench, 2f431ea |
+| Uncontended hairpin latency, at most 14 cycles | 11 | sign-off bench, 2f431ea |
+| Cells (planned about 80,000, replaced by the synthesized size) | 105,372 at TRACKER_ENTRIES = 32 | synthesis of the third layout, 2f431ea |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | floorplan, 96c949d |
+| Elbow cut below the notch, about 70% of its free tracks | 2,372 nets on 3,082 free tracks (77%) | make cut-tracks, third layout |
+| Global route | 17,345 gcell tracks over before repair (27,326 on the second layout) | global route, third layout |
+| Router violations | 0 (168 on the second layout) | detailed route and ECO, third layout |
+| Setup slack at SS after routing | -165.4 ps, TNS -10.4 ns on the flow's extraction (open); -220.5 ps at sign-off on the second layout | ECO stage, third layout |
+| Hold slack after routing | +6.9 ps | ECO stage, third layout |
+| Sign-off routing and LVS | pass (their pending rows removed) | signoff --only routing,lvs, third layout (96c949d) |
+| Placement, grid and macros | pass | signoff --only placement,grid,macros, third layout |
+| Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% on the second layout | sign-off ir, c23c7b7 |
+| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | signoff --only mutants,coverage, 2f431ea |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | signoff --only mutants,coverage, 2f431ea |
+| Equivalence of the routed netlist | proved in two jobs through the placed netlist | make equiv-routed in CI, 96c949d |
+| CI from a clean clone, aim 30 minutes | passed in 2,118 s (35 min) | .ci/run, 96c949d |
+| SLVT share at most 32%, utilization of the L | 27.80% SLVT; L at 68.70% | own checks, third layout |
+| Scan chains and reset state | 16 chains shift 37,955 flops; all 8 control outputs known after reset | own checks, third layout |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | check-bist, third layout |
+
+The third layout's figures come from the flow of 96c949d on the RTL of
+2f431ea (build of `make final`). Sign-off's slack, electrical, clocks, power,
+IR and DRC checks on it are in runs/third_layout.rst once their runs end.
 
 ## Use
 
@@ -62,8 +70,8 @@ flat timing across a hierarchy does not apply.
   -j 4` (sign-off lock, design, bench, mutant and coverage checks, unit
   benches, the flow through detailed routing with the flow checks, the early
   constraint check, the floorplan and scan checks with their failing cases,
-  equivalence of the placed netlist; doc/verification.rst, Continuous
-  integration).
+  equivalence of the routed netlist through the placed one with its failing
+  case; doc/verification.rst, Continuous integration).
 - `make final`: the whole flow to `build/layout/final.gds`; `make
   release-netlist` writes the routed netlist into the build folder, and `make
   equiv-routed` proves it against the RTL (verification notes, Equivalence).
@@ -71,6 +79,10 @@ flat timing across a hierarchy does not apply.
 - `make signoff`: the whole sign-off run on the final layout, then the
   project's own checks and their failing cases (doc/verification.rst,
   Sign-off checks).
+- `make handoff`: the views for chip integration (GDS, LEF abstract, timing
+  models at SS, TT and FF, netlist, SPEF, stand-alone SDC, IR drop data) under
+  `build/handoff/` (doc/integration.rst).
+- `make cut-tracks`: nets and free tracks across the two elbow cuts.
 - `make place`, `make picture`, `make bench`.
 
 Needed tools: the synthesis, layout, simulation and equivalence tools named in
