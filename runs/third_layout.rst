@@ -225,3 +225,41 @@ and setup is at -165.4 ps instead of -230.6 ps (TNS -10.4 ns instead of
 against 3,082 free tracks (77%, make cut-tracks). The worst paths still cross the
 elbow and carry 100 ps or more of clock skew between the SE arm and the NW
 quadrant. Neither the tree nor the skew was changed in this round.
+
+Sign-off checks on the third layout
+-----------------------------------
+
+The third layout's own figures do not look closed, so it was checked by
+sign-off runs of single checks (``signoff run --only``, each with its own
+``--out``) from commit 96c949d's build, and no whole run was made::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row hopak_hra:lvs: remove the row
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row hopak_hra:routing: remove the row
+    PASS  power        4 of 4 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 38 pins over; worst load_slew215667/A 0.5109 ns (at most 0.32)
+            fail slew/func/TT: 16 pins over; worst load_slew215667/A 0.3825 ns (at most 0.32)
+            fail slew/func/FF: 16 pins over; worst _142923_/B1 0.3415 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        43 of 45 items passed
+            fail setup/func/SS: -0.15915 ns (at least 0), u_write_port.arm_data[885]$_DFF_P_/QN
+                 to u_queue2.port_data[373]$_DFF_P_/D; 281 of 82544 endpoints miss, by 7.936 ns in all
+            fail output_setup/func/SS: -0.03937 ns (at least 0), u_egress.mo_tdata[403]$_DFF_P_/QN
+                 to mo_tdata[403]; 2 of 740 endpoints miss, by 0.04044 ns in all
+    PASS  corners      11 of 11 items passed
+
+Routing and LVS pass on their items, and fail only on their stale pending
+rows, which are removed. Against the second layout's sign-off, setup moves
+from -220.5 ps on 650 endpoints to -159.2 ps on 281, output setup from -96.9
+to -39.4 ps, and slew misses at SS from 203 pins to 38. Hold is met.
+
+The own checks on the ECO stage passed with their failing cases: 16 chains
+shift 37,955 flops, all 8 control outputs known after reset, SLVT 27.80%, the
+L 68.70% used, macros upright, memory BIST over AHB-Lite on the routed netlist
+with 20 of 20 stuck bits caught. CI from a clean clone passed in 2,118 s at
+96c949d.
