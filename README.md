@@ -47,10 +47,10 @@ flat timing across a hierarchy does not apply.
 | Elbow cut below the notch, about 70% of its free tracks | 2,372 nets on 3,082 free tracks (77%) | make cut-tracks, third layout |
 | Global route | 17,345 gcell tracks over before repair (27,326 on the second layout) | global route, third layout |
 | Router violations | 0 (168 on the second layout) | detailed route and ECO, third layout |
-| Setup slack at SS after routing | -165.4 ps, TNS -10.4 ns on the flow's extraction (open); -220.5 ps at sign-off on the second layout | ECO stage, third layout |
-| Hold slack after routing | +6.9 ps | ECO stage, third layout |
-| Sign-off routing and LVS | pass (their pending rows removed) | signoff --only routing,lvs, third layout (96c949d) |
-| Placement, grid and macros | pass | signoff --only placement,grid,macros, third layout |
+| Setup slack at SS after routing | -159.2 ps at func/SS, 281 endpoints, 7.9 ns in all; output -39.4 ps on 2 (open); -220.5 ps on 650 endpoints on the second layout | signoff --only slack, third layout (96c949d) |
+| Hold slack after routing | met at every corner and mode (+6.9 ps on the flow's extraction) | signoff --only slack, third layout |
+| Slew at most 0.32 ns | 38 pins over at SS, 16 at TT, 16 at FF (open); 203 at SS on the second layout | signoff --only electrical, third layout |
+| Sign-off routing, LVS, placement, grid, macros, power, parasitics, corners | pass (the routing and LVS pending rows removed) | signoff --only, third layout (96c949d) |
 | Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% on the second layout | sign-off ir, c23c7b7 |
 | Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | signoff --only mutants,coverage, 2f431ea |
 | Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | signoff --only mutants,coverage, 2f431ea |
@@ -61,8 +61,10 @@ flat timing across a hierarchy does not apply.
 | Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | check-bist, third layout |
 
 The third layout's figures come from the flow of 96c949d on the RTL of
-2f431ea (build of `make final`). Sign-off's slack, electrical, clocks, power,
-IR and DRC checks on it are in runs/third_layout.rst once their runs end.
+2f431ea (build of `make final`) and from sign-off runs of single checks on it
+(runs/third_layout.rst). Its clocks, IR and DRC checks were not finished when
+these figures were written; their last figures are the second layout's, in
+signoff/pending.
 
 ## Use
 
