@@ -10,11 +10,11 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views listed below were built from the second routed layout, which is
-not signed off. Its sign-off run ended SIGNOFF OPEN (setup, slew, clock skew
-and slew, DRC, routing and LVS are open at the elbow, as the run record
-"Whole sign-off run of the second layout" gives). The views will be built
-again from the final layout by the same target.
+The views listed below were built from the third routed layout (RTL of
+2f431ea, flow of 96c949d), which is not signed off. Its routing and LVS pass
+at sign-off, and setup (-159.2 ps at SS on 281 endpoints) and slew (38 pins at
+SS) are open at the elbow, as the run record "Third layout" gives. The views
+will be built again from the final layout by the same target.
 
 Pins
 ----
@@ -69,16 +69,16 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 408 / 302 / 243 ps
+     - 424 / 308 / 244 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 199 / 148 / 119 ps
+     - 272 / 199 / 157 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the second layout, commit
-f7949cf). The chip must clock the registers that talk to our ports at these
+constraints refer to (``make handoff`` on the third layout, commit
+96c949d). The chip must clock the registers that talk to our ports at these
 arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
@@ -119,50 +119,49 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - -140 / 52, 14 / 33, 95 / 22
+     - -65 / 32, 56 / 18, 121 / 7
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 97 / 94, 162 / 63, 197 / 43
+     - 55 / 123, 137 / 93, 180 / 73
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - -1 / 30, 118 / 24, 171 / 18
+     - 29 / 17, 124 / 13, 173 / 9
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 99 / 136, 176 / 92, 220 / 66
+     - 64 / 155, 160 / 115, 209 / 89
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - -142 / 97, 10 / 59, 83 / 38
+     - -84 / 91, 20 / 64, 79 / 41
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - -36 / 62, 91 / 42, 161 / 32
+     - -42 / 45, 71 / 30, 133 / 22
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 613 / 135, 812 / 85, 921 / 60
+     - 299 / 145, 615 / 90, 794 / 58
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 396 / 295, 660 / 201, 784 / 140
+     - 157 / 232, 514 / 153, 715 / 109
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - -11 / 63, 154 / 44, 228 / 30
+     - 23 / 17, 143 / 13, 212 / 7
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
-the worst setup slack at SS is 6.1 ns.
+the worst setup slack at SS is 5.9 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the second layout (``make handoff`` at
-commit f7949cf, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
+constraints, from the hand-off run on the third layout (``make handoff`` at
+commit 96c949d, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
 extraction.
 Sign-off's timer on the same layout reads the merged outputs 45 ps better at
-SS (-96.9 ps at ``mo_tdata[435]``) and the hairpin inputs at TT within 3 ps
-(+16.7 ps at ``hp_tdata[19]``). The misses at SS are open items of that
+SS (-39.4 ps at ``mo_tdata[403]``). The misses at SS are open items of that
 layout. Hold is met at every port at every corner.
 
 Lookup depth and credits
