@@ -185,6 +185,42 @@ Runs
      - 
      - IR VDD 1.25%, VSS 1.45%
      - c23c7b7
+   * - Third layout, attempt A, frozen RTL (third_layout.rst)
+     - global route
+     - -242.2 (after repair)
+     - -44.8
+     - -13.8 ps
+     - 15,948 gcell tracks over (27,326 before)
+     - not run
+     - 
+     - 5863a52
+   * - Third layout, 12-entry bypass FIFO, runs E to I (third_layout.rst)
+     - global route, stopped or far off
+     - -281 to -440
+     - -75 to -85
+     - 
+     - 21,835 to 31,752 before repair
+     - not run
+     - 110,970 cells
+     - 03dcde8 and flow trials
+   * - Third layout, runs J, 2 and 3 (third_layout.rst)
+     - ECO
+     - -339.1 / -168.7 / -191.2 (flow, extracted)
+     - -15.9 / -18.5 / -17.3
+     - +3.5 to +7.5 ps
+     - 12,118 to 18,311 before repair
+     - 221 / 254 / 7 router violations
+     - 
+     - frozen RTL; 2f431ea
+   * - Third layout (third_layout.rst)
+     - ECO, GDS, sign-off checks run singly
+     - -165.4 (flow); -159.2 (sign-off, func/SS), 281 endpoints
+     - -10.4 (flow); -7.9 (sign-off)
+     - met
+     - 17,345 before repair
+     - 0 router violations; sign-off routing and LVS pass
+     - 68.70% of the L
+     - 2f431ea RTL, 96c949d flow
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
