@@ -252,11 +252,16 @@ sign-off runs of single checks (``signoff run --only``, each with its own
             fail output_setup/func/SS: -0.03937 ns (at least 0), u_egress.mo_tdata[403]$_DFF_P_/QN
                  to mo_tdata[403]; 2 of 740 endpoints miss, by 0.04044 ns in all
     PASS  corners      11 of 11 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+                 direction perpendicular to the M1 length' at (49.26, 237.46) in hopak_hra
 
 Routing and LVS pass on their items, and fail only on their stale pending
 rows, which are removed. Against the second layout's sign-off, setup moves
 from -220.5 ps on 650 endpoints to -159.2 ps on 281, output setup from -96.9
-to -39.4 ps, and slew misses at SS from 203 pins to 38. Hold is met.
+to -39.4 ps, and slew misses at SS from 203 pins to 38. Hold is met. DRC
+keeps one marker of a cell-level via rule in the NW quadrant, and the 66 V6
+spacing markers of the macro grid are gone.
 
 The own checks on the ECO stage passed with their failing cases: 16 chains
 shift 37,955 flops, all 8 control outputs known after reset, SLVT 27.80%, the

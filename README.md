@@ -49,6 +49,7 @@ flat timing across a hierarchy does not apply.
 | Router violations | 0 (168 on the second layout) | detailed route and ECO, third layout |
 | Setup slack at SS after routing | -159.2 ps at func/SS, 281 endpoints, 7.9 ns in all; output -39.4 ps on 2 (open); -220.5 ps on 650 endpoints on the second layout | signoff --only slack, third layout (96c949d) |
 | Hold slack after routing | met at every corner and mode (+6.9 ps on the flow's extraction) | signoff --only slack, third layout |
+| DRC | 1 marker of V0.M1.AUX.3 at (49.26, 237.46) (open); 66 V6 and 11 router markers on the second layout | signoff --only drc, third layout |
 | Slew at most 0.32 ns | 38 pins over at SS, 16 at TT, 16 at FF (open); 203 at SS on the second layout | signoff --only electrical, third layout |
 | Sign-off routing, LVS, placement, grid, macros, power, parasitics, corners | pass (the routing and LVS pending rows removed) | signoff --only, third layout (96c949d) |
 | Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% on the second layout | sign-off ir, c23c7b7 |
@@ -62,8 +63,8 @@ flat timing across a hierarchy does not apply.
 
 The third layout's figures come from the flow of 96c949d on the RTL of
 2f431ea (build of `make final`) and from sign-off runs of single checks on it
-(runs/third_layout.rst). Its clocks, IR and DRC checks were not finished when
-these figures were written; their last figures are the second layout's, in
+(runs/third_layout.rst). Its clocks and IR checks were not finished when these
+figures were written; their last figures are the second layout's, in
 signoff/pending.
 
 ## Use
