@@ -268,3 +268,25 @@ shift 37,955 flops, all 8 control outputs known after reset, SLVT 27.80%, the
 L 68.70% used, macros upright, memory BIST over AHB-Lite on the routed netlist
 with 20 of 20 stuck bits caught. CI from a clean clone passed in 2,118 s at
 96c949d.
+
+IR drop
+-------
+
+The IR check, run on its own (``signoff run --only ir``), fails on the third
+layout::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.8169 % (at most 2.4), 19.7 mV at clkbuf_leaf_192_core_clk (201.366, 139.59)
+            fail drop/VSS: 2.476 % (at most 2.4), 17.3 mV at hold211170 (202.176, 132.3)
+
+The second layout read 1.25% and 1.45%. The map at 1.25 times peak power
+(doc/ir_map_third_layout.png, 3.52% and 3.10%) shows the drop along the strip
+above the SE macros and at the notch corner, where each rail takes only every
+other stack of its net. The stagger that freed the elbow's tracks thus costs
+more drop than the corner can spare, and above the notch corner's row (y 128
+to 140 um) it also took stacks from the NW quadrant, which feeds the corner.
+Limiting the stagger to the strip below the notch, or feeding those rails
+from an M5 strap between the M7 columns, is the next change. It needs a new
+layout and was not run in this round. The clocks check of sign-off on this
+layout had not ended when this record was written, and its last figures are
+those of the second layout.

@@ -28,8 +28,9 @@ changes since, the last at 2f431ea). Three routed layouts exist:
   clocks and electrical open (runs/signoff_second.rst).
 - The third layout (RTL of 2f431ea, flow of 96c949d) holds the frozen outline,
   joins the macros' supply through M5 and M6 straps, thins the grid's stacks
-  and the cells at the elbow, and routes with no router violation. Setup
-  still misses across the elbow, where the clock of the SE arm comes 100 ps
+  and the cells at the elbow, and routes with no router violation. The
+  thinned stacks cost IR drop at the notch corner (2.82% against 2.4%), and
+  setup still misses across the elbow, where the clock of the SE arm comes 100 ps
   or more after that of the NW quadrant (runs/third_layout.rst). It was
   checked by sign-off runs of single checks, since its own figures do not
   look closed; no whole sign-off run was made on it.
@@ -52,7 +53,8 @@ flat timing across a hierarchy does not apply.
 | DRC | 1 marker of V0.M1.AUX.3 at (49.26, 237.46) (open); 66 V6 and 11 router markers on the second layout | signoff --only drc, third layout |
 | Slew at most 0.32 ns | 38 pins over at SS, 16 at TT, 16 at FF (open); 203 at SS on the second layout | signoff --only electrical, third layout |
 | Sign-off routing, LVS, placement, grid, macros, power, parasitics, corners | pass (the routing and LVS pending rows removed) | signoff --only, third layout (96c949d) |
-| Static IR drop 2.4% at peak | VDD 1.25%, VSS 1.45% on the second layout | sign-off ir, c23c7b7 |
+| Static IR drop 2.4% at peak | VDD 2.82%, VSS 2.48% at the notch corner (open; the stagger of the rail stacks at the elbow is the cause); 1.25% and 1.45% on the second layout | signoff --only ir, third layout (96c949d); c23c7b7 |
+| IR map at 1.25 times peak, as a picture | doc/ir_map_third_layout.png (3.52% VDD, 3.10% VSS); earlier maps in doc/ | make ir-map on the third layout's IR run |
 | Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | signoff --only mutants,coverage, 2f431ea |
 | Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | signoff --only mutants,coverage, 2f431ea |
 | Equivalence of the routed netlist | proved in two jobs through the placed netlist | make equiv-routed in CI, 96c949d |
@@ -63,9 +65,8 @@ flat timing across a hierarchy does not apply.
 
 The third layout's figures come from the flow of 96c949d on the RTL of
 2f431ea (build of `make final`) and from sign-off runs of single checks on it
-(runs/third_layout.rst). Its clocks and IR checks were not finished when these
-figures were written; their last figures are the second layout's, in
-signoff/pending.
+(runs/third_layout.rst). Its clocks check had not ended when these figures
+were written; its last figures are the second layout's, in signoff/pending.
 
 ## Use
 
