@@ -219,24 +219,27 @@ The specification limits the static drop to 3% of each rail at 1.25 times
 peak power. The block is one flat level with the bumps straight above it, so
 the whole budget is given to the block, measured from ideal bumps. Peak
 power is 133.4 mW in the sustained workload run, with each macro counted at
-3.0 mW. At 1.25 times that, the worst drop is 1.56% on VDD and 1.82% on VSS
-(the map below). The rest, 1.44% on VDD and 1.18% on VSS, is all that the
-package and the chip's bump supply may add before the block's cells see more
-than 3%.
+3.0 mW. At 1.25 times that, the worst drop of the third layout is 3.52% on
+VDD and 3.10% on VSS at the notch corner (the map below), over the 3% that
+the block may take, so the block leaves the package and the chip's bump
+supply nothing there. That is an open item of this layout (its staggered rail
+stacks at the elbow). The second layout read 1.56% and 1.82%, which left
+1.44% and 1.18% to the package and the bumps.
 
-.. image:: ir_map_second_layout.png
+.. image:: ir_map_third_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the whole sign-off run
-of the second layout, scaled by 1.25. ``make handoff`` writes the same data
+The map and the drop figures come from the IR check of the third layout
+(``signoff run --only ir``, commit 96c949d), scaled by 1.25. ``make handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
 
 Test
 ----
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
-domain (2,504 or 2,505 flops each) and chain 15 the ``hclk`` domain (313
-flops), 37,880 flops in all, so no chain crosses a domain. The scan flops
+domain and chain 15 the ``hclk`` domain (313
+flops), 37,955 flops in all on the third layout (2,509 or 2,510 in the
+``core_clk`` chains), so no chain crosses a domain. The scan flops
 have an inverting output, which the patterns must allow for (the interface
 specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and
 ``test_mode`` are held at 1 and both clocks run at up to 100 MHz from their
