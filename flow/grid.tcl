@@ -90,8 +90,12 @@ puts "grid shapes cut at the notch: $trimmed"
 # pads block a horizontal track in every 0.54 um at each strap column. Over the strip above the SE
 # macros and at the elbow, where every wire to the rest of the L runs horizontally, a rail takes only
 # every other stack of its net, staggered between neighbouring rails, which halves the pads in a column.
-# A rail there is then fed every 21.6 um instead of 10.8 um.
-set stagger_box [list 150.0 [expr {$margin + 84.0}] $width [expr {$notch_y + 12.0}]]
+# A rail there is then fed every 21.6 um instead of 10.8 um, which on the third layout doubled the
+# static drop in that area (10 to 17 mV against 5 to 7 mV elsewhere) and broke the limit where the area
+# reached above the notch row, at the notch corner. The area therefore ends at the elbow: it stays
+# below the notch row, and east of it only as far as the global route's overflow was heaviest
+# (x 225 to 300 um on the third layout).
+set stagger_box [list 150.0 [expr {$margin + 84.0}] 300.0 [expr {$notch_y - $margin}]]
 set removed 0
 set taken_out {}
 foreach net_name {VDD VSS} {
