@@ -11,9 +11,12 @@ file mkdir $reports
 # and clocks keep off M2 and M3, where the pin access is densest.
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The cell pins crowd M2 and M3, while M4 to M7 carry only wires and the vias that land on them.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+# On the third layout these reserves (0.35, 0.3 and 0.2) left the global route over capacity in the
+# strip above the SE macros, which it left by long detours (a 13 um hop took 35 fF), while the router
+# then finished with no violation: the reserves are halved.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.1
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose
