@@ -113,4 +113,14 @@ set elbow [odb::dbBlockage_create $block [expr {round(185.0 * $dbu)}] [expr {rou
 $elbow setMaxDensity 25.0
 $elbow setSoft
 
+# STRIP ABOVE THE SECOND BANK
+# East of the elbow, above bank 2's data macros, the bank's data registers stand as closely as
+# anywhere in the block, among the wires that pass to bank 3 and to the elbow. With the global route's
+# reserves halved, the router left its detours there: nets of 10 to 30 um between those registers took
+# 120 to 200 um of wire, and they held most of the slew misses. Cells there are held to 35%.
+set bank2 [odb::dbBlockage_create $block [expr {round(235.0 * $dbu)}] [expr {round(($margin + 84.0) * $dbu)}] \
+    [expr {round(310.0 * $dbu)}] [expr {round(($notch_y - $margin) * $dbu)}]]
+$bank2 setMaxDensity 35.0
+$bank2 setSoft
+
 save_stage 2_3_macros
