@@ -24,3 +24,15 @@ proc hook_cts_options {} {
     list -max_skew 25 -max_slew 50
 }
 
+
+# ROUTED REPAIR
+# Repair on extracted wires, which reroutes only the nets that it changes and undoes a round that
+# loses; late long nets are first rerouted on faster layers. Its rounds were all undone while the
+# strip above the SE macros was crowded; with that mended (halved global route reserves, bank 2's
+# strip held to 35%), four rounds took a routed layout from -35.3 to -15.5 ps and its slew misses
+# from 17 to none, with no router violation. The setup margin allows for sign-off's extraction.
+proc hook_eco_repair {} {
+    repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 2 \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_time_limit 2400]
+}
