@@ -15,11 +15,19 @@ file mkdir $reports
 run_hook before_design_repair
 buffer_ports -inputs -outputs
 
+# SCAN ENABLE
+# The functional constraints hold scan_en at 0, and the timer then leaves the nets of its tree out of
+# the slew and load checks, while sign-off checks them (143 pins over the slew limit at SS on the
+# fourth layout's run B, nearly all scan enable pins). Design repair therefore runs with the case
+# lifted, and the constraints' case is set again after it.
+#
 # REPAIR AND LEGALIZE
 # A repeater at least every 120 um keeps a wire across the elbow under the slew limit at SS once it
 # is routed on M4 to M7 with detours.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 120
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 run_hook before_setup_repair

@@ -29,11 +29,16 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR ON THE ROUTES
+# Design repair runs with scan_en's case lifted (see the placement stage).
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 120
+set_case_analysis 0 [get_ports scan_en]
 run_hook before_setup_repair
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_route -start_incremental
