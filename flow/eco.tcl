@@ -63,11 +63,10 @@ puts "eco: setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $h
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 if {[llength [info commands hook_eco_repair]]} {
     remove_fillers
-    # The routed repair mends limits too, so it runs with scan_en's case lifted (see the placement
-    # stage); it then also times the scan enable's paths, which the shift mode times at sign-off.
-    unset_case_analysis [get_ports scan_en]
+    # The routed repair runs under the functional case of scan_en: with the case lifted it also timed
+    # the scan chains' paths between the two clocks and chased a miss of 2.3 ns on them. The scan
+    # enable's tree is repaired for slew at placement and global route.
     hook_eco_repair
-    set_case_analysis 0 [get_ports scan_en]
     filler_placement $fillers
     global_connect
     check_placement
