@@ -88,3 +88,101 @@ if {[llength [info commands hook_eco_repair]]} {
 }
 write_final
 extract_and_report eco
+
+# LAST VIOLATIONS BY THRESHOLD VOLTAGE
+# What the routed repair leaves is mended by giving cells on the failing paths another threshold
+# voltage of the same footprint, which moves no cell and changes no wire: a faster one on a path that
+# misses setup, a slower one for a delay cell on a path that misses hold. On the fourth layout the
+# routed repair left the hairpin inputs over-padded (bits 34 ps over hold and 8 ps short of setup),
+# and sign-off read setup about 5 ps better and hold at the fast corner about 4 ps worse than this
+# extraction, hence the targets. Clock tree cells are left alone.
+set vt_setup_target 2.0
+set vt_hold_target 6.0
+set vt_speed {SL L R}
+
+proc vt_twin {master_name step} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavor]} { return "" }
+    set index [expr {[lsearch $::vt_speed $flavor] + $step}]
+    if {$index < 0 || $index >= [llength $::vt_speed]} { return "" }
+    set twin [[ord::get_db] findMaster "$stem[lindex $::vt_speed $index]"]
+    expr {$twin eq "NULL" ? "" : $twin}
+}
+
+proc in_clock_network {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The instances along the worst path to an endpoint, each once.
+proc path_insts {path_end} {
+    set insts {}
+    foreach pin [[$path_end path] pins] {
+        if {[catch {get_full_name [get_cells -of_objects $pin]} name]} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+    }
+    return $insts
+}
+
+proc endpoint_slack {pin kind} {
+    set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+    expr {$slack eq "" ? 1e9 : $slack}
+}
+
+set vt_log [open $reports/eco_vt.txt w]
+set vt_swaps 0
+set vt_tried {}
+# kind, step towards, own target, other check and its floor
+foreach {kind step target other floor} [list max -1 $vt_setup_target min $vt_hold_target \
+                                             min 1 $vt_hold_target max $vt_setup_target] {
+    for {set round 0} {$round < 300} {incr round} {
+        set ends [find_timing_paths -path_delay $kind -slack_max $target -group_path_count 1000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set done 0
+        foreach path_end $ends {
+            set end_pin [[$path_end vertex] pin]
+            set end_name [get_full_name $end_pin]
+            if {[dict exists $vt_tried $kind,$end_name]} continue
+            foreach inst [path_insts $path_end] {
+                if {[in_clock_network $inst]} continue
+                set master [$inst getMaster]
+                if {$kind eq "min" && ![regexp {^(HB|BUF)} [$master getName]]} continue
+                set twin [vt_twin [$master getName] $step]
+                if {$twin eq ""} continue
+                set before [endpoint_slack $end_pin $kind]
+                set worst_other [sta::worst_slack -$other]
+                $inst swapMaster $twin
+                set after [endpoint_slack $end_pin $kind]
+                set other_after [sta::worst_slack -$other]
+                if {$after <= $before || ($other_after < $floor && $other_after < $worst_other)} {
+                    $inst swapMaster $master
+                    continue
+                }
+                puts $vt_log [format "%s %s %s -> %s, %s %.1f -> %.1f ps" $kind $end_name [$master getName] \
+                    [$twin getName] [$inst getName] $before $after]
+                incr vt_swaps
+                set done 1
+                break
+            }
+            if {!$done} { dict set vt_tried $kind,$end_name 1 } else break
+        }
+        if {!$done} break
+    }
+}
+puts $vt_log "swaps: $vt_swaps"
+close $vt_log
+puts "eco: $vt_swaps threshold voltage swaps"
+if {$vt_swaps > 0} {
+    write_final
+    set file $reports/eco_wns.txt
+    report_worst_slack -max -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/eco_paths.txt
+    report_checks -path_delay min -group_path_count 5 -corner fast > $reports/eco_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+}
