@@ -13,8 +13,12 @@ around the block must provide and what it receives.
 The views listed below were built from the third routed layout (RTL of
 2f431ea, flow of 96c949d), which is not signed off. Its routing and LVS pass
 at sign-off, and setup (-159.2 ps at SS on 281 endpoints) and slew (38 pins at
-SS) are open at the elbow, as the run record "Third layout" gives. The views
-will be built again from the final layout by the same target.
+SS) are open at the elbow, as the run record "Third layout" gives. The fourth
+layout (flow of cd8580e) is now the best one: its whole sign-off run leaves
+only a hold miss of 0.95 ps at one hairpin input and four DRC markers open
+(run record "Fourth layout"), and its IR drop is given below, but the views,
+clock arrivals and port slacks in these notes have not been built from it
+yet. They will be built again from the final layout by the same target.
 
 Pins
 ----
@@ -219,18 +223,20 @@ The specification limits the static drop to 3% of each rail at 1.25 times
 peak power. The block is one flat level with the bumps straight above it, so
 the whole budget is given to the block, measured from ideal bumps. Peak
 power is 133.4 mW in the sustained workload run, with each macro counted at
-3.0 mW. At 1.25 times that, the worst drop of the third layout is 3.52% on
-VDD and 3.10% on VSS at the notch corner (the map below), over the 3% that
-the block may take, so the block leaves the package and the chip's bump
-supply nothing there. That is an open item of this layout (its staggered rail
-stacks at the elbow). The second layout read 1.56% and 1.82%, which left
-1.44% and 1.18% to the package and the bumps.
+3.0 mW. At 1.25 times that, the worst drop of the fourth layout is 2.36% on
+VDD (at the clock root buffer near the core clock pin) and 2.30% on VSS (at
+the NW corner), within the 3% that the block may take, which leaves 0.64% and
+0.70% to the package and the chip's bump supply. The third layout read 3.52%
+and 3.10% at the notch corner, over that budget, because of its staggered rail
+stacks above the notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_third_layout.png
+.. image:: ir_map_fourth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the third layout
-(``signoff run --only ir``, commit 96c949d), scaled by 1.25. ``make handoff`` writes the same data
+The map and the drop figures come from the IR check of the fourth layout
+(``signoff run --only ir``, flow of b5b2a62 before the ECO's threshold voltage
+swaps, which move no cell and change no wire), scaled by 1.25. ``make handoff``
+writes the same data
 for each rail, a row for each supply pin, worst first.
 
 Test

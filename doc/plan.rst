@@ -892,14 +892,21 @@ The M7 straps' via stacks block M4 and M6 at every strap column, and before
 the third layout the macro grid dropped a stack from every second M4 supply
 stripe of a macro to each M7 strap, which blocked M6 over the macros at the
 same columns. The cut below the notch is at 77% of its free tracks, above the
-70% we aim at, and the global router's layer adjustment takes a further 20 to
-35% of them. We cannot widen the cut: the outline is frozen and the macro
+70% we aim at, and the global router's layer adjustment took a further 20 to
+35% of them on the third layout. We cannot widen the cut: the outline is frozen and the macro
 row takes 84 um of the arm's 126 um. The third layout gains tracks at the
 cut (macro grid through M5 and M6 straps, staggered stacks above the SE
 macros), keeps the elbow end of the strip at a quarter of its area in cells,
 and leaves the rest of the overage to the router, which closed it with no
 violation. The cut above the
 SW arm has room to spare.
+
+On the placement of the fourth layout (flow of cd8580e) 2,390 nets cross
+below the notch on 3,077 free tracks (78%), and 4,069 cross above the SW
+arm's macros on 12,202 (33%). Its global route keeps half the reserves of
+the third layout's (M2 0.2, M3 0.15, M4 to M7 0.1), and the strip above bank
+2's data macros is held to 35% of its area in cells, since the router had
+left its detours there (run record "Fourth layout").
 
 Pins
 ~~~~

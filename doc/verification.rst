@@ -1119,19 +1119,22 @@ itself was not rerun for CI.
      - 2,360 s
      - second layout (stage times of its build)
    * - ``make test`` from a clean clone (``.ci/run``, empty home folder, exit 0)
+     - 1,342 s
+     - commit 443701a, fourth layout's flow, beside a whole sign-off run
+   * - ``make test`` from a clean clone, third layout's flow
      - 2,118 s
-     - commit 96c949d, third layout's flow, beside a flow run of the same commit
+     - commit 96c949d, beside a flow run of the same commit
    * - ``make test`` from a clean clone, the run before
      - 2,044 s, failed
      - commit 80cb4c2 (two recursive steps stamped the stages at once, and
        floating grid patches failed the supply item)
 
-CI aims at 30 minutes and took 35 on the third layout's flow, with another
-flow run at eight threads on the same machine. The router takes 20 minutes
-there (1,221 s, third layout), the clock tree stage 8 and global routing about
-2, and the sign-off function checks (mutants 650 s) finish beside them. More
-router threads are the only change that shortens this without weakening the
-flow.
+CI aims at 30 minutes and took 22 on the fourth layout's flow (35 on the
+third layout's, with another flow run at eight threads on the same machine).
+With the global route's reserves halved the router takes 8 minutes (464 s
+in that run, 1,221 s on the third layout), the clock tree stage 8 and global
+routing under 2, and the sign-off function checks (mutants about 600 s)
+finish beside them.
 
 Not covered
 ~~~~~~~~~~~

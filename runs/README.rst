@@ -221,6 +221,52 @@ Runs
      - 0 router violations; sign-off routing and LVS pass
      - 68.70% of the L
      - 2f431ea RTL, 96c949d flow
+   * - Fourth layout, probes S and R, SLVT tree (fourth_layout.rst)
+     - global route; R to ECO
+     - -349.5 (S, after repair); -86.6 (R, routed)
+     - -27.7; -5.1
+     - -16.1 ps; +5.9 ps
+     - 15,989 (S); 108 with halved reserves (R)
+     - R: 1 router violation
+     - 
+     - flow trials on 96c949d
+   * - Fourth layout, run L (fourth_layout.rst)
+     - ECO, sign-off slack and electrical
+     - -87.7 (flow); -82.2 (sign-off), 50 endpoints
+     - -1.5 (flow); -0.64 (sign-off)
+     - met
+     - 65
+     - 0 router violations; 154 slew pins at SS (sign-off)
+     - 
+     - 7f7c1e6 flow
+   * - Fourth layout, run B, bank 2 strip at 35% (fourth_layout.rst)
+     - ECO, sign-off slack and electrical
+     - -35.3 (flow); -29.3 (sign-off), 71 endpoints; -15.5 with routed repair
+     - -1.6 (flow); -1.2 (sign-off)
+     - met
+     - 748; 4.5% of the die over what the router fills
+     - 0 router violations; 143 slew pins at SS (sign-off, scan enable)
+     - 
+     - 0a96c30 flow
+   * - Fourth layout (fourth_layout.rst)
+     - ECO with routed repair and threshold voltage swaps, GDS, whole sign-off
+       run with --record: SIGNOFF OPEN, 27 passed
+     - +1.4 (sign-off, func/SS); -4.2 (flow)
+     - 0 (sign-off); -0.004 (flow)
+     - -0.95 ps at FF on 1 end (sign-off, open); +3.1 ps (flow)
+     - 795
+     - 4 markers of V0.M1.AUX.3 (open); 0 router violations
+     - 68.76% of the L; 23,820 um2 of cells
+     - 2f431ea RTL, cd8580e flow, run at 443701a
+   * - Fourth layout, hold repair after the ECO (probe, fourth_layout.rst)
+     - ECO on a copy, sign-off slack and electrical
+     - +1.4 (sign-off); -4.2 (flow)
+     - 0 (sign-off)
+     - +4.3 ps (sign-off)
+     - 
+     - 0 router violations
+     - 1,127 delay cells more
+     - not in the flow
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -230,3 +276,8 @@ seen at the ports but not reached) and 12 that change no output at the
 specified clocks in simulation, with the reasons in doc/verification.rst. Six of
 the eight survivors of the whole draw are equivalent, so this draw cannot give
 more than 24 of 30.
+
+runs/signoff.csv is a generated file: the sign-off command writes it when it
+runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
+and later runs compare their main figures with it. It was last written by the
+whole sign-off run of the fourth layout at 443701a and is not edited by hand.

@@ -7,7 +7,7 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Third routed layout (flow of 96c949d, RTL of 2f431ea): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells and the thinned elbow end of the strip above the SE macros](doc/layout.png)
+![Fourth routed layout (flow of cd8580e, RTL of 2f431ea): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
@@ -17,23 +17,26 @@ runs/.
 ## Status
 
 **Not signed off, and release 1.0 is not stated.** The hand-off views
-(`make handoff`) are built from the best routed database, the third layout.
-The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last at 2f431ea). Three routed layouts exist:
+(`make handoff`) were built from the third layout and have not been built
+again from the fourth. The RTL is frozen at 2a86996 (doc/plan.rst, RTL
+freeze, which lists the changes since, the last at 2f431ea). Four routed
+layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
 - The second layout (c23c7b7) went through a whole sign-off run with
-  `--record`: SIGNOFF OPEN, 22 checks passed, routing, DRC, LVS, slack,
-  clocks and electrical open (runs/signoff_second.rst).
-- The third layout (RTL of 2f431ea, flow of 96c949d) holds the frozen outline,
-  joins the macros' supply through M5 and M6 straps, thins the grid's stacks
-  and the cells at the elbow, and routes with no router violation. The
-  thinned stacks cost IR drop at the notch corner (2.82% against 2.4%), and
-  setup still misses across the elbow, where the clock of the SE arm comes 100 ps
-  or more after that of the NW quadrant (runs/third_layout.rst). It was
-  checked by sign-off runs of single checks, since its own figures do not
-  look closed; no whole sign-off run was made on it.
+  `--record`: SIGNOFF OPEN, 22 checks passed (runs/signoff_second.rst).
+- The third layout (flow of 96c949d) routed with no router violation, but
+  missed setup across the elbow and the IR limit at the notch corner
+  (runs/third_layout.rst).
+- The fourth layout (flow of cd8580e, RTL of 2f431ea) keeps the stagger of
+  the rail stacks below the notch row, halves the global route's reserves,
+  holds the strip above bank 2 to 35% cells, repairs the scan enable tree,
+  and ends with the layout tool's routed repair and threshold voltage swaps
+  (runs/fourth_layout.rst). Its whole sign-off run with
+  `--record` (443701a) gave SIGNOFF OPEN: 27 checks passed, among them clocks,
+  IR, electrical, routing, LVS and equivalence; open are slack (hold -0.95 ps
+  at FF on one hairpin input, setup met) and DRC (4 markers of V0.M1.AUX.3).
 
 Every miss stands in signoff/pending with its figure. The block is flat, so
 flat timing across a hierarchy does not apply.
@@ -43,30 +46,30 @@ flat timing across a hierarchy does not apply.
 | Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed and at workload seed 25; workload below 1.0 at about 6% of simulator seeds (seed 8: 0.9992) with the 8-entry bypass FIFO (listed miss) | sign-off bench, 2f431ea; make bench-sim, 2f431ea |
 | Recirculated share, at least 0.5 | 0.5272 at the sign-off seed | sign-off bench, 2f431ea |
 | Uncontended hairpin latency, at most 14 cycles | 11 | sign-off bench, 2f431ea |
-| Cells (planned about 80,000, replaced by the synthesized size) | 105,372 at TRACKER_ENTRIES = 32 | synthesis of the third layout, 2f431ea |
-| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | floorplan, 96c949d |
-| Elbow cut below the notch, about 70% of its free tracks | 2,372 nets on 3,082 free tracks (77%) | make cut-tracks, third layout |
-| Global route | 17,345 gcell tracks over before repair (27,326 on the second layout) | global route, third layout |
-| Router violations | 0 (168 on the second layout) | detailed route and ECO, third layout |
-| Setup slack at SS after routing | -159.2 ps at func/SS, 281 endpoints, 7.9 ns in all; output -39.4 ps on 2 (open); -220.5 ps on 650 endpoints on the second layout | signoff --only slack, third layout (96c949d) |
-| Hold slack after routing | met at every corner and mode (+6.9 ps on the flow's extraction) | signoff --only slack, third layout |
-| DRC | 1 marker of V0.M1.AUX.3 at (49.26, 237.46) (open); 66 V6 and 11 router markers on the second layout | signoff --only drc, third layout |
-| Slew at most 0.32 ns | 38 pins over at SS, 16 at TT, 16 at FF (open); 203 at SS on the second layout | signoff --only electrical, third layout |
-| Sign-off routing, LVS, placement, grid, macros, power, parasitics, corners | pass (the routing and LVS pending rows removed) | signoff --only, third layout (96c949d) |
-| Static IR drop 2.4% at peak | VDD 2.82%, VSS 2.48% at the notch corner (open; the stagger of the rail stacks at the elbow is the cause); 1.25% and 1.45% on the second layout | signoff --only ir, third layout (96c949d); c23c7b7 |
-| IR map at 1.25 times peak, as a picture | doc/ir_map_third_layout.png (3.52% VDD, 3.10% VSS); earlier maps in doc/ | make ir-map on the third layout's IR run |
-| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | signoff --only mutants,coverage, 2f431ea |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | signoff --only mutants,coverage, 2f431ea |
-| Equivalence of the routed netlist | proved in two jobs through the placed netlist | make equiv-routed in CI, 96c949d |
-| CI from a clean clone, aim 30 minutes | passed in 2,118 s (35 min) | .ci/run, 96c949d |
-| SLVT share at most 32%, utilization of the L | 27.80% SLVT; L at 68.70% | own checks, third layout |
-| Scan chains and reset state | 16 chains shift 37,955 flops; all 8 control outputs known after reset | own checks, third layout |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | check-bist, third layout |
+| Cells (planned about 80,000, replaced by the synthesized size) | 105,372 at TRACKER_ENTRIES = 32 | synthesis, 2f431ea |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | floorplan, 96c949d and cd8580e |
+| Elbow cut below the notch, about 70% of its free tracks | 2,390 nets on 3,077 free tracks (78%) | make cut-tracks, fourth layout |
+| Global route | 795 gcell tracks over before repair (17,345 on the third layout), with halved reserves | global route, fourth layout (cd8580e) |
+| Router violations | 0 | detailed route and ECO, fourth layout |
+| Setup slack at SS after routing | +1.4 ps at func/SS, met at every corner and in both modes (-159.2 ps on the third layout) | whole sign-off run, fourth layout (443701a) |
+| Hold slack after routing | -0.95 ps at FF on one end, hp_tdata[86] (open); a probe with hold repair after the ECO passed at +4.3 ps, and is not in the flow | whole sign-off run, fourth layout (443701a); probe in runs/fourth_layout.rst |
+| DRC | 4 markers of V0.M1.AUX.3 in the NW quadrant, where the router's M1 wires meet cell pins (open; 1 on the third layout) | whole sign-off run, fourth layout (443701a) |
+| Slew at most 0.32 ns | no pin over at SS, TT or FF (143 at SS on run B before the scan enable repair; 38 on the third layout) | whole sign-off run, fourth layout (cd8580e) |
+| Clock tree (port register skew, clock pin slew) | pass: port registers within 25.7 ps of the mean at SS (at most 34), clock pin slew at most 39.8 ps at TT (at most 60) | whole sign-off run, fourth layout (443701a) |
+| Static IR drop 2.4% at peak | VDD 1.89%, VSS 1.84% (2.82% and 2.48% on the third layout) | whole sign-off run and signoff --only ir, fourth layout |
+| IR map at 1.25 times peak, as a picture | doc/ir_map_fourth_layout.png (2.36% VDD, 2.30% VSS, within the 3% budget); earlier maps in doc/ | checks/ir_map.py on the fourth layout's IR run |
+| Sign-off LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings | pass | whole sign-off run, fourth layout (cd8580e) |
+| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | whole sign-off run, 443701a (RTL of 2f431ea) |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | whole sign-off run, 443701a (RTL of 2f431ea) |
+| Equivalence of the routed netlist | proved in two jobs through the placed netlist (CI); sign-off's equiv passes on the fourth layout | make equiv-routed in CI, 96c949d; whole sign-off run, cd8580e |
+| CI from a clean clone, aim 30 minutes | passed in 1,342 s (22 min) | .ci/run with an empty home folder, 443701a |
+| SLVT share at most 32%, utilization of the L | 25.10% SLVT; L at 68.76% | own checks, fourth layout |
+| Scan chains and reset state | 16 chains shift 37,955 flops; all 8 control outputs known after reset | own checks, fourth layout's ECO before its threshold voltage swaps, which change no connection |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | check-bist, fourth layout's ECO before its threshold voltage swaps |
 
-The third layout's figures come from the flow of 96c949d on the RTL of
-2f431ea (build of `make final`) and from sign-off runs of single checks on it
-(runs/third_layout.rst). Its clocks check had not ended when these figures
-were written; its last figures are the second layout's, in signoff/pending.
+The fourth layout's figures come from the flow of cd8580e on the RTL of
+2f431ea (build of `make final`), from its whole sign-off run with `--record`
+at 443701a, and from runs of single checks named in runs/fourth_layout.rst.
 
 ## Use
 
