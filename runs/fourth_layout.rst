@@ -252,7 +252,7 @@ mW in the workload run at TT; lines 99.64%, branches 99.31%; mutants 27 of
 
 The four DRC markers are of the same rule as the third layout's one, all in
 the NW quadrant where the router's M1 wires meet cell pins. This flow's
-router takes M1 for signals (546,211 M1 segments in the final DEF), while the
+router takes M1 for signals (29,421 M1 wire segments in the final DEF), while the
 platform's own flow starts signal routing at M2 (its minimum routing layer),
 so routing from M2 up is the next change; it was not run through sign-off's
 DRC in this round.
@@ -283,3 +283,16 @@ incremental step read -2.8 ps (TNS -5.1 ps) and hold +7.4 ps in the flow, so
 the flow's extraction stays about 4 to 6 ps below sign-off. Closing setup in
 the flow's own reading, checking the flow at the ECO stage in CI, and then one
 whole sign-off run are the next steps.
+
+Routing from M2 (probe, not in the flow)
+----------------------------------------
+
+A second probe routed the fourth layout's global route again with the
+router's lowest layer at M2 (``detailed_route -bottom_routing_layer M2`` in
+the detailed route and ECO stages) and ran the ECO stage with the hold
+repair step above. The router took 3.5 minutes and left no violation, and
+the final DEF holds 726 M1 wire segments instead of 29,421. Routed and
+extracted it read -42.8 ps (TNS -4.2 ns) and hold +0.2 ps; the ECO (routed
+repair, 84 threshold voltage swaps, 1,240 delay cells for hold, router clean)
+ended at -8.9 ps setup (TNS -23.7 ps) and +4.2 ps hold in the flow's own
+extraction, with no slew or load miss.
