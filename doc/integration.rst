@@ -10,15 +10,14 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views listed below were built from the third routed layout (RTL of
-2f431ea, flow of 96c949d), which is not signed off. Its routing and LVS pass
-at sign-off, and setup (-159.2 ps at SS on 281 endpoints) and slew (38 pins at
-SS) are open at the elbow, as the run record "Third layout" gives. The fourth
-layout (flow of cd8580e) is now the best one: its whole sign-off run leaves
-only a hold miss of 0.95 ps at one hairpin input and four DRC markers open
-(run record "Fourth layout"), and its IR drop is given below, but the views,
-clock arrivals and port slacks in these notes have not been built from it
-yet. They will be built again from the final layout by the same target.
+The views listed below were last built from the fourth routed layout (RTL
+of 2f431ea, flow of cd8580e; ``make handoff`` at commit 7dd8b07), which is not
+signed off: its whole sign-off run leaves a hold miss of 0.95 ps at one
+hairpin input and four DRC markers open (run record "Fourth layout"). Its LEF
+abstract equals the committed one. The clock arrivals, port slacks and IR drop
+below come from that run; the third layout's figures are given beside them
+where they moved. The views will be built again from the final layout by the
+same target.
 
 Pins
 ----
@@ -73,16 +72,17 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 424 / 308 / 244 ps
+     - 354 / 262 / 212 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 272 / 199 / 157 ps
+     - 277 / 206 / 166 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the third layout, commit
-96c949d). The chip must clock the registers that talk to our ports at these
+constraints refer to (``make handoff`` on the fourth layout, build of the
+flow of cd8580e, commit 7dd8b07; the third layout gave 424 / 308 / 244 ps and
+272 / 199 / 157 ps). The chip must clock the registers that talk to our ports at these
 arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
@@ -123,50 +123,50 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - -65 / 32, 56 / 18, 121 / 7
+     - 3 / 42, 93 / 20, 140 / 4
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 55 / 123, 137 / 93, 180 / 73
+     - 79 / 121, 148 / 82, 187 / 58
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 29 / 17, 124 / 13, 173 / 9
+     - 36 / 9, 129 / 10, 174 / 8
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 64 / 155, 160 / 115, 209 / 89
+     - 90 / 148, 176 / 99, 224 / 69
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - -84 / 91, 20 / 64, 79 / 41
+     - 71 / 100, 174 / 62, 233 / 40
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - -42 / 45, 71 / 30, 133 / 22
+     - 57 / 36, 145 / 25, 187 / 21
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 299 / 145, 615 / 90, 794 / 58
+     - 228 / 110, 568 / 68, 759 / 43
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 157 / 232, 514 / 153, 715 / 109
+     - 218 / 199, 552 / 132, 735 / 93
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 23 / 17, 143 / 13, 212 / 7
+     - 75 / 44, 177 / 29, 219 / 16
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
-the worst setup slack at SS is 5.9 ns.
+the worst setup slack at SS is 6.0 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the third layout (``make handoff`` at
-commit 96c949d, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
-extraction.
-Sign-off's timer on the same layout reads the merged outputs 45 ps better at
-SS (-39.4 ps at ``mo_tdata[403]``). The misses at SS are open items of that
-layout. Hold is met at every port at every corner.
+constraints, from the hand-off run on the fourth layout (``make handoff`` at
+commit 7dd8b07, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
+extraction. Sign-off's timer on the same layout reads hold at the hairpin
+inputs worse: -0.95 ps at ``hp_tdata[86]`` at FF, the one miss of its whole
+run (run record "Fourth layout"), where this timer reads +3.7 ps. Every other
+port group meets setup and hold at every corner in both timers.
 
 Lookup depth and credits
 ------------------------
@@ -233,10 +233,10 @@ stacks above the notch row; the fourth layout keeps the stagger below it.
 .. image:: ir_map_fourth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the fourth layout
-(``signoff run --only ir``, flow of b5b2a62 before the ECO's threshold voltage
-swaps, which move no cell and change no wire), scaled by 1.25. ``make handoff``
-writes the same data
+The map and the drop figures come from the IR check of the fourth layout's
+whole sign-off run (commit 443701a), scaled by 1.25; the same check run alone
+before the ECO's threshold voltage swaps read the same figures. ``make
+handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
 
 Test
@@ -244,7 +244,7 @@ Test
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 domain and chain 15 the ``hclk`` domain (313
-flops), 37,955 flops in all on the third layout (2,509 or 2,510 in the
+flops), 37,955 flops in all on the third and fourth layouts (2,509 or 2,510 in the
 ``core_clk`` chains), so no chain crosses a domain. The scan flops
 have an inverting output, which the patterns must allow for (the interface
 specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and

@@ -17,8 +17,8 @@ runs/.
 ## Status
 
 **Not signed off, and release 1.0 is not stated.** The hand-off views
-(`make handoff`) were built from the third layout and have not been built
-again from the fourth. The RTL is frozen at 2a86996 (doc/plan.rst, RTL
+(`make handoff`) were last built from the fourth layout (7dd8b07), and the
+integration notes give its clock arrivals, port slacks and IR drop. The RTL is frozen at 2a86996 (doc/plan.rst, RTL
 freeze, which lists the changes since, the last at 2f431ea). Four routed
 layouts exist:
 
