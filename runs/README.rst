@@ -258,6 +258,15 @@ Runs
      - 4 markers of V0.M1.AUX.3 (open); 0 router violations
      - 68.76% of the L; 23,820 um2 of cells
      - 2f431ea RTL, cd8580e flow, run at 443701a
+   * - Fourth layout, routing from M2 with hold repair after the ECO (probe, fourth_layout.rst)
+     - ECO on a copy, sign-off slack, electrical, DRC, routing, LVS
+     - -2.5 (sign-off, 2 hairpin inputs); -8.9 (flow)
+     - -0.004 (sign-off)
+     - met (sign-off); +4.2 ps (flow)
+     - 
+     - DRC clean in the judged windows; 0 router violations
+     - 1,240 delay cells more
+     - not in the flow
    * - Fourth layout, hold repair after the ECO (probe, fourth_layout.rst)
      - ECO on a copy, sign-off slack and electrical
      - +1.4 (sign-off); -4.2 (flow)

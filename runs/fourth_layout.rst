@@ -296,3 +296,20 @@ extracted it read -42.8 ps (TNS -4.2 ns) and hold +0.2 ps; the ECO (routed
 repair, 84 threshold voltage swaps, 1,240 delay cells for hold, router clean)
 ended at -8.9 ps setup (TNS -23.7 ps) and +4.2 ps hold in the flow's own
 extraction, with no slew or load miss.
+
+Sign-off's checks of slack, electrical, routing, LVS and DRC on that probe
+(``signoff run --only slack,electrical,drc,routing,lvs``, its own
+``--out``): electrical, routing and LVS pass; hold passes at every corner,
+and setup misses by 2.5 ps at func/SS on two hairpin inputs (``hp_tdata[27]``
+to ``u_hp_ingress.in_data[27]``, 3.7 ps in all), which the 4 ps hold margin
+padded past their setup window.
+
+DRC passed on that probe: no marker of any rule that sign-off judges, on the
+same 214 of the die's 1,066 windows as the whole run (the four
+V0.M1.AUX.3 markers are gone), and only the stale pending row failed. Routing
+from M2 up thus cures the DRC row, and hold repair after the swaps cures the
+hold miss, at the price of two hairpin inputs 2.5 ps short of setup with a
+4 ps margin. Both changes, a hold margin that stays inside the hairpin
+inputs' window, setup closed in the flow's own reading, CI's flow check at
+the ECO stage, and one whole sign-off run are the next steps; none of them
+is in the flow of this round.
