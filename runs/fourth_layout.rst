@@ -254,8 +254,7 @@ The four DRC markers are of the same rule as the third layout's one, all in
 the NW quadrant where the router's M1 wires meet cell pins. This flow's
 router takes M1 for signals (29,421 M1 wire segments in the final DEF), while the
 platform's own flow starts signal routing at M2 (its minimum routing layer),
-so routing from M2 up is the next change; it was not run through sign-off's
-DRC in this round.
+so routing from M2 up is the next change (probe below, with no DRC marker).
 
 Hold by delay cells (probe, not in the flow)
 --------------------------------------------
