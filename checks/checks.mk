@@ -245,7 +245,7 @@ endef
 
 .PHONY: check-flow check-flow-selftest
 
-check-flow: $(FLOW_CHECK_DB) checks/flow_checks.tcl
+check-flow: $(FLOW_CHECK_DB) checks/flow_checks.tcl flow/read_extracted.tcl flow/extract.tcl
 	@rm -rf $(FLOW_CHECK_BUILD) && mkdir -p $(FLOW_CHECK_BUILD)
 	@status=0; layout=1; \
 	for mode in $(FLOW_CHECK_MODES); do \
@@ -261,7 +261,7 @@ check-flow: $(FLOW_CHECK_DB) checks/flow_checks.tcl
 # router report with one more short; and the pending rows without routing and slack.
 FLOW_SELFTEST = $(CHECK_BUILD)/flow_selftest
 
-check-flow-selftest: $(FLOW_CHECK_DB) checks/flow_checks.tcl checks/flow_damage.tcl
+check-flow-selftest: $(FLOW_CHECK_DB) checks/flow_checks.tcl checks/flow_damage.tcl flow/read_extracted.tcl flow/extract.tcl
 	@rm -rf $(FLOW_SELFTEST) && mkdir -p $(FLOW_SELFTEST)
 	DAMAGE_DB=$(FLOW_CHECK_DB) DAMAGE_COPY=$(FLOW_SELFTEST)/damaged.odb $(RUN_STAGE) checks/flow_damage.tcl \
 	    > $(FLOW_SELFTEST)/damage.log 2>&1 || { tail -20 $(FLOW_SELFTEST)/damage.log; exit 1; }

@@ -5,6 +5,9 @@ set work $::env(FLOW_CHECK_WORK)
 set layout_checks [expr {[info exists ::env(FLOW_CHECK_LAYOUT)] && $::env(FLOW_CHECK_LAYOUT)}]
 file mkdir $work
 
+# Routed timing reads the open extractor's file, as the flow's own last reading does.
+source flow/read_extracted.tcl
+
 # Commands of the layout tool's own are reached through its hooks.
 if {[info exists ::env(CHECK_HOOKS)] && $::env(CHECK_HOOKS) ne ""} {
     source $::env(CHECK_HOOKS)
@@ -334,14 +337,13 @@ if {$layout_checks} {
 }
 
 # SLACK ON EXTRACTED WIRES
-# The router leaves shorts until its last violations are cleared, so extraction goes on across them.
+# The layout is written as DEF and read by the open extractor, as the flow's own last reading is
+# (read_extracted in the stage loader). An extraction that stops fails the slack items.
 set spef $work/$mode.spef
 if {[catch {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    file delete $spef
+    write_def $work/$mode.def
+    read_extracted $work/$mode.def $spef
+    file delete $spef $work/$mode.def
 } message]} {
     result FAIL slack/$mode "extraction stopped: $message"
 } else {

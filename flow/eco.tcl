@@ -31,14 +31,11 @@ proc write_final {} {
 write_final
 
 # TIMING ON EXTRACTED WIRES
-# The timer takes extracted wires only through a SPEF, read once for each corner. A net that the router
-# left touching another (a short in its last violations) is extracted as it stands, so that timing is
-# still reported; the shorts stay in the router's report and in the sign-off DRC.
+# The timer takes extracted wires only through a SPEF, read once for each corner, from the open
+# extractor's reading of the final DEF (read_extracted in the stage loader), which write_final has
+# just written.
 proc extract_and_report {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
-    write_spef $::build/$name.spef
-    read_spef -corner slow $::build/$name.spef
-    read_spef -corner fast $::build/$name.spef
+    read_extracted $::build/final.def $::build/$name.spef
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     set file $::reports/${name}_wns.txt
@@ -70,7 +67,7 @@ if {[llength [info commands hook_eco_repair]]} {
     filler_placement $fillers
     global_connect
     check_placement
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -droute_time_limit 900
 } else {
     if {$hold_slack < 0} {
@@ -83,21 +80,56 @@ if {[llength [info commands hook_eco_repair]]} {
         global_connect
         check_placement
     }
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -droute_time_limit 900
 }
 write_final
 extract_and_report eco
 
+# REPAIR ON THE SIGN-OFF READING
+# The routed repair times on the layout tool's own extraction, which reads setup about 6 ps worse and
+# hold at the fast corner better than the open extractor that sign-off uses. What is left under the
+# margins on this reading is repaired here with an incremental route: setup first (sizing on the few
+# ends left), then hold by delay cells, and the router goes on from its own wires. On the fourth
+# layout a hold repair to 4 ps here padded two hairpin inputs 2.5 ps past their setup window (the
+# input registers' clock arrives later than the mean at FF and earlier at SS), hence the small hold
+# margin; the swaps below then take back what is over-padded.
+set eco_setup_margin 1.0
+set eco_hold_margin 1.5
+set eco_setup_before [sta::worst_slack -max]
+set eco_hold_before [sta::worst_slack -min]
+if {$eco_setup_before < $eco_setup_margin || $eco_hold_before < $eco_hold_margin} {
+    remove_fillers
+    global_route -start_incremental
+    if {$eco_setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_timing_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 900
+    write_final
+    extract_and_report eco
+    puts "eco: repair on the sign-off reading took setup [format %.1f $eco_setup_before] to\
+        [format %.1f [sta::worst_slack -max]] ps and hold [format %.1f $eco_hold_before] to\
+        [format %.1f [sta::worst_slack -min]] ps"
+}
+
 # LAST VIOLATIONS BY THRESHOLD VOLTAGE
 # What the routed repair leaves is mended by giving cells on the failing paths another threshold
 # voltage of the same footprint, which moves no cell and changes no wire: a faster one on a path that
 # misses setup, a slower one for a delay cell on a path that misses hold. On the fourth layout the
-# routed repair left the hairpin inputs over-padded (bits 34 ps over hold and 8 ps short of setup),
-# and sign-off read setup about 5 ps better and hold at the fast corner about 4 ps worse than this
-# extraction, hence the targets. Clock tree cells are left alone.
-set vt_setup_target 2.0
-set vt_hold_target 6.0
+# routed repair left the hairpin inputs over-padded (bits 34 ps over hold and 8 ps short of setup).
+# This reading stays within about 1 ps of sign-off's on the same layout, hence the small targets.
+# Clock tree cells are left alone.
+set vt_setup_target 1.0
+set vt_hold_target 1.0
 set vt_speed {SL L R}
 
 proc vt_twin {master_name step} {

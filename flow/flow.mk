@@ -85,7 +85,7 @@ STAGES = \
     6_1_fill:fill:$(FLOW_BUILD)/5_2_detail_route.odb \
     6_2_eco:eco:$(FLOW_BUILD)/6_1_fill.odb
 
-STAGE_COMMON = flow/flow.mk flow/load.tcl $(STAGE_HOOKS) $(SDC_FILES)
+STAGE_COMMON = flow/flow.mk flow/load.tcl flow/read_extracted.tcl flow/extract.tcl $(STAGE_HOOKS) $(SDC_FILES)
 
 define stage_rule
 $(FLOW_BUILD)/$(1).inputs: flow/$(2).tcl $(3) $(STAGE_COMMON) flow-inputs-changed

@@ -39,6 +39,8 @@ proc load_stage {name} {
     source $::platform/setRC.tcl
 }
 
+source flow/read_extracted.tcl
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
