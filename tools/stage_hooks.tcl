@@ -34,5 +34,5 @@ proc hook_cts_options {} {
 proc hook_eco_repair {} {
     repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 2 \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_time_limit 2400]
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 2400]
 }

@@ -15,6 +15,11 @@ PNR_VERSION = laypnr --version
 RUN_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 VIEWER_VERSION = openroad -version
 
+# PARASITICS FOR THE FLOW'S TIMING READING
+# The open layout tool extracts the routed DEF for the flow's last reading and its CI check
+# (README.rst, extraction).
+export FLOW_EXTRACT = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/extract.tcl
+
 # SIMULATION AND EQUIVALENCE
 SIMULATE = poppy sim
 # Gate-level runs use the cell models without their timing blocks.
