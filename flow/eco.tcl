@@ -112,7 +112,7 @@ if {$eco_setup_before < $eco_setup_margin || $eco_hold_before < $eco_hold_margin
     filler_placement $fillers
     global_connect
     check_placement
-    detailed_route -output_drc $reports/eco_timing_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -droute_time_limit 900
     write_final
     extract_and_report eco
@@ -217,4 +217,67 @@ if {$vt_swaps > 0} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/eco_paths.txt
     report_checks -path_delay min -group_path_count 5 -corner fast > $reports/eco_hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+}
+
+# USEFUL SKEW AT THE LAST SETUP ENDS
+# An end that still misses setup after the swaps runs through cells of the fastest threshold voltage
+# already: on the fifth layout only u_arbiter.promised_over_depth[10] (-1.7 ps, 32 levels of SLVT
+# logic), whose clock arrives 58 ps before that of the register that launches its worst path. Such a
+# register gets its clock later by one buffer before its clock pin, where every path that it launches
+# keeps more than skew_room of setup and its own data input more than skew_room of hold. Registers
+# that take an input port or drive an output port are left alone, so that the port budgets keep
+# counting from the tree's arrival. The new cell is legalized and routed as the repairs' cells are.
+set skew_cell BUFx2_ASAP7_75t_SL
+set skew_room 30.0
+set skew_log [open $reports/eco_skew.txt w]
+set skew_inserted 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 \
+        -sort_by_slack] {
+    set d_pin [[$path_end vertex] pin]
+    set end_name [get_full_name $d_pin]
+    set cell_name [get_full_name [get_cells -of_objects $d_pin]]
+    set clk_pin [get_pins -quiet "$cell_name/CLK"]
+    if {$clk_pin eq "" || ![regexp {^(SDF|DFF)} [get_property [get_cells $cell_name] ref_name]]} {
+        puts $skew_log "$end_name: not a register's data input, left alone"
+        continue
+    }
+    set from_port [expr {[llength [get_ports -quiet [get_full_name [lindex [[$path_end path] pins] 0]]]] > 0}]
+    set to_port [llength [find_timing_paths -from $clk_pin -to [all_outputs] -path_delay max]]
+    if {$from_port || $to_port} {
+        puts $skew_log "$end_name: a port register, left alone"
+        continue
+    }
+    set launched [lindex [find_timing_paths -from $clk_pin -path_delay max] 0]
+    set launch_slack [expr {$launched eq "" ? 1e9 : [$launched slack] * 1e12}]
+    set hold_slack [get_property $d_pin slack_min]
+    set setup_slack [get_property $d_pin slack_max]
+    if {$launch_slack <= $skew_room || $hold_slack <= $skew_room} {
+        puts $skew_log [format "%s: setup %.1f ps, launched paths %.1f ps, hold %.1f ps: no room, left alone" \
+            $end_name $setup_slack $launch_slack $hold_slack]
+        continue
+    }
+    set box [[[ord::get_db_block] findInst $cell_name] getBBox]
+    set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clk_pin -buffer_name skew_buf -net_name skew_net \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+    incr skew_inserted
+    puts $skew_log [format "%s: setup %.1f ps, launched paths %.1f ps, hold %.1f ps: %s before %s/CLK, setup now %.1f ps" \
+        $end_name $setup_slack $launch_slack $hold_slack [get_full_name $buffer] $cell_name \
+        [get_property $d_pin slack_max]]
+}
+puts $skew_log "clock buffers inserted: $skew_inserted"
+close $skew_log
+puts "eco: $skew_inserted clock buffers for useful skew"
+if {$skew_inserted > 0} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 900
+    write_final
+    extract_and_report eco
 }
