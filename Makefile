@@ -25,14 +25,14 @@ SIGNOFF_JOBS ?= 4
 
 # CI
 # The function checks of sign-off with mutants and coverage, the unit benches, the flow through
-# detailed routing with the flow checks and their failing cases, the early constraint check on the
-# placed layout, the floorplan and scan checks with their failing cases, and equivalence of the routed
-# netlist (through the placed one) with its failing case. Run it with
-# make -j, since sign-off and the unit benches go beside the flow and each check starts once its stage
-# is written.
-CI_STAGE = 5_2_detail_route
+# detailed routing and its ECO stage with the flow checks and their failing cases, the early
+# constraint check on the placed layout, the floorplan and scan checks with their failing cases, and
+# equivalence of the routed netlist (through the placed one) with its failing case. The routed checks
+# read the ECO stage, whose layout is the one that sign-off judges. Run it with make -j, since
+# sign-off and the unit benches go beside the flow and each check starts once its stage is written.
+CI_STAGE = 6_2_eco
 
-test: ci-function unit route check-flow check-flow-selftest ci-early check-floorplan check-floorplan-selftest ci-scan ci-equiv
+test: ci-function unit route $(FLOW_BUILD)/$(CI_STAGE).odb check-flow check-flow-selftest ci-early check-floorplan check-floorplan-selftest ci-scan ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function

@@ -225,11 +225,12 @@ ir-map-selftest:
 # FLOW CHECKS
 # The routed stage against its constraints in each mode, with the router's violations and any negative
 # slack held to the pending rows. The layout items are checked once, in the first mode.
-FLOW_CHECK_STAGE ?= 5_2_detail_route
+FLOW_CHECK_STAGE ?= $(or $(CI_STAGE),6_2_eco)
 FLOW_CHECK_DB = $(FLOW_BUILD)/$(FLOW_CHECK_STAGE).odb
 FLOW_CHECK_BUILD = $(CHECK_BUILD)/flow
 FLOW_CHECK_MODES = func shift
-ROUTER_REPORT = $(FLOW_BUILD)/reports/route_drc.rpt
+# The ECO stage's router writes its last report over the one before.
+ROUTER_REPORT = $(FLOW_BUILD)/reports/$(if $(filter 6_2_eco,$(FLOW_CHECK_STAGE)),eco_drc,route_drc).rpt
 PENDING = signoff/pending
 
 # database, mode, constraints, pending rows, router report, run folder, layout items (1 or 0)
@@ -307,9 +308,10 @@ SIGNOFF_CHECKS = check-scan check-scan-selftest check-reset-state check-reset-st
 
 .PHONY: signoff signoff-run
 
+# SIGNOFF_RECORD=1 makes the run rewrite runs/signoff.csv (--record) in place of comparing with it.
 signoff-run: $(CHECK_DB) $(FLOW_BUILD)/final.gds $(MACRO_TIMING_LIB)
 	@mkdir -p $(dir $(SIGNOFF_FULL))
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log
 
 signoff: signoff-run
 	@status=0; $(MAKE) -k -j1 --no-print-directory $(SIGNOFF_CHECKS) || status=1; \

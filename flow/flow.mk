@@ -154,7 +154,7 @@ power-sources: $(FLOW_BUILD)/2_6_grid.odb
 
 # RELEASED NETLIST
 # The routed netlist as the equivalence check reads it, with the scan outputs and physical cells left
-# out. CI, whose flow ends at detailed routing, sets RELEASE_STAGE=5_2_detail_route.
+# out. CI sets RELEASE_STAGE to its own last stage (CI_STAGE).
 RELEASE_STAGE ?= 6_2_eco
 RELEASE_NETLIST = $(FLOW_BUILD)/release/$(FLOW_TOP).$(RELEASE_STAGE).v.gz
 
