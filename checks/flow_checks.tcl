@@ -344,6 +344,10 @@ if {[catch {
     write_def $work/$mode.def
     read_extracted $work/$mode.def $spef
     file delete $spef $work/$mode.def
+    # The port budgets count from the mean clock arrival, which the constraints find when they are
+    # read: they are read again on the extracted wires, as sign-off and the ECO stage read them.
+    read_sdc $::env(FLOW_CHECK_SDC)
+    set_propagated_clock [all_clocks]
 } message]} {
     result FAIL slack/$mode "extraction stopped: $message"
 } else {
