@@ -56,7 +56,7 @@ $(HANDOFF_BUILD)/hopak_hra.v: $(HANDOFF_DB)
 
 # PARASITICS
 # One extraction serves every corner, since the kit has one set of rules.
-$(HANDOFF_SPEF): flow/handoff_parasitics.tcl $(HANDOFF_DB)
+$(HANDOFF_SPEF): flow/handoff_parasitics.tcl flow/extract.tcl $(HANDOFF_DB)
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_SPEF=$@.tmp $(HANDOFF_SESSION) flow/handoff_parasitics.tcl \
 	    > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -5 $(HANDOFF_WORK)/parasitics.log; exit 1; }
