@@ -10,14 +10,13 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views listed below were last built from the fourth routed layout (RTL
-of 2f431ea, flow of cd8580e; ``make handoff`` at commit 7dd8b07), which is not
-signed off: its whole sign-off run leaves a hold miss of 0.95 ps at one
-hairpin input and four DRC markers open (run record "Fourth layout"). Its LEF
-abstract equals the committed one. The clock arrivals, port slacks and IR drop
-below come from that run; the third layout's figures are given beside them
-where they moved. The views will be built again from the final layout by the
-same target.
+The views listed below were last built from the fifth routed layout (RTL
+of 2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts of
+94915e6), whose whole sign-off run
+gave SIGNOFF PASS (run record "Fifth layout"). Its LEF abstract equals the
+committed one. The clock arrivals, port slacks and IR drop below come from
+that layout; the fourth layout's figures are given beside them where they
+moved.
 
 Pins
 ----
@@ -72,17 +71,19 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 354 / 262 / 212 ps
+     - 361 / 268 / 217 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 277 / 206 / 166 ps
+     - 288 / 214 / 171 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the fourth layout, build of the
-flow of cd8580e, commit 7dd8b07; the third layout gave 424 / 308 / 244 ps and
-272 / 199 / 157 ps). The chip must clock the registers that talk to our ports at these
+constraints refer to (``make handoff`` on the fifth layout, on the open
+extractor's parasitics, which sign-off's clock check reads alike: mean
+360.7 / 267.8 / 216.7 ps and 288.1 / 213.8 / 170.9 ps over the port
+registers). The fourth layout gave 354 / 262 / 212 ps and 277 / 206 / 166 ps
+on the layout tool's own extraction. The chip must clock the registers that talk to our ports at these
 arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
@@ -123,50 +124,53 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 3 / 42, 93 / 20, 140 / 4
+     - 1 / 37, 96 / 16, 143 / 3
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 79 / 121, 148 / 82, 187 / 58
+     - 79 / 120, 148 / 81, 182 / 53
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 36 / 9, 129 / 10, 174 / 8
+     - 10 / 29, 128 / 23, 173 / 17
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 90 / 148, 176 / 99, 224 / 69
+     - 93 / 145, 178 / 97, 220 / 62
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 71 / 100, 174 / 62, 233 / 40
+     - 71 / 99, 174 / 61, 234 / 34
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 57 / 36, 145 / 25, 187 / 21
+     - 58 / 33, 141 / 23, 186 / 20
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 228 / 110, 568 / 68, 759 / 43
+     - 273 / 107, 596 / 66, 779 / 41
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 218 / 199, 552 / 132, 735 / 93
+     - 221 / 197, 552 / 132, 739 / 94
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 75 / 44, 177 / 29, 219 / 16
+     - 69 / 46, 190 / 30, 245 / 17
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
 the worst setup slack at SS is 6.0 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the fourth layout (``make handoff`` at
-commit 7dd8b07, ``sdc/ports.MODE.CORNER.txt``), with the flow's own timer and
-extraction. Sign-off's timer on the same layout reads hold at the hairpin
-inputs worse: -0.95 ps at ``hp_tdata[86]`` at FF, the one miss of its whole
-run (run record "Fourth layout"), where this timer reads +3.7 ps. Every other
-port group meets setup and hold at every corner in both timers.
+constraints, from the hand-off run on the fifth layout
+(``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
+extractor's SPEF that the hand-off now delivers. Sign-off's whole run of the
+same layout met setup and hold at every corner in both modes (worst setup
++1.4 ps at func/SS, worst hold +1.8 ps at FF). The hairpin inputs are the
+tightest group at both ends: their registers' clock arrives before the mean
+at SS and after it at FF, so the window for their delay cells is narrow. On
+the fourth layout, with the layout tool's extraction, this table read
+3 / 42 at SS and 140 / 4 at FF for them, and sign-off read hold -0.95 ps.
 
 Lookup depth and credits
 ------------------------
@@ -222,20 +226,22 @@ neighbour.
 The specification limits the static drop to 3% of each rail at 1.25 times
 peak power. The block is one flat level with the bumps straight above it, so
 the whole budget is given to the block, measured from ideal bumps. Peak
-power is 133.4 mW in the sustained workload run, with each macro counted at
-3.0 mW. At 1.25 times that, the worst drop of the fourth layout is 2.36% on
-VDD (at the clock root buffer near the core clock pin) and 2.30% on VSS (at
-the NW corner), within the 3% that the block may take, which leaves 0.64% and
-0.70% to the package and the chip's bump supply. The third layout read 3.52%
+power is 130.3 mW in the sustained workload run of the fifth layout's whole
+sign-off run, with each macro counted at
+3.0 mW. At 1.25 times that, the worst drop of the fifth layout is 2.39% on
+VDD (16.8 mV at the clock root buffer near the core clock pin) and 2.30% on
+VSS (16.1 mV at the NW corner), within the 3% that the block may take, which
+leaves 0.61% and 0.70% to the package and the chip's bump supply (fourth
+layout 2.36% and 2.30%). The third layout read 3.52%
 and 3.10% at the notch corner, over that budget, because of its staggered rail
 stacks above the notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_fourth_layout.png
+.. image:: ir_map_fifth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the fourth layout's
-whole sign-off run (commit 443701a), scaled by 1.25; the same check run alone
-before the ECO's threshold voltage swaps read the same figures. ``make
+The map and the drop figures come from the IR check of the fifth layout's
+whole sign-off run (``make signoff SIGNOFF_RECORD=1`` at bc187a8: VDD 1.92%,
+VSS 1.84% at peak power against 2.4%), scaled by 1.25. ``make
 handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
 
@@ -244,7 +250,7 @@ Test
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 domain and chain 15 the ``hclk`` domain (313
-flops), 37,955 flops in all on the third and fourth layouts (2,509 or 2,510 in the
+flops), 37,955 flops in all on the third, fourth and fifth layouts (2,509 or 2,510 in the
 ``core_clk`` chains), so no chain crosses a domain. The scan flops
 have an inverting output, which the patterns must allow for (the interface
 specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and
@@ -299,8 +305,9 @@ the layout, so it is committed again with every new layout.
      - routed netlist with the scan chains, without taps and fill
    * - ``spef/hopak_hra.CORNER.spef``
      - SS, TT, FF
-     - extracted parasitics. The kit has one set of extraction rules, so the
-       three files hold the same extraction
+     - extracted parasitics, written by the open extractor as sign-off's
+       are. The kit has one set of extraction rules, so the three files hold
+       the same extraction
    * - ``sdc/hopak_hra.MODE.CORNER.sdc``
      - func and shift, each at SS, TT, FF
      - constraints that stand alone

@@ -982,14 +982,16 @@ past a failure so that one run shows every miss:
 - ``ci-function``: sign-off's lock, design, bench, mutants and coverage
   checks.
 - ``unit``: the unit benches.
-- ``route``: synthesis and every layout stage to ``5_2_detail_route``, at full
-  size.
-- ``check-flow`` and ``check-flow-selftest`` on the routed stage.
+- ``route`` and the ECO stage: synthesis and every layout stage to
+  ``6_2_eco`` (``CI_STAGE``), at full size. The ECO stage's layout is the one
+  that sign-off judges.
+- ``check-flow`` and ``check-flow-selftest`` on the ECO stage.
 - ``ci-early``: ``signoff run --early`` on the placed DEF.
 - ``check-floorplan`` and ``check-floorplan-selftest`` on the placed DEF.
-- ``ci-scan``: ``check-scan`` and ``check-scan-selftest`` on the routed netlist,
-  so that buffers added on the chains by repair are simulated too.
-- ``equiv``: the placed netlist against the RTL.
+- ``ci-scan``: ``check-scan`` and ``check-scan-selftest`` on the ECO stage's
+  netlist, so that buffers added on the chains by repair are simulated too.
+- ``ci-equiv``: ``equiv-routed`` and ``equiv-routed-selftest`` on the ECO
+  stage's netlist, through the placed one (section Equivalence).
 
 Each flow stage takes ``FLOW_THREADS`` (8) threads and each sign-off run
 ``SIGNOFF_JOBS`` (4) jobs. About 20 threads are busy while the placed layout is
@@ -998,9 +1000,10 @@ checked, and 8 to 12 while the router runs.
 Flow checks
 ~~~~~~~~~~~
 
-``checks/flow_checks.tcl`` reads the routed stage's database, the constraints
-of one mode, the router's report (``reports/route_drc.rpt``) and
-``signoff/pending``. ``make check-flow`` runs it in ``func`` with every item
+``checks/flow_checks.tcl`` reads the database of ``FLOW_CHECK_STAGE`` (the
+ECO stage, as in CI), the constraints of one mode, the router's last report
+of that stage (``reports/eco_drc.rpt``; ``reports/route_drc.rpt`` for the
+detailed routing stage) and ``signoff/pending``. ``make check-flow`` runs it in ``func`` with every item
 below and then in ``shift`` with the constraint, endpoint and slack items. A
 router violation or a negative slack passes only where pending has a row for
 the design's ``routing`` or ``slack`` check. A report line that the script
@@ -1118,7 +1121,12 @@ itself was not rerun for CI.
    * - detailed routing stage, 8 threads
      - 2,360 s
      - second layout (stage times of its build)
-   * - ``make test`` from a clean clone (``.ci/run``, empty home folder, exit 0)
+   * - ``make test`` from a clean clone (``.ci/run``, empty home folder, exit 0),
+       flow through the ECO stage
+     - 1,517 s (clock tree 399 s, global route 80 s, detailed route 186 s,
+       ECO 509 s)
+     - commit d205079, fifth layout's flow, beside a whole sign-off run
+   * - ``make test`` from a clean clone, flow through detailed routing
      - 1,342 s
      - commit 443701a, fourth layout's flow, beside a whole sign-off run
    * - ``make test`` from a clean clone, third layout's flow
@@ -1129,8 +1137,10 @@ itself was not rerun for CI.
      - commit 80cb4c2 (two recursive steps stamped the stages at once, and
        floating grid patches failed the supply item)
 
-CI aims at 30 minutes and took 22 on the fourth layout's flow (35 on the
-third layout's, with another flow run at eight threads on the same machine).
+CI aims at 30 minutes and took 25 on the fifth layout's flow, which it now
+runs through the ECO stage (22 on the fourth layout's through detailed
+routing, 35 on the third layout's, with another flow run at eight threads on
+the same machine).
 With the global route's reserves halved the router takes 8 minutes (464 s
 in that run, 1,221 s on the third layout), the clock tree stage 8 and global
 routing under 2, and the sign-off function checks (mutants about 600 s)
@@ -1143,9 +1153,16 @@ Not covered
   command, is not traced by the constraint item.
 - An exception that matches objects but no path is judged only by sign-off's
   early run, on the placed layout.
-- Slack is the worst over both corners. It is not split by corner, and it
-  comes from the layout tool's extraction, which read -230.6 ps where the
-  sign-off run of the same layout read -220.5 ps.
+- Slack is the worst over both corners, and is not split by corner. The
+  check writes the layout as DEF and reads the open extractor's SPEF of it
+  (``read_extracted``, as the ECO stage does), then reads the constraints
+  again, so that the port budgets count from the mean clock arrival on the
+  extracted wires. With the layout tool's own extraction it read -230.6 ps
+  where sign-off read -220.5 ps (second layout), and 6 to 7 ps worse than
+  sign-off on the routing probe of the fourth layout (tools/README.rst,
+  Extraction). Read before the SPEF, the constraints made the check read hold
+  -1.3 ps where the ECO stage read +1.9 ps on the fifth layout; that was
+  mended at d205079.
 - The open check depends on the layout tool's wiring check through a hook. A
   tool without one fails the item until a hook is written.
 
@@ -1178,9 +1195,9 @@ are described in the Tools notes, section Equivalence.
      - ``equiv-routed-selftest``, the same gate changed in the routed netlist
 
 ``make release-netlist`` writes the routed netlist into
-``build/layout/release``, and ``equiv-routed`` reads it from there. Where the
-flow ends at detailed routing, as in CI, ``RELEASE_STAGE=5_2_detail_route``
-selects that stage. A check passes only on a proof. A difference, an
+``build/layout/release``, and ``equiv-routed`` reads it from there. CI sets
+``RELEASE_STAGE`` to its own last stage (``CI_STAGE``, the ECO stage);
+``RELEASE_STAGE=5_2_detail_route`` selects the detailed routing stage. A check passes only on a proof. A difference, an
 undecided proof, a refused input or a crash fails it.
 
 Routed netlist

@@ -276,6 +276,17 @@ Runs
      - 0 router violations
      - 1,127 delay cells more
      - not in the flow
+   * - Fifth layout: routing from M2, slack read on the open extractor's
+       SPEF, repair on that reading, one useful skew buffer (fifth_layout.rst);
+       whole make signoff with --record: SIGNOFF PASS, 29 passed
+     - whole sign-off run and own checks
+     - +1.36 (sign-off, func/SS); +1.1 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +1.85 ps at FF (sign-off); +1.9 ps (flow)
+     - 795 (global route as the fourth layout)
+     - no marker (sign-off); 0 router violations
+     - 68.80% of the L; 23,853 um2 of cells
+     - 2f431ea RTL, 6606efd flow, run at bc187a8
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -289,4 +300,5 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the fourth layout at 443701a and is not edited by hand.
+whole sign-off run of the fifth layout (``make signoff SIGNOFF_RECORD=1`` at
+bc187a8) and is not edited by hand.
