@@ -184,8 +184,25 @@ Its ECO stage wrote the same ``final.def`` as the build that sign-off judged
 the ECO stage in func. The routed netlist of the ECO stage was proved equal
 to the RTL through the placed one (24 s and 17 s).
 
+Whole run from the clean clone
+------------------------------
+
+In the same clone, brought to 10825e2 (which adds the records and the
+hand-off extraction, and changes no stage's inputs, so no stage ran again),
+``make signoff`` without ``SIGNOFF_RECORD`` ran the whole sign-off run
+comparing with the recorded runs/signoff.csv, then the own checks, with an
+empty home folder, in 106 min: SIGNOFF PASS, 29 checks passed, the record
+check 18 of 18 items (every figure within 2% of the record), and ``make
+signoff: SIGNOFF PASS and every own check passed``. Its lock check is not
+applicable there, because the clone has no locked limits beside it; it passed
+in the run at bc187a8. Excerpt: runs/signoff_fifth_clean_excerpt.txt.
+
 What stays open
 ---------------
+
+- The workload run falls below 1.0 merged segments per cycle at about 6% of
+  simulator seeds (seed 8: 0.9992) with the 8-entry bypass FIFO; it reads
+  1.0 at the sign-off seed. This listed miss is unchanged by this round.
 
 - The layout tool's own extraction still serves its routed repair and reads
   about 9% more capacitance than sign-off's extractor; the flow's closure
@@ -193,5 +210,3 @@ What stays open
 - The useful skew step and the repair on the sign-off reading are judged on
   this one layout; they have no failing case of their own beyond the flow
   check's slack items, which fail on a negative slack.
-- ``make signoff`` without ``SIGNOFF_RECORD`` compares the run's figures with
-  runs/signoff.csv; that comparing run was not made on this layout.

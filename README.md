@@ -21,7 +21,12 @@ through one whole `make signoff SIGNOFF_RECORD=1` run at bc187a8: **SIGNOFF
 PASS**, 29 checks passed (frozen, antenna, levels, faults and record not
 applicable), and every own check passed with its failing case
 (runs/fifth_layout.rst, runs/signoff_fifth_excerpt.txt). signoff/pending holds
-no row. CI rebuilt the same final DEF from a clean clone at d205079. The
+no row. CI rebuilt the same final DEF from a clean clone at d205079, and
+`make signoff` in that clone at 10825e2, comparing with runs/signoff.csv, gave
+SIGNOFF PASS again with the record check passing (18 of 18 figures within
+2%) and every own check passed (runs/signoff_fifth_clean_excerpt.txt; its
+lock check is not applicable there, since the clone has no locked limits
+beside it). The
 hand-off views (`make handoff`) were built from the fifth layout, and the
 integration notes give its clock arrivals, port slacks and IR drop. The RTL
 is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the changes
