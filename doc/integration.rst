@@ -10,10 +10,10 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views listed below were last built from the fifth routed layout (RTL
-of 2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts of
-94915e6), whose whole sign-off run
-gave SIGNOFF PASS (run record "Fifth layout"). Its LEF abstract equals the
+The views listed below are those of release 1.0, the fifth routed layout
+(RTL of 2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts
+of 94915e6, which rebuilds them from fef864e), whose whole sign-off run gave
+SIGNOFF PASS (run record "Fifth layout"). Its LEF abstract equals the
 committed one. The clock arrivals, port slacks and IR drop below come from
 that layout; the fourth layout's figures are given beside them where they
 moved.

@@ -251,9 +251,9 @@ register. The two arm buses are kept as nets through synthesis, so that one
 Throughput
 ~~~~~~~~~~
 
-Both saturated runs must carry a segment in every cycle of their window. We
-ran each at seeds 1 to 40 in the simulator, after the placer change of the
-section Ordering and the tracker (commit 96626d7).
+Both saturated runs must carry a segment in every cycle of their window. The
+figures below are for the released RTL (2f431ea, 8-entry bypass FIFO), run
+with ``+full_rate`` at seeds 1 to 400 by ``make bench-sim`` at fef864e.
 
 .. list-table::
    :header-rows: 1
@@ -262,19 +262,19 @@ section Ordering and the tracker (commit 96626d7).
    * - Run
      - Seeds below 1.0
      - Lowest
-     - Mean
+     - Seeds 1 to 200
    * - ``heavy``
-     - none (3 before the change)
-     - 1.0000 (0.9992)
+     - none
      - 1.0000
+     - none below
    * - ``workload``
-     - 9
-     - 0.9985
-     - 0.9999
+     - 25
+     - 0.9975 (seed 159)
+     - 12 below
 
-The Verilator build of ``make bench`` (seed 3) gives 1.0000 for ``heavy``
-and 0.9995 for ``workload``, before and after the change, and the sign-off
-bench run measures 1.0 for both at its own seed. The workload's lost
+At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
+for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
+1.0 for both at its own seed. The workload's lost
 cycles have a cause of their own. In every one of them the reader found no
 eligible packet, because the queues held at most a head that had just
 arrived and new traffic was the only source. Any stall of the new-traffic
@@ -289,11 +289,13 @@ path then shows on ``mo_``:
   packet.
 
 The bypass FIFO holds eight segments, so new traffic builds no reserve beyond
-that while the reader is on a long queued packet. In the simulator at seeds
-1 to 40, a 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990,
-about 5,000 more flops, measured before the placer change), and bypass packets first while they hold up
-``nt_``, or queued packets always first, left 10 and 8. None of these is
-taken, and this shortfall is open.
+that while the reader is on a long queued packet. The misses of the released
+RTL come from the held path, which needs eight unissued bypass segments
+ahead of the reader (Hopak-HRA verification, section Bypass FIFO depth).
+In the simulator at seeds 1 to 40, a 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990,
+about 5,000 more flops, measured before the placer change of 96626d7), and
+bypass packets first while they hold up ``nt_``, or queued packets always first, left 10 and 8. None of these is
+taken, and this shortfall is open in release 1.0.
 
 Striped buffer
 --------------

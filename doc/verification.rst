@@ -589,8 +589,9 @@ leaves 11 segments without a place again. The case ``workload`` at seed 25
 with ``+full_rate`` gives 1.0000, and the sign-off bench at its own seed
 passed (merged segments per cycle 1, recirculated share 0.5272, latency 11).
 ``workload`` at simulator seed 8 gives 0.9992 (``make bench-sim
-BENCH_RUNS=workload BENCH_SEEDS=8 BENCH_CASES=``), and about 6% of seeds miss
-by one to five cycles in 4,000, as in the row of 8 entries above. That is a
+BENCH_RUNS=workload BENCH_SEEDS=8 BENCH_CASES=``), and with ``+full_rate``
+at fef864e 25 of seeds 1 to 400 miss by one to ten cycles in 4,000 (12 of
+seeds 1 to 200, as in the row of 8 entries above). That is a
 listed miss against the one segment per cycle of the specification. The
 mutant and coverage checks at 2f431ea (``signoff run --only
 mutants,coverage -j 3``) passed with 27 of 30 mutants over all modules and 16
@@ -851,9 +852,13 @@ Known weaknesses
   chosen, a parser that pauses inside the packet also pauses ``mo_``, as a
   bypass packet already does. No run measures throughput with a slow
   parser.
-- The throughput claim rests on the two saturated runs. Over seeds 1 to 400
-  no window of ``workload`` lost a cycle, but the margin is small: with
-  10 bypass entries one seed in 200 lost one.
+- The throughput claim rests on the two saturated runs, and the released
+  RTL (8 bypass entries) misses it. With ``+full_rate`` at fef864e,
+  ``workload`` lost one to ten cycles in 4,000 at 25 of seeds 1 to 400 (12
+  of seeds 1 to 200, lowest 0.9975 at seed 159), and ``heavy`` lost none.
+  Over seeds 1 to 400 no window of ``workload`` lost a cycle with 11 or 12
+  entries (98534f0, 0662a5f), and with 10 entries one seed in 200 lost
+  one.
 
 Sign-off checks
 ---------------

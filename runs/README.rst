@@ -276,9 +276,10 @@ Runs
      - 0 router violations
      - 1,127 delay cells more
      - not in the flow
-   * - Fifth layout: routing from M2, slack read on the open extractor's
-       SPEF, repair on that reading, one useful skew buffer (fifth_layout.rst);
-       whole make signoff with --record: SIGNOFF PASS, 29 passed
+   * - Fifth layout, release 1.0: routing from M2, slack read on the open
+       extractor's SPEF, repair on that reading, one useful skew buffer
+       (fifth_layout.rst); whole make signoff with --record: SIGNOFF PASS,
+       29 passed
      - whole sign-off run and own checks
      - +1.36 (sign-off, func/SS); +1.1 (flow)
      - 0 (sign-off); 0 (flow)
@@ -302,3 +303,8 @@ runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
 whole sign-off run of the fifth layout (``make signoff SIGNOFF_RECORD=1`` at
 bc187a8) and is not edited by hand.
+
+Release 1.0 is the fifth layout: the RTL of 2f431ea and the flow of 6606efd,
+with the figures of the whole run at bc187a8. It rebuilds from fef864e, the
+last commit before the release was stated, with ``make final``, ``make
+signoff`` and ``make handoff``.

@@ -14,24 +14,44 @@ doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
-## Status
+## Release 1.0
 
-**Signed off: SIGNOFF PASS.** The fifth layout (flow of 6606efd, RTL of 2f431ea) went
-through one whole `make signoff SIGNOFF_RECORD=1` run at bc187a8: **SIGNOFF
-PASS**, 29 checks passed (frozen, antenna, levels, faults and record not
-applicable), and every own check passed with its failing case
-(runs/fifth_layout.rst, runs/signoff_fifth_excerpt.txt). signoff/pending holds
-no row. CI rebuilt the same final DEF from a clean clone at d205079, and
-`make signoff` in that clone at 10825e2, comparing with runs/signoff.csv, gave
-SIGNOFF PASS again with the record check passing (18 of 18 figures within
-2%) and every own check passed (runs/signoff_fifth_clean_excerpt.txt; its
-lock check is not applicable there, since the clone has no locked limits
-beside it). The
-hand-off views (`make handoff`) were built from the fifth layout, and the
-integration notes give its clock arrivals, port slacks and IR drop. The RTL
-is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the changes
-since, the last at 2f431ea). Release 1.0 is not stated in this repository.
-Five routed layouts exist:
+**Release 1.0 is signed off: SIGNOFF PASS.** It is the RTL of 2f431ea laid
+out by the flow of 6606efd (the fifth layout). Its figures come from one
+whole `make signoff SIGNOFF_RECORD=1` run at bc187a8: **SIGNOFF PASS**, 29
+checks passed (frozen, antenna, levels, faults and record not applicable),
+and every own check passed with its failing case (runs/fifth_layout.rst,
+runs/signoff_fifth_excerpt.txt). signoff/pending holds no row. Nothing in
+rtl/, constraints/, flow/, checks/ or signoff/ has changed from bc187a8 to
+fef864e, the last commit before the release was stated. CI rebuilt the same
+final DEF (equal SHA-256) from a clean clone at d205079, and `make signoff`
+in that clone at 10825e2, comparing with runs/signoff.csv, gave SIGNOFF PASS
+again with the record check passing (18 of 18 figures within 2%) and every
+own check passed (runs/signoff_fifth_clean_excerpt.txt; its lock check is not
+applicable there, since the clone has no locked limits beside it).
+
+To rebuild release 1.0, check out fef864e (or the commit that states this
+release) and run `make final`, then `make signoff` and `make handoff`. The
+flow is deterministic at its pinned thread count, so the final DEF is the
+same. The hand-off views of `make handoff` at that commit are the release's
+views (doc/integration.rst).
+
+Closed in release 1.0: SIGNOFF PASS, every own check, and every target in the
+table below except the first row. Open: the merged output falls below one
+segment per cycle in `workload` with `+full_rate` at 12 of simulator seeds 1
+to 200 (25 of seeds 1 to 400, lowest 0.9975 at seed 159, seed 8 at 0.9992),
+while `heavy` gives 1.0 at all of seeds 1 to 400 (`make bench-sim`, fef864e).
+That is the best figure of the 8-entry bypass FIFO. A held packet is issued
+eight cycles after its SOP leaves the key register, so the reader needs eight
+unissued bypass segments ahead of it at that point, and up to three issued
+segments still hold their entries until the egress loads them. With 11
+entries no seed of 1 to 400 missed in simulation, but that netlist was not
+laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
+
+## Layouts
+
+The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
+changes since, the last at 2f431ea). Five routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -55,7 +75,7 @@ segments per cycle at some simulator seeds (first row below).
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed and at workload seed 25; workload below 1.0 at about 6% of simulator seeds (seed 8: 0.9992) with the 8-entry bypass FIFO (listed miss) | sign-off bench, 2f431ea; make bench-sim, 2f431ea |
+| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed and at workload seed 25; `workload` below 1.0 at 12 of seeds 1 to 200 and 25 of seeds 1 to 400 (lowest 0.9975, seed 8 at 0.9992) with the 8-entry bypass FIFO (listed miss); `heavy` 1.0 at seeds 1 to 400 | sign-off bench, 2f431ea; make bench-sim with +full_rate, fef864e (RTL of 2f431ea) |
 | Recirculated share, at least 0.5 | 0.5272 at the sign-off seed | sign-off bench, 2f431ea |
 | Uncontended hairpin latency, at most 14 cycles | 11 | sign-off bench, 2f431ea |
 | Cells (planned about 80,000, replaced by the synthesized size) | 105,372 at TRACKER_ENTRIES = 32 | synthesis, 2f431ea |
