@@ -180,7 +180,19 @@ read slot. The head then takes cycle 1 at the key register and cycle 2 at
 search B, in the same cycle as search A and after it. A packet whose flow has
 packets in the block (an entry hit, a hairpin of the same flow in search A,
 or a busy overflow entry of its bucket) is held. Other packets go to the
-bypass FIFO, which holds eight segments with their metadata and flow hash.
+bypass FIFO, which holds eleven segments with their metadata and flow hash.
+
+The depth follows from the held path. A held SOP is issued eight cycles
+after it leaves the key register, set by its descriptor: the placer's
+descriptor register, the write into the queue's descriptor macro, the read
+back, the macro's read data, the landing register, the head entry and the
+eligible flag with the choice. While the held packet streams in no segment
+enters the FIFO, so the reader needs eight unissued bypass segments
+at that point when nothing else is eligible. An issued bypass segment keeps
+its entry for three more cycles, until the egress loads it into the elbow
+register, so eight plus three entries are needed. The FIFO and its read
+port stay in the new-traffic ingress, and its one 512-bit read bus runs to
+the elbow register as before, so the depth adds no wire to the elbow cuts.
 
 A held packet is admitted only when all of these hold:
 

@@ -597,6 +597,80 @@ mutant and coverage checks at 2f431ea (``signoff run --only
 mutants,coverage -j 3``) passed with 27 of 30 mutants over all modules and 16
 of 20 in control logic, lines at 99.64% and branches at 99.31%.
 
+Eleven bypass entries
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 fixes the throughput miss of release 1.0 at its cause, the held
+path. We counted three ways before taking one. A held SOP is issued eight
+cycles after it leaves the key register, and the eight are set by its
+descriptor, not its data: the placer's descriptor register, the write into
+the queue's descriptor macro, the read back, the macro's read data, the
+landing register, the head entry and the eligible flag with the choice. The
+SOP's data sits in the bank's write buffer from the third cycle. The timing
+below is from the fifth layout at SS with the sign-off SPEF (worst path of
+each stage over the four queues, agreeing with sign-off's own figures within
+0.2 ps at seven endpoints).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Way
+     - Flops
+     - Wires across the elbow cuts
+     - Outcome
+   * - Shorter held path
+     - none
+     - none
+     - No stage can go. Each stage's path takes 0.36 to 0.65 ns with 20 to
+       112 ps of slack, and joining any two neighbours needs 0.87 to 1.24 ns
+       against 0.68 ns (190 to 420 ps short even without the hold buffers on
+       them). Two stages are the macro's synchronous read and the write then
+       read of a single-port macro. A bypass of the descriptor ring for held
+       packets, as hairpin descriptors have when the ring is empty, would
+       save four cycles, but it changes the open-packet tracking, lands on
+       head-entry paths with 20 to 54 ps of slack, and 14 of the 67 idle
+       cycles at the failing seeds fall outside the windows it shortens.
+   * - Entry freed at issue
+     - 1,848 (three 616-bit copies in the egress) or a rework of the elbow
+       register and skid into slots taken at issue
+     - none, or a second bypass bus to every slot
+     - The copies cost what three entries cost. The rework gives each issued
+       segment its skid slot at issue and writes bypass data into it a cycle
+       later, which puts a mux on every slot in the elbow cycle, the most
+       crowded paths of the block. A throw-away copy that freed the entry
+       without a copy failed (section Bypass FIFO depth).
+   * - 11 entries
+     - 1,859 (9,175 against 7,316 in ``hra_nt_ingress``)
+     - none
+     - Taken. The FIFO, its write from the key register and its read
+       select stay in the new-traffic ingress, and the one read bus runs to
+       the elbow register as before. Synthesis gives 109,638 cells (105,372
+       in release 1.0) and estimates 640 ps.
+
+Over seeds 1 to 400 with ``+full_rate`` in the simulator, at the commit
+that makes the change, no run of ``workload`` or ``heavy`` falls below 1.0.
+The 25 seeds at which release 1.0 lost cycles are bench cases of ``make
+bench-sim`` (``BENCH_CASES``), and on the RTL of release 1.0 that target
+stops at the first of them (seed 8, 0.9992).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - RTL
+     - ``workload``, seeds 1 to 400
+     - ``heavy``, seeds 1 to 400
+     - Lowest
+   * - Release 1.0 (2f431ea, 8 entries)
+     - 25 below 1.0
+     - none below
+     - 0.9975 (``workload``, seed 159)
+   * - Release 1.1 (11 entries)
+     - none below
+     - none below
+     - 1.0000
+
 Reset tests
 -----------
 

@@ -1,6 +1,6 @@
 // New-traffic input, tracker query, bypass FIFO and the held stream.
 module hra_nt_ingress #(
-  parameter int BYPASS_DEPTH = 8,
+  parameter int BYPASS_DEPTH = 11,
   parameter int INDEX_WIDTH = 8
 ) (
   input  logic         clk,

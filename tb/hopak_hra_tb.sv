@@ -170,7 +170,7 @@ module hopak_hra_tb;
   longint  held_evidence[int unsigned];   // cycle by which a new-traffic SOP had moved on
   int unsigned awaiting_id[$];       // new-traffic SOPs not yet known to have moved on
   int      awaiting_count[$];        // segments taken at nt_ after each of them
-  int      nt_unreserved = 11;       // bypass FIFO (8), input FIFO and key register
+  int      nt_unreserved = 14;       // bypass FIFO (11), input FIFO and key register
 
   // lookup stage model
   int          lookup_sync = 2;      // its reset synchronizer, one stage more when released late
