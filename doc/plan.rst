@@ -1189,6 +1189,16 @@ Changes after the freeze:
        the frozen outline, so 2f431ea goes back to 8, and ``workload`` at
        seed 8 (0.9992) stays a listed miss. The hairpin latency stays at 11
        cycles.
+   * - 5f83a6a
+     - The bypass FIFO has 11 entries instead of 8, with the read-ahead and
+       the elbow load of 98534f0 kept (109,638 cells, 39,818 flops). This is
+       the functional change of release 1.1.
+     - Failing test: in release 1.0, ``workload`` with ``+full_rate`` fell
+       below one segment per cycle at 25 of seeds 1 to 400 (0.9975 at seed
+       159, 0.9992 at seed 8). Those seeds are bench cases of ``make
+       bench-sim``, which stops at seed 8 on the RTL of release 1.0 and
+       passes them all with 11 entries. The other two ways were counted and
+       not taken (Hopak-HRA verification, section Eleven bypass entries).
    * - 03dcde8
      - Every assertion also waits for a flag set by the first core reset
        (``reset_seen``), which loads nothing. The netlist is unchanged.
