@@ -79,6 +79,7 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase 
 # SUPPLY PINS
 # The M8 and M9 straps as routed. The bumps land on M9.
 set supply_text {}
+set straps [dict create M8 {} M9 {}]
 foreach net_name {VDD VSS} use {POWER GROUND} {
     set net [$block findNet $net_name]
     set shapes [dict create M8 {} M9 {}]
@@ -94,6 +95,7 @@ foreach net_name {VDD VSS} use {POWER GROUND} {
     dict for {layer sets} $shapes {
         if {![llength $sets]} { error "$net_name has no straps on $layer" }
         lappend lines "      LAYER $layer ;"
+        dict lappend straps $layer {*}$sets
         foreach rect [odb::getRectangles [odb::orSets $sets]] {
             lappend lines "        [rect_line $rect]"
         }
@@ -104,11 +106,18 @@ foreach net_name {VDD VSS} use {POWER GROUND} {
 
 # OBSTRUCTIONS
 # M1 to M7 are covered over the L, less a hole around each pin that is one spacing wider than it.
+# M8 and M9 are covered over the L up to the edges of the straps, so that no chip signal can be
+# routed there. The obstruction abuts the straps with no spacing gap, because the chip connects to
+# them from above, within their 1.9 um width, and never beside them. Full cover also lets the notch
+# check require every point of the L to be strap or obstruction.
 set obstruction_text [list "  OBS"]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set covered $shape
     if {[dict exists $holes $layer]} {
-        set covered [odb::subtractSet $shape [odb::orSets [dict get $holes $layer]]]
+        set covered [odb::subtractSet $covered [odb::orSets [dict get $holes $layer]]]
+    }
+    if {[dict exists $straps $layer]} {
+        set covered [odb::subtractSet $covered [odb::orSets [dict get $straps $layer]]]
     }
     lappend obstruction_text "    LAYER $layer ;"
     foreach rect [odb::getRectangles $covered] {
