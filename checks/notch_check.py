@@ -45,30 +45,83 @@ def gds_shapes_in(path, notch):
     return top.name, len(layout.layer_indexes()), found
 
 
-def lef_shapes_in(path, notch):
-    x0, y0, x1, y1 = notch
-    found = []
+def read_lef(path):
+    size = None
+    shapes = []
     section = None
+    use = None
     layer = None
     with open(path) as stream:
         for number, line in enumerate(stream, start=1):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("PIN", "OBS"):
+            if words[0] == "SIZE":
+                match = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", line)
+                if not match:
+                    raise SystemExit(f"FAIL notch check: {path} line {number} is not a size: {line.strip()}")
+                size = tuple(float(value) for value in match.groups())
+            elif words[0] in ("PIN", "OBS"):
                 section = words[1] if words[0] == "PIN" else "OBS"
+                use = None
+            elif words[0] == "USE" and section not in (None, "OBS"):
+                use = words[1]
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT":
                 match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
                 if not match:
                     raise SystemExit(f"FAIL notch check: {path} line {number} is not a rectangle: {line.strip()}")
-                left, bottom, right, top = (float(value) for value in match.groups())
-                if left < x1 and right > x0 and bottom < y1 and top > y0:
-                    found.append(f"{section} {layer} {left} {bottom} {right} {top} (line {number})")
+                corners = tuple(float(value) for value in match.groups())
+                shapes.append((section, use, layer, corners, number))
             elif words[0] == "POLYGON":
                 raise SystemExit(f"FAIL notch check: {path} line {number} holds a polygon, which this check can't read")
+    if size is None:
+        raise SystemExit(f"FAIL notch check: {path} gives no SIZE")
+    return size, shapes
+
+
+def lef_shapes_in(shapes, notch):
+    x0, y0, x1, y1 = notch
+    found = []
+    for section, _, layer, (left, bottom, right, top), number in shapes:
+        if left < x1 and right > x0 and bottom < y1 and top > y0:
+            found.append(f"{section} {layer} {left} {bottom} {right} {top} (line {number})")
     return found
+
+
+def nanometres(value):
+    return round(value * 1000)
+
+
+def upper_layer_cover(shapes, outline, layer):
+    straps = db.Region()
+    obstructions = db.Region()
+    signals = []
+    obstruction_count = 0
+    for section, use, shape_layer, corners, number in shapes:
+        if shape_layer != layer:
+            continue
+        box = db.Box(*(nanometres(value) for value in corners))
+        if section == "OBS":
+            obstructions.insert(box)
+            obstruction_count += 1
+        elif use in ("POWER", "GROUND"):
+            straps.insert(box)
+        else:
+            signals.append(f"PIN {section} (line {number})")
+    straps.merge()
+    obstructions.merge()
+    uncovered = outline - straps - obstructions
+    overlap = straps & obstructions
+    return {
+        "obstructions": obstruction_count,
+        "obstruction_area": (obstructions & outline).area() / 1e6,
+        "strap_area": (straps & outline).area() / 1e6,
+        "uncovered": uncovered,
+        "overlap": overlap,
+        "signals": signals,
+    }
 
 
 def main():
@@ -96,7 +149,8 @@ def main():
             print(f"GDS {top}: none of its {layers} layers has a shape in the notch")
 
     if args.lef:
-        found = lef_shapes_in(args.lef, notch)
+        size, shapes = read_lef(args.lef)
+        found = lef_shapes_in(shapes, notch)
         for entry in found[:20]:
             print(f"FAIL LEF shape in the notch: {entry}")
         if found:
@@ -104,6 +158,38 @@ def main():
             status = 1
         else:
             print(f"LEF {args.lef}: no pin or obstruction in the notch")
+
+        # M8 AND M9 OVER THE L
+        # The L is taken 10 nm short of the notch, because the record is rounded to that. The strip
+        # left unchecked is narrower than the 40 nm minimum width of M8 and M9.
+        if abs(size[0] - width) > ROUNDING or abs(size[1] - height) > ROUNDING:
+            print(f"FAIL LEF size {size[0]} by {size[1]} um is not the die of {width} by {height} um")
+            status = 1
+        outline = db.Region(db.Box(0, 0, nanometres(size[0]), nanometres(size[1])))
+        outline -= db.Region(db.Box(nanometres(x - ROUNDING), nanometres(y - ROUNDING),
+                                    nanometres(size[0]), nanometres(size[1])))
+        for layer in ("M8", "M9"):
+            cover = upper_layer_cover(shapes, outline, layer)
+            if cover["strap_area"] == 0:
+                print(f"FAIL LEF layer {layer}: no supply strap over the L")
+                status = 1
+            for entry in cover["signals"]:
+                print(f"FAIL LEF layer {layer}: signal pin shape {entry}")
+                status = 1
+            if not cover["uncovered"].is_empty():
+                area = cover["uncovered"].area() / 1e6
+                bbox = cover["uncovered"].bbox().to_dtype(0.001)
+                pieces = cover["uncovered"].count()
+                print(f"FAIL LEF layer {layer}: {area:.3f} um2 of the L is neither strap nor obstruction, "
+                      f"{pieces} {'piece' if pieces == 1 else 'pieces'} within {bbox}")
+                status = 1
+            if not cover["overlap"].is_empty():
+                area = cover["overlap"].area() / 1e6
+                bbox = cover["overlap"].bbox().to_dtype(0.001)
+                print(f"FAIL LEF layer {layer}: obstruction covers a supply strap, {area:.3f} um2 within {bbox}")
+                status = 1
+            print(f"LEF layer {layer}: {cover['obstructions']} obstruction rectangles of {cover['obstruction_area']:.3f} um2 "
+                  f"and straps of {cover['strap_area']:.3f} um2 over the L of {outline.area() / 1e6:.3f} um2")
     return status
 
 

@@ -115,7 +115,9 @@ check-notch: $(HANDOFF_BUILD)/hopak_hra.gds $(HANDOFF_BUILD)/hopak_hra.lef
 	$(CHECK_NOTCH) --gds $(HANDOFF_BUILD)/hopak_hra.gds --lef $(HANDOFF_BUILD)/hopak_hra.lef
 
 # The check must fail on the flow's own GDS, whose die box and placement keep-out cover the notch,
-# and on a copy of the abstract with an M4 obstruction added inside the notch.
+# on a copy of the abstract with an M4 obstruction added inside the notch, and on copies with the
+# first M8 obstruction removed, with an M9 obstruction laid on a VDD strap and with the first signal
+# pin moved to M8.
 NOTCH_SELFTEST = $(HANDOFF_WORK)/notch_selftest
 
 check-notch-selftest: $(HANDOFF_BUILD)/hopak_hra.lef $(FLOW_BUILD)/final.gds
@@ -131,6 +133,33 @@ check-notch-selftest: $(HANDOFF_BUILD)/hopak_hra.lef $(FLOW_BUILD)/final.gds
 	    echo "FAIL notch check passed a LEF with a rectangle in the notch"; exit 1; fi
 	@grep "^FAIL LEF shape" $(NOTCH_SELFTEST)/lef.log | sed 's/^FAIL /notch check caught: /' | grep . \
 	    || { echo "FAIL notch check missed the planted rectangle"; cat $(NOTCH_SELFTEST)/lef.log; exit 1; }
+
+	awk '/^  OBS$$/ { obstruction = 1 } obstruction && /^    LAYER / { layer = $$2 } \
+	    obstruction && layer == "M8" && /^      RECT / && !done { done = 1; next } { print }' \
+	    $(HANDOFF_BUILD)/hopak_hra.lef > $(NOTCH_SELFTEST)/removed.lef
+	@test $$(diff $(HANDOFF_BUILD)/hopak_hra.lef $(NOTCH_SELFTEST)/removed.lef | grep -c '^<') -eq 1 || { echo "FAIL no M8 obstruction was removed"; exit 1; }
+	@if $(CHECK_NOTCH) --lef $(NOTCH_SELFTEST)/removed.lef > $(NOTCH_SELFTEST)/removed.log 2>&1; then \
+	    echo "FAIL notch check passed a LEF with an M8 obstruction removed"; exit 1; fi
+	@grep "^FAIL LEF layer M8: .* neither strap nor obstruction" $(NOTCH_SELFTEST)/removed.log | sed 's/^FAIL /notch check caught: /' | grep . \
+	    || { echo "FAIL notch check missed the removed M8 obstruction"; cat $(NOTCH_SELFTEST)/removed.log; exit 1; }
+
+	strap=$$(awk '/^  PIN VDD$$/ { supply = 1 } supply && /^      LAYER M9 ;$$/ { layer = 1; next } supply && layer && /RECT/ { print $$0; exit }' \
+	    $(HANDOFF_BUILD)/hopak_hra.lef); \
+	awk -v strap="$$strap" '{ print } /^    LAYER M9 ;$$/ && !done { sub(/^ */, "      ", strap); print strap; done = 1 }' \
+	    $(HANDOFF_BUILD)/hopak_hra.lef > $(NOTCH_SELFTEST)/strap.lef
+	@test $$(diff $(HANDOFF_BUILD)/hopak_hra.lef $(NOTCH_SELFTEST)/strap.lef | grep -c '^> *RECT ') -eq 1 || { echo "FAIL no strap was covered"; exit 1; }
+	@if $(CHECK_NOTCH) --lef $(NOTCH_SELFTEST)/strap.lef > $(NOTCH_SELFTEST)/strap.log 2>&1; then \
+	    echo "FAIL notch check passed a LEF with an obstruction on a strap"; exit 1; fi
+	@grep "^FAIL LEF layer M9: obstruction covers a supply strap" $(NOTCH_SELFTEST)/strap.log | sed 's/^FAIL /notch check caught: /' | grep . \
+	    || { echo "FAIL notch check missed the covered strap"; cat $(NOTCH_SELFTEST)/strap.log; exit 1; }
+
+	awk '/^    USE SIGNAL ;$$/ { signal = 1 } signal && /^      LAYER / && !done { sub(/M[0-9]+/, "M8"); done = 1 } { print }' \
+	    $(HANDOFF_BUILD)/hopak_hra.lef > $(NOTCH_SELFTEST)/signal.lef
+	@test $$(diff $(HANDOFF_BUILD)/hopak_hra.lef $(NOTCH_SELFTEST)/signal.lef | grep -c '^> *LAYER M8 ;') -eq 1 || { echo "FAIL no signal pin was moved"; exit 1; }
+	@if $(CHECK_NOTCH) --lef $(NOTCH_SELFTEST)/signal.lef > $(NOTCH_SELFTEST)/signal.log 2>&1; then \
+	    echo "FAIL notch check passed a LEF with a signal pin on M8"; exit 1; fi
+	@grep "^FAIL LEF layer M8: signal pin" $(NOTCH_SELFTEST)/signal.log | sed 's/^FAIL /notch check caught: /' | grep . \
+	    || { echo "FAIL notch check missed the signal pin on M8"; cat $(NOTCH_SELFTEST)/signal.log; exit 1; }
 
 # SIGN-OFF
 # The sign-off run compares the committed abstract with the one built here. The other views follow
