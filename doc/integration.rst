@@ -12,11 +12,12 @@ around the block must provide and what it receives.
 
 The views listed below were last built from the fifth routed layout (RTL
 of 2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts of
-94915e6), whose whole sign-off run
-gave SIGNOFF PASS (run record "Fifth layout"). Its LEF abstract equals the
-committed one. The clock arrivals, port slacks and IR drop below come from
-that layout; the fourth layout's figures are given beside them where they
-moved.
+94915e6), whose whole sign-off run gave SIGNOFF PASS (run record "Fifth
+layout"). The LEF abstract was then rebuilt from the same layout by ``make
+handoff`` at d4a67fa, when it gained obstructions on M8 and M9. The committed
+abstract equals that one, but no sign-off run has compared them yet. The
+clock arrivals, port slacks and IR drop below come from that layout; the
+fourth layout's figures are given beside them where they moved.
 
 Pins
 ----
@@ -322,9 +323,25 @@ spacing wider than the pin and reaches the edge. The notch has no pin and no
 obstruction on any layer, so the neighbour's memory can be placed there. The
 kit's technology LEF has no overlap layer, so the abstract cannot state the
 L outline as such, and a placer that checks overlaps by the bounding box will
-report one with the neighbour's memory. M8 and M9 are given as they stand,
-as the straps of the ``VDD`` and ``VSS`` pins, and are not otherwise
-obstructed. The abstract has no antenna figures.
+report one with the neighbour's memory. The abstract has no antenna figures.
+
+M8 and M9 carry only the supply straps over the L, and the abstract keeps
+chip signals off them:
+
+- The straps are the shapes of the ``VDD`` and ``VSS`` pins, as routed.
+- An obstruction covers the rest of the L on both layers, up to the edges of
+  the straps and without a spacing gap, so no signal wire fits anywhere over
+  the block.
+- The chip connects to the M9 straps from above, with vias that land within
+  their 1.9 um width. The M8 straps are reached only through the block's own
+  vias, and neither layer can be entered from the side.
+
+``make check-notch`` holds the abstract to this. Every point of the L on M8
+and M9 must be a strap or an obstruction, no obstruction may lie on a strap,
+no signal pin may use either layer, and the notch stays empty. On the fifth
+layout the abstract has 254 obstruction rectangles on M8 and 274 on M9, and
+the straps take 60.0% and 59.4% of the L on those layers (``make handoff
+check-notch`` at d4a67fa).
 
 The timing models were written one corner at a time, each in a session that
 read only that corner's libraries and the constraints without the driving
@@ -349,9 +366,9 @@ What must not change
 - The bump positions and rails. The IR drop is signed off from exactly these
   bumps, with no other source.
 - The straps on M8 and M9 over the block. No chip wiring may cut or narrow
-  them, and no chip signal may be routed over the L on M8 or M9. The abstract
-  does not obstruct the gaps between the straps, so the chip's router needs a
-  routing blockage over the L on those two layers.
+  them, and no chip signal may be routed over the L on M8 or M9. The
+  abstract's obstructions on those layers state this, so the chip's router
+  needs no blockage of its own there.
 - The block's orientation. It may not be mirrored or turned, since the bump
   grid and the notch would no longer match.
 - The notch. The block needs nothing there, and the neighbour's memory may

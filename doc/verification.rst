@@ -906,9 +906,13 @@ the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a
    * - ``handoff``, ``check-notch``
      - The hand-off views are built from the final layout, and no layer of
        the hand-off GDS and no pin or obstruction of the LEF abstract reaches
-       into the notch.
+       into the notch. On M8 and M9 every point of the L is a supply strap or
+       an obstruction, no obstruction lies on a strap and no signal pin is
+       there.
      - the flow's own GDS, whose die box and placement keep-out cover the
-       notch, and an abstract with an M4 rectangle planted in the notch
+       notch, and abstracts with an M4 rectangle planted in the notch, with
+       the first M8 obstruction removed, with an M9 obstruction laid on a
+       ``VDD`` strap and with a signal pin moved to M8
 
 The scan, reset-state and BIST checks simulate the netlist that
 ``checks/scan_chains.tcl`` writes from the last stage's database, the routed
