@@ -14,10 +14,11 @@ The views listed below were last built from the fifth routed layout (RTL
 of 2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts of
 94915e6), whose whole sign-off run gave SIGNOFF PASS (run record "Fifth
 layout"). The LEF abstract was then rebuilt from the same layout by ``make
-handoff`` at d4a67fa, when it gained obstructions on M8 and M9. The committed
-abstract equals that one, but no sign-off run has compared them yet. The
-clock arrivals, port slacks and IR drop below come from that layout; the
-fourth layout's figures are given beside them where they moved.
+handoff`` at d4a67fa, when it gained obstructions on M8 and M9. Sign-off's
+check of rebuilt views, run alone at fa5afc8, found the committed abstract
+equal to that one. No whole sign-off run has read it yet. The clock
+arrivals, port slacks and IR drop below come from that layout; the fourth
+layout's figures are given beside them where they moved.
 
 Pins
 ----
