@@ -291,6 +291,7 @@ module hopak_hra #(
   logic [7:0]   held_stream_slot;
   logic         held_last;
   logic         bypass_token;
+  logic         bypass_blocking;
   logic         bypass_pop;
   logic         bypass_available;
   logic         bypass_ready0;
@@ -341,6 +342,7 @@ module hopak_hra #(
     .held_slot        (held_stream_slot),
     .held_last        (held_last),
     .held_waiting     (held_waiting),
+    .bypass_blocking  (bypass_blocking),
     .bypass_token     (bypass_token),
     .bypass_pop       (bypass_pop),
     .bypass_available (bypass_available),
@@ -646,6 +648,7 @@ module hopak_hra #(
     .bypass_ready1     (bypass_ready1),
     .bypass_segments1  (bypass_segments1),
     .bypass_token      (bypass_token),
+    .bypass_blocking   (bypass_blocking),
     .bank_busy         (bank_busy),
     .read_valid        (read_valid),
     .read_row          (read_row),

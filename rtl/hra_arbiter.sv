@@ -39,6 +39,7 @@ module hra_arbiter #(
   input  logic                              bypass_ready1,
   input  logic [5:0]                        bypass_segments1,
   output logic                              bypass_token,
+  input  logic                              bypass_blocking,  // key register SOP waits on the FIFO
 
   // bank reads
   input  logic [3:0]                        bank_busy,
@@ -305,12 +306,14 @@ module hra_arbiter #(
 
   // CHOICE
   // Round robin over the queues, and queue and bypass packets in turn when both are ready.
+  // The bypass packet goes first while a SOP at the key register waits on a packet of its
+  // flow in the FIFO, because nothing enters the FIFO until that packet has left.
   logic       last_was_queue;
   logic [1:0] last_queue;
   logic       pick_bypass;
   logic       grant;
 
-  assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue);
+  assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue | bypass_blocking);
   assign pick_queue = need & (|candidate) & ~pick_bypass;
 
   always_comb begin

@@ -47,6 +47,7 @@ module hra_nt_ingress #(
   output logic [7:0]   held_slot,
   output logic         held_last,
   output logic         held_waiting,
+  output logic         bypass_blocking,  // SOP waits on a packet of its flow in the FIFO
 
   // bypass FIFO, issue side and output side
   input  logic         bypass_token,
@@ -460,6 +461,8 @@ module hra_nt_ingress #(
     else
       held_waiting <= key_sop & tracked & ~held_room;
   end
+
+  assign bypass_blocking = key_sop & flow_in_bypass;
 
   // BYPASS FIFO
   // The entry is written on every SOP that moves on with room in the FIFO
