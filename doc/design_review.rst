@@ -4,7 +4,8 @@ Hopak-HRA design review
 The plan was reviewed before design work by reviewers who had only the
 customer's requirements and the plan, and who reported faults that they could
 show with a failing case. A second review of the revised plan added five
-cases. Every finding was accepted, and the plan and the interface
+cases, and a review of the release 1.1 change (section Review of the bypass
+depth) added three. Every finding was accepted, and the plan and the interface
 specification carry the fixes. Each row names the testbench run, model or
 physical check that covers it. Where a row names a bench run, sign-off runs
 it on the RTL, on the synthesized netlist and on the final routed netlist.
@@ -228,3 +229,54 @@ Second review
        equation 3), as stated in the interface specification.
      - order run with the example of RFC 1624 as a directed packet, checked
        against the reference model
+
+Review of the bypass depth
+--------------------------
+
+The change of release 1.1 (bypass FIFO of 11 entries, commit 5f83a6a) was
+reviewed with the requirements and the changed plan sections. The reviewer
+worked through the order of one flow across both inputs, the rule 4 bound,
+credits with every queue full, resets in mid-traffic with the FIFO full and
+its pointers wrapping at 11, and the hairpin latency, in the simulator, and
+found no fault in those. The three findings below were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Held SOP waiting on its flow's bypass packet
+     - ``workload`` with ``+full_rate`` at seeds 765 (0.9992) and 1035
+       (0.9975) with 11 entries. A SOP of a tracked flow waited 35 to 47
+       cycles at the key register while a bypass packet of its flow sat in
+       the FIFO and the reader served a long queued packet. Nothing else
+       entered the FIFO meanwhile, so the depth did not help, and once the
+       bypass packet left, ``mo_`` idled for the held packet's eight
+       cycles (cycles 4051 to 4060 at seed 1035).
+     - Serious
+     - The reader takes the bypass packet first while a SOP at the key
+       register waits on a packet of its flow in the FIFO (commit
+       7120047). ``workload`` at seeds 1 to 1400 and ``heavy`` at 1 to 400
+       then give 1.0 with ``+full_rate``.
+     - ``workload`` at seeds 765 and 1035 in ``make bench-sim``
+   * - Rule 4 check at the ports with 11 entries
+     - The bench takes the worst case of 14 new-traffic segments without a
+       place off the limit in every cycle, even with the FIFO empty. A
+       mutant with ``RESERVE`` = 80 in ``hra_nt_ingress`` passed ``credit``
+       at the ports at 0 of 6 seeds (6 of 6 with the bound of 11); only the
+       RTL assertion ``held_admit_has_room`` caught it.
+     - Minor
+     - The check counts the segments that hold no place in each cycle,
+       capped at 14.
+     - ``credit`` with the ``RESERVE`` = 80 mutant
+   * - Plan and notes left at 8 entries
+     - The Throughput section of the plan and the verification notes still
+       described the 8-entry FIFO and its open shortfall after 5f83a6a.
+     - Minor
+     - Both documents give the 11 entries, the arbitration rule and the
+       seed sweeps of release 1.1.
+     - not a test; the documents

@@ -239,7 +239,9 @@ is eligible when a whole SOP is at the FIFO head and ``promised`` >= ``D`` +
 ``L``. The arbiter chooses round robin over eligible sources, alternating
 recirculated and new traffic when both are eligible, and chooses the next
 packet one cycle before the current one ends so that packets follow without
-a gap. ``reserved`` falls by one per segment read.
+a gap. While the SOP at the key register waits on a packet of its flow in
+the bypass FIFO, the bypass packet goes first, because nothing enters the
+FIFO until it has left. ``reserved`` falls by one per segment read.
 
 The tracker release of a queued packet is made when its last segment is taken
 on ``mo_``, not at the choice. Until then the packet still counts for its
@@ -263,26 +265,27 @@ register. The two arm buses are kept as nets through synthesis, so that one
 Throughput
 ~~~~~~~~~~
 
-Both saturated runs must carry a segment in every cycle of their window. The
-figures below are for the released RTL (2f431ea, 8-entry bypass FIFO), run
-with ``+full_rate`` at seeds 1 to 400 by ``make bench-sim`` at fef864e.
+Both saturated runs must carry a segment in every cycle of their window.
+The figures below were run with ``+full_rate`` by ``make bench-sim``:
+release 1.0 (8 entries) at fef864e, and release 1.1 (11 entries and the
+bypass-first rule above) at 7120047.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 22 26 26 26
 
    * - Run
-     - Seeds below 1.0
-     - Lowest
-     - Seeds 1 to 200
+     - Release 1.0, seeds 1 to 400
+     - Release 1.1, seeds
+     - Release 1.1, below 1.0
    * - ``heavy``
+     - none below 1.0
+     - 1 to 400
      - none
-     - 1.0000
-     - none below
    * - ``workload``
-     - 25
-     - 0.9975 (seed 159)
-     - 12 below
+     - 25 below, lowest 0.9975 (seed 159)
+     - 1 to 1400
+     - none
 
 At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
 for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
@@ -300,14 +303,19 @@ path then shows on ``mo_``:
 - a held segment waits while a hairpin takes its arm, up to three cycles a
   packet.
 
-The bypass FIFO holds eight segments, so new traffic builds no reserve beyond
-that while the reader is on a long queued packet. The misses of the released
-RTL come from the held path, which needs eight unissued bypass segments
-ahead of the reader (Hopak-HRA verification, section Bypass FIFO depth).
-In the simulator at seeds 1 to 40, a 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990,
-about 5,000 more flops, measured before the placer change of 96626d7), and
-bypass packets first while they hold up ``nt_``, or queued packets always first, left 10 and 8. None of these is
-taken, and this shortfall is open in release 1.0.
+In release 1.0 the bypass FIFO held eight segments, and new traffic built no
+reserve beyond that while the reader was on a long queued packet. Its misses
+came from the held path, which needs eight unissued bypass segments ahead of
+the reader, and release 1.1 has the 11 entries of section New traffic. With
+11 entries alone, ``workload`` still lost cycles at seeds 765 and 1035,
+where a SOP waited 35 to 47 cycles at the key register on its flow's bypass
+packet while the reader served a long queued packet. The bypass-first rule
+closes that case (Hopak-HRA verification, section Eleven bypass entries).
+
+Before the placer change of 96626d7, at seeds 1 to 40 with 8 entries, a
+16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990, about 5,000
+more flops), and bypass packets first whenever they held up ``nt_``, or
+queued packets always first, left 10 and 8. None of these was taken.
 
 Striped buffer
 --------------

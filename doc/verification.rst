@@ -648,28 +648,49 @@ each stage over the four queues, agreeing with sign-off's own figures within
        the elbow register as before. Synthesis gives 109,638 cells (105,372
        in release 1.0) and estimates 640 ps.
 
-Over seeds 1 to 400 with ``+full_rate`` in the simulator, at the commit
-that makes the change, no run of ``workload`` or ``heavy`` falls below 1.0.
-The 25 seeds at which release 1.0 lost cycles are bench cases of ``make
-bench-sim`` (``BENCH_CASES``), and on the RTL of release 1.0 that target
-stops at the first of them (seed 8, 0.9992).
+With 11 entries alone (5f83a6a), no run of ``workload`` or ``heavy`` with
+``+full_rate`` fell below 1.0 at seeds 1 to 400, but the review of the change
+found two ``workload`` seeds of 401 to 1400 that did (765 and 1035, design
+review, section Review of the bypass depth). There a SOP of a tracked flow
+waited 35 to 47 cycles at the key register on a bypass packet of its flow,
+while the reader served a long queued packet, so nothing entered the FIFO
+whatever its depth. Commit 7120047 has the reader take the bypass packet
+first in that case. The bypass-first term reaches the choice from four
+registers (``key_sop`` and ``flow_in_bypass``). A throw-away copy with 8
+entries and that rule left 57 of seeds 1 to 1400 below 1.0, so the depth and
+the rule cover different cases and both are needed.
+
+The 25 seeds at which release 1.0 lost cycles and seeds 765 and 1035 are
+bench cases of ``make bench-sim`` (``BENCH_CASES``). On the RTL of release
+1.0 that target stops at the first of them (seed 8, 0.9992), and at 5f83a6a
+seeds 765 and 1035 fail.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - RTL
-     - ``workload``, seeds 1 to 400
+     - ``workload``
      - ``heavy``, seeds 1 to 400
      - Lowest
    * - Release 1.0 (2f431ea, 8 entries)
-     - 25 below 1.0
+     - 25 of seeds 1 to 400 below 1.0
      - none below
      - 0.9975 (``workload``, seed 159)
-   * - Release 1.1 (11 entries)
+   * - 5f83a6a (11 entries)
+     - none of seeds 1 to 400, 2 of 401 to 1400
      - none below
+     - 0.9975 (``workload``, seed 1035)
+   * - Release 1.1 (7120047, 11 entries and bypass first)
+     - none of seeds 1 to 1400
      - none below
      - 1.0000
+
+At 7120047 ``recirculated_share`` lies between 0.5198 and 0.5427 over
+``workload`` seeds 1 to 1400, and ``make bench`` passes, the Verilator build
+included. The sign-off checks of function at 5f83a6a (``signoff run --only
+lock,design,bench,mutants,coverage``) passed with 27 of 30 mutants over all
+modules, 16 of 20 in control logic, lines at 99.64% and branches at 99.31%.
 
 Reset tests
 -----------
