@@ -1,6 +1,18 @@
 source flow/load.tcl
 load_stage 3_2_scan_stitch
 
+# STRIP BLOCKAGES
+# The soft blockages over the elbow and above bank 2 have done their work once global placement has
+# thinned those strips. The legalizer takes a partial blockage as a hard one: left in place, it
+# emptied both strips to 6% of their area and packed the cells it moved into the 30 um east of
+# them, at up to 84%, where the global route and the router left their worst spots. DEF readers also
+# refuse a blockage that is both soft and partial.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # CLOCK GATE LEAD
 # Under ideal clocks the repairs time each clock gate's enable against the lead of a whole subtree,
 # which no gate has here: the clock tree stage copies the gates beside their registers, and the copies
@@ -65,13 +77,5 @@ dict for {vt count} $counts {
 }
 close $vt_report
 
-# ELBOW BLOCKAGE
-# The soft blockage over the elbow has done its work once the cells are placed, and DEF readers refuse
-# a blockage that is both soft and partial.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
 
 save_stage 3_3_detail_place
