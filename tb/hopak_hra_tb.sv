@@ -164,12 +164,15 @@ module hopak_hra_tb;
   localparam int HISTORY = 8192;
   int      promise_history[HISTORY] = '{default: 0};
 
-  // places that rule 4 counts as taken, as the block may have seen them at least, cycle by cycle
-  int      taken_history[HISTORY] = '{default: 0};
+  // places that rule 4 counts as taken, as the block may have seen them at least, cycle by cycle,
+  // in two parts: segments inside before those without a place are taken off, and the credits owed
+  int      inside_history[HISTORY] = '{default: 0};
+  int      owed_history[HISTORY] = '{default: 0};
   longint  nt_inside = 0;            // new-traffic segments taken at nt_ and not yet out on mo_
   longint  held_evidence[int unsigned];   // cycle by which a new-traffic SOP had moved on
   int unsigned awaiting_id[$];       // new-traffic SOPs not yet known to have moved on
   int      awaiting_count[$];        // segments taken at nt_ after each of them
+  hra_nt_record nt_records[int unsigned];
   int      nt_unreserved = 14;       // bypass FIFO (11), input FIFO and key register
 
   // lookup stage model
@@ -377,6 +380,7 @@ module hopak_hra_tb;
     order.bypassed = 0;
     nt_inside = 0;
     held_evidence.delete();
+    nt_records.delete();
     awaiting_id.delete();
     awaiting_count.delete();
   endfunction
@@ -423,7 +427,8 @@ module hopak_hra_tb;
       mo_tready = 1'b1;
       order.record(cycle, 1'b0, 1'b0);
       promise_history[cycle % HISTORY] = 0;
-      taken_history[cycle % HISTORY] = 0;
+      inside_history[cycle % HISTORY] = 0;
+      owed_history[cycle % HISTORY] = 0;
       progress_cycle = cycle;
       return;
     end
@@ -470,7 +475,10 @@ module hopak_hra_tb;
     // without an offer on nt_ a stall there cannot be seen, so it counts as one
     order.record(cycle, credits.tight(), nt_stall_cycle == cycle || nt_tvalid !== 1'b1);
     promise_history[cycle % HISTORY] = credits.promised + recent_hairpins(3);
-    taken_history[cycle % HISTORY] = places_taken();
+    inside_history[cycle % HISTORY] = credits.hairpin_inside + int'(nt_inside) - recent_hairpins(4) - credits.read_slack;
+    owed_history[cycle % HISTORY] = credits.promised > depth_now() + MAX_SEGMENTS ? credits.promised : depth_now() + MAX_SEGMENTS;
+    if (cycle % 32 == 0)
+      prune_records();
     if (!lookup_stalled)
       pipe_time++;
     else
@@ -656,14 +664,57 @@ module hopak_hra_tb;
   // reserved + max(promised, D + 32) <= 1024 - R - L. The bound below never exceeds the
   // block's own left-hand side: hairpins it has not counted yet, segments in the read
   // pipeline and new traffic that holds no place are taken off.
-  function automatic int places_taken();
+  function automatic int places_taken(longint c, int unplaced);
     int reserved_low;
-    int promised_low;
-    reserved_low = credits.hairpin_inside + int'(nt_inside) - recent_hairpins(4) - credits.read_slack - nt_unreserved;
+    reserved_low = inside_history[c % HISTORY] - (unplaced < nt_unreserved ? unplaced : nt_unreserved);
     if (reserved_low < 0)
       reserved_low = 0;
-    promised_low = credits.promised;
-    return reserved_low + (promised_low > depth_now() + MAX_SEGMENTS ? promised_low : depth_now() + MAX_SEGMENTS);
+    return reserved_low + owed_history[c % HISTORY];
+  endfunction
+
+  // New-traffic segments inside in each cycle of a window that may hold no place: those of
+  // packets that left through the bypass or have not left yet, and those of held packets until
+  // they were placed. The block has at most 14 such segments, which caps the count.
+  function automatic void count_unplaced(longint first, longint last, ref int unplaced[]);
+    unplaced = new[last - first + 2];
+    foreach (unplaced[i])
+      unplaced[i] = 0;
+    foreach (nt_records[id]) begin
+      hra_nt_record record;
+      longint placed;
+      record = nt_records[id];
+      placed = record.unplaced_until();
+      foreach (record.taken[i]) begin
+        longint low;
+        longint high;
+        low = record.taken[i] > first ? record.taken[i] : first;
+        high = i < record.emitted.size() ? record.emitted[i] - 1 : last;
+        if (high > placed) high = placed;
+        if (high > last) high = last;
+        if (low <= high) begin
+          unplaced[low - first]++;
+          unplaced[high - first + 1]--;
+        end
+      end
+    end
+    for (int i = 1; i < unplaced.size(); i++)
+      unplaced[i] += unplaced[i - 1];
+  endfunction
+
+  // A finished packet is kept while a window still waiting for its check may reach back to it
+  function automatic void prune_records();
+    longint oldest;
+    int unsigned finished[$];
+    oldest = cycle;
+    foreach (outstanding[id])
+      if (!outstanding[id].recirculated && outstanding[id].departure < 0 && outstanding[id].arrival < oldest)
+        oldest = outstanding[id].arrival;
+    foreach (nt_records[id])
+      if (nt_records[id].emitted.size() != 0 && nt_records[id].emitted.size() == nt_records[id].taken.size() &&
+          !outstanding.exists(id) && nt_records[id].emitted[$] <= oldest - 1)
+        finished.push_back(id);
+    foreach (finished[i])
+      nt_records.delete(finished[i]);
   endfunction
 
   // A held packet was admitted in some cycle from its SOP to the cycle by which its SOP had
@@ -671,19 +722,21 @@ module hopak_hra_tb;
   function automatic void check_held_admission(hra_packet packet);
     longint last;
     bit allowed;
+    int unplaced[];
     if (!held_evidence.exists(packet.id))
       return;
     last = held_evidence[packet.id];
     held_evidence.delete(packet.id);
     if (last - packet.arrival >= HISTORY - 2 || cycle - packet.arrival >= HISTORY - 2)
       return;
+    count_unplaced(packet.arrival - 1, last, unplaced);
     allowed = 1'b0;
     for (longint c = packet.arrival - 1; c <= last; c++)
-      if (taken_history[c % HISTORY] + HELD_BACK + packet.segments() <= BUFFER_SEGMENTS)
+      if (places_taken(c, unplaced[c - packet.arrival + 1]) + HELD_BACK + packet.segments() <= BUFFER_SEGMENTS)
         allowed = 1'b1;
     if (!allowed)
       fail($sformatf("credit: held %s was admitted between cycles %0d and %0d, while at least %0d places were reserved or still owed as credits (rule 4 needs at most %0d)",
-                     packet.describe(), packet.arrival, last, taken_history[last % HISTORY],
+                     packet.describe(), packet.arrival, last, places_taken(last, unplaced[last - packet.arrival + 1]),
                      BUFFER_SEGMENTS - HELD_BACK - packet.segments()));
   endfunction
 
@@ -737,6 +790,10 @@ module hopak_hra_tb;
       if (order.depart(packet, int'(mo_tag), cycle, mo_segments)) begin
         if (!packet.recirculated) begin
           count_held++;
+          if (nt_records.exists(packet.id)) begin
+            nt_records[packet.id].held = 1'b1;
+            nt_records[packet.id].departure = cycle;
+          end
           check_held_admission(packet);
         end
       end else begin
@@ -768,8 +825,11 @@ module hopak_hra_tb;
       fail($sformatf("mo_: %s segment %0d changed mo_tag or mo_recirculated", packet.describe(), mo_index));
 
     credits.emitted(packet.recirculated);
-    if (!packet.recirculated)
+    if (!packet.recirculated) begin
       nt_inside--;
+      if (nt_records.exists(packet.id))
+        nt_records[packet.id].emitted.push_back(cycle);
+    end
     packet.emitted++;
     mo_index++;
     if (mo_index == packet.segments()) begin
@@ -814,14 +874,19 @@ module hopak_hra_tb;
         order.arrive(nt_packet, cycle, mo_segments);
         credits.new_traffic_sop(nt_packet.segments());
         count_nt++;
+        nt_records[nt_packet.id] = new();
       end
       nt_inside++;
+      nt_records[nt_packet.id].taken.push_back(cycle);
       // The input FIFO holds two segments behind the key register, so the third segment
       // after a SOP is taken only once that SOP has moved on.
       foreach (awaiting_count[i]) begin
         awaiting_count[i]++;
-        if (awaiting_count[i] == 3)
+        if (awaiting_count[i] == 3) begin
           held_evidence[awaiting_id[i]] = cycle;
+          if (nt_records.exists(awaiting_id[i]))
+            nt_records[awaiting_id[i]].evidence = cycle;
+        end
       end
       while (awaiting_count.size() != 0 && awaiting_count[0] >= 3) begin
         void'(awaiting_id.pop_front());
