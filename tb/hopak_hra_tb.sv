@@ -172,7 +172,9 @@ module hopak_hra_tb;
   longint  held_evidence[int unsigned];   // cycle by which a new-traffic SOP had moved on
   int unsigned awaiting_id[$];       // new-traffic SOPs not yet known to have moved on
   int      awaiting_count[$];        // segments taken at nt_ after each of them
-  hra_nt_record nt_records[int unsigned];
+  longint  nt_taken[int unsigned][$];     // cycle of each new-traffic segment at nt_
+  longint  nt_emitted[int unsigned][$];   // and on mo_
+  longint  nt_placed[int unsigned];       // last cycle in which a held packet may have held no place
   int      nt_unreserved = 14;       // bypass FIFO (11), input FIFO and key register
 
   // lookup stage model
@@ -380,7 +382,9 @@ module hopak_hra_tb;
     order.bypassed = 0;
     nt_inside = 0;
     held_evidence.delete();
-    nt_records.delete();
+    nt_taken.delete();
+    nt_emitted.delete();
+    nt_placed.delete();
     awaiting_id.delete();
     awaiting_count.delete();
   endfunction
@@ -679,16 +683,19 @@ module hopak_hra_tb;
     unplaced = new[last - first + 2];
     foreach (unplaced[i])
       unplaced[i] = 0;
-    foreach (nt_records[id]) begin
-      hra_nt_record record;
+    foreach (nt_taken[id]) begin
+      longint taken[$];
+      longint emitted[$];
       longint placed;
-      record = nt_records[id];
-      placed = record.unplaced_until();
-      foreach (record.taken[i]) begin
+      taken = nt_taken[id];
+      if (nt_emitted.exists(id))
+        emitted = nt_emitted[id];
+      placed = nt_placed.exists(id) ? nt_placed[id] : last;
+      foreach (taken[i]) begin
         longint low;
         longint high;
-        low = record.taken[i] > first ? record.taken[i] : first;
-        high = i < record.emitted.size() ? record.emitted[i] - 1 : last;
+        low = taken[i] > first ? taken[i] : first;
+        high = i < emitted.size() ? emitted[i] - 1 : last;
         if (high > placed) high = placed;
         if (high > last) high = last;
         if (low <= high) begin
@@ -701,6 +708,16 @@ module hopak_hra_tb;
       unplaced[i] += unplaced[i - 1];
   endfunction
 
+  // A held packet reaches reserved a cycle after its admission, which came by the cycle in
+  // which its SOP was known to have moved on, or by its SOP on mo_ at the latest
+  function automatic void mark_placed(hra_packet packet);
+    longint admitted;
+    admitted = cycle;
+    if (held_evidence.exists(packet.id) && held_evidence[packet.id] < admitted)
+      admitted = held_evidence[packet.id];
+    nt_placed[packet.id] = admitted + 1;
+  endfunction
+
   // A finished packet is kept while a window still waiting for its check may reach back to it
   function automatic void prune_records();
     longint oldest;
@@ -709,12 +726,15 @@ module hopak_hra_tb;
     foreach (outstanding[id])
       if (!outstanding[id].recirculated && outstanding[id].departure < 0 && outstanding[id].arrival < oldest)
         oldest = outstanding[id].arrival;
-    foreach (nt_records[id])
-      if (nt_records[id].emitted.size() != 0 && nt_records[id].emitted.size() == nt_records[id].taken.size() &&
-          !outstanding.exists(id) && nt_records[id].emitted[$] <= oldest - 1)
+    foreach (nt_taken[id])
+      if (!outstanding.exists(id) && nt_emitted.exists(id) && nt_emitted[id].size() == nt_taken[id].size() &&
+          nt_emitted[id][$] < oldest)
         finished.push_back(id);
-    foreach (finished[i])
-      nt_records.delete(finished[i]);
+    foreach (finished[i]) begin
+      nt_taken.delete(finished[i]);
+      nt_emitted.delete(finished[i]);
+      nt_placed.delete(finished[i]);
+    end
   endfunction
 
   // A held packet was admitted in some cycle from its SOP to the cycle by which its SOP had
@@ -790,10 +810,7 @@ module hopak_hra_tb;
       if (order.depart(packet, int'(mo_tag), cycle, mo_segments)) begin
         if (!packet.recirculated) begin
           count_held++;
-          if (nt_records.exists(packet.id)) begin
-            nt_records[packet.id].held = 1'b1;
-            nt_records[packet.id].departure = cycle;
-          end
+          mark_placed(packet);
           check_held_admission(packet);
         end
       end else begin
@@ -827,8 +844,7 @@ module hopak_hra_tb;
     credits.emitted(packet.recirculated);
     if (!packet.recirculated) begin
       nt_inside--;
-      if (nt_records.exists(packet.id))
-        nt_records[packet.id].emitted.push_back(cycle);
+      nt_emitted[packet.id].push_back(cycle);
     end
     packet.emitted++;
     mo_index++;
@@ -874,19 +890,15 @@ module hopak_hra_tb;
         order.arrive(nt_packet, cycle, mo_segments);
         credits.new_traffic_sop(nt_packet.segments());
         count_nt++;
-        nt_records[nt_packet.id] = new();
       end
       nt_inside++;
-      nt_records[nt_packet.id].taken.push_back(cycle);
+      nt_taken[nt_packet.id].push_back(cycle);
       // The input FIFO holds two segments behind the key register, so the third segment
       // after a SOP is taken only once that SOP has moved on.
       foreach (awaiting_count[i]) begin
         awaiting_count[i]++;
-        if (awaiting_count[i] == 3) begin
+        if (awaiting_count[i] == 3)
           held_evidence[awaiting_id[i]] = cycle;
-          if (nt_records.exists(awaiting_id[i]))
-            nt_records[awaiting_id[i]].evidence = cycle;
-        end
       end
       while (awaiting_count.size() != 0 && awaiting_count[0] >= 3) begin
         void'(awaiting_id.pop_front());

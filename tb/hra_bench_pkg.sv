@@ -45,30 +45,4 @@ package hra_bench_pkg;
     endfunction
   endclass
 
-  // A new-traffic packet's segments at nt_ and on mo_, for the rule 4 check
-  class hra_nt_record;
-    longint taken[$];       // cycle of each segment at nt_
-    longint emitted[$];     // cycle of each segment on mo_
-    longint evidence;       // cycle by which its SOP had moved on, or -1
-    longint departure;      // cycle of its SOP on mo_, or -1
-    bit     held;
-    function new();
-      evidence = -1;
-      departure = -1;
-      held = 0;
-    endfunction
-
-    // A held packet reaches reserved a cycle after its admission, which came by the cycle in
-    // which its SOP was known to have moved on. Any other packet holds no place at all.
-    function longint unplaced_until();
-      longint admitted;
-      if (!held)
-        return 64'h7FFF_FFFF_FFFF_FFFF;
-      admitted = departure;
-      if (evidence >= 0 && evidence < admitted)
-        admitted = evidence;
-      return admitted + 1;
-    endfunction
-  endclass
-
 endpackage
