@@ -414,6 +414,89 @@
     parser_gap = 0;
   endtask
 
+  // A held SOP waits at the key register on a bypass packet of its flow, so nothing enters the
+  // bypass FIFO. With mo_ held the reader stops on a bypass packet, and its next choice falls
+  // between that packet and a complete 25-segment hairpin of another flow. The core reset
+  // starts the queue round robin at queue 0, which puts that hairpin ahead of the one-segment
+  // hairpin that keeps the flow tracked, so the wait does not depend on the seed.
+  task automatic held_behind_own_bypass();
+    logic [31:0] flow;
+    hra_packet leader;
+    hra_packet first;
+    hra_packet other;
+    hra_packet hairpin;
+    hra_packet held;
+    int waited;
+    note("order: a held SOP waits on the bypass packet of its flow while a long hairpin is ready");
+    disable_traffic();
+    pulse_core_reset(10);
+    core_wait(8);
+    enable_traffic();
+    wait_credits(256, 800);
+    flow = 32'($urandom());
+
+    // the leader stops the reader, and the first packet of the flow waits behind it
+    mo_hold = 1'b1;
+    leader = make_packet(1'b0, 32'($urandom()), 8 * SEGMENT_BYTES);
+    first = make_packet(1'b0, flow, 3 * SEGMENT_BYTES);
+    send_new(leader);
+    send_new(first);
+    waited = 0;
+    while (first.arrival < 0 && waited < 200) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(8);
+
+    // hairpins fill queues 0 and 1, the second one makes the flow tracked
+    other = make_packet(1'b1, 32'($urandom()), 25 * SEGMENT_BYTES);
+    hairpin = make_packet(1'b1, flow, SEGMENT_BYTES);
+    send_hairpin(other);
+    send_hairpin(hairpin);
+    waited = 0;
+    while (hairpin.arrival < 0 && waited < 200) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(4);
+
+    // the held packet, with the parser busy behind it
+    held = make_packet(1'b0, flow, MAX_LENGTH);
+    send_new(held);
+    parser_flows.delete();
+    length_mode = LENGTH_MIXED;
+    parser_auto = 1'b1;
+    core_wait(40);
+
+    mo_hold = 1'b0;
+    waited = 0;
+    while (other.departure < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    window_cycles = 0;
+    window_segments = 0;
+    window_on = 1'b1;
+    waited = 0;
+    while (held.emitted < held.segments() && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    window_on = 1'b0;
+    parser_auto = 1'b0;
+    drain(3000, "held SOP behind its own bypass packet");
+
+    note($sformatf("order: leader out at %0d, first at %0d, other hairpin at %0d, hairpin at %0d, held at %0d (tag %0d); %0d segments in %0d cycles from the other hairpin to the end of the held packet",
+                   leader.departure, first.departure, other.departure, hairpin.departure, held.departure,
+                   held.tag, window_segments, window_cycles));
+    if (!(held.tracked && !first.tracked && held.arrival > hairpin.arrival && held.arrival < first.departure &&
+          first.departure > leader.departure))
+      fail("order: the held packet did not wait at nt_ on the bypass packet of its flow, so the case did not arise");
+    else if (window_segments < window_cycles)
+      fail($sformatf("throughput: %0d idle cycles on mo_ from the other hairpin to the end of the held packet, while its SOP waited on the bypass packet of its flow",
+                     window_cycles - window_segments));
+  endtask
+
   task automatic test_order();
     enable_traffic();
     wait_credits(128, 800);
@@ -426,6 +509,7 @@
     small_tag_mix();
     held_write_buffers();
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
+    held_behind_own_bypass();
     check_counters("after the order run", 0);
   endtask
 
