@@ -490,8 +490,8 @@
                    leader.departure, first.departure, other.departure, hairpin.departure, held.departure,
                    held.tag, window_segments, window_cycles));
     if (!(held.tracked && !first.tracked && held.arrival > hairpin.arrival && held.arrival < first.departure &&
-          first.departure > leader.departure))
-      fail("order: the held packet did not wait at nt_ on the bypass packet of its flow, so the case did not arise");
+          first.departure > leader.departure && other.departure < hairpin.departure))
+      fail("order: the held packet did not wait at nt_ on the bypass packet of its flow behind the long hairpin, so the case did not arise");
     else if (window_segments < window_cycles)
       fail($sformatf("throughput: %0d idle cycles on mo_ from the other hairpin to the end of the held packet, while its SOP waited on the bypass packet of its flow",
                      window_cycles - window_segments));
