@@ -122,11 +122,67 @@ Rule 4 reads ``reserved`` + max(``promised``, ``D`` + 32) <= 1024 - ``R`` -
 ``L``. The bench bounds the left side from below with the credits held, the
 hairpin segments inside (less those sent in the last four cycles, which the
 block has not counted yet, and 8 in the read pipeline) and the new-traffic
-segments inside (less 11, the bypass FIFO, the input FIFO and the key
-register, which hold no place). The input FIFO holds two segments behind the
-key register, so the third segment taken after a SOP shows that the SOP has
-moved on. A held packet fails the check when the bound exceeds the limit in
-every cycle of that window.
+segments inside, less those that may hold no place. The input FIFO holds two
+segments behind the key register, so the third segment taken after a SOP
+shows that the SOP has moved on. A held packet fails the check when the bound
+exceeds the limit in every cycle of that window.
+
+The check runs at the held packet's SOP on ``mo_``, after its window, so the
+bench knows by then which packets of the window left through the bypass. In
+each cycle it counts as without a place every segment inside of a packet that
+left with tag 0 or has not left yet, and every segment of a held packet up to
+the cycle after its SOP was known to have moved on (its admission reaches
+``reserved`` a cycle later). The count is capped at 14, since the bypass FIFO
+(11), the input FIFO (2) and the key register (1) hold all such segments.
+Before commit 7b68ba4 the bench took off the full 14 in every cycle, even with
+the bypass FIFO empty, so an admission error of up to 13 places passed at the
+ports. The records are kept in arrays, not objects, because a new object
+draws on the random generator of the bench thread and would move the
+stimulus of every seed (46408fc).
+
+The table gives the ``credit`` runs that end with the rule 4 message, in the
+simulator at seeds 1 to 6, on throw-away copies of the RTL of 7120047 with
+``RESERVE`` of ``hra_nt_ingress`` lowered from 93 (the arbiter keeps 93).
+Every one of these copies also fails the RTL assertion
+``held_admit_has_room``, which compares against the arbiter's own
+``RESERVE``, so the port check is the independent one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``RESERVE``
+     - Bench of 7120047 (14 in every cycle)
+     - Bench of b111c24 (counted)
+   * - 78
+     - 6 of 6
+     - 6 of 6
+   * - 79
+     - 3 of 6
+     - 6 of 6
+   * - 80
+     - 0 of 6
+     - 6 of 6
+   * - 81, 82, 85, 88
+     - 0 of 6
+     - 6 of 6
+   * - 89
+     - not run
+     - 4 of 6
+   * - 90, 91, 92
+     - not run
+     - 0 of 6
+
+An example at ``RESERVE`` = 80, seed 1: ``credit: held packet 163 (new
+traffic, flow 35424b22, 2048 bytes, 32 segments) was admitted between cycles
+5980 and 6159, while at least 909 places were reserved or still owed as
+credits (rule 4 needs at most 899)``. An admission error of three places or
+fewer (``RESERVE`` 90 to 92) passed at the ports at these seeds, and only the
+RTL assertion caught it. The
+unchanged RTL of 7120047 passes ``credit``, ``full``, ``workload``,
+``heavy`` (both with ``+full_rate``), ``resets``, ``reset_min``,
+``overflow`` and ``order`` at seeds 1 to 40 with this bench (320 runs at
+b111c24).
 
 Runs
 ----
@@ -176,9 +232,14 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        hairpin of the flow sent -1 to 3 cycles after the first (the second
        must wait at ``nt_``); 2,500 cycles of
        short packets of three flows on both inputs with ``mo_tready`` at 70%;
-       and 5,000 cycles of one-segment packets of two flows, with the parser
+       5,000 cycles of one-segment packets of two flows, with the parser
        always offering and a hairpin in two cycles of five, which fill both
-       held write-buffer entries of every bank.
+       held write-buffer entries of every bank; and, after a core reset, a
+       held SOP of 32 segments that waits at the key register on a
+       3-segment bypass packet of its flow while a complete 25-segment
+       hairpin of another flow is ready, with ``mo_`` held until then and
+       the parser busy behind it. ``mo_`` must then carry a segment in every
+       cycle from that hairpin's SOP to the held packet's EOP.
    * - ``full``
      - Every queue filled to the admission limit with ``mo_`` held, checked by
        ``STATUS`` (a held packet waits) and by ``PROMISED`` + ``RESERVED`` >= 900,
@@ -670,6 +731,31 @@ stops at the first of them (seed 8, 0.9992).
      - none below
      - none below
      - 1.0000
+
+Eleven entries do not cover a held SOP that waits at the key register on a
+bypass packet of its own flow, because nothing enters the FIFO behind that
+packet, whatever the depth. Commit 7120047 therefore lets the reader take
+the bypass packet first while such a SOP waits. The ``order`` run has a
+directed case for it (commits 8dc6b23 and b111c24, described under Runs).
+At b111c24 in the simulator it gives 57 segments in 57 cycles from the long
+hairpin's SOP to the held packet's EOP at seeds 1 to 40. On a throw-away
+copy of 7120047 without the term ``| bypass_blocking`` in ``pick_bypass``
+of ``hra_arbiter``, the hairpin goes ahead of the bypass packet and ``mo_``
+idles for 9 of 69 cycles at each of seeds 1 to 10 (seed 1 below):
+
+.. code-block:: text
+
+   order: leader out at 15469, first at 15502, other hairpin at 15477, hairpin at 15505, held at 15515 (tag 1); 60 segments in 69 cycles from the other hairpin to the end of the held packet
+   BENCH FAIL [10619.900 ns] throughput: 9 idle cycles on mo_ from the other hairpin to the end of the held packet, while its SOP waited on the bypass packet of its flow
+
+The case relies on the queue round robin starting at queue 0 after the core
+reset, which places the 25-segment hairpin ahead of the one-segment hairpin
+that keeps the flow tracked. Should that reset value or the placer's queue
+choice change, the short hairpin would leave first and the case would pass
+without the arbitration term. The case therefore fails as not arisen unless
+the held packet waited at ``nt_`` on the bypass packet and the long hairpin
+left before the short one. The bench of 7120047 passes ``order`` on that
+copy at seeds 1 to 10.
 
 Reset tests
 -----------
