@@ -262,7 +262,9 @@ found no fault in those. The three findings below were accepted.
        register waits on a packet of its flow in the FIFO (commit
        7120047). ``workload`` at seeds 1 to 1400 and ``heavy`` at 1 to 400
        then give 1.0 with ``+full_rate``.
-     - ``workload`` at seeds 765 and 1035 in ``make bench-sim``
+     - ``workload`` at seeds 765 and 1035 in ``make bench-sim``; the
+       directed case at the end of the ``order`` run (b111c24), which idles
+       ``mo_`` for 9 of 69 cycles without the rule
    * - Rule 4 check at the ports with 11 entries
      - The bench takes the worst case of 14 new-traffic segments without a
        place off the limit in every cycle, even with the FIFO empty. A
@@ -270,9 +272,12 @@ found no fault in those. The three findings below were accepted.
        at the ports at 0 of 6 seeds (6 of 6 with the bound of 11); only the
        RTL assertion ``held_admit_has_room`` caught it.
      - Minor
-     - The check counts the segments that hold no place in each cycle,
-       capped at 14.
-     - ``credit`` with the ``RESERVE`` = 80 mutant
+     - The check counts, in each cycle, the new-traffic segments that may
+       hold no place, capped at 14 (7b68ba4, 46408fc). An error of three
+       places or fewer (``RESERVE`` 90 to 92) still passes at the ports and
+       is caught by the RTL assertion alone.
+     - ``credit``: the ``RESERVE`` = 80 mutant fails at 6 of seeds 1 to 6
+       with the bench's rule 4 message
    * - Plan and notes left at 8 entries
      - The Throughput section of the plan and the verification notes still
        described the 8-entry FIFO and its open shortfall after 5f83a6a.
