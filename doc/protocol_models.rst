@@ -102,6 +102,18 @@ flow's packets share one entry and leave in tracker order, that the offered
 entry is idle and idle entries hold zero tags, and that some queue head is
 always the next packet of its entry, so the heads cannot block each other.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one arbiter rule (the bypass packet goes first while the
+SOP at the key register waits on a packet of its flow in the bypass FIFO)
+and gives the FIFO 11 entries. Neither model changes. The protocol model lets
+the arbiter choose any eligible queue head or the bypass head in every step,
+and the pipeline model chooses the queue it reads freely in every cycle, so
+the rule only narrows choices that both already cover. The FIFO depth is
+scaled to two segments in the protocol model and is not part of the pipeline
+model.
+
 Results
 -------
 

@@ -643,7 +643,8 @@ its latest path in ``hra_loopback``, so the elbow data keep their own gate.
 Placed timing of the new path from the FIFO head to the elbow register is not
 yet known.
 
-Even 11 entries leave most of the growth that stopped the route, so commit
+For release 1.0, judged before the 11 entries were laid out, 11 entries
+seemed to leave most of the growth that stopped the route, so commit
 2f431ea returns to 8 entries and keeps the read-ahead and the elbow load of
 98534f0 (105,372 cells in the third layout's synthesis). The rule 4 bound
 leaves 11 segments without a place again. The case ``workload`` at seed 25

@@ -1,0 +1,118 @@
+Sixth layout: release 1.1
+=========================
+
+Release 1.1 is a functional change to release 1.0, laid out again in the
+same outline. The bypass FIFO has 11 entries instead of 8 (5f83a6a), and the
+reader takes the bypass packet first while the SOP at the key register
+waits on a packet of its flow in the FIFO (7120047). With both, no run of
+``workload`` at simulator seeds 1 to 1400 or of ``heavy`` at seeds 1 to 400
+falls below one segment per cycle (plan, Throughput; verification notes,
+section Eleven bypass entries). Synthesis gives 108,739 cells, 39,818 of
+them flops (release 1.0: 105,372 and 37,959), and estimates 651 ps. Every
+run below is at eight threads, from synthesis with the flow of release 1.0
+unless a row says otherwise.
+
+The outline, bumps, pins and macro places are those of release 1.0 (409.10 x
+255.96 um, 104,714 um2, held as fixed numbers), and the LEF abstract built
+from this layout equals the committed one.
+
+Congestion at bank 3
+--------------------
+
+On the 11-entry netlist the flow of release 1.0 met the targets at the
+global route (no gcell edge short of tracks, setup within 30 ps), but with
+twice the fifth layout's overflow at one spot, the strip above bank 3's
+descriptor macro at x = 300 to 340 um. The router then stalled there: 811,
+761, 634 and 631 violations in its fifth to eighth passes, all of them
+between x = 300 and 340 um and y = 80 and 140 um (364 shorts, 183 spacing),
+and the run was stopped at 607.
+
+Of the 4,591 nets in the crowded gcells, 2,183 had pins in ``u_queue2``,
+whose own strip lies west of x = 310 um. Cell area along the strip above the
+SE macros (y = 86 to 126 um, 10 um bins) shows why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the fifth layout's flow
+     - Elbow, x 190 to 235
+     - Above bank 2, x 235 to 310
+     - x 310 to 340
+     - x 340 to 409
+   * - Global placement
+     - 10 to 13%
+     - 13 to 18%
+     - 49 to 50%
+     - 50 to 54%
+   * - After legalization (``3_3_detail_place``)
+     - 6%
+     - 6%
+     - 66 to 80%
+     - 50 to 54%
+
+Global placement honours the soft partial blockages over the elbow (25%) and
+above bank 2 (35%) and thins both strips. The legalizer of the placement
+stage, which ran while the blockages were still there, took them as hard
+blockages, moved nearly every cell out of both strips and packed them into
+the nearest free rows just east of x = 310 um. The fifth layout had the
+same pile-up and the same worst gcells, and its router just closed them. The
+4% more cells of the 11-entry netlist tipped it over.
+
+The placement stage now removes the soft partial blockages before its first
+legalization (74b68e0), so that the cells stay where global placement put
+them. A density cap over x = 310 to 345 um was tried first and moved the
+pile-up, and the worst gcell, to x = 353 um. Global placement with
+``-routability_driven``, and a lower final overflow (``-overflow 0.05``),
+left the legalized profile unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS (ps)
+     - Gcell edges over the adjusted capacity after repair (tracks)
+     - Setup after repair at the global route (ps)
+     - Nets below the notch (of 3,077 free tracks)
+     - Router
+   * - Fifth layout (release 1.0)
+     - -14.3
+     - 526 (546)
+     - -40.7
+     - 2,390 (78%)
+     - 0 violations
+   * - 11 entries (5f83a6a), flow of release 1.0
+     - +16.8
+     - 1,295 (1,555), 8% of the die over what routing can fill
+     - -28.9
+     - 2,267 (74%)
+     - stopped at 607 violations
+   * - 7120047, flow of release 1.0
+     - +13.7
+     - 1,107 (1,258), 9% of the die over what routing can fill
+     - -89.8
+     - 2,301 (75%)
+     - not run
+   * - 7120047, blockages removed before legalization (74b68e0)
+     - +15.0
+     - 353 (357)
+     - -11.5
+     - 2,155 (70%)
+     - 0 violations after 12 passes
+
+After legalization the strips hold 10 to 13% (elbow) and 15 to 18% (above
+bank 2) of their area in cells, and x = 310 to 409 um holds 49 to 54%.
+
+Routed and ECO
+--------------
+
+The router reached 0 violations (18,931, 5,662, 2,988, 1,252, 775, 61, 13,
+1, 1, 1, 0 and 0 in its passes). The ECO stage read setup -2.1 ps and hold
++3.7 ps on the open extractor's SPEF after the routed repair, and its
+repair on that reading ended at setup +1.2 ps and hold +8.0 ps, with no
+threshold swap and no useful-skew buffer. The flow ran in about 12 minutes
+from synthesis to the GDS.
+
+Sign-off
+--------
+
+SIGNOFF_FIGURES
