@@ -95,7 +95,11 @@ puts "grid shapes cut at the notch: $trimmed"
 # reached above the notch row, at the notch corner. The area therefore ends at the elbow: it stays
 # below the notch row, and east of it only as far as the global route's overflow was heaviest
 # (x 225 to 300 um on the third layout).
-set stagger_box [list 150.0 [expr {$margin + 84.0}] 300.0 [expr {$notch_y - $margin}]]
+# The first rails above the macros keep every stack. The bottom row there holds the large buffers
+# that drive into the macro channels, and with the strip no longer emptied by the legalizer (release
+# 1.1) its VDD rail read 2.42% of static drop at x = 285 um, half-way between two stacks, against
+# 0.5% on the next rail up.
+set stagger_box [list 150.0 [expr {$margin + 84.0 + 1.35}] 300.0 [expr {$notch_y - $margin}]]
 set removed 0
 set taken_out {}
 foreach net_name {VDD VSS} {

@@ -112,6 +112,26 @@ repair on that reading ended at setup +1.2 ps and hold +8.0 ps, with no
 threshold swap and no useful-skew buffer. The flow ran in about 12 minutes
 from synthesis to the GDS.
 
+Static drop on the first rail above the macros
+----------------------------------------------
+
+The first whole sign-off run of this layout (``make signoff
+SIGNOFF_RECORD=1`` from a clean clone of 7f51d9c, with the locked limits
+beside it) failed ``ir`` alone among the checks it had reached: VDD 2.4224%
+against 2.4%, at ``load_slew74371`` (285.6, 87.2 um). VSS passed. Every
+point over 2.2% lay on one VDD rail, the first above the SE and SW macros
+(y = 87.21 um), which reads 1.1 to 2.4% along x = 150 to 300 um, against 0.3
+to 0.6% on the next rail up. That rail feeds the bottom row of the strip,
+where repair puts the large buffers (``BUFx6f``) that drive into the macro
+channels, five of them between x = 272 and 290 um. Its stacks to M7 stand
+21.6 um apart, because the strip above the SE macros takes every other
+stack to leave horizontal tracks, and x = 285 um lies
+half-way between two of them. The fifth layout read 1.64% at the same spot,
+with the strip emptied by the legalizer.
+
+The grid stage now leaves the first rails of the strip (up to y = 87.51 um)
+with every stack (commit GRID_COMMIT).
+
 Sign-off
 --------
 
