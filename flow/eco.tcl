@@ -121,6 +121,36 @@ if {$eco_setup_before < $eco_setup_margin || $eco_hold_before < $eco_hold_margin
         [format %.1f [sta::worst_slack -min]] ps"
 }
 
+# SLEW ON THE SIGN-OFF READING
+# Sign-off checks slew on the nets of scan_en and test_mode too, which the functional case leaves
+# untimed here. It read 322.5 ps at SS on the sixth layout, against the 320 ps limit, on a 29 um net
+# that an INVxp33 drives from test_mode, and this reading gave 322.3 ps once the cases were lifted.
+# The cases are lifted for this repair, and nets within a tenth of the limit are repaired, as at the
+# global route.
+set eco_slew_margin 10
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set slew_slack [sta::max_slew_check_slack]
+set slew_limit [sta::max_slew_check_limit]
+if {$slew_slack < $eco_slew_margin / 100.0 * $slew_limit} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 900
+    write_final
+    extract_and_report eco
+    unset_case_analysis $test_ports
+    puts "eco: slew repair within $eco_slew_margin% of the limit took the worst slew slack from\
+        [format %.1f $slew_slack] to [format %.1f [sta::max_slew_check_slack]] ps"
+}
+set_case_analysis 0 $test_ports
+
 # LAST VIOLATIONS BY THRESHOLD VOLTAGE
 # What the routed repair leaves is mended by giving cells on the failing paths another threshold
 # voltage of the same footprint, which moves no cell and changes no wire: a faster one on a path that

@@ -98,6 +98,13 @@ left the legalized profile unchanged.
      - -11.5
      - 2,155 (70%)
      - 0 violations after 12 passes
+   * - The same with every stack on the first rails (5e604df, section
+       below)
+     - +15.0 (same placement)
+     - 437 (442)
+     - -19.2
+     - 2,155 (70%)
+     - 0 violations after 13 passes
 
 After legalization the strips hold 10 to 13% (elbow) and 15 to 18% (above
 bank 2) of their area in cells, and x = 310 to 409 um holds 49 to 54%.
@@ -105,20 +112,30 @@ bank 2) of their area in cells, and x = 310 to 409 um holds 49 to 54%.
 Routed and ECO
 --------------
 
-The router reached 0 violations (18,931, 5,662, 2,988, 1,252, 775, 61, 13,
-1, 1, 1, 0 and 0 in its passes). The ECO stage read setup -2.1 ps and hold
-+3.7 ps on the open extractor's SPEF after the routed repair, and its
-repair on that reading ended at setup +1.2 ps and hold +8.0 ps, with no
-threshold swap and no useful-skew buffer. The flow ran in about 12 minutes
-from synthesis to the GDS.
+At 74b68e0 the router reached 0 violations (18,931, 5,662, 2,988, 1,252,
+775, 61, 13, 1, 1, 1, 0 and 0 in its passes). The ECO stage read setup -2.1
+ps and hold +3.7 ps after routing, and after its routed repair the repair on
+the open extractor's reading went from setup -0.5 ps and hold +8.0 ps to
+setup +1.2 ps, with no threshold swap and no useful-skew buffer. At 5e604df, the released
+layout, the router passes went 21,024, 6,662, 3,365, 1,612, 994, 51, 73, 17,
+2 and 0. The ECO stage read setup -15.5 ps and hold +2.4 ps after routing,
+and its routed repair left setup +7.8 ps and hold +7.5 ps on the open
+extractor's reading, so no repair on that reading, no swap and no skew
+buffer followed. The flow runs in about 12 minutes from synthesis to the
+GDS at eight threads.
 
 Static drop on the first rail above the macros
 ----------------------------------------------
 
 The first whole sign-off run of this layout (``make signoff
 SIGNOFF_RECORD=1`` from a clean clone of 7f51d9c, with the locked limits
-beside it) failed ``ir`` alone among the checks it had reached: VDD 2.4224%
-against 2.4%, at ``load_slew74371`` (285.6, 87.2 um). VSS passed. Every
+beside it) failed ``ir`` alone among the 21 checks it had finished: VDD
+2.4224% against 2.4%, at ``load_slew74371`` (285.6, 87.2 um), while VSS
+passed. Lock, rebuilt, size, structure, design, crossings, LVS, bench,
+placement, rtl, grid, coverage, equiv, macros, power, electrical,
+parasitics, slack, corners and gatesim had passed, and the run was stopped
+there (DRC, routing, clocks, mutants and the record not reached) to start
+the next layout. Every
 point over 2.2% lay on one VDD rail, the first above the SE and SW macros
 (y = 87.21 um), which reads 1.1 to 2.4% along x = 150 to 300 um, against 0.3
 to 0.6% on the next rail up. That rail feeds the bottom row of the strip,
@@ -130,7 +147,7 @@ half-way between two of them. The fifth layout read 1.64% at the same spot,
 with the strip emptied by the legalizer.
 
 The grid stage now leaves the first rails of the strip (up to y = 87.51 um)
-with every stack (commit GRID_COMMIT).
+with every stack (commit 5e604df).
 
 Sign-off
 --------

@@ -14,6 +14,36 @@ doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
+## Release 1.1
+
+**Release 1.1: SIGNOFF_VERDICT.** It is release 1.0 with one functional
+change, laid out again in the same outline (the sixth layout, RTL of
+7120047, flow of 5e604df). The merged output now carries one segment in
+every cycle of both saturated runs at every simulator seed tried: `workload`
+with `+full_rate` at seeds 1 to 1400 and `heavy` at seeds 1 to 400 (`make
+bench-sim`, 7120047), where release 1.0 lost up to ten cycles in 4,000 at 25
+of `workload` seeds 1 to 400.
+
+- RTL: the bypass FIFO has 11 entries instead of 8 (5f83a6a), since a held
+  SOP is issued eight cycles after it leaves the key register and an issued
+  bypass segment holds its entry three cycles more. The reader takes the
+  bypass packet first while the SOP at the key register waits on a packet
+  of its flow in the FIFO (7120047), a case that the depth cannot cover and
+  that a review of the change found. Both are listed in the plan's changes
+  after the freeze, with the failing seeds as bench cases.
+- Flow: the placement stage removes the soft strip blockages before its
+  first legalization, which had taken them as hard and packed the cells of
+  both strips just east of them (74b68e0), and the first rails above the
+  macros keep every stack to M7 (5e604df). The outline, bumps, pins and macro
+  places are those of release 1.0.
+- Hand-off: the LEF abstract obstructs M8 and M9 over the L except on the
+  straps, which stay the `VDD` and `VSS` pins (doc/integration.rst).
+
+SIGNOFF_SUMMARY
+
+To rebuild release 1.1, check out RELEASE11_COMMIT and run `make final`, then
+`make signoff` and `make handoff`. The run record is runs/sixth_layout.rst.
+
 ## Release 1.0
 
 **Release 1.0 is signed off: SIGNOFF PASS.** It is the RTL of 2f431ea laid
@@ -30,8 +60,8 @@ again with the record check passing (18 of 18 figures within 2%) and every
 own check passed (runs/signoff_fifth_clean_excerpt.txt; its lock check is not
 applicable there, since the clone has no locked limits beside it).
 
-To rebuild release 1.0, check out fef864e (or the commit that states this
-release) and run `make final`, then `make signoff` and `make handoff`. The
+To rebuild release 1.0, check out 57a8df1, which states it (its design
+files are those of fef864e), and run `make final`, then `make signoff` and `make handoff`. The
 flow is deterministic at its pinned thread count, so the final DEF is the
 same. The hand-off views of `make handoff` at that commit are the release's
 views (doc/integration.rst).
