@@ -149,6 +149,34 @@ with the strip emptied by the legalizer.
 The grid stage now leaves the first rails of the strip (up to y = 87.51 um)
 with every stack (commit 5e604df).
 
+Slew on a test-mode net
+-----------------------
+
+The second whole run (``make signoff SIGNOFF_RECORD=1`` from a clean clone
+of 5e604df) passed ``ir`` (worst 1.97%, the first rail above the SE macros
+at about 1.1% near x = 285 um) and 20 more checks, among them slack (setup
++8.0 ps at func/SS, hold +7.5 ps at FF), and failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1545 s
+           fail slew/func/SS: 2 pins over; worst max_length27170/A 0.3225 ns (at most 0.32), _114539_/Y 0.3224 ns (at most 0.32)
+
+The net runs 29 um from an ``INVxp33`` whose input is ``test_mode`` to a
+repeater. The functional constraints hold ``test_mode`` at 0, and the flow's
+timer then leaves its nets out of the slew check, while sign-off checks them
+(the placement and global-route repairs already lift the case of
+``scan_en`` for the same reason, but not that of ``test_mode``). With both
+cases lifted, the flow's reading gives 322.3 ps on that pin. The run was
+stopped there (DRC, routing, clocks, mutants and the record not reached).
+
+The ECO stage now repairs slew on the open extractor's reading with both
+cases lifted, on nets within a tenth of the limit, with an incremental route
+(2eb1812). On this layout it took the worst slew from 322.3 ps to 281.1 ps
+(38.9 ps under the limit), resized the driver to ``INVx1``, and four threshold swaps then mended the
+ends left under 1 ps. The stage ended at setup +7.8 ps and hold +6.1 ps on
+that reading, with no router violation.
+
 Sign-off
 --------
 
