@@ -1197,6 +1197,16 @@ Changes after the freeze:
        the frozen outline, so 2f431ea goes back to 8, and ``workload`` at
        seed 8 (0.9992) stays a listed miss. The hairpin latency stays at 11
        cycles.
+   * - 7120047
+     - The reader takes the bypass packet first while the SOP at the key
+       register waits on a packet of its flow in the bypass FIFO
+       (``bypass_blocking`` from ``hra_nt_ingress`` to the choice in
+       ``hra_arbiter``; 108,739 cells). Part of release 1.1.
+     - Review finding: with 11 entries alone ``workload`` with
+       ``+full_rate`` fell below one segment per cycle at seeds 765
+       (0.9992) and 1035 (0.9975), which are bench cases of ``make
+       bench-sim`` and fail at 5f83a6a (Hopak-HRA design review, section
+       Review of the bypass depth).
    * - 5f83a6a
      - The bypass FIFO has 11 entries instead of 8, with the read-ahead and
        the elbow load of 98534f0 kept (109,638 cells, 39,818 flops). This is
