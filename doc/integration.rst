@@ -10,15 +10,13 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views of release 1.0 are those of the fifth routed layout (RTL of
-2f431ea, flow of 6606efd; ``make handoff`` with the hand-off scripts of
-94915e6, which rebuilds them from fef864e), whose whole sign-off run gave
-SIGNOFF PASS (run record "Fifth layout"). For release 1.1 the LEF abstract
-gained obstructions on M8 and M9. It was first rebuilt from the fifth layout
-by ``make handoff`` at d4a67fa, and sign-off's check of rebuilt views, run
-alone at fa5afc8, found the committed abstract equal to that one. The clock
-arrivals, port slacks and IR drop below come from the fifth layout; the
-fourth layout's figures are given beside them where they moved.
+The views below are those of release 1.1, the sixth routed layout (RTL of
+7120047, flow of 2eb1812), built by ``make handoff`` inside the whole ``make
+signoff`` from a clean clone of 2eb1812 that gave SIGNOFF PASS (run record
+"Sixth layout"). Its LEF abstract, which obstructs M8 and M9 over the L
+except on the straps, equals the committed one. The clock arrivals, port
+slacks and IR drop below come from that layout, with the fifth layout's
+(release 1.0, rebuilt from 57a8df1) beside them where they moved.
 
 Pins
 ----
@@ -73,19 +71,19 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 361 / 268 / 217 ps
+     - 406 / 300 / 241 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 288 / 214 / 171 ps
+     - 225 / 166 / 133 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the fifth layout, on the open
+constraints refer to (``make handoff`` on the sixth layout, on the open
 extractor's parasitics, which sign-off's clock check reads alike: mean
-360.7 / 267.8 / 216.7 ps and 288.1 / 213.8 / 170.9 ps over the port
-registers). The fourth layout gave 354 / 262 / 212 ps and 277 / 206 / 166 ps
-on the layout tool's own extraction. The chip must clock the registers that talk to our ports at these
+406.2 / 299.8 / 240.5 ps and 225.5 / 166.4 / 133.0 ps over the port
+registers). The fifth layout gave 361 / 268 / 217 ps and 288 / 214 / 171
+ps. The chip must clock the registers that talk to our ports at these
 arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
@@ -126,35 +124,35 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 1 / 37, 96 / 16, 143 / 3
+     - 9 / 24, 87 / 19, 128 / 9
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 79 / 120, 148 / 81, 182 / 53
+     - 45 / 142, 125 / 99, 167 / 67
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 10 / 29, 128 / 23, 173 / 17
+     - 22 / 27, 122 / 24, 175 / 16
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 93 / 145, 178 / 97, 220 / 62
+     - 80 / 147, 168 / 104, 212 / 72
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 71 / 99, 174 / 61, 234 / 34
+     - 78 / 97, 178 / 63, 243 / 38
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 58 / 33, 141 / 23, 186 / 20
+     - 31 / 39, 127 / 24, 175 / 18
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 273 / 107, 596 / 66, 779 / 41
+     - 655 / 184, 838 / 130, 945 / 98
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 221 / 197, 552 / 132, 739 / 94
+     - 564 / 280, 762 / 199, 867 / 152
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
@@ -164,11 +162,11 @@ In ``shift`` every port has 30% of the 10 ns period outside the block, and
 the worst setup slack at SS is 6.0 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the fifth layout
+constraints, from the hand-off run on the sixth layout
 (``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
 extractor's SPEF that the hand-off now delivers. Sign-off's whole run of the
 same layout met setup and hold at every corner in both modes (worst setup
-+1.4 ps at func/SS, worst hold +1.8 ps at FF). The hairpin inputs are the
++8.0 ps at func/SS, worst hold +6.1 ps at FF). The hairpin inputs are the
 tightest group at both ends: their registers' clock arrives before the mean
 at SS and after it at FF, so the window for their delay cells is narrow. On
 the fourth layout, with the layout tool's extraction, this table read
@@ -228,22 +226,23 @@ neighbour.
 The specification limits the static drop to 3% of each rail at 1.25 times
 peak power. The block is one flat level with the bumps straight above it, so
 the whole budget is given to the block, measured from ideal bumps. Peak
-power is 130.3 mW in the sustained workload run of the fifth layout's whole
+power is 134.4 mW in the sustained workload run of the sixth layout's whole
 sign-off run, with each macro counted at
-3.0 mW. At 1.25 times that, the worst drop of the fifth layout is 2.39% on
-VDD (16.8 mV at the clock root buffer near the core clock pin) and 2.30% on
-VSS (16.1 mV at the NW corner), within the 3% that the block may take, which
-leaves 0.61% and 0.70% to the package and the chip's bump supply (fourth
-layout 2.36% and 2.30%). The third layout read 3.52%
+3.0 mW. At 1.25 times that, the worst drop of the sixth layout is 2.31% on
+VDD (16.1 mV at a clock buffer at the elbow, 232.4, 125.6 um) and 2.46% on
+VSS (17.3 mV at the NW corner), within the 3% that the block may take, which
+leaves 0.69% and 0.54% to the package and the chip's bump supply (fifth
+layout 2.39% and 2.30%). The third layout read 3.52%
 and 3.10% at the notch corner, over that budget, because of its staggered rail
 stacks above the notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_fifth_layout.png
+.. image:: ir_map_sixth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the fifth layout's
-whole sign-off run (``make signoff SIGNOFF_RECORD=1`` at bc187a8: VDD 1.92%,
-VSS 1.84% at peak power against 2.4%), scaled by 1.25. ``make
+The map and the drop figures come from the IR check of the sixth layout's
+whole sign-off run (``make signoff SIGNOFF_RECORD=1`` from a clean clone of
+2eb1812: 1.97% on the worse rail at peak power against 2.4%), scaled by
+1.25. ``make
 handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
 
@@ -252,8 +251,8 @@ Test
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
 domain and chain 15 the ``hclk`` domain (313
-flops), 37,955 flops in all on the third, fourth and fifth layouts (2,509 or 2,510 in the
-``core_clk`` chains), so no chain crosses a domain. The scan flops
+flops), 39,814 flops in all on the sixth layout (2,633 or 2,634 in the
+``core_clk`` chains; 37,955 on the third to fifth), so no chain crosses a domain. The scan flops
 have an inverting output, which the patterns must allow for (the interface
 specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and
 ``test_mode`` are held at 1 and both clocks run at up to 100 MHz from their

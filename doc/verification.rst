@@ -748,6 +748,16 @@ seeds 765 and 1035 fail.
      - none below
      - 1.0000
 
+The 11-entry netlist with the rule was laid out on the outline of release
+1.0 (sixth layout) and signed off in one whole ``make signoff`` from a clean
+clone of 2eb1812 (run record "Sixth layout"). Of the 6,776 flops of the
+FIFO's entries, 6,131 lie in the NW quadrant and 436 in the strip above the
+SW macros, about midway between the key register (mean x = 28 um) and the
+elbow register (mean x = 92 um), but 209 stand east of the elbow cut at x =
+204.55 um, in the strip above the SE macros, where the placer took them
+without a region to hold them. The cut below the notch still carries 2,155
+nets (70% of its free tracks, against 78% on the fifth layout).
+
 At 7120047 ``recirculated_share`` lies between 0.5198 and 0.5427 over
 ``workload`` seeds 1 to 1400, and ``make bench`` passes, the Verilator build
 included. The sign-off checks of function at 5f83a6a (``signoff run --only

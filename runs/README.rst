@@ -288,6 +288,19 @@ Runs
      - no marker (sign-off); 0 router violations
      - 68.80% of the L; 23,853 um2 of cells
      - 2f431ea RTL, 6606efd flow, run at bc187a8
+   * - Sixth layout, release 1.1: 11-entry bypass FIFO and bypass-first rule,
+       strip blockages removed before legalization, every stack on the
+       first rails, ECO slew repair with the test cases lifted
+       (sixth_layout.rst); whole make signoff from a clean clone with
+       --record: SIGNOFF PASS, 29 passed
+     - whole sign-off run and own checks
+     - +8.0 (sign-off, func/SS); +7.8 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +6.1 ps at FF (sign-off); +6.1 ps (flow)
+     - 437 gcell edges over the adjusted capacity after repair
+     - no marker (sign-off); 0 router violations
+     - 69.50% of the L; 24,387 um2 of cells
+     - 7120047 RTL, 2eb1812 flow, run from a clean clone of 2eb1812
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -301,10 +314,15 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the fifth layout (``make signoff SIGNOFF_RECORD=1`` at
-bc187a8) and is not edited by hand.
+whole sign-off run of the sixth layout (``make signoff SIGNOFF_RECORD=1``
+from a clean clone of 2eb1812) and is not edited by hand. The fifth
+layout's run at bc187a8 wrote the one of release 1.0.
 
 Release 1.0 is the fifth layout: the RTL of 2f431ea and the flow of 6606efd,
 with the figures of the whole run at bc187a8. It rebuilds from fef864e, the
 last commit before the release was stated, with ``make final``, ``make
 signoff`` and ``make handoff``.
+
+Release 1.1 is the sixth layout: the RTL of 7120047 and the flow of 2eb1812,
+with the figures of the whole run from a clean clone of 2eb1812. It rebuilds
+from 2eb1812 with ``make final``, ``make signoff`` and ``make handoff``.

@@ -180,4 +180,50 @@ that reading, with no router violation.
 Sign-off
 --------
 
-SIGNOFF_FIGURES
+The third whole run, ``make signoff SIGNOFF_RECORD=1`` from a clean clone of
+2eb1812 with the locked limits beside it and an empty build and home folder,
+rebuilt the flow from empty (the same ``final.def`` as the layout judged
+above) and gave SIGNOFF PASS with 29 checks passed, lock among them, then
+every own check with its failing case, the hand-off views and the notch
+check on the new abstract (runs/signoff_sixth_excerpt.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth layout (2eb1812)
+     - Fifth layout (bc187a8)
+   * - Setup, func/SS
+     - +8.0 ps
+     - +1.36 ps
+   * - Hold, FF
+     - +6.1 ps
+     - +1.85 ps
+   * - Port register skew, clock pin slew
+     - 30.7 ps, 33.2 ps
+     - 24.4 ps, 42.2 ps
+   * - Static IR drop at peak (worst rail)
+     - 1.97%
+     - 1.92%
+   * - At 1.25 times peak, VDD and VSS
+     - 2.31%, 2.46%
+     - 2.39%, 2.30%
+   * - Power in the workload run
+     - 134.4 mW
+     - 130.3 mW
+   * - Cells placed, cell area, wire
+     - 146,358, 24,387 um2, 2.18 m
+     - see run record "Fifth layout"
+   * - SLVT share, utilization of the L
+     - 21.77%, 69.50%
+     - 24.96%, 68.80%
+   * - Scan
+     - 16 chains, 39,814 flops
+     - 16 chains, 37,955 flops
+   * - Coverage, mutants
+     - 99.64% / 99.31%, 27 of 30 and 16 of 20
+     - the same
+
+The port register skew grew from 24.4 to 30.7 ps of the 34 ps allowed, and
+the VSS drop at 1.25 times peak rose to 2.46% at the NW corner, within the
+3% budget. Both are left as they are.

@@ -7,7 +7,7 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Fifth routed layout (flow of 6606efd, RTL of 2f431ea), signed off: the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Sixth routed layout, release 1.1 (RTL of 7120047, flow of 2eb1812): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
@@ -16,9 +16,9 @@ runs/.
 
 ## Release 1.1
 
-**Release 1.1: SIGNOFF_VERDICT.** It is release 1.0 with one functional
+**Release 1.1 is signed off: SIGNOFF PASS.** It is release 1.0 with one functional
 change, laid out again in the same outline (the sixth layout, RTL of
-7120047, flow of 5e604df). The merged output now carries one segment in
+7120047, flow of 2eb1812). The merged output now carries one segment in
 every cycle of both saturated runs at every simulator seed tried: `workload`
 with `+full_rate` at seeds 1 to 1400 and `heavy` at seeds 1 to 400 (`make
 bench-sim`, 7120047), where release 1.0 lost up to ten cycles in 4,000 at 25
@@ -34,14 +34,28 @@ of `workload` seeds 1 to 400.
 - Flow: the placement stage removes the soft strip blockages before its
   first legalization, which had taken them as hard and packed the cells of
   both strips just east of them (74b68e0), and the first rails above the
-  macros keep every stack to M7 (5e604df). The outline, bumps, pins and macro
-  places are those of release 1.0.
+  macros keep every stack to M7 (5e604df). The ECO stage also repairs slew
+  with the test cases lifted (2eb1812), since sign-off checks the nets of
+  `test_mode` and `scan_en` too. The outline, bumps, pins and macro places
+  are those of release 1.0.
 - Hand-off: the LEF abstract obstructs M8 and M9 over the L except on the
   straps, which stay the `VDD` and `VSS` pins (doc/integration.rst).
 
-SIGNOFF_SUMMARY
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` run from a
+clean clone of 2eb1812, with the locked limits beside it and an empty build
+and home folder: **SIGNOFF PASS**, 29 checks passed (lock among them; frozen,
+antenna, levels, faults and record not applicable), and "make signoff:
+SIGNOFF PASS and every own check passed", with the hand-off views built and
+the notch check passing on the new abstract (runs/sixth_layout.rst,
+runs/signoff_sixth_excerpt.txt; runs/signoff.csv rewritten by `--record`).
+Setup is +8.0 ps at func/SS and hold +6.1 ps at FF. Two earlier whole runs of
+this layout failed one check each and are recorded with their fixes: `ir`
+by 0.02 points at 7f51d9c and `electrical` by 2.5 ps of slew at 5e604df. Nothing in rtl/, constraints/, flow/, checks/ or signoff/ has
+changed since 2eb1812. Closed in release 1.1: SIGNOFF PASS, every own check,
+and every target in the table below. Open: none of the targets; the
+weaknesses listed in doc/verification.rst stand.
 
-To rebuild release 1.1, check out RELEASE11_COMMIT and run `make final`, then
+To rebuild release 1.1, check out 2eb1812 and run `make final`, then
 `make signoff` and `make handoff`. The run record is runs/sixth_layout.rst.
 
 ## Release 1.0
@@ -67,7 +81,7 @@ same. The hand-off views of `make handoff` at that commit are the release's
 views (doc/integration.rst).
 
 Closed in release 1.0: SIGNOFF PASS, every own check, and every target in the
-table below except the first row. Open: the merged output falls below one
+table below (its column) except the first row. Open: the merged output falls below one
 segment per cycle in `workload` with `+full_rate` at 12 of simulator seeds 1
 to 200 (25 of seeds 1 to 400, lowest 0.9975 at seed 159, seed 8 at 0.9992),
 while `heavy` gives 1.0 at all of seeds 1 to 400 (`make bench-sim`, fef864e).
@@ -81,7 +95,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last at 2f431ea). Five routed layouts exist:
+changes since, the last at 7120047). Six routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -93,46 +107,45 @@ changes since, the last at 2f431ea). Five routed layouts exist:
 - The fourth layout (flow of cd8580e) gave SIGNOFF OPEN with 27 checks
   passed; open were hold (-0.95 ps at FF on one hairpin input) and DRC (4
   markers of V0.M1.AUX.3) (runs/fourth_layout.rst).
-- The fifth layout routes from M2 up, reads its last slack on the open
-  extractor's SPEF (which agrees with sign-off within about 1 ps, where the
-  layout tool's own extraction read 6 to 7 ps worse), repairs the last setup
-  and hold ends on that reading, and gives one register useful skew
-  (runs/fifth_layout.rst).
+- The fifth layout, release 1.0, routes from M2 up, reads its last slack on
+  the open extractor's SPEF (which agrees with sign-off within about 1 ps,
+  where the layout tool's own extraction read 6 to 7 ps worse), repairs the
+  last setup and hold ends on that reading, and gives one register useful
+  skew (runs/fifth_layout.rst).
+- The sixth layout, release 1.1, carries the 11-entry bypass FIFO and the
+  bypass-first rule. It keeps the strips' cells where global placement puts
+  them, every stack on the first rails above the macros, and a slew repair
+  with the test cases lifted (runs/sixth_layout.rst).
 
-The block is flat, so flat timing across a hierarchy does not apply. One
-function item stays listed as a miss: the workload run below 1.0 merged
-segments per cycle at some simulator seeds (first row below).
+The block is flat, so flat timing across a hierarchy does not apply.
 
-| Target | Measured | Run, commit |
+| Target | Release 1.1 (sixth layout) | Release 1.0 (fifth layout) |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 at the sign-off seed and at workload seed 25; `workload` below 1.0 at 12 of seeds 1 to 200 and 25 of seeds 1 to 400 (lowest 0.9975, seed 8 at 0.9992) with the 8-entry bypass FIFO (listed miss); `heavy` 1.0 at seeds 1 to 400 | sign-off bench, 2f431ea; make bench-sim with +full_rate, fef864e (RTL of 2f431ea) |
-| Recirculated share, at least 0.5 | 0.5272 at the sign-off seed | sign-off bench, 2f431ea |
-| Uncontended hairpin latency, at most 14 cycles | 11 | sign-off bench, 2f431ea |
-| Cells (planned about 80,000, replaced by the synthesized size) | 105,372 at TRACKER_ENTRIES = 32 | synthesis, 2f431ea |
-| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | floorplan, 96c949d and cd8580e |
-| Elbow cut below the notch, about 70% of its free tracks | 2,390 nets on 3,077 free tracks (78%) | make cut-tracks, fourth layout |
-| Global route | 795 gcell tracks over before repair (17,345 on the third layout), with halved reserves | global route, fourth and fifth layouts (same result) |
-| Router violations | 0 | detailed route and ECO, fifth layout (6606efd) |
-| Setup slack at SS after routing | +1.36 ps at func/SS, met at every corner and in both modes (fourth layout +1.4 ps; third -159.2 ps) | whole sign-off run, fifth layout (bc187a8) |
-| Hold slack after routing | +1.85 ps at FF, met at every corner and in both modes (fourth layout -0.95 ps on hp_tdata[86]) | whole sign-off run, fifth layout (bc187a8) |
-| DRC | no marker of a judged rule in the deck's 214 windows (fourth layout: 4 of V0.M1.AUX.3, from M1 routing) | whole sign-off run, fifth layout (bc187a8) |
-| Slew at most 0.32 ns | no pin over at SS, TT or FF | whole sign-off run, fifth layout (bc187a8) |
-| Clock tree (port register skew, clock pin slew) | pass: port registers within 24.4 ps of the mean at SS (at most 34), clock pin slew at most 42.2 ps at TT (at most 60) | whole sign-off run, fifth layout (bc187a8) |
-| Static IR drop 2.4% at peak | VDD 1.92%, VSS 1.84% | whole sign-off run, fifth layout (bc187a8) |
-| IR map at 1.25 times peak, as a picture | doc/ir_map_fifth_layout.png (2.39% VDD, 2.30% VSS, within the 3% budget); earlier maps in doc/ | checks/ir_map.py on the fifth layout's IR run (make signoff, bc187a8) |
-| Sign-off LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation | pass (SIGNOFF PASS, 29 checks) | whole sign-off run, fifth layout (bc187a8) |
-| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | whole sign-off run, bc187a8 (RTL of 2f431ea) |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | whole sign-off run, bc187a8 (RTL of 2f431ea) |
-| Equivalence of the routed netlist | the ECO stage's netlist proved in two jobs through the placed netlist (CI); sign-off's equiv passes | make equiv-routed in CI, d205079; whole sign-off run, bc187a8 |
-| CI from a clean clone, aim 30 minutes | passed in 1,517 s (25 min), now through the ECO stage, beside a whole sign-off run | .ci/run with an empty home folder, d205079 |
-| SLVT share at most 32%, utilization of the L | 24.96% SLVT; L at 68.80% | own checks in make signoff, fifth layout (bc187a8) |
-| Scan chains and reset state | 16 chains shift 37,955 flops; all 8 control outputs known after reset | own checks in make signoff, fifth layout (bc187a8) |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | own checks in make signoff, fifth layout (bc187a8) |
+| Merged output, segments per cycle, at least 1.0 | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench | `workload` below 1.0 at 25 of seeds 1 to 400 (lowest 0.9975); 1.0 in the sign-off bench |
+| Recirculated share, at least 0.5 | 0.5337 in the sign-off bench; 0.5198 to 0.5427 over `workload` seeds 1 to 1400 | 0.5272 in the sign-off bench |
+| Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
+| Cells (planned about 80,000, replaced by the synthesized size) | 108,739 from synthesis at TRACKER_ENTRIES = 32 | 105,372 |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | the same |
+| Elbow cut below the notch, about 70% of its free tracks | 2,155 nets on 3,077 free tracks (70%, make cut-tracks) | 2,390 (78%) |
+| Global route after repair | 437 gcell edges over the adjusted capacity, none short of tracks | 526 |
+| Router violations | 0 (detailed route and ECO) | 0 |
+| Setup slack after routing | +8.0 ps at func/SS, met at every corner and in both modes | +1.36 ps at func/SS |
+| Hold slack after routing | +6.1 ps at FF, met at every corner and in both modes | +1.85 ps at FF |
+| DRC | no marker of a judged rule in the deck's 214 windows | no marker of a judged rule |
+| Slew at most 0.32 ns | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included | no pin over |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass: port registers within 30.7 ps of the mean, clock pin slew at most 33.2 ps | 24.4 ps, 42.2 ps |
+| Static IR drop 2.4% at peak | 1.97% (13.8 mV) worst of VDD and VSS, at 134.4 mW | VDD 1.92%, VSS 1.84% |
+| IR map at 1.25 times peak, within 3% | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS | 2.39% VDD, 2.30% VSS |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (SIGNOFF PASS, 29 checks, lock among them) | pass |
+| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | 99.64%, 99.31% |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| SLVT share at most 32%, utilization of the L | 21.77% SLVT; L at 69.50% | 24.96%; 68.80% |
+| Scan chains and reset state | 16 chains shift 39,814 flops; all 8 control outputs known after reset | 16 chains, 37,955 flops |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught |
+| LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | M1 to M7 obstructed |
 
-The fifth layout's figures come from the flow of 6606efd on the RTL of
-2f431ea (build of `make final`), from its whole `make signoff
-SIGNOFF_RECORD=1` run at bc187a8, and from CI's run at d205079
-(runs/fifth_layout.rst).
+Release 1.1's figures come from one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 2eb1812 with the locked limits beside it and an empty build and home folder, in 2 h 25 min to its end (runs/sixth_layout.rst, runs/signoff_sixth_excerpt.txt). Release 1.0's come from the whole
+run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
 
