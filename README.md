@@ -144,7 +144,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught |
 | LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | M1 to M7 obstructed |
 
-Release 1.1's figures come from one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 2eb1812 with the locked limits beside it and an empty build and home folder, in 2 h 25 min to its end (runs/sixth_layout.rst, runs/signoff_sixth_excerpt.txt). Release 1.0's come from the whole
+Release 1.1's figures come from one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 2eb1812 with the locked limits beside it and an empty build and home folder, in 142 min to its end (runs/sixth_layout.rst, runs/signoff_sixth_excerpt.txt). Release 1.0's come from the whole
 run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
