@@ -16,6 +16,7 @@ include flow/cuts.mk
 -include tb/unit/unit.mk
 -include tb/unit/regs.mk
 -include checks/checks.mk
+-include runs/power.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/hopak_hra.toml
