@@ -1041,13 +1041,19 @@ Known weaknesses
   chosen, a parser that pauses inside the packet also pauses ``mo_``, as a
   bypass packet already does. No run measures throughput with a slow
   parser.
-- The throughput claim rests on the two saturated runs, and the released
-  RTL (8 bypass entries) misses it. With ``+full_rate`` at fef864e,
-  ``workload`` lost one to ten cycles in 4,000 at 25 of seeds 1 to 400 (12
-  of seeds 1 to 200, lowest 0.9975 at seed 159), and ``heavy`` lost none.
-  Over seeds 1 to 400 no window of ``workload`` lost a cycle with 11 or 12
-  entries (98534f0, 0662a5f), and with 10 entries one seed in 200 lost
-  one.
+- The throughput claim rests on the two saturated runs in simulation, at
+  the seeds tried. Release 1.1 (RTL of 7120047, 11 bypass entries and the
+  bypass-first rule) meets it. With ``+full_rate``, no run of ``workload``
+  at seeds 1 to 1400 or of ``heavy`` at seeds 1 to 400 falls below 1.0
+  (``make bench-sim`` at 7120047).
+  Release 1.0 (RTL of 2f431ea, 8 bypass entries) misses it. With
+  ``+full_rate`` at fef864e, its ``workload`` lost one to ten cycles in
+  4,000 at 25 of seeds 1 to 400 (12 of seeds 1 to 200, lowest 0.9975 at
+  seed 159), and its ``heavy`` lost none. Before release 1.0, trial RTL with
+  11 or 12 entries (98534f0, 0662a5f) lost no cycle of ``workload`` over
+  seeds 1 to 400, and with 10 entries one seed in 200 lost one. Eleven
+  entries without the rule (5f83a6a) still lost cycles at seeds 765 and
+  1035 (section Eleven bypass entries).
 
 Sign-off checks
 ---------------

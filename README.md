@@ -124,7 +124,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Merged output, segments per cycle, at least 1.0 | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench | `workload` below 1.0 at 25 of seeds 1 to 400 (lowest 0.9975); 1.0 in the sign-off bench |
 | Recirculated share, at least 0.5 | 0.5337 in the sign-off bench; 0.5198 to 0.5427 over `workload` seeds 1 to 1400 | 0.5272 in the sign-off bench |
 | Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 108,739 from synthesis at TRACKER_ENTRIES = 32 | 105,372 |
+| Cells (planned about 80,000, replaced by the synthesized size) | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`), or 108,739 instances in the synthesized netlist with the 20 macros | 105,372 standard cells (sign-off's `synth_cells`) |
 | Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | the same |
 | Elbow cut below the notch, about 70% of its free tracks | 2,155 nets on 3,077 free tracks (70%, make cut-tracks) | 2,390 (78%) |
 | Global route after repair | 437 gcell edges over the adjusted capacity, none short of tracks | 526 |
@@ -133,7 +133,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Hold slack after routing | +6.1 ps at FF, met at every corner and in both modes | +1.85 ps at FF |
 | DRC | no marker of a judged rule in the deck's 214 windows | no marker of a judged rule |
 | Slew at most 0.32 ns | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included | no pin over |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass: port registers within 30.7 ps of the mean, clock pin slew at most 33.2 ps | 24.4 ps, 42.2 ps |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass: port registers within 30.7 ps of the mean at SS, clock pin slew at most 33.2 ps at TT (sign-off judges the slew at TT only). `make check-clocks` reads 51.3 ps at SS on the worst clock pin, with no limit to judge it | 24.4 ps at SS, 42.2 ps at TT |
 | Static IR drop 2.4% at peak | 1.97% (13.8 mV) worst of VDD and VSS, at 134.4 mW | VDD 1.92%, VSS 1.84% |
 | IR map at 1.25 times peak, within 3% | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS | 2.39% VDD, 2.30% VSS |
 | Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (SIGNOFF PASS, 29 checks, lock among them) | pass |
