@@ -13,6 +13,7 @@ include flow/cuts.mk
 -include tools/equiv.mk
 -include murphi/model.mk
 -include tb/bench.mk
+-include runs/gating.mk
 -include tb/unit/unit.mk
 -include tb/unit/regs.mk
 -include checks/checks.mk
