@@ -419,7 +419,7 @@ CANDIDATES = [
      "enable": "``~rst_n | clear | in_valid | ring_drain | ring_direct | ring_bypass | ring_read``",
      "proposed": "u_queue0 *_pointer exact and proposed: reset, clear or a ring move",
      "reuse": "existing signals, a gate per queue (share counted in u_queue0)",
-     "risk": "medium: ``ring_bypass`` compares two 9-bit pointers"},
+     "risk": "medium: ``ring_read`` and ``ring_bypass`` compare 9-bit pointers"},
 ]
 
 PROBE_LINE = re.compile(r"^PROBE (\d+) (\d+) (\S+) (.+)$")
