@@ -51,3 +51,26 @@ power-table-selftest:
 	$(call power_case,short)
 	head -n -1000 $(POWER_INSTANCES) > $(POWER_SELFTEST)/short/power/instances.tsv
 	$(call power_case_fails,short,^FAIL the power table lacks)
+
+# POWER ESTIMATE
+# The power of a stage by class with the activity of an earlier sign-off run, on placement
+# estimates, to judge a change to the clock network before routing. Cells that the new stage made
+# (tree, gate copies, repair and hold buffers) take the activity that the timer propagates, and
+# every pin below a gate copy that of its gate's output.
+POWER_ESTIMATE_RUN ?= $(SIGNOFF_FULL)
+POWER_ESTIMATE_STAGE ?= 4_1_cts
+POWER_ESTIMATE_BUILD = $(POWER_BUILD)/estimate
+
+.PHONY: power-estimate
+
+power-estimate:
+	@test -f $(FLOW_BUILD)/$(POWER_ESTIMATE_STAGE).def || { echo "FAIL $(FLOW_BUILD)/$(POWER_ESTIMATE_STAGE).def is missing"; exit 1; }
+	@test -f $(MACRO_TIMING_LIB) || { echo "FAIL $(MACRO_TIMING_LIB) is missing (make final)"; exit 1; }
+	@mkdir -p $(POWER_ESTIMATE_BUILD)
+	$(PYTHON) runs/power_estimate.py $(POWER_ESTIMATE_RUN)/activity/activity.tcl $(POWER_ESTIMATE_BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$(FLOW_BUILD)/$(POWER_ESTIMATE_STAGE).def POWER_SDC=$(FLOW_SDC) \
+	POWER_MACRO_LIB=$(MACRO_TIMING_LIB) POWER_ACTIVITY_DIR=$(POWER_ESTIMATE_BUILD) \
+	    $(RUN_VIEWER) runs/power_estimate.tcl > $(POWER_ESTIMATE_BUILD)/$(POWER_ESTIMATE_STAGE).log 2>&1 \
+	    || { tail -5 $(POWER_ESTIMATE_BUILD)/$(POWER_ESTIMATE_STAGE).log; exit 1; }
+	@grep "^estimate " $(POWER_ESTIMATE_BUILD)/$(POWER_ESTIMATE_STAGE).log | grep . \
+	    || { echo "FAIL the estimate printed no class"; exit 1; }
