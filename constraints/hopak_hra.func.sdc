@@ -4,6 +4,11 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK EDGES
+# The tree is built for 50 ps at its register pins at SS (see the plan, Clocking). Every pin of both
+# trees is held to 60 ps, the limit that sign-off sets for register clock pins at TT.
+set_max_transition -clock_path 60 [all_clocks]
+
 # TEST CONTROLS
 # Scan shift and the reset bypass are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

@@ -4,6 +4,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK EDGES
+# The tree is built for 50 ps at its register pins at SS (see the plan, Clocking). Every pin of both
+# trees is held to 60 ps, the limit that sign-off sets for register clock pins at TT.
+set_max_transition -clock_path 60 [all_clocks]
+
 # TEST CONTROLS
 # Scan shift runs with scan_en held high and the reset synchronizers bypassed by test_mode.
 set_case_analysis 1 [get_ports scan_en]

@@ -20,14 +20,21 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES BESIDE THEIR REGISTERS
-# Most registers sit behind a clock gate, and a gate's registers can spread over the whole width of
-# the block. The tree builder then puts the gate at the top of a deep branch, and the gate's clock
-# leads its registers by a third of the period, which its enable loses. Each gate is therefore copied
-# once for every cluster of its registers, and each copy stands at its cluster's centre, so that at
-# most one level of the tree lies below it. Clusters are halved along their longer side until they
-# are small enough.
-set gate_cluster_size 16
-set gate_cluster_span 25.0
+# A gate's registers can spread over the whole width of the block. Each gate is copied once for every
+# cluster of its registers, and each copy stands at its cluster's centre. A copy's clock pin is a
+# 2.2 fF load on the ungated tree, four and a half times a register's, so copies cost power at the
+# full clock rate while the wire below them switches only when the enable is high. A copy leads its
+# registers by the branch below it, which its enable loses. The cluster size is therefore set by the
+# enable's slack at placement: gates whose enables have the time get larger clusters with buffers
+# below the copy. Between placement and the tree an enable lost 120 to 160 ps with clusters of 64 and
+# 250 to 300 ps with clusters of 256 (lead and fan-out to the copies), hence the steps at 100 and
+# 300 ps. Clusters are halved along their longer side until they are small enough.
+# minimum enable slack (ps), registers, span (um)
+set gate_cluster_classes {
+    -1e9  16  25.0
+    100   64  60.0
+    300  256 100.0
+}
 
 proc cluster_sinks {sinks} {
     set xs {}
@@ -82,8 +89,23 @@ set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set gate_copies 0
+# The slacks are read before any copy is made: the copies load the enables, and gates share enable
+# logic, so a slack read later would see the copies of the gates before it.
+estimate_parasitics -placement
+set enable_slack {}
 foreach gate $gates {
+    dict set enable_slack $gate [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+}
+set gate_copies 0
+set record [open $reports/gate_clusters.txt w]
+foreach gate $gates {
+    set slack [dict get $enable_slack $gate]
+    foreach {limit size span} $gate_cluster_classes {
+        if {$slack >= $limit} {
+            set gate_cluster_size $size
+            set gate_cluster_span $span
+        }
+    }
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated_net getITerms] {
@@ -114,7 +136,10 @@ foreach gate $gates {
         $copy setPlacementStatus PLACED
         incr index
     }
+    puts $record [format "%-50s enable slack %7.1f ps, %5d registers, clusters of %3d within %5.1f um: %d copies" \
+        [$gate getName] $slack [llength $sinks] $gate_cluster_size $gate_cluster_span $index]
 }
+close $record
 puts "clock gates: [llength $gates], copies made: $gate_copies"
 
 # The enables now fan out to every copy.
@@ -123,13 +148,34 @@ repair_design
 detailed_placement
 
 # CLOCK WIRES
-# The platform's clock wire is a mean over the lower layers. The tree is routed on M5 and above.
+# The platform's clock wire is a mean over the lower layers; the tree is estimated on M5.
 set_wire_rc -clock -layer M5
 
 # TREES
+# Leaves of up to 32 pins within 40 um, and no BUFx12f in the shared tree below its root: that size
+# had driven fanouts of one to ten at eight levels of the old tree.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels {*}[run_hook cts_options]
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_size 32 -sink_clustering_max_diameter 40 {*}[run_hook cts_options]
+
+# ROOT BUFFERS AT THE PORTS
+# The clock pins sit 87 um below the first row, between macros. Each root buffer is moved from the
+# centre of its tree to the row above its pin, so that the chip's driver charges no more wire than
+# that, and the BUFx12f root drives the rest. This delays every sink alike.
+foreach clock_port {core_clk hclk} {
+    set port [$block findBTerm $clock_port]
+    set port_box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    foreach iterm [[$port getNet] getITerms] {
+        set root [$iterm getInst]
+        if {![string match BUF* [[$root getMaster] getName]]} { error "$clock_port drives [$root getName], not a buffer" }
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # MACROS AHEAD OF THEIR REGISTERS
