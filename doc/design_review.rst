@@ -285,3 +285,104 @@ found no fault in those. The three findings below were accepted.
      - Both documents give the 11 entries, the arbitration rule and the
        seed sweeps of release 1.1.
      - not a test; the documents
+
+Review of the clock network
+---------------------------
+
+The change of release 1.2 (the clock tree planned from the gates down, the
+clock-path slew limit and the clock pins' driver) was reviewed with the
+requirements, the changed plan section (Clocking) and the layouts of runs B
+and C (run record, Seventh layout). The reviewer worked through the enable
+timing of every gate class at 0.68 ns with its copies' placement, scan shift
+through the gates, resets and BIST, the skew of the port registers at SS and
+FF, and the slew of every clock pin on the extracted layout. Scan (16 chains,
+39,814 flops, every copy's test enable traced to ``scan_en``), BIST (20 of 20
+stuck bits), the reset state and the port register skew (within 28 ps of the
+mean) were found sound on run C. The eight findings below were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Class of a gate from a wrong slack
+     - The stage read each gate's enable slack inside the loop that makes
+       the copies, after earlier gates' copies already loaded shared enable
+       logic. ``u_nt_ingress.g_entry[9]`` read -451.1 ps against 209.0 ps
+       on the placed design, ``u_nt_ingress.u_key_gate`` -536.6 against
+       164.2, ``u_write_port.u_held_gate`` -546.7 against 137.0; 14 of 98
+       gates took the wrong class.
+     - Serious
+     - Every slack is read before any copy is made, and the steps are set
+       from the losses seen between placement and the tree (100 and
+       300 ps, 046ae23).
+     - Run F: ``gate_clusters.txt`` gives 209.0 ps for ``g_entry[9]``,
+       the placed slack
+   * - Clock-path slew over 60 ps at SS
+     - On the final layouts of runs B and C, leaf buffers below copies of
+       256 registers within 150 um read 61 to 68 ps at SS (for example
+       ``clkbuf_leaf_2__042446__copy4/A`` 67.5 ps), where one root buffer
+       drove leaves 58 to 73 um away. The tree stage's own slew report
+       estimated the wires on M5 and showed none.
+     - Serious
+     - The span of the 256-register clusters is 100 um (046ae23). A limit
+       of 75 ps was tried and withdrawn (run E).
+     - ``make check-clocks`` on run F: worst 59.4 ps at SS in both modes,
+       no pin over 60 ps; the whole sign-off run
+   * - Setup after the ECO stage
+     - Run C ended at -13.2 ps (``u_arbiter.depth_seen[7]`` to
+       ``u_placer.room[34]``), where the branches parted near the top of
+       the tree and the common path credit fell from 37.2 to 20.6 ps.
+     - Serious
+     - Run C's class of 32 registers is gone, and the classes of 046ae23
+       put fewer copies on the late enables. Run F ends at +1.1 ps.
+     - Run F's ECO stage; sign-off ``slack`` in the whole run
+   * - Plan's branches and leads
+     - The plan said that a 32-register copy has nothing below it and a
+       64-register copy one level; on run C 92 of 702 and 67 of 169 copies
+       had more, with leads up to 79 and 93 ps, and 13 copies missed their
+       enable after the tree (worst -6.3 ps).
+     - Minor
+     - The plan gives the levels of run F (8 to 13 to the gates, 14 to the
+       deepest register) and the losses behind the steps. On run F, enables
+       missed by up to 12.0 ps after the tree and were met by the repairs.
+     - Run F's ``cts_gates.txt`` and ``eco_wns.txt``
+   * - Clock pins' driver not in the integration notes
+     - The notes still assumed a BUFx2 on every input. With it the root
+       buffers' inputs read 86 and 101 ps at SS and the port registers'
+       arrivals 37 to 42 ps later.
+     - Minor
+     - The notes state the BUFx12f at the clock pins, the edge that it
+       gives and what a weaker driver costs.
+     - ``make handoff`` in the whole run; integration notes, Port budgets
+   * - Comment on BUFx12f
+     - The stage script said that no BUFx12f stood below the root, where
+       328 roots of gated branches were BUFx12f.
+     - Minor
+     - The comment speaks of the shared tree only; the plan states the
+       gated branches' roots.
+     - not a test; the script and the plan
+   * - Macro lead
+     - The plan said 70 ps; ``macro_clocks.txt`` of run C gave up to
+       255.5 ps, since a macro whose port registers sit behind a copy can
+       only take a net above it. No path failed (macro output hold
+       34.1 ps, input setup 74.7 ps at worst).
+     - Minor
+     - The plan says that the lead aims at about 70 ps and why it can be
+       more; run F gives 67.5 to 272.8 ps.
+     - Sign-off ``slack`` on the macro pins in the whole run
+   * - Notes on the clock check
+     - The verification notes said that the constraints set no clock-path
+       limit; the check reads SS and FF, not TT; its port skew has no
+       verdict by default.
+     - Minor
+     - The notes give the 60 ps limit, say that TT is not read and why
+       (its slews lie between SS and FF, and sign-off reads the register
+       pins at TT). The port skew stays without a verdict in the project's
+       check, since sign-off's ``clocks`` judges it.
+     - not a test; the documents
+

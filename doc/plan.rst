@@ -1120,28 +1120,116 @@ stable from request to acknowledge, so this bound lets it settle well before
 the two-stage synchronizer presents the request. In ``shift`` the two clocks
 come from their own pins and no chain crosses between them.
 
-Clock tree
-~~~~~~~~~~
+Clocking
+~~~~~~~~
 
-Nine in ten registers sit behind a clock gate, and the registers of one gate
-can spread over the whole width of the block. A gate at the top of its own
-branch would lead its registers by most of the insertion delay, which its
-enable would lose. Before the tree is built, each gate is therefore copied
-once for every cluster of at most 16 of its registers within 25 um, and the
-copy is placed at the cluster's centre. The tree ends in the gates, so a
-gate's clock leads its registers only by the gate's own delay and at most one
-level below it. Each copy takes its test enable from a scan flop of its own
-cluster.
+``core_clk`` reaches 39,503 sinks: 20 macros, 3,874 registers on the shared
+tree, and 35,629 registers behind the 98 clock gates of the RTL. ``hclk``
+reaches 315 registers. Both clock pins sit on the south edge between the
+macros, 87 um below the first row, and the chip drives them from its own clock
+tree, taken as a BUFx12f at the pin (integration notes, Port budgets).
 
-The macros are hung on the tree after it is built, from the lowest net on the
-way up from their earliest port register that gives them a lead of 70 ps at
-SS, through repeaters and a buffer at the clock pin. The tree is built for a
-slew of 50 ps at the register clock pins at SS, under the 60 ps limit, and
-with a skew bound of 25 ps, so that the port registers stay within 30 ps of
-their mean arrival. On the second layout sign-off found two port registers
-36.1 ps from the mean at SS, against its limit of 34 ps, and seven register
-clock pins at 79.8 ps of slew at TT, against 60 ps. Both are open items of
-that layout.
+A gate's clock pin is a 2.2 fF load, four and a half times a register's, and
+the gate and everything above it switch at the full clock rate. Below a gate
+the wires, buffers and register pins switch only in the cycles that the gate
+passes, and 75 of the 98 gates pass fewer than one cycle in ten in the
+``workload`` run (clock gating notes). In release 1.1 every gate was copied
+for each 16 of its registers within 25 um, which made 4,220 gates and copies
+and 1,776 buffers of shared tree to reach them (29.7 mW of the 74.4 mW of
+cells). The tree is therefore planned from the gates down: as few copies as
+the enables allow, each at the centre of its registers, with the further
+buffering below the copy.
+
+A copy leads its registers by the branch below it, and its enable loses that
+lead and the fan-out to every copy. The stage script reads each gate's enable
+slack on the placed design before it makes any copy, and picks the cluster
+from this table. The steps come from the losses seen between placement and
+the tree: 120 to 160 ps with clusters of 64 and 250 to 300 ps with clusters
+of 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable slack at placement
+     - Cluster
+     - Gates
+     - Registers
+     - Copies, gates included
+   * - under 100 ps
+     - 16 registers within 25 um
+     - 0
+     - 0
+     - 0
+   * - 100 to 300 ps
+     - 64 registers within 60 um
+     - 58
+     - 17,909
+     - 774
+   * - 300 ps and more
+     - 256 registers within 100 um
+     - 40
+     - 17,720
+     - 222
+
+The builder puts one level of buffers below a 64-register copy where it
+needs it, and two or three below a 256-register copy. The span of 100 um
+keeps the wire from a branch's root buffer to its leaves short enough for
+the slew limit below.
+
+The shared tree is built from BUFx4, BUFx6f and BUFx8, with a BUFx12f at the
+root, in leaves of up to 32 pins within 40 um. It aims at 50 ps of slew at
+the register pins at SS and balances the gated branches against the rest
+within 25 ps. The root buffer of each clock is moved from the centre of its
+tree to the row above its pin. Clock wires are estimated on M5 (19 ohm/um);
+the router lays them on M2 to M7, most on M3 and M4. The macros are hung on
+the tree after it is built, from the lowest net on the way up from their
+earliest port register that gives them a lead of about 70 ps at SS,
+through repeaters and a buffer at the clock pin. A macro whose port
+registers sit behind a gate copy can take only a net above the copy, so its
+lead can be larger (67.5 to 272.8 ps on the seventh layout).
+
+Every pin of both trees is held to 60 ps of slew at every corner
+(``set_max_transition -clock_path`` in the ``func`` and ``shift``
+constraints). ``make check-clocks`` reads each pin at SS and FF on the final
+layout, and sign-off reads the register clock pins at TT against 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage of the seventh layout
+     - Release 1.1
+     - Release 1.2
+   * - Gates and copies
+     - 4,220
+     - 996
+   * - Shared tree buffers
+     - 1,776
+     - 942
+   * - Buffers below gates
+     - 7
+     - 3,728
+   * - Levels, root to gates
+     - 9 to 10
+     - 8 to 13
+   * - Levels, root to the deepest register
+     - 11
+     - 14
+   * - Insertion at SS, builder's estimate
+     - 432 to 451 ps
+     - 432 to 456 ps
+   * - Skew at SS, builder's estimate
+     - 19 ps
+     - 24 ps, 25 ps bound
+   * - Slew at register pins, SS, builder's estimate
+     - 50 ps
+     - 50 ps
+   * - Clock network power, estimate at the tree stage
+     - 55.5 mW
+     - 40.8 mW
+
+The power estimate is that of ``make power-estimate`` (run record, Seventh
+layout), with the activity of the release 1.1 sign-off run. The figures of
+the routed layout are in the run record.
 
 RTL freeze
 ----------

@@ -1054,6 +1054,23 @@ Known weaknesses
   seeds 1 to 400, and with 10 entries one seed in 200 lost one. Eleven
   entries without the rule (5f83a6a) still lost cycles at seeds 765 and
   1035 (section Eleven bypass entries).
+- Release 1.2 carries twice the hold buffers of release 1.1 (19,288 against
+  9,895, about 0.5 mW more). Registers below gated branches two to four
+  levels deep share less of their clock paths, so the derates take more of
+  each hold check. The ends were repaired, not fixed at their cause.
+- On release 1.2 the clock-path slew limit is met with little room: 59.4 ps
+  at SS against 60 ps on the flow's extraction, at the input of a leaf
+  buffer of the shared tree. The tree stage itself estimates clock wires on
+  M5, which the router does not keep to, so a small change to the tree can
+  take a pin over the limit, and ``make check-clocks`` is the only guard.
+- The cluster steps of release 1.2 (100 and 300 ps of enable slack at
+  placement) were set from the losses of one placement. A gate near a step
+  can fall on either side in a new placement, and its enable then has more
+  or less room than the plan counts on.
+- The power estimate of ``make power-estimate`` takes the activity of the
+  release 1.1 sign-off run. It prices the clock network within 3% of
+  sign-off on that layout and on run B, but not the repair buffers, whose
+  names change from layout to layout.
 
 Sign-off checks
 ---------------
@@ -1151,13 +1168,16 @@ path from or to a port of ``hp_``, ``nt_``, ``mo_``, the AHB-Lite ports or
 ``bist_`` in ``func``. For each interface and clock it gives the least,
 greatest and mean insertion delay (late arrival of the rising edge, derates
 included) and the skew between them, at SS and FF. The plan gives no limit
-for these, and the constraints set no clock-path slew limit
-(``set_max_transition -clock_path``), so the figures are reported without a
-verdict in ``build/layout/checks/clocks.txt``. The sign-off command's own
-clock check judges the spread of the port registers and the clock-pin slew.
-Once a mode's constraints set a clock-path limit, every pin of the tree
-(buffers, gates, register and macro clock pins) is held to it in that mode at
-both corners, and a pin over it fails ``make signoff``.
+for these, so they are reported without a verdict in
+``build/layout/checks/clocks.txt``; the sign-off command's own clock check
+judges the spread of the port registers. From release 1.2 on, both modes'
+constraints set a clock-path slew limit of 60 ps
+(``set_max_transition -clock_path``), and every pin of both trees (buffers,
+gates, register and macro clock pins) is held to it in each mode at SS and
+FF, on the flow's extraction of the final layout. A pin over it fails
+``make signoff``. TT is not read by this check: its slews lie between those
+of SS and FF, and sign-off reads the register clock pins at TT against the
+same 60 ps. Release 1.1 set no such limit.
 
 The IR map reads the voltage files that the sign-off ``ir`` check writes,
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` under the run's folder, with
