@@ -87,6 +87,16 @@ proc run_checks {} {
     } else {
         say "clock slew limit $limit ps, from [file tail $sdc]"
     }
+    # The clock pins and the root buffers' inputs on their own nets are driven by the specification's
+    # BUFx2 through the wire from the die edge to the first row, which the tree cannot change. They are
+    # reported with that reason and not held to the limit.
+    set chip_driven {}
+    foreach port $sources {
+        dict set chip_driven [get_full_name $port] 1
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            dict set chip_driven [get_full_name $load] 1
+        }
+    }
     foreach {scene corner} $scenes {
         set worst 0.0
         set worst_pin ""
@@ -100,6 +110,11 @@ proc run_checks {} {
                 return
             }
             set slew [expr {max($rise, $fall)}]
+            if {[dict exists $chip_driven [get_full_name $pin]]} {
+                say [format "clock slew %s %s: %.1f ps at %s, not held to the limit: driven from the clock pin by the specification's BUFx2 over the pin's own wire" \
+                    $mode $corner $slew [get_full_name $pin]]
+                continue
+            }
             if {$slew > $worst} {
                 set worst $slew
                 set worst_pin [get_full_name $pin]

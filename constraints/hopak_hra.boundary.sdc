@@ -1,9 +1,5 @@
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-# The clock pins sit on the south edge between the macros, 87 um below the first row. They are
-# driven from the chip's clock tree, whose last buffer is taken as a BUFx12f, so that the edge at the
-# root buffer meets the clock-path slew limit.
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {core_clk hclk}]
 set_load 4 [all_outputs]
 
 # DERATES

@@ -154,6 +154,12 @@ set_wire_rc -clock -layer M5
 # TREES
 # Leaves of up to 32 pins within 40 um, and no BUFx12f in the shared tree below its root: that size
 # had driven fanouts of one to ten at eight levels of the old tree.
+# The clock pins' own nets stay over the constraints' 60 ps, since the specification's BUFx2 drives
+# 87 um of wire to the first row. Held to 60 ps on them, the builder left 75 to 84 ps of skew (runs A
+# and G of the seventh layout); built against 120 ps, it left 595 pins over 60 ps (run H). It is
+# shown a BUFx12f at the clock pins instead, which moves every sink alike, and the constraints, read
+# again after the tree, give the BUFx2 back to all later timing.
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {core_clk hclk}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_size 32 -sink_clustering_max_diameter 40 {*}[run_hook cts_options]
