@@ -351,14 +351,20 @@ mean) were found sound on run C. The eight findings below were accepted.
        deepest register) and the losses behind the steps. On run F, enables
        missed by up to 12.0 ps after the tree and were met by the repairs.
      - Run F's ``cts_gates.txt`` and ``eco_wns.txt``
-   * - Clock pins' driver not in the integration notes
-     - The notes still assumed a BUFx2 on every input. With it the root
-       buffers' inputs read 86 and 101 ps at SS and the port registers'
-       arrivals 37 to 42 ps later.
-     - Minor
-     - The notes state the BUFx12f at the clock pins, the edge that it
-       gives and what a weaker driver costs.
-     - ``make handoff`` in the whole run; integration notes, Port budgets
+   * - Clock pins' driver
+     - The change took the clock pins as driven by a BUFx12f, and the
+       integration notes still said BUFx2 for every input. With a BUFx2 the
+       root buffers' inputs read 86 and 101 ps at SS and the port
+       registers' arrivals 37 to 42 ps later. The specification sets the
+       BUFx2 for every port, clocks too, and sign-off's ``sdc`` check
+       failed the whole run of 046ae23 on it.
+     - Minor as found, serious after the whole run
+     - The driver goes back to the specification's BUFx2, and the notes say
+       so. The tree is built as if a BUFx12f drove the clock pins, and the
+       project's clock check names the pins on the clock pins' own nets
+       with their reason instead of holding them to 60 ps.
+     - sign-off ``sdc`` and ``electrical`` in the next whole run (not yet
+       run); run I of the run record (flow only)
    * - Comment on BUFx12f
      - The stage script said that no BUFx12f stood below the root, where
        328 roots of gated branches were BUFx12f.

@@ -111,14 +111,13 @@ Each budget is the part of the clock period that the chip may use outside
 the block, counted from the mean clock arrival at the block's port registers.
 The block has the rest of the period, less 20 ps of setup uncertainty, and
 the table gives the slack that it leaves there. Every input is assumed to be
-driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF, except the
-clock pins ``core_clk`` and ``hclk``. From release 1.2 on, these are assumed
-to be driven by a ``BUFx12f_ASAP7_75t_L`` of the chip's clock tree at the
-pin. The pins sit on the south edge between macros, 87 um below the first
-row of the block, and a BUFx2 over that wire gave 86 to 101 ps of slew at the
-root buffer's input at SS, over the block's clock-path limit of 60 ps; the
-BUFx12f gives about 30 ps. The chip must deliver an edge at least that sharp,
-or the insertion delays below grow by about 40 ps.
+driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF, the clock
+pins ``core_clk`` and ``hclk`` included, as the specification sets. The
+clock pins sit on the south edge between macros, 87 um below the first row
+of the block, so the root buffers' inputs see a slow edge (86 to 101 ps at
+SS on the seventh layout). A layout of the seventh layout's flow that assumed
+a BUFx12f at the clock pins failed sign-off's constraint check for it and is
+not a release (run record, Seventh layout).
 
 .. list-table::
    :header-rows: 1

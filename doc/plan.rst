@@ -1126,8 +1126,13 @@ Clocking
 ``core_clk`` reaches 39,503 sinks: 20 macros, 3,874 registers on the shared
 tree, and 35,629 registers behind the 98 clock gates of the RTL. ``hclk``
 reaches 315 registers. Both clock pins sit on the south edge between the
-macros, 87 um below the first row, and the chip drives them from its own clock
-tree, taken as a BUFx12f at the pin (integration notes, Port budgets).
+macros, 87 um below the first row, and the specification takes every input,
+the clock pins included, as driven by a BUFx2. Over that wire the root
+buffers' inputs see 86 to 101 ps of slew at SS, above the clock-path limit
+below. No tree can mend that wire. The tree is therefore built as if a
+BUFx12f drove the pins, which moves every sink alike, and the project's
+clock check names the two pins and the root buffers' inputs with that reason
+instead of holding them to the limit (run record, Seventh layout).
 
 A gate's clock pin is a 2.2 fF load, four and a half times a register's, and
 the gate and everything above it switch at the full clock rate. Below a gate

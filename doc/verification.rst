@@ -1055,14 +1055,19 @@ Known weaknesses
   entries without the rule (5f83a6a) still lost cycles at seeds 765 and
   1035 (section Eleven bypass entries).
 - Release 1.2 carries twice the hold buffers of release 1.1 (19,288 against
-  9,895, about 0.5 mW more). Registers below gated branches two to four
-  levels deep share less of their clock paths, so the derates take more of
-  each hold check. The ends were repaired, not fixed at their cause.
+  9,895, about 0.5 mW more), 14,886 of them on scan inputs (6,462 before).
+  The chains are stitched by location before the tree, and neighbouring
+  flops of a chain now often sit below different gated branches. The ends
+  were repaired, not fixed at their cause, which is a stitch in the order of
+  the tree's branches after it is built.
 - On release 1.2 the clock-path slew limit is met with little room: 59.4 ps
   at SS against 60 ps on the flow's extraction, at the input of a leaf
   buffer of the shared tree. The tree stage itself estimates clock wires on
   M5, which the router does not keep to, so a small change to the tree can
   take a pin over the limit, and ``make check-clocks`` is the only guard.
+- The clock check's exemption of the clock pins' own nets (the pins and
+  the root buffers' inputs) has no failing case of its own. Its scope is
+  the loads of the clock ports' nets, read from the database.
 - The cluster steps of release 1.2 (100 and 300 ps of enable slack at
   placement) were set from the losses of one placement. A gate near a step
   can fall on either side in a new placement, and its enable then has more
@@ -1175,7 +1180,10 @@ constraints set a clock-path slew limit of 60 ps
 (``set_max_transition -clock_path``), and every pin of both trees (buffers,
 gates, register and macro clock pins) is held to it in each mode at SS and
 FF, on the flow's extraction of the final layout. A pin over it fails
-``make signoff``. TT is not read by this check: its slews lie between those
+``make signoff``. The clock pins and the root buffers' inputs on their own
+nets are reported with their slew and the reason instead: the
+specification's BUFx2 drives them over the 87 um from the die edge to the
+first row, which the tree cannot change. TT is not read by this check: its slews lie between those
 of SS and FF, and sign-off reads the register clock pins at TT against the
 same 60 ps. Release 1.1 set no such limit.
 

@@ -301,6 +301,19 @@ Runs
      - no marker (sign-off); 0 router violations
      - 69.50% of the L; 24,387 um2 of cells
      - 7120047 RTL, 2eb1812 flow, run from a clean clone of 2eb1812
+   * - Seventh layout, for release 1.2: clock tree planned from the gates
+       down, 996 gates and copies, clock-path slew limit of 60 ps
+       (seventh_layout.rst, power_seventh_layout.rst); whole make signoff
+       from a clean clone with --record: SIGNOFF FAIL, 28 passed, sdc
+       failed on the clock pins' driver; power 119.35 mW
+     - whole sign-off run and own checks
+     - +3.0 (sign-off, func/SS); +1.1 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +8.9 ps at FF (sign-off); +8.9 ps (flow)
+     - not read
+     - no marker (sign-off); 0 router violations
+     - 24,416 um2 of cells
+     - 7120047 RTL, 046ae23 flow, run from a clean clone of 046ae23
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -315,7 +328,9 @@ runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
 whole sign-off run of the sixth layout (``make signoff SIGNOFF_RECORD=1``
-from a clean clone of 2eb1812) and is not edited by hand. The fifth
+from a clean clone of 2eb1812) and is not edited by hand. The seventh
+layout's whole run wrote its own copy in its clone, which was not kept,
+since that run failed. The fifth
 layout's run at bc187a8 wrote the one of release 1.0.
 
 Release 1.0 is the fifth layout: the RTL of 2f431ea and the flow of 6606efd,

@@ -193,8 +193,148 @@ Hold buffers
 ------------
 
 The hold buffers rose from 9,895 (release 1.1) to 16,662 in B and 19,288 in
-F, 0.5 mW more in all. The registers now sit below gated branches two to four
-levels deep, which part from each other near the top of the tree, so the
-common part of the launch and capture clock paths is shorter and more of
-each path takes the 5% early and late derates. The ends were not fixed at
-their cause in this release; it is listed.
+F, about 0.5 mW more. Following each buffer to the register pin that it
+feeds shows where they went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers feeding
+     - Release 1.1
+     - Release 1.2 (F)
+   * - Scan inputs (``SI``)
+     - 6,462
+     - 14,886
+   * - Data inputs (``D``)
+     - 3,259
+     - 3,928
+   * - Other cell pins
+     - 174
+     - 473
+
+The growth is in the scan shift paths. The chains are stitched by location
+after global placement, before the tree. Neighbouring flops of a chain now
+often sit below different gated branches, two to four levels deep, which
+part near the top of the tree, so their clocks differ by more and less of
+the two paths is shared for the derates. The cause is fixed by stitching the
+chains again after the tree, in the order of its branches; that was not done
+in this release and is listed.
+
+Whole sign-off run
+------------------
+
+One whole ``make signoff SIGNOFF_RECORD=1`` ran from a clean clone of
+046ae23 with the locked limits beside it and an empty build and home folder
+(``signoff_seventh_excerpt.txt``). The flow rebuilt run F exactly (final DEF
+of equal SHA-256). The verdict is **SIGNOFF FAIL**: 28 checks passed and
+``sdc`` failed on one item in each mode:
+
+::
+
+    FAIL  sdc          19 of 21 items passed, 5974 s
+            fail driver/func: core_clk, hclk: driven by BUFx12f_ASAP7_75t_L, and the specification has BUFx2_ASAP7_75t_L
+            fail driver/shift: core_clk, hclk: driven by BUFx12f_ASAP7_75t_L, and the specification has BUFx2_ASAP7_75t_L
+
+The specification sets a BUFx2 as the driver of every port, the clock pins
+included, and a stronger driver can only loosen it. The BUFx12f of runs B to
+F was taken to bring the root buffers' inputs under the clock-path limit, and
+it is not allowed. So the seventh layout is not a release, and release 1.1
+stays the release.
+
+Every other figure of the run met its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (2eb1812)
+     - Seventh layout (046ae23)
+   * - ``power_mw``, ``workload`` at TT
+     - 134.43
+     - 119.35 (target at most 121)
+   * - Setup, func/SS
+     - +8.0 ps
+     - +3.0 ps
+   * - Hold, FF
+     - +6.1 ps
+     - +8.9 ps
+   * - Port register skew (sign-off ``clocks``)
+     - 30.7 ps
+     - 18.6 ps
+   * - Clock pin slew at TT (sign-off ``clocks``)
+     - 33.2 ps
+     - 37.8 ps
+   * - Worst clock-path slew at SS (``make check-clocks``, limit 60 ps)
+     - 51.3 ps at a clock pin, no limit
+     - 59.4 ps at a leaf buffer, passed
+   * - Static IR drop, VDD and VSS
+     - 1.97% worst
+     - 1.13%, 1.59%
+   * - IR drop at 1.25 times peak, VDD and VSS (``ir_map_seventh_layout.png``)
+     - 2.31%, 2.46%
+     - 1.41%, 1.99%
+   * - Cell area
+     - 24,387 um2
+     - 24,416 um2
+   * - Cells placed (fill, tap and decap left out)
+     - 146,378
+     - 156,118
+
+Every own check of ``make signoff`` passed with its failing case: 16 chains
+shift 39,814 flops, all 8 control outputs known after reset, BIST 20 of 20
+stuck bits, SLVT 20.80% (limit 32%), utilization of the L 69.54%, the clock
+check in both modes, the IR map and the notch check on the hand-off views.
+The layout picture is ``doc/layout_seventh.png``. The run took 141 min.
+
+The power table of both runs by class and unit is ``power_seventh_layout.rst``:
+the tree fell by 9.05 mW, the gates by 5.74 mW, the repeaters by 0.80 mW, and
+the hold buffers rose by 0.28 mW.
+
+What is open
+------------
+
+With the specification's BUFx2 at the clock pins, the pins' own nets run
+87 um to the first row, and the pins and the root buffers' inputs read 84 to
+101 ps at SS. No tree can mend that wire, so the 60 ps limit cannot hold at
+those four pins, while it does hold at every other pin of both trees (run
+F). The constraints now drive every port by a BUFx2 again, and ``make
+check-clocks`` names those four pins with their reason instead of holding
+them to the limit (it reads them at 84.0, 87.3, 87.0 and 90.4 ps at SS on run
+H). Three runs of the flow followed the whole run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Change
+     - Result
+   * - G
+     - Clock pins driven by a BUFx2, constraints' limit of 60 ps seen by
+       the builder
+     - The builder left 74.7 ps of skew, as in run A; setup -30.4 ps after
+       the tree. Stopped.
+   * - H
+     - As G, tree built against 120 ps, the 60 ps read again after it
+     - Skew 19.6 ps and flow setup +1.1 ps, hold +2.5 ps, but 595 pins of
+       the tree over 60 ps at SS (88.7 ps at worst) and the ``hp_`` port
+       registers 33.7 ps below their mean at SS. Not taken.
+   * - I
+     - As G, the builder shown a BUFx12f at the clock pins; the
+       constraints, read again after the tree, give the BUFx2 back
+     - Skew 19.0 ps at the tree; flow setup +2.0 ps, hold +3.1 ps; clock
+       network estimated 40.7 mW at the tree (F: 40.8 mW). ``make
+       check-clocks`` failed on two pins of the shared tree at SS (61.6 ps
+       at ``clkbuf_4_3_0_core_clk/A``, limit 60 ps; 39.4 ps at FF). The
+       port registers lie within 23.4 ps at SS.
+
+Sign-off's ``electrical`` and ``slack`` checks passed on run H, whose
+constraints hold every clock-path pin to 60 ps and whose clock pins are
+driven by a BUFx2 (``--only slack,electrical,sdc``; its ``sdc`` check had
+not finished when this record was written). So sign-off does not fail the
+clock pins' own nets.
+
+Run I is the flow of 1352a8d. Its two trunk pins over 60 ps show that the
+builder's 60 ps on estimated wires leaves too little room for the extracted
+ones; building the tree to a tighter clock-path limit than the constraints'
+is the next change, then one more whole run.

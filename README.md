@@ -14,6 +14,33 @@ doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
+## Release 1.2 (not released)
+
+**Release 1.1 stays the release.** Release 1.2 is to recover power in the
+clock network at the same function, timing and outline, to at most 121 mW
+(10% below release 1.1's 134.4 mW). Its layout so far, the seventh (RTL of
+7120047, flow of 046ae23), is not signed off: one whole `make signoff
+SIGNOFF_RECORD=1` from a clean clone of 046ae23 gave **SIGNOFF FAIL**, with
+28 checks passed and `sdc` failed, because that flow took the clock pins as
+driven by a BUFx12f where the specification sets a BUFx2 for every port
+(runs/seventh_layout.rst, runs/signoff_seventh_excerpt.txt).
+
+- The clock tree is planned from the gates down (doc/plan.rst, Clocking):
+  996 clock gates and copies in place of 4,220, each copy at the centre of
+  64 or 256 registers as its enable's slack allows, a shared tree of
+  BUFx4/x6f/x8, and a clock-path slew limit of 60 ps in both modes.
+- In that run `power_mw` is 119.35 mW against 134.43 mW (tree -9.05 mW,
+  gates -5.74 mW; runs/power_seventh_layout.rst), setup +3.0 ps at func/SS,
+  hold +8.9 ps at FF, port register skew 18.6 ps, IR drop 1.13% (VDD) and
+  1.59% (VSS), and `make check-clocks` 59.4 ps at SS against 60 ps.
+- Open: with the specification's BUFx2, the root buffers' inputs read 86 to
+  101 ps at SS over the 87 um from the clock pins to the first row. The
+  working flow (1352a8d) builds the tree as if a BUFx12f drove the pins and
+  the project's clock check names those pins with their reason. Its flow
+  run (run I) meets setup (+2.0 ps) and hold (+3.1 ps) in the flow's
+  reading, but two trunk pins read 61.6 ps at SS against 60 ps, and it has
+  not been through a whole run.
+
 ## Release 1.1
 
 **Release 1.1 is signed off: SIGNOFF PASS.** It is release 1.0 with one functional
@@ -95,7 +122,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last at 7120047). Six routed layouts exist:
+changes since, the last at 7120047). Seven routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -116,6 +143,9 @@ changes since, the last at 7120047). Six routed layouts exist:
   bypass-first rule. It keeps the strips' cells where global placement puts
   them, every stack on the first rails above the macros, and a slew repair
   with the test cases lifted (runs/sixth_layout.rst).
+- The seventh layout, for release 1.2, plans the clock tree from the gates
+  down and cuts sign-off's power figure to 119.35 mW; its whole run failed
+  sign-off's `sdc` check on the clock pins' driver (runs/seventh_layout.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
