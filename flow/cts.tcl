@@ -160,6 +160,10 @@ set_wire_rc -clock -layer M5
 # shown a BUFx12f at the clock pins instead, which moves every sink alike, and the constraints, read
 # again after the tree, give the BUFx2 back to all later timing.
 set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {core_clk hclk}]
+
+# The tree is built to 55 ps on its clock paths, inside the constraints' 60 ps, because the routed
+# trunk read up to 61.6 ps at SS where the placement estimate gave less (run I of the seventh layout).
+set_max_transition -clock_path 55 [all_clocks]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_size 32 -sink_clustering_max_diameter 40 {*}[run_hook cts_options]
