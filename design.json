@@ -69,7 +69,8 @@
       "+test=reset_min",
       "+test=ahb",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=short_new"
     ]
   },
   "spec": "doc/plan.rst",

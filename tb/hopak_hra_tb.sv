@@ -201,6 +201,7 @@ module hopak_hra_tb;
   int           parser_gap = 0;      // percent of cycles without a segment
   logic [31:0]  parser_flows[$];
   length_mode_t length_mode = LENGTH_MIXED;
+  int           fixed_segments = 1;   // packet size in LENGTH_FIXED
   int           pattern_step = 0;
   hra_scheduled nt_queue[$];
   hra_packet    nt_packet = null;
@@ -262,6 +263,7 @@ module hopak_hra_tb;
     case (length_mode)
       LENGTH_LONG:   return MAX_LENGTH;
       LENGTH_SHORT:  segments = $urandom_range(4, 1);
+      LENGTH_FIXED:  return (fixed_segments - 1) * SEGMENT_BYTES + $urandom_range(SEGMENT_BYTES, 1);
       LENGTH_PATTERN: begin
         // eight one-segment packets, then a whole one, every other round; mixed in between
         pattern_step = (pattern_step + 1) % 18;

@@ -8,7 +8,8 @@ package hra_bench_pkg;
     LENGTH_MIXED,
     LENGTH_LONG,
     LENGTH_SHORT,
-    LENGTH_PATTERN
+    LENGTH_PATTERN,
+    LENGTH_FIXED
   } length_mode_t;
 
   // A packet taken from mo_ that will come back on hp_

@@ -16,6 +16,7 @@
       "ahb":       test_ahb();
       "bist":      test_bist();
       "errors":    test_errors();
+      "short_new": test_short_new();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -66,6 +67,29 @@
                      window_segments, window_cycles));
     drain(4000, "heavy, new traffic alone");
     check_counters("after new traffic alone", 0);
+  endtask
+
+  // SHORT NEW TRAFFIC OVER FEW FLOWS
+  // Packets of one to four segments back to back over eight flows, so that most
+  // SOPs find a packet of their flow still in the bypass FIFO. Every cycle of
+  // each window must carry a segment.
+  task automatic test_short_new();
+    int sizes[] = '{1, 2, 3, 4};
+    set_flows(parser_flows, 8);
+    length_mode = LENGTH_FIXED;
+    enable_traffic();
+    foreach (sizes[i]) begin
+      fixed_segments = sizes[i];
+      parser_auto = 1'b1;
+      run_window(200, sizes[i] == 1 ? 3000 : 1500);
+      note($sformatf("short_new: %0d-segment packets, %0d segments in %0d cycles", sizes[i],
+                     window_segments, window_cycles));
+      if (window_segments < window_cycles)
+        fail($sformatf("throughput: %0d segments of %0d-segment new traffic over 8 flows in a window of %0d cycles, below one a cycle",
+                       window_segments, sizes[i], window_cycles));
+      drain(4000, "short new traffic");
+    end
+    check_counters("after short new traffic", 0);
   endtask
 
   // UNCONTENDED HAIRPIN LATENCY
