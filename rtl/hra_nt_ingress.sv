@@ -47,7 +47,7 @@ module hra_nt_ingress #(
   output logic [7:0]   held_slot,
   output logic         held_last,
   output logic         held_waiting,
-  output logic         bypass_blocking,  // SOP waits on a packet of its flow in the FIFO
+  output logic         bypass_blocking,  // SOP has a packet of its flow in the FIFO
 
   // bypass FIFO, issue side and output side
   input  logic         bypass_token,
@@ -307,6 +307,9 @@ module hra_nt_ingress #(
   logic [POINTER_WIDTH:0]   unissued;
   logic                     bypass_space;
   logic                     flow_in_bypass;    // a packet of the key register's flow is in the FIFO
+  logic                     flow_untracked;    // the key register's flow is known untracked
+  logic [BYPASS_DEPTH-1:0]  entry_clean;       // no hairpin SOP of the entry's bucket since it was routed
+  logic                     hp_bucket_now;     // hairpin SOP of the key register's bucket
   logic                     entry_write;
   logic                     entry_keep;
 
@@ -331,45 +334,81 @@ module hra_nt_ingress #(
   logic        found_head;
   logic        found_key;
   logic        flow_found;
+  logic        clean_head;
+  logic        clean_key;
+  logic        untracked_found;
 
   // Every compare runs in full, on both input slots and the key register,
   // and the read slot and the late pop pick one of them at the end. The slot
   // at the head holds a SOP whenever the pop takes the compare's result.
   logic [1:0] found_slot;
+  logic [1:0] clean_slot;
+  logic [1:0] key_slot;           // the key register's SOP has the slot's flow
+  logic [1:0] hp_slot_bucket;     // hairpin SOP of the slot's bucket now
+  logic [BYPASS_DEPTH-1:0] key_match;
+  logic [BYPASS_DEPTH-1:0] slot_match [2];
 
   always_comb begin
-    found_key = entry_write & key_first;
     for (int k = 0; k < 2; k++) begin
-      found_slot[k] = entry_write & key_first & (key_hash == slot_user[k][31:0]);
+      key_slot[k] = key_hash == slot_user[k][31:0];
+      hp_slot_bucket[k] = hp_sop & (hp_hash[1:0] == slot_user[k][1:0]);
     end
     for (int i = 0; i < BYPASS_DEPTH; i++) begin
-      found_key = found_key | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == key_hash));
+      key_match[i] = entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == key_hash);
       for (int k = 0; k < 2; k++) begin
-        found_slot[k] = found_slot[k] | (entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == slot_user[k][31:0]));
+        slot_match[k][i] = entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == slot_user[k][31:0]);
       end
     end
   end
 
+  always_comb begin
+    found_key = (entry_write & key_first) | (|key_match);
+    clean_key = |(key_match & entry_clean);
+    for (int k = 0; k < 2; k++) begin
+      found_slot[k] = (entry_write & key_first & key_slot[k]) | (|slot_match[k]);
+      clean_slot[k] = ~hp_slot_bucket[k] & (|(slot_match[k] & entry_clean));
+    end
+  end
+
   assign found_head = found_slot[read_slot];
+  assign clean_head = clean_slot[read_slot];
 
   assign flow_found = fifo_pop ? found_head : found_key;
 
+  // An untracked flow becomes tracked only through a hairpin SOP of its
+  // bucket, which may allocate its table entry or fill the bucket's overflow
+  // entry. Every SOP in the FIFO was routed untracked, so a clean SOP entry of
+  // the flow, or the untracked SOP at the key register, tells that the next
+  // SOP of that flow is untracked unless a hairpin SOP of the bucket comes in
+  // this cycle or the next. The tracker's answer is late and meets only the
+  // last gates before the register.
+  logic key_untracked_head;
+
+  assign hp_bucket_now = hp_sop & (hp_hash[1:0] == key_hash[1:0]);
+  assign key_untracked_head = fifo_pop & key_sop & key_slot[read_slot] & ~hp_slot_bucket[read_slot];
+  assign untracked_found = (key_untracked_head & ~tracked) | (fifo_pop ? clean_head : (clean_key & ~hp_bucket_now));
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       flow_in_bypass <= 1'b0;
-    else
+      flow_untracked <= 1'b0;
+    end else begin
       flow_in_bypass <= flow_found;
+      flow_untracked <= untracked_found;
+    end
   end
 
   // ADMISSION AND ROUTING
   // In its first cycle at the key register a SOP moves on only when both of
   // its possible routes have room, so the tracker's late answer selects the
-  // route and never gates a wide register. A SOP that has room on the held
-  // route is offered to the tracker even so, and when admitted it follows
-  // into the held stream a cycle later. A SOP that waits reuses the answer of
-  // the cycle before, which still holds unless a hairpin SOP of its bucket or
-  // a release of its entry came in between, and then waits only for the room
-  // of its own route.
+  // route and never gates a wide register. A SOP of a flow known untracked
+  // from the cycle before needs only room in the bypass FIFO, where it goes
+  // behind the packets of its flow. A SOP that has room on the held route is
+  // offered to the tracker even so, and when admitted it follows into the
+  // held stream a cycle later. A SOP that waits reuses the answer of the cycle
+  // before, which still holds unless a hairpin SOP of its bucket or a release
+  // of its entry came in between, and then waits only for the room of its own
+  // route.
   logic mode_held;               // route of the packet at the key register
   logic [1:0] packet_queue;
   logic [7:0] packet_slot;
@@ -381,10 +420,11 @@ module hra_nt_ingress #(
   logic key_waited;
   logic tracked_before;
   logic hp_bucket_before;
-  logic hp_bucket_now;
   logic released_before;
   logic route_known;
+  logic known_untracked;
   logic known_held;
+  logic waited_bypass;
   logic known_bypass;
   logic sop_advance;
 
@@ -392,10 +432,11 @@ module hra_nt_ingress #(
   assign held_room = free_room & placer_room & ~flow_in_bypass & held_ready;
   assign both_room = held_room & bypass_space;
 
-  assign hp_bucket_now = hp_sop & (hp_hash[1:0] == key_hash[1:0]);
   assign route_known = key_waited & (tracked_before ? ~released_before : (~hp_bucket_before & ~hp_bucket_now));
+  assign known_untracked = key_sop & flow_untracked & ~hp_bucket_now;
   assign known_held = route_known & tracked_before;
-  assign known_bypass = route_known & ~tracked_before;
+  assign waited_bypass = route_known & ~tracked_before;
+  assign known_bypass = waited_bypass | known_untracked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,7 +463,9 @@ module hra_nt_ingress #(
       sop_advance = both_room;
   end
 
-  assign room = key_sop & ~known_bypass & held_room;
+  // A flow known untracked has a packet in the FIFO and so no held room,
+  // which keeps the new flag out of the tracker's room input.
+  assign room = key_sop & ~waited_bypass & held_room;
 
   always_comb begin
     if (!key_valid)
@@ -512,6 +555,7 @@ module hra_nt_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_clean <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       issue_pointer <= '0;
@@ -523,6 +567,10 @@ module hra_nt_ingress #(
           entry_valid[i] <= 1'b1;
         else if (bypass_pop && read_pointer == POINTER_WIDTH'(i))
           entry_valid[i] <= 1'b0;
+        if (entry_keep && write_pointer == POINTER_WIDTH'(i))
+          entry_clean[i] <= ~hp_bucket_now;
+        else if (hp_sop && hp_hash[1:0] == entry_user[i][1:0])
+          entry_clean[i] <= 1'b0;
       end
       if (entry_keep)
         write_pointer <= write_after;
@@ -659,6 +707,8 @@ module hra_nt_ingress #(
 
   no_pop_when_empty: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_pop |-> entry_count != '0);
   known_route_holds: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) key_sop && route_known |-> tracked == tracked_before);
+  known_untracked_holds: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) known_untracked |-> !tracked);
+  untracked_in_bypass: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) flow_untracked |-> flow_in_bypass);
   bypass_write_has_space: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> bypass_space);
   slot_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) nt_tready |-> (fifo_count == 2'd0) || (fifo_count == 2'd1 && write_slot != read_slot));
   bypass_load_covers_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> entry_load);
