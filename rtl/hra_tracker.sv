@@ -57,13 +57,15 @@ module hra_tracker #(
   logic                       pending_two_q;          // B joined the new flow in the same cycle
 
   // OVERFLOW STATE
-  // Entry ENTRIES + b serves bucket b. It is busy while its count is not zero and
-  // its tags run on across idle spells. Joins are added a cycle late, like the
-  // allocation, so that the table-wide hit reaches only these registers.
+  // Entry ENTRIES + b serves bucket b and is busy while its count is not zero. A
+  // release that empties it while no packet joins returns both tags to zero, as a
+  // freed table entry does. Joins and that return take effect a cycle late, like
+  // the allocation, so that the table-wide hit reaches only the flag registers.
   logic [TAG_WIDTH-1:0]       overflow_in_q [4];
   logic [TAG_WIDTH-1:0]       overflow_out_q [4];
   logic [3:0]                 overflow_a_join_q;
   logic [3:0]                 overflow_b_join_q;
+  logic [3:0]                 overflow_clear_q;       // tags read as zero
 
   logic [INDEX_WIDTH:0]       in_use_q;
 
@@ -84,15 +86,23 @@ module hra_tracker #(
     end
   end
 
+  logic [TAG_WIDTH-1:0]       overflow_in [4];
+  logic [TAG_WIDTH-1:0]       overflow_out [4];
+  logic [TAG_WIDTH-1:0]       overflow_out_plus1 [4];
   logic [TAG_WIDTH-1:0]       overflow_tag [4];
   logic [TAG_WIDTH-1:0]       overflow_tag_plus1 [4];
   logic [3:0]                 overflow_busy;
+  logic [3:0]                 overflow_count_one;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      overflow_tag[b] = overflow_in_q[b] + TAG_WIDTH'(overflow_a_join_q[b]) + TAG_WIDTH'(overflow_b_join_q[b]);
+      overflow_in[b] = overflow_clear_q[b] ? '0 : overflow_in_q[b];
+      overflow_out[b] = overflow_clear_q[b] ? '0 : overflow_out_q[b];
+      overflow_out_plus1[b] = overflow_out[b] + 1'b1;
+      overflow_tag[b] = overflow_in[b] + TAG_WIDTH'(overflow_a_join_q[b]) + TAG_WIDTH'(overflow_b_join_q[b]);
       overflow_tag_plus1[b] = overflow_tag[b] + 1'b1;
-      overflow_busy[b] = (overflow_tag[b] != overflow_out_q[b]);
+      overflow_busy[b] = (overflow_tag[b] != overflow_out[b]);
+      overflow_count_one[b] = (overflow_tag[b] == overflow_out_plus1[b]);
     end
   end
 
@@ -345,10 +355,21 @@ module hra_tracker #(
   end
 
   // OVERFLOW UPDATE
+  logic [3:0]                 overflow_release;
+  logic [3:0]                 overflow_clear;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      overflow_release[b] = r_valid & (r_index == INDEX_WIDTH'(ENTRIES + b));
+      overflow_clear[b] = overflow_release[b] & overflow_count_one[b] & ~a_overflow_join[b] & ~b_overflow_join[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_a_join_q <= '0;
       overflow_b_join_q <= '0;
+      overflow_clear_q <= '0;
       for (int b = 0; b < 4; b++) begin
         overflow_in_q[b] <= '0;
         overflow_out_q[b] <= '0;
@@ -356,10 +377,13 @@ module hra_tracker #(
     end else begin
       overflow_a_join_q <= a_overflow_join;
       overflow_b_join_q <= b_overflow_join;
+      overflow_clear_q <= overflow_clear;
       for (int b = 0; b < 4; b++) begin
         overflow_in_q[b] <= overflow_tag[b];
-        if (r_valid & (r_index == INDEX_WIDTH'(ENTRIES + b))) begin
-          overflow_out_q[b] <= overflow_out_q[b] + 1'b1;
+        if (overflow_release[b]) begin
+          overflow_out_q[b] <= overflow_out_plus1[b];
+        end else begin
+          overflow_out_q[b] <= overflow_out[b];
         end
       end
     end
@@ -440,7 +464,7 @@ module hra_tracker #(
         head_tag_out[q] = head_tag_out[q] | ({TAG_WIDTH{head_index[q] == INDEX_WIDTH'(e)}} & tag_out_q[e]);
       end
       for (int b = 0; b < 4; b++) begin
-        head_tag_out[q] = head_tag_out[q] | ({TAG_WIDTH{head_index[q] == INDEX_WIDTH'(ENTRIES + b)}} & overflow_out_q[b]);
+        head_tag_out[q] = head_tag_out[q] | ({TAG_WIDTH{head_index[q] == INDEX_WIDTH'(ENTRIES + b)}} & overflow_out[b]);
       end
     end
   end

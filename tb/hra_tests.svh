@@ -693,6 +693,45 @@
     drain(6000, "both inputs on the overflow entries");
   endtask
 
+  // One-segment hairpins of as many new flows as there are entries fill the table with
+  // mo_ held, and one more flow of bucket 0 takes that bucket's overflow entry. Once all
+  // have left, the same again with other flows must give the last one tag 0 once more.
+  task automatic overflow_restart(int entries);
+    logic [31:0] flows[$];
+    logic [31:0] value;
+    logic [31:0] overflow_before;
+    hra_packet   last[2];
+    bit          tag_checks;
+    note("overflow: an emptied overflow entry restarts its tags");
+    order.flush();
+    tag_checks = order.tag_checks;
+    order.tag_checks = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      wait_credits(entries + 1, 1200);
+      snapshot_wait();
+      reg_read(REG_OVERFLOW_PACKETS, overflow_before);
+      set_flows(flows, entries);
+      mo_hold = 1'b1;
+      foreach (flows[i])
+        send_hairpin(make_packet(1'b1, flows[i], $urandom_range(SEGMENT_BYTES, 4)));
+      last[round] = make_packet(1'b1, {30'($urandom()), 2'b00}, $urandom_range(SEGMENT_BYTES, 4));
+      send_hairpin(last[round]);
+      while (directed.size() != 0)
+        core_wait(8);
+      core_wait(16);
+      drain(4000, "overflow restart");
+      snapshot_wait();
+      reg_read(REG_OVERFLOW_PACKETS, value);
+      if (value != overflow_before + 1)
+        fail($sformatf("overflow: OVERFLOW_PACKETS went from %0d to %0d with one flow more than %0d entries",
+                       overflow_before, value, entries));
+      if (last[round].tag != 0)
+        fail($sformatf("overflow: %s left with tag %0d from an idle overflow entry in round %0d, expected 0",
+                       last[round].describe(), last[round].tag, round + 1));
+    end
+    order.tag_checks = tag_checks;
+  endtask
+
   task automatic test_overflow();
     logic [31:0] flows[$];
     hra_packet sent[$];
@@ -761,6 +800,7 @@
 
     full_table_new_traffic(best_entries);
     overflow_meetings(best_entries);
+    overflow_restart(best_entries);
 
     // tracking returns to normal once the block has drained
     note("overflow: normal traffic again");

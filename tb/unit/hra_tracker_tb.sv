@@ -58,8 +58,8 @@ module hra_tracker_tb;
 
   // REFERENCE TABLE
   // Entries are kept by the index that the tracker reports, so the model checks
-  // which entries may be chosen rather than which one is. A table entry restarts
-  // its tags when it is freed, and an overflow entry runs on.
+  // which entries may be chosen rather than which one is. Every entry restarts
+  // its tags when its count returns to zero, and a table entry is also freed.
   bit                           model_live [TOTAL];
   int unsigned                  model_hash [TOTAL];
   int                           model_tag_in [TOTAL];
@@ -274,6 +274,8 @@ module hra_tracker_tb;
       model_tag_out[want] = (model_tag_out[want] + 1) & TAG_MASK;
       if (count_of(want) == 0 && want >= ENTRIES) begin
         model_live[want] = 1'b0;
+        model_tag_in[want] = 0;
+        model_tag_out[want] = 0;
         freed_cycle[want] = cycle_count;
       end else if (count_of(want) == 0) begin
         model_live[want] = 1'b0;
@@ -516,7 +518,21 @@ module hra_tracker_tb;
     expect_true("overflow entry idle", !model_live[overflow_entry]);
     send_a(new_flow(1));
     run_cycle();
-    expect_true("idle overflow entry runs on at tag 2", seen_a_entry == overflow_entry && seen_a_tag == 2);
+    expect_true("emptied overflow entry restarts at tag 0", seen_a_entry == overflow_entry && seen_a_tag == 0);
+    send_release(overflow_entry);
+    send_b(new_flow(1), 1'b1);
+    run_cycle();
+    expect_true("overflow entry kept by a B join in the release cycle",
+                seen_b_tracked && seen_b_entry == overflow_entry && seen_b_tag == 1);
+    send_release(overflow_entry);
+    run_cycle();
+    send_a(new_flow(1));
+    send_b(new_flow(1), 1'b1);
+    run_cycle();
+    expect_true("both inputs on an emptied overflow entry take tags 0 and 1",
+                seen_a_entry == overflow_entry && seen_a_tag == 0 && seen_b_entry == overflow_entry && seen_b_tag == 1);
+    send_release(overflow_entry);
+    run_cycle();
     send_release(overflow_entry);
     run_cycle();
     send_b(new_flow(1), 1'b1);
