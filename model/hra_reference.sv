@@ -562,8 +562,10 @@ package hra_reference_pkg;
 
     function void write(logic [11:0] address, logic [31:0] value);
       case (address)
-        REG_CTRL:
+        REG_CTRL: begin
           traffic_en = value[CTRL_TRAFFIC_EN];
+          if (value[CTRL_COUNTER_CLEAR]) settings_error = 0;
+        end
         REG_LOOKUP_DEPTH:
           if (traffic_en) settings_error = 1;
           else depth = int'(value[9:0]);

@@ -113,6 +113,7 @@ module hra_ahb_regs (
   logic       bist_pending;
   logic       clear_pending;
   logic       setting_error;   // ERROR[5]
+  logic       settings_unsent; // not yet in a word with the enable at 0
   logic       write_ctrl;
   logic       write_depth;
   logic       write_limit;
@@ -192,10 +193,28 @@ module hra_ahb_regs (
     end
   end
 
+  // Settings taken since the last word with the enable at 0 hold the enable at 0 in the
+  // next word, because the core applies settings only from a word that finds its traffic
+  // disabled. Otherwise CTRL.TRAFFIC_EN at 0 only between two loads would leave the old
+  // settings in use. The fabric reset counts as taking the reset values.
+  logic config_enable;
+
+  assign config_enable = traffic_enable & !settings_unsent;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      settings_unsent <= 1'b1;
+    end else if ((write_depth | write_limit) & !traffic_enable) begin
+      settings_unsent <= 1'b1;
+    end else if (config_load & !config_enable) begin
+      settings_unsent <= 1'b0;
+    end
+  end
+
   // No reset, so the word stays put while the core may still take it
   always_ff @(posedge hclk) begin
     if (config_load) begin
-      config_hold.traffic_enable <= traffic_enable;
+      config_hold.traffic_enable <= config_enable;
       config_hold.depth <= lookup_depth;
       config_hold.limit <= credit_limit;
       config_hold.bist_start <= bist_pending;

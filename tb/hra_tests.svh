@@ -1304,6 +1304,61 @@
     reg_expect(REG_CREDIT_LIMIT, registers.read(REG_CREDIT_LIMIT), '1, {"CREDIT_LIMIT ", what});
   endtask
 
+  // TRAFFIC_EN 0, LOOKUP_DEPTH, CREDIT_LIMIT, one IDLE cycle and TRAFFIC_EN 1, with
+  // data phases in hclk cycles 0, 1, 2 and 4. Each sequence starts a different number of
+  // hclk cycles after the last, so that it meets the configuration handshake and
+  // core_clk at another phase, and the new pair must be in use 70 hclk cycles later.
+  task automatic quick_reconfiguration();
+    int depths[] = '{145, 500, 16, 800, 1000, 200, 33, 700, 90, 384, 250, 600};
+    int limits[] = '{794, 300, 40, 850, 1023, 150, 65, 740, 100, 666, 1023, 620};
+    logic [31:0] results[];
+    logic [31:0] depth_value;
+    logic [31:0] limit_value;
+    logic [31:0] error_value;
+    int old_limit;
+    int old_depth;
+    int missed;
+    note("ahb: TRAFFIC_EN 0, LOOKUP_DEPTH, CREDIT_LIMIT and TRAFFIC_EN 1 back to back");
+    disable_traffic();
+    write_settings(384, 666);
+    enable_traffic();
+    check_settings_in_use("before the back-to-back settings");
+    missed = 0;
+    foreach (depths[i]) begin
+      hclk_wait(3 + (i * 5) % 12);
+      old_limit = limit_now();
+      old_depth = depth_now();
+      ahb_pipelined('{REG_CTRL, REG_LOOKUP_DEPTH, REG_CREDIT_LIMIT}, '{1'b1, 1'b1, 1'b1},
+                    '{32'd0, 32'(depths[i]), 32'(limits[i])}, results, 1'b0, 1'b0);
+      ahb_pipelined('{REG_CTRL}, '{1'b1}, '{32'd1 << CTRL_TRAFFIC_EN}, results, 1'b0, 1'b0);
+      registers.write(REG_CTRL, 32'd0);
+      traffic_stopped();
+      registers.write(REG_LOOKUP_DEPTH, 32'(depths[i]));
+      registers.write(REG_CREDIT_LIMIT, 32'(limits[i]));
+      settings_changing(old_limit, old_depth);
+      registers.write(REG_CTRL, 32'd1 << CTRL_TRAFFIC_EN);
+      traffic_allowed = 1'b1;
+      credits_enabled = 1'b1;
+
+      hclk_wait(70);
+      reg_read(REG_DEPTH_IN_USE, depth_value);
+      reg_read(REG_LIMIT_IN_USE, limit_value);
+      reg_read(REG_ERROR, error_value);
+      if (depth_value[9:0] != 10'(registers.depth_in_use()) || limit_value[9:0] != 10'(registers.limit_in_use())) begin
+        fail($sformatf("ahb: sequence %0d wrote D %0d and LIMIT %0d, and 70 hclk cycles later DEPTH_IN_USE reads %0d and LIMIT_IN_USE %0d, expected %0d and %0d",
+                       i + 1, depths[i], limits[i], depth_value[9:0], limit_value[9:0],
+                       registers.depth_in_use(), registers.limit_in_use()));
+        missed++;
+      end
+      if (error_value[ERROR_SETTINGS] !== registers.settings_error)
+        fail($sformatf("ahb: ERROR[5] reads %b after sequence %0d, expected %b", error_value[ERROR_SETTINGS],
+                       i + 1, registers.settings_error));
+      check_written($sformatf("after back-to-back sequence %0d", i + 1));
+    end
+    if (missed != 0)
+      note($sformatf("ahb: %0d of %0d back-to-back sequences left the old settings in use", missed, depths.size()));
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [11:0] addresses[];
@@ -1412,6 +1467,7 @@
     core_wait(600);
     drain(6000, "ahb after COUNTER_CLEAR");
     check_counters("counting again after COUNTER_CLEAR", 0);
+    quick_reconfiguration();
 
     // hresetn: no transfer accepted while it is low
     disable_traffic();

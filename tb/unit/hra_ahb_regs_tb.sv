@@ -305,6 +305,51 @@ module hra_ahb_regs_tb;
     '{10'd1023, 10'd1023, 10'd867, 10'd899}
   };
 
+  clamp_case_t quick_cases[12] = '{
+    '{10'd145, 10'd794, 10'd145, 10'd794},
+    '{10'd500, 10'd300, 10'd500, 10'd532},
+    '{10'd16, 10'd40, 10'd32, 10'd64},
+    '{10'd800, 10'd850, 10'd800, 10'd850},
+    '{10'd1000, 10'd1023, 10'd867, 10'd899},
+    '{10'd200, 10'd150, 10'd200, 10'd232},
+    '{10'd33, 10'd65, 10'd33, 10'd65},
+    '{10'd700, 10'd740, 10'd700, 10'd740},
+    '{10'd90, 10'd100, 10'd90, 10'd122},
+    '{10'd384, 10'd666, 10'd384, 10'd666},
+    '{10'd250, 10'd1023, 10'd250, 10'd899},
+    '{10'd200, 10'd400, 10'd200, 10'd400}
+  };
+
+  // One zero-wait transfer in the address phase, the previous one's data in the data phase
+  task automatic pipelined_write(input logic [11:0] address, input logic [31:0] previous_data);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    hwdata = previous_data;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("wait state or ERROR in back-to-back writes");
+    #100;
+  endtask
+
+  // CTRL = 0, LOOKUP_DEPTH, CREDIT_LIMIT, one IDLE cycle, CTRL = 1
+  task automatic quick_settings(input logic [9:0] depth, input logic [9:0] limit);
+    pipelined_write(CTRL, 32'hDEAD_BEEF);
+    pipelined_write(LOOKUP_DEPTH, 32'h0);
+    pipelined_write(CREDIT_LIMIT, 32'(depth));
+    drive_idle();
+    hwdata = 32'(limit);
+    @(posedge hclk);
+    #100;
+    pipelined_write(CTRL, 32'hDEAD_BEEF);
+    drive_idle();
+    hwdata = 32'h1;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("wait state or ERROR in back-to-back writes");
+    #100;
+  endtask
+
   // WATCHDOG
   initial begin
     #50_000_000;
@@ -412,6 +457,21 @@ module hra_ahb_regs_tb;
     expect_register(CTRL, 32'h1);
     fabric_cycles(2 * RENEWAL_CYCLES);
     if (clear_pulses != expected_clear) fail($sformatf("%0d clear pulses", clear_pulses));
+
+    // Traffic disabled only between two loads of the configuration word
+    repeat (2) begin
+      foreach (quick_cases[i]) begin
+        fabric_cycles($urandom_range(0, 12));
+        quick_settings(quick_cases[i].depth, quick_cases[i].limit);
+        expect_register(LOOKUP_DEPTH, 32'(quick_cases[i].depth));
+        expect_register(CREDIT_LIMIT, 32'(quick_cases[i].limit));
+        expect_register(ERROR, 32'h0);
+        expect_core_settings(1'b1, quick_cases[i].depth_used, quick_cases[i].limit_used);
+        fabric_cycles(2 * RENEWAL_CYCLES);
+        expect_register(DEPTH_IN_USE, 32'(quick_cases[i].depth_used));
+        expect_register(LIMIT_IN_USE, 32'(quick_cases[i].limit_used));
+      end
+    end
 
     // BIST start, twice in a row, gives at least one pulse and never a spurious one
     expected_bist = bist_pulses + 1;
