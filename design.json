@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=heavy",
+      "+test=short_hairpins",
       "+test=latency",
       "+test=order",
       "+test=full",

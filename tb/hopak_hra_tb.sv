@@ -201,6 +201,7 @@ module hopak_hra_tb;
   int           parser_gap = 0;      // percent of cycles without a segment
   logic [31:0]  parser_flows[$];
   length_mode_t length_mode = LENGTH_MIXED;
+  int           length_most = SEGMENT_BYTES;   // bytes, for LENGTH_UP_TO
   int           pattern_step = 0;
   hra_scheduled nt_queue[$];
   hra_packet    nt_packet = null;
@@ -262,6 +263,9 @@ module hopak_hra_tb;
     case (length_mode)
       LENGTH_LONG:   return MAX_LENGTH;
       LENGTH_SHORT:  segments = $urandom_range(4, 1);
+      LENGTH_UP_TO:  return $urandom_range(length_most, 1);
+      // every length, with about one packet in seven of one segment
+      LENGTH_ANY:    return $urandom_range(99) < 15 ? $urandom_range(SEGMENT_BYTES, 1) : $urandom_range(MAX_LENGTH, SEGMENT_BYTES + 1);
       LENGTH_PATTERN: begin
         // eight one-segment packets, then a whole one, every other round; mixed in between
         pattern_step = (pattern_step + 1) % 18;

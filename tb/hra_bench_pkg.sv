@@ -8,7 +8,9 @@ package hra_bench_pkg;
     LENGTH_MIXED,
     LENGTH_LONG,
     LENGTH_SHORT,
-    LENGTH_PATTERN
+    LENGTH_PATTERN,
+    LENGTH_UP_TO,
+    LENGTH_ANY
   } length_mode_t;
 
   // A packet taken from mo_ that will come back on hp_

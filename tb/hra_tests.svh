@@ -6,6 +6,7 @@
     case (test_name)
       "workload":  test_workload();
       "heavy":     test_heavy();
+      "short_hairpins": test_short_hairpins();
       "latency":   test_latency();
       "order":     test_order();
       "full":      test_full();
@@ -66,6 +67,42 @@
                      window_segments, window_cycles));
     drain(4000, "heavy, new traffic alone");
     check_counters("after new traffic alone", 0);
+  endtask
+
+  // SHORT PACKETS, FLOWS SHARED BY BOTH INPUTS
+  // After a one-segment packet from a queue the next choice is due at once, so a
+  // queue's new head must be eligible in the cycle after the pop, whatever its flow.
+  task automatic no_idle_window(int warmup, int length, string what);
+    run_window(warmup, length);
+    note($sformatf("short_hairpins: %s, %0d segments in %0d cycles, %0d recirculated",
+                   what, window_segments, window_cycles, window_recirculated));
+    if (window_segments < window_cycles)
+      fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with %s",
+                     window_cycles - window_segments, window_cycles, what));
+  endtask
+
+  task automatic test_short_hairpins();
+    set_flows(parser_flows, 8);
+    hairpin_flows = parser_flows;
+    lookup_delay = registers.depth_in_use();
+    lookup_share = 45;
+    parser_auto = 1'b1;
+    length_mode = LENGTH_UP_TO;
+    length_most = SEGMENT_BYTES;
+    enable_traffic();
+    no_idle_window(1000, 4000, "packets of 1 to 64 bytes");
+    length_most = 2 * SEGMENT_BYTES;
+    no_idle_window(300, 4000, "packets of 1 to 128 bytes");
+
+    // half recirculated, lengths of every size
+    for (int i = $urandom_range(12); i > 0; i--)
+      parser_flows.push_back(32'($urandom()));
+    hairpin_flows = parser_flows;
+    lookup_share = 50;
+    length_mode = LENGTH_ANY;
+    no_idle_window(1000, 6000, $sformatf("%0d flows and lengths of every size", parser_flows.size()));
+    drain(8000, "short hairpins");
+    check_counters("after the short hairpins", 0);
   endtask
 
   // UNCONTENDED HAIRPIN LATENCY
