@@ -180,6 +180,9 @@ module hopak_hra #(
   logic [INDEX_WIDTH-1:0]       release_index;
   logic [3:0][INDEX_WIDTH-1:0]  head_index;
   logic [3:0][10:0]             head_tag_out;
+  logic [3:0][INDEX_WIDTH-1:0]  next_read_index;
+  logic [3:0][10:0]             next_read_tag;
+  logic [3:0][10:0]             next_tag_out;
 
   assign hp_place = hp_key_valid & hp_key_sop;
 
@@ -207,6 +210,8 @@ module hopak_hra #(
     .r_index        (release_index),
     .head_index     (head_index),
     .head_tag_out   (head_tag_out),
+    .next_index     (next_read_index),
+    .next_tag_out   (next_tag_out),
     .entries_in_use ()
   );
 
@@ -450,6 +455,8 @@ module hopak_hra #(
     .head_segments   (head_segments[0]),
     .next_valid      (next_valid[0]),
     .next_desc       (next_desc[0]),
+    .next_read_index (next_read_index[0]),
+    .next_read_tag   (next_read_tag[0]),
     .head_pop        (head_pop[0]),
     .head_open       (head_open[0]),
     .open_active     (open_active[0]),
@@ -497,6 +504,8 @@ module hopak_hra #(
     .head_segments   (head_segments[1]),
     .next_valid      (next_valid[1]),
     .next_desc       (next_desc[1]),
+    .next_read_index (next_read_index[1]),
+    .next_read_tag   (next_read_tag[1]),
     .head_pop        (head_pop[1]),
     .head_open       (head_open[1]),
     .open_active     (open_active[1]),
@@ -544,6 +553,8 @@ module hopak_hra #(
     .head_segments   (head_segments[2]),
     .next_valid      (next_valid[2]),
     .next_desc       (next_desc[2]),
+    .next_read_index (next_read_index[2]),
+    .next_read_tag   (next_read_tag[2]),
     .head_pop        (head_pop[2]),
     .head_open       (head_open[2]),
     .open_active     (open_active[2]),
@@ -591,6 +602,8 @@ module hopak_hra #(
     .head_segments   (head_segments[3]),
     .next_valid      (next_valid[3]),
     .next_desc       (next_desc[3]),
+    .next_read_index (next_read_index[3]),
+    .next_read_tag   (next_read_tag[3]),
     .head_pop        (head_pop[3]),
     .head_open       (head_open[3]),
     .open_active     (open_active[3]),
@@ -634,12 +647,15 @@ module hopak_hra #(
     .head_segments     (head_segments),
     .next_valid        (next_valid),
     .next_desc         (next_desc),
+    .next_read_index   (next_read_index),
+    .next_read_tag     (next_read_tag),
     .head_pop          (head_pop),
     .head_open         (head_open),
     .open_active       (open_active),
     .open_pushed       (open_pushed),
     .head_index        (head_index),
     .head_tag_out      (head_tag_out),
+    .next_tag_out      (next_tag_out),
     .release_valid     (release_valid),
     .release_index     (release_index),
     .bypass_available  (bypass_available),

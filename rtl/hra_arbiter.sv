@@ -21,6 +21,8 @@ module hra_arbiter #(
   input  logic [3:0][5:0]                   head_segments,
   input  logic [3:0]                        next_valid,
   input  logic [3:0][DESC_WIDTH-1:0]        next_desc,
+  input  logic [3:0][INDEX_WIDTH-1:0]       next_read_index, // copies of the next head's index and tag
+  input  logic [3:0][10:0]                  next_read_tag,
   output logic [3:0]                        head_pop,
   input  logic [3:0]                        head_open,      // head is a held packet still arriving
   input  logic [3:0]                        open_active,
@@ -29,6 +31,7 @@ module hra_arbiter #(
   // tracker
   output logic [3:0][INDEX_WIDTH-1:0]       head_index,
   input  logic [3:0][10:0]                  head_tag_out,
+  input  logic [3:0][10:0]                  next_tag_out,
   output logic                              release_valid,
   output logic [INDEX_WIDTH-1:0]            release_index,
 
@@ -86,7 +89,6 @@ module hra_arbiter #(
   logic [3:0]                  head_recirculated;
   logic [3:0][95:0]            head_user;
   logic [3:0][INDEX_WIDTH-1:0] head_entry;
-  logic [3:0][10:0]            next_tag;
   logic [3:0][INDEX_WIDTH-1:0] next_index;
 
   always_comb begin
@@ -96,7 +98,6 @@ module hra_arbiter #(
       head_start[q] = head_desc[q][114:107];
       head_recirculated[q] = head_desc[q][115];
       head_entry[q] = head_desc[q][116 +: INDEX_WIDTH];
-      next_tag[q] = next_desc[q][106:96];
       next_index[q] = next_desc[q][116 +: INDEX_WIDTH];
     end
   end
@@ -216,7 +217,10 @@ module hra_arbiter #(
   // being chosen now. That difference is below 2^LOW_WIDTH, so the tag out must
   // match the head's tag less the count in the low bits, and the head's upper
   // bits, or one less where the low bits borrow. Both sides are formed apart
-  // and meet only in narrow equality compares.
+  // and meet only in narrow equality compares. The next head is judged the
+  // same way through its own tag read, so that the flags hold for it in the
+  // cycle after it becomes the head, whatever its flow. A release moves the tag
+  // out and the count in flight together, so it never changes the outcome.
   localparam int COUNT_WIDTH = $clog2(FLIGHT_DEPTH + 1);
   localparam int LOW_WIDTH = $clog2(FLIGHT_DEPTH + 2);
   localparam int HIGH_WIDTH = 11 - LOW_WIDTH;
@@ -240,12 +244,28 @@ module hra_arbiter #(
   logic [3:0]                  match_more;
   logic [3:0]                  hit_now;
   logic [3:0]                  stay_eligible;
-  logic [3:0]                  next_follows;
+
+  // next head
+  logic [3:0][3:0]             next_same_flow;
+  logic [3:0][COUNT_WIDTH-1:0] next_in_flight;
+  logic [3:0][LOW_WIDTH-1:0]   next_count_kept;
+  logic [3:0][LOW_WIDTH-1:0]   next_count_more;
+  logic [3:0][LOW_WIDTH-1:0]   next_low;
+  logic [3:0][HIGH_WIDTH-1:0]  next_high;
+  logic [3:0][LOW_WIDTH-1:0]   next_out_low;
+  logic [3:0][HIGH_WIDTH-1:0]  next_out_high;
+  logic [3:0]                  next_high_same;
+  logic [3:0]                  next_high_below;
+  logic [3:0]                  next_match_kept;
+  logic [3:0]                  next_match_more;
+  logic [3:0]                  next_hit;
+  logic [3:0]                  next_eligible;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       for (int p = 0; p < 4; p++) begin
         same_flow[q][p] = (p != q) && (head_entry[q] == head_entry[p]);
+        next_same_flow[q][p] = (next_read_index[q] == head_entry[p]);
       end
     end
 
@@ -266,8 +286,28 @@ module hra_arbiter #(
 
       hit_now[q] = |(queue_grant & same_flow[q]);
       stay_eligible[q] = hit_now[q] ? match_more[q] : match_kept[q];
-      next_follows[q] = next_valid[q] & (next_index[q] == head_entry[q]) & (next_tag[q] == head_tag[q] + 11'd1);
       head_ready[q] = head_valid[q] & settled[q] & eligible[q];
+    end
+
+    // The packet chosen now counts for the next head when it is of its flow,
+    // whether it is the head above it or a head of another queue.
+    for (int q = 0; q < 4; q++) begin
+      next_in_flight[q] = '0;
+      for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+        next_in_flight[q] = next_in_flight[q] + COUNT_WIDTH'(flight_valid[i] && flight_index[i] == next_read_index[q]);
+      end
+      next_count_kept[q] = LOW_WIDTH'(next_in_flight[q]);
+      next_count_more[q] = LOW_WIDTH'(next_in_flight[q]) + LOW_WIDTH'(1);
+
+      {next_high[q], next_low[q]} = next_read_tag[q];
+      {next_out_high[q], next_out_low[q]} = next_tag_out[q];
+      next_high_same[q] = (next_out_high[q] == next_high[q]);
+      next_high_below[q] = (next_out_high[q] == next_high[q] - HIGH_WIDTH'(1));
+      next_match_kept[q] = (next_out_low[q] == next_low[q] - next_count_kept[q]) & ((next_low[q] < next_count_kept[q]) ? next_high_below[q] : next_high_same[q]);
+      next_match_more[q] = (next_out_low[q] == next_low[q] - next_count_more[q]) & ((next_low[q] < next_count_more[q]) ? next_high_below[q] : next_high_same[q]);
+
+      next_hit[q] = |(queue_grant & next_same_flow[q]);
+      next_eligible[q] = next_hit[q] ? next_match_more[q] : next_match_kept[q];
     end
   end
 
@@ -282,12 +322,12 @@ module hra_arbiter #(
       settled <= 4'b0000;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        if (head_pop[q]) begin
-          settled[q] <= next_valid[q] & (next_index[q] == head_entry[q]);
-          eligible[q] <= next_follows[q];
+        if (head_pop[q] | ~head_valid[q]) begin
+          settled[q] <= next_valid[q];
+          eligible[q] <= next_valid[q] & next_eligible[q];
         end else begin
-          settled[q] <= head_valid[q];
-          eligible[q] <= head_valid[q] & stay_eligible[q];
+          settled[q] <= 1'b1;
+          eligible[q] <= stay_eligible[q];
         end
       end
     end
@@ -688,6 +728,16 @@ module hra_arbiter #(
     end
   end
 
+  // The flags of a settled head are exact, neither early nor late.
+  logic [3:0] head_due;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_due[q] = (head_tag[q] == head_tag_out[q] + 11'(in_flight[q]));
+    end
+  end
+
+  settled_head_exact: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({head_valid, settled})) (head_valid & settled) == settled && (eligible & settled) == (head_due & settled));
   tag_read_follows_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 

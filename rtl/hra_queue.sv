@@ -41,6 +41,8 @@ module hra_queue #(
   output logic [5:0]            head_segments,
   output logic                  next_valid,
   output logic [DESC_WIDTH-1:0] next_desc,
+  output logic [INDEX_WIDTH-1:0] next_read_index, // copies of the next head's tracker index and tag
+  output logic [10:0]           next_read_tag,
   input  logic                  head_pop,
   output logic                  head_open,        // head is a held packet still arriving
   output logic                  open_active,
@@ -654,12 +656,53 @@ module hra_queue #(
   assign head_valid = (head_count != '0);
   assign head_desc = head_entry[0];
   assign head_segments = head_entry_segments[0];
-  // The next head is the second entry, or the arrival from the ring when only
-  // one entry is held. A hairpin descriptor that bypasses the ring is not
-  // offered in its arrival cycle, because its first segment reaches the bank
-  // two cycles later, and a choice now would read it in the cycle of its push.
-  assign next_valid = (head_count > COUNT_WIDTH'(1)) | ((head_count == COUNT_WIDTH'(1)) & desc_land_valid);
+  // The next head is the descriptor that becomes the head at a pop, or at the
+  // arrival into an empty queue: the second entry, or else the arrival from the
+  // ring. A hairpin descriptor that bypasses the ring is not offered in its
+  // arrival cycle, because its first segment reaches the bank two cycles later,
+  // and a choice now would read it in the cycle of its push.
+  assign next_valid = (head_count > COUNT_WIDTH'(1)) | desc_land_valid;
   assign next_desc = (head_count > COUNT_WIDTH'(1)) ? head_entry[1] : arrival_desc;
+
+  // NEXT HEAD COPY
+  // The arbiter judges the next head from copies of its tracker index and tag,
+  // so that its tag read and compares start from registers. The copies are
+  // loaded in every cycle with the fields that the next head will have after
+  // the edge, with and without a pop, and the late pop only selects. The
+  // arrival from the ring is taken from the macro's read data, as the landing
+  // register takes it.
+  localparam int INDEX_LOW = DESC_WIDTH - INDEX_WIDTH;
+  localparam int FIELDS_WIDTH = INDEX_WIDTH + 11;
+
+  function automatic logic [FIELDS_WIDTH-1:0] read_fields(input logic [DESC_WIDTH-1:0] desc);
+    read_fields = {desc[INDEX_LOW +: INDEX_WIDTH], desc[106:96]};
+  endfunction
+
+  logic [FIELDS_WIDTH-1:0] land_fields_after;
+  logic [FIELDS_WIDTH-1:0] next_fields_kept;
+  logic [FIELDS_WIDTH-1:0] next_fields_popped;
+
+  assign land_fields_after = desc_macro_read ? read_fields(desc_macro_data[DESC_WIDTH-1:0]) : read_fields(desc_land[DESC_WIDTH-1:0]);
+
+  always_comb begin
+    if (head_count > COUNT_WIDTH'(1))
+      next_fields_kept = read_fields(head_entry[1]);
+    else if ((head_count == COUNT_WIDTH'(1)) & arrival)
+      next_fields_kept = read_fields(arrival_desc);
+    else
+      next_fields_kept = land_fields_after;
+
+    if (head_count > COUNT_WIDTH'(2))
+      next_fields_popped = read_fields(head_entry[2]);
+    else if ((head_count == COUNT_WIDTH'(2)) & arrival)
+      next_fields_popped = read_fields(arrival_desc);
+    else
+      next_fields_popped = land_fields_after;
+  end
+
+  always_ff @(posedge clk) begin
+    {next_read_index, next_read_tag} <= head_pop ? next_fields_popped : next_fields_kept;
+  end
 
   // BIST COMPARE
   // Every word is all zeros or all ones, so each macro reduces its own word
@@ -695,6 +738,7 @@ module hra_queue #(
   one_push_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
+  next_read_follows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) next_valid |-> {next_read_index, next_read_tag} == read_fields(next_desc));
   pop_only_valid_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) head_pop |-> head_valid);
   completion_expected: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_done |-> waiting_count != 3'd0 || in_held);
   ring_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) in_valid |-> 9'(write_pointer - read_pointer) < 9'd256);

@@ -28,9 +28,11 @@ module hra_tracker #(
   input  logic                         r_valid,
   input  logic [INDEX_WIDTH-1:0]       r_index,
 
-  // queue head tag reads
+  // queue head and next head tag reads
   input  logic [3:0][INDEX_WIDTH-1:0]  head_index,
   output logic [3:0][TAG_WIDTH-1:0]    head_tag_out,
+  input  logic [3:0][INDEX_WIDTH-1:0]  next_index,
+  output logic [3:0][TAG_WIDTH-1:0]    next_tag_out,
 
   output logic [INDEX_WIDTH:0]         entries_in_use
 );
@@ -432,15 +434,18 @@ module hra_tracker #(
 
   assign entries_in_use = in_use_q;
 
-  // HEAD TAG READ
+  // TAG OUT READS
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       head_tag_out[q] = '0;
+      next_tag_out[q] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         head_tag_out[q] = head_tag_out[q] | ({TAG_WIDTH{head_index[q] == INDEX_WIDTH'(e)}} & tag_out_q[e]);
+        next_tag_out[q] = next_tag_out[q] | ({TAG_WIDTH{next_index[q] == INDEX_WIDTH'(e)}} & tag_out_q[e]);
       end
       for (int b = 0; b < 4; b++) begin
         head_tag_out[q] = head_tag_out[q] | ({TAG_WIDTH{head_index[q] == INDEX_WIDTH'(ENTRIES + b)}} & overflow_out_q[b]);
+        next_tag_out[q] = next_tag_out[q] | ({TAG_WIDTH{next_index[q] == INDEX_WIDTH'(ENTRIES + b)}} & overflow_out_q[b]);
       end
     end
   end

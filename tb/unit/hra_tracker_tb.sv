@@ -29,6 +29,8 @@ module hra_tracker_tb;
   logic [INDEX_WIDTH-1:0]       r_index;
   logic [3:0][INDEX_WIDTH-1:0]  head_index;
   logic [3:0][TAG_WIDTH-1:0]    head_tag_out;
+  logic [3:0][INDEX_WIDTH-1:0]  next_index;
+  logic [3:0][TAG_WIDTH-1:0]    next_tag_out;
   logic [INDEX_WIDTH:0]         entries_in_use;
 
   always #5 clk = ~clk;
@@ -53,6 +55,8 @@ module hra_tracker_tb;
     .r_index(r_index),
     .head_index(head_index),
     .head_tag_out(head_tag_out),
+    .next_index(next_index),
+    .next_tag_out(next_tag_out),
     .entries_in_use(entries_in_use)
   );
 
@@ -170,10 +174,13 @@ module hra_tracker_tb;
     bit admit;
     int live_now;
 
-    // head reads and count see the state at the start of the cycle
+    // tag reads and count see the state at the start of the cycle
     for (int q = 0; q < 4; q++) begin
       if (int'(head_index[q]) < TOTAL) begin
         check($sformatf("head_tag_out[%0d]", q), int'(head_tag_out[q]), int'(model_tag_out[head_index[q]]), !$isunknown(head_tag_out[q]));
+      end
+      if (int'(next_index[q]) < TOTAL) begin
+        check($sformatf("next_tag_out[%0d]", q), int'(next_tag_out[q]), int'(model_tag_out[next_index[q]]), !$isunknown(next_tag_out[q]));
       end
     end
     check("entries_in_use", int'(entries_in_use), int'(lagged_in_use), !$isunknown(entries_in_use));
@@ -303,6 +310,7 @@ module hra_tracker_tb;
     r_index = INDEX_WIDTH'(drive_r_index);
     for (int q = 0; q < 4; q++) begin
       head_index[q] = INDEX_WIDTH'($urandom_range(TOTAL - 1));
+      next_index[q] = INDEX_WIDTH'($urandom_range(TOTAL - 1));
     end
     #1;
     if (drive_reset) begin
