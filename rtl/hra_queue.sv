@@ -15,7 +15,7 @@ module hra_queue #(
   input  logic                  held_push,
   input  logic [7:0]            write_row,        // arm write bus
   input  logic [511:0]          write_data,
-  output logic                  busy,             // closed to reads while the hairpin entries drain
+  output logic                  busy,             // closed to reads in this cycle
   output logic                  held_empty,
   output logic                  held_full,
 
@@ -86,7 +86,8 @@ module hra_queue #(
   // WRITE BUFFERS
   // Each stream has its own two entries, both loaded from the arm's one write
   // bus, which carries at most one push a cycle. A hairpin write never waits
-  // upstream, so two hairpin entries close the bank to reads until one drains.
+  // upstream, so with two hairpin entries held a read would leave no room for
+  // a push in the same cycle, and the bank is closed to reads in such a cycle.
   // A held write waits in the write port until its entries are sure to have
   // room. A push is copied into the tail entry even when it goes straight to
   // the macro, and is counted only when it stays, so the late read stays off
@@ -111,7 +112,7 @@ module hra_queue #(
   logic [1:0]   hp_clock;
   logic [1:0]   held_clock;
 
-  assign busy = (hp_count == 2'd2);
+  assign busy = (hp_count == 2'd2) & hp_push;
   assign held_empty = (held_count == 2'd0);
   assign held_full = (held_count == 2'd2);
   assign read_now = read_valid & ~bist_local;
