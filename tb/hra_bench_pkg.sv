@@ -9,7 +9,9 @@ package hra_bench_pkg;
     LENGTH_LONG,
     LENGTH_SHORT,
     LENGTH_PATTERN,
-    LENGTH_FIXED
+    LENGTH_FIXED,
+    LENGTH_UP_TO,
+    LENGTH_ANY
   } length_mode_t;
 
   // A packet taken from mo_ that will come back on hp_
