@@ -184,10 +184,16 @@ Lookup depth and credits
 ``LOOKUP_DEPTH`` (``D``) is set per chip. It must be at least the number of
 segments that can be in flight from ``mo_`` back to ``hp_``, counting every
 stage of the lookup pipeline and any buffer in it. The hardware raises any
-value below 32 to 32, the longest packet. A larger value is always safe and
-costs only buffer space held back for the lookup stage. ``CREDIT_LIMIT`` is
-clamped to at least ``D`` + 32. Both are written while ``CTRL.TRAFFIC_EN`` is
-0, and traffic is enabled after them.
+value below 32 to 32, the longest packet. A larger value is safe, but it holds
+buffer space back for the lookup stage and costs output rate. While fewer
+than ``D`` + 32 credits are out, a held packet is admitted only while the
+queues hold at most 1024 - 93 - (``D`` + 32) segments with it (32 at 867), and
+a bypass packet waits for ``promised`` >= ``D`` + ``L``. With half of the
+output recirculated, the saturated runs of the simulator with ``LOOKUP_DEPTH``
+at 867 give 0.992 to 0.9995 segments per cycle (``workload``, seeds 1 to 200)
+and 0.934 to 0.951 (``heavy``, seeds 1 to 40), where they give one at 64.
+``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both are written while
+``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after them.
 
 The lookup stage must:
 

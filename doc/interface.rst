@@ -87,11 +87,13 @@ The AHB-Lite ports and ``bist_done``/``bist_fail`` are on ``hclk``.
    * - ``mo_tag``
      - out
      - 11
-     - the packet's per-flow sequence tag, 0 for an untracked packet
+     - the packet's per-flow sequence tag, 0 for an untracked packet. It
+       holds its value on every segment of the packet
    * - ``mo_recirculated``
      - out
      - 1
-     - 1 for a packet that came in on ``hp_``
+     - 1 for a packet that came in on ``hp_``, held on every segment of the
+       packet
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
        ``hwdata[31:0]``, ``hready``
      - in
@@ -130,7 +132,7 @@ In functional operation ``scan_en`` and ``test_mode`` are 0. The scan chains are
 stitched in the layout, so the RTL leaves ``scan_in`` unread and drives
 ``scan_out`` low.
 
-In the released netlist chains 0 to 14 hold 2,504 or 2,505 flops of the
+In the released netlist chains 0 to 14 hold 2,633 or 2,634 flops of the
 ``core_clk`` domain each and chain 15 holds the 313 flops of the ``hclk``
 domain. With ``scan_en`` and ``test_mode`` at 1, every rising edge of a chain's
 clock moves it by one flop, so a bit reaches ``scan_out`` after as many edges as
@@ -180,7 +182,8 @@ segment of a packet and is read on the first segment (SOP) only.
 
 Packet byte ``i`` is carried in segment ``i / 64``, in ``tdata[8*(i%64)+7 : 8*(i%64)]``.
 A 16-bit field at byte offset ``o`` has its high byte at ``o`` and its low byte
-at ``o+1`` (network order).
+at ``o+1`` (network order). The L4 checksum may not overlap the IPv4 header
+checksum.
 
 Framing
 -------
@@ -190,8 +193,8 @@ A packet has ``L = ceil(length / 64)`` segments, 1 to 32. Framing follows
 ``tkeep`` is all ones on every segment but the last, which has the low
 ``length % 64`` bytes set (all ones when that is 0).
 
-Protocol errors are counted and set sticky bits in ``ERROR``, and never stall
-or reorder the block:
+Protocol errors set sticky bits in ``ERROR``, and never stall or reorder the
+block:
 
 - ``length`` of 0 or above 2048: the packet is taken as 2048 bytes (``L`` = 32).
 - ``tlast`` that disagrees with the length on any segment: ignored.
@@ -221,11 +224,16 @@ back to ``hp_`` (an integration setting), and ``LIMIT`` is ``CREDIT_LIMIT``.
 
 1. A read from a queue is never gated by credits.
 2. A credit is returned while ``promised`` < ``LIMIT`` and ``free`` > ``R``.
-   While a held packet waits for room and ``promised`` >= ``D`` + 32, no credit
-   is returned, so that the free space goes to the held packet. Below ``D`` + 32
+   While a held packet waits at ``nt_`` for any reason (room, a queue that fits
+   it, a bypass packet of its flow) and ``promised`` >= ``D`` + 32, no credit is
+   returned, so that the free space goes to the held packet. Below ``D`` + 32
    the credit goes first and the held packet waits.
-3. A packet of ``L`` segments from the bypass FIFO starts on ``mo_`` only while
-   ``promised`` >= ``D`` + ``L``.
+3. A packet of ``L`` segments from the bypass FIFO is chosen only in a cycle in
+   which ``promised`` >= ``D`` + ``L``, and once chosen it leaves whatever
+   ``promised`` or ``D`` does. Here ``promised`` counts a returned credit from
+   the cycle in which ``hp_credit_valid`` is 1, and a hairpin from the second
+   cycle after its SOP is sampled. The choice comes at least five cycles
+   before the packet's first segment on ``mo_``.
 4. A held packet reserves its whole length when it is admitted, and is
    admitted only while ``free`` >= ``R`` + ``L`` + max(0, ``D`` + 32 -
    ``promised``). Below ``D`` + 32 the credits go first, so a held packet
@@ -244,6 +252,9 @@ credit check, therefore holds at least one whole packet (32 segments), and
 the middle of a packet that will hairpin again can wait for credits that only
 the rest of that packet would return, and the loop deadlocks whatever ``D``
 says.
+
+New traffic waits at ``nt_`` while hairpins take every cycle of ``mo_`` and the
+lookup stage spends each credit as it is returned.
 
 No credit is returned while the core is in reset, in the first four cycles
 after the core reset is released, before traffic has first been enabled since
@@ -265,6 +276,8 @@ new-traffic packet whose flow has tracked packets in the block) or untracked
   therefore never overtakes a hairpin of its flow that was sampled before
   it was taken, and the order between a hairpin and a waiting new-traffic
   packet of one flow is otherwise free.
+- A tracked packet counts for its flow until the cycle after its last segment
+  is taken on ``mo_``.
 - A tracked packet carries its flow's tag on ``mo_tag``. Tags of one flow count
   up by one per packet from 0, modulo 2048, and restart at 0 once the flow
   has no tracked packet in the block.
@@ -336,9 +349,10 @@ New-traffic packets leave with their data and metadata unchanged.
 An uncontended hairpin's first segment leaves on ``mo_`` at most 14 core cycles
 after it is sampled on ``hp_``, for any packet length, with ``mo_tready`` high.
 
-With ``mo_tready`` high, the output sustains one segment per cycle while
-half of the traffic is recirculated, whether the flows are spread or all
-traffic belongs to one flow, as long as the parser keeps ``nt_tvalid`` high.
+With ``mo_tready`` high and ``LOOKUP_DEPTH`` at 64, the output sustains one
+segment per cycle while half of the traffic is recirculated, whether the flows
+are spread or all traffic belongs to one flow, as long as the parser keeps
+``nt_tvalid`` high.
 
 Clocks and resets
 -----------------
@@ -369,14 +383,19 @@ its reset ends.
        the pin falls (the reset synchronizer asserts at once, and every
        register behind it is reset synchronously).
        The registers keep their values. ``bist_done`` and ``bist_fail`` fall
-       once the new status reaches the fabric side.
+       once the new status reaches the fabric side. A BIST start or counter
+       clear written in the 16 ``hclk`` cycles before the reset takes effect
+       once after it, or not at all.
    * - ``hresetn`` alone
      - The registers return to their reset values, so traffic is disabled
        once that reaches the core: ``nt_tready`` falls, and packets in the
        queues and the bypass FIFO and hairpins in flight still leave on
        ``mo_``, with credits returned as in Traffic enable below. While
        it is low, ``hreadyout`` is 1 and no transfer is accepted.
-       ``bist_done`` and ``bist_fail`` are 0 until the core status arrives.
+       The counters and ``ERROR[4:0]`` are kept in the core. They read 0,
+       and ``bist_done`` and ``bist_fail`` are 0, until the core status
+       arrives. ``ERROR[5]`` clears. A BIST start or counter clear written
+       in the 16 ``hclk`` cycles before the reset may be lost.
    * - both
      - as each alone
    * - ``test_mode`` = 1
@@ -388,8 +407,10 @@ Registers
 Word registers at ``haddr[11:2]``. Only 32-bit aligned accesses are supported;
 any other size or alignment gets a two-cycle ERROR response and has no effect.
 Every access is otherwise zero-wait with an OKAY response. An unmapped
-address reads 0 and ignores writes. Values from the core side are a snapshot,
-renewed at least every 16 ``hclk`` cycles.
+address reads 0 and ignores writes, and so do the bits outside the listed
+fields. Values from the core side are a snapshot, renewed at least every 16
+``hclk`` cycles. The first snapshot after ``hresetn`` can be older by the
+length of that reset.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +464,11 @@ renewed at least every 16 ``hclk`` cycles.
      - RO
      - 0
      - sticky: [0] ``hp_`` length out of range; [1] ``hp_`` framing; [2]
-       ``nt_`` length out of range; [3] ``nt_`` framing; [4] odd offset;
-       [5] ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT`` written while traffic enabled
+       ``nt_`` length out of range; [3] ``nt_`` framing; [4] odd offset of a
+       hairpin with a checksum behind it (``ipv4`` with ``l3_offset``,
+       ``l4_kind`` 1 or 2 with ``l4_offset``); [5] ``LOOKUP_DEPTH`` or
+       ``CREDIT_LIMIT`` written while traffic enabled. Framing ([1], [3]) is
+       ``tlast`` or ``tkeep`` against the length
    * - 0x020
      - ``HP_PACKETS``
      - RO
@@ -486,6 +510,10 @@ renewed at least every 16 ``hclk`` cycles.
      - 0
      - [10:0] ``reserved``
 
+``NT_PACKETS`` and ``ERROR[2]`` take a packet as its SOP moves on from the
+input FIFO at the pins, and ``ERROR[3]`` takes each segment as it moves on from
+there. This can be long after the handshake while an earlier packet waits.
+
 A write of ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT`` while ``CTRL.TRAFFIC_EN`` is 1 is
 ignored and sets ``ERROR[5]``. The core takes both settings together, clamped,
 while its traffic is disabled.
@@ -510,7 +538,13 @@ Writing ``CTRL.BIST_START`` runs March C- (``{w0} up(r0,w1) up(r1,w0)
 down(r0,w1) down(r1,w0) {r0}``) over every word of all 20 memories at once, with
 all-zero and all-one words. It takes about 2,600 core cycles. ``STATUS[1]`` is
 1 while it runs; at the end ``bist_done`` and ``STATUS[2]`` rise and
-``bist_fail`` and ``STATUS[3]`` give the result. They stay until the next
-start or core reset. A start after traffic was enabled since the last core
-reset is refused: ``STATUS[4]`` rises and nothing else changes. The queues are
-cleared after BIST.
+``bist_fail`` and ``STATUS[3]`` give the result. A start after traffic was
+enabled since the last core reset is refused: ``STATUS[4]`` rises and nothing
+else changes. ``STATUS[4:2]``, ``bist_done`` and ``bist_fail`` stay until the
+next accepted start or core reset. The queues are cleared after BIST.
+
+A write that sets ``TRAFFIC_EN`` and ``BIST_START`` together, before traffic
+was first enabled after a core reset, runs BIST, and traffic is enabled when
+it ends. Note that ``nt_tready`` is then 1 in the first cycle of BIST, so a
+packet whose SOP is offered in that cycle is taken while BIST runs, as far as
+the input and bypass FIFOs hold it, and leaves on ``mo_`` after BIST.

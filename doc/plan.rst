@@ -208,9 +208,10 @@ cycle. The admission comes late in the cycle from the tracker, so it reaches
 ``free`` and ``reserved`` one cycle later. The arbiter takes the pending
 length off ``free`` in that cycle, so that rules 2 and 4 never see the space
 twice. A held packet that is not admitted changes no state. Held segments go
-through the held write stream without translation, and the descriptor
-becomes visible when the last segment is pushed, so a held packet is read
-only when complete.
+through the held write stream without translation. The oldest held packet
+of a queue can reach the head before its last segment is pushed, and it is
+then chosen only when no complete head is ready and read up to its last
+pushed segment.
 
 A SOP moves on from the key register in its first cycle only when both of
 its routes have room, so that the tracker's late answer only selects the
@@ -243,10 +244,10 @@ a gap. While the SOP at the key register waits on a packet of its flow in
 the bypass FIFO, the bypass packet goes first, because nothing enters the
 FIFO until it has left. ``reserved`` falls by one per segment read.
 
-The tracker release of a queued packet is made when its last segment is taken
-on ``mo_``, not at the choice. Until then the packet still counts for its
-flow, so a new-traffic packet of that flow that arrives meanwhile is held
-behind it and cannot overtake it through the bypass FIFO.
+The tracker release of a queued packet is made in the cycle after its last
+segment is taken on ``mo_``, not at the choice. Until then the packet still
+counts for its flow, so a new-traffic packet of that flow that arrives
+meanwhile is held behind it and cannot overtake it through the bypass FIFO.
 
 ``mo_tready`` only enables the egress register and the skid. The handshake
 is registered before it reaches the reader's count of segments in flight,
@@ -295,8 +296,9 @@ eligible packet, because the queues held at most a head that had just
 arrived and new traffic was the only source. Any stall of the new-traffic
 path then shows on ``mo_``:
 
-- a held packet is read only when complete, so while one streams in (up to
-  32 cycles) only what is already inside can leave,
+- a held packet that is still streaming in (up to 32 cycles) is read only
+  up to its last pushed segment, so the reader can go no faster than the
+  parser on it,
 - a SOP whose route is not yet known waits a cycle at the key register
   while a packet of its flow is in the bypass FIFO, and a hairpin SOP of its
   bucket makes the route of a waiting SOP unknown again,
@@ -493,8 +495,14 @@ Why the rules hold
   ``L`` = 32. ``R`` = 93 = 3 x 31 is the smallest value that rules this out.
   The same argument places an admitted held packet, and after admission
   ``free`` >= ``R`` still holds for the hairpins.
-- A held packet is never starved. Once ``promised`` >= ``D`` + 32, no credit
-  is returned while it waits, so reads raise ``free`` until it is admitted.
+- A held packet is starved only while ``promised`` stays below ``D`` + 32.
+  From ``D`` + 32 up, no credit is returned while it waits, so reads raise
+  ``free`` until it is admitted. A lookup stage that spends each credit as
+  soon as it is returned keeps ``promised`` below ``D`` + 32 and ``D`` + ``L``
+  while hairpins take every cycle of ``mo_`` (for example when every packet
+  hairpins again). New traffic, held and bypass alike, then waits for as long
+  as that lasts, and it is taken again once the hairpins fall to half of the
+  output.
 
 So with every queue full the lookup stage holds a credit for every hairpin
 in flight, reads continue and the arbiter cannot deadlock.
@@ -597,8 +605,11 @@ enough for the following reasons.
 - The two handshakes between the domains are four-phase and use levels, not
   pulses. A side in reset drives its request or acknowledge to 0, which is the
   idle level, and the other side then completes its phase. After release the
-  core takes the next configuration word, and ignores the toggle bits of the
-  first word so that a stale BIST start or counter clear is not repeated.
+  core drops the settings of the first configuration word, which may have
+  been loaded before the reset, and takes them from the next. The BIST start
+  and the counter clear ride as level bits in exactly one word each, and the
+  core uses them even in that first word. A start written just before a core
+  reset therefore runs once after it, or is lost.
 - ``core_rst_n`` is shared with the lookup stage and the parser, so their
   credit counters clear with ours. No credit is returned in the first four
   cycles after the core's release, which covers a lookup stage released a few
@@ -615,11 +626,12 @@ The register map is given in the interface specification, section
 Registers. The registers live on the fabric side. The core side holds the
 clamped ``D`` and ``LIMIT`` in use, the traffic enable, the counters, the
 error bits and the BIST status. A configuration word carries ``TRAFFIC_EN``,
-``D``, ``LIMIT`` and toggle bits for the BIST start and the counter clear to
-the core. A status word carries the status, errors, counters, ``promised`` and
-``reserved`` back. Both words cross continuously through their handshakes, so
-a snapshot is at most 16 ``hclk`` cycles old. The core applies a new ``D`` and
-``LIMIT`` together, only while its traffic is disabled.
+``D``, ``LIMIT`` and one bit each for the BIST start and the counter clear to
+the core, and a written start or clear rides in exactly one word. A status
+word carries the status, errors, counters, ``promised`` and ``reserved`` back.
+Both words cross continuously through their handshakes, so a snapshot is at
+most 16 ``hclk`` cycles old. The core applies a new ``D`` and ``LIMIT``
+together, only while its traffic is disabled.
 
 Memory BIST
 -----------
@@ -1110,8 +1122,8 @@ Clocks and crossings
 
 The clocks are asynchronous. Only the configuration word and the status word
 cross, each qualified by its own four-phase handshake through ``hra_sync``.
-The BIST start and the counter clear travel as toggle bits in the
-configuration word, and ``bist_done`` and ``bist_fail`` are taken from the
+The BIST start and the counter clear travel as level bits in exactly one
+configuration word each, and ``bist_done`` and ``bist_fail`` are taken from the
 status word on the fabric side.
 
 Each crossing path is bounded to 680 ps without clock latency in both

@@ -192,11 +192,12 @@ These were needed to write the models and belong in the specification.
   ``protocol_long`` pass.
 - A held packet counts as waiting for rule 2 whenever a tracked packet sits in
   the new-traffic key register without being admitted, for any reason.
-- A packet leaves its tracker count when the arbiter chooses it. The next
-  packet of its flow can then get the same tag while the tail of the first is
-  still arriving or being read, so the write stream addresses places, never
-  tags, and the testbench must expect a tag to repeat on ``mo_`` once a flow
-  has drained.
+- In the models a packet leaves its tracker count when the arbiter chooses
+  it. The next packet of its flow can then get the same tag while the tail of
+  the first is still arriving or being read, so the write stream addresses
+  places, never tags. The design releases later, in the cycle after the last
+  segment is taken on ``mo_``. In both, the testbench must expect a tag to
+  repeat on ``mo_`` once a flow has drained.
 - An overflow entry returns both tags to zero when its count returns to zero,
   like a freed table entry.
 - The tag space must exceed the number of places. A flow can hold one packet
