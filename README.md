@@ -77,9 +77,11 @@ the notch check passing on the new abstract (runs/sixth_layout.rst,
 runs/signoff_sixth_excerpt.txt; runs/signoff.csv rewritten by `--record`).
 Setup is +8.0 ps at func/SS and hold +6.1 ps at FF. Two earlier whole runs of
 this layout failed one check each and are recorded with their fixes: `ir`
-by 0.02 points at 7f51d9c and `electrical` by 2.5 ps of slew at 5e604df. Nothing in rtl/, constraints/, flow/, checks/ or signoff/ has
-changed since 2eb1812. Closed in release 1.1: SIGNOFF PASS, every own check,
-and every target in the table below. Open: none of the targets; the
+by 0.02 points at 7f51d9c and `electrical` by 2.5 ps of slew at 5e604df.
+Nothing in rtl/, constraints/, flow/, checks/ or signoff/ changed from 2eb1812
+to 7c7bb6e. From 046ae23 on, the release 1.2 clock tree changes constraints/,
+flow/cts.tcl and checks/clock_tree.tcl. Closed in release 1.1: SIGNOFF PASS,
+every own check, and every target in the table below. Open: none of the targets; the
 weaknesses listed in doc/verification.rst stand.
 
 To rebuild release 1.1, check out 2eb1812 and run `make final`, then
@@ -196,7 +198,8 @@ run at bc187a8 (runs/fifth_layout.rst).
   with that file.
 - `make handoff`: the views for chip integration (GDS, LEF abstract, timing
   models at SS, TT and FF, netlist, SPEF, stand-alone SDC, IR drop data) under
-  `build/handoff/` (doc/integration.rst).
+  `build/handoff/` (doc/integration.rst). The hand-off views of release 1.1
+  are built from a checkout of 2eb1812.
 - `make cut-tracks`: nets and free tracks across the two elbow cuts.
 - `make place`, `make picture`, `make bench`.
 
