@@ -189,9 +189,8 @@ buffer space back for the lookup stage and costs output rate. While fewer
 than ``D`` + 32 credits are out, a held packet is admitted only while the
 queues hold at most 1024 - 93 - (``D`` + 32) segments with it (32 at 867), and
 a bypass packet waits for ``promised`` >= ``D`` + ``L``. With half of the
-output recirculated, the saturated runs of the simulator with ``LOOKUP_DEPTH``
-at 867 give 0.992 to 0.9995 segments per cycle (``workload``, seeds 1 to 200)
-and 0.934 to 0.951 (``heavy``, seeds 1 to 40), where they give one at 64.
+output recirculated and a depth of several hundred, the merged output can
+then fall below one segment per cycle.
 ``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both are written while
 ``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after them.
 
