@@ -184,10 +184,15 @@ Lookup depth and credits
 ``LOOKUP_DEPTH`` (``D``) is set per chip. It must be at least the number of
 segments that can be in flight from ``mo_`` back to ``hp_``, counting every
 stage of the lookup pipeline and any buffer in it. The hardware raises any
-value below 32 to 32, the longest packet. A larger value is always safe and
-costs only buffer space held back for the lookup stage. ``CREDIT_LIMIT`` is
-clamped to at least ``D`` + 32. Both are written while ``CTRL.TRAFFIC_EN`` is
-0, and traffic is enabled after them.
+value below 32 to 32, the longest packet. A larger value is safe, but it holds
+buffer space back for the lookup stage and costs output rate. While fewer
+than ``D`` + 32 credits are out, a held packet is admitted only while the
+queues hold at most 1024 - 93 - (``D`` + 32) segments with it (32 at 867), and
+a bypass packet waits for ``promised`` >= ``D`` + ``L``. With half of the
+output recirculated and a depth of several hundred, the merged output can
+then fall below one segment per cycle.
+``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both are written while
+``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after them.
 
 The lookup stage must:
 
