@@ -60,7 +60,6 @@
     "plusargs": [
       "+test=workload",
       "+test=heavy",
-      "+test=short_hairpins",
       "+test=latency",
       "+test=order",
       "+test=full",
@@ -70,8 +69,7 @@
       "+test=reset_min",
       "+test=ahb",
       "+test=bist",
-      "+test=errors",
-      "+test=short_new"
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,7 +8,7 @@ include tools/tools.mk
 endif
 
 BENCH_TOP ?= hopak_hra_tb
-BENCH_RUNS ?= workload heavy short_hairpins latency order full overflow credit resets reset_min ahb bist errors short_new
+BENCH_RUNS ?= workload heavy latency order full overflow credit resets reset_min ahb bist errors
 BENCH_SEEDS ?= 1 2
 # The saturated runs fail below one segment a cycle. Each case is a run at a simulator seed
 # of its own (run:seed). Workload at 25 once gave 0.9985, the next seeds are those of 1 to 400

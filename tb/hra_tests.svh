@@ -6,7 +6,6 @@
     case (test_name)
       "workload":  test_workload();
       "heavy":     test_heavy();
-      "short_hairpins": test_short_hairpins();
       "latency":   test_latency();
       "order":     test_order();
       "full":      test_full();
@@ -17,7 +16,6 @@
       "ahb":       test_ahb();
       "bist":      test_bist();
       "errors":    test_errors();
-      "short_new": test_short_new();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -37,6 +35,7 @@
     print_throughput();
     drain(8000, "workload");
     check_counters("after the workload", 0);
+    short_hairpins();
   endtask
 
   // SATURATED, ONE HEAVY FLOW
@@ -53,6 +52,7 @@
     drain(8000, "heavy");
     check_counters("after the heavy flow", 0);
     new_traffic_rate();
+    short_new_traffic();
   endtask
 
   // New traffic alone, in short packets of flows that never repeat, so that
@@ -74,7 +74,7 @@
   // Packets of one to four segments back to back over eight flows, so that most
   // SOPs find a packet of their flow still in the bypass FIFO. Every cycle of
   // each window must carry a segment.
-  task automatic test_short_new();
+  task automatic short_new_traffic();
     int sizes[] = '{1, 2, 3, 4};
     set_flows(parser_flows, 8);
     length_mode = LENGTH_FIXED;
@@ -83,7 +83,7 @@
       fixed_segments = sizes[i];
       parser_auto = 1'b1;
       run_window(200, sizes[i] == 1 ? 3000 : 1500);
-      note($sformatf("short_new: %0d-segment packets, %0d segments in %0d cycles", sizes[i],
+      note($sformatf("heavy: %0d-segment new traffic over eight flows, %0d segments in %0d cycles", sizes[i],
                      window_segments, window_cycles));
       if (window_segments < window_cycles)
         fail($sformatf("throughput: %0d segments of %0d-segment new traffic over 8 flows in a window of %0d cycles, below one a cycle",
@@ -98,14 +98,14 @@
   // queue's new head must be eligible in the cycle after the pop, whatever its flow.
   task automatic no_idle_window(int warmup, int length, string what);
     run_window(warmup, length);
-    note($sformatf("short_hairpins: %s, %0d segments in %0d cycles, %0d recirculated",
+    note($sformatf("workload: short packets, %s, %0d segments in %0d cycles, %0d recirculated",
                    what, window_segments, window_cycles, window_recirculated));
     if (window_segments < window_cycles)
       fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with %s",
                      window_cycles - window_segments, window_cycles, what));
   endtask
 
-  task automatic test_short_hairpins();
+  task automatic short_hairpins();
     set_flows(parser_flows, 8);
     hairpin_flows = parser_flows;
     lookup_delay = registers.depth_in_use();
