@@ -112,6 +112,11 @@
     lookup_share = 45;
     parser_auto = 1'b1;
     length_mode = LENGTH_UP_TO;
+
+    // The lookup stage keeps its share over the whole run, so after the workload window it would
+    // send no hairpin until the share fell to 45% and then a burst of them.
+    seen_segments = 0;
+    returned_segments = 0;
     length_most = SEGMENT_BYTES;
     enable_traffic();
     no_idle_window(1000, 4000, "packets of 1 to 64 bytes");
