@@ -40,8 +40,9 @@ accepted 32 to 160, set after the first synthesis).
      - ``u_tracker``
      - Associative table of ``TRACKER_ENTRIES`` entries plus four bucket
        overflow entries. Search A (hairpin SOP) and search B (new-traffic
-       SOP, which sees A) in one cycle, one release port, four tag-read
-       ports. Keys are registered beside the table.
+       SOP, which sees A) in one cycle, one release port, eight tag-read
+       ports (each queue's head and next head). Keys are registered beside
+       the table.
    * - ``hra_loopback``
      - ``u_loopback``
      - Realm set to 0, IPv4 and L4 checksums patched from the deltas, deltas
@@ -182,15 +183,17 @@ packets in the block (an entry hit, a hairpin of the same flow in search A,
 or a busy overflow entry of its bucket) is held. Other packets go to the
 bypass FIFO, which holds eleven segments with their metadata and flow hash.
 
-The depth follows from the held path. A held SOP is issued eight cycles
-after it leaves the key register, set by its descriptor: the placer's
-descriptor register, the write into the queue's descriptor macro, the read
-back, the macro's read data, the landing register, the head entry and the
-eligible flag with the choice. While the held packet streams in no segment
-enters the FIFO, so the reader needs eight unissued bypass segments
-at that point when nothing else is eligible. An issued bypass segment keeps
-its entry for three more cycles, until the egress loads it into the elbow
-register, so eight plus three entries are needed. The FIFO and its read
+The depth follows from the held path. A held SOP that goes into an empty
+queue is issued seven cycles after it leaves the key register, set by its
+descriptor: the placer's descriptor register, the write into the queue's
+descriptor macro, the read back, the macro's read data, the landing
+register, and the head entry with the choice, since its eligible flag loads
+with it. While the held packet streams in no segment enters the FIFO, so the
+reader needs seven unissued bypass segments at that point when nothing else
+is eligible. An issued bypass segment keeps its entry for three more cycles,
+until the egress loads it into the elbow register, so seven plus three
+entries are needed. The FIFO keeps the eleven of release 1.1, whose held
+path took eight cycles, so one entry is spare. The FIFO and its read
 port stay in the new-traffic ingress, and its one 512-bit read bus runs to
 the elbow register as before, so the depth adds no wire to the elbow cuts.
 
@@ -213,13 +216,22 @@ of a queue can reach the head before its last segment is pushed, and it is
 then chosen only when no complete head is ready and read up to its last
 pushed segment.
 
-A SOP moves on from the key register in its first cycle only when both of
-its routes have room, so that the tracker's late answer only selects the
-route and never gates a wide register. A SOP that waits keeps the answer of
-its first cycle, which still holds unless a hairpin SOP of its bucket or a
-release of its entry came in between, and from then on waits only for the
-room of its own route. While it waits, ``nt_tready`` falls once the FIFO is
-full, and hairpins of its flow that arrive meanwhile pass it.
+A SOP moves on from the key register in its first cycle when both of its
+routes have room, so that the tracker's late answer only selects the route
+and never gates a wide register. A SOP whose flow is known untracked needs
+room only in the bypass FIFO, where it goes behind its own flow's packets. A
+flow becomes tracked only through a hairpin SOP of its bucket, and every SOP
+in the FIFO was routed untracked. Each FIFO entry therefore keeps a clean
+flag, cleared by any hairpin SOP of its bucket from its routing cycle on,
+and ``flow_untracked`` is registered a cycle ahead when the SOP about to
+enter the key register finds a clean SOP entry of its flow, or follows an
+untracked SOP of its flow at the key register. A hairpin SOP of the bucket
+in the SOP's first cycle cancels it. The tracker's answer reaches only these
+one-bit registers. A SOP that waits keeps the answer of its first cycle,
+which still holds unless a hairpin SOP of its bucket or a release of its
+entry came in between, and from then on waits only for the room of its own
+route. While it waits, ``nt_tready`` falls once the FIFO is full, and
+hairpins of its flow that arrive meanwhile pass it.
 
 Traffic disable takes effect at a packet boundary. A counter at the pins
 follows the framing of the packet being taken, from the length on its SOP,
@@ -234,15 +246,20 @@ Arbiter and egress
 A queue head is eligible when its tag equals its flow's next tag out plus
 the packets of its flow in flight, that is chosen but not yet released. The
 flag is registered and also counts the packet chosen in the same cycle, so
-the late tag read meets only a compare. An eight-entry ring holds the
-tracker index of each chosen queued packet until its release. The bypass head
-is eligible when a whole SOP is at the FIFO head and ``promised`` >= ``D`` +
-``L``. The arbiter chooses round robin over eligible sources, alternating
-recirculated and new traffic when both are eligible, and chooses the next
-packet one cycle before the current one ends so that packets follow without
-a gap. While the SOP at the key register waits on a packet of its flow in
-the bypass FIFO, the bypass packet goes first, because nothing enters the
-FIFO until it has left. ``reserved`` falls by one per segment read.
+the late tag read meets only a compare. The next head of each queue is
+judged the same way, from copies of its tracker index and tag and a tag read
+of its own, and the flags load from that judgement on a pop and while the
+queue is empty. A new head is therefore eligible in the cycle after the pop
+or its arrival, whatever its flow, as the choice after a one-segment packet
+needs. An eight-entry ring holds the tracker index of each chosen queued
+packet until its release. The bypass head is eligible when a whole SOP is at
+the FIFO head and ``promised`` >= ``D`` + ``L``. The arbiter chooses round
+robin over eligible sources, alternating recirculated and new traffic when
+both are eligible, and chooses the next packet one cycle before the current
+one ends so that packets follow without a gap. While the SOP at the key
+register waits on a packet of its flow in the bypass FIFO, the bypass packet
+goes first, because nothing enters the FIFO until it has left. ``reserved``
+falls by one per segment read.
 
 The tracker release of a queued packet is made in the cycle after its last
 segment is taken on ``mo_``, not at the choice. Until then the packet still
@@ -266,10 +283,11 @@ register. The two arm buses are kept as nets through synthesis, so that one
 Throughput
 ~~~~~~~~~~
 
-Both saturated runs must carry a segment in every cycle of their window.
-The figures below were run with ``+full_rate`` by ``make bench-sim``:
-release 1.0 (8 entries) at fef864e, and release 1.1 (11 entries and the
-bypass-first rule above) at 7120047.
+Every saturated run must carry a segment in every cycle of its window:
+``workload`` and ``heavy`` with ``+full_rate``, and ``short_new`` and
+``short_hairpins`` (short packets) always. The figures below were run with
+``+full_rate`` by ``make bench-sim``: release 1.0 (8 entries) at fef864e,
+and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
 
 .. list-table::
    :header-rows: 1
@@ -299,20 +317,23 @@ path then shows on ``mo_``:
 - a held packet that is still streaming in (up to 32 cycles) is read only
   up to its last pushed segment, so the reader can go no faster than the
   parser on it,
-- a SOP whose route is not yet known waits a cycle at the key register
-  while a packet of its flow is in the bypass FIFO, and a hairpin SOP of its
-  bucket makes the route of a waiting SOP unknown again,
+- a SOP waits a cycle at the key register while a packet of its flow is in
+  the bypass FIFO and its flow is not known untracked, that is once a
+  hairpin SOP of its bucket has come since the flow's latest SOP in the FIFO
+  was routed, and such a hairpin SOP also makes the route of a waiting SOP
+  unknown again,
 - a held segment waits while a hairpin takes its arm, up to three cycles a
   packet.
 
 In release 1.0 the bypass FIFO held eight segments, and new traffic built no
 reserve beyond that while the reader was on a long queued packet. Its misses
-came from the held path, which needs eight unissued bypass segments ahead of
-the reader, and release 1.1 has the 11 entries of section New traffic. With
-11 entries alone, ``workload`` still lost cycles at seeds 765 and 1035,
-where a SOP waited 35 to 47 cycles at the key register on its flow's bypass
-packet while the reader served a long queued packet. The bypass-first rule
-closes that case (Hopak-HRA verification, section Eleven bypass entries).
+came from the held path, which then needed eight unissued bypass segments
+ahead of the reader, and release 1.1 has the 11 entries of section New
+traffic. With 11 entries alone, ``workload`` still lost cycles at seeds 765
+and 1035, where a SOP waited 35 to 47 cycles at the key register on its
+flow's bypass packet while the reader served a long queued packet. The
+bypass-first rule closes that case (Hopak-HRA verification, section Eleven
+bypass entries).
 
 Before the placer change of 96626d7, at seeds 1 to 40 with 8 entries, a
 16-segment bypass FIFO left 2 seeds below 1.0 (lowest 0.9990, about 5,000
@@ -354,16 +375,17 @@ push. A read that matched the entry being drained then takes its data from
 the bank port register, which holds the same copy for the write.
 
 A hairpin write never waits upstream, and it always takes its arm's register
-in the cycle after the translator. While both hairpin entries of a bank are
-full, the bank is closed to reads (its busy flag) until one drains, and the
-reader waits a cycle. A held segment waits in the held stream register while
-a hairpin segment goes to the same arm in that cycle, or while its bank's
-held entries could be full when it arrives. The write port reads the bank's
-count a cycle ahead of the push, so a held push already on the arm bus counts
-as an entry in use. The new-traffic pipeline waits behind a waiting held
-segment. Within a packet both streams step through the banks in turn, so
-after one wait the held stream runs in the other arm from the hairpin
-stream and seldom waits again.
+in the cycle after the translator. A bank whose two hairpin entries are full
+is closed to reads (its busy flag) in a cycle with a hairpin push, and the
+reader waits a cycle. A read leaves the entries as they are, so it needs
+room only for a push in the same cycle. A held segment waits in the held
+stream register while a hairpin segment goes to the same arm in that cycle,
+or while its bank's held entries could be full when it arrives. The write
+port reads the bank's count a cycle ahead of the push, so a held push
+already on the arm bus counts as an entry in use. The new-traffic pipeline
+waits behind a waiting held segment. Within a packet both streams step
+through the banks in turn, so after one wait the held stream runs in the
+other arm from the hairpin stream and seldom waits again.
 
 The descriptor macro of each queue is a ring of 256 descriptors with a valid
 bit per slot kept in flops. A head refill read has priority over a descriptor
@@ -372,15 +394,17 @@ six descriptors, refilled from the ring ahead of the arbiter, so that the
 next packet's descriptor is ready when the current one is chosen. A
 descriptor for an empty queue goes straight into the head FIFO.
 
-The head FIFO offers the arbiter its second entry as the next head, so that
-a packet of the same flow can be chosen as the current one is popped. A
+The head FIFO offers the arbiter its second entry as the next head, or the
+arrival from the ring when it holds one entry or none, so that a head of any
+flow can be chosen in the cycle after a pop (section Arbiter and egress). A
 descriptor that is still arriving is offered only when it comes from the
 ring. A hairpin descriptor that goes straight into the head FIFO arrives two
 cycles ahead of its first segment, and a choice in its arrival cycle would
 read that segment in the cycle of its push, before the bank holds it.
 
-A refill takes about five cycles from the pop that makes room to the
-descriptor being eligible at the head. Runs of one-segment packets of one
+A refill takes several cycles from the pop that makes room to the
+descriptor being eligible at the head, through the ring read, the macro's
+read data and the landing register. Runs of one-segment packets of one
 flow can all go to one queue, and four entries then left a gap of a cycle
 in every five packets on the heavy run (0.989 segments per cycle). Six
 entries cover the refill, and the run holds one segment per cycle.
@@ -557,7 +581,11 @@ so a flow's tags never wrap onto a packet still in the block.
   is allocated with tag 0.
 - On a miss with no free entry, or with the bucket's overflow entry busy, the
   overflow entry of bucket ``flow_hash[1:0]`` gives the tag. Overflow entries
-  are never freed and are idle while their count is 0.
+  are never freed and are idle while their count is 0. When a release brings
+  that count to 0 and no packet joins in that cycle, both tags return to 0,
+  as for a freed entry. A flag per bucket (``overflow_clear_q``) applies this
+  a cycle late, with the tags read as 0 meanwhile, so the table-wide hit
+  still reaches only flag registers.
 - Search B sees search A of the same cycle. Both on one flow give B the tag
   after A's.
 - An entry is freed when a release brings its count to 0 and no packet joins
@@ -624,14 +652,23 @@ Registers
 
 The register map is given in the interface specification, section
 Registers. The registers live on the fabric side. The core side holds the
-clamped ``D`` and ``LIMIT`` in use, the traffic enable, the counters, the
-error bits and the BIST status. A configuration word carries ``TRAFFIC_EN``,
-``D``, ``LIMIT`` and one bit each for the BIST start and the counter clear to
-the core, and a written start or clear rides in exactly one word. A status
-word carries the status, errors, counters, ``promised`` and ``reserved`` back.
-Both words cross continuously through their handshakes, so a snapshot is at
-most 16 ``hclk`` cycles old. The core applies a new ``D`` and ``LIMIT``
-together, only while its traffic is disabled.
+clamped ``D`` and ``LIMIT`` in use, the traffic enable, the counters,
+``ERROR[4:0]`` and the BIST status, and ``ERROR[5]`` stays with the registers.
+A configuration word carries a traffic enable, ``D``, ``LIMIT`` and one bit
+each for the BIST start and the counter clear to the core, and a written
+start or clear rides in exactly one word. A status word carries the status,
+errors, counters, ``promised`` and ``reserved`` back. Both words cross
+continuously through their handshakes, so a snapshot is at most 16 ``hclk``
+cycles old.
+
+The core applies a new ``D`` and ``LIMIT`` together, and only from a word
+whose enable is 0. The word's enable is therefore ``TRAFFIC_EN`` held at 0
+while settings are unsent: a write of ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT``
+taken with ``TRAFFIC_EN`` at 0, and the fabric reset, set
+``settings_unsent``, and it clears when a word with the enable at 0 is
+loaded. Without it, ``TRAFFIC_EN`` at 0 only between two loads of the word
+would leave the old settings in use. ``TRAFFIC_EN`` written to 1 before the
+settings have gone out takes about one handshake longer to reach the core.
 
 Memory BIST
 -----------
@@ -1302,6 +1339,52 @@ Changes after the freeze:
        the frozen outline, so 2f431ea goes back to 8, and ``workload`` at
        seed 8 (0.9992) stays a listed miss. The hairpin latency stays at 11
        cycles.
+   * - e56a345
+     - A SOP of a flow known untracked leaves the key register of
+       ``hra_nt_ingress`` in its first cycle with room in the bypass FIFO
+       alone, behind its flow's packets. A clean flag per bypass entry (11
+       flops) and ``flow_untracked`` carry the knowledge, and the tracker's
+       answer reaches only these one-bit registers.
+     - Failing test: ``short_new`` (commit cd8bf49) on the RTL of release
+       1.1 carried 2,092 segments in 3,000 cycles with one-segment packets
+       over eight flows, and 1,321, 1,406 and 1,453 in 1,500 with two, three
+       and four segments (seed 1), because a SOP whose flow had a packet in
+       the bypass FIFO waited a cycle at the key register. After the change
+       every cycle of each window carries a segment.
+   * - 85ad142, 45a26c5
+     - Each queue keeps copies of its next head's tracker index and tag, the
+       tracker has a second tag-out read for each queue, and ``hra_arbiter``
+       judges the next head as it does the head (``next_follows`` removed,
+       68 flops more). A new head is eligible in the cycle after a pop, or
+       after its arrival into an empty queue, whatever its flow. Commit
+       45a26c5 closes a bank with two hairpin entries to reads only in a
+       cycle with a hairpin push.
+     - Failing test: ``short_hairpins`` (commit f06dcab) on the RTL of
+       release 1.1 lost 3 to 13, 9 to 19 and 2 to 17 cycles in its three
+       windows at seeds 1 to 12, each right after a one-segment packet read
+       from a queue. With 85ad142 alone, stalls of 1 to 4 cycles on a busy
+       bank remained at 10 of those seeds, and with both none. The hairpin
+       latency stays at 11 cycles.
+   * - 42488c8
+     - A write of ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT`` taken with
+       ``TRAFFIC_EN`` at 0, and the fabric reset, set ``settings_unsent`` in
+       ``hra_ahb_regs``, which holds the enable of the configuration word at 0
+       until a word with the enable at 0 has been loaded.
+     - Failing test: the back-to-back case of ``ahb`` (``CTRL`` = 0,
+       ``LOOKUP_DEPTH``, ``CREDIT_LIMIT``, an IDLE cycle, ``CTRL`` = 1, twelve
+       times from ``D`` 384 and ``LIMIT`` 666) left the old pair in use in 2
+       of 12 sequences at each of seeds 1 to 4 on the RTL of release 1.1,
+       and the unit bench of the registers in 6 to 8 of 24.
+   * - 878bba2
+     - An overflow entry of ``hra_tracker`` returns both tags to 0 when a
+       release empties it and no packet joins in that cycle, a cycle late
+       through a flag per bucket (``overflow_clear_q``).
+     - Failing test: the restart case of ``overflow`` (twice a full table
+       of one-segment hairpins with ``mo_`` held, one more flow in bucket 0,
+       then a drain) needs the last flow to leave with tag 0. On the RTL of
+       release 1.1 the two rounds gave tags 244 and 245, since the earlier
+       cases of the run had used bucket 0, and from a fresh bucket the
+       second round gives 1.
    * - 7120047
      - The reader takes the bypass packet first while the SOP at the key
        register waits on a packet of its flow in the bypass FIFO
