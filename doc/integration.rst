@@ -94,8 +94,9 @@ behind it is in reset, and every port takes transfers from the first cycle
 after its reset ends.
 
 - ``core_rst_n`` alone clears the queues, the tracker, the credit counts, the
-  counters and ``ERROR``, and stops BIST. The registers keep their values. No
-  credit is returned in the first four cycles after release.
+  counters and ``ERROR[4:0]``, and stops BIST. The registers and ``ERROR[5]``
+  keep their values. No credit is returned in the first four cycles after
+  release.
 - ``hresetn`` alone returns the registers to their reset values, so traffic
   is disabled once that reaches the core. Packets already in the block still
   leave on ``mo_``.

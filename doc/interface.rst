@@ -374,7 +374,7 @@ its reset ends.
      - Effect
    * - ``core_rst_n`` alone
      - Every queue, the bypass FIFO, the tracker, the credit counts, the
-       counters and ``ERROR`` are cleared, and BIST stops. While it is low,
+       counters and ``ERROR[4:0]`` are cleared, and BIST stops. While it is low,
        ``nt_tready``, ``mo_tvalid`` and ``hp_credit_valid`` are 0 and ``hp_``
        is ignored. After release the core takes the register settings again
        from the fabric side within 16 ``hclk`` cycles, starts with traffic
@@ -382,10 +382,10 @@ its reset ends.
        The outputs are 0 from the second rising edge of ``core_clk`` after
        the pin falls (the reset synchronizer asserts at once, and every
        register behind it is reset synchronously).
-       The registers keep their values. ``bist_done`` and ``bist_fail`` fall
-       once the new status reaches the fabric side. A BIST start or counter
-       clear written in the 16 ``hclk`` cycles before the reset takes effect
-       once after it, or not at all.
+       The registers and ``ERROR[5]`` keep their values. ``bist_done`` and
+       ``bist_fail`` fall once the new status reaches the fabric side. A BIST
+       start or counter clear written in the 16 ``hclk`` cycles before the
+       reset takes effect once after it, or not at all.
    * - ``hresetn`` alone
      - The registers return to their reset values, so traffic is disabled
        once that reaches the core: ``nt_tready`` falls, and packets in the
