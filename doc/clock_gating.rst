@@ -13,8 +13,10 @@ the RTL was changed.
 Every figure comes from the release 1.1 sign-off run (the whole
 ``make signoff`` from a clean clone of 2eb1812, sixth layout) at TT: 134.4 mW
 in the workload run, of which 74.4 mW is in cells. The load conditions come
-from the same workload run repeated at RTL with a probe, at the RTL of this
-branch, which is the RTL of that run.
+from the same workload run repeated at RTL with a probe, on the RTL of that
+run. The line numbers in the load conditions are those of the present RTL,
+where only the overflow tags load in one more case (an emptied entry's tags
+return to 0), which the workload run never reaches.
 
 Where the clock power goes
 --------------------------
@@ -173,32 +175,32 @@ share below is of the cycles in the workload run):
      - 1,024
      - 1.868
      - 2.85
-     - ``a_valid & offer_onehot[e]`` (hra_tracker.sv:341), 0.022
+     - ``a_valid & offer_onehot[e]`` (hra_tracker.sv:353), 0.022
      - the same, a gate per entry
    * - u_tracker.tag_out_q
      - 352
      - 0.667
      - 0.97
-     - a release of the entry (hra_tracker.sv:282, 327), 0.0025
+     - a release of the entry (hra_tracker.sv:294, 339), 0.0025
      - ``~rst_n | r_valid``, 0.025
    * - u_tracker.tag_in_q
      - 352
      - 0.646
      - 0.85
      - a join through the hash compare, the pending entry or the clear after
-       a free (hra_tracker.sv:285-296, 326), 0.043
+       a free (hra_tracker.sv:297-308, 338), 0.043
      - ``~rst_n | a_valid | b_valid | pending_q | release_table_q``, 0.144
    * - u_ahb_regs.status_hold
      - 246
      - 0.436
      - 0.67
-     - ``status_load`` (hra_ahb_regs.sv:319), 0.045
+     - ``status_load`` (hra_ahb_regs.sv:338), 0.045
      - the same
    * - u_queueN.waiting_slot
      - 144
      - 0.262
      - 0.41
-     - ``in_held & ~waiting_both`` (hra_queue.sv:416), 0.0002
+     - ``in_held & ~waiting_both`` (hra_queue.sv:419), 0.0002
      - the same, a gate per queue
    * - u_nt_ingress.packet_user, packet_last_keep, packet_segments
      - 166
@@ -210,22 +212,23 @@ share below is of the cycles in the workload run):
      - 108
      - 0.196
      - 0.30
-     - reset, ``clear`` or a ring move (hra_queue.sv:462-471), 0.015
+     - reset, ``clear`` or a ring move (hra_queue.sv:465-474), 0.015
      - the same, a gate per queue
    * - u_arbiter.reader_user, reader_tag, reader_recirculated
      - 108
      - 0.187
      - 0.25
-     - ``grant`` (hra_arbiter.sv:371), 0.067
+     - ``grant`` (hra_arbiter.sv:411), 0.067
      - ``~active | final_segment``, 0.165
    * - u_tracker.overflow_in_q, overflow_out_q
      - 88
      - 0.171
      - 0.25
-     - a join of the bucket or a release of its overflow entry
-       (hra_tracker.sv:360-362), 0 in this run
-     - ``~rst_n | (|overflow_a_join_q) | (|overflow_b_join_q) | r_valid``,
-       0.025
+     - a join of the bucket, a release of its overflow entry, or the cycle
+       after a release that empties it (hra_tracker.sv:366, 384-388), 0 in
+       this run
+     - ``~rst_n | (|overflow_a_join_q) | (|overflow_b_join_q) |
+       (|overflow_clear_q) | r_valid``, 0.025
    * - u_hp_ingress.packet_last_keep, packet_segments
      - 70
      - 0.119
@@ -250,7 +253,11 @@ which the power table charges to the tree's buffers.
   overflow, credit, resets, reset_min, ahb, bist, errors) the probe counted
   no cycle in which ``tag_in_q``, ``tag_out_q``, the overflow tags, the
   reader registers or ``flight_index`` loaded outside the proposed enable.
-  The overflow run moved the overflow tags in 855 cycles.
+  The overflow run moved the overflow tags in 855 cycles. On the present
+  RTL the overflow tags also load in the cycle after a release empties
+  their entry, so their enable includes ``overflow_clear_q``. Without that
+  term the probe counted 4 such loads in the overflow run (simulator, seed
+  1), and with it none in any of the 14 runs at seed 1.
 * **Reset.** ``tag_in_q``, ``tag_out_q``, the overflow tags and the queue
   pointers have a synchronous reset, so their enable includes ``~rst_n``.
 * **Timing.** The enable must reach the latch before the gate's clock edge,

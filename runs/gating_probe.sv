@@ -23,7 +23,7 @@ module gating_probe;
     "u_tracker tag_in_q exact: tag_in_d != tag_in_q",
     "u_tracker tag_in_q proposed: ~rst_n | a_valid | b_valid | pending_q | release_table_q",
     "u_tracker overflow_*_q exact: next != current",
-    "u_tracker overflow_*_q proposed: ~rst_n | a/b join_q | r_valid",
+    "u_tracker overflow_*_q proposed: ~rst_n | a/b join_q | clear_q | r_valid",
     "u_ahb_regs status_hold exact and proposed: status_load",
     "u_queue0 waiting_slot exact: in_held & ~waiting_both",
     "u_queue1 waiting_slot exact: in_held & ~waiting_both",
@@ -64,10 +64,12 @@ module gating_probe;
     core_condition[5] = ~dut.u_tracker.rst_n | dut.u_tracker.a_valid | dut.u_tracker.b_valid
                       | dut.u_tracker.pending_q | dut.u_tracker.release_table_q;
     for (int b = 0; b < 4; b++) begin
-      core_condition[6] = core_condition[6] | (dut.u_tracker.overflow_tag[b] != dut.u_tracker.overflow_in_q[b]);
+      core_condition[6] = core_condition[6] | (dut.u_tracker.overflow_tag[b] != dut.u_tracker.overflow_in_q[b])
+                        | ((dut.u_tracker.overflow_release[b] ? dut.u_tracker.overflow_out_plus1[b]
+                                                              : dut.u_tracker.overflow_out[b]) != dut.u_tracker.overflow_out_q[b]);
     end
     core_condition[7] = ~dut.u_tracker.rst_n | (|dut.u_tracker.overflow_a_join_q)
-                      | (|dut.u_tracker.overflow_b_join_q) | dut.u_tracker.r_valid;
+                      | (|dut.u_tracker.overflow_b_join_q) | (|dut.u_tracker.overflow_clear_q) | dut.u_tracker.r_valid;
     core_condition[8] = dut.u_ahb_regs.status_load;
     core_condition[9] = dut.u_queue0.in_held & ~dut.u_queue0.waiting_both;
     core_condition[10] = dut.u_queue1.in_held & ~dut.u_queue1.waiting_both;
