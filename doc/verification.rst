@@ -6,7 +6,7 @@ and checks every output against a reference model written from the Hopak-HRA
 interface specification, not from the RTL. It instantiates ``hopak_hra`` once,
 as ``dut``, with its default parameters, runs ``core_clk`` at the period given
 by ``+period_ns`` and ``hclk`` at 2.5 ns with a random phase, and selects one of
-twelve runs with ``+test=NAME``. A run passes when its last line is
+fourteen runs with ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``. Every check that fails prints a line starting with
 ``BENCH FAIL``, and the run then ends with ``BENCH FAIL`` too.
 
@@ -87,12 +87,14 @@ specification directly. The bench bounds the buffer from above by
 the credits held and the segments of every packet inside.
 
 In the overflow run, tags count per bucket, so the per-flow tag checks are
-off there while the order checks stay. Its first part checks the tags exactly
-instead. While ``mo_`` is held nothing is released, so the first flows take
-the table's entries in the order of their first hairpin and every later flow
-counts in the overflow entry of its bucket. The tags seen must fit that for
-one table size between 32 and 164 entries, which the bench finds from the
-data.
+off there while the order checks stay. Its first part and its restart case
+check the tags exactly instead. While ``mo_`` is held nothing is released,
+so the first flows take the table's entries in the order of their first
+hairpin and every later flow counts in the overflow entry of its bucket. The
+tags seen must fit that for one table size between 32 and 164 entries, which
+the bench finds from the data. The restart case fills that table again with
+``mo_`` held and adds one flow of bucket 0, whose packet must leave with tag
+0 once the block has drained.
 
 Credits
 -------
@@ -187,7 +189,7 @@ b111c24).
 Runs
 ----
 
-The twelve runs take about 2 s together in an optimised Verilator build.
+The fourteen runs take about 10 s together in the simulator at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +212,19 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        ``+full_rate`` too. Then, after a drain, new traffic alone in packets
        of 1 to 4 segments of flows that never repeat, which must fill every
        cycle of a 1,500-cycle window (no figure is printed for it).
+   * - ``short_new``
+     - New traffic alone at the reset settings, back-to-back packets of
+       exactly one, two, three and then four segments over eight flows, so
+       that most SOPs find a packet of their flow in the bypass FIFO. A
+       window of 3,000 cycles with one segment and of 1,500 cycles with each
+       other length must carry a segment in every cycle.
+   * - ``short_hairpins``
+     - Saturated, eight flows shared by both inputs, and the lookup stage
+       returns 45% of the segments at ``D`` = 64: windows of 4,000 cycles
+       with packets of 1 to 64 bytes and then of 1 to 128 bytes, and then
+       6,000 cycles with half of the segments returned, 8 to 20 flows and
+       lengths of every size (15% of the packets one segment). Every cycle
+       of each window must carry a segment.
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -257,7 +272,10 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        a full table with a hairpin and two new-traffic packets (one of the
        hairpin's flow, one unknown) for each of 16 new flows in each bucket in
        turn, timed so that both inputs join one overflow entry in the same
-       cycles. Then normal traffic again with the tag checks on.
+       cycles. Then twice a full table of one-segment hairpins with ``mo_``
+       held and one more flow in bucket 0, which must leave with tag 0 and
+       be counted by ``OVERFLOW_PACKETS``. Then normal traffic again with the
+       tag checks on.
    * - ``credit``
      - ``LIMIT`` = 64 returned exactly into an empty buffer; traffic within it;
        traffic disabled with everything inside still leaving; a held packet
@@ -294,7 +312,11 @@ The twelve runs take about 2 s together in an optimised Verilator build.
        back-to-back transfers with a read right after a write, settings written
        in mid-traffic (ignored, ``ERROR[5]``), ``COUNTER_CLEAR`` followed by
        traffic that must be counted in full, and no transfer taken while
-       ``hresetn`` is low.
+       ``hresetn`` is low. Then, twelve times with 3 to 14 ``hclk`` cycles
+       between, ``CTRL`` = 0, ``LOOKUP_DEPTH``, ``CREDIT_LIMIT``, an IDLE
+       cycle and ``CTRL`` = 1 back to back from ``D`` 384 and ``LIMIT`` 666
+       (clamped values among them), with ``DEPTH_IN_USE``,
+       ``LIMIT_IN_USE`` and ``ERROR[5]`` read 70 ``hclk`` cycles later.
    * - ``bist``
      - A pass over all 20 memories (at least 2,560 cycles, ``bist_fail`` 0),
        traffic enabled while it runs and held off until it ends, a start
@@ -424,8 +446,8 @@ with ``tb`` as include folder for the runs in ``tb/hra_tests.svh``.
 Throughput
 ----------
 
-Both saturated runs must carry a segment in every cycle of their window.
-With the RTL of commit 85778ff the simulator gave ``workload`` below 1.0 at 9
+``workload`` and ``heavy`` with ``+full_rate`` must carry a segment in
+every cycle of their window. With the RTL of commit 85778ff the simulator gave ``workload`` below 1.0 at 9
 of seeds 1 to 40 (seeds 2, 13, 15, 16, 17, 18, 25, 35 and 38, lowest 0.9985 at
 seed 25), while ``heavy`` stayed at 1.0000. At seed 25 the bench logged six
 idle cycles:
@@ -532,9 +554,11 @@ packet while the bypass FIFO filled and the key register waited behind it
 with a bypass segment. When the reader turned to the FIFO, that segment and
 then a held SOP passed the key register, and the held packet was issued
 eight cycles after its SOP left the key register (held stream, write
-buffer, head entry, settled flag and choice). The reader needs a bypass
-segment in each of those cycles, so the FIFO must hold eight unissued
+buffer, head entry, settled flag and choice). The reader needed a bypass
+segment in each of those cycles, so the FIFO had to hold eight unissued
 segments at that point, on top of the entries of segments already issued.
+On the present RTL the head entry and its flags load together in an empty
+queue, which makes seven (Hopak-HRA plan, section New traffic).
 At seed 8 with 8 entries, for example, the reader found nothing to issue in
 the three cycles before the held packet, and ``mo_`` idled for three cycles:
 
@@ -663,10 +687,10 @@ Eleven bypass entries
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 fixes the throughput miss of release 1.0 at its cause, the held
-path. We counted three ways before taking one. A held SOP is issued eight
-cycles after it leaves the key register, and the eight are set by its
-descriptor, not its data: the placer's descriptor register, the write into
-the queue's descriptor macro, the read back, the macro's read data, the
+path. We counted three ways before taking one. In release 1.1 a held SOP is
+issued eight cycles after it leaves the key register, and the eight are set
+by its descriptor, not its data: the placer's descriptor register, the write
+into the queue's descriptor macro, the read back, the macro's read data, the
 landing register, the head entry and the eligible flag with the choice. The
 SOP's data sits in the bank's write buffer from the third cycle. The timing
 below is from the fifth layout at SS with the sign-off SPEF (worst path of
@@ -1041,19 +1065,23 @@ Known weaknesses
   chosen, a parser that pauses inside the packet also pauses ``mo_``, as a
   bypass packet already does. No run measures throughput with a slow
   parser.
-- The throughput claim rests on the two saturated runs in simulation, at
-  the seeds tried. Release 1.1 (RTL of 7120047, 11 bypass entries and the
-  bypass-first rule) meets it. With ``+full_rate``, no run of ``workload``
-  at seeds 1 to 1400 or of ``heavy`` at seeds 1 to 400 falls below 1.0
-  (``make bench-sim`` at 7120047).
-  Release 1.0 (RTL of 2f431ea, 8 bypass entries) misses it. With
-  ``+full_rate`` at fef864e, its ``workload`` lost one to ten cycles in
-  4,000 at 25 of seeds 1 to 400 (12 of seeds 1 to 200, lowest 0.9975 at
-  seed 159), and its ``heavy`` lost none. Before release 1.0, trial RTL with
-  11 or 12 entries (98534f0, 0662a5f) lost no cycle of ``workload`` over
-  seeds 1 to 400, and with 10 entries one seed in 200 lost one. Eleven
-  entries without the rule (5f83a6a) still lost cycles at seeds 765 and
-  1035 (section Eleven bypass entries).
+- The throughput claim rests on the saturated runs in simulation, at the
+  seeds tried. The present RTL passes ``short_new`` and ``short_hairpins``
+  at simulator seeds 1 to 12, and no sweep of ``workload`` and ``heavy``
+  over the seed ranges below is recorded for it. Release 1.1 (RTL of
+  7120047, 11 bypass entries and the bypass-first rule) misses the claim
+  with short packets. At seed 1 its ``short_new`` carries 2,092 segments in
+  3,000 cycles, and its ``short_hairpins`` loses 12, 10 and 14 cycles in its
+  three windows. With ``+full_rate``, no run of its ``workload`` at seeds 1
+  to 1400 or of its ``heavy`` at seeds 1 to 400 falls below 1.0 (``make
+  bench-sim`` at 7120047). Release 1.0 (RTL of 2f431ea, 8 bypass entries)
+  misses it. With ``+full_rate`` at fef864e, its ``workload`` lost one to
+  ten cycles in 4,000 at 25 of seeds 1 to 400 (12 of seeds 1 to 200, lowest
+  0.9975 at seed 159), and its ``heavy`` lost none. Before release 1.0,
+  trial RTL with 11 or 12 entries (98534f0, 0662a5f) lost no cycle of
+  ``workload`` over seeds 1 to 400, and with 10 entries one seed in 200 lost
+  one. Eleven entries without the rule (5f83a6a) still lost cycles at seeds
+  765 and 1035 (section Eleven bypass entries).
 - Release 1.2 carries twice the hold buffers of release 1.1 (19,288 against
   9,895, about 0.5 mW more), 14,886 of them on scan inputs (6,462 before).
   The chains are stitched by location before the tree, and neighbouring
@@ -1076,6 +1104,31 @@ Known weaknesses
   release 1.1 sign-off run. It prices the clock network within 3% of
   sign-off on that layout and on run B, but not the repair buffers, whose
   names change from layout to layout.
+- The first-cycle route of a SOP whose flow is known untracked (Hopak-HRA
+  plan, section New traffic) has no formal proof. It rests on the argument
+  that only a hairpin SOP of its bucket can make a flow tracked, on the
+  assertions ``known_untracked_holds`` and ``untracked_in_bypass``, and on
+  mutant trials.
+- A bank with two hairpin entries is open to reads in a cycle without a
+  hairpin push. That rests on the bench's data checks and the queue's
+  assertions, not on an argument over every forwarding hazard of the write
+  buffers.
+- The reference model has no view of the bucket overflow entries. Their
+  tags are checked exactly only in the restart case and the table-size fit
+  of ``overflow``, and elsewhere only the order is checked.
+- ``TRAFFIC_EN`` written to 1 before new settings have gone out in a
+  configuration word reaches the core about one handshake later, and
+  ``STATUS[0]`` and ``nt_tready`` stay 0 meanwhile. No run measures that
+  delay.
+- A configuration word that brings ``TRAFFIC_EN`` and the BIST start
+  together leaves traffic enabled for one core cycle before BIST begins.
+  ``nt_tready`` is 1 in BIST's first cycle, and a packet taken then waits in
+  the bypass FIFO and leaves after BIST. That breaks the row BIST against
+  traffic of the interface specification, section Where requests meet
+  ("Traffic stays disabled while BIST runs"), although its section Memory
+  BIST notes the case.
+- ``ERROR[5]`` is kept through a core reset, since it lives with the
+  registers, but no run sets it before a core reset.
 
 Sign-off checks
 ---------------
