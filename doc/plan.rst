@@ -284,8 +284,9 @@ Throughput
 ~~~~~~~~~~
 
 Every saturated run must carry a segment in every cycle of its window:
-``workload`` and ``heavy`` with ``+full_rate``, and ``short_new`` and
-``short_hairpins`` (short packets) always. The figures below were run with
+``workload`` and ``heavy`` with ``+full_rate``, and their short-packet cases
+always (short packets with hairpins in ``workload``, short new traffic over
+eight flows in ``heavy``). The figures below were run with
 ``+full_rate`` by ``make bench-sim``: release 1.0 (8 entries) at fef864e,
 and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
 
@@ -305,6 +306,11 @@ and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
      - 25 below, lowest 0.9975 (seed 159)
      - 1 to 1400
      - none
+
+The RTL of release 1.2 (d04bcc1, with the bench of 13f7cc4 and its
+short-packet cases) gives 1.0 in ``heavy`` at seeds 1 to 120, and in
+``workload`` at seeds 1 to 400 but seed 61 (0.9998, a listed miss in the
+verification notes).
 
 At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
 for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
@@ -1345,7 +1351,7 @@ Changes after the freeze:
        alone, behind its flow's packets. A clean flag per bypass entry (11
        flops) and ``flow_untracked`` carry the knowledge, and the tracker's
        answer reaches only these one-bit registers.
-     - Failing test: ``short_new`` (commit cd8bf49) on the RTL of release
+     - Failing test: the short new-traffic case of ``heavy`` (cd8bf49) on the RTL of release
        1.1 carried 2,092 segments in 3,000 cycles with one-segment packets
        over eight flows, and 1,321, 1,406 and 1,453 in 1,500 with two, three
        and four segments (seed 1), because a SOP whose flow had a packet in
@@ -1359,12 +1365,14 @@ Changes after the freeze:
        after its arrival into an empty queue, whatever its flow. Commit
        45a26c5 closes a bank with two hairpin entries to reads only in a
        cycle with a hairpin push.
-     - Failing test: ``short_hairpins`` (commit f06dcab) on the RTL of
+     - Failing test: the short-packet case of ``workload`` (f06dcab) on the RTL of
        release 1.1 lost 3 to 13, 9 to 19 and 2 to 17 cycles in its three
        windows at seeds 1 to 12, each right after a one-segment packet read
        from a queue. With 85ad142 alone, stalls of 1 to 4 cycles on a busy
        bank remained at 10 of those seeds, and with both none. The hairpin
-       latency stays at 11 cycles.
+       latency stays at 11 cycles. ``workload`` with ``+full_rate`` then
+       loses one cycle at seed 61 of seeds 1 to 400 (0.9998), a listed miss
+       (Hopak-HRA verification, section Known weaknesses).
    * - 42488c8
      - A write of ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT`` taken with
        ``TRAFFIC_EN`` at 0, and the fabric reset, set ``settings_unsent`` in

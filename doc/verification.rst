@@ -6,7 +6,7 @@ and checks every output against a reference model written from the Hopak-HRA
 interface specification, not from the RTL. It instantiates ``hopak_hra`` once,
 as ``dut``, with its default parameters, runs ``core_clk`` at the period given
 by ``+period_ns`` and ``hclk`` at 2.5 ns with a random phase, and selects one of
-fourteen runs with ``+test=NAME``. A run passes when its last line is
+twelve runs with ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``. Every check that fails prints a line starting with
 ``BENCH FAIL``, and the run then ends with ``BENCH FAIL`` too.
 
@@ -189,7 +189,7 @@ b111c24).
 Runs
 ----
 
-The fourteen runs take about 10 s together in the simulator at seed 1.
+The twelve runs take about 10 s together in the simulator at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -204,27 +204,26 @@ The fourteen runs take about 10 s together in the simulator at seed 1.
        1,500 cycles a window of 4,000 cycles gives
        ``merged_segments_per_cycle`` and ``recirculated_share``. This is the
        power workload. With ``+full_rate`` the run fails when a cycle of the
-       window carries no segment.
+       window carries no segment. Then, after a drain, short packets with
+       eight flows shared by both inputs, the lookup stage returning 45% of
+       the segments (its share counted from the case's start): windows of
+       4,000 cycles with packets of 1 to 64 bytes and then of 1 to 128 bytes,
+       and then 6,000 cycles with half of the segments returned, 8 to 20 flows
+       and lengths of every size (15% of the packets one segment). Every
+       cycle of each of these windows must carry a segment, and no figure is
+       printed for them.
    * - ``heavy``
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
        directed pattern of eight one-segment packets and then a 32-segment
        packet every other round. Prints the same two figures and takes
        ``+full_rate`` too. Then, after a drain, new traffic alone in packets
        of 1 to 4 segments of flows that never repeat, which must fill every
-       cycle of a 1,500-cycle window (no figure is printed for it).
-   * - ``short_new``
-     - New traffic alone at the reset settings, back-to-back packets of
-       exactly one, two, three and then four segments over eight flows, so
-       that most SOPs find a packet of their flow in the bypass FIFO. A
-       window of 3,000 cycles with one segment and of 1,500 cycles with each
-       other length must carry a segment in every cycle.
-   * - ``short_hairpins``
-     - Saturated, eight flows shared by both inputs, and the lookup stage
-       returns 45% of the segments at ``D`` = 64: windows of 4,000 cycles
-       with packets of 1 to 64 bytes and then of 1 to 128 bytes, and then
-       6,000 cycles with half of the segments returned, 8 to 20 flows and
-       lengths of every size (15% of the packets one segment). Every cycle
-       of each window must carry a segment.
+       cycle of a 1,500-cycle window (no figure is printed for it). Then new
+       traffic alone at the reset settings, back-to-back packets of exactly
+       one, two, three and then four segments over eight flows, so that most
+       SOPs find a packet of their flow in the bypass FIFO. A window of 3,000
+       cycles with one segment and of 1,500 cycles with each other length
+       must carry a segment in every cycle.
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -1066,15 +1065,25 @@ Known weaknesses
   bypass packet already does. No run measures throughput with a slow
   parser.
 - The throughput claim rests on the saturated runs in simulation, at the
-  seeds tried. The present RTL passes ``short_new`` and ``short_hairpins``
-  at simulator seeds 1 to 12, and no sweep of ``workload`` and ``heavy``
-  over the seed ranges below is recorded for it. Release 1.1 (RTL of
-  7120047, 11 bypass entries and the bypass-first rule) misses the claim
-  with short packets. At seed 1 its ``short_new`` carries 2,092 segments in
-  3,000 cycles, and its ``short_hairpins`` loses 12, 10 and 14 cycles in its
-  three windows. With ``+full_rate``, no run of its ``workload`` at seeds 1
-  to 1400 or of its ``heavy`` at seeds 1 to 400 falls below 1.0 (``make
-  bench-sim`` at 7120047). Release 1.0 (RTL of 2f431ea, 8 bypass entries)
+  seeds tried, and the present RTL misses it once. With ``+full_rate`` and
+  the short-packet cases inside, ``workload`` gives 1.0 at simulator seeds 1
+  to 400 but 61, where its first window carries 3,999 segments in 4,000
+  cycles (0.9998), and ``heavy`` gives 1.0 at seeds 1 to 120 (simulator runs
+  at 13f7cc4, the RTL of d04bcc1). At seed 61 a held SOP waited at the key
+  register on its flow's bypass packet with the FIFO full, and when that
+  packet had left, six unissued bypass segments were left for the seven
+  cycles of the held path, so the reader found nothing in one cycle. The
+  mend of the next head's eligibility (85ad142) changed the order of
+  choices that leads there, and this seed is a listed miss: ``make bench-sim
+  BENCH_RUNS=workload BENCH_SEEDS=61 BENCH_CASES=`` fails on it. Release 1.1
+  (RTL of 7120047, 11 bypass entries and the bypass-first rule) misses the
+  claim with short packets. With the bench of 13f7cc4 at seed 1, its short
+  new-traffic case of ``heavy`` carries 2,051 segments in 3,000 cycles, and
+  its short-packet case of ``workload`` loses 4, 10 and 11 cycles in its
+  three windows. With ``+full_rate``, no run of
+  its ``workload`` at seeds 1 to 1400 or of its ``heavy`` at seeds 1 to 400
+  falls below 1.0 (``make bench-sim`` at 7120047). Release 1.0 (RTL of
+  2f431ea, 8 bypass entries)
   misses it. With ``+full_rate`` at fef864e, its ``workload`` lost one to
   ten cycles in 4,000 at 25 of seeds 1 to 400 (12 of seeds 1 to 200, lowest
   0.9975 at seed 159), and its ``heavy`` lost none. Before release 1.0,
