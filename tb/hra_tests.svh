@@ -563,6 +563,98 @@
                      window_cycles - window_segments));
   endtask
 
+  // A tracked flow behind a stale clean flag
+  // With mo_ held, a six-segment leader fills the egress, and a bypass packet of a flow waits
+  // at the head of the bypass FIFO. A long hairpin of the flow follows, then ten one-segment
+  // packets of one flow in another bucket fill the FIFO, which writes every other entry, the
+  // neighbours included. An eleventh packet of that flow waits at the key register, and the
+  // next packet of the first flow waits in the input FIFO behind it. Once mo_ runs, the bypass
+  // packet and the fillers go first, because the key register waits on its flow's bypass
+  // packets, and the packet of the first flow reaches the key register in the cycle after the
+  // bypass packet has left, while its entry still counts. mo_ is then held again so that the
+  // hairpin stays inside, and the packet must be held behind it with the next tag. Each round
+  // writes 18 entries, which moves the write pointer on by seven, so that over eleven rounds
+  // the bypass packet takes every entry.
+  task automatic tracked_after_clean_bypass();
+    logic [31:0] flow;
+    logic [31:0] other;
+    hra_packet leader;
+    hra_packet first;
+    hra_packet hairpin;
+    hra_packet filler;
+    hra_packet held;
+    int waited;
+    int arose;
+    note("order: a packet of a flow made tracked behind its bypass packet, with the bypass FIFO at every position");
+    arose = 0;
+    for (int round = 0; round < 11; round++) begin
+      wait_credits(160, 1500);
+      flow = 32'($urandom());
+
+      // leader and bypass packet, then the hairpin that makes the flow tracked
+      mo_hold = 1'b1;
+      do
+        other = 32'($urandom());
+      while (other[1:0] == flow[1:0]);
+      leader = make_packet(1'b0, other, 6 * SEGMENT_BYTES);
+      first = make_packet(1'b0, flow, SEGMENT_BYTES);
+      send_new(leader);
+      send_new(first);
+      waited = 0;
+      while (first.arrival < 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(8);
+      hairpin = make_packet(1'b1, flow, 32 * SEGMENT_BYTES);
+      send_hairpin(hairpin);
+      waited = 0;
+      while (hairpin.arrival < 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+
+      // fill the FIFO and the key register with packets of one flow in another bucket
+      do
+        other = 32'($urandom());
+      while (other[1:0] == flow[1:0]);
+      for (int i = 0; i < 11; i++) begin
+        filler = make_packet(1'b0, other, SEGMENT_BYTES);
+        send_new(filler);
+      end
+      held = make_packet(1'b0, flow, SEGMENT_BYTES);
+      send_new(held);
+      waited = 0;
+      while (held.arrival < 0 && waited < 400) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(2);
+
+      // let the bypass packet out and keep the hairpin inside
+      mo_hold = 1'b0;
+      waited = 0;
+      while (first.emitted < first.segments() && waited < 400) begin
+        core_wait(1);
+        waited++;
+      end
+      mo_hold = 1'b1;
+      core_wait(40);
+      if (first.emitted == first.segments() && hairpin.emitted < hairpin.segments())
+        arose++;
+      drain(3000, "packet of a flow tracked behind its bypass packet");
+      if (!(held.arrival >= 0 && held.arrival < first.departure))
+        arose--;
+
+      if (!(held.tracked && held.tag == (hairpin.tag + 1) % TAG_MODULO && held.departure > hairpin.departure))
+        fail($sformatf("order: %s, taken at nt_ in cycle %0d after hairpin %s of its flow (tag %0d) and waiting on bypass %s, left in cycle %0d with tag %0d, expected after the hairpin (cycle %0d) with tag %0d",
+                       held.describe(), held.arrival, hairpin.describe(), hairpin.tag, first.describe(),
+                       held.departure, held.tag, hairpin.departure, (hairpin.tag + 1) % TAG_MODULO));
+    end
+    if (arose < 11)
+      fail($sformatf("order: the bypass packet left with its flow's hairpin still inside in only %0d of 11 rounds", arose));
+  endtask
+
   task automatic test_order();
     enable_traffic();
     wait_credits(128, 800);
@@ -576,6 +668,7 @@
     held_write_buffers();
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
     held_behind_own_bypass();
+    tracked_after_clean_bypass();
     check_counters("after the order run", 0);
   endtask
 
