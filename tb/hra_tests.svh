@@ -563,6 +563,82 @@
                      window_cycles - window_segments));
   endtask
 
+  // A one-segment hairpin that bypasses the ring into a queue holding one head, in the cycle
+  // before that head is chosen, must be eligible in the cycle after the choice. The long
+  // hairpin in queue 0 keeps the reader busy and steers the new hairpin into queue 1. Queue 2
+  // holds a held packet still arriving and queue 3 a hairpin of its flow behind it, so no
+  // other complete head can take that cycle. The sweep moves the new hairpin's SOP across
+  // the cycle before the choice.
+  task automatic bypass_into_one_head();
+    logic [31:0] flow;
+    hra_packet leader;
+    hra_packet head;
+    hra_packet held;
+    hra_packet behind;
+    hra_packet arrival;
+    longint released;
+    int waited;
+    int lead;
+    int arose;
+    note("order: a hairpin bypasses the ring into a queue with one head just before its choice");
+    arose = 0;
+    for (int offset = 14; offset <= 28; offset++) begin
+      wait_credits(64, 800);
+      flow = 32'($urandom());
+      leader = make_packet(1'b1, flow, MAX_LENGTH);
+      head = make_packet(1'b1, 32'($urandom()), SEGMENT_BYTES);
+      held = make_packet(1'b0, flow, MAX_LENGTH);
+      behind = make_packet(1'b1, flow, SEGMENT_BYTES);
+      arrival = make_packet(1'b1, 32'($urandom()), SEGMENT_BYTES);
+
+      // queues 0 and 1, with mo_ held so that queue 0 keeps the least room
+      mo_hold = 1'b1;
+      send_hairpin(leader);
+      send_hairpin(head);
+      waited = 0;
+      while (head.arrival < 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(4);
+
+      // the held packet arrives slowly, so it stays incomplete to the end of the case
+      parser_gap = 75;
+      send_new(held);
+      waited = 0;
+      while (held.arrival < 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(4);
+      send_hairpin(behind);
+      waited = 0;
+      while (behind.arrival < 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(8);
+
+      released = cycle;
+      send_hairpin(arrival, released + offset);
+      mo_hold = 1'b0;
+      drain(3000, "hairpin into a queue with one head");
+      parser_gap = 0;
+
+      // From 10 cycles ahead of the head's SOP on mo_ the hairpin reaches the queue before the
+      // head is chosen, and 10 is the cycle just before.
+      lead = int'(head.departure - arrival.arrival);
+      if (lead == 10)
+        arose++;
+      if (lead >= 10 && arrival.departure != head.departure + 1)
+        fail($sformatf("throughput: %s came %0d cycles ahead of the SOP on mo_ of the one head of its queue, but left at %0d and not in the next cycle %0d",
+                       arrival.describe(), lead, arrival.departure, head.departure + 1));
+    end
+    note($sformatf("order: the hairpin reached the queue in the cycle before the choice of its head %0d times", arose));
+    if (arose == 0)
+      fail("order: no hairpin came 10 cycles ahead of the head's SOP on mo_, so the case did not arise");
+  endtask
+
   task automatic test_order();
     enable_traffic();
     wait_credits(128, 800);
@@ -576,6 +652,7 @@
     held_write_buffers();
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
     held_behind_own_bypass();
+    bypass_into_one_head();
     check_counters("after the order run", 0);
   endtask
 
