@@ -253,7 +253,16 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        3-segment bypass packet of its flow while a complete 25-segment
        hairpin of another flow is ready, with ``mo_`` held until then and
        the parser busy behind it. ``mo_`` must then carry a segment in every
-       cycle from that hairpin's SOP to the held packet's EOP.
+       cycle from that hairpin's SOP to the held packet's EOP. Then eleven
+       rounds, with the bypass FIFO's write pointer at every entry, of a
+       bypass packet of a flow, a hairpin of that flow, ten packets of
+       another bucket and a new packet of the flow that reaches the key
+       register in the cycle after its bypass packet has left: it must be
+       held, leave after the hairpin and carry the hairpin's tag plus one.
+       Last, a one-segment hairpin that bypasses the descriptor ring into a
+       queue holding one head, swept across the cycle before that head is
+       chosen, must leave in the cycle after the head (the case must arise
+       at least once).
    * - ``full``
      - Every queue filled to the admission limit with ``mo_`` held, checked by
        ``STATUS`` (a held packet waits) and by ``PROMISED`` + ``RESERVED`` >= 900,
@@ -857,6 +866,27 @@ bench at commit 31a27ee.
 Mutants
 -------
 
+The whole sign-off run of the eighth layout (9ca974d) caught 27 of 30 mutants over
+all modules and passed the control draw with 15 of 20. The control
+survivors are 99 (``hp_head`` reset to 1 in bank 0, as 28 and 99 of the table
+below), 102 and 104 (the status word's load and request, as 102 and 105),
+105 (a bypassed descriptor also written to the ring, as 107) and 110 (a
+constant of the ring's wait count compare in bank 0, not analysed). The
+survivors over all modules are 10 (the next configuration word loaded
+before the acknowledge falls, 9 of the table), 20 (the held comparison of
+``forward_drained`` in bank 3, 19 of the table) and 32 (``hp_head`` reset to
+1 in bank 3, 28 of the table). The same draw on the mended RTL before its two
+new ``order`` cases had left 0 and 16 alive as well (25 of 30). Mutant 0
+holds queue 1's ``head_count[0]`` at 0 in the choice of the next head's copy,
+so a hairpin that bypasses the ring into a queue holding one head is judged
+from stale fields and waits for an incomplete held packet; the case of the
+hairpin swept across the cycle before its head is chosen catches it. Mutant
+16 loads the clean flag of bypass entry 2 or 3 on the neighbouring write, so
+a new packet of a tracked flow is judged untracked and lost; the eleven
+rounds of a tracked flow behind its bypass packet catch it. Both were seen
+to fail on copies of the RTL with the change made by hand, at simulator seeds
+1 to 3.
+
 The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0 (one compare
 more was dropped there, and reverted since)
 (``signoff run signoff/hopak_hra.toml -j 3 --only mutants,coverage``), caught
@@ -1091,15 +1121,20 @@ Known weaknesses
   ``workload`` over seeds 1 to 400, and with 10 entries one seed in 200 lost
   one. Eleven entries without the rule (5f83a6a) still lost cycles at seeds
   765 and 1035 (section Eleven bypass entries).
-- Release 1.2 carries twice the hold buffers of release 1.1 (19,288 against
-  9,895, about 0.5 mW more), 14,886 of them on scan inputs (6,462 before).
+- Sign-off's power figure takes its activity over the whole ``workload``
+  run, which now carries the short-packet case after its window, so the
+  figure of release 1.2 is not comparable with release 1.1's 134.4 mW and
+  no longer measures the power workload alone.
+- The seventh layout carried twice the hold buffers of release 1.1 (19,288
+  against 9,895, about 0.5 mW more), 14,886 of them on scan inputs (6,462
+  before), and release 1.2 keeps its stitch.
   The chains are stitched by location before the tree, and neighbouring
   flops of a chain now often sit below different gated branches. The ends
   were repaired, not fixed at their cause, which is a stitch in the order of
   the tree's branches after it is built.
-- On release 1.2 the clock-path slew limit is met with little room: 59.4 ps
-  at SS against 60 ps on the flow's extraction, at the input of a leaf
-  buffer of the shared tree. The tree stage itself estimates clock wires on
+- On release 1.2 the clock-path slew limit is met with little room: 58.9 ps
+  at SS against 60 ps at a macro's clock driver, with the tree built to
+  55 ps (the seventh layout read 59.4 ps at a leaf buffer). The tree stage itself estimates clock wires on
   M5, which the router does not keep to, so a small change to the tree can
   take a pin over the limit, and ``make check-clocks`` is the only guard.
 - The clock check's exemption of the clock pins' own nets (the pins and

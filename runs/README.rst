@@ -314,6 +314,17 @@ Runs
      - no marker (sign-off); 0 router violations
      - 24,416 um2 of cells
      - 7120047 RTL, 046ae23 flow, run from a clean clone of 046ae23
+   * - Eighth layout, release 1.2: the three RTL mends and the seventh
+       layout's tree built to 55 ps (eighth_layout.rst); whole make signoff
+       from a clean clone with --record: no verdict when the session landed, 23 passed and none failed, sdc and eight more not finished
+     - whole sign-off run and own checks
+     - +7.9 (sign-off reports, func/SS); +7.2 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +7.3 ps at FF (sign-off reports); +7.3 ps (flow)
+     - 481 gcell edges
+     - no marker (sign-off); 0 router violations
+     - not read
+     - d04bcc1 RTL, 3b7a7da flow, run from a clean clone of 9ca974d
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -330,7 +341,7 @@ and later runs compare their main figures with it. It was last written by the
 whole sign-off run of the sixth layout (``make signoff SIGNOFF_RECORD=1``
 from a clean clone of 2eb1812) and is not edited by hand. The seventh
 layout's whole run wrote its own copy in its clone, which was not kept,
-since that run failed. The fifth
+since that run failed, and the eighth layout's run had not ended. The fifth
 layout's run at bc187a8 wrote the one of release 1.0.
 
 Release 1.0 is the fifth layout: the RTL of 2f431ea and the flow of 6606efd,
@@ -341,3 +352,7 @@ signoff`` and ``make handoff``.
 Release 1.1 is the sixth layout: the RTL of 7120047 and the flow of 2eb1812,
 with the figures of the whole run from a clean clone of 2eb1812. It rebuilds
 from 2eb1812 with ``make final``, ``make signoff`` and ``make handoff``.
+
+The eighth layout, for release 1.2, is the RTL of d04bcc1 and the flow of
+3b7a7da. It rebuilds from 9ca974d with ``make final``, and ``make signoff``
+there runs its whole sign-off.

@@ -7,39 +7,68 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Sixth routed layout, release 1.1 (RTL of 7120047, flow of 2eb1812): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Eighth routed layout, release 1.2 (RTL of d04bcc1, flow of 3b7a7da): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
-## Release 1.2 (not released)
+## Release 1.2
 
-**Release 1.1 stays the release.** Release 1.2 is to recover power in the
-clock network at the same function, timing and outline, to at most 121 mW
-(10% below release 1.1's 134.4 mW). Its layout so far, the seventh (RTL of
-7120047, flow of 046ae23), is not signed off: one whole `make signoff
-SIGNOFF_RECORD=1` from a clean clone of 046ae23 gave **SIGNOFF FAIL**, with
-28 checks passed and `sdc` failed, because that flow took the clock pins as
-driven by a BUFx12f where the specification sets a BUFx2 for every port
-(runs/seventh_layout.rst, runs/signoff_seventh_excerpt.txt).
+**Release 1.2 is not signed off yet, and release 1.1 stays the release.**
+Release 1.2 is release 1.1 with three RTL mends, each with a bench case that
+fails on the RTL of release 1.1 and passes after the mend, laid out again in
+the same outline (the eighth layout: RTL of d04bcc1, flow of 3b7a7da). Its
+whole sign-off run had passed 23 checks and found no failure when the
+session had to end, with `sdc`, `clocks`, `constrained`, `exceptions`,
+`routing`, `levels`, `goals`, `faults` and `record` and the project's own
+checks not yet finished.
 
-- The clock tree is planned from the gates down (doc/plan.rst, Clocking):
-  996 clock gates and copies in place of 4,220, each copy at the centre of
-  64 or 256 registers as its enable's slack allows, a shared tree of
-  BUFx4/x6f/x8, and a clock-path slew limit of 60 ps in both modes.
-- In that run `power_mw` is 119.35 mW against 134.43 mW (tree -9.05 mW,
-  gates -5.74 mW; runs/power_seventh_layout.rst), setup +3.0 ps at func/SS,
-  hold +8.9 ps at FF, port register skew 18.6 ps, IR drop 1.13% (VDD) and
-  1.59% (VSS), and `make check-clocks` 59.4 ps at SS against 60 ps.
-- Open: with the specification's BUFx2, the root buffers' inputs read 86 to
-  101 ps at SS over the 87 um from the clock pins to the first row. The
-  working flow (1352a8d) builds the tree as if a BUFx12f drove the pins and
-  the project's clock check names those pins with their reason. Its flow
-  run (run I) meets setup (+2.0 ps) and hold (+3.1 ps) in the flow's
-  reading, but two trunk pins read 61.6 ps at SS against 60 ps, and it has
-  not been through a whole run.
+- Short packets: a SOP whose flow is known untracked from registers leaves
+  the key register in its first cycle with room in the bypass FIFO alone
+  (e56a345), and a queue's next head of any flow is eligible in the cycle
+  after a pop (85ad142), with a bank closed to reads only in a cycle with a
+  hairpin push (45a26c5). The short new-traffic case of `heavy` and the
+  short-packet case of `workload` must carry a segment in every cycle; the
+  RTL of release 1.1 carries 2,051 of 3,000 and loses 4, 10 and 11 cycles
+  there at seed 1.
+- Overflow tags: an overflow entry returns both tags to zero when its count
+  returns to zero (878bba2); the case in `overflow` fails on release 1.1
+  with tags 244 and 245 where 0 is specified.
+- Quick reconfiguration: settings taken since the last configuration word
+  with the enable at 0 hold the enable at 0 in the next word (42488c8); the
+  back-to-back case in `ahb` left the old pair in use in 2 of 12 sequences
+  on release 1.1.
+- Flow: the clock tree of the seventh layout (plan, Clocking), built to a
+  55 ps clock-path slew inside the constraints' 60 ps (3b7a7da), with the
+  specification's BUFx2 at the clock pins.
+- Listed miss: `workload` with `+full_rate` loses one cycle at simulator
+  seed 61 of seeds 1 to 400 (0.9998); every other seed of 1 to 400 and
+  `heavy` at seeds 1 to 120 give 1.0 (doc/verification.rst, Known
+  weaknesses).
+
+The run is one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of
+9ca974d with the locked limits beside it and an empty build and home folder
+(runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). It passed lock,
+rebuilt, design, size, structure, bench, equiv, coverage, crossings, rtl,
+placement, gatesim, power, grid, lvs, macros, ir, electrical, parasitics,
+slack, corners, drc and mutants (27 of 30 and 15 of 20), with frozen and
+antenna not applicable. In its timing reports setup is +7.9 ps at func/SS
+and hold +7.3 ps at FF, and static IR drop is 1.64% (VDD) and 1.82% (VSS).
+The flow's own clock check on the same layout (a clone of 023aa7b, equal
+final DEF) reads 58.9 ps at SS at its worst pin against 60 ps. The run was
+still in the constraint audit of `sdc` at SS in both modes, about 90 minutes
+in, when the session landed, and runs/signoff.csv was not rewritten. The
+power figure is not comparable with release 1.1's: sign-off takes the
+activity of the whole `workload` run, which now carries the short-packet
+case after its window. Open: the whole run to its end, the listed miss
+above and the weaknesses in doc/verification.rst; the clock network's power
+target of 121 mW is not a target of this release.
+
+To rebuild the eighth layout and run its sign-off, check out 9ca974d and run
+`make final`, then `make signoff` and `make handoff`. The run record is
+runs/eighth_layout.rst.
 
 ## Release 1.1
 
@@ -124,7 +153,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last at 7120047). Seven routed layouts exist:
+changes since, the last ones those of release 1.2). Eight routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -145,39 +174,41 @@ changes since, the last at 7120047). Seven routed layouts exist:
   bypass-first rule. It keeps the strips' cells where global placement puts
   them, every stack on the first rails above the macros, and a slew repair
   with the test cases lifted (runs/sixth_layout.rst).
-- The seventh layout, for release 1.2, plans the clock tree from the gates
-  down and cuts sign-off's power figure to 119.35 mW; its whole run failed
-  sign-off's `sdc` check on the clock pins' driver (runs/seventh_layout.rst).
+- The seventh layout plans the clock tree from the gates down and cut
+  sign-off's power figure to 119.35 mW; its whole run failed sign-off's
+  `sdc` check on the clock pins' driver (runs/seventh_layout.rst).
+- The eighth layout, release 1.2, carries the three RTL mends and the clock
+  tree of the seventh, built to 55 ps with the specification's BUFx2 at
+  the clock pins (runs/eighth_layout.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-| Target | Release 1.1 (sixth layout) | Release 1.0 (fifth layout) |
+| Target | Release 1.2 (eighth layout) | Release 1.1 (sixth layout) |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench | `workload` below 1.0 at 25 of seeds 1 to 400 (lowest 0.9975); 1.0 in the sign-off bench |
-| Recirculated share, at least 0.5 | 0.5337 in the sign-off bench; 0.5198 to 0.5427 over `workload` seeds 1 to 1400 | 0.5272 in the sign-off bench |
+| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; 1.0 in `workload` at seeds 1 to 400 but 61 (0.9998, listed miss) and in `heavy` at 1 to 120 with `+full_rate`, their short-packet cases included (13f7cc4) | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench; misses the short-packet cases |
+| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5145) | 0.5337 in the sign-off bench |
 | Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`), or 108,739 instances in the synthesized netlist with the 20 macros | 105,372 standard cells (sign-off's `synth_cells`) |
-| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um, held as fixed numbers) | the same |
-| Elbow cut below the notch, about 70% of its free tracks | 2,155 nets on 3,077 free tracks (70%, make cut-tracks) | 2,390 (78%) |
-| Global route after repair | 437 gcell edges over the adjusted capacity, none short of tracks | 526 |
+| Cells (planned about 80,000, replaced by the synthesized size) | 112,582 cells from synthesis, the 20 macros included; sign-off's `size` check passed | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`) |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | the same |
+| Elbow cut below the notch, about 70% of its free tracks | 2,168 nets on 3,077 free tracks (70%, make cut-tracks) | 2,155 nets on 3,077 free tracks (70%) |
+| Global route after repair | 481 gcell edges over the adjusted capacity, none short of tracks | 437 |
 | Router violations | 0 (detailed route and ECO) | 0 |
-| Setup slack after routing | +8.0 ps at func/SS, met at every corner and in both modes | +1.36 ps at func/SS |
-| Hold slack after routing | +6.1 ps at FF, met at every corner and in both modes | +1.85 ps at FF |
-| DRC | no marker of a judged rule in the deck's 214 windows | no marker of a judged rule |
-| Slew at most 0.32 ns | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included | no pin over |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass: port registers within 30.7 ps of the mean at SS, clock pin slew at most 33.2 ps at TT (sign-off judges the slew at TT only). `make check-clocks` reads 51.3 ps at SS on the worst clock pin, with no limit to judge it | 24.4 ps at SS, 42.2 ps at TT |
-| Static IR drop 2.4% at peak | 1.97% (13.8 mV) worst of VDD and VSS, at 134.4 mW | VDD 1.92%, VSS 1.84% |
-| IR map at 1.25 times peak, within 3% | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS | 2.39% VDD, 2.30% VSS |
-| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (SIGNOFF PASS, 29 checks, lock among them) | pass |
-| Coverage, 90% lines and branches | 99.64% lines, 99.31% branches | 99.64%, 99.31% |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
-| SLVT share at most 32%, utilization of the L | 21.77% SLVT; L at 69.50% | 24.96%; 68.80% |
-| Scan chains and reset state | 16 chains shift 39,814 flops; all 8 control outputs known after reset | 16 chains, 37,955 flops |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught |
-| LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | M1 to M7 obstructed |
+| Setup slack after routing | +7.9 ps at func/SS in sign-off's timing reports (`slack` passed) | +8.0 ps at func/SS |
+| Hold slack after routing | +7.3 ps at FF (`slack` passed) | +6.1 ps at FF |
+| DRC | no marker of a judged rule | no marker of a judged rule in the deck's 214 windows |
+| Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | sign-off's `clocks` not finished; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) on the same layout | pass: 30.7 ps, 33.2 ps at TT; `make check-clocks` 51.3 ps at SS with no limit |
+| Static IR drop 2.4% at peak | 1.64% VDD, 1.82% VSS | 1.97% (13.8 mV) worst of VDD and VSS |
+| IR map at 1.25 times peak, within 3% | not drawn (own checks not run) | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | 23 checks passed, none failed; `sdc`, `clocks`, `constrained`, `exceptions`, `routing`, `levels`, `goals`, `faults` and `record` not finished | pass (SIGNOFF PASS, 29 checks, lock among them) |
+| Coverage, 90% lines and branches | passed (sign-off `coverage`) | 99.64% lines, 99.31% branches |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 16 of 20 |
+| SLVT share at most 32%, utilization of the L | not measured (own checks not run); 19.1% SLVT in synthesis | 21.77% SLVT; L at 69.50% |
+| Scan chains and reset state | not run (own checks) | 16 chains shift 39,814 flops; all 8 control outputs known after reset |
+| Memory BIST over AHB-Lite on the routed netlist | not run (own checks) | passes; 20 of 20 stuck bits caught |
+| LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | the same |
 
-Release 1.1's figures come from one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 2eb1812 with the locked limits beside it and an empty build and home folder, in 142 min to its end (runs/sixth_layout.rst, runs/signoff_sixth_excerpt.txt). Release 1.0's come from the whole
-run at bc187a8 (runs/fifth_layout.rst).
+Release 1.2's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 9ca974d, which had not ended when the session landed (runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
 
