@@ -56,8 +56,8 @@ placement, gatesim, power, grid, lvs, macros, ir, electrical, parasitics,
 slack, corners, drc and mutants (27 of 30 and 15 of 20), with frozen and
 antenna not applicable. In its timing reports setup is +7.9 ps at func/SS
 and hold +7.3 ps at FF, and static IR drop is 1.64% (VDD) and 1.82% (VSS).
-The flow's own clock check on the same layout (a clone of 023aa7b, equal
-final DEF) reads 58.9 ps at SS at its worst pin against 60 ps. The run was
+The project's clock check (`make check-clocks`) on the same layout (a clone
+of 023aa7b, equal final DEF) reads 58.9 ps at SS at its worst pin against 60 ps. The run was
 still in the constraint audit of `sdc` at SS in both modes, about 90 minutes
 in, when the session landed, and runs/signoff.csv was not rewritten. The
 power figure is not comparable with release 1.1's: sign-off takes the
