@@ -1250,8 +1250,11 @@ lead can be larger (67.5 to 272.8 ps on the seventh layout).
 
 Every pin of both trees is held to 60 ps of slew at every corner
 (``set_max_transition -clock_path`` in the ``func`` and ``shift``
-constraints). ``make check-clocks`` reads each pin at SS and FF on the final
-layout, and sign-off reads the register clock pins at TT against 60 ps.
+constraints). The tree is built to 55 ps, since the routed trunk reads up to
+a few picoseconds above the tree stage's estimate (58.9 ps at worst on the
+eighth layout). ``make check-clocks`` reads each pin at SS and FF on the
+final layout, and sign-off reads the register clock pins at TT against
+60 ps.
 
 .. list-table::
    :header-rows: 1
