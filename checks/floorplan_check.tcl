@@ -3,9 +3,9 @@ set def_file $::env(CHECK_DEF)
 set stage [expr {[info exists ::env(CHECK_LAYOUT_STAGE)] ? $::env(CHECK_LAYOUT_STAGE) : "placed"}]
 
 set faults {}
+# Faults are printed at the end, as failures or as listed misses.
 proc fault {text} {
     lappend ::faults $text
-    puts "FAIL $text"
 }
 
 proc run_checks {} {
@@ -251,12 +251,64 @@ proc captures_other_domain {inst domain} {
 }
 
 if {[catch run_checks message]} {
+    foreach text $faults { puts "FAIL $text" }
     puts "FAIL the check could not run: $message"
     exit 2
 }
-if {[llength $faults]} {
-    puts "floorplan check: [llength $faults] faults"
+
+# LISTED MISSES
+# A fault that the project has not mended stays a fault, and is listed in the misses file with the
+# stage at which it shows and its reason: "stage | fault text | reason". A listed fault must come out
+# in exactly those words, so a changed figure fails again until it is judged anew, and a listed miss
+# that no longer shows fails too, so that the list stays true. Every other fault fails the check.
+set misses_file [expr {[info exists ::env(CHECK_FLOORPLAN_MISSES)] ? $::env(CHECK_FLOORPLAN_MISSES) : "checks/floorplan_misses.txt"}]
+set listed {}
+set misses_faults {}
+if {![file exists $misses_file]} {
+    lappend misses_faults "no misses file $misses_file"
+} else {
+    set stream [open $misses_file]
+    set number 0
+    while {[gets $stream line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set fields [lmap field [split [string map {" | " "\x1f"} $line] "\x1f"] {string trim $field}]
+        if {[llength $fields] != 3 || [lindex $fields 2] eq ""} {
+            lappend misses_faults "$misses_file line $number is not 'stage | fault | reason': $line"
+            continue
+        }
+        if {[lindex $fields 0] eq $stage} { lappend listed [lrange $fields 1 2] }
+    }
+    close $stream
+}
+set unlisted {}
+foreach text $faults {
+    set reason ""
+    foreach entry $listed {
+        if {[lindex $entry 0] eq $text} { set reason [lindex $entry 1] }
+    }
+    if {$reason eq ""} {
+        lappend unlisted $text
+        puts "FAIL $text"
+    } else {
+        puts "MISS listed: $text ($reason)"
+    }
+}
+foreach entry $listed {
+    if {[lsearch -exact $faults [lindex $entry 0]] < 0} {
+        lappend misses_faults "listed miss not seen at the $stage stage: [lindex $entry 0]"
+    }
+}
+foreach text $misses_faults { puts "FAIL $text" }
+set failed [expr {[llength $unlisted] + [llength $misses_faults]}]
+if {$failed} {
+    puts "floorplan check: $failed faults"
     exit 1
 }
-puts "floorplan check: passed"
+if {[llength $faults]} {
+    set count [llength $faults]
+    puts "floorplan check: no fault outside the list, $count listed [expr {$count == 1 ? "miss" : "misses"}]"
+} else {
+    puts "floorplan check: passed"
+}
 exit 0

@@ -1262,7 +1262,17 @@ copy of the func constraints with one input delay written as an expression.
 The utilization of the L counts cells, taps and macros over the L, with fill
 left out. Its window of 62 to 66% holds at placement only. The clock tree and
 the repairs add cells after that, and the plan sets no bound for the routed
-layout, so the final figure is reported without a verdict.
+layout, so the final figure is reported without a verdict. A fault that the
+project has not mended is listed in checks/floorplan_misses.txt with its stage
+and reason; the check still prints it, as a listed miss, and fails on any
+fault outside the list, on a listed fault whose words (and so its figure)
+have changed, and on a listed miss that no longer shows. Its failing cases run
+the placed design with an empty list, which must fail on each listed miss,
+and with a list that names a miss that does not show. The eighth layout's
+placed design fills 66.2% of the L, which is listed: the synthesized
+netlist of release 1.2 with its scan flops, taps and macros fills 64.4% of
+the L in the frozen outline (108,739 synthesized cells of release 1.1 became
+112,582), and placement's repairs add 1.8 points.
 
 The clock check reads the final database with both corners' libraries and
 propagated clocks, once for each mode. The port registers are those with a

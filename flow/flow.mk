@@ -146,6 +146,25 @@ check-floorplan-selftest: $(FLOW_BUILD)/3_3_detail_place.odb
 	@if CHECK_DEF=$(FLOW_BUILD)/selftest/rotated_macro.def $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
 	    echo "floorplan check passed a rotated macro"; exit 1; \
 	else grep -q "orientation" $(FLOW_BUILD)/selftest/check.log && echo "floorplan check caught the rotated macro"; fi
+	@# With an empty list of misses, each listed fault of the placed stage must fail again.
+	@: > $(FLOW_BUILD)/selftest/no_misses.txt
+	@CHECK_DEF=$(FLOW_BUILD)/3_3_detail_place.def CHECK_FLOORPLAN_MISSES=$(FLOW_BUILD)/selftest/no_misses.txt \
+	    $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/selftest/unlisted.log 2>&1; status=$$?; \
+	grep '^placed | ' checks/floorplan_misses.txt | sed 's/^placed | \(.*\) | .*/\1/' > $(FLOW_BUILD)/selftest/listed.txt; \
+	if test -s $(FLOW_BUILD)/selftest/listed.txt; then \
+	    test $$status -eq 1 || { echo "floorplan check did not fail without its list (exit $$status)"; exit 1; }; \
+	    while read -r text; do grep -qxF "FAIL $$text" $(FLOW_BUILD)/selftest/unlisted.log \
+	        || { echo "floorplan check let an unlisted miss through: $$text"; exit 1; }; done < $(FLOW_BUILD)/selftest/listed.txt; \
+	    echo "floorplan check failed each of the $$(wc -l < $(FLOW_BUILD)/selftest/listed.txt) listed misses without its list"; \
+	else test $$status -eq 0 || { echo "floorplan check failed with nothing listed (exit $$status)"; exit 1; }; fi
+	@# A listed miss that does not show must fail the check.
+	@{ cat checks/floorplan_misses.txt; echo "placed | outline is 1.00 x 1.00 um, not 1.6:1 | a miss that does not show"; } \
+	    > $(FLOW_BUILD)/selftest/stale_misses.txt
+	@if CHECK_DEF=$(FLOW_BUILD)/3_3_detail_place.def CHECK_FLOORPLAN_MISSES=$(FLOW_BUILD)/selftest/stale_misses.txt \
+	    $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/selftest/stale.log 2>&1; then \
+	    echo "floorplan check passed a listed miss that does not show"; exit 1; \
+	else grep -q "^FAIL listed miss not seen at the placed stage: outline is 1.00 x 1.00 um" $(FLOW_BUILD)/selftest/stale.log \
+	    && echo "floorplan check caught a listed miss that does not show"; fi
 
 # SUPPLY POINTS OF THE IR RUN
 power-sources: $(FLOW_BUILD)/2_6_grid.odb
