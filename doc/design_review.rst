@@ -333,8 +333,8 @@ mean) were found sound on run C. The eight findings below were accepted.
        of 75 ps was tried and withdrawn (run E).
      - ``make check-clocks`` on run F: worst 59.4 ps at SS in both modes,
        no pin over 60 ps; on the eighth layout, whose tree is built to
-       55 ps, worst 58.9 ps at SS in both modes (clone of 023aa7b, the same
-       final DEF as the whole run of 9ca974d)
+       55 ps, worst 58.9 ps at SS in both modes in the own checks of the whole run from a
+       clean clone of 5ccdbe9
    * - Setup after the ECO stage
      - Run C ended at -13.2 ps (``u_arbiter.depth_seen[7]`` to
        ``u_placer.room[34]``), where the branches parted near the top of
@@ -365,9 +365,9 @@ mean) were found sound on run C. The eight findings below were accepted.
        so. The tree is built as if a BUFx12f drove the clock pins, and the
        project's clock check names the pins on the clock pins' own nets
        with their reason instead of holding them to 60 ps.
-     - sign-off ``electrical`` passed in the whole run of the eighth layout
-       (9ca974d, runs/eighth_layout.rst), whose ``sdc`` had not finished
-       when the session landed; run I of the seventh layout's run record
+     - sign-off ``sdc`` and ``electrical`` passed in the whole run of the
+       eighth layout (clean clone of 5ccdbe9, SIGNOFF PASS,
+       runs/eighth_layout.rst); run I of the seventh layout's run record
        (flow only)
    * - Comment on BUFx12f
      - The stage script said that no BUFx12f stood below the root, where

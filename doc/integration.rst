@@ -10,13 +10,13 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views below are those of release 1.1, the sixth routed layout (RTL of
-7120047, flow of 2eb1812), built by ``make handoff`` inside the whole ``make
-signoff`` from a clean clone of 2eb1812 that gave SIGNOFF PASS (run record
-"Sixth layout"). Its LEF abstract, which obstructs M8 and M9 over the L
+The views below are those of release 1.2, the eighth routed layout (RTL of
+d04bcc1, flow of 3b7a7da), built by ``make handoff`` inside the whole ``make
+signoff`` from a clean clone of 5ccdbe9 that gave SIGNOFF PASS (run record
+"Eighth layout"). Its LEF abstract, which obstructs M8 and M9 over the L
 except on the straps, equals the committed one. The clock arrivals, port
-slacks and IR drop below come from that layout, with the fifth layout's
-(release 1.0, rebuilt from 57a8df1) beside them where they moved.
+slacks and IR drop below come from that layout, with release 1.1's (the
+sixth layout) beside them where they moved.
 
 Pins
 ----
@@ -71,19 +71,19 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 406 / 300 / 241 ps
+     - 444 / 323 / 255 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 225 / 166 / 133 ps
+     - 256 / 186 / 146 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the sixth layout, on the open
+constraints refer to (``make handoff`` on the eighth layout, on the open
 extractor's parasitics, which sign-off's clock check reads alike: mean
-406.2 / 299.8 / 240.5 ps and 225.5 / 166.4 / 133.0 ps over the port
-registers). The fifth layout gave 361 / 268 / 217 ps and 288 / 214 / 171
-ps. The chip must clock the registers that talk to our ports at these
+444.1 / 323.1 / 254.7 ps and 256.3 / 185.9 / 146.1 ps over the port
+registers). Release 1.1 gave 406 / 300 / 241 ps and 225 / 166 / 133 ps, so
+the port registers of release 1.2 are clocked up to 38 ps later. The chip must clock the registers that talk to our ports at these
 arrivals, because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
@@ -131,51 +131,52 @@ not a release (run record, Seventh layout).
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 9 / 24, 87 / 19, 128 / 9
+     - 9 / 27, 103 / 21, 156 / 17
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 45 / 142, 125 / 99, 167 / 67
+     - 68 / 118, 129 / 76, 177 / 63
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 22 / 27, 122 / 24, 175 / 16
+     - 30 / 25, 130 / 20, 183 / 15
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 80 / 147, 168 / 104, 212 / 72
+     - 123 / 107, 188 / 65, 245 / 58
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 78 / 97, 178 / 63, 243 / 38
+     - 65 / 78, 168 / 46, 243 / 28
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 31 / 39, 127 / 24, 175 / 18
+     - 28 / 33, 126 / 21, 177 / 17
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 655 / 184, 838 / 130, 945 / 98
+     - 535 / 113, 774 / 77, 894 / 58
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 564 / 280, 762 / 199, 867 / 152
+     - 444 / 156, 690 / 102, 828 / 72
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 69 / 46, 190 / 30, 245 / 17
+     - 70 / 50, 178 / 29, 223 / 14
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
-the worst setup slack at SS is 6.0 ns.
+the worst setup slack at SS is 6.2 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the sixth layout
+constraints, from the hand-off run on the eighth layout
 (``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
-extractor's SPEF that the hand-off now delivers. Sign-off's whole run of the
+extractor's SPEF that the hand-off delivers. Sign-off's whole run of the
 same layout met setup and hold at every corner in both modes (worst setup
-+8.0 ps at func/SS, worst hold +6.1 ps at FF). The hairpin inputs are the
-tightest group at both ends: their registers' clock arrives before the mean
-at SS and after it at FF, so the window for their delay cells is narrow. On
++7.9 ps at func/SS, worst hold +7.3 ps at FF). The hairpin inputs are the
+tightest group in setup (9 ps at SS); in hold at FF the scan inputs
+(14.4 ps), the new-traffic inputs (15.0 ps) and ``mo_tready`` (16.8 ps) come
+before them (17.4 ps). On
 the fourth layout, with the layout tool's extraction, this table read
 3 / 42 at SS and 140 / 4 at FF for them, and sign-off read hold -0.95 ps.
 
@@ -235,25 +236,26 @@ column. The last column west of the notch and the last row south of it clear
 the notch by 3.0 um. No pad may touch the notch, whose bumps belong to the
 neighbour.
 
-The specification limits the static drop to 3% of each rail at 1.25 times
-peak power. The block is one flat level with the bumps straight above it, so
-the whole budget is given to the block, measured from ideal bumps. Peak
-power is 134.4 mW in the sustained workload run of the sixth layout's whole
-sign-off run, with each macro counted at
-3.0 mW. At 1.25 times that, the worst drop of the sixth layout is 2.31% on
-VDD (16.1 mV at a clock buffer at the elbow, 232.4, 125.6 um) and 2.46% on
-VSS (17.3 mV at the NW corner), within the 3% that the block may take, which
-leaves 0.69% and 0.54% to the package and the chip's bump supply (fifth
-layout 2.39% and 2.30%). The third layout read 3.52%
-and 3.10% at the notch corner, over that budget, because of its staggered rail
-stacks above the notch row; the fourth layout keeps the stagger below it.
+The specification limits the static drop to 3% of each rail at 1.25 times peak
+power. The block is one flat level with the bumps straight above it, so the
+whole budget is given to the block, measured from ideal bumps. Peak power is
+141.9 mW in the workload run of the eighth layout's whole sign-off run, with
+each macro counted at 3.0 mW; that run also carries a short-packet case at
+full rate after the workload window. At 1.25 times that, the worst drop of the
+eighth layout is 2.05% on VDD (14.3 mV at 273.0, 125.0 um, just below the
+notch's south edge) and 2.27% on VSS (15.9 mV at 268.0, 125.3 um), within the
+3% that the block may take, which leaves 0.95% and 0.73% to the package and
+the chip's bump supply (release 1.1: 2.31% and 2.46%). The third layout read
+3.52% and 3.10% at the notch corner, over that budget, because of its
+staggered rail stacks above the notch row; the fourth layout keeps the stagger
+below it.
 
-.. image:: ir_map_sixth_layout.png
+.. image:: ir_map_eighth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the sixth layout's
+The map and the drop figures come from the IR check of the eighth layout's
 whole sign-off run (``make signoff SIGNOFF_RECORD=1`` from a clean clone of
-2eb1812: 1.97% on the worse rail at peak power against 2.4%), scaled by
+5ccdbe9: 1.82% on the worse rail at peak power against 2.4%), scaled by
 1.25. ``make
 handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
@@ -262,23 +264,23 @@ Test
 ----
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
-domain and chain 15 the ``hclk`` domain (313
-flops), 39,814 flops in all on the sixth layout (2,633 or 2,634 in the
-``core_clk`` chains; 37,955 on the third to fifth), so no chain crosses a domain. The scan flops
-have an inverting output, which the patterns must allow for (the interface
-specification, section Ports, gives each chain's behaviour). For shift, ``scan_en`` and
-``test_mode`` are held at 1 and both clocks run at up to 100 MHz from their
-own pins. In functional operation both must be held at 0. The clock gates
-take ``scan_en`` as their test enable.
+domain and chain 15 the ``hclk`` domain (314 flops), 39,899 flops in all on
+the eighth layout (2,639 in each ``core_clk`` chain; 39,814 on the sixth), so
+no chain crosses a domain. The scan flops have an inverting output, which the
+patterns must allow for (the interface specification, section Ports, gives
+each chain's behaviour). For shift, ``scan_en`` and ``test_mode`` are held at
+1 and both clocks run at up to 100 MHz from their own pins. In functional
+operation both must be held at 0. The clock gates take ``scan_en`` as their
+test enable.
 
 Memory BIST runs March C- over all 20 macros in parallel.
 
 1. After a core reset, and before traffic is first enabled, write 1 to
    ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
    refused and sets ``STATUS`` bit 4.
-2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the second
-   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` at
-   commit c567cef).
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the eighth
+   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` in the
+   whole ``make signoff`` from a clean clone of 5ccdbe9).
 3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
    cleared after BIST, and traffic may then be enabled.
 

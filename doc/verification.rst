@@ -866,26 +866,25 @@ bench at commit 31a27ee.
 Mutants
 -------
 
-The whole sign-off run of the eighth layout (9ca974d) caught 27 of 30 mutants over
-all modules and passed the control draw with 15 of 20. The control
-survivors are 99 (``hp_head`` reset to 1 in bank 0, as 28 and 99 of the table
-below), 102 and 104 (the status word's load and request, as 102 and 105),
-105 (a bypassed descriptor also written to the ring, as 107) and 110 (a
-constant of the ring's wait count compare in bank 0, not analysed). The
-survivors over all modules are 10 (the next configuration word loaded
-before the acknowledge falls, 9 of the table), 20 (the held comparison of
-``forward_drained`` in bank 3, 19 of the table) and 32 (``hp_head`` reset to
-1 in bank 3, 28 of the table). The same draw on the mended RTL before its two
-new ``order`` cases had left 0 and 16 alive as well (25 of 30). Mutant 0
+The whole sign-off runs of the eighth layout (clean clones of 9ca974d and
+5ccdbe9) caught 27 of 30 mutants over all modules and passed the control draw
+with 15 of 20. The control survivors are 99 (``hp_head`` reset to 1 in bank 0,
+as 28 and 99 of the table below), 102 and 104 (the status word's load and
+request, as 102 and 105), 105 (a bypassed descriptor also written to the ring,
+as 107) and 110 (a constant of the ring's wait count compare in bank 0, not
+analysed). The survivors over all modules are 10 (the next configuration word
+loaded before the acknowledge falls, 9 of the table), 20 (the held comparison
+of ``forward_drained`` in bank 3, 19 of the table) and 32 (``hp_head`` reset
+to 1 in bank 3, 28 of the table). The same draw on the mended RTL before its
+two new ``order`` cases had left 0 and 16 alive as well (25 of 30). Mutant 0
 holds queue 1's ``head_count[0]`` at 0 in the choice of the next head's copy,
 so a hairpin that bypasses the ring into a queue holding one head is judged
 from stale fields and waits for an incomplete held packet; the case of the
-hairpin swept across the cycle before its head is chosen catches it. Mutant
-16 loads the clean flag of bypass entry 2 or 3 on the neighbouring write, so
-a new packet of a tracked flow is judged untracked and lost; the eleven
-rounds of a tracked flow behind its bypass packet catch it. Both were seen
-to fail on copies of the RTL with the change made by hand, at simulator seeds
-1 to 3.
+hairpin swept across the cycle before its head is chosen catches it. Mutant 16
+loads the clean flag of bypass entry 2 or 3 on the neighbouring write, so a
+new packet of a tracked flow is judged untracked and lost; the eleven rounds
+of a tracked flow behind its bypass packet catch it. Both were seen to fail on
+copies of the RTL with the change made by hand, at simulator seeds 1 to 3.
 
 The mutant check of commit 31a27ee, whose RTL is that of d1b5ba0 (one compare
 more was dropped there, and reverted since)
@@ -1173,6 +1172,10 @@ Known weaknesses
   BIST notes the case.
 - ``ERROR[5]`` is kept through a core reset, since it lives with the
   registers, but no run sets it before a core reset.
+- The placed design of the eighth layout fills 66.2% of the L, over the
+  floorplan check's window of 62 to 66%, and the fault is listed (Sign-off
+  checks below; run record, Eighth layout). The frozen outline leaves the
+  repairs 1.6 points of the window.
 
 Sign-off checks
 ---------------

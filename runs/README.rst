@@ -316,8 +316,10 @@ Runs
      - 7120047 RTL, 046ae23 flow, run from a clean clone of 046ae23
    * - Eighth layout, release 1.2: the three RTL mends and the seventh
        layout's tree built to 55 ps (eighth_layout.rst); whole make signoff
-       from a clean clone with --record: no verdict when the session landed, 23 passed and none failed, sdc and eight more not finished
-     - whole sign-off run and own checks
+       from a clean clone of 9ca974d with --record: no verdict when the
+       session landed, 23 passed and none failed, sdc and eight more not
+       finished
+     - whole sign-off run, stopped
      - +7.9 (sign-off reports, func/SS); +7.2 (flow)
      - 0 (sign-off); 0 (flow)
      - +7.3 ps at FF (sign-off reports); +7.3 ps (flow)
@@ -325,6 +327,30 @@ Runs
      - no marker (sign-off); 0 router violations
      - not read
      - d04bcc1 RTL, 3b7a7da flow, run from a clean clone of 9ca974d
+   * - Eighth layout, release 1.2, whole make signoff from a clean clone
+       of 5ccdbe9 with --record: SIGNOFF PASS, 28 passed, every own check
+       passed; lock passed in a run of its own (eighth_layout.rst,
+       power_eighth_layout.rst)
+     - whole sign-off run and own checks
+     - +7.9 (sign-off, func/SS); +7.2 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +7.3 ps at FF (sign-off); +7.3 ps (flow)
+     - 481 gcell edges
+     - no marker (sign-off); 0 router violations
+     - 69.51% of the L routed, 66.2% placed (listed miss); 24,394 um2 of
+       cells
+     - d04bcc1 RTL, 3b7a7da flow, run from a clean clone of 5ccdbe9
+   * - Probe: global placement with its timing repairs taken back
+       (-keep_resize_below_overflow 0), not committed (eighth_layout.rst,
+       Floorplan check at placement)
+     - detailed placement
+     - +22.6 (placed, SS)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 66.08% of the L placed (66.20% without the change)
+     - 5ccdbe9 with the one change
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -338,11 +364,12 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the sixth layout (``make signoff SIGNOFF_RECORD=1``
-from a clean clone of 2eb1812) and is not edited by hand. The seventh
-layout's whole run wrote its own copy in its clone, which was not kept,
-since that run failed, and the eighth layout's run had not ended. The fifth
-layout's run at bc187a8 wrote the one of release 1.0.
+whole sign-off run of the eighth layout (``make signoff SIGNOFF_RECORD=1``
+from a clean clone of 5ccdbe9), copied from that clone, and is not edited
+by hand. The sixth layout's run from a clean clone of 2eb1812 wrote the one
+of release 1.1, and the fifth layout's run at bc187a8 the one of release
+1.0. The seventh layout's whole run wrote its own copy in its clone, which
+was not kept, since that run failed.
 
 Release 1.0 is the fifth layout: the RTL of 2f431ea and the flow of 6606efd,
 with the figures of the whole run at bc187a8. It rebuilds from fef864e, the
@@ -353,6 +380,7 @@ Release 1.1 is the sixth layout: the RTL of 7120047 and the flow of 2eb1812,
 with the figures of the whole run from a clean clone of 2eb1812. It rebuilds
 from 2eb1812 with ``make final``, ``make signoff`` and ``make handoff``.
 
-The eighth layout, for release 1.2, is the RTL of d04bcc1 and the flow of
-3b7a7da. It rebuilds from 9ca974d with ``make final``, and ``make signoff``
-there runs its whole sign-off.
+Release 1.2 is the eighth layout: the RTL of d04bcc1 and the flow of
+3b7a7da, with the figures of the whole run from a clean clone of 5ccdbe9.
+It rebuilds from 5ccdbe9 with ``make final``, ``make signoff`` and ``make
+handoff``.

@@ -83,62 +83,108 @@ its ECO stage, with the worst clock-path slew at 58.9 ps at SS.
 Whole sign-off run
 ------------------
 
-One whole ``make signoff SIGNOFF_RECORD=1`` ran from a clean clone of
-9ca974d with the locked limits beside it and an empty build and home folder
+A first whole ``make signoff SIGNOFF_RECORD=1`` from a clean clone of
+9ca974d had no verdict when its session had to land: 23 checks had passed
+and none had failed, and ``sdc`` was still in its constraint audit at SS.
+Its checks took longer than those of the run below (``drc`` ended at
+7,911 s against 6,655 s).
+
+One whole ``make signoff SIGNOFF_RECORD=1`` then ran alone from a clean
+clone of 5ccdbe9 with an empty build and home folder
 (``signoff_eighth_excerpt.txt``). The flow rebuilt the final DEF of the
-earlier clone at 023aa7b exactly (equal SHA-256), since the RTL and the flow
-are the same. The run had no verdict when the session had to land, about three hours
-after its sign-off began: 23 checks had passed and none had failed
-(frozen and antenna not applicable), and ``sdc`` was still in its
-constraint audit at SS in both modes, with ``clocks``, ``constrained``,
-``exceptions``, ``routing``, ``levels``, ``goals``, ``faults``, ``record``
-and the project's own checks after it. So the eighth layout is not signed
-off, runs/signoff.csv was not rewritten, and release 1.1 stays the release.
-The figures below are read from the checks that had finished.
+earlier clones exactly (equal SHA-256), since the RTL and the flow are the
+same. Verdict: **SIGNOFF PASS**, 28 checks passed, with frozen, antenna,
+levels, faults and record not applicable, and "make signoff: SIGNOFF PASS
+and every own check passed". The clone stood where the locked limits were
+not beside it, so ``lock`` was not applicable in that run; ``signoff run
+--only lock`` from a clone of the same commit beside them passed (2 of 2
+items). The sign-off part took 12,704 s, the ``sdc`` audit at SS over 2 h
+of it. runs/signoff.csv is that run's record, written by ``--record``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (2eb1812)
-     - Release 1.2 (9ca974d)
+     - Release 1.2 (5ccdbe9)
    * - Setup, func/SS
      - +8.0 ps
-     - +7.9 ps (``slack`` reports)
+     - +7.9 ps
    * - Hold, FF
      - +6.1 ps
      - +7.3 ps
-   * - Port register skew and clock pin slew at TT (sign-off ``clocks``)
+   * - Port registers of ``core_clk`` (func, limit 34 ps), clock pin slew at TT (limit 60 ps), sign-off ``clocks``
      - 30.7 ps, 33.2 ps
-     - not finished
+     - 15.3 ps at SS from their mean (13.0 ps at TT), 35.4 ps
    * - Worst clock-path slew at SS (``make check-clocks``, limit 60 ps)
      - 51.3 ps, no limit
-     - 58.9 ps at ``u_queue0.u_desc.u_macro_clock_driver/Y``
-   * - Static IR drop, VDD and VSS
+     - 58.9 ps at ``u_queue0.u_desc.u_macro_clock_driver/Y`` in both modes
+   * - Static IR drop, VDD and VSS (limit 2.4%)
      - 1.97% worst
      - 1.64%, 1.82%
+   * - IR map at 1.25 times peak (limit 3%)
+     - 2.31%, 2.46%
+     - 2.05%, 2.27% (doc/ir_map_eighth_layout.png)
    * - ``power_mw``, ``workload`` at TT
      - 134.43
-     - not read; the ``power`` check passed (activity of the longer ``workload`` run, see below)
+     - 141.88, not comparable (below)
    * - Synthesized cells (sign-off ``synth_cells``)
      - 108,719
-     - 112,582 cells from synthesis, macros included (``size`` passed)
+     - 112,562
+   * - Placed cells, cell area, wire
+     - 146,358, 24,387 um2, 2.18 m
+     - 156,425, 24,394 um2, 2.22 m
+   * - SLVT share, utilization of the L routed
+     - 21.77%, 69.50%
+     - 19.81%, 69.51%
+   * - Coverage, mutants
+     - 99.64% / 99.31%, 27 of 30 and 16 of 20
+     - 99.66% / 99.34%, 27 of 30 and 15 of 20
+   * - Scan, BIST
+     - 16 chains, 39,814 flops; 20 of 20 stuck bits
+     - 16 chains, 39,899 flops; 20 of 20 stuck bits
 
 Sign-off takes the power workload's activity over the whole ``workload``
 run, and that run now carries the short-packet case after its window, at
 full rate with hairpins. So ``power_mw`` is not comparable with release
-1.1's figure, and no power figure of this layout is given for the clock
-network. Holding the activity to the workload window (``power.from_ns`` and
+1.1's figure (runs/power_eighth_layout.rst gives the split of this run by
+class). Holding the activity to the workload window (``power.from_ns`` and
 ``power.to_ns``) or moving the case to another run would make it comparable
-again; neither was done.
+again; neither was done, since the power job of this release is deferred.
+
+Floorplan check at placement
+----------------------------
+
+CI's run on 5ccdbe9 failed in the project's floorplan check: the placed
+design fills 66.20% of the L (50,098 of 75,681 um2) against the window of
+62 to 66%. Placed designs of release 1.1's RTL had passed it in CI. The synthesized netlist of
+release 1.2 with its scan flops, taps and macros fills 48,773 um2, 64.4% of
+the L, in the outline frozen with release 1.0's RTL, which sign-off's
+die-area limit (at most 104,720 um2) holds. Global placement's timing passes
+keep their repairs and add 1,099 um2 (16,054 cells, nearly all from the
+pass at overflow 0.3); port buffers, design repair and timing repair add 226 um2
+more.
+
+A probe with the global placer's repairs taken back (``global_placement
+-keep_resize_below_overflow 0``, not committed) gave 66.08% after
+placement's repairs, whose design repair then inserted 10,114 buffers in
+place of 3,059, with placed setup at +22.6 ps against +20.2 ps. Since it still
+misses the window and would make a new layout, it was not adopted. The
+fault is listed in checks/floorplan_misses.txt in its exact words; the
+check prints it as a listed miss and fails on any other fault, on a
+changed figure and on a listed miss that no longer shows, and its failing
+cases show both (doc/verification.rst, Sign-off checks). CI then passed from a
+clean clone of fc36707 with an empty home folder (``make test`` exit 0 in
+1,780 s).
 
 What failed or went unchecked
 -----------------------------
 
-- The whole run did not reach its verdict in the session (above).
+- The placed design fills 66.2% of the L, a listed miss (above).
 - ``workload`` at seed 61 (0.9998) is a listed miss.
 - Mutants 10, 20 and 32 survive (doc/verification.rst, Mutants).
 - The short-packet cases ran at simulator seeds 1 to 400 (``workload``) and
   1 to 120 (``heavy``), and in Verilator at sign-off's seed only.
 - The known-untracked rule of the new-traffic ingress and the bank's busy
   rule rest on reasoning, assertions and the bench, with no proof.
+- ``power_mw`` is not comparable with release 1.1's (above).

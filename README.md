@@ -16,14 +16,10 @@ runs/.
 
 ## Release 1.2
 
-**Release 1.2 is not signed off yet, and release 1.1 stays the release.**
-Release 1.2 is release 1.1 with three RTL mends, each with a bench case that
-fails on the RTL of release 1.1 and passes after the mend, laid out again in
-the same outline (the eighth layout: RTL of d04bcc1, flow of 3b7a7da). Its
-whole sign-off run had passed 23 checks and found no failure when the
-session had to end, with `sdc`, `clocks`, `constrained`, `exceptions`,
-`routing`, `levels`, `goals`, `faults` and `record` and the project's own
-checks not yet finished.
+**Release 1.2 is signed off: SIGNOFF PASS.** It is release 1.1 with three RTL
+mends, each with a bench case that fails on the RTL of release 1.1 and passes
+after the mend, laid out again in the same outline (the eighth layout: RTL of
+d04bcc1, flow of 3b7a7da).
 
 - Short packets: a SOP whose flow is known untracked from registers leaves
   the key register in its first cycle with room in the bypass FIFO alone
@@ -43,31 +39,30 @@ checks not yet finished.
 - Flow: the clock tree of the seventh layout (plan, Clocking), built to a
   55 ps clock-path slew inside the constraints' 60 ps (3b7a7da), with the
   specification's BUFx2 at the clock pins.
-- Listed miss: `workload` with `+full_rate` loses one cycle at simulator
+- Listed misses: `workload` with `+full_rate` loses one cycle at simulator
   seed 61 of seeds 1 to 400 (0.9998); every other seed of 1 to 400 and
   `heavy` at seeds 1 to 120 give 1.0 (doc/verification.rst, Known
-  weaknesses).
+  weaknesses). The placed design fills 66.2% of the L, over the floorplan
+  check's window of 62 to 66%: the synthesized netlist with scan flops,
+  taps and macros fills 64.4% of the frozen outline, and placement's
+  repairs add 1.8 points (checks/floorplan_misses.txt, runs/eighth_layout.rst).
 
-The run is one whole `make signoff SIGNOFF_RECORD=1` from a clean clone of
-9ca974d with the locked limits beside it and an empty build and home folder
-(runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). It passed lock,
-rebuilt, design, size, structure, bench, equiv, coverage, crossings, rtl,
-placement, gatesim, power, grid, lvs, macros, ir, electrical, parasitics,
-slack, corners, drc and mutants (27 of 30 and 15 of 20), with frozen and
-antenna not applicable. In its timing reports setup is +7.9 ps at func/SS
-and hold +7.3 ps at FF, and static IR drop is 1.64% (VDD) and 1.82% (VSS).
-The project's clock check (`make check-clocks`) on the same layout (a clone
-of 023aa7b, equal final DEF) reads 58.9 ps at SS at its worst pin against 60 ps. The run was
-still in the constraint audit of `sdc` at SS in both modes, about 90 minutes
-in, when the session landed, and runs/signoff.csv was not rewritten. The
-power figure is not comparable with release 1.1's: sign-off takes the
-activity of the whole `workload` run, which now carries the short-packet
-case after its window. Open: the whole run to its end, the listed miss
-above and the weaknesses in doc/verification.rst; the clock network's power
-target of 121 mW is not a target of this release.
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` run from a
+clean clone of 5ccdbe9 with an empty build and home folder: **SIGNOFF PASS**,
+28 checks passed (frozen, antenna, levels, faults and record not applicable),
+and "make signoff: SIGNOFF PASS and every own check passed"
+(runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt; runs/signoff.csv
+rewritten by `--record`). That clone stood where the locked limits were not
+beside it, so its `lock` check was not applicable; `signoff run --only lock`
+from a clone of the same commit beside them passed (2 of 2 items). Setup is
++7.9 ps at func/SS and hold +7.3 ps at FF. The power figure (141.88 mW) is
+not comparable with release 1.1's: sign-off takes the activity of the whole
+`workload` run, which now carries the short-packet case after its window,
+and the power job of this release is deferred. Open: the listed misses above
+and the weaknesses in doc/verification.rst.
 
-To rebuild the eighth layout and run its sign-off, check out 9ca974d and run
-`make final`, then `make signoff` and `make handoff`. The run record is
+To rebuild the eighth layout and run its sign-off, check out 5ccdbe9 and
+run `make final`, then `make signoff` and `make handoff`. The run record is
 runs/eighth_layout.rst.
 
 ## Release 1.1
@@ -188,7 +183,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; 1.0 in `workload` at seeds 1 to 400 but 61 (0.9998, listed miss) and in `heavy` at 1 to 120 with `+full_rate`, their short-packet cases included (13f7cc4) | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench; misses the short-packet cases |
 | Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5145) | 0.5337 in the sign-off bench |
 | Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 112,582 cells from synthesis, the 20 macros included; sign-off's `size` check passed | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`) |
+| Cells (planned about 80,000, replaced by the synthesized size) | 112,562 standard cells from synthesis (sign-off's `synth_cells`) | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`) |
 | Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | the same |
 | Elbow cut below the notch, about 70% of its free tracks | 2,168 nets on 3,077 free tracks (70%, make cut-tracks) | 2,155 nets on 3,077 free tracks (70%) |
 | Global route after repair | 481 gcell edges over the adjusted capacity, none short of tracks | 437 |
@@ -197,18 +192,18 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Hold slack after routing | +7.3 ps at FF (`slack` passed) | +6.1 ps at FF |
 | DRC | no marker of a judged rule | no marker of a judged rule in the deck's 214 windows |
 | Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | sign-off's `clocks` not finished; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) on the same layout | pass: 30.7 ps, 33.2 ps at TT; `make check-clocks` 51.3 ps at SS with no limit |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 15.3 ps of their mean at SS, 13.0 ps at TT; clock pin slew 35.4 ps at TT; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) | pass: 30.7 ps, 33.2 ps at TT; `make check-clocks` 51.3 ps at SS with no limit |
 | Static IR drop 2.4% at peak | 1.64% VDD, 1.82% VSS | 1.97% (13.8 mV) worst of VDD and VSS |
-| IR map at 1.25 times peak, within 3% | not drawn (own checks not run) | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS |
-| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | 23 checks passed, none failed; `sdc`, `clocks`, `constrained`, `exceptions`, `routing`, `levels`, `goals`, `faults` and `record` not finished | pass (SIGNOFF PASS, 29 checks, lock among them) |
-| Coverage, 90% lines and branches | passed (sign-off `coverage`) | 99.64% lines, 99.31% branches |
+| IR map at 1.25 times peak, within 3% | doc/ir_map_eighth_layout.png: 2.05% VDD, 2.27% VSS | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (SIGNOFF PASS, 28 checks; `lock` passed in a run of its own) | pass (SIGNOFF PASS, 29 checks, lock among them) |
+| Coverage, 90% lines and branches | 99.66% lines, 99.34% branches | 99.64% lines, 99.31% branches |
 | Mutants, 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 16 of 20 |
-| SLVT share at most 32%, utilization of the L | not measured (own checks not run); 19.1% SLVT in synthesis | 21.77% SLVT; L at 69.50% |
-| Scan chains and reset state | not run (own checks) | 16 chains shift 39,814 flops; all 8 control outputs known after reset |
-| Memory BIST over AHB-Lite on the routed netlist | not run (own checks) | passes; 20 of 20 stuck bits caught |
+| SLVT share at most 32%, utilization of the L | 19.81% SLVT; L at 69.51% routed, 66.2% placed (listed miss) | 21.77% SLVT; L at 69.50% |
+| Scan chains and reset state | 16 chains shift 39,899 flops; all 8 control outputs known after reset | 16 chains shift 39,814 flops; all 8 control outputs known after reset |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught |
 | LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | the same |
 
-Release 1.2's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 9ca974d, which had not ended when the session landed (runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
+Release 1.2's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 5ccdbe9 (runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
 
@@ -229,8 +224,9 @@ Release 1.2's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a
   with that file.
 - `make handoff`: the views for chip integration (GDS, LEF abstract, timing
   models at SS, TT and FF, netlist, SPEF, stand-alone SDC, IR drop data) under
-  `build/handoff/` (doc/integration.rst). The hand-off views of release 1.1
-  are built from a checkout of 2eb1812.
+  `build/handoff/` (doc/integration.rst). The hand-off views of release 1.2
+  are built from a checkout of 5ccdbe9, and those of release 1.1 from a
+  checkout of 2eb1812.
 - `make cut-tracks`: nets and free tracks across the two elbow cuts.
 - `make place`, `make picture`, `make bench`.
 
