@@ -19,7 +19,9 @@ runs/.
 **Release 1.2 is signed off: SIGNOFF PASS.** It is release 1.1 with three RTL
 mends, each with a bench case that fails on the RTL of release 1.1 and passes
 after the mend, laid out again in the same outline (the eighth layout: RTL of
-d04bcc1, flow of 3b7a7da).
+d04bcc1, flow of 3b7a7da). The eighth layout is a new run of the whole flow,
+not an ECO on release 1.1's routed database, so no ECO script or metal patch
+was written for the mends.
 
 - Short packets: a SOP whose flow is known untracked from registers leaves
   the key register in its first cycle with room in the bypass FIFO alone
