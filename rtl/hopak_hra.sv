@@ -51,7 +51,7 @@ module hopak_hra #(
 );
 
   localparam int INDEX_WIDTH = $clog2(TRACKER_ENTRIES + 4);
-  localparam int DESC_WIDTH = 116 + INDEX_WIDTH;
+  localparam int DESC_WIDTH = 117 + INDEX_WIDTH;
 
   // The chains are stitched in the layout.
   assign scan_out = 16'h0000;
@@ -166,6 +166,11 @@ module hopak_hra #(
   logic [INDEX_WIDTH-1:0]       hp_index;
   logic [10:0]                  hp_tag;
   logic                         hp_overflow;
+  logic [3:0]                   bucket_may_overflow;
+  logic                         held_fenced;
+  logic                         bypass_fence;
+  logic                         bypass_fence_head;
+  logic                         fence_credit;
   logic                         nt_key_sop;
   logic [31:0]                  nt_key_hash;
   logic [5:0]                   nt_key_segments;
@@ -198,6 +203,7 @@ module hopak_hra #(
     .a_index        (hp_index),
     .a_tag          (hp_tag),
     .a_overflow     (hp_overflow),
+    .bucket_may_overflow (bucket_may_overflow),
     .b_valid        (nt_key_sop),
     .b_hash         (nt_key_hash),
     .b_room         (nt_room),
@@ -251,6 +257,7 @@ module hopak_hra #(
     .held_user       (nt_key_user),
     .held_tag        (nt_tag),
     .held_index      (nt_index),
+    .held_fenced     (held_fenced),
     .held_queue      (held_queue),
     .held_slot       (held_slot),
     .held_room       (held_room),
@@ -335,6 +342,8 @@ module hopak_hra #(
     .hp_overflow      (hp_overflow),
     .hp_sop           (hp_place),
     .hp_hash          (hp_key_hash),
+    .bucket_may_overflow (bucket_may_overflow),
+    .fence_credit     (fence_credit),
     .admission_free   (admission_free),
     .placer_room      (held_room),
     .placer_queue     (held_queue),
@@ -348,6 +357,9 @@ module hopak_hra #(
     .held_last        (held_last),
     .held_waiting     (held_waiting),
     .bypass_blocking  (bypass_blocking),
+    .held_fenced      (held_fenced),
+    .bypass_fence     (bypass_fence),
+    .bypass_fence_head (bypass_fence_head),
     .bypass_token     (bypass_token),
     .bypass_pop       (bypass_pop),
     .bypass_available (bypass_available),
@@ -665,6 +677,9 @@ module hopak_hra #(
     .bypass_segments1  (bypass_segments1),
     .bypass_token      (bypass_token),
     .bypass_blocking   (bypass_blocking),
+    .bypass_fence      (bypass_fence),
+    .bypass_fence_head (bypass_fence_head),
+    .fence_credit      (fence_credit),
     .bank_busy         (bank_busy),
     .read_valid        (read_valid),
     .read_row          (read_row),

@@ -1,7 +1,7 @@
 // Packet choice among the queue heads and the bypass FIFO, segment reads and the credit counts.
 module hra_arbiter #(
   parameter int INDEX_WIDTH = 8,
-  parameter int DESC_WIDTH = 116 + INDEX_WIDTH,
+  parameter int DESC_WIDTH = 117 + INDEX_WIDTH,
   parameter int EGRESS_DEPTH = 6,
   parameter int FLIGHT_DEPTH = 8
 ) (
@@ -43,6 +43,9 @@ module hra_arbiter #(
   input  logic [5:0]                        bypass_segments1,
   output logic                              bypass_token,
   input  logic                              bypass_blocking,  // key register SOP waits on the FIFO
+  input  logic                              bypass_fence,     // a fenced held packet waits on the FIFO
+  input  logic                              bypass_fence_head, // for checks only
+  output logic                              fence_credit,
 
   // bank reads
   input  logic [3:0]                        bank_busy,
@@ -89,6 +92,7 @@ module hra_arbiter #(
   logic [3:0]                  head_recirculated;
   logic [3:0][95:0]            head_user;
   logic [3:0][INDEX_WIDTH-1:0] head_entry;
+  logic [3:0]                  head_fenced;
   logic [3:0][INDEX_WIDTH-1:0] next_index;
 
   always_comb begin
@@ -98,6 +102,7 @@ module hra_arbiter #(
       head_start[q] = head_desc[q][114:107];
       head_recirculated[q] = head_desc[q][115];
       head_entry[q] = head_desc[q][116 +: INDEX_WIDTH];
+      head_fenced[q] = head_desc[q][DESC_WIDTH-1];
       next_index[q] = next_desc[q][116 +: INDEX_WIDTH];
     end
   end
@@ -286,7 +291,7 @@ module hra_arbiter #(
 
       hit_now[q] = |(queue_grant & same_flow[q]);
       stay_eligible[q] = hit_now[q] ? match_more[q] : match_kept[q];
-      head_ready[q] = head_valid[q] & settled[q] & eligible[q];
+      head_ready[q] = head_valid[q] & settled[q] & eligible[q] & ~(head_fenced[q] & bypass_fence);
     end
 
     // The packet chosen now counts for the next head when it is of its flow,
@@ -347,13 +352,15 @@ module hra_arbiter #(
   // CHOICE
   // Round robin over the queues, and queue and bypass packets in turn when both are ready.
   // The bypass packet goes first while a SOP at the key register waits on a packet of its
-  // flow in the FIFO, because nothing enters the FIFO until that packet has left.
+  // flow in the FIFO, because nothing enters the FIFO until that packet has left, and while
+  // a fenced held packet waits on the FIFO, so that promised still covers the fenced entries
+  // when they are chosen.
   logic       last_was_queue;
   logic [1:0] last_queue;
   logic       pick_bypass;
   logic       grant;
 
-  assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue | bypass_blocking);
+  assign pick_bypass = need & bypass_candidate & (~(|candidate) | last_was_queue | bypass_blocking | bypass_fence);
   assign pick_queue = need & (|candidate) & ~pick_bypass;
 
   always_comb begin
@@ -658,6 +665,24 @@ module hra_arbiter #(
   assign spare_less_read = (spare_base_up - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
   assign spare_next = read_segment ? spare_less_read : spare_kept;
 
+  // FENCE CREDIT
+  // A held packet may be admitted behind bypass packets of its flow while promised >= 2D + 112.
+  // Until the last fenced entry is chosen, promised falls only by hairpins of what the lookup
+  // pipeline holds (D + 31 at most) and of what leaves mo_ before that choice (48 segments at
+  // most), and that entry still needs D + 32. The flag is taken from the registered count,
+  // which may be one hairpin higher than now, so it compares 2D + 144, and only while the
+  // depth has not changed, since the count holds the depth of the cycle before.
+  logic signed [12:0] fence_difference;
+
+  assign fence_difference = $signed({promised_over_depth[11], promised_over_depth}) - $signed({3'b000, depth});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fence_credit <= 1'b0;
+    else
+      fence_credit <= (fence_difference >= 13'sd144) & depth_steady;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       admission_base <= 12'sd0;
@@ -739,6 +764,7 @@ module hra_arbiter #(
 
   settled_head_exact: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({head_valid, settled})) (head_valid & settled) == settled && (eligible & settled) == (head_due & settled));
   tag_read_follows_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
+  fenced_bypass_has_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) need && bypass_fence_head && bypass_ready0 && !(issue && source_bypass) |-> bypass_candidate);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

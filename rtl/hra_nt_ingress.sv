@@ -31,12 +31,14 @@ module hra_nt_ingress #(
   input  logic         hp_overflow,     // a hairpin SOP took an overflow entry
   input  logic         hp_sop,          // hairpin SOP at its key register
   input  logic [31:0]  hp_hash,
+  input  logic [3:0]   bucket_may_overflow,
 
   // admission conditions
   input  logic [10:0]  admission_free,  // free less the margin that credits still need
   input  logic         placer_room,
   input  logic [1:0]   placer_queue,
   input  logic [7:0]   placer_slot,
+  input  logic         fence_credit,    // promised covers the bypass packets that a fenced held packet waits on
 
   // held stream
   input  logic         held_ready,
@@ -48,6 +50,9 @@ module hra_nt_ingress #(
   output logic         held_last,
   output logic         held_waiting,
   output logic         bypass_blocking,  // SOP has a packet of its flow in the FIFO
+  output logic         held_fenced,      // admitted held packet waits on a bypass packet of its flow
+  output logic         bypass_fence,     // a fenced held packet waits on the FIFO
+  output logic         bypass_fence_head, // the SOP at the issue pointer is fenced, for checks only
 
   // bypass FIFO, issue side and output side
   input  logic         bypass_token,
@@ -308,8 +313,10 @@ module hra_nt_ingress #(
   logic                     bypass_space;
   logic                     flow_in_bypass;    // a packet of the key register's flow is in the FIFO
   logic                     flow_untracked;    // the key register's flow is known untracked
-  logic [BYPASS_DEPTH-1:0]  entry_clean;       // no hairpin SOP of the entry's bucket since it was routed
-  logic                     hp_bucket_now;     // hairpin SOP of the key register's bucket
+  logic [BYPASS_DEPTH-1:0]  entry_clean;       // no hairpin SOP that makes the entry's flow tracked since it was routed
+  logic [BYPASS_DEPTH-1:0]  entry_fence;       // a held packet of the entry's flow waits until its SOP is issued
+  logic                     hp_key_now;        // hairpin SOP now that may make the key register's flow tracked
+  logic                     hp_key_taken;      // hairpin SOP now that makes the key register's flow tracked
   logic                     entry_write;
   logic                     entry_keep;
 
@@ -344,16 +351,29 @@ module hra_nt_ingress #(
   logic [1:0] found_slot;
   logic [1:0] clean_slot;
   logic [1:0] key_slot;           // the key register's SOP has the slot's flow
-  logic [1:0] hp_slot_bucket;     // hairpin SOP of the slot's bucket now
+  logic [1:0] hp_slot_taken;      // hairpin SOP now that makes the slot's flow tracked
   logic [BYPASS_DEPTH-1:0] key_match;
   logic [BYPASS_DEPTH-1:0] slot_match [2];
+  logic [BYPASS_DEPTH-1:0] hp_entry_taken;
+
+  // A hairpin SOP makes an untracked flow tracked only when it carries that
+  // flow, or when it takes its bucket's overflow entry. Registers that load
+  // from it read the late overflow answer. The key register's cycle itself
+  // uses the tracker's registered hint in its place.
+  function automatic logic hairpin_takes(input logic [31:0] hash, input logic overflow);
+    hairpin_takes = hp_sop & ((hp_hash == hash) | ((hp_hash[1:0] == hash[1:0]) & overflow));
+  endfunction
+
+  assign hp_key_now = hairpin_takes(key_hash, bucket_may_overflow[key_hash[1:0]]);
+  assign hp_key_taken = hairpin_takes(key_hash, hp_overflow);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       key_slot[k] = key_hash == slot_user[k][31:0];
-      hp_slot_bucket[k] = hp_sop & (hp_hash[1:0] == slot_user[k][1:0]);
+      hp_slot_taken[k] = hairpin_takes(slot_user[k][31:0], hp_overflow);
     end
     for (int i = 0; i < BYPASS_DEPTH; i++) begin
+      hp_entry_taken[i] = hairpin_takes(entry_user[i][31:0], hp_overflow);
       key_match[i] = entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == key_hash);
       for (int k = 0; k < 2; k++) begin
         slot_match[k][i] = entry_valid[i] & entry_first[i] & (entry_user[i][31:0] == slot_user[k][31:0]);
@@ -366,7 +386,7 @@ module hra_nt_ingress #(
     clean_key = |(key_match & entry_clean);
     for (int k = 0; k < 2; k++) begin
       found_slot[k] = (entry_write & key_first & key_slot[k]) | (|slot_match[k]);
-      clean_slot[k] = ~hp_slot_bucket[k] & (|(slot_match[k] & entry_clean));
+      clean_slot[k] = ~hp_slot_taken[k] & (|(slot_match[k] & entry_clean));
     end
   end
 
@@ -375,18 +395,15 @@ module hra_nt_ingress #(
 
   assign flow_found = fifo_pop ? found_head : found_key;
 
-  // An untracked flow becomes tracked only through a hairpin SOP of its
-  // bucket, which may allocate its table entry or fill the bucket's overflow
-  // entry. Every SOP in the FIFO was routed untracked, so a clean SOP entry of
-  // the flow, or the untracked SOP at the key register, tells that the next
-  // SOP of that flow is untracked unless a hairpin SOP of the bucket comes in
-  // this cycle or the next. The tracker's answer is late and meets only the
-  // last gates before the register.
+  // Every SOP in the FIFO was routed untracked, so a clean SOP entry of the
+  // flow, or the untracked SOP at the key register, tells that the next SOP
+  // of that flow is untracked unless a hairpin SOP that takes the flow comes
+  // in this cycle or the next. The tracker's answer and the overflow answer
+  // are late and meet only the last gates before the register.
   logic key_untracked_head;
 
-  assign hp_bucket_now = hp_sop & (hp_hash[1:0] == key_hash[1:0]);
-  assign key_untracked_head = fifo_pop & key_sop & key_slot[read_slot] & ~hp_slot_bucket[read_slot];
-  assign untracked_found = (key_untracked_head & ~tracked) | (fifo_pop ? clean_head : (clean_key & ~hp_bucket_now));
+  assign key_untracked_head = fifo_pop & key_sop & key_slot[read_slot] & ~hp_slot_taken[read_slot];
+  assign untracked_found = (key_untracked_head & ~tracked) | (fifo_pop ? clean_head : (clean_key & ~hp_key_taken));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,9 +423,14 @@ module hra_nt_ingress #(
   // behind the packets of its flow. A SOP that has room on the held route is
   // offered to the tracker even so, and when admitted it follows into the
   // held stream a cycle later. A SOP that waits reuses the answer of the cycle
-  // before, which still holds unless a hairpin SOP of its bucket or a release
-  // of its entry came in between, and then waits only for the room of its own
-  // route.
+  // before, which still holds unless a hairpin SOP that takes its flow or a
+  // release of its entry came in between, and then waits only for the room of
+  // its own route.
+  //
+  // A held packet whose flow has a packet in the FIFO is admitted only while
+  // promised covers every bypass packet now in the FIFO. Those entries are
+  // fenced, and the arbiter chooses the held packet only once each of them has
+  // been issued.
   logic mode_held;               // route of the packet at the key register
   logic [1:0] packet_queue;
   logic [7:0] packet_slot;
@@ -419,7 +441,7 @@ module hra_nt_ingress #(
   logic route_held;
   logic key_waited;
   logic tracked_before;
-  logic hp_bucket_before;
+  logic hp_key_before;
   logic released_before;
   logic route_known;
   logic known_untracked;
@@ -429,11 +451,11 @@ module hra_nt_ingress #(
   logic sop_advance;
 
   assign free_room = (admission_free >= key_need);
-  assign held_room = free_room & placer_room & ~flow_in_bypass & held_ready;
+  assign held_room = free_room & placer_room & (~flow_in_bypass | fence_credit) & held_ready;
   assign both_room = held_room & bypass_space;
 
-  assign route_known = key_waited & (tracked_before ? ~released_before : (~hp_bucket_before & ~hp_bucket_now));
-  assign known_untracked = key_sop & flow_untracked & ~hp_bucket_now;
+  assign route_known = key_waited & (tracked_before ? ~released_before : (~hp_key_before & ~hp_key_now));
+  assign known_untracked = key_sop & flow_untracked & ~hp_key_now;
   assign known_held = route_known & tracked_before;
   assign waited_bypass = route_known & ~tracked_before;
   assign known_bypass = waited_bypass | known_untracked;
@@ -443,13 +465,13 @@ module hra_nt_ingress #(
       key_waited <= 1'b0;
       admitted <= 1'b0;
       tracked_before <= 1'b0;
-      hp_bucket_before <= 1'b0;
+      hp_key_before <= 1'b0;
       released_before <= 1'b0;
     end else begin
       key_waited <= key_sop & ~advance;
       admitted <= key_valid & key_first & (admitted | admit) & ~advance;
       tracked_before <= tracked;
-      hp_bucket_before <= hp_bucket_now;
+      hp_key_before <= hp_key_taken;
       released_before <= release_valid & (release_index == index);
     end
   end
@@ -463,8 +485,8 @@ module hra_nt_ingress #(
       sop_advance = both_room;
   end
 
-  // A flow known untracked has a packet in the FIFO and so no held room,
-  // which keeps the new flag out of the tracker's room input.
+  // A flow known untracked may still offer room to the tracker, which then
+  // finds no entry and admits nothing.
   assign room = key_sop & ~waited_bypass & held_room;
 
   always_comb begin
@@ -506,6 +528,9 @@ module hra_nt_ingress #(
   end
 
   assign bypass_blocking = key_sop & flow_in_bypass;
+  assign held_fenced = flow_in_bypass;
+  assign bypass_fence = |entry_fence;
+  assign bypass_fence_head = entry_fence[issue_pointer];
 
   // BYPASS FIFO
   // The entry is written on every SOP that moves on with room in the FIFO
@@ -556,6 +581,7 @@ module hra_nt_ingress #(
     if (!rst_n) begin
       entry_valid <= '0;
       entry_clean <= '0;
+      entry_fence <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       issue_pointer <= '0;
@@ -568,9 +594,13 @@ module hra_nt_ingress #(
         else if (bypass_pop && read_pointer == POINTER_WIDTH'(i))
           entry_valid[i] <= 1'b0;
         if (entry_keep && write_pointer == POINTER_WIDTH'(i))
-          entry_clean[i] <= ~hp_bucket_now;
-        else if (hp_sop && hp_hash[1:0] == entry_user[i][1:0])
+          entry_clean[i] <= ~hp_key_taken;
+        else if (hp_entry_taken[i])
           entry_clean[i] <= 1'b0;
+        if ((bypass_token && issue_pointer == POINTER_WIDTH'(i)) || (bypass_pop && read_pointer == POINTER_WIDTH'(i)))
+          entry_fence[i] <= 1'b0;
+        else if (admit && flow_in_bypass && key_match[i])
+          entry_fence[i] <= 1'b1;
       end
       if (entry_keep)
         write_pointer <= write_after;

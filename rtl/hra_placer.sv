@@ -1,7 +1,7 @@
 // Queue choice and place assignment for each tracked SOP, in tracker order.
 module hra_placer #(
   parameter int INDEX_WIDTH = 8,
-  parameter int DESC_WIDTH = 116 + INDEX_WIDTH
+  parameter int DESC_WIDTH = 117 + INDEX_WIDTH
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -22,6 +22,7 @@ module hra_placer #(
   input  logic [95:0]            held_user,
   input  logic [10:0]            held_tag,
   input  logic [INDEX_WIDTH-1:0] held_index,
+  input  logic                   held_fenced,
   output logic [1:0]             held_queue,
   output logic [7:0]             held_slot,
   output logic                   held_room,
@@ -226,12 +227,12 @@ module hra_placer #(
 
   always_ff @(posedge hp_desc_clock) begin
     hp_desc_queue <= hp_queue;
-    hp_desc <= {hp_index, 1'b1, tail[hp_queue], hp_tag, hp_user_out};
+    hp_desc <= {1'b0, hp_index, 1'b1, tail[hp_queue], hp_tag, hp_user_out};
   end
 
   always_ff @(posedge held_desc_clock) begin
     held_desc_queue <= held_queue;
-    held_desc <= {held_index, 1'b0, tail[held_queue], held_tag, held_user};
+    held_desc <= {held_fenced, held_index, 1'b0, tail[held_queue], held_tag, held_user};
   end
 
   // CHECKS

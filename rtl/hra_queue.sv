@@ -2,7 +2,7 @@
 module hra_queue #(
   parameter int QUEUE = 0,
   parameter int INDEX_WIDTH = 8,
-  parameter int DESC_WIDTH = 116 + INDEX_WIDTH,
+  parameter int DESC_WIDTH = 117 + INDEX_WIDTH,
   parameter int HEAD_DEPTH = 6
 ) (
   input  logic                  clk,
@@ -672,7 +672,7 @@ module hra_queue #(
   // the edge, with and without a pop, and the late pop only selects. The
   // arrival from the ring is taken from the macro's read data, as the landing
   // register takes it.
-  localparam int INDEX_LOW = DESC_WIDTH - INDEX_WIDTH;
+  localparam int INDEX_LOW = 116;
   localparam int FIELDS_WIDTH = INDEX_WIDTH + 11;
 
   function automatic logic [FIELDS_WIDTH-1:0] read_fields(input logic [DESC_WIDTH-1:0] desc);

@@ -13,6 +13,7 @@ module hra_tracker #(
   output logic [INDEX_WIDTH-1:0]       a_index,
   output logic [TAG_WIDTH-1:0]         a_tag,
   output logic                         a_overflow,
+  output logic [3:0]                   bucket_may_overflow,  // a hairpin SOP of the bucket may take its overflow entry now
 
   // search B, new-traffic SOP
   input  logic                         b_valid,
@@ -423,6 +424,20 @@ module hra_tracker #(
     end
   end
 
+  // OVERFLOW HINT
+  // A bucket's overflow entry is joined first by a hairpin SOP, which goes there only while no
+  // entry is on offer or the entry is busy. The hint is registered from the cycle before and
+  // covers a join or a used-up offer in that cycle, so it may be set when no join can come, but
+  // is never clear when one can.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bucket_may_overflow <= '1;
+    end else begin
+      for (int b = 0; b < 4; b++)
+        bucket_may_overflow[b] <= ~pick_any[1] | overflow_busy[b] | (a_valid & (a_bucket == 2'(b)) & a_miss_overflow);
+    end
+  end
+
   // ENTRIES IN USE
   // The count follows the table one cycle late. A release is seen to free its
   // entry by the entry's valid bit in the next cycle, off the search path.
@@ -497,6 +512,7 @@ module hra_tracker #(
     end
   end
 
+  overflow_hint_covers: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) a_valid && a_miss_overflow |-> bucket_may_overflow[a_bucket]);
   release_of_idle_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) r_valid |-> release_live);
 
 endmodule
