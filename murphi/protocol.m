@@ -7,7 +7,7 @@ const
   HOLDBACK: 1;                      -- R = (QUEUES - 1) * (MAXLEN - 1)
   FLOWS: 1;
   ENTRIES: 1;                       -- table entries, entry ENTRIES is the overflow entry
-  TAGS: 9;
+  TAGS: BUFFER + 1;
   BYPASS_DEPTH: 2;                  -- segments
   PIPE_DEPTH: 3;                    -- segments the real lookup pipeline holds
   LOOKUP_DEPTH: 3;                  -- D as the block uses it
@@ -256,6 +256,42 @@ begin
     end;
   end;
   return n;
+end;
+
+function packetPlaces(q: QueueId): 0..SLOTS*MAXLEN;
+var n: 0..SLOTS*MAXLEN;
+    i: 0..SLOTS;
+begin
+  n := 0;
+  i := 0;
+  while i < queue[q].packets do
+    n := n + queue[q].descriptor[i].length;
+    i := i + 1;
+  end;
+  return n;
+end;
+
+function countsMatch(): boolean;
+var n: array[EntryId] of 0..QUEUES*SLOTS+1;
+    i: 0..SLOTS;
+begin
+  for e: EntryId do
+    n[e] := 0;
+  end;
+  for q: QueueId do
+    i := 0;
+    if leaving(q, 0) then
+      i := 1;
+    end;
+    while i < queue[q].packets do
+      n[queue[q].descriptor[i].entry] := n[queue[q].descriptor[i].entry] + 1;
+      i := i + 1;
+    end;
+  end;
+  if ntValid & ntTagged then
+    n[ntEntry] := n[ntEntry] + 1;
+  end;
+  return forall e: EntryId do n[e] = count(e) endforall;
 end;
 
 -- TRACKER UPDATES
@@ -790,26 +826,11 @@ invariant "reserved places are owned"
 
 invariant "places match descriptors"
   forall q: QueueId do
-    queue[q].assigned + headRead(q) =
-      (queue[q].packets > 0 ? queue[q].descriptor[0].length : 0)
-    + (queue[q].packets > 1 ? queue[q].descriptor[1].length : 0)
-    + (queue[q].packets > 2 ? queue[q].descriptor[2].length : 0)
-    + (queue[q].packets > 3 ? queue[q].descriptor[3].length : 0)
+    queue[q].assigned + headRead(q) = packetPlaces(q)
   endforall;
 
 invariant "tracker counts"
-  forall e: EntryId do
-    count(e) =
-      (queue[0].packets > 0 & !leaving(0, 0) & queue[0].descriptor[0].entry = e ? 1 : 0)
-    + (queue[0].packets > 1 & queue[0].descriptor[1].entry = e ? 1 : 0)
-    + (queue[0].packets > 2 & queue[0].descriptor[2].entry = e ? 1 : 0)
-    + (queue[0].packets > 3 & queue[0].descriptor[3].entry = e ? 1 : 0)
-    + (queue[1].packets > 0 & !leaving(1, 0) & queue[1].descriptor[0].entry = e ? 1 : 0)
-    + (queue[1].packets > 1 & queue[1].descriptor[1].entry = e ? 1 : 0)
-    + (queue[1].packets > 2 & queue[1].descriptor[2].entry = e ? 1 : 0)
-    + (queue[1].packets > 3 & queue[1].descriptor[3].entry = e ? 1 : 0)
-    + (ntValid & ntTagged & ntEntry = e ? 1 : 0)
-  endforall;
+  countsMatch();
 
 invariant "one entry per flow"
   forall e: EntryId do forall c: EntryId do
