@@ -16,6 +16,12 @@ const
   TAG_BEFORE_ROOM: 0;               -- 1 gives a held packet its tag before it has room
   CREDIT_MARGIN: 1;                 -- 0 lets a held packet take space the credits still need
   DRAIN_CHECK: 1;                   -- 0 leaves out the liveness proof, which is slow with two flows
+  FENCE: 0;                         -- 1 admits a held packet behind a bypass packet of its flow
+  -- Before the last marked packet is chosen, hairpins can spend D + MAXLEN
+  -- (the lookup pipeline and the packet on mo) and the bypass packets ahead of
+  -- it, and it then needs D + L. Those packets and L share the FIFO.
+  FENCE_CREDIT: 2 * LOOKUP_DEPTH + MAXLEN + BYPASS_DEPTH;
+  FENCE_WAIT: 1;                    -- 0 lets a fenced head leave ahead of the marked packets
 
 type
   FlowId: scalarset(FLOWS);
@@ -38,6 +44,7 @@ type
     arrived: 0..MAXLEN;
     ahead: Rank;                    -- tracked packets of its flow due out first
     newAhead: Rank;                 -- new-traffic packets of its flow due out first
+    fenced: boolean;
   end;
 
   PlaceData: record
@@ -64,6 +71,7 @@ type
     flow: FlowId;
     length: Length;
     newAhead: Rank;
+    marked: boolean;                -- a fenced held packet waits for it
   end;
 
 var
@@ -215,6 +223,25 @@ end;
 function bypassHolds(f: FlowId): boolean;
 begin
   return exists i: 0..BYPASS_DEPTH-1 do i < bypassPackets & bypass[i].flow = f endexists;
+end;
+
+-- FENCE
+function fenceUp(): boolean;
+begin
+  return exists i: 0..BYPASS_DEPTH-1 do i < bypassPackets & bypass[i].marked endexists;
+end;
+
+-- A fenced head blocks its queue and frees no place, so the marked packets
+-- must be sure of their credits when the fence goes up.
+function fenceAdmits(f: FlowId): boolean;
+begin
+  return !bypassHolds(f) | FENCE = 1 & promised >= FENCE_CREDIT;
+end;
+
+function fenceBlocks(q: QueueId): boolean;
+begin
+  return fenceUp()
+       & (promised >= LOOKUP_DEPTH + bypass[0].length | FENCE_WAIT = 1 & queue[q].descriptor[0].fenced);
 end;
 
 -- CHECKER COUNTS
@@ -456,7 +483,7 @@ begin
   return found;
 end;
 
-procedure placePacket(q: QueueId; f: FlowId; e: EntryId; t: TagValue; l: Length; h: boolean; a: Rank; n: Rank);
+procedure placePacket(q: QueueId; f: FlowId; e: EntryId; t: TagValue; l: Length; h: boolean; a: Rank; n: Rank; fenced: boolean);
 var i: SlotId;
 begin
   assert room(q, l) "placement beyond the queue";
@@ -469,6 +496,7 @@ begin
   queue[q].descriptor[i].held := h;
   queue[q].descriptor[i].arrived := 0;
   queue[q].descriptor[i].ahead := a;
+  queue[q].descriptor[i].fenced := fenced;
   if h then
     queue[q].descriptor[i].newAhead := n;
   else
@@ -582,6 +610,7 @@ begin
   bypass[bypassPackets].flow := ntFlow;
   bypass[bypassPackets].length := ntLength;
   bypass[bypassPackets].newAhead := newAhead(ntFlow);
+  bypass[bypassPackets].marked := false;
   bypassPackets := bypassPackets + 1;
   bypassSegments := bypassSegments + ntLength;
   ntValid := false;
@@ -602,10 +631,16 @@ end;
 ruleset q: QueueId do
   rule "held packet admitted"
     ntValid & (ntTagged | (TAG_BEFORE_ROOM = 0 & tracked(ntFlow)))
-    & freePlaces() >= HOLDBACK + ntLength + creditShortfall() & room(q, ntLength) & !bypassHolds(ntFlow)
+    & freePlaces() >= HOLDBACK + ntLength + creditShortfall() & room(q, ntLength) & fenceAdmits(ntFlow)
   ==>
-  var e: EntryId; t: TagValue; a: Rank;
+  var e: EntryId; t: TagValue; a: Rank; fenced: boolean;
   begin
+    fenced := bypassHolds(ntFlow);
+    for i: 0..BYPASS_DEPTH-1 do
+      if i < bypassPackets & bypass[i].flow = ntFlow then
+        bypass[i].marked := true;
+      end;
+    end;
     if ntTagged then
       e := ntEntry;
       t := ntTag;
@@ -615,7 +650,7 @@ ruleset q: QueueId do
       e := join(ntFlow);
       t := (tracker[e].tagIn + TAGS - 1) % TAGS;
     end;
-    placePacket(q, ntFlow, e, t, ntLength, true, a, newAhead(ntFlow));
+    placePacket(q, ntFlow, e, t, ntLength, true, a, newAhead(ntFlow), fenced);
     for s: Segment do
       if s < ntLength then
         writePlace(q, queue[q].packets - 1, ntFlow, t, s);
@@ -636,7 +671,7 @@ ruleset q: QueueId do
   rule "queue head chosen"
     !reading & queue[q].packets > 0
     & queue[q].descriptor[0].tag = tracker[queue[q].descriptor[0].entry].tagOut
-    & queue[q].descriptor[0].arrived > 0
+    & queue[q].descriptor[0].arrived > 0 & !fenceBlocks(q)
   ==>
   var d: Descriptor;
   begin
@@ -763,7 +798,7 @@ ruleset f: FlowId; q: QueueId do
     a := trackedAhead(f);
     e := join(f);
     t := (tracker[e].tagIn + TAGS - 1) % TAGS;
-    placePacket(q, f, e, t, l, false, a, 0);
+    placePacket(q, f, e, t, l, false, a, 0, false);
     writePlace(q, queue[q].packets - 1, f, t, 0);
     exitLeft := l - 1;
     exitHairpin := true;
@@ -839,3 +874,7 @@ invariant "one entry per flow"
 
 liveness "the buffer can always drain"
   DRAIN_CHECK = 0 | reserved = 0 & pipeCount = 0 & !ntValid & bypassPackets = 0 & !reading;
+
+-- Hit in every state of a run without the fence
+cover "fenced admission"
+  FENCE = 0 | fenceUp();
