@@ -9,8 +9,9 @@ MODEL_CFLAGS ?= -O2 -mcx16 -pthread
 # CONFIGURATIONS
 # Each run sets some constants of its model. A run expected to fail names the
 # error that it must end with.
-MODEL_RUNS := protocol_long protocol_short protocol_flows pipeline \
-              protocol_unclamped protocol_tag_first protocol_no_margin pipeline_b_blind
+MODEL_RUNS := protocol_long protocol_short protocol_flows protocol_fence pipeline \
+              protocol_unclamped protocol_tag_first protocol_no_margin \
+              protocol_fence_no_credit protocol_fence_no_wait pipeline_b_blind
 
 protocol_long_MODEL := protocol
 protocol_long_SET := PIPE_DEPTH=3 LOOKUP_DEPTH=3
@@ -23,6 +24,15 @@ protocol_short_EXPECT := pass
 protocol_flows_MODEL := protocol
 protocol_flows_SET := PIPE_DEPTH=1 LOOKUP_DEPTH=2 FLOWS=2 DRAIN_CHECK=0
 protocol_flows_EXPECT := pass
+
+# A fenced admission needs promised >= FENCE_CREDIT (8 here) and room for a
+# hairpin and the held packet above R, so 11 places in two queues of six is the
+# smallest buffer. Below LIMIT 8 the fence never goes up, so only 8 is run.
+FENCE_SIZES := PIPE_DEPTH=1 LOOKUP_DEPTH=2 BUFFER=11 SLOTS=6 LIMIT_LOW=8
+
+protocol_fence_MODEL := protocol
+protocol_fence_SET := $(FENCE_SIZES) FENCE=1
+protocol_fence_EXPECT := pass
 
 pipeline_MODEL := pipeline
 pipeline_SET :=
@@ -39,6 +49,14 @@ protocol_tag_first_EXPECT := deadlock
 protocol_no_margin_MODEL := protocol
 protocol_no_margin_SET := PIPE_DEPTH=1 LOOKUP_DEPTH=2 CREDIT_MARGIN=0
 protocol_no_margin_EXPECT := never waits for a credit
+
+protocol_fence_no_credit_MODEL := protocol
+protocol_fence_no_credit_SET := $(FENCE_SIZES) FENCE=1 FENCE_CREDIT=0
+protocol_fence_no_credit_EXPECT := deadlock
+
+protocol_fence_no_wait_MODEL := protocol
+protocol_fence_no_wait_SET := $(FENCE_SIZES) FENCE=1 FENCE_CREDIT=0 FENCE_WAIT=0
+protocol_fence_no_wait_EXPECT := per-flow order
 
 pipeline_b_blind_MODEL := pipeline
 pipeline_b_blind_SET := B_SEES_A=0
@@ -60,7 +78,7 @@ $(MODEL_BUILD)/$(1).log: murphi/$($(1)_MODEL).m murphi/model.mk
 	@start=$$$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).out 2>&1; status=$$$$?; \
 	echo "$(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee $(MODEL_BUILD)/$(1).summary; \
-	grep -E "states, .* rules fired|No error found|error\(s\) found" $(MODEL_BUILD)/$(1).out | tee -a $(MODEL_BUILD)/$(1).summary; \
+	grep -E "states, .* rules fired|No error found|error\(s\) found|cover \"" $(MODEL_BUILD)/$(1).out | tee -a $(MODEL_BUILD)/$(1).summary; \
 	if [ "$($(1)_EXPECT)" = pass ]; then \
 	  [ $$$$status -eq 0 ] && grep -q "No error found" $(MODEL_BUILD)/$(1).out || { echo "$(1): FAILED"; exit 1; }; \
 	else \
