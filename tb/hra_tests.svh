@@ -36,6 +36,8 @@
     drain(8000, "workload");
     check_counters("after the workload", 0);
     short_hairpins();
+    held_behind_bypass_pairs(0);
+    held_behind_bypass_pairs(40);
   endtask
 
   // SATURATED, ONE HEAVY FLOW
@@ -53,6 +55,7 @@
     check_counters("after the heavy flow", 0);
     new_traffic_rate();
     short_new_traffic();
+    untracked_beside_hairpins();
   endtask
 
   // New traffic alone, in short packets of flows that never repeat, so that
@@ -91,6 +94,52 @@
       drain(4000, "short new traffic");
     end
     check_counters("after short new traffic", 0);
+  endtask
+
+  // UNTRACKED NEW TRAFFIC BESIDE HAIRPINS OF ITS BUCKET
+  // One-segment packets of eight flows that never hairpin, with one-segment hairpins of eight
+  // other flows, first all in bucket 0 and then spread over the four buckets. No new-traffic
+  // flow takes a tracker entry, so a hairpin SOP of its bucket must not stop it at nt_.
+  function automatic void set_bucket_flows(ref logic [31:0] flows[$], input int count, input bit spread);
+    flows.delete();
+    for (int i = 0; i < count; i++)
+      flows.push_back({30'($urandom()), spread ? 2'(i) : 2'b00});
+  endfunction
+
+  task automatic untracked_beside_hairpins();
+    longint held_before;
+    int share;
+    string what;
+    for (int spread = 0; spread < 2; spread++) begin
+      set_bucket_flows(parser_flows, 8, spread);
+      set_bucket_flows(hairpin_flows, 8, spread);
+      share = spread ? 15 : $urandom_range(30, 10);
+      if (spread)
+        what = $sformatf("hairpins of 8 other flows at %0d%% over the four buckets", share);
+      else
+        what = $sformatf("hairpins of 8 other flows at %0d%% all in bucket 0", share);
+      lookup_delay = registers.depth_in_use();
+      lookup_share = share;
+      seen_segments = 0;
+      returned_segments = 0;
+      length_mode = LENGTH_UP_TO;
+      length_most = SEGMENT_BYTES;
+      held_before = count_held;
+      parser_auto = 1'b1;
+      run_window(1000, 4000);
+      note($sformatf("heavy: untracked one-segment new traffic of 8 flows beside %s, %0d segments in %0d cycles, %0d recirculated",
+                     what, window_segments, window_cycles, window_recirculated));
+      if (window_segments < window_cycles)
+        fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with untracked one-segment new traffic of 8 flows beside %s",
+                       window_cycles - window_segments, window_cycles, what));
+      drain(4000, "untracked new traffic beside hairpins");
+
+      // no new-traffic packet held, and at least half the hairpin share reached mo_
+      if (count_held != held_before || 200 * window_recirculated < share * window_segments)
+        fail($sformatf("order: %0d new-traffic packets were held and %0d of %0d segments in the window were recirculated with %s, so the case did not arise",
+                       count_held - held_before, window_recirculated, window_segments, what));
+    end
+    check_counters("after untracked new traffic beside hairpins", 0);
   endtask
 
   // SHORT PACKETS, FLOWS SHARED BY BOTH INPUTS
@@ -132,6 +181,91 @@
     no_idle_window(1000, 6000, $sformatf("%0d flows and lengths of every size", parser_flows.size()));
     drain(8000, "short hairpins");
     check_counters("after the short hairpins", 0);
+  endtask
+
+  // HELD PACKETS BEHIND A BYPASS PACKET OF THEIR FLOW
+  // Back-to-back packets of 1 to 128 bytes from 16 flows that never hairpin. Every 50 to 80
+  // cycles packets A and B of a fresh flow follow each other at nt_, and a one-segment hairpin H
+  // of that flow is sent in the cycle after A's SOP is taken, so A goes through the bypass and B
+  // is held behind H and A. B's wait must not leave mo_ empty. With other_percent above 0,
+  // one-segment hairpins of eight other flows are sent in that share of the cycles.
+  // Where H leaves before B reaches the tracker, or A waits at nt_ until H has passed it, the
+  // pair is legal but not the case, so only a quarter of the pairs must show it.
+  task automatic held_behind_bypass_pairs(int other_percent);
+    logic [31:0] others[$];
+    logic [31:0] flow;
+    hra_packet first[$];
+    hra_packet second[$];
+    hra_packet hairpin[$];
+    hra_scheduled entry;
+    longint next_pair;
+    bit open;
+    bit finished;
+    int arose;
+    string what;
+    set_flows(parser_flows, 16);
+    set_flows(others, 8);
+    lookup_share = 0;
+    length_mode = LENGTH_UP_TO;
+    length_most = 2 * SEGMENT_BYTES;
+    if (other_percent == 0)
+      what = "no other hairpins";
+    else
+      what = $sformatf("one-segment hairpins of 8 other flows in %0d%% of the cycles", other_percent);
+    open = 1'b0;
+    finished = 1'b0;
+    next_pair = cycle + $urandom_range(80, 50);
+    parser_auto = 1'b1;
+
+    fork
+      begin
+        run_window(800, 4000);
+        finished = 1'b1;
+      end
+      while (!finished || open) begin
+        // a pair of a fresh flow
+        if (!open && !finished && cycle >= next_pair) begin
+          flow = 32'($urandom());
+          first.push_back(make_packet(1'b0, flow, $urandom_range(6 * SEGMENT_BYTES, SEGMENT_BYTES + 1)));
+          second.push_back(make_packet(1'b0, flow, $urandom_range(MAX_LENGTH, 1)));
+          hairpin.push_back(make_packet(1'b1, flow, $urandom_range(SEGMENT_BYTES, 1)));
+          send_new(first[$]);
+          send_new(second[$]);
+          open = 1'b1;
+          next_pair = cycle + $urandom_range(80, 50);
+        end
+
+        // A's SOP was taken at the last falling edge, so the lookup stage starts H at the next one
+        if (open && first[$].arrival >= 0) begin
+          entry = new(hairpin[$], 0);
+          directed.push_front(entry);
+          open = 1'b0;
+        end
+
+        if (other_percent > 0 && directed.size() == 0 && $urandom_range(99) < other_percent)
+          send_hairpin(make_packet(1'b1, others[$urandom_range(others.size() - 1)], $urandom_range(SEGMENT_BYTES, 1)));
+        core_wait(1);
+      end
+    join
+
+    note($sformatf("workload: %0d pairs of a bypass packet and a held packet of one flow around its hairpin, with %s, %0d segments in %0d cycles, %0d recirculated",
+                   first.size(), what, window_segments, window_cycles, window_recirculated));
+    if (window_segments < window_cycles)
+      fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with held packets behind a bypass packet and a hairpin of their flow, %s",
+                     window_cycles - window_segments, window_cycles, what));
+    drain(8000, "held packets behind a bypass packet of their flow");
+
+    arose = 0;
+    foreach (first[i])
+      if (!first[i].tracked && second[i].tracked && hairpin[i].arrival == first[i].arrival + 1 &&
+          second[i].arrival > hairpin[i].arrival && second[i].departure > hairpin[i].departure &&
+          second[i].departure > first[i].departure)
+        arose++;
+    note($sformatf("workload: %0d of %0d pairs had A through the bypass and B held behind H and A", arose, first.size()));
+    if (4 * arose < first.size() || arose == 0)
+      fail($sformatf("order: only %0d of %0d pairs had A through the bypass and B held behind H and A with %s, so the case did not arise",
+                     arose, first.size(), what));
+    check_counters("after held packets behind a bypass packet of their flow", 0);
   endtask
 
   // UNCONTENDED HAIRPIN LATENCY
