@@ -187,11 +187,11 @@
   // Back-to-back packets of 1 to 128 bytes from 16 flows that never hairpin. Every 50 to 80
   // cycles packets A and B of a fresh flow follow each other at nt_, and a one-segment hairpin H
   // of that flow is sent in the cycle after A's SOP is taken, so A goes through the bypass and B
-  // is held behind H and A. B's wait must not leave mo_ empty. With other_percent above 0,
-  // one-segment hairpins of eight other flows are sent in that share of the cycles.
-  // Where H leaves before B reaches the tracker, or A waits at nt_ until H has passed it, the
-  // pair is legal but not the case, so only a quarter of the pairs must show it.
-  task automatic held_behind_bypass_pairs(int other_percent);
+  // is held behind H and A. B's wait must not leave mo_ empty. With a share above 0, the lookup
+  // stage also returns that percentage of the segments on mo_ as hairpins of eight other flows.
+  // Where H is late or leaves before B reaches the tracker, or A waits at nt_ until H has
+  // passed it, the pair is legal but not the case, so only a quarter of the pairs must show it.
+  task automatic held_behind_bypass_pairs(int share);
     logic [31:0] others[$];
     logic [31:0] flow;
     hra_packet first[$];
@@ -205,13 +205,17 @@
     string what;
     set_flows(parser_flows, 16);
     set_flows(others, 8);
-    lookup_share = 0;
+    hairpin_flows = others;
+    lookup_delay = registers.depth_in_use();
+    lookup_share = share;
+    seen_segments = 0;
+    returned_segments = 0;
     length_mode = LENGTH_UP_TO;
     length_most = 2 * SEGMENT_BYTES;
-    if (other_percent == 0)
+    if (share == 0)
       what = "no other hairpins";
     else
-      what = $sformatf("one-segment hairpins of 8 other flows in %0d%% of the cycles", other_percent);
+      what = $sformatf("hairpins of 8 other flows at %0d%% of mo_", share);
     open = 1'b0;
     finished = 1'b0;
     next_pair = cycle + $urandom_range(80, 50);
@@ -236,14 +240,12 @@
         end
 
         // A's SOP was taken at the last falling edge, so the lookup stage starts H at the next one
+        // unless a return is due or still on hp_
         if (open && first[$].arrival >= 0) begin
           entry = new(hairpin[$], 0);
           directed.push_front(entry);
           open = 1'b0;
         end
-
-        if (other_percent > 0 && directed.size() == 0 && $urandom_range(99) < other_percent)
-          send_hairpin(make_packet(1'b1, others[$urandom_range(others.size() - 1)], $urandom_range(SEGMENT_BYTES, 1)));
         core_wait(1);
       end
     join
