@@ -240,11 +240,14 @@
         end
 
         // A's SOP was taken at the last falling edge, so the lookup stage starts H at the next one
-        // unless a return is due or still on hp_
-        if (open && first[$].arrival >= 0) begin
-          entry = new(hairpin[$], 0);
-          directed.push_front(entry);
-          open = 1'b0;
+        // unless a return is due or still on hp_. The test is nested because Verilator evaluates
+        // both sides of && and reads the empty queue before the first pair.
+        if (open) begin
+          if (first[$].arrival >= 0) begin
+            entry = new(hairpin[$], 0);
+            directed.push_front(entry);
+            open = 1'b0;
+          end
         end
         core_wait(1);
       end
