@@ -282,8 +282,11 @@ new-traffic packet whose flow has tracked packets in the block) or untracked
   up by one per packet from 0, modulo 2048, and restart at 0 once the flow
   has no tracked packet in the block.
 - A new-traffic packet never overtakes a packet of its flow that entered the
-  block before it. A packet that would be held waits at ``nt_`` (``nt_tready``
-  low) while the bypass FIFO holds a packet of its flow.
+  block before it. A packet that would be held while the bypass FIFO holds a
+  packet of its flow is admitted only while ``promised`` >= 2 ``D`` + 112,
+  and then leaves after every such bypass packet. Otherwise it waits at
+  ``nt_`` (``nt_tready`` low) until the bypass FIFO holds no packet of its
+  flow or ``promised`` reaches that bound.
 - A hairpin may overtake an untracked packet of its flow that is still in the
   bypass FIFO. The order between them is free.
 - Packets of different flows may leave in any order.

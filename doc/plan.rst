@@ -190,7 +190,9 @@ descriptor macro, the read back, the macro's read data, the landing
 register, and the head entry with the choice, since its eligible flag loads
 with it. While the held packet streams in no segment enters the FIFO, so the
 reader needs seven unissued bypass segments at that point when nothing else
-is eligible. An issued bypass segment keeps its entry for three more cycles,
+is eligible. The FIFO holds them because a held SOP leaves the key register
+in its first cycle, as the bypass SOPs ahead of it did, also when a packet
+of its flow is still in the FIFO (see the fence below). An issued bypass segment keeps its entry for three more cycles,
 until the egress loads it into the elbow register, so seven plus three
 entries are needed. The FIFO keeps the eleven of release 1.1, whose held
 path took eight cycles, so one entry is spare. The FIFO and its read
@@ -203,7 +205,8 @@ A held packet is admitted only when all of these hold:
   ``D`` + 32, so that it never takes the place of a credit returned in the
   same cycle (rule 4),
 - the queue that the placer offers it has ``L`` free slots,
-- the bypass FIFO holds no packet of its flow,
+- the bypass FIFO holds no packet of its flow, or ``promised`` >= 2 ``D`` +
+  112 (the fence below),
 - the held write stream can take its first segment.
 
 Admission, tag, count, reservation and placement are then one step in that
@@ -216,22 +219,50 @@ of a queue can reach the head before its last segment is pushed, and it is
 then chosen only when no complete head is ready and read up to its last
 pushed segment.
 
+A held packet admitted while the FIFO holds a packet of its flow is fenced.
+Its descriptor carries a fence flag, and each SOP entry of its flow in the
+FIFO at that moment gets a fence bit, which clears when that SOP is issued
+or leaves. The arbiter does not choose a fenced head while any fence bit is
+set, and it chooses the bypass packet first whenever rule 3 allows, so the
+held packet leaves after its flow's bypass packets and a hairpin of its
+flow that came before it keeps its earlier tag. A fenced head stops its
+queue, and heads of other queues can wait on it through their flows' tags,
+so the fenced entries must be sure to pass rule 3 even if every read stops.
+Until the last of them is chosen, ``promised`` falls only by hairpins of
+what the lookup pipeline already holds (``demand``, at most ``D`` + 31, see
+section Credits) and of what leaves ``mo_`` before that choice: the rest of
+the packet being read (32), the egress (6) and the bypass packets ahead of
+the fenced entry (10). That entry then still needs ``D`` + 32, which gives
+2 ``D`` + 111, rounded to 2 ``D`` + 112. The arbiter registers the flag from
+the count of the cycle before, which can be one hairpin (32) higher, so it
+compares 2 ``D`` + 144, and it holds the flag low in the cycle after a
+change of ``D``. At the reset settings a fence needs ``promised`` >= 240.
+Below that the held packet waits at the key register as before, which
+happens while hairpins take most of ``mo_`` and the lookup stage spends its
+credits at once, when new traffic waits anyway (interface specification,
+section Hairpin input and credits).
+
 A SOP moves on from the key register in its first cycle when both of its
 routes have room, so that the tracker's late answer only selects the route
 and never gates a wide register. A SOP whose flow is known untracked needs
 room only in the bypass FIFO, where it goes behind its own flow's packets. A
-flow becomes tracked only through a hairpin SOP of its bucket, and every SOP
-in the FIFO was routed untracked. Each FIFO entry therefore keeps a clean
-flag, cleared by any hairpin SOP of its bucket from its routing cycle on,
-and ``flow_untracked`` is registered a cycle ahead when the SOP about to
-enter the key register finds a clean SOP entry of its flow, or follows an
-untracked SOP of its flow at the key register. A hairpin SOP of the bucket
-in the SOP's first cycle cancels it. The tracker's answer reaches only these
-one-bit registers. A SOP that waits keeps the answer of its first cycle,
-which still holds unless a hairpin SOP of its bucket or a release of its
-entry came in between, and from then on waits only for the room of its own
-route. While it waits, ``nt_tready`` falls once the FIFO is full, and
-hairpins of its flow that arrive meanwhile pass it.
+flow becomes tracked only through a hairpin SOP of that flow, or a hairpin
+SOP of its bucket that takes the bucket's overflow entry, and every SOP in
+the FIFO was routed untracked. Each FIFO entry therefore keeps a clean flag,
+cleared by such a hairpin SOP from its routing cycle on, and
+``flow_untracked`` is registered a cycle ahead when the SOP about to enter
+the key register finds a clean SOP entry of its flow, or follows an
+untracked SOP of its flow at the key register. The tracker's overflow answer
+comes late in the cycle and reaches only these registers. In the SOP's first
+cycle a hairpin SOP of its flow cancels the flag, and so does one of its
+bucket while the tracker's registered hint says that it may take the
+overflow entry (no free entry on offer, or the overflow entry busy). The
+tracker's answer reaches only these one-bit registers. A SOP that waits
+keeps the answer of its first cycle, which still holds unless such a
+hairpin SOP or a release of its entry came in between, and from then on
+waits only for the room of its own route. While it waits, ``nt_tready``
+falls once the FIFO is full, and hairpins of its flow that arrive meanwhile
+pass it.
 
 Traffic disable takes effect at a packet boundary. A counter at the pins
 follows the framing of the packet being taken, from the length on its SOP,
@@ -258,7 +289,9 @@ robin over eligible sources, alternating recirculated and new traffic when
 both are eligible, and chooses the next packet one cycle before the current
 one ends so that packets follow without a gap. While the SOP at the key
 register waits on a packet of its flow in the bypass FIFO, the bypass packet
-goes first, because nothing enters the FIFO until it has left. ``reserved``
+goes first, because nothing enters the FIFO until it has left. It also goes
+first while a fenced held packet waits (section New traffic), and a fenced
+head is not chosen until its fence clears. ``reserved``
 falls by one per segment read.
 
 The tracker release of a queued packet is made in the cycle after its last

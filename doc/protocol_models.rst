@@ -114,11 +114,47 @@ the rule only narrows choices that both already cover. The FIFO depth is
 scaled to two segments in the protocol model and is not part of the pipeline
 model.
 
+Release 1.3
+-----------
+
+Release 1.3 lets a held packet whose flow has a packet in the bypass FIFO
+into its queue while ``promised`` >= 2 ``D`` + 112 (Hopak-HRA plan, section
+New traffic). The protocol model has it behind ``FENCE``. A fenced admission
+marks every bypass packet of the flow and gives the descriptor a fence flag,
+a fenced head is not chosen while a marked packet remains, and the bypass
+head goes first while one remains and its credits allow. The fence is
+global, as in the RTL. The model has no egress stage, so its bound is
+``FENCE_CREDIT`` = 2 ``D`` + ``MAXLEN`` + ``BYPASS_DEPTH``: ``D`` +
+``MAXLEN`` for the lookup pipeline and the packet on ``mo_``, then the
+bypass packets ahead of the marked one and the marked packet itself, which
+fit in the FIFO and still need ``D`` on top. That is 8 at ``D`` = 2.
+
+A fenced admission needs ``LIMIT`` >= 8 and room above ``R`` for a hairpin
+of the flow and the held packet, so the fence runs use 11 places in two
+queues of six, ``LIMIT`` = 8, one flow, pipeline 1 and ``D`` = 2. A cover
+statement makes them fail if no fenced admission is reached. At 10 places
+the cover is not reached, and at 11 places with five slots a queue a
+credited hairpin finds no queue with room. The place and tracker-count
+invariants now loop over the slots, and the tag space is ``BUFFER`` + 1,
+which is 9 at the other runs' sizes. Those runs explore the same states as
+before.
+
+Without the bound the model deadlocks. A two-segment marked packet waits for
+``promised`` = 4 while ``promised`` is 3 and ``free`` equals ``R``, and the
+queue heads are fenced or wait on their flow's tags. Without the fence wait
+as well, a fenced head leaves before its flow's bypass packet and the
+per-flow order check fires. Bounds of 5 to 7 also passed in probes that were
+not committed (7 and 6 without the liveness property), and 4 or less
+deadlocked, so the bound of 8 is enough but not tight, because it leaves out
+the credits that reads return. Under the bound the fence wait alone is never
+exercised: with it turned off, ``protocol_fence`` reaches the same
+4,571,136 states, since the marked packets always go first.
+
 Results
 -------
 
 Every run uses four threads. Times are on the project machine with rumur
-2025.02.02, and the whole of ``make model`` takes about five and a half minutes.
+2025.02.02, and the whole of ``make model`` takes about 11 minutes.
 A run that fails stops at its first error, so its state count varies a little
 between runs.
 
@@ -148,13 +184,20 @@ between runs.
      - pass
      - pass
      - 15,885,970
-     - 103 s
+     - 140 s
+   * - ``protocol_fence``
+     - pipeline 1, ``D`` = 2, 11 places, six slots a queue, ``LIMIT`` = 8,
+       fence with ``FENCE_CREDIT`` = 8
+     - pass
+     - pass, fenced admission reached 384 times
+     - 4,571,136
+     - 209 s
    * - ``pipeline``
      - three flows, two entries
      - pass
      - pass
      - 633,304
-     - 171 s
+     - 175 s
    * - ``protocol_unclamped``
      - pipeline 1, ``D`` = 1
      - fail
@@ -173,6 +216,18 @@ between runs.
      - credit invariant fails
      - 70,818
      - 1 s
+   * - ``protocol_fence_no_credit``
+     - as ``protocol_fence``, ``FENCE_CREDIT`` = 0
+     - fail
+     - deadlock
+     - 1,026,695
+     - 6 s
+   * - ``protocol_fence_no_wait``
+     - as ``protocol_fence_no_credit``, fenced heads not held back
+     - fail
+     - per-flow order
+     - 3,301
+     - 0 s
    * - ``pipeline_b_blind``
      - search B reads only the registered table
      - fail
@@ -266,6 +321,14 @@ What the models leave out
   is an input, and it has one bucket.
 - The pipeline model checks that the heads cannot block each other with an
   invariant. Its liveness proof in Murphi did not finish in time.
+- The fence runs have one flow and ``LIMIT`` = 8 only, so the global fence
+  holding the heads of another flow is not exercised. With pipeline 2,
+  where the pipeline term of the bound is tight, the run was stopped after
+  600 s with about 17 million states explored and the liveness proof
+  unfinished, so the committed run leaves the pipeline term one segment of
+  slack. The RTL's bound of 2 ``D`` + 112 is derived in the plan, not by the
+  model, and ``protocol_fence`` has about 90 s to spare under the five-minute
+  limit.
 
 Running
 -------
