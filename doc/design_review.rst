@@ -58,8 +58,10 @@ First review
        before B0.
      - Serious
      - A packet that would be held waits at ``nt_`` while the bypass FIFO
-       holds a packet of its flow.
-     - order run with the bypass head held back by credits
+       holds a packet of its flow, or, while ``promised`` >= 2 ``D`` + 112,
+       is admitted fenced and chosen only after that packet (release 1.3).
+     - order run with the bypass head held back by credits; the pair case
+       of ``workload`` for the fenced admission
    * - Order lost on tracker overflow
      - With every entry in use, a held packet of an unknown flow behind an
        untracked hairpin is counted nowhere, so the flow's next packet
@@ -264,7 +266,10 @@ found no fault in those. The three findings below were accepted.
        then give 1.0 with ``+full_rate``.
      - ``workload`` at seeds 765 and 1035 in ``make bench-sim``; the
        directed case at the end of the ``order`` run (b111c24), which idles
-       ``mo_`` for 9 of 69 cycles without the rule
+       ``mo_`` for 9 of 69 cycles without the rule on release 1.1. Since
+       release 1.3 that case's held packet is fenced, so no case shows the
+       rule for a SOP that waits (Hopak-HRA verification, Known
+       weaknesses).
    * - Rule 4 check at the ports with 11 entries
      - The bench takes the worst case of 14 new-traffic segments without a
        place off the limit in every cycle, even with the FIFO empty. A

@@ -236,7 +236,9 @@ the fenced entry (10). That entry then still needs ``D`` + 32, which gives
 2 ``D`` + 111, rounded to 2 ``D`` + 112. The arbiter registers the flag from
 the count of the cycle before, which can be one hairpin (32) higher, so it
 compares 2 ``D`` + 144, and it holds the flag low in the cycle after a
-change of ``D``. At the reset settings a fence needs ``promised`` >= 240.
+change of ``D``. At the reset settings a fence needs 272 credits held in
+the cycle before, and above ``D`` = 377 it can never go up, since ``LIMIT``
+is at most 899.
 Below that the held packet waits at the key register as before, which
 happens while hairpins take most of ``mo_`` and the lookup stage spends its
 credits at once, when new traffic waits anyway (interface specification,
@@ -317,9 +319,10 @@ Throughput
 ~~~~~~~~~~
 
 Every saturated run must carry a segment in every cycle of its window:
-``workload`` and ``heavy`` with ``+full_rate``, and their short-packet cases
-always (short packets with hairpins in ``workload``, short new traffic over
-eight flows in ``heavy``). The figures below were run with
+``workload`` and ``heavy`` with ``+full_rate``, and their further cases
+always (short packets with hairpins and pairs of a bypass and a held packet
+of one flow in ``workload``, short new traffic over eight flows and
+untracked new traffic beside hairpins of other flows in ``heavy``). The figures below were run with
 ``+full_rate`` by ``make bench-sim``: release 1.0 (8 entries) at fef864e,
 and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
 
@@ -340,10 +343,13 @@ and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
      - 1 to 1400
      - none
 
-The RTL of release 1.2 (d04bcc1, with the bench of 13f7cc4 and its
-short-packet cases) gives 1.0 in ``heavy`` at seeds 1 to 120, and in
-``workload`` at seeds 1 to 400 but seed 61 (0.9998, a listed miss in the
-verification notes).
+The RTL of release 1.3 (fce91ad, with the bench of e71eda2) gives 1.0 in
+``heavy`` at seeds 1 to 120, and in ``workload`` at 339 of seeds 1 to 400.
+At 61 seeds the pair case with hairpins of eight other flows at 40% loses
+1 to 5 cycles in 4,000, and at seed 127 the short-packet window of every
+length also loses one. Both are listed misses in the verification notes. With
+the bench of release 1.2, the same RTL gives 1.0 in ``workload`` at seeds 1
+to 400 but 127.
 
 At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
 for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
@@ -356,13 +362,16 @@ path then shows on ``mo_``:
 - a held packet that is still streaming in (up to 32 cycles) is read only
   up to its last pushed segment, so the reader can go no faster than the
   parser on it,
-- a SOP waits a cycle at the key register while a packet of its flow is in
-  the bypass FIFO and its flow is not known untracked, that is once a
-  hairpin SOP of its bucket has come since the flow's latest SOP in the FIFO
-  was routed, and such a hairpin SOP also makes the route of a waiting SOP
-  unknown again,
-- a held segment waits while a hairpin takes its arm, up to three cycles a
-  packet.
+- a SOP waits at the key register while a packet of its flow is in the
+  bypass FIFO, its flow is not known untracked and one of its routes has no
+  room, and a held SOP waits there on its flow's bypass packet while
+  ``promised`` is below the fence bound,
+- a held segment waits while a hairpin takes its arm, so a held packet
+  arrives at less than one segment a cycle while hairpins of other flows
+  are written, and a reader that follows it can run dry (the misses of the
+  pair case above),
+- a hairpin push closes its bank to reads in its cycle (the miss at seed
+  127).
 
 In release 1.0 the bypass FIFO held eight segments, and new traffic built no
 reserve beyond that while the reader was on a long queued packet. Its misses
@@ -1347,6 +1356,20 @@ Changes after the freeze:
    * - Commit
      - Change
      - Reason
+   * - fce91ad
+     - A hairpin SOP clears the clean flags and a waiting SOP's known route
+       in ``hra_nt_ingress`` only when it carries that flow or may take its
+       bucket's overflow entry (``bucket_may_overflow`` from
+       ``hra_tracker``). A held packet behind a bypass packet of its flow is
+       admitted while ``promised`` >= 2 ``D`` + 112, with a fence flag in its
+       descriptor and fence bits on the flow's FIFO SOP entries, and
+       ``hra_arbiter`` chooses a fenced head only after they are issued
+       (112,661 cells, 39,953 flops). Part of release 1.3.
+     - Failing tests: the case of untracked new traffic beside hairpins of
+       other flows in ``heavy`` and the pair case in ``workload`` lose 2 to
+       598 cycles in 4,000 on the RTL of release 1.2 at seeds 1 to 6
+       (Hopak-HRA verification, section Fenced held packets and exact clean
+       flags).
    * - c63d727
      - The two input FIFO slots of ``hra_nt_ingress`` are packed registers
        instead of an unpacked array.

@@ -211,7 +211,15 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        and then 6,000 cycles with half of the segments returned, 8 to 20 flows
        and lengths of every size (15% of the packets one segment). Every
        cycle of each of these windows must carry a segment, and no figure is
-       printed for them.
+       printed for them. Then twice 4,000 cycles of back-to-back packets of 1
+       to 128 bytes from 16 flows that never hairpin, with a pair of packets
+       of a fresh flow every 50 to 80 cycles: A of 65 to 384 bytes, B of 1 to
+       2,048 bytes right behind it, and a one-segment hairpin of the flow in
+       the cycle after A's SOP is taken, so that A goes through the bypass
+       FIFO and B is held. The second window adds hairpins of eight other
+       flows at 40% of ``mo_``. Every cycle must carry a segment, and at
+       least a quarter of the pairs must show A untracked and B tracked,
+       leaving after the hairpin and after A.
    * - ``heavy``
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
        directed pattern of eight one-segment packets and then a 32-segment
@@ -223,7 +231,13 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        one, two, three and then four segments over eight flows, so that most
        SOPs find a packet of their flow in the bypass FIFO. A window of 3,000
        cycles with one segment and of 1,500 cycles with each other length
-       must carry a segment in every cycle.
+       must carry a segment in every cycle. Last, one-segment packets of 1
+       to 64 bytes from eight flows that never hairpin beside one-segment
+       hairpins of eight other flows, all 16 in bucket 0 with the lookup
+       stage returning 10 to 30% of the segments, and then spread over the
+       four buckets at 15%. Each 4,000-cycle window must carry a segment in
+       every cycle, with no new-traffic packet held and at least half the
+       share recirculated.
    * - ``latency``
      - Single hairpins of 1, 2, 11, 16, 31 and 32 segments into an idle block.
        Prints ``uncontended_hairpin_latency_cycles``, the worst from the cycle
@@ -249,8 +263,9 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        5,000 cycles of one-segment packets of two flows, with the parser
        always offering and a hairpin in two cycles of five, which fill both
        held write-buffer entries of every bank; and, after a core reset, a
-       held SOP of 32 segments that waits at the key register on a
-       3-segment bypass packet of its flow while a complete 25-segment
+       held SOP of 32 segments behind a 3-segment bypass packet of its flow
+       (fenced on the present RTL, see section Fenced held packets and
+       exact clean flags) while a complete 25-segment
        hairpin of another flow is ready, with ``mo_`` held until then and
        the parser busy behind it. ``mo_`` must then carry a segment in every
        cycle from that hairpin's SOP to the held packet's EOP. Then eleven
@@ -356,7 +371,10 @@ the second review are the last five rows.
    * - Held packet ahead of an earlier hairpin of its flow
      - ``order``, SOPs of one flow on both inputs 0 to 3 cycles apart
    * - Held packet ahead of an earlier bypass packet of its flow
-     - ``order``, the bypass packet held back by rule 3
+     - ``order``, the bypass packet held back by rule 3 (the held packet
+       waits at ``nt_``); ``workload``, the pairs of a bypass and a held
+       packet of one flow (the held packet is fenced); the reference
+       model's order checks in every run
    * - Order lost on tracker overflow
      - ``overflow``, 240 flows against at most 164 entries
    * - Bypass credit check deadlocks with every queue full
@@ -818,6 +836,74 @@ the held packet waited at ``nt_`` on the bypass packet and the long hairpin
 left before the short one. The bench of 7120047 passes ``order`` on that
 copy at seeds 1 to 10.
 
+Fenced held packets and exact clean flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 mends two stalls of new traffic at the key register (Hopak-HRA
+plan, section New traffic). A hairpin SOP now clears a bypass entry's clean
+flag, and makes a waiting SOP's route unknown, only when it carries the
+entry's or the SOP's flow or takes its bucket's overflow entry. In the SOP's
+own cycle the tracker's registered per-bucket hint stands in for the late
+overflow answer. A held packet whose flow has a packet in the bypass FIFO is
+admitted fenced while ``promised`` >= 2 ``D`` + 112, and the arbiter
+chooses it only after the fenced bypass SOPs have been issued. Each stall
+has a case in the bench, and both fail on the RTL of release 1.2 (d04bcc1)
+with the bench of this release at every seed tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.2 RTL, seeds 1 to 6 (empty cycles in 4,000)
+     - Release 1.3 RTL (fce91ad), ``heavy`` at seeds 1 to 120, ``workload``
+       at 1 to 400
+   * - ``heavy``, untracked new traffic beside hairpins of eight other
+       flows, all in bucket 0 (10 to 30%)
+     - 434 to 598
+     - none
+   * - the same over the four buckets (15%)
+     - 2 to 4
+     - none
+   * - ``workload``, pairs A and B of one flow around its hairpin
+     - 326 to 374
+     - none
+   * - the same with hairpins of eight other flows at 40%
+     - 71 to 181
+     - 1 to 5 at 61 seeds, a listed miss (Known weaknesses)
+
+At seed 1 on release 1.2 the pair case ends with ``BENCH FAIL
+[19171.580 ns] throughput: 353 empty cycles on mo_ in a window of 4000
+cycles with held packets behind a bypass packet and a hairpin of their
+flow, no other hairpins``. On the mended RTL 71 to 74 pairs of 71 to 74
+show A untracked and B held behind the hairpin and A without other
+hairpins, and 38 to 48 of 73 or 74 with them (seeds 1 to 3), where the
+rest are legal pairs whose hairpin left before B reached the tracker.
+
+Two assertions guard the new rules, and each was seen to fail on a
+throw-away copy of the RTL. ``overflow_hint_covers`` in the tracker holds
+that the hint is set whenever a hairpin SOP could take the overflow entry.
+Without the term for a join in the cycle before, it fails in the tracker's
+unit bench at seed 1, while ``overflow``, ``order``, ``full``, ``credit``,
+``workload`` and ``heavy`` at seeds 1 to 3 pass. ``fenced_bypass_has_credit``
+in the arbiter holds that a fenced bypass SOP due for choice passes rule 3.
+With the fence admitted at any ``promised``, it fails in ``order`` at seeds
+1 to 3, where a held packet arrives behind a bypass packet held back by
+rule 3. The protocol model (Protocol models, section Release 1.3)
+deadlocks without the bound and breaks the per-flow order without the
+fenced head's wait.
+
+A probe that printed every fenced admission counted 1,013 of them in
+``order`` at seed 1. One is the held packet of the ``order`` case of a held
+SOP behind its flow's bypass packet (section Eleven bypass entries): the
+credits returned while ``mo_`` is held lift ``promised`` above the bound
+before the held SOP arrives, so it is fenced and no longer waits at the key
+register. The case still passes, because its check that the case arose
+does not tell a fenced packet from a waiting one (Known weaknesses). The
+two cases of rule 3 holding a bypass packet back still reach the wait,
+since the bound lies above ``promised`` there (``D`` = 400 puts it above
+``LIMIT``).
+
 Reset tests
 -----------
 
@@ -1094,32 +1180,46 @@ Known weaknesses
   bypass packet already does. No run measures throughput with a slow
   parser.
 - The throughput claim rests on the saturated runs in simulation, at the
-  seeds tried, and the present RTL misses it once. With ``+full_rate`` and
-  the short-packet cases inside, ``workload`` gives 1.0 at simulator seeds 1
-  to 400 but 61, where its first window carries 3,999 segments in 4,000
-  cycles (0.9998), and ``heavy`` gives 1.0 at seeds 1 to 120 (simulator runs
-  at 13f7cc4, the RTL of d04bcc1). At seed 61 a held SOP waited at the key
-  register on its flow's bypass packet with the FIFO full, and when that
-  packet had left, six unissued bypass segments were left for the seven
-  cycles of the held path, so the reader found nothing in one cycle. The
-  mend of the next head's eligibility (85ad142) changed the order of
-  choices that leads there, and this seed is a listed miss: ``make bench-sim
-  BENCH_RUNS=workload BENCH_SEEDS=61 BENCH_CASES=`` fails on it. Release 1.1
-  (RTL of 7120047, 11 bypass entries and the bypass-first rule) misses the
-  claim with short packets. With the bench of 13f7cc4 at seed 1, its short
-  new-traffic case of ``heavy`` carries 2,051 segments in 3,000 cycles, and
-  its short-packet case of ``workload`` loses 4, 10 and 11 cycles in its
-  three windows. With ``+full_rate``, no run of
-  its ``workload`` at seeds 1 to 1400 or of its ``heavy`` at seeds 1 to 400
-  falls below 1.0 (``make bench-sim`` at 7120047). Release 1.0 (RTL of
-  2f431ea, 8 bypass entries)
-  misses it. With ``+full_rate`` at fef864e, its ``workload`` lost one to
-  ten cycles in 4,000 at 25 of seeds 1 to 400 (12 of seeds 1 to 200, lowest
-  0.9975 at seed 159), and its ``heavy`` lost none. Before release 1.0,
-  trial RTL with 11 or 12 entries (98534f0, 0662a5f) lost no cycle of
-  ``workload`` over seeds 1 to 400, and with 10 entries one seed in 200 lost
-  one. Eleven entries without the rule (5f83a6a) still lost cycles at seeds
-  765 and 1035 (section Eleven bypass entries).
+  seeds tried, and the present RTL misses it. With ``+full_rate`` and every
+  case inside (simulator runs at e71eda2, the RTL of fce91ad), ``heavy``
+  gives 1.0 at seeds 1 to 120 and ``workload`` at 339 of seeds 1 to 400.
+  These are listed misses:
+
+  - At 61 seeds (6, 25, 26, 27, 36 and more) the pair case with hairpins of
+    eight other flows at 40% of ``mo_`` loses 1 to 5 cycles in 4,000 (one
+    cycle at 34 of them), every
+    time in the middle of a held packet B that the reader follows while it
+    arrives. Hairpin segments take B's arm, so B arrives at less than one
+    segment a cycle and the reader runs dry (``mo_packet open`` in the
+    bench's idle note). A probe that chose such a packet only with four
+    segments pushed ahead still lost cycles at 7 of seeds 1 to 70 (11
+    before) and was not taken. ``make bench-sim BENCH_RUNS=workload
+    BENCH_SEEDS=6 BENCH_CASES=`` fails on it.
+  - At seed 127 the short-packet window of every length also loses one
+    cycle in 6,000, where a hairpin push closes the bank that the reader needs next.
+    Release 1.2 passed this seed, and the changed order of choices leads
+    there.
+
+  Release 1.2 (RTL of d04bcc1) lost one cycle of
+  ``workload`` at seed 61 of 1 to 400, where a held SOP waited at the key
+  register on its flow's bypass packet, and it misses the two cases of
+  section Fenced held packets and exact clean flags by 2 to 598 cycles in
+  4,000. Releases 1.1 and 1.0 miss the claim with short packets and with
+  the held path (section Eleven bypass entries).
+- A held packet behind a bypass packet of its flow is fenced only while
+  ``promised`` >= 2 ``D`` + 112, and otherwise waits at the key register as
+  in release 1.2. The arbiter compares 2 ``D`` + 144 with the count of the
+  cycle before, and ``LIMIT`` is at most 899, so above ``D`` = 377 no packet
+  is ever fenced, and a lookup stage that keeps ``promised`` low brings the
+  wait back. The bound rests on the argument in
+  the plan and the assertion ``fenced_bypass_has_credit``. The protocol
+  model checks it at its own scale with one flow and ``LIMIT`` = 8 only.
+- The ``order`` case of a held SOP behind its flow's bypass packet with a
+  long hairpin ready was written for a SOP that waits at the key register.
+  Its held packet is now fenced, and its check that the case arose does not
+  tell a fenced packet from a waiting one, so no case shows the bypass-first
+  term of a SOP that waits at ``nt_`` on its flow's bypass packet since
+  release 1.3.
 - Sign-off's power figure takes its activity over the whole ``workload``
   run, which now carries the short-packet case after its window, so the
   figure of release 1.2 is not comparable with release 1.1's 134.4 mW and
@@ -1149,9 +1249,10 @@ Known weaknesses
   names change from layout to layout.
 - The first-cycle route of a SOP whose flow is known untracked (Hopak-HRA
   plan, section New traffic) has no formal proof. It rests on the argument
-  that only a hairpin SOP of its bucket can make a flow tracked, on the
-  assertions ``known_untracked_holds`` and ``untracked_in_bypass``, and on
-  mutant trials.
+  that only a hairpin SOP of its flow, or one of its bucket that takes the
+  overflow entry, can make a flow tracked, on the assertions
+  ``known_untracked_holds``, ``untracked_in_bypass`` and
+  ``overflow_hint_covers``, and on mutant trials.
 - A bank with two hairpin entries is open to reads in a cycle without a
   hairpin push. That rests on the bench's data checks and the queue's
   assertions, not on an argument over every forwarding hazard of the write
@@ -1172,10 +1273,11 @@ Known weaknesses
   BIST notes the case.
 - ``ERROR[5]`` is kept through a core reset, since it lives with the
   registers, but no run sets it before a core reset.
-- The placed design of the eighth layout fills 66.2% of the L, over the
+- The placed design of the ninth layout fills 66.8% of the L, over the
   floorplan check's window of 62 to 66%, and the fault is listed (Sign-off
-  checks below; run record, Eighth layout). The frozen outline leaves the
-  repairs 1.6 points of the window.
+  checks below; run record, Ninth layout). Its netlist with scan flops, taps
+  and macros fills 64.6% of the frozen outline, which leaves the repairs 1.4
+  points of the window, and they take 2.3.
 
 Sign-off checks
 ---------------
@@ -1271,11 +1373,11 @@ and reason; the check still prints it, as a listed miss, and fails on any
 fault outside the list, on a listed fault whose words (and so its figure)
 have changed, and on a listed miss that no longer shows. Its failing cases run
 the placed design with an empty list, which must fail on each listed miss,
-and with a list that names a miss that does not show. The eighth layout's
-placed design fills 66.2% of the L, which is listed: the synthesized
-netlist of release 1.2 with its scan flops, taps and macros fills 64.4% of
-the L in the frozen outline (108,739 synthesized cells of release 1.1 became
-112,582), and placement's repairs add 1.8 points.
+and with a list that names a miss that does not show. The ninth layout's
+placed design fills 66.8% of the L, which is listed: the synthesized
+netlist of release 1.3 with its scan flops, taps and macros fills 64.6% of
+the L in the frozen outline (112,661 synthesized cells, 112,582 in release
+1.2), and placement's repairs add 2.3 points (1.8 on the eighth layout).
 
 The clock check reads the final database with both corners' libraries and
 propagated clocks, once for each mode. The port registers are those with a
