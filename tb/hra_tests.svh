@@ -632,8 +632,13 @@
     hra_packet hairpin;
     hra_packet held;
     int waited;
+    int taken_before;
     note("order: a held SOP waits on the bypass packet of its flow while a long hairpin is ready");
+
+    // LIMIT 256 keeps promised below the fence bound of 2D + 112, so that the held SOP waits at
+    // the key register here and in the next case, where a lost packet shows a stale clean flag
     disable_traffic();
+    write_settings(64, 256);
     pulse_core_reset(10);
     core_wait(8);
     enable_traffic();
@@ -673,6 +678,8 @@
     parser_auto = 1'b1;
     core_wait(40);
 
+    // a held SOP that waits at the key register lets only a few of its segments in
+    taken_before = nt_taken.exists(held.id) ? nt_taken[held.id].size() : 0;
     mo_hold = 1'b0;
     waited = 0;
     while (other.departure < 0 && waited < 400) begin
@@ -695,7 +702,8 @@
                    leader.departure, first.departure, other.departure, hairpin.departure, held.departure,
                    held.tag, window_segments, window_cycles));
     if (!(held.tracked && !first.tracked && held.arrival > hairpin.arrival && held.arrival < first.departure &&
-          first.departure > leader.departure && other.departure < hairpin.departure))
+          first.departure > leader.departure && other.departure < hairpin.departure &&
+          taken_before < held.segments()))
       fail("order: the held packet did not wait at nt_ on the bypass packet of its flow behind the long hairpin, so the case did not arise");
     else if (window_segments < window_cycles)
       fail($sformatf("throughput: %0d idle cycles on mo_ from the other hairpin to the end of the held packet, while its SOP waited on the bypass packet of its flow",
@@ -884,6 +892,9 @@
     note($sformatf("order: %0d held, %0d bypassed, %0d passed by a hairpin", order.held, order.bypassed, order.passed));
     held_behind_own_bypass();
     tracked_after_clean_bypass();
+    disable_traffic();
+    write_settings(64, 512);
+    enable_traffic();
     bypass_into_one_head();
     check_counters("after the order run", 0);
   endtask
@@ -1107,6 +1118,72 @@
     order.tag_checks = tag_checks;
   endtask
 
+  // OVERFLOW JOIN BESIDE AN UNTRACKED FLOW
+  // A full table, and an unknown flow that sends two one-segment packets four cycles apart: the
+  // first goes through the bypass FIFO and the second follows while a hairpin of a new flow of
+  // the same bucket takes the overflow entry, which tracks the second from then on. The hairpin
+  // is swept across the cycles around the second SOP, once a table, and the case is the hairpin
+  // at the tracker while the second SOP moves into the key register. The second pass starts with
+  // one more packet, so that its second SOPs come from the other slot of the input FIFO. LIMIT 256 keeps promised below the fence bound,
+  // so a second packet judged untracked by mistake is lost instead of being held through the fence.
+  task automatic overflow_beside_untracked(int entries);
+    logic [31:0] flows[$];
+    hra_packet   first;
+    hra_packet   second;
+    hra_packet   hairpin;
+    longint      start;
+    int          arose[2];
+    bit          tag_checks;
+    note("overflow: a hairpin takes the overflow entry beside an untracked flow's second SOP");
+    order.flush();
+    tag_checks = order.tag_checks;
+    order.tag_checks = 1'b0;
+    disable_traffic();
+    write_settings(64, 256);
+    pulse_core_reset(10);
+    core_wait(8);
+    enable_traffic();
+    arose = '{0, 0};
+    for (int pass = 0; pass < 2; pass++)
+    for (int offset = -4; offset <= 7; offset++) begin
+      wait_credits(entries + 8, 1200);
+      set_flows(flows, entries);
+      mo_hold = 1'b1;
+      foreach (flows[i])
+        send_hairpin(make_packet(1'b1, flows[i], SEGMENT_BYTES));
+      while (directed.size() != 0)
+        core_wait(8);
+      core_wait(16);
+
+      first = make_packet(1'b0, {30'($urandom()), 2'(offset + 4)}, SEGMENT_BYTES);
+      second = make_packet(1'b0, first.meta.flow_hash, SEGMENT_BYTES);
+      hairpin = make_packet(1'b1, {30'($urandom()), 2'(offset + 4)}, SEGMENT_BYTES);
+      start = cycle + 4;
+      send_hairpin(hairpin, start + offset);
+      while (cycle < start)
+        core_wait(1);
+      if (pass == 1 && offset == -4)
+        send_new(make_packet(1'b0, {30'($urandom()), 2'(offset + 5)}, SEGMENT_BYTES));
+      send_new(first);
+      send_new(second, start + 4);
+      core_wait(60);
+      mo_hold = 1'b0;
+      drain(4000, "overflow join beside an untracked flow");
+
+      // the hairpin reached the tracker in the cycle before the second SOP did
+      if (!first.tracked && second.tracked && hairpin.arrival == second.arrival - 1)
+        arose[pass]++;
+    end
+    note($sformatf("overflow: the hairpin joined the overflow entry in the cycle before the second SOP %0d and %0d times in the two passes",
+                   arose[0], arose[1]));
+    if (arose[0] == 0 || arose[1] == 0)
+      fail("overflow: in a pass no hairpin took the overflow entry in the cycle before an untracked flow's second SOP, so the case did not arise");
+    order.tag_checks = tag_checks;
+    disable_traffic();
+    write_settings(64, 512);
+    enable_traffic();
+  endtask
+
   task automatic test_overflow();
     logic [31:0] flows[$];
     hra_packet sent[$];
@@ -1176,6 +1253,7 @@
     full_table_new_traffic(best_entries);
     overflow_meetings(best_entries);
     overflow_restart(best_entries);
+    overflow_beside_untracked(best_entries);
 
     // tracking returns to normal once the block has drained
     note("overflow: normal traffic again");
