@@ -267,9 +267,8 @@ found no fault in those. The three findings below were accepted.
      - ``workload`` at seeds 765 and 1035 in ``make bench-sim``; the
        directed case at the end of the ``order`` run (b111c24), which idles
        ``mo_`` for 9 of 69 cycles without the rule on release 1.1. Since
-       release 1.3 that case's held packet is fenced, so no case shows the
-       rule for a SOP that waits (Hopak-HRA verification, Known
-       weaknesses).
+       release 1.3 the case runs at ``LIMIT`` = 256, below the fence bound,
+       so that its held SOP still waits.
    * - Rule 4 check at the ports with 11 entries
      - The bench takes the worst case of 14 new-traffic segments without a
        place off the limit in every cycle, even with the FIFO empty. A
@@ -339,7 +338,7 @@ mean) were found sound on run C. The eight findings below were accepted.
      - ``make check-clocks`` on run F: worst 59.4 ps at SS in both modes,
        no pin over 60 ps; on the eighth layout, whose tree is built to
        55 ps, worst 58.9 ps at SS in both modes in the own checks of the whole run from a
-       clean clone of 5ccdbe9
+       clean clone of 5ccdbe9; on the ninth layout 58.6 ps
    * - Setup after the ECO stage
      - Run C ended at -13.2 ps (``u_arbiter.depth_seen[7]`` to
        ``u_placer.room[34]``), where the branches parted near the top of

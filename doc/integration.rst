@@ -10,13 +10,13 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views below are those of release 1.2, the eighth routed layout (RTL of
-d04bcc1, flow of 3b7a7da), built by ``make handoff`` inside the whole ``make
-signoff`` from a clean clone of 5ccdbe9 that gave SIGNOFF PASS (run record
-"Eighth layout"). Its LEF abstract, which obstructs M8 and M9 over the L
-except on the straps, equals the committed one. The clock arrivals, port
-slacks and IR drop below come from that layout, with release 1.1's (the
-sixth layout) beside them where they moved.
+The views below are those of release 1.3, the ninth routed layout (RTL of
+fce91ad, flow of 3b7a7da), built by ``make handoff`` from the final layout
+of the whole ``make signoff`` from a clean clone of 6d9f6c5, which gave
+SIGNOFF FAIL on its mutant check alone (run record "Ninth layout"). Its LEF abstract, which obstructs
+M8 and M9 over the L except on the straps, equals the committed one. The
+clock arrivals, port slacks and IR drop below come from that layout, with
+release 1.2's (the eighth layout) beside them where they moved.
 
 Pins
 ----
@@ -71,20 +71,22 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 444 / 323 / 255 ps
+     - 419 / 305 / 240 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 256 / 186 / 146 ps
+     - 275 / 202 / 160 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the eighth layout, on the open
-extractor's parasitics, which sign-off's clock check reads alike: mean
-444.1 / 323.1 / 254.7 ps and 256.3 / 185.9 / 146.1 ps over the port
-registers). Release 1.1 gave 406 / 300 / 241 ps and 225 / 166 / 133 ps, so
-the port registers of release 1.2 are clocked up to 38 ps later. The chip must clock the registers that talk to our ports at these
-arrivals, because the port budgets below count from them.
+constraints refer to (``make handoff`` on the ninth layout, on the open
+extractor's parasitics: 388.8 to 448.6 ps at SS, 283.1 to 325.9 ps at TT and
+223.5 to 256.7 ps at FF for ``core_clk``, 257.4 to 293.5, 188.7 to 214.8 and
+149.9 to 170.1 ps for ``hclk``). Release 1.2 gave 444 / 323 / 255 ps and
+256 / 186 / 146 ps, so the ``core_clk`` port registers of release 1.3 are
+clocked up to 25 ps earlier and the ``hclk`` ones up to 19 ps later. The
+chip must clock the registers that talk to our ports at these arrivals,
+because the port budgets below count from them.
 
 Each reset is asserted asynchronously and released by a two-stage
 synchronizer in its own domain. Each must be held low for at least 8 cycles of
@@ -131,52 +133,52 @@ not a release (run record, Seventh layout).
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 9 / 27, 103 / 21, 156 / 17
+     - 8 / 26, 105 / 22, 149 / 15
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 68 / 118, 129 / 76, 177 / 63
+     - 52 / 121, 125 / 92, 169 / 76
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 30 / 25, 130 / 20, 183 / 15
+     - 17 / 19, 131 / 20, 180 / 16
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 123 / 107, 188 / 65, 245 / 58
+     - 93 / 112, 183 / 74, 235 / 55
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 65 / 78, 168 / 46, 243 / 28
+     - 63 / 81, 168 / 52, 220 / 31
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 28 / 33, 126 / 21, 177 / 17
+     - 28 / 41, 127 / 27, 183 / 21
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 535 / 113, 774 / 77, 894 / 58
+     - 598 / 128, 813 / 85, 914 / 63
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 444 / 156, 690 / 102, 828 / 72
+     - 525 / 183, 729 / 120, 853 / 86
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 70 / 50, 178 / 29, 223 / 14
+     - 81 / 45, 189 / 28, 246 / 16
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
-the worst setup slack at SS is 6.2 ns.
+the worst setup slack at SS is 6.3 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the eighth layout
+constraints, from the hand-off run on the ninth layout
 (``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
 extractor's SPEF that the hand-off delivers. Sign-off's whole run of the
 same layout met setup and hold at every corner in both modes (worst setup
-+7.9 ps at func/SS, worst hold +7.3 ps at FF). The hairpin inputs are the
-tightest group in setup (9 ps at SS); in hold at FF the scan inputs
-(14.4 ps), the new-traffic inputs (15.0 ps) and ``mo_tready`` (16.8 ps) come
-before them (17.4 ps). On
++5.7 ps at func/SS, worst hold +8.2 ps at FF). The hairpin inputs are the
+tightest group in setup (8 ps at SS) and in hold at FF (15.0 ps), with the
+scan inputs (15.7 ps), the new-traffic inputs (15.7 ps) and ``mo_tready``
+(21.0 ps) next. On
 the fourth layout, with the layout tool's extraction, this table read
 3 / 42 at SS and 140 / 4 at FF for them, and sign-off read hold -0.95 ps.
 
@@ -190,9 +192,12 @@ value below 32 to 32, the longest packet. A larger value is safe, but it holds
 buffer space back for the lookup stage and costs output rate. While fewer
 than ``D`` + 32 credits are out, a held packet is admitted only while the
 queues hold at most 1024 - 93 - (``D`` + 32) segments with it (32 at 867), and
-a bypass packet waits for ``promised`` >= ``D`` + ``L``. With half of the
-output recirculated and a depth of several hundred, the merged output can
-then fall below one segment per cycle.
+a bypass packet waits for ``promised`` >= ``D`` + ``L``. A held packet
+whose flow still has a packet in the bypass FIFO goes into its queue only
+while ``promised`` >= 2 ``D`` + 112, and waits at ``nt_`` otherwise, so a
+lookup stage that keeps few credits in hand, or a depth above 377, brings
+that wait back. With half of the output recirculated and a depth of several
+hundred, the merged output can then fall below one segment per cycle.
 ``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both are written while
 ``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after them.
 
@@ -239,23 +244,23 @@ neighbour.
 The specification limits the static drop to 3% of each rail at 1.25 times peak
 power. The block is one flat level with the bumps straight above it, so the
 whole budget is given to the block, measured from ideal bumps. Peak power is
-141.9 mW in the workload run of the eighth layout's whole sign-off run, with
-each macro counted at 3.0 mW; that run also carries a short-packet case at
-full rate after the workload window. At 1.25 times that, the worst drop of the
-eighth layout is 2.05% on VDD (14.3 mV at 273.0, 125.0 um, just below the
-notch's south edge) and 2.27% on VSS (15.9 mV at 268.0, 125.3 um), within the
-3% that the block may take, which leaves 0.95% and 0.73% to the package and
-the chip's bump supply (release 1.1: 2.31% and 2.46%). The third layout read
-3.52% and 3.10% at the notch corner, over that budget, because of its
-staggered rail stacks above the notch row; the fourth layout keeps the stagger
-below it.
+138.3 mW in the workload run of the ninth layout's whole sign-off run, with
+each macro counted at 3.0 mW; that run also carries the short-packet case and
+the two pair cases at full rate after the workload window. At 1.25 times
+that, the worst drop of the ninth layout is 2.65% on VDD (18.5 mV at 211.2,
+125.6 um, just below the notch's south edge near the elbow) and 2.68% on VSS
+(18.7 mV at 227.2, 125.3 um), within the 3% that the block may take, which
+leaves 0.35% and 0.32% to the package and the chip's bump supply (release
+1.2: 2.05% and 2.27%). The third layout read 3.52% and 3.10% at the notch
+corner, over that budget, because of its staggered rail stacks above the
+notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_eighth_layout.png
+.. image:: ir_map_ninth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the eighth layout's
+The map and the drop figures come from the IR check of the ninth layout's
 whole sign-off run (``make signoff SIGNOFF_RECORD=1`` from a clean clone of
-5ccdbe9: 1.82% on the worse rail at peak power against 2.4%), scaled by
+6d9f6c5: 2.14% on the worse rail at peak power against 2.4%), scaled by
 1.25. ``make
 handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
@@ -264,8 +269,9 @@ Test
 ----
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
-domain and chain 15 the ``hclk`` domain (314 flops), 39,899 flops in all on
-the eighth layout (2,639 in each ``core_clk`` chain; 39,814 on the sixth), so
+domain and chain 15 the ``hclk`` domain (314 flops), 39,953 flops in all on
+the ninth layout (2,642 or 2,643 in each ``core_clk`` chain; 39,899 on the
+eighth), so
 no chain crosses a domain. The scan flops have an inverting output, which the
 patterns must allow for (the interface specification, section Ports, gives
 each chain's behaviour). For shift, ``scan_en`` and ``test_mode`` are held at
@@ -278,9 +284,9 @@ Memory BIST runs March C- over all 20 macros in parallel.
 1. After a core reset, and before traffic is first enabled, write 1 to
    ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
    refused and sets ``STATUS`` bit 4.
-2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the eighth
-   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` in the
-   whole ``make signoff`` from a clean clone of 5ccdbe9).
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the ninth
+   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` on the
+   layout of the whole ``make signoff`` from a clean clone of 6d9f6c5).
 3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
    cleared after BIST, and traffic may then be enabled.
 

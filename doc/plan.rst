@@ -190,9 +190,12 @@ descriptor macro, the read back, the macro's read data, the landing
 register, and the head entry with the choice, since its eligible flag loads
 with it. While the held packet streams in no segment enters the FIFO, so the
 reader needs seven unissued bypass segments at that point when nothing else
-is eligible. The FIFO holds them because a held SOP leaves the key register
-in its first cycle, as the bypass SOPs ahead of it did, also when a packet
-of its flow is still in the FIFO (see the fence below). An issued bypass segment keeps its entry for three more cycles,
+is eligible. The FIFO has them only if the held SOP leaves the key register
+in its first cycle, as the bypass SOPs ahead of it did. A held SOP that
+waited there on its flow's bypass packet would let the FIFO drain with
+nothing behind it, so such a SOP is fenced and moves on (see the fence
+below), and waits only while ``promised`` is below the fence bound. An
+issued bypass segment keeps its entry for three more cycles,
 until the egress loads it into the elbow register, so seven plus three
 entries are needed. The FIFO keeps the eleven of release 1.1, whose held
 path took eight cycles, so one entry is spare. The FIFO and its read
@@ -1293,8 +1296,8 @@ lead can be larger (67.5 to 272.8 ps on the seventh layout).
 Every pin of both trees is held to 60 ps of slew at every corner
 (``set_max_transition -clock_path`` in the ``func`` and ``shift``
 constraints). The tree is built to 55 ps, since the routed trunk reads up to
-a few picoseconds above the tree stage's estimate (58.9 ps at worst on the
-eighth layout). ``make check-clocks`` reads each pin at SS and FF on the
+a few picoseconds above the tree stage's estimate (58.6 ps at worst on the
+ninth layout, 58.9 ps on the eighth). ``make check-clocks`` reads each pin at SS and FF on the
 final layout, and sign-off reads the register clock pins at TT against
 60 ps.
 

@@ -262,10 +262,11 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        short packets of three flows on both inputs with ``mo_tready`` at 70%;
        5,000 cycles of one-segment packets of two flows, with the parser
        always offering and a hairpin in two cycles of five, which fill both
-       held write-buffer entries of every bank; and, after a core reset, a
-       held SOP of 32 segments behind a 3-segment bypass packet of its flow
-       (fenced on the present RTL, see section Fenced held packets and
-       exact clean flags) while a complete 25-segment
+       held write-buffer entries of every bank; and, after a core reset with
+       ``LIMIT`` = 256, which keeps ``promised`` below the fence bound, a
+       held SOP of 32 segments that waits at the key register on a
+       3-segment bypass packet of its flow (at most a few of its segments
+       may be taken before that packet leaves) while a complete 25-segment
        hairpin of another flow is ready, with ``mo_`` held until then and
        the parser busy behind it. ``mo_`` must then carry a segment in every
        cycle from that hairpin's SOP to the held packet's EOP. Then eleven
@@ -274,7 +275,8 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        another bucket and a new packet of the flow that reaches the key
        register in the cycle after its bypass packet has left: it must be
        held, leave after the hairpin and carry the hairpin's tag plus one.
-       Last, a one-segment hairpin that bypasses the descriptor ring into a
+       ``LIMIT`` returns to 512 after these two cases. Last, a one-segment
+       hairpin that bypasses the descriptor ring into a
        queue holding one head, swept across the cycle before that head is
        chosen, must leave in the cycle after the head (the case must arise
        at least once).
@@ -297,7 +299,14 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        turn, timed so that both inputs join one overflow entry in the same
        cycles. Then twice a full table of one-segment hairpins with ``mo_``
        held and one more flow in bucket 0, which must leave with tag 0 and
-       be counted by ``OVERFLOW_PACKETS``. Then normal traffic again with the
+       be counted by ``OVERFLOW_PACKETS``. Then, after a core reset with
+       ``LIMIT`` = 256, 24 times a full table with ``mo_`` held, an unknown
+       flow's two one-segment packets three cycles apart and a hairpin of a
+       new flow of its bucket swept from 4 cycles before to 7 after them,
+       twice over with the second SOPs from each slot of the input FIFO: the
+       hairpin must take the overflow entry in the cycle before the second
+       SOP moves into the key register at least once in each pass, and the
+       second packet must then be held. Then normal traffic again with the
        tag checks on.
    * - ``credit``
      - ``LIMIT`` = 64 returned exactly into an empty buffer; traffic within it;
@@ -894,15 +903,21 @@ deadlocks without the bound and breaks the per-flow order without the
 fenced head's wait.
 
 A probe that printed every fenced admission counted 1,013 of them in
-``order`` at seed 1. One is the held packet of the ``order`` case of a held
+``order`` at seed 1. One was the held packet of the ``order`` case of a held
 SOP behind its flow's bypass packet (section Eleven bypass entries): the
-credits returned while ``mo_`` is held lift ``promised`` above the bound
-before the held SOP arrives, so it is fenced and no longer waits at the key
-register. The case still passes, because its check that the case arose
-does not tell a fenced packet from a waiting one (Known weaknesses). The
-two cases of rule 3 holding a bypass packet back still reach the wait,
-since the bound lies above ``promised`` there (``D`` = 400 puts it above
-``LIMIT``).
+credits returned while ``mo_`` is held lifted ``promised`` above the bound,
+so it was fenced and no longer waited at the key register, and the case
+still passed, because its check did not tell a fenced packet from a waiting
+one. That case and the next (the eleven rounds of a stale clean flag) now
+run at ``LIMIT`` = 256, so that the bound is never met, and the first
+checks that at most a few of the held packet's 32 segments were taken
+before its flow's bypass packet left. With ``LIMIT`` at 512 that check fails
+(``the held packet did not wait at nt_ on the bypass packet of its flow
+behind the long hairpin, so the case did not arise``), and on a copy of the
+RTL without ``bypass_blocking`` in ``pick_bypass`` the case loses 8 cycles
+at seeds 1 and 2, as it did on release 1.1. The two cases of
+rule 3 holding a bypass packet back reach the wait as they are, since the
+bound lies above ``promised`` there (``D`` = 400 puts it above ``LIMIT``).
 
 Reset tests
 -----------
@@ -951,6 +966,33 @@ bench at commit 31a27ee.
 
 Mutants
 -------
+
+The whole sign-off run of the ninth layout (clean clone of 6d9f6c5) caught
+25 of 30 mutants over all modules, one short of the 85% bar, and passed the
+control draw with 15 of 20. Two survivors are new, and both change logic of
+release 1.3's mends in ways that the fence hides at the ports:
+
+- 16 loads the clean flag of bypass entry 2 or 3 on the neighbouring write,
+  as mutant 16 of release 1.2 did. A new packet of a tracked flow is then
+  judged untracked, but while ``promised`` is above the fence bound it is
+  still held through the fence. The eleven rounds of ``order`` (a stale
+  clean flag) now run at ``LIMIT`` = 256, where it is lost as before.
+- 20 inverts the bucket compare of the overflow term that cancels a clean
+  flag in the cycle before the SOP's tracker stage. No case had a hairpin
+  take a full table's overflow entry in exactly that cycle beside an
+  untracked flow with a packet in the FIFO. The new case of ``overflow``
+  sweeps one there, below the fence bound.
+
+The assertions ``known_untracked_holds`` and ``overflow_hint_covers`` fire
+on both, but the mutants are simulated from a netlist without assertions.
+Throw-away copies of the RTL with each mutation made by hand (entry 2 and
+entry 3 for 16, input FIFO slot 0 and slot 1 for 20) and the assertions
+taken out fail ``order`` and ``overflow`` with the new cases at seeds 1 to
+3, with a packet that never leaves, and pass with the bench before them. The
+function checks of sign-off at e880e1d (``make ci-function``: lock, design,
+bench, mutants and coverage) then caught 27 of 30 and 15 of 20, with
+survivors 10, 21 and 32 (20 of the table above renumbered). A whole run with
+these cases is still to be made.
 
 The whole sign-off runs of the eighth layout (clean clones of 9ca974d and
 5ccdbe9) caught 27 of 30 mutants over all modules and passed the control draw
@@ -1194,7 +1236,11 @@ Known weaknesses
     bench's idle note). A probe that chose such a packet only with four
     segments pushed ahead still lost cycles at 7 of seeds 1 to 70 (11
     before) and was not taken. ``make bench-sim BENCH_RUNS=workload
-    BENCH_SEEDS=6 BENCH_CASES=`` fails on it.
+    BENCH_SEEDS=6 BENCH_CASES=`` fails on it. The Verilator build misses it
+    at 9 of ``+seed=1`` to ``+seed=60`` with ``+full_rate`` (1 or 3
+    cycles), and passes at sign-off's own seed. ``make bench`` therefore
+    fails, at ``workload`` seeds 25, 46 and 159 of ``BENCH_CASES``
+    among others.
   - At seed 127 the short-packet window of every length also loses one
     cycle in 6,000, where a hairpin push closes the bank that the reader needs next.
     Release 1.2 passed this seed, and the changed order of choices leads
@@ -1214,12 +1260,6 @@ Known weaknesses
   wait back. The bound rests on the argument in
   the plan and the assertion ``fenced_bypass_has_credit``. The protocol
   model checks it at its own scale with one flow and ``LIMIT`` = 8 only.
-- The ``order`` case of a held SOP behind its flow's bypass packet with a
-  long hairpin ready was written for a SOP that waits at the key register.
-  Its held packet is now fenced, and its check that the case arose does not
-  tell a fenced packet from a waiting one, so no case shows the bypass-first
-  term of a SOP that waits at ``nt_`` on its flow's bypass packet since
-  release 1.3.
 - Sign-off's power figure takes its activity over the whole ``workload``
   run, which now carries the short-packet case after its window, so the
   figure of release 1.2 is not comparable with release 1.1's 134.4 mW and

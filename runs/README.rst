@@ -351,6 +351,41 @@ Runs
      - not run
      - 66.08% of the L placed (66.20% without the change)
      - 5ccdbe9 with the one change
+   * - Trial of the ninth layout: the release 1.3 RTL through the flow of
+       release 1.2 in a build of its own, with signoff run --only
+       slack,electrical (ninth_layout.rst, The flow)
+     - ECO stage, quick sign-off
+     - +5.7 (sign-off, func/SS); +1.6 (flow)
+     - 0
+     - +8.2 ps at FF (sign-off); +8.3 ps (flow)
+     - 665 gcell edges
+     - 0 router violations; electrical passed
+     - 66.8% of the L placed (listed miss)
+     - RTL of fce91ad without its two assertions (the same netlist), 3b7a7da flow
+   * - Ninth layout, release 1.3, whole make signoff from a clean clone of
+       6d9f6c5 beside the locked limits with --record: SIGNOFF FAIL on mutants alone (25 of 30 against 26), 28 passed, lock among them
+       (ninth_layout.rst)
+     - whole sign-off run and own checks
+     - +5.7 (sign-off, func/SS); +1.6 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +8.2 ps at FF (sign-off); +8.3 ps (flow)
+     - 665 gcell edges
+     - no marker (sign-off); 0 router violations
+     - 70.05% of the L routed, 66.8% placed (listed miss); 24,798 um2 of
+       cells
+     - fce91ad RTL, 3b7a7da flow, run from a clean clone of 6d9f6c5
+   * - Probes of the reader for the pair case with other hairpins, not
+       committed (ninth_layout.rst, Throughput sweep): an open held packet
+       chosen only with four, or with half its segments pushed
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload below 1.0 at 7 of seeds 1 to 70 (11 before); 110 to 281
+       empty cycles a window
+     - 6d9f6c5 with the one change each
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -364,9 +399,10 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the eighth layout (``make signoff SIGNOFF_RECORD=1``
-from a clean clone of 5ccdbe9), copied from that clone, and is not edited
-by hand. The sixth layout's run from a clean clone of 2eb1812 wrote the one
+whole sign-off run of the ninth layout (``make signoff SIGNOFF_RECORD=1``
+from a clean clone of 6d9f6c5), copied from that clone, and is not edited
+by hand. The eighth layout's run from a clean clone of 5ccdbe9 wrote the
+one of release 1.2. The sixth layout's run from a clean clone of 2eb1812 wrote the one
 of release 1.1, and the fifth layout's run at bc187a8 the one of release
 1.0. The seventh layout's whole run wrote its own copy in its clone, which
 was not kept, since that run failed.
@@ -383,4 +419,9 @@ from 2eb1812 with ``make final``, ``make signoff`` and ``make handoff``.
 Release 1.2 is the eighth layout: the RTL of d04bcc1 and the flow of
 3b7a7da, with the figures of the whole run from a clean clone of 5ccdbe9.
 It rebuilds from 5ccdbe9 with ``make final``, ``make signoff`` and ``make
+handoff``.
+
+Release 1.3 is the ninth layout: the RTL of fce91ad and the flow of
+3b7a7da, with the figures of the whole run from a clean clone of 6d9f6c5.
+It rebuilds from 6d9f6c5 with ``make final``, ``make signoff`` and ``make
 handoff``.

@@ -7,12 +7,67 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Eighth routed layout, release 1.2 (RTL of d04bcc1, flow of 3b7a7da): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Ninth routed layout, release 1.3 (RTL of fce91ad, flow of 3b7a7da): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
+
+## Release 1.3
+
+**Release 1.3 is not signed off.** It is release 1.2 with two RTL mends for
+new traffic that stopped at the key register, each with a bench case that
+fails on the RTL of release 1.2, laid out again by the flow of release 1.2
+in the same outline (the ninth layout: RTL of fce91ad, flow of 3b7a7da).
+The ninth layout is a new run of the whole flow, not an ECO on release
+1.2's routed database, so no ECO script or metal patch was written for the
+mends. Its whole sign-off run gave SIGNOFF FAIL: every check but `mutants`
+passed, and `mutants` caught 25 of 30 against the 26 required, since two
+mutants of the mends' logic survived (doc/verification.rst, Mutants). The
+bench of e880e1d adds cases that catch both in hand-made copies of the RTL;
+the function checks of sign-off at e880e1d (`make ci-function`: lock,
+design, bench, mutants and coverage) then passed with 27 of 30 and 15 of 20
+mutants caught. A whole run at e880e1d or later is the next step, and
+release 1.2 below stays the last signed-off release.
+
+- Untracked new traffic beside hairpins of other flows: a hairpin SOP
+  clears a bypass entry's clean flag, and makes a waiting SOP's route
+  unknown, only when it carries that flow or may take its bucket's overflow
+  entry. The case in `heavy` loses 434 to 598 cycles in 4,000 on release
+  1.2 with all flows in one bucket, and 2 to 4 with them spread, and none on
+  release 1.3 at seeds 1 to 120.
+- Held packets behind a bypass packet of their flow: while `promised` >=
+  2 `D` + 112 such a packet goes into its queue fenced and is chosen only
+  after its flow's bypass packets, which go first, in place of waiting at
+  `nt_`. The pair case in `workload` loses 326 to 374 cycles on release 1.2
+  (71 to 181 with hairpins of other flows at 40%). The bound keeps the
+  fenced bypass packets within rule 3 whatever the reads do; the protocol
+  model deadlocks without it (doc/protocol_models.rst, Release 1.3).
+- Listed misses: `workload` with `+full_rate` gives 1.0 at 339 of
+  simulator seeds 1 to 400. At 61 seeds its pair case with hairpins of
+  other flows at 40% loses 1 to 5 cycles in 4,000, in the middle of a held
+  packet that the reader follows while hairpins take its arm, and at seed
+  127 its short-packet window of every length loses one more. `heavy`
+  gives 1.0 at seeds 1 to 120, and the sign-off bench passes at its own
+  seed (doc/verification.rst, Known weaknesses). `make bench` fails on
+  these seeds among its cases. The placed design fills 66.8% of the L, over
+  the floorplan check's window of 62 to 66% (checks/floorplan_misses.txt).
+  The pair case is mended at the wait for the bypass packet, but with other
+  hairpins it does not yet carry a segment in every cycle at every seed.
+
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` run from a
+clean clone of 6d9f6c5 beside the locked limits, with an empty build and
+home folder: **SIGNOFF FAIL**, 28 checks passed (lock among them; frozen, antenna, levels, faults and record not applicable) and `mutants` failed. Setup is +5.7 ps at func/SS and hold +8.2 ps at FF. The power figure (138.34 mW) is again not comparable with the earlier releases, since the `workload` run whose activity sign-off takes now carries the two pair cases too (runs/ninth_layout.rst,
+runs/signoff_ninth_excerpt.txt; runs/signoff.csv rewritten by `--record`).
+From 6d9f6c5 to the commit that states this release only tb/ (e880e1d),
+the documents and the run records changed; rtl/, constraints/, flow/,
+checks/ and signoff/ did not. Open: the mutant figure, the listed misses
+above and the weaknesses in doc/verification.rst.
+
+To rebuild the ninth layout, check out 6d9f6c5 (or e880e1d, whose flow
+inputs are the same) and run `make final`, then `make signoff` and `make
+handoff`. The run record is runs/ninth_layout.rst.
 
 ## Release 1.2
 
@@ -177,35 +232,37 @@ changes since, the last ones those of release 1.2). Eight routed layouts exist:
 - The eighth layout, release 1.2, carries the three RTL mends and the clock
   tree of the seventh, built to 55 ps with the specification's BUFx2 at
   the clock pins (runs/eighth_layout.rst).
+- The ninth layout, release 1.3, carries the two mends for new traffic at
+  the key register, through the flow of release 1.2 (runs/ninth_layout.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-| Target | Release 1.2 (eighth layout) | Release 1.1 (sixth layout) |
+| Target | Release 1.3 (ninth layout) | Release 1.2 (eighth layout) |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; 1.0 in `workload` at seeds 1 to 400 but 61 (0.9998, listed miss) and in `heavy` at 1 to 120 with `+full_rate`, their short-packet cases included (13f7cc4) | 1.0 at every seed: `workload` at 1 to 1400 and `heavy` at 1 to 400 with `+full_rate` (make bench-sim, 7120047); 1.0 in the sign-off bench; misses the short-packet cases |
-| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5145) | 0.5337 in the sign-off bench |
+| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 120 and in `workload` at 339 of seeds 1 to 400, its new cases included (e71eda2); 61 seeds lose 1 to 5 cycles in the pair case with other hairpins at 40% (listed miss) | 1.0 in the sign-off bench; 1.0 in `workload` at seeds 1 to 400 but 61 (0.9998, listed miss) and in `heavy` at 1 to 120 with `+full_rate`, their short-packet cases included (13f7cc4) |
+| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5105) | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5145) |
 | Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 112,562 standard cells from synthesis (sign-off's `synth_cells`) | 108,719 standard cells from synthesis at TRACKER_ENTRIES = 32 (sign-off's `synth_cells`) |
-| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | the same |
-| Elbow cut below the notch, about 70% of its free tracks | 2,168 nets on 3,077 free tracks (70%, make cut-tracks) | 2,155 nets on 3,077 free tracks (70%) |
-| Global route after repair | 481 gcell edges over the adjusted capacity, none short of tracks | 437 |
-| Router violations | 0 (detailed route and ECO) | 0 |
-| Setup slack after routing | +7.9 ps at func/SS in sign-off's timing reports (`slack` passed) | +8.0 ps at func/SS |
-| Hold slack after routing | +7.3 ps at FF (`slack` passed) | +6.1 ps at FF |
-| DRC | no marker of a judged rule | no marker of a judged rule in the deck's 214 windows |
-| Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over at SS, TT or FF, the nets of `test_mode` and `scan_en` included |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 15.3 ps of their mean at SS, 13.0 ps at TT; clock pin slew 35.4 ps at TT; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) | pass: 30.7 ps, 33.2 ps at TT; `make check-clocks` 51.3 ps at SS with no limit |
-| Static IR drop 2.4% at peak | 1.64% VDD, 1.82% VSS | 1.97% (13.8 mV) worst of VDD and VSS |
-| IR map at 1.25 times peak, within 3% | doc/ir_map_eighth_layout.png: 2.05% VDD, 2.27% VSS | doc/ir_map_sixth_layout.png: 2.31% VDD, 2.46% VSS |
-| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (SIGNOFF PASS, 28 checks; `lock` passed in a run of its own) | pass (SIGNOFF PASS, 29 checks, lock among them) |
-| Coverage, 90% lines and branches | 99.66% lines, 99.34% branches | 99.64% lines, 99.31% branches |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 16 of 20 |
-| SLVT share at most 32%, utilization of the L | 19.81% SLVT; L at 69.51% routed, 66.2% placed (listed miss) | 21.77% SLVT; L at 69.50% |
-| Scan chains and reset state | 16 chains shift 39,899 flops; all 8 control outputs known after reset | 16 chains shift 39,814 flops; all 8 control outputs known after reset |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught |
-| LEF abstract | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) | the same |
+| Cells (planned about 80,000, replaced by the synthesized size) | 112,641 standard cells from synthesis (sign-off's `synth_cells`) | 112,562 standard cells from synthesis (sign-off's `synth_cells`) |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | 104,714 um2 (409.10 x 255.96 um) |
+| Elbow cut below the notch, about 70% of its free tracks | 2,224 nets on 3,077 free tracks (72%, make cut-tracks) | 2,168 nets on 3,077 free tracks (70%, make cut-tracks) |
+| Global route after repair | 665 gcell edges over the adjusted capacity, none short of tracks | 481 gcell edges over the adjusted capacity, none short of tracks |
+| Router violations | 0 (detailed route and ECO) | 0 (detailed route and ECO) |
+| Setup slack after routing | +5.7 ps at func/SS in sign-off's timing reports | +7.9 ps at func/SS in sign-off's timing reports (`slack` passed) |
+| Hold slack after routing | +8.2 ps at FF | +7.3 ps at FF (`slack` passed) |
+| DRC | no marker of a judged rule | no marker of a judged rule |
+| Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over (sign-off `electrical`) |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 15.3 ps of their mean at SS, 13.0 ps at TT; clock pin slew 35.4 ps at TT; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) |
+| Static IR drop 2.4% at peak | 2.12% VDD, 2.14% VSS (near the elbow below the notch) | 1.64% VDD, 1.82% VSS |
+| IR map at 1.25 times peak, within 3% | doc/ir_map_ninth_layout.png: 2.65% VDD, 2.68% VSS | doc/ir_map_eighth_layout.png: 2.05% VDD, 2.27% VSS |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (28 checks passed, lock among them; `mutants` failed, so SIGNOFF FAIL) | pass (SIGNOFF PASS, 28 checks; `lock` passed in a run of its own) |
+| Coverage, 90% lines and branches | 99.66% lines, 99.35% branches | 99.66% lines, 99.34% branches |
+| Mutants, 26 of 30 and 14 of 20 | 25 of 30 (fails), 15 of 20 in the whole run at 6d9f6c5; 27 of 30, 15 of 20 in the function checks at e880e1d | 27 of 30, 15 of 20 |
+| SLVT share at most 32%, utilization of the L | 21.58% SLVT; L at 70.05% routed, 66.8% placed (listed miss) | 19.81% SLVT; L at 69.51% routed, 66.2% placed (listed miss) |
+| Scan chains and reset state | 16 chains shift 39,953 flops; all 8 control outputs known after reset (own checks on the same layout) | 16 chains shift 39,899 flops; all 8 control outputs known after reset |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught (own checks on the same layout) | passes; 20 of 20 stuck bits caught |
+| LEF abstract | the same as release 1.2 (sign-off `rebuilt`) | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) |
 
-Release 1.2's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 5ccdbe9 (runs/eighth_layout.rst, runs/signoff_eighth_excerpt.txt). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
+Release 1.3's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 6d9f6c5 (runs/ninth_layout.rst, runs/signoff_ninth_excerpt.txt), and release 1.2's from the whole run from a clean clone of 5ccdbe9 (runs/eighth_layout.rst). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
 
