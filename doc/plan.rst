@@ -561,7 +561,10 @@ Why the rules hold
   all there by then.
 - Reads always make room. A read is never gated by credits (rule 1), ``mo_``
   never stalls for credits, and the oldest queued packet is always eligible by
-  tag. Every read raises ``free`` or ``promised``.
+  tag. Every read raises ``free`` or ``promised``. A fenced head waits only
+  for the bypass packets that were in the FIFO at its admission, which go
+  first and pass rule 3 by the fence bound whatever the reads do (section
+  New traffic), so its wait ends without any read.
 - A hairpin always finds a queue with room. It arrives only while the lookup
   stage holds ``L`` credits, so at least ``R`` + ``L`` places are unassigned.
   A queue's free slots are contiguous in its ring, so if no queue could take
