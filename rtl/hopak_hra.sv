@@ -77,6 +77,8 @@ module hopak_hra #(
   // SETTINGS AND STATUS
   logic                 cfg_traffic_en;
   logic [9:0]           cfg_depth;
+  logic                 settings_due;     // new settings wait for the fences to clear
+  logic                 fence_block;      // a held packet is or may be fenced behind the FIFO
   logic [9:0]           cfg_limit;
   logic                 cfg_bist_start;
   logic                 cfg_counter_clear;
@@ -121,6 +123,8 @@ module hopak_hra #(
     .cfg_limit         (cfg_limit),
     .cfg_bist_start    (cfg_bist_start),
     .cfg_counter_clear (cfg_counter_clear),
+    .cfg_settings_due  (settings_due),
+    .core_fence_block  (fence_block),
     .core_status       (core_status),
     .core_counters     (core_counters),
     .core_promised     (promised),
@@ -170,7 +174,7 @@ module hopak_hra #(
   logic                         held_fenced;
   logic                         bypass_fence;
   logic                         bypass_fence_head;
-  logic                         fence_credit;
+  logic [10:0]                  fence_free;
   logic                         nt_key_sop;
   logic [31:0]                  nt_key_hash;
   logic [5:0]                   nt_key_segments;
@@ -314,6 +318,8 @@ module hopak_hra #(
   logic [95:0]  bypass_user;
   logic         bypass_last;
 
+  assign fence_block = bypass_fence | bypass_blocking;
+
   hra_nt_ingress #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_nt_ingress (
@@ -343,7 +349,7 @@ module hopak_hra #(
     .hp_sop           (hp_place),
     .hp_hash          (hp_key_hash),
     .bucket_may_overflow (bucket_may_overflow),
-    .fence_credit     (fence_credit),
+    .fence_free       (fence_free),
     .admission_free   (admission_free),
     .placer_room      (held_room),
     .placer_queue     (held_queue),
@@ -679,7 +685,8 @@ module hopak_hra #(
     .bypass_blocking   (bypass_blocking),
     .bypass_fence      (bypass_fence),
     .bypass_fence_head (bypass_fence_head),
-    .fence_credit      (fence_credit),
+    .settings_due      (settings_due),
+    .fence_free        (fence_free),
     .bank_busy         (bank_busy),
     .read_valid        (read_valid),
     .read_row          (read_row),

@@ -21,6 +21,8 @@ module hra_ahb_regs (
   output logic [9:0]       cfg_limit,
   output logic             cfg_bist_start,
   output logic             cfg_counter_clear,
+  output logic             cfg_settings_due, // settings wait on a fence, traffic held disabled
+  input  logic             core_fence_block, // a held packet is or may be fenced behind the FIFO
   input  logic [31:0]      core_status,
   input  logic [5:0][31:0] core_counters,
   input  logic [10:0]      core_promised,
@@ -281,6 +283,23 @@ module hra_ahb_regs (
 
   // The first word after a core reset may have been loaded before it, so its settings are
   // dropped and only its start and clear are used. The next word is loaded after the release.
+  //
+  // Settings that a word finds the traffic disabled for are taken at once, unless a held
+  // packet is fenced behind a bypass packet of its flow, or may be fenced in this cycle.
+  // The fence's room holds only for the depth of its admission, so the take then waits,
+  // with the traffic held disabled, no new fence admitted and the enable of the latest
+  // word kept, until every fenced bypass packet has been issued.
+  logic take_wanted;
+  logic settings_take;
+  logic settings_wait;
+  logic enable_word;
+  logic enable_next;
+
+  assign take_wanted = cfg_settings_due | (clamp_valid & !settings_stale & !cfg_traffic_en);
+  assign settings_wait = take_wanted & core_fence_block;
+  assign settings_take = take_wanted & !core_fence_block;
+  assign enable_next = (clamp_valid & !settings_stale) ? config_word.traffic_enable : enable_word;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_traffic_en <= 1'b0;
@@ -288,19 +307,21 @@ module hra_ahb_regs (
       cfg_limit <= DEPTH_MIN + LIMIT_MARGIN;
       cfg_bist_start <= 1'b0;
       cfg_counter_clear <= 1'b0;
+      cfg_settings_due <= 1'b0;
+      enable_word <= 1'b0;
       settings_stale <= 1'b1;
     end else begin
       cfg_bist_start <= 1'b0;
       cfg_counter_clear <= 1'b0;
+      enable_word <= enable_next;
+      cfg_settings_due <= settings_wait;
+      cfg_traffic_en <= enable_next & !settings_wait;
+      if (settings_take) begin
+        cfg_depth <= depth_clamped;
+        cfg_limit <= limit_clamped;
+      end
       if (clamp_valid) begin
         settings_stale <= 1'b0;
-        if (!settings_stale) begin
-          cfg_traffic_en <= config_word.traffic_enable;
-        end
-        if (!settings_stale & !cfg_traffic_en) begin
-          cfg_depth <= depth_clamped;
-          cfg_limit <= limit_clamped;
-        end
         cfg_bist_start <= config_word.bist_start;
         cfg_counter_clear <= config_word.counter_clear;
       end

@@ -45,7 +45,8 @@ module hra_arbiter #(
   input  logic                              bypass_blocking,  // key register SOP waits on the FIFO
   input  logic                              bypass_fence,     // a fenced held packet waits on the FIFO
   input  logic                              bypass_fence_head, // for checks only
-  output logic                              fence_credit,
+  input  logic                              settings_due,     // new settings wait for the fences to clear
+  output logic [10:0]                       fence_free,       // admission room under the fence bound
 
   // bank reads
   input  logic [3:0]                        bank_busy,
@@ -665,23 +666,42 @@ module hra_arbiter #(
   assign spare_less_read = (spare_base_up - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
   assign spare_next = read_segment ? spare_less_read : spare_kept;
 
-  // FENCE CREDIT
-  // A held packet may be admitted behind bypass packets of its flow while promised >= 2D + 112.
-  // Until the last fenced entry is chosen, promised falls only by hairpins of what the lookup
-  // pipeline holds (D + 31 at most) and of what leaves mo_ before that choice (48 segments at
-  // most), and that entry still needs D + 32. The flag is taken from the registered count,
-  // which may be one hairpin higher than now, so it compares 2D + 144, and only while the
-  // depth has not changed, since the count holds the depth of the cycle before.
-  logic signed [12:0] fence_difference;
+  // FENCE ROOM
+  // While a held packet waits fenced behind bypass packets of its flow, every held packet is
+  // admitted only while 1024 - reserved - L >= R + 2D + 112 after it. Until the last fenced
+  // entry is chosen, free + promised then falls only by hairpins whose segments left the
+  // buffer before that admission (what the lookup pipeline holds, D + 31 at most, and the
+  // egress, 6) and by bypass segments (the rest of the packet being read, 32, and the entries
+  // ahead of the fenced one, 10), so it stays at R + D + 33 or more. Credits are then
+  // returned until promised >= D + 32, which covers every fenced entry by rule 3, whether or
+  // not any queue is read. The room is registered like the admission room, as
+  // 1024 - (2D + 112) - reserved, and the depth must not change while a fence stands, so no
+  // fenced admission is made while new settings wait.
+  logic signed [11:0] depth_fence;
+  logic signed [11:0] fence_base;
+  logic signed [11:0] fence_base_up;
+  logic signed [11:0] fence_kept;
+  logic signed [11:0] fence_less_read;
+  logic signed [11:0] fence_next;
+  logic signed [11:0] fence_room_base;
+  logic signed [11:0] fence_difference;
 
-  assign fence_difference = $signed({promised_over_depth[11], promised_over_depth}) - $signed({3'b000, depth});
+  assign depth_fence = $signed({2'b00, depth}) + 12'sd80;
+  assign fence_base = spare_base - depth_fence;
+  assign fence_base_up = fence_base + 12'sd1;
+  assign fence_kept = (fence_base - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
+  assign fence_less_read = (fence_base_up - $signed({1'b0, hp_amount})) ^ {reserved_sum[11], 11'd0};
+  assign fence_next = read_segment ? fence_less_read : fence_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      fence_credit <= 1'b0;
+      fence_room_base <= 12'sd0;
     else
-      fence_credit <= (fence_difference >= 13'sd144) & depth_steady;
+      fence_room_base <= fence_next;
   end
+
+  assign fence_difference = fence_room_base - $signed({1'b0, pending_amount});
+  assign fence_free = (fence_difference[11] | ~depth_steady | settings_due) ? 11'd0 : fence_difference[10:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -764,7 +784,10 @@ module hra_arbiter #(
 
   settled_head_exact: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({head_valid, settled})) (head_valid & settled) == settled && (eligible & settled) == (head_due & settled));
   tag_read_follows_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(read_index_follows)) &read_index_follows);
-  fenced_bypass_has_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) need && bypass_fence_head && bypass_ready0 && !(issue && source_bypass) |-> bypass_candidate);
+  // While a fence stands, free + promised keeps the room that returns credits up to D + 32.
+  fence_keeps_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({free, pending_amount, promised})) bypass_fence |-> {1'b0, free_now} + {1'b0, promised} >= 12'(RESERVE) + 12'(depth) + 12'd33);
+  fenced_head_gets_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) need && bypass_fence_head && bypass_ready0 && !(issue && source_bypass) && !bypass_candidate |-> credit);
+  fence_keeps_depth: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_fence |-> depth_steady);
   reads_follow_reservations: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_segment |-> reserved != 11'd0);
 
 endmodule

@@ -38,7 +38,7 @@ module hra_nt_ingress #(
   input  logic         placer_room,
   input  logic [1:0]   placer_queue,
   input  logic [7:0]   placer_slot,
-  input  logic         fence_credit,    // promised covers the bypass packets that a fenced held packet waits on
+  input  logic [10:0]  fence_free,      // admission room under the fence bound
 
   // held stream
   input  logic         held_ready,
@@ -427,15 +427,17 @@ module hra_nt_ingress #(
   // release of its entry came in between, and then waits only for the room of
   // its own route.
   //
-  // A held packet whose flow has a packet in the FIFO is admitted only while
-  // promised covers every bypass packet now in the FIFO. Those entries are
-  // fenced, and the arbiter chooses the held packet only once each of them has
-  // been issued.
+  // A held packet whose flow has a packet in the FIFO is admitted only within
+  // the fence room, which keeps credits coming until promised covers every
+  // bypass packet now in the FIFO, and so is every held packet while a fence
+  // stands. Those entries are fenced, and the arbiter chooses the held packet
+  // only once each of them has been issued.
   logic mode_held;               // route of the packet at the key register
   logic [1:0] packet_queue;
   logic [7:0] packet_slot;
   logic [7:0] placer_slot_after;
   logic free_room;
+  logic fence_room;
   logic held_room;
   logic both_room;
   logic route_held;
@@ -451,7 +453,8 @@ module hra_nt_ingress #(
   logic sop_advance;
 
   assign free_room = (admission_free >= key_need);
-  assign held_room = free_room & placer_room & (~flow_in_bypass | fence_credit) & held_ready;
+  assign fence_room = (fence_free >= key_need);
+  assign held_room = free_room & placer_room & ((~flow_in_bypass & ~bypass_fence) | fence_room) & held_ready;
   assign both_room = held_room & bypass_space;
 
   assign route_known = key_waited & (tracked_before ? ~released_before : (~hp_key_before & ~hp_key_now));
