@@ -159,6 +159,10 @@ module hopak_hra_tb;
   realtime settings_grace_until = 0.0;
   int      limit_high = LIMIT_RESET;
   int      depth_low = DEPTH_RESET;
+  // The core takes new settings only once no held packet can be fenced behind a bypass packet
+  // of its flow (interface, Registers). Until no new-traffic packet inside followed another of
+  // its flow, either settings may be in use, and the grace runs on from then.
+  bit      settings_wait_fence = 1'b0;
 
   // credits promised as the block may have seen them, cycle by cycle, for rule 3
   localparam int HISTORY = 8192;
@@ -487,6 +491,10 @@ module hopak_hra_tb;
     promise_history[cycle % HISTORY] = credits.promised + recent_hairpins(3);
     inside_history[cycle % HISTORY] = credits.hairpin_inside + int'(nt_inside) - recent_hairpins(4) - credits.read_slack;
     owed_history[cycle % HISTORY] = credits.promised > depth_now() + MAX_SEGMENTS ? credits.promised : depth_now() + MAX_SEGMENTS;
+    if (settings_wait_fence && !fence_may_stand()) begin
+      settings_wait_fence = 1'b0;
+      settings_grace_until = $realtime + traffic_grace;
+    end
     if (cycle % 32 == 0)
       prune_records();
     if (!lookup_stalled)
@@ -766,23 +774,37 @@ module hopak_hra_tb;
                      BUFFER_SEGMENTS - HELD_BACK - packet.segments()));
   endfunction
 
+  function automatic bit settings_in_grace();
+    return settings_wait_fence || $realtime < settings_grace_until;
+  endfunction
+
   function automatic int limit_now();
-    return $realtime < settings_grace_until && limit_high > registers.limit_in_use() ? limit_high : registers.limit_in_use();
+    return settings_in_grace() && limit_high > registers.limit_in_use() ? limit_high : registers.limit_in_use();
   endfunction
 
   function automatic int depth_now();
-    return $realtime < settings_grace_until && depth_low < registers.depth_in_use() ? depth_low : registers.depth_in_use();
+    return settings_in_grace() && depth_low < registers.depth_in_use() ? depth_low : registers.depth_in_use();
+  endfunction
+
+  // A held packet may wait fenced, or a SOP may wait at the key register on its flow's bypass
+  // packet, only while a new-traffic packet inside arrived behind another of its flow.
+  function automatic bit fence_may_stand();
+    foreach (outstanding[id])
+      if (!outstanding[id].recirculated && outstanding[id].bypass_busy)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // The old settings may stay in use until the change has crossed
   function automatic void settings_changing(int old_limit, int old_depth);
-    if ($realtime >= settings_grace_until) begin
+    if (!settings_in_grace()) begin
       limit_high = old_limit;
       depth_low = old_depth;
     end
     if (old_limit > limit_high) limit_high = old_limit;
     if (old_depth < depth_low) depth_low = old_depth;
     settings_grace_until = $realtime + traffic_grace;
+    settings_wait_fence = 1'b1;
   endfunction
 
   function automatic void mo_accept();

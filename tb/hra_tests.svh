@@ -36,8 +36,10 @@
     drain(8000, "workload");
     check_counters("after the workload", 0);
     short_hairpins();
-    held_behind_bypass_pairs(0);
-    held_behind_bypass_pairs(40);
+    held_behind_bypass_pairs(0, 512);
+    held_behind_bypass_pairs(40, 512);
+    // the same pairs below CREDIT_LIMIT 272, where promised alone can never cover 2D + 112
+    held_behind_bypass_pairs(0, $urandom_range(271, 150));
   endtask
 
   // SATURATED, ONE HEAVY FLOW
@@ -191,7 +193,7 @@
   // stage also returns that percentage of the segments on mo_ as hairpins of eight other flows.
   // Where H is late or leaves before B reaches the tracker, or A waits at nt_ until H has
   // passed it, the pair is legal but not the case, so only a quarter of the pairs must show it.
-  task automatic held_behind_bypass_pairs(int share);
+  task automatic held_behind_bypass_pairs(int share, int limit);
     logic [31:0] others[$];
     logic [31:0] flow;
     hra_packet first[$];
@@ -203,6 +205,20 @@
     bit finished;
     int arose;
     string what;
+    if (registers.limit_in_use() != limit) begin
+      parser_auto = 1'b0;
+      wait (nt_packet == null);
+      disable_traffic();
+      write_settings(64, limit);
+      check_settings_in_use("for the pairs around a hairpin");
+      enable_traffic();
+      // credits held from a higher limit are spent first, so that promised stays within this one
+      set_flows(others, 2);
+      spend_credits(others, limit, 1, 0, 1500);
+      drain(2000, "credits spent down to CREDIT_LIMIT");
+      if (lookup_credits > limit)
+        fail($sformatf("workload: the lookup stage still holds %0d credits above CREDIT_LIMIT %0d", lookup_credits, limit));
+    end
     set_flows(parser_flows, 16);
     set_flows(others, 8);
     hairpin_flows = others;
@@ -216,6 +232,7 @@
       what = "no other hairpins";
     else
       what = $sformatf("hairpins of 8 other flows at %0d%% of mo_", share);
+    what = $sformatf("%s, CREDIT_LIMIT %0d", what, registers.limit_in_use());
     open = 1'b0;
     finished = 1'b0;
     next_pair = cycle + $urandom_range(80, 50);
@@ -635,10 +652,11 @@
     int taken_before;
     note("order: a held SOP waits on the bypass packet of its flow while a long hairpin is ready");
 
-    // LIMIT 256 keeps promised below the fence bound of 2D + 112, so that the held SOP waits at
-    // the key register here and in the next case, where a lost packet shows a stale clean flag
+    // At D = 400 the fence needs free + promised >= R + L + 912, more than the buffer holds
+    // beside these hairpins, so the held SOP waits at the key register here and in the next
+    // case, where a lost packet shows a stale clean flag
     disable_traffic();
-    write_settings(64, 256);
+    write_settings(400, 512);
     pulse_core_reset(10);
     core_wait(8);
     enable_traffic();
@@ -1124,8 +1142,8 @@
   // the same bucket takes the overflow entry, which tracks the second from then on. The hairpin
   // is swept across the cycles around the second SOP, once a table, and the case is the hairpin
   // at the tracker while the second SOP moves into the key register. The second pass starts with
-  // one more packet, so that its second SOPs come from the other slot of the input FIFO. LIMIT 256 keeps promised below the fence bound,
-  // so a second packet judged untracked by mistake is lost instead of being held through the fence.
+  // one more packet, so that its second SOPs come from the other slot of the input FIFO. At D = 400 the
+  // fence room is never there, so a second packet judged untracked by mistake is lost instead of being held through the fence.
   task automatic overflow_beside_untracked(int entries);
     logic [31:0] flows[$];
     hra_packet   first;
@@ -1139,7 +1157,7 @@
     tag_checks = order.tag_checks;
     order.tag_checks = 1'b0;
     disable_traffic();
-    write_settings(64, 256);
+    write_settings(400, 512);
     pulse_core_reset(10);
     core_wait(8);
     enable_traffic();
@@ -1354,6 +1372,92 @@
     length_mode = LENGTH_MIXED;
   endtask
 
+  // Held packets fenced behind a bypass packet of their flow while LOOKUP_DEPTH is raised.
+  // The lookup stage holds every credit and mo_tready is low, so the bypass packet stays in
+  // the FIFO unissued and the held packets are admitted fenced behind it and its hairpin.
+  // Traffic is then disabled and a far larger depth written. The fence holds only for the
+  // depth of its admission, and the fenced packets' reservations keep promised below the new
+  // D + L, so the core must keep the old settings until the fence has cleared, and then
+  // take the new ones. Every packet must leave once mo_tready rises.
+  task automatic fenced_across_depth_change(int behind, int depth, bit enable_after);
+    logic [31:0] others[$];
+    logic [31:0] flow;
+    logic [31:0] value;
+    hra_packet filler;
+    hra_packet first;
+    hra_packet hairpin;
+    hra_packet held[$];
+    hra_scheduled entry;
+    int waited;
+    note($sformatf("credit: %0d held packets fenced behind a bypass packet while LOOKUP_DEPTH goes to %0d%s",
+                   behind, depth, enable_after ? ", traffic enabled again at once" : ""));
+    disable_traffic();
+    write_settings(DEPTH_RESET, LIMIT_RESET);
+    check_settings_in_use("before the fenced packets");
+    enable_traffic();
+    parser_auto = 1'b0;
+    lookup_share = 0;
+    // the lookup stage may hold credits of a higher limit from before; it spends them down to 512
+    set_flows(others, 2);
+    spend_credits(others, LIMIT_RESET, 1, 0, 1200);
+    drain(2000, "credits spent down to CREDIT_LIMIT");
+    wait_credits(LIMIT_RESET, 1600);
+    if (lookup_credits != LIMIT_RESET)
+      fail($sformatf("credit: the lookup stage holds %0d credits before the fenced packets, expected %0d", lookup_credits, LIMIT_RESET));
+    flow = 32'($urandom());
+
+    mo_hold = 1'b1;
+    filler = make_packet(1'b0, 32'($urandom()), 12 * SEGMENT_BYTES);
+    first = make_packet(1'b0, flow, $urandom_range(3 * SEGMENT_BYTES, SEGMENT_BYTES + 1));
+    send_new(filler);
+    send_new(first);
+    for (int i = 0; i < behind; i++) begin
+      held.push_back(make_packet(1'b0, flow, MAX_LENGTH));
+      send_new(held[$]);
+    end
+    waited = 0;
+    while (first.arrival < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    hairpin = make_packet(1'b1, flow, $urandom_range(SEGMENT_BYTES, 1));
+    entry = new(hairpin, 0);
+    directed.push_front(entry);
+    waited = 0;
+    while (held[$].arrival < 0 && waited < 40 * behind + 400) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(64);
+    snapshot_wait();
+    reg_read(REG_RESERVED, value);
+    if (held[$].arrival < 0 || int'(value[10:0]) < behind * MAX_SEGMENTS)
+      fail($sformatf("credit: %0d places reserved with mo_tready low, so the %0d held packets were not all admitted behind the bypass packet and the case did not arise",
+                     value[10:0], behind));
+
+    disable_traffic();
+    write_settings(depth, LIMIT_MAX);
+    if (enable_after)
+      enable_traffic();
+    core_wait(200);
+    snapshot_wait();
+    reg_read(REG_DEPTH_IN_USE, value);
+    if (int'(value[9:0]) != DEPTH_RESET)
+      fail($sformatf("credit: DEPTH_IN_USE reads %0d while held packets wait fenced behind a bypass packet, expected the depth of their admission, %0d",
+                     value[9:0], DEPTH_RESET));
+
+    mo_hold = 1'b0;
+    drain(6000, "fenced packets across a depth change");
+    if (!(!first.tracked && held[0].tracked && first.departure >= 0 && held[0].departure > first.departure &&
+          hairpin.departure >= 0 && held[0].departure > hairpin.departure))
+      fail("credit: the held packets did not wait behind the bypass packet and the hairpin of their flow, so the case did not arise");
+    check_settings_in_use("after the fenced packets left");
+    check_counters("after fenced packets across a depth change", 0);
+    disable_traffic();
+    write_settings(DEPTH_RESET, LIMIT_RESET);
+    enable_traffic();
+  endtask
+
   task automatic test_credit();
     logic [31:0] flows[$];
     disable_traffic();
@@ -1391,6 +1495,10 @@
 
     held_without_room();
     held_while_credits_short();
+    fenced_across_depth_change(2, DEPTH_MAX, 1'b0);
+    fenced_across_depth_change(2, DEPTH_MAX, 1'b1);
+    fenced_across_depth_change(11, $urandom_range(800, 600), 1'b0);
+    fenced_across_depth_change(2, $urandom_range(800, 400), 1'($urandom_range(1, 0)));
 
     // a core reset in mid-traffic, with the lookup stage released a cycle late
     disable_traffic();

@@ -63,6 +63,8 @@ module hra_ahb_regs_tb;
   logic [9:0]       cfg_limit;
   logic             cfg_bist_start;
   logic             cfg_counter_clear;
+  logic             cfg_settings_due;
+  logic             core_fence_block = 1'b0;
   logic [31:0]      core_status;
   logic [5:0][31:0] core_counters;
   logic [10:0]      core_promised;
@@ -90,6 +92,8 @@ module hra_ahb_regs_tb;
     .cfg_limit         (cfg_limit),
     .cfg_bist_start    (cfg_bist_start),
     .cfg_counter_clear (cfg_counter_clear),
+    .cfg_settings_due  (cfg_settings_due),
+    .core_fence_block  (core_fence_block),
     .core_status       (core_status),
     .core_counters     (core_counters),
     .core_promised     (core_promised),
@@ -126,6 +130,7 @@ module hra_ahb_regs_tb;
   int          bist_pulses = 0;
   int          clear_pulses = 0;
   logic        previous_traffic = 1'b0;
+  logic        block_at_edge = 1'b0;
   logic [9:0]  previous_depth = 10'd32;
   logic [9:0]  previous_limit = 10'd64;
 
@@ -148,6 +153,7 @@ module hra_ahb_regs_tb;
 
   // Settings change only in a cycle that starts with traffic disabled, and both together
   always @(posedge core_clk) begin
+    block_at_edge = core_fence_block;
     if (core_rst_n) begin
       bist_pulses += int'(cfg_bist_start);
       clear_pulses += int'(cfg_counter_clear);
@@ -156,6 +162,9 @@ module hra_ahb_regs_tb;
     if (core_rst_n && (cfg_depth != previous_depth || cfg_limit != previous_limit)) begin
       if (previous_traffic) begin
         fail($sformatf("settings changed with traffic enabled: %0d %0d", cfg_depth, cfg_limit));
+      end
+      if (block_at_edge) begin
+        fail($sformatf("settings changed while a held packet may be fenced: %0d %0d", cfg_depth, cfg_limit));
       end
       if (!(cfg_depth >= 32 && cfg_depth <= 867 && cfg_limit >= cfg_depth + 32 && cfg_limit <= 899)) begin
         fail($sformatf("settings out of range: %0d %0d", cfg_depth, cfg_limit));
@@ -457,6 +466,41 @@ module hra_ahb_regs_tb;
     expect_register(CTRL, 32'h1);
     fabric_cycles(2 * RENEWAL_CYCLES);
     if (clear_pulses != expected_clear) fail($sformatf("%0d clear pulses", clear_pulses));
+
+    // Settings written while a held packet may be fenced wait, with the traffic held disabled
+    // and the latest enable kept, until the core says that no fence stands
+    repeat (2) begin
+      @(posedge core_clk);
+      #100;
+      core_fence_block = 1'b1;
+      write_register(CTRL, 32'h0);
+      expect_core_settings(1'b0, 10'd200, 10'd400);
+      write_register(LOOKUP_DEPTH, 32'd500);
+      write_register(CREDIT_LIMIT, 32'd600);
+      write_register(CTRL, 32'h1);
+      fabric_cycles(3 * RENEWAL_CYCLES);
+      if (cfg_traffic_en !== 1'b0 || cfg_depth !== 10'd200 || cfg_limit !== 10'd400 || cfg_settings_due !== 1'b1)
+        fail($sformatf("while a fence stands: traffic %0d, settings %0d %0d, due %0d, expected 0, 200 400, 1",
+                       cfg_traffic_en, cfg_depth, cfg_limit, cfg_settings_due));
+      expect_register(DEPTH_IN_USE, 32'd200);
+      expect_register(LIMIT_IN_USE, 32'd400);
+      @(posedge core_clk);
+      repeat ($urandom_range(0, 3)) @(posedge core_clk);
+      #100;
+      core_fence_block = 1'b0;
+      expect_core_settings(1'b1, 10'd500, 10'd600);
+      if (cfg_settings_due !== 1'b0) fail("settings still due after the fence cleared");
+      fabric_cycles(2 * RENEWAL_CYCLES);
+      expect_register(DEPTH_IN_USE, 32'd500);
+      expect_register(LIMIT_IN_USE, 32'd600);
+      // and back, with no fence: taken at once
+      write_register(CTRL, 32'h0);
+      write_register(LOOKUP_DEPTH, 32'd200);
+      write_register(CREDIT_LIMIT, 32'd400);
+      write_register(CTRL, 32'h1);
+      expect_core_settings(1'b1, 10'd200, 10'd400);
+      if (cfg_settings_due !== 1'b0) fail("settings due with no fence");
+    end
 
     // Traffic disabled only between two loads of the configuration word
     repeat (2) begin
