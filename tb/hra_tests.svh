@@ -660,7 +660,7 @@
     pulse_core_reset(10);
     core_wait(8);
     enable_traffic();
-    wait_credits(256, 800);
+    wait_credits(512, 1200);
     flow = 32'($urandom());
 
     // the leader stops the reader, and the first packet of the flow waits behind it
@@ -753,7 +753,7 @@
     note("order: a packet of a flow made tracked behind its bypass packet, with the bypass FIFO at every position");
     arose = 0;
     for (int round = 0; round < 11; round++) begin
-      wait_credits(160, 1500);
+      wait_credits(480, 1500);
       flow = 32'($urandom());
 
       // leader and bypass packet, then the hairpin that makes the flow tracked
