@@ -1458,6 +1458,173 @@
     enable_traffic();
   endtask
 
+  // A held packet behind a bypass packet of its flow while the queues are nearly full. At
+  // LIMIT 200 the credits stop at the limit with free well above R, so hairpins can reserve
+  // about 640 to 670 places and still leave rule 4's room for a 32-segment packet. The egress
+  // is full of hairpin segments, so the bypass packet stays in the FIFO. With 21 hairpins the
+  // fence room of R + L + 2D + 112 is not there, and the held packet must wait at nt_ while the
+  // lookup stage spends its credits on more hairpins. With 20 it is admitted fenced, and a
+  // held packet of a hairpin flow right behind it must then wait, since its admission would
+  // take the room that the fence needs. Each must leave after the packets ahead of it.
+  task automatic fence_room_with_queues_full(int fill);
+    logic [31:0] others[$];
+    logic [31:0] flow;
+    logic [31:0] value;
+    hra_packet first;
+    hra_packet hairpin;
+    hra_packet held;
+    hra_packet second;
+    hra_scheduled entry;
+    int waited;
+    int expected;
+    note($sformatf("credit: a held packet behind a bypass packet of its flow with %0d 32-segment hairpins inside", fill));
+    disable_traffic();
+    write_settings(DEPTH_RESET, 200);
+    check_settings_in_use("for the fence with the queues nearly full");
+    enable_traffic();
+    parser_auto = 1'b0;
+    lookup_share = 0;
+    set_flows(others, 4);
+    spend_credits(others, 200, 1, 0, 1500);
+    drain(2000, "credits spent down to CREDIT_LIMIT");
+    wait_credits(200, 1600);
+
+    mo_hold = 1'b1;
+    for (int i = 0; i < fill; i++) begin
+      wait_credits(MAX_SEGMENTS, 400);
+      send_hairpin(make_packet(1'b1, others[i % 4], MAX_LENGTH));
+      waited = 0;
+      while ((directed.size() != 0 || hp_packet != null) && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+    end
+    wait_credits(200, 800);
+
+    flow = 32'($urandom());
+    first = make_packet(1'b0, flow, $urandom_range(3 * SEGMENT_BYTES, SEGMENT_BYTES + 1));
+    held = make_packet(1'b0, flow, MAX_LENGTH);
+    second = make_packet(1'b0, others[0], MAX_LENGTH);
+    send_new(first);
+    send_new(held);
+    if (fill < 21)
+      send_new(second);
+    waited = 0;
+    while (first.arrival < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    hairpin = make_packet(1'b1, flow, $urandom_range(SEGMENT_BYTES, 1));
+    entry = new(hairpin, 0);
+    directed.push_front(entry);
+    waited = 0;
+    while ((fill < 21 ? second.arrival : held.arrival) < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(64);
+
+    // the egress holds six segments read from the queues
+    snapshot_wait();
+    reg_read(REG_RESERVED, value);
+    note($sformatf("credit: %0d places reserved, %0d credits held, with the bypass packet in the FIFO", value[10:0], lookup_credits));
+    expected = fill * MAX_SEGMENTS - 6 + 1 + (fill < 21 ? MAX_SEGMENTS : 0);
+    if (held.arrival < 0 || (fill < 21 && second.arrival < 0))
+      fail("credit: the held packets were not taken at nt_, so the case did not arise");
+    else if (int'(value[10:0]) < expected)
+      fail($sformatf("credit: %0d places reserved, expected %0d, so the case did not arise", value[10:0], expected));
+    else if (int'(value[10:0]) > expected)
+      fail($sformatf("credit: %0d places reserved, expected %0d, so a held packet was admitted outside the fence room while the bypass packet waited",
+                     value[10:0], expected));
+
+    // without a fence the lookup stage spends its credits while the bypass packet waits
+    if (fill >= 21)
+      spend_credits(others, 0, MAX_SEGMENTS, 0, 600);
+    mo_hold = 1'b0;
+    drain(8000, "fence room with the queues nearly full");
+    note($sformatf("credit: bypass packet out at %0d (tracked %0d), hairpin at %0d, held packet taken at %0d and out at %0d (tracked %0d)",
+                   first.departure, first.tracked, hairpin.departure, held.arrival, held.departure, held.tracked));
+    if (!(!first.tracked && held.tracked && held.departure > first.departure && held.departure > hairpin.departure))
+      fail("credit: the held packet did not leave behind the bypass packet and the hairpin of its flow, so the case did not arise");
+    if (fill < 21 && !second.tracked)
+      fail("credit: the packet of a hairpin flow was not held, so the case did not arise");
+    check_counters("after the fence room with the queues nearly full", 0);
+    disable_traffic();
+    write_settings(DEPTH_RESET, LIMIT_RESET);
+    enable_traffic();
+  endtask
+
+  // A fenced bypass packet short of rule 3. At LIMIT 96 the lookup stage holds at most D + 32
+  // credits. A 12-segment bypass packet fills the egress with mo_ held, so the next bypass
+  // packet of a flow stays in the FIFO, and a held packet of the flow behind its hairpin is
+  // admitted fenced. The lookup stage then spends 95 credits, what its pipeline may still
+  // return, and mo_ runs at once. The fenced bypass packet must get the credits that rule 3
+  // asks for from rule 2 while the reads go on, and every packet must leave in order.
+  task automatic fenced_bypass_short_of_credits();
+    logic [31:0] others[$];
+    logic [31:0] flow;
+    hra_packet filler;
+    hra_packet first;
+    hra_packet hairpin;
+    hra_packet held;
+    hra_scheduled entry;
+    int waited;
+    note("credit: a fenced bypass packet short of the credits of rule 3");
+    disable_traffic();
+    write_settings(DEPTH_RESET, DEPTH_RESET + MAX_SEGMENTS);
+    check_settings_in_use("for the fenced bypass packet short of credits");
+    enable_traffic();
+    parser_auto = 1'b0;
+    lookup_share = 0;
+    set_flows(others, 3);
+    spend_credits(others, DEPTH_RESET + MAX_SEGMENTS, 1, 0, 1500);
+    drain(2000, "credits spent down to CREDIT_LIMIT");
+    wait_credits(DEPTH_RESET + MAX_SEGMENTS, 1600);
+
+    mo_hold = 1'b1;
+    flow = 32'($urandom());
+    filler = make_packet(1'b0, 32'($urandom()), 12 * SEGMENT_BYTES);
+    first = make_packet(1'b0, flow, $urandom_range(3 * SEGMENT_BYTES, SEGMENT_BYTES + 1));
+    held = make_packet(1'b0, flow, MAX_LENGTH);
+    send_new(filler);
+    send_new(first);
+    send_new(held);
+    waited = 0;
+    while (first.arrival < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    hairpin = make_packet(1'b1, flow, $urandom_range(SEGMENT_BYTES, 1));
+    entry = new(hairpin, 0);
+    directed.push_front(entry);
+    waited = 0;
+    while (held.arrival < 0 && waited < 400) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(16);
+    foreach (others[i]) begin
+      send_hairpin(make_packet(1'b1, others[i], i == 2 ? MAX_LENGTH - SEGMENT_BYTES : MAX_LENGTH));
+      waited = 0;
+      while ((directed.size() != 0 || hp_packet != null) && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+    end
+    note($sformatf("credit: %0d credits held as mo_ runs", lookup_credits));
+    mo_hold = 1'b0;
+    drain(4000, "fenced bypass packet short of credits");
+    note($sformatf("credit: bypass packet out at %0d (tracked %0d), hairpin at %0d, held packet taken at %0d and out at %0d (tracked %0d)",
+                   first.departure, first.tracked, hairpin.departure, held.arrival, held.departure, held.tracked));
+    if (!(!first.tracked && held.tracked && held.arrival < first.departure && held.departure > first.departure &&
+          held.departure > hairpin.departure && lookup_credits >= 0))
+      fail("credit: the held packet did not wait fenced behind the bypass packet and the hairpin of its flow, so the case did not arise");
+    check_counters("after the fenced bypass packet short of credits", 0);
+    disable_traffic();
+    write_settings(DEPTH_RESET, LIMIT_RESET);
+    enable_traffic();
+  endtask
+
   task automatic test_credit();
     logic [31:0] flows[$];
     disable_traffic();
@@ -1499,6 +1666,9 @@
     fenced_across_depth_change(2, DEPTH_MAX, 1'b1);
     fenced_across_depth_change(11, $urandom_range(800, 600), 1'b0);
     fenced_across_depth_change(2, $urandom_range(800, 400), 1'($urandom_range(1, 0)));
+    fence_room_with_queues_full(21);
+    fence_room_with_queues_full(20);
+    fenced_bypass_short_of_credits();
 
     // a core reset in mid-traffic, with the lookup stage released a cycle late
     disable_traffic();
