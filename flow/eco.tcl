@@ -249,6 +249,95 @@ if {$vt_swaps > 0} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 }
 
+# CLOCK GATES AT THEIR OWN ENABLE CHECK
+# A clock gate whose enable misses its gating check is a clock tree cell, which the swaps above leave
+# alone. The egress gates take their enables from mo_tready, whose budget counts from the registers'
+# mean clock arrival, about 110 ps after the gates' own, across some 330 um of wire (tenth layout:
+# -3.7 ps at u_egress.g_skid[0].u_skid_gate.u_icg_copy30, an ICGx1 of LVT with 49 ps of setup, and
+# -0.1 ps at u_egress.u_output_gate.u_icg_copy21, an ICGx3 of SLVT with 43 ps). Such a gate is tried
+# as its faster twin of the same footprint and as each SLVT gate that fits in its place, whose setup
+# at these slews is up to 3 ps shorter. Each also moves its gated branch by a few ps, so a change
+# stays only where its own end gains most and the worst setup of the other ends and the worst hold
+# stay above their targets or where they were. A narrower gate moves its pins, so its nets are
+# routed again.
+proc worst_other_setup {pin} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_full_name [[$path_end vertex] pin]] ne [get_full_name $pin]} { return [expr {[$path_end slack] * 1e12}] }
+    }
+    return 1e9
+}
+
+proc gate_candidates {master} {
+    set candidates {}
+    set twin [vt_twin [$master getName] -1]
+    if {$twin ne ""} { lappend candidates $twin }
+    foreach size {1 2 3 4 5} {
+        set other [[ord::get_db] findMaster "ICGx${size}_ASAP7_75t_SL"]
+        if {$other eq "NULL" || [$other getName] eq [$master getName] || [$other getWidth] > [$master getWidth]} continue
+        lappend candidates $other
+    }
+    return $candidates
+}
+
+set gate_log [open $reports/eco_gates.txt w]
+set gate_swaps 0
+set gate_moved_pins 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 \
+        -sort_by_slack] {
+    set end_pin [[$path_end vertex] pin]
+    set end_name [get_full_name $end_pin]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $end_pin]]]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    set before [endpoint_slack $end_pin max]
+    set other_before [worst_other_setup $end_pin]
+    set hold_before [sta::worst_slack -min]
+    set best ""
+    set best_slack $before
+    foreach candidate [gate_candidates $master] {
+        $inst swapMaster $candidate
+        set after [endpoint_slack $end_pin max]
+        set other_after [worst_other_setup $end_pin]
+        set hold_after [sta::worst_slack -min]
+        set fits [expr {!($other_after < $vt_setup_target && $other_after < $other_before) &&
+                        !($hold_after < $vt_hold_target && $hold_after < $hold_before)}]
+        puts $gate_log [format "%s: %s -> %s, end %.1f -> %.1f ps, other setup %.1f -> %.1f ps, hold %.1f -> %.1f ps%s" \
+            $end_name [$master getName] [$candidate getName] $before $after $other_before $other_after \
+            $hold_before $hold_after [expr {$fits ? "" : ", outside the targets"}]]
+        if {$fits && $after > $best_slack} {
+            set best $candidate
+            set best_slack $after
+        }
+        $inst swapMaster $master
+    }
+    if {$best eq ""} {
+        puts $gate_log "$end_name: [$master getName] kept"
+        continue
+    }
+    $inst swapMaster $best
+    incr gate_swaps
+    if {[$best getWidth] != [$master getWidth]} { incr gate_moved_pins }
+    puts $gate_log "$end_name: [$best getName] taken, end [format %.1f [endpoint_slack $end_pin max]] ps"
+}
+puts $gate_log "clock gates changed: $gate_swaps, $gate_moved_pins of them narrower"
+close $gate_log
+puts "eco: $gate_swaps clock gates changed at their own enable check"
+if {$gate_moved_pins > 0} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 900
+}
+if {$gate_swaps > 0} {
+    write_final
+    extract_and_report eco
+}
+
 # USEFUL SKEW AT THE LAST SETUP ENDS
 # An end that still misses setup after the swaps runs through cells of the fastest threshold voltage
 # already: on the fifth layout only u_arbiter.promised_over_depth[10] (-1.7 ps, 32 levels of SLVT
