@@ -9,9 +9,9 @@ MODEL_CFLAGS ?= -O2 -mcx16 -pthread
 # CONFIGURATIONS
 # Each run sets some constants of its model. A run expected to fail names the
 # error that it must end with.
-MODEL_RUNS := protocol_long protocol_short protocol_flows protocol_fence pipeline \
-              protocol_unclamped protocol_tag_first protocol_no_margin \
-              protocol_fence_no_credit protocol_fence_no_wait pipeline_b_blind
+MODEL_RUNS := protocol_long protocol_short protocol_flows protocol_fence protocol_fence_low_limit \
+              protocol_fence_flows pipeline protocol_unclamped protocol_tag_first protocol_no_margin \
+              protocol_fence_no_credit protocol_fence_no_wait protocol_fence_ungated pipeline_b_blind
 
 protocol_long_MODEL := protocol
 protocol_long_SET := PIPE_DEPTH=3 LOOKUP_DEPTH=3
@@ -25,14 +25,31 @@ protocol_flows_MODEL := protocol
 protocol_flows_SET := PIPE_DEPTH=1 LOOKUP_DEPTH=2 FLOWS=2 DRAIN_CHECK=0
 protocol_flows_EXPECT := pass
 
-# A fenced admission needs promised >= FENCE_CREDIT (8 here) and room for a
-# hairpin and the held packet above R, so 11 places in two queues of six is the
-# smallest buffer. Below LIMIT 8 the fence never goes up, so only 8 is run.
-FENCE_SIZES := PIPE_DEPTH=1 LOOKUP_DEPTH=2 BUFFER=11 SLOTS=6 LIMIT_LOW=8
+# A fenced admission must leave BUFFER - reserved - L >= R + FENCE_ROOM (1 + 8
+# here) while a packet of its flow is queued, so 11 places is the smallest
+# buffer, and two queues of six keep a place for every credited hairpin. The
+# room does not depend on promised, so the fence can go up at every LIMIT. Each
+# LIMIT takes about four minutes, mostly in the liveness proof, so only the two
+# ends of the range are run.
+FENCE_SIZES := PIPE_DEPTH=1 LOOKUP_DEPTH=2 BUFFER=11 SLOTS=6
 
 protocol_fence_MODEL := protocol
-protocol_fence_SET := $(FENCE_SIZES) FENCE=1
+protocol_fence_SET := $(FENCE_SIZES) LIMIT_LOW=8 FENCE=1
 protocol_fence_EXPECT := pass
+
+protocol_fence_low_limit_MODEL := protocol
+protocol_fence_low_limit_SET := $(FENCE_SIZES) LIMIT_LOW=4 LIMIT_HIGH=4 FENCE=1
+protocol_fence_low_limit_EXPECT := pass
+
+# The other held admissions matter only with a second flow, which the sizes
+# above cannot afford. With one-segment packets R is 0, FENCE_ROOM is 5 and 7
+# places is the smallest buffer for a fence.
+FENCE_FLOW_SIZES := MAXLEN=1 HOLDBACK=0 PIPE_DEPTH=1 LOOKUP_DEPTH=1 BUFFER=7 SLOTS=4 \
+                    FLOWS=2 LIMIT_LOW=2 LIMIT_HIGH=2 DRAIN_CHECK=0
+
+protocol_fence_flows_MODEL := protocol
+protocol_fence_flows_SET := $(FENCE_FLOW_SIZES) FENCE=1
+protocol_fence_flows_EXPECT := pass
 
 pipeline_MODEL := pipeline
 pipeline_SET :=
@@ -51,12 +68,16 @@ protocol_no_margin_SET := PIPE_DEPTH=1 LOOKUP_DEPTH=2 CREDIT_MARGIN=0
 protocol_no_margin_EXPECT := never waits for a credit
 
 protocol_fence_no_credit_MODEL := protocol
-protocol_fence_no_credit_SET := $(FENCE_SIZES) FENCE=1 FENCE_CREDIT=0
+protocol_fence_no_credit_SET := $(FENCE_SIZES) LIMIT_LOW=8 FENCE=1 FENCE_ROOM=0
 protocol_fence_no_credit_EXPECT := deadlock
 
 protocol_fence_no_wait_MODEL := protocol
-protocol_fence_no_wait_SET := $(FENCE_SIZES) FENCE=1 FENCE_CREDIT=0 FENCE_WAIT=0
+protocol_fence_no_wait_SET := $(FENCE_SIZES) LIMIT_LOW=8 FENCE=1 FENCE_WAIT=0
 protocol_fence_no_wait_EXPECT := per-flow order
+
+protocol_fence_ungated_MODEL := protocol
+protocol_fence_ungated_SET := $(FENCE_FLOW_SIZES) FENCE=1 FENCE_GATE=0
+protocol_fence_ungated_EXPECT := deadlock
 
 pipeline_b_blind_MODEL := pipeline
 pipeline_b_blind_SET := B_SEES_A=0

@@ -17,11 +17,13 @@ const
   CREDIT_MARGIN: 1;                 -- 0 lets a held packet take space the credits still need
   DRAIN_CHECK: 1;                   -- 0 leaves out the liveness proof, which is slow with two flows
   FENCE: 0;                         -- 1 admits a held packet behind a bypass packet of its flow
-  -- Before the last marked packet is chosen, hairpins can spend D + MAXLEN
-  -- (the lookup pipeline and the packet on mo) and the bypass packets ahead of
-  -- it, and it then needs D + L. Those packets and L share the FIFO.
-  FENCE_CREDIT: 2 * LOOKUP_DEPTH + MAXLEN + BYPASS_DEPTH;
+  -- Before the last marked packet is chosen, BUFFER - reserved falls by the
+  -- hairpins of D + MAXLEN (the lookup pipeline and the packet on mo) and of the
+  -- bypass packets ahead of it, and R + D + L must then remain for its credits.
+  -- Those packets and L share the FIFO.
+  FENCE_ROOM: 2 * LOOKUP_DEPTH + MAXLEN + BYPASS_DEPTH;
   FENCE_WAIT: 1;                    -- 0 lets a fenced head leave ahead of the marked packets
+  FENCE_GATE: 1;                    -- 0 leaves the other held admissions out of the fence room
 
 type
   FlowId: scalarset(FLOWS);
@@ -232,10 +234,19 @@ begin
 end;
 
 -- A fenced head blocks its queue and frees no place, so the marked packets
--- must be sure of their credits when the fence goes up.
-function fenceAdmits(f: FlowId): boolean;
+-- must get their credits without any read. While a fence stands, every held
+-- admission leaves room for the credits that the marked packets still need.
+function fenceRoom(l: Length): boolean;
 begin
-  return !bypassHolds(f) | FENCE = 1 & promised >= FENCE_CREDIT;
+  return BUFFER - reserved - l >= HOLDBACK + FENCE_ROOM;
+end;
+
+function fenceAdmits(f: FlowId; l: Length): boolean;
+begin
+  if bypassHolds(f) then
+    return FENCE = 1 & fenceRoom(l);
+  end;
+  return FENCE_GATE = 0 | !fenceUp() | fenceRoom(l);
 end;
 
 function fenceBlocks(q: QueueId): boolean;
@@ -631,7 +642,7 @@ end;
 ruleset q: QueueId do
   rule "held packet admitted"
     ntValid & (ntTagged | (TAG_BEFORE_ROOM = 0 & tracked(ntFlow)))
-    & freePlaces() >= HOLDBACK + ntLength + creditShortfall() & room(q, ntLength) & fenceAdmits(ntFlow)
+    & freePlaces() >= HOLDBACK + ntLength + creditShortfall() & room(q, ntLength) & fenceAdmits(ntFlow, ntLength)
   ==>
   var e: EntryId; t: TagValue; a: Rank; fenced: boolean;
   begin
