@@ -118,45 +118,97 @@ Release 1.3
 -----------
 
 Release 1.3 lets a held packet whose flow has a packet in the bypass FIFO
-into its queue while ``promised`` >= 2 ``D`` + 112 (Hopak-HRA plan, section
-New traffic). The protocol model has it behind ``FENCE``. A fenced admission
+into its queue, fenced behind that packet (Hopak-HRA plan, section New
+traffic). The protocol model has it behind ``FENCE``. A fenced admission
 marks every bypass packet of the flow and gives the descriptor a fence flag,
 a fenced head is not chosen while a marked packet remains, and the bypass
 head goes first while one remains and its credits allow. The fence is
-global, as in the RTL. The model has no egress stage, so its bound is
-``FENCE_CREDIT`` = 2 ``D`` + ``MAXLEN`` + ``BYPASS_DEPTH``: ``D`` +
-``MAXLEN`` for the lookup pipeline and the packet on ``mo_``, then the
-bypass packets ahead of the marked one and the marked packet itself, which
-fit in the FIFO and still need ``D`` on top. That is 8 at ``D`` = 2.
+global, as in the RTL.
 
-A fenced admission needs ``LIMIT`` >= 8 and room above ``R`` for a hairpin
-of the flow and the held packet, so the fence runs use 11 places in two
-queues of six, ``LIMIT`` = 8, one flow, pipeline 1 and ``D`` = 2. A cover
-statement makes them fail if no fenced admission is reached. At 10 places
-the cover is not reached, and at 11 places with five slots a queue a
-credited hairpin finds no queue with room. The place and tracker-count
-invariants now loop over the slots, and the tag space is ``BUFFER`` + 1,
-which is 9 at the other runs' sizes. Those runs explore the same states as
-before.
+The fence is bounded by room rather than by credits. A fenced admission is
+made only while 1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112 after
+it, and while any fence stands every held admission, fenced or not, must
+leave the same room. Until the last marked packet is chosen, ``free`` +
+``promised`` then falls only by hairpins of segments that left the buffer
+before the admission and by bypass segments. Rule 2 therefore keeps
+returning credits until ``promised`` covers the marked packets by rule 3,
+even if no queue is read. The model compares ``BUFFER`` - ``reserved`` -
+``L`` with ``R`` + ``FENCE_ROOM``, where ``FENCE_ROOM`` = 2 ``D`` +
+``MAXLEN`` + ``BYPASS_DEPTH``. It has no egress stage, so ``D`` +
+``MAXLEN`` stands for the lookup pipeline and the packet on ``mo_``,
+``BYPASS_DEPTH`` for the marked packet and the bypass packets ahead of it,
+and the last ``D`` for the credits that the marked packet needs on top of
+its length. That is 8 at ``D`` = 2. ``FENCE_GATE`` = 0 leaves the other
+held admissions out of the room while a fence stands.
 
-Without the bound the model deadlocks. A two-segment marked packet waits for
-``promised`` = 4 while ``promised`` is 3 and ``free`` equals ``R``, and the
-queue heads are fenced or wait on their flow's tags. Without the fence wait
-as well, a fenced head leaves before its flow's bypass packet and the
-per-flow order check fires. Bounds of 5 to 7 also passed in probes that were
-not committed (7 and 6 without the liveness property), and 4 or less
-deadlocked, so the bound of 8 is enough but not tight, because it leaves out
-the credits that reads return. Under the bound the fence wait alone is never
-exercised: with it turned off, ``protocol_fence`` reaches the same
-4,571,136 states, since the marked packets always go first.
+We run the fence at these sizes:
+
+- ``protocol_fence`` and ``protocol_fence_low_limit`` have one flow,
+  pipeline 1, ``D`` = 2 and 11 places in two queues of six. A fenced
+  admission needs a queued packet of its flow and leaves ``R`` + 8 places,
+  so 11 is the smallest buffer, and at five slots a queue a credited
+  hairpin finds no queue with room. The room does not depend on
+  ``promised``, so the fence now goes up at every ``LIMIT``, also below the
+  old bound of 8. The two runs take the ends of the range, ``LIMIT`` = 8 and
+  ``LIMIT`` = 4 (``D`` + ``MAXLEN``). Each takes about four minutes, most of
+  it in the liveness proof, so 5 to 7 are not run.
+- ``protocol_fence_flows`` has two flows, one-segment packets, ``R`` = 0,
+  ``D`` = 1 and 7 places in two queues of four, the smallest buffer for
+  ``FENCE_ROOM`` = 5, at ``LIMIT`` = 2 and without the liveness property.
+  With one flow every held packet admitted during a fence is itself fenced,
+  so ``FENCE_GATE`` has no effect there (in a probe, ``protocol_fence`` with
+  ``FENCE_GATE`` = 0 reached the same 6,063,864 states). A probe with two
+  flows at the 11-place sizes (``LIMIT`` = 4, ungated, no liveness) was
+  stopped after 600 s with 70 million states explored and no error.
+
+A cover statement makes a fence run fail if no fenced admission is reached.
+The place and tracker-count invariants loop over the slots, and the tag
+space is ``BUFFER`` + 1, which is 9 at the other runs' sizes. Those runs
+explore the same states as before the fence.
+
+The model fails in three ways without the rules:
+
+- Without the room (``FENCE_ROOM`` = 0) it deadlocks. Three held packets of
+  two segments are admitted fenced behind a marked two-segment bypass packet,
+  and after two hairpins ``BUFFER`` - ``reserved`` falls to 4 while
+  ``promised`` = 3 and ``free`` = ``R``. The marked packet waits for
+  ``promised`` = 4, no credit can be returned, and the queue heads are
+  fenced or wait on their flow's tags.
+- Without the fence wait, a fenced head leaves before its flow's bypass
+  packet and the per-flow order check fires. This now happens under the
+  committed room, since a fence can go up while ``promised`` is below ``D``
+  + ``L`` of the bypass head. Under the old credit bound the wait was never
+  exercised.
+- Without the gate (``protocol_fence_ungated``), held packets of the other
+  flow are admitted while the marked packet waits, behind the fenced head and
+  at the head of the other queue, where they wait by tag on their flow's
+  packets behind the fenced head. ``BUFFER`` - ``reserved`` falls to 1 with
+  ``promised`` = 1 and ``free`` = ``R``, one credit short of the marked
+  packet's ``D`` + ``L``, and the model deadlocks.
+
+In probes that were not committed, ``FENCE_ROOM`` = 5 passed the deadlock
+check at ``LIMIT`` 4 and 8 without the liveness property, and 4 deadlocked,
+so the room of 8 is enough but not tight. An invariant added in another
+probe showed that ``BUFFER`` - ``reserved`` stays at ``R`` + 6 or more while
+a fence stands in ``protocol_fence`` (``R`` + 7 fails), against the ``R`` +
+4 that the marked packets need.
+
+The model has a fixed ``D``. The RTL never changes ``LOOKUP_DEPTH`` while a
+fence stands, because the core defers new settings until every fenced bypass
+packet has been issued, keeps the traffic disabled meanwhile and makes no
+fenced admission while settings wait. The model runs therefore leave depth
+changes out. The deferral is checked by the testbench case
+``fenced_across_depth_change`` in the ``credit`` run and by the unit bench of
+the registers.
 
 Results
 -------
 
-Every run uses four threads. Times are on the project machine with rumur
-2025.02.02, and the whole of ``make model`` takes about 11 minutes.
-A run that fails stops at its first error, so its state count varies a little
-between runs.
+The figures come from ``make model MODEL_THREADS=3`` at commit c7acec2, so
+every run uses three threads. Times are on the project machine with rumur
+2025.02.02, and the whole of ``make model`` took 20 minutes. A run that
+fails stops at its first error, so its state count varies a little between
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -178,56 +230,75 @@ between runs.
      - pass
      - pass
      - 147,234
-     - 3 s
+     - 4 s
    * - ``protocol_flows``
      - pipeline 1, ``D`` = 2, two flows, no liveness
      - pass
      - pass
      - 15,885,970
-     - 140 s
+     - 155 s
    * - ``protocol_fence``
      - pipeline 1, ``D`` = 2, 11 places, six slots a queue, ``LIMIT`` = 8,
-       fence with ``FENCE_CREDIT`` = 8
+       fence with ``FENCE_ROOM`` = 8
      - pass
-     - pass, fenced admission reached 384 times
-     - 4,571,136
-     - 209 s
+     - pass, fenced admission reached 11,010 times
+     - 6,063,864
+     - 259 s
+   * - ``protocol_fence_low_limit``
+     - as ``protocol_fence``, ``LIMIT`` = 4
+     - pass
+     - pass, fenced admission reached 6,186 times
+     - 5,817,516
+     - 254 s
+   * - ``protocol_fence_flows``
+     - pipeline 1, ``D`` = 1, one-segment packets, two flows, 7 places,
+       four slots a queue, ``LIMIT`` = 2, ``FENCE_ROOM`` = 5, no liveness
+     - pass
+     - pass, fenced admission reached 34,896 times
+     - 17,589,360
+     - 188 s
    * - ``pipeline``
      - three flows, two entries
      - pass
      - pass
      - 633,304
-     - 175 s
+     - 206 s
    * - ``protocol_unclamped``
      - pipeline 1, ``D`` = 1
      - fail
      - credit invariant fails
-     - 298,528
-     - 2 s
+     - 447,530
+     - 3 s
    * - ``protocol_tag_first``
      - pipeline 3, ``D`` = 3, tag before room
      - fail
      - deadlock
-     - 3,224
+     - 7,266
      - 0 s
    * - ``protocol_no_margin``
      - pipeline 1, ``D`` = 2, held admission without the credit margin
      - fail
      - credit invariant fails
-     - 70,818
-     - 1 s
+     - 65,215
+     - 0 s
    * - ``protocol_fence_no_credit``
-     - as ``protocol_fence``, ``FENCE_CREDIT`` = 0
+     - as ``protocol_fence``, ``FENCE_ROOM`` = 0
      - fail
      - deadlock
-     - 1,026,695
-     - 6 s
+     - 671,736
+     - 4 s
    * - ``protocol_fence_no_wait``
-     - as ``protocol_fence_no_credit``, fenced heads not held back
+     - as ``protocol_fence``, fenced heads not held back
      - fail
      - per-flow order
-     - 3,301
+     - 6,415
      - 0 s
+   * - ``protocol_fence_ungated``
+     - as ``protocol_fence_flows``, other held admissions not gated
+     - fail
+     - deadlock
+     - 2,547,939
+     - 21 s
    * - ``pipeline_b_blind``
      - search B reads only the registered table
      - fail
@@ -253,6 +324,9 @@ These were needed to write the models and belong in the specification.
   places, never tags. The design releases later, in the cycle after the last
   segment is taken on ``mo_``. In both, the testbench must expect a tag to
   repeat on ``mo_`` once a flow has drained.
+- The fence is bounded by the room 1024 - ``reserved`` - ``L``, not by
+  ``promised``, and while it stands the room binds every held admission.
+  Without the second part ``protocol_fence_ungated`` deadlocks.
 - An overflow entry returns both tags to zero when its count returns to zero,
   like a freed table entry.
 - The tag space must exceed the number of places. A flow can hold one packet
@@ -321,14 +395,15 @@ What the models leave out
   is an input, and it has one bucket.
 - The pipeline model checks that the heads cannot block each other with an
   invariant. Its liveness proof in Murphi did not finish in time.
-- The fence runs have one flow and ``LIMIT`` = 8 only, so the global fence
-  holding the heads of another flow is not exercised. With pipeline 2,
-  where the pipeline term of the bound is tight, the run was stopped after
-  600 s with about 17 million states explored and the liveness proof
-  unfinished, so the committed run leaves the pipeline term one segment of
-  slack. The RTL's bound of 2 ``D`` + 112 is derived in the plan, not by the
-  model, and ``protocol_fence`` has about 90 s to spare under the five-minute
-  limit.
+- The fence runs with two-segment packets have one flow, so the gate on the
+  other held admissions is checked only with one-segment packets, at one
+  ``LIMIT`` and without the liveness property. ``LIMIT`` 5 to 7 are not run
+  at the 11-place sizes. Their pipeline is one segment shorter than ``D``, so
+  the pipeline term of ``FENCE_ROOM`` has a segment of slack. The RTL's room
+  of 2 ``D`` + 112 is derived in the plan, not by the model, and
+  ``protocol_fence`` has about 40 s to spare under the five-minute limit.
+- Depth changes are left out of every run, since the RTL holds
+  ``LOOKUP_DEPTH`` while a fence stands (section Release 1.3).
 
 Running
 -------
