@@ -114,8 +114,8 @@ the rule only narrows choices that both already cover. The FIFO depth is
 scaled to two segments in the protocol model and is not part of the pipeline
 model.
 
-Release 1.3
------------
+Fence
+-----
 
 Release 1.3 lets a held packet whose flow has a packet in the bypass FIFO
 into its queue, fenced behind that packet (Hopak-HRA plan, section New
@@ -125,7 +125,8 @@ a fenced head is not chosen while a marked packet remains, and the bypass
 head goes first while one remains and its credits allow. The fence is
 global, as in the RTL.
 
-The fence is bounded by room rather than by credits. A fenced admission is
+Since release 1.4 the fence is bounded by room rather than by credits
+(release 1.3 asked ``promised`` >= 2 ``D`` + 112). A fenced admission is
 made only while 1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112 after
 it, and while any fence stands every held admission, fenced or not, must
 leave the same room. Until the last marked packet is chosen, ``free`` +
@@ -150,8 +151,9 @@ We run the fence at these sizes:
   hairpin finds no queue with room. The room does not depend on
   ``promised``, so the fence now goes up at every ``LIMIT``, also below the
   old bound of 8. The two runs take the ends of the range, ``LIMIT`` = 8 and
-  ``LIMIT`` = 4 (``D`` + ``MAXLEN``). Each takes about four minutes, most of
-  it in the liveness proof, so 5 to 7 are not run.
+  ``LIMIT`` = 4 (``D`` + ``MAXLEN``). Each takes about four minutes at three
+  threads, most of it in the single-threaded liveness proof, so 5 to 7 are
+  not run.
 - ``protocol_fence_flows`` has two flows, one-segment packets, ``R`` = 0,
   ``D`` = 1 and 7 places in two queues of four, the smallest buffer for
   ``FENCE_ROOM`` = 5, at ``LIMIT`` = 2 and without the liveness property.
@@ -400,17 +402,16 @@ What the models leave out
   ``LIMIT`` and without the liveness property. ``LIMIT`` 5 to 7 are not run
   at the 11-place sizes. Their pipeline is one segment shorter than ``D``, so
   the pipeline term of ``FENCE_ROOM`` has a segment of slack. The RTL's room
-  of 2 ``D`` + 112 is derived in the plan, not by the model, and
-  ``protocol_fence`` has about 40 s to spare under the five-minute limit.
+  of 2 ``D`` + 112 is derived in the plan, not by the model.
 - Depth changes are left out of every run, since the RTL holds
-  ``LOOKUP_DEPTH`` while a fence stands (section Release 1.3).
+  ``LOOKUP_DEPTH`` while a fence stands (section Fence).
 
 Running
 -------
 
 ``make model`` runs every configuration and fails when a passing run finds an
 error, when an expected failure does not end with its error, or when a run
-exceeds five minutes. It needs the Debian package ``rumur`` (``apt-get install -y
+exceeds ten minutes (``MODEL_TIMEOUT``). It needs the Debian package ``rumur`` (``apt-get install -y
 rumur``) and a C compiler, and it is not part of CI. Generated C, binaries and
 logs go to ``build/murphi`` (``MODEL_BUILD``), and the verifiers are compiled with
 ``-O2 -mcx16`` and run with four threads (``MODEL_THREADS``).

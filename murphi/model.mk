@@ -3,7 +3,9 @@
 
 MODEL_BUILD ?= build/murphi
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+# The fence runs took 259 and 254 s at three threads, most of it in the single-threaded
+# liveness proof, so the limit leaves them room on a slower or busier machine.
+MODEL_TIMEOUT ?= 600
 MODEL_CFLAGS ?= -O2 -mcx16 -pthread
 
 # CONFIGURATIONS

@@ -46,7 +46,7 @@ The fence needs a bound, or a fenced head that blocks its queue can
 deadlock the block while its bypass packet starves for credits. The plan
 derives 2 ``D`` + 112 (Hopak-HRA plan, section New traffic), and the
 protocol model deadlocks without a bound and passes with it at its own
-scale (doc/protocol_models.rst, Release 1.3). Two assertions were added,
+scale (doc/protocol_models.rst, Fence). Two assertions were added,
 each seen to fail on a throw-away copy of the RTL: ``overflow_hint_covers``
 (the hint without its same-cycle join term fails in the tracker's unit
 bench) and ``fenced_bypass_has_credit`` (the fence at any ``promised``
