@@ -58,10 +58,12 @@ First review
        before B0.
      - Serious
      - A packet that would be held waits at ``nt_`` while the bypass FIFO
-       holds a packet of its flow, or, while ``promised`` >= 2 ``D`` + 112,
-       is admitted fenced and chosen only after that packet (release 1.3).
-     - order run with the bypass head held back by credits; the pair case
-       of ``workload`` for the fenced admission
+       holds a packet of its flow, or, while 1024 - ``reserved`` - ``L`` >=
+       ``R`` + 2 ``D`` + 112, is admitted fenced and chosen only after that
+       packet. New settings wait until no fence stands (release 1.4).
+     - order run with the bypass head held back by credits; the pair cases
+       of ``workload`` for the fenced admission; the depth change behind
+       fenced packets in ``credit``
    * - Order lost on tracker overflow
      - With every entry in use, a held packet of an unknown flow behind an
        untracked hairpin is counted nowhere, so the flow's next packet
@@ -266,9 +268,9 @@ found no fault in those. The three findings below were accepted.
        then give 1.0 with ``+full_rate``.
      - ``workload`` at seeds 765 and 1035 in ``make bench-sim``; the
        directed case at the end of the ``order`` run (b111c24), which idles
-       ``mo_`` for 9 of 69 cycles without the rule on release 1.1. Since
-       release 1.3 the case runs at ``LIMIT`` = 256, below the fence bound,
-       so that its held SOP still waits.
+       ``mo_`` for 9 of 69 cycles without the rule on release 1.1. The
+       case runs at ``D`` = 400, where the fence room is never there, so
+       that its held SOP still waits.
    * - Rule 4 check at the ports with 11 entries
      - The bench takes the worst case of 14 new-traffic segments without a
        place off the limit in every cycle, even with the FIFO empty. A

@@ -194,18 +194,24 @@ than ``D`` + 32 credits are out, a held packet is admitted only while the
 queues hold at most 1024 - 93 - (``D`` + 32) segments with it (32 at 867), and
 a bypass packet waits for ``promised`` >= ``D`` + ``L``. A held packet
 whose flow still has a packet in the bypass FIFO goes into its queue only
-while ``promised`` >= 2 ``D`` + 112, and waits at ``nt_`` otherwise, so a
-lookup stage that keeps few credits in hand, or a depth above 377, brings
-that wait back. With half of the output recirculated and a depth of several
-hundred, the merged output can then fall below one segment per cycle.
-``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both are written while
-``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after them.
+while the queues hold at most 819 - 2 ``D`` segments with it (691 at the
+reset depth), and waits at ``nt_`` otherwise, so nearly full queues, or a
+depth above 409, bring that wait back. With half of the output recirculated
+and a depth of several hundred, the merged output can then fall below one
+segment per cycle. ``CREDIT_LIMIT`` is clamped to at least ``D`` + 32. Both
+are written while ``CTRL.TRAFFIC_EN`` is 0, and traffic is enabled after
+them. The core takes them only once no held packet waits behind a bypass
+packet of its flow, which needs ``mo_tready``, and keeps its traffic disabled
+until then, so software that must know when the new settings apply reads
+``DEPTH_IN_USE`` and ``LIMIT_IN_USE``.
 
 The lookup stage must:
 
 - start a hairpin packet on ``hp_`` only while it holds a credit for each of
   its segments, spend one credit per segment, and send the segments of a
   packet on consecutive cycles,
+- send on ``hp_`` only packets that it has taken from ``mo_``, so that ``D``
+  bounds the hairpins still to come,
 - count one credit for every cycle in which ``hp_credit_valid`` is 1, with no
   other source of credits,
 - take every segment of a packet from ``mo_`` before it waits for that

@@ -283,10 +283,11 @@ new-traffic packet whose flow has tracked packets in the block) or untracked
   has no tracked packet in the block.
 - A new-traffic packet never overtakes a packet of its flow that entered the
   block before it. A packet that would be held while the bypass FIFO holds a
-  packet of its flow is admitted only while ``promised`` >= 2 ``D`` + 112,
-  and then leaves after every such bypass packet. Otherwise it waits at
-  ``nt_`` (``nt_tready`` low) until the bypass FIFO holds no packet of its
-  flow or ``promised`` reaches that bound.
+  packet of its flow is admitted only while 1024 - ``reserved`` - ``L`` >=
+  ``R`` + 2 ``D`` + 112, and then leaves after every such bypass packet.
+  Otherwise it waits at ``nt_`` (``nt_tready`` low) until the bypass FIFO
+  holds no packet of its flow or that room is there. While a packet admitted
+  this way waits, every held packet is admitted only within the same room.
 - A hairpin may overtake an untracked packet of its flow that is still in the
   bypass FIFO. The order between them is free.
 - Packets of different flows may leave in any order.
@@ -519,7 +520,13 @@ there. This can be long after the handshake while an earlier packet waits.
 
 A write of ``LOOKUP_DEPTH`` or ``CREDIT_LIMIT`` while ``CTRL.TRAFFIC_EN`` is 1 is
 ignored and sets ``ERROR[5]``. The core takes both settings together, clamped,
-while its traffic is disabled.
+while its traffic is disabled. While a held packet waits behind a bypass packet
+of its flow (section Ordering), or a SOP at ``nt_`` waits on one, the settings
+in use stay as they are, no further packet is admitted that way, and the core
+keeps its traffic disabled whatever ``CTRL.TRAFFIC_EN`` says. It takes the new
+settings, and follows the enable, once every such bypass packet has been
+chosen, which needs ``mo_tready``. ``DEPTH_IN_USE`` and ``LIMIT_IN_USE`` read
+the old settings until then.
 
 Traffic enable
 --------------

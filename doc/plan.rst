@@ -194,7 +194,7 @@ is eligible. The FIFO has them only if the held SOP leaves the key register
 in its first cycle, as the bypass SOPs ahead of it did. A held SOP that
 waited there on its flow's bypass packet would let the FIFO drain with
 nothing behind it, so such a SOP is fenced and moves on (see the fence
-below), and waits only while ``promised`` is below the fence bound. An
+below), and waits only while the queues are too full for the fence. An
 issued bypass segment keeps its entry for three more cycles,
 until the egress loads it into the elbow register, so seven plus three
 entries are needed. The FIFO keeps the eleven of release 1.1, whose held
@@ -208,8 +208,8 @@ A held packet is admitted only when all of these hold:
   ``D`` + 32, so that it never takes the place of a credit returned in the
   same cycle (rule 4),
 - the queue that the placer offers it has ``L`` free slots,
-- the bypass FIFO holds no packet of its flow, or ``promised`` >= 2 ``D`` +
-  112 (the fence below),
+- the bypass FIFO holds no packet of its flow and no fence stands, or
+  1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112 (the fence below),
 - the held write stream can take its first segment.
 
 Admission, tag, count, reservation and placement are then one step in that
@@ -231,21 +231,36 @@ held packet leaves after its flow's bypass packets and a hairpin of its
 flow that came before it keeps its earlier tag. A fenced head stops its
 queue, and heads of other queues can wait on it through their flows' tags,
 so the fenced entries must be sure to pass rule 3 even if every read stops.
-Until the last of them is chosen, ``promised`` falls only by hairpins of
-what the lookup pipeline already holds (``demand``, at most ``D`` + 31, see
-section Credits) and of what leaves ``mo_`` before that choice: the rest of
-the packet being read (32), the egress (6) and the bypass packets ahead of
-the fenced entry (10). That entry then still needs ``D`` + 32, which gives
-2 ``D`` + 111, rounded to 2 ``D`` + 112. The arbiter registers the flag from
-the count of the cycle before, which can be one hairpin (32) higher, so it
-compares 2 ``D`` + 144, and it holds the flag low in the cycle after a
-change of ``D``. At the reset settings a fence needs 272 credits held in
-the cycle before, and above ``D`` = 377 it can never go up, since ``LIMIT``
-is at most 899.
-Below that the held packet waits at the key register as before, which
-happens while hairpins take most of ``mo_`` and the lookup stage spends its
-credits at once, when new traffic waits anyway (interface specification,
-section Hairpin input and credits).
+Rule 2 returns a credit in every cycle while ``promised`` is below ``D`` +
+32 and ``free`` is above ``R``, so it is enough that ``free`` +
+``promised``, which is 1024 - ``reserved``, stays at ``R`` + ``D`` + 33 or
+more until the last fenced entry is chosen. A queued segment read after
+the admission frees its place before it can come back as a hairpin, so
+until then that sum falls only by hairpins of segments that had left the
+buffer before, what the lookup pipeline holds (``demand``, at most ``D`` +
+31, see section Credits) and the egress (6), and by bypass segments, the
+rest of the packet being read (32) and the entries ahead of the fenced
+one (10). That is ``D`` + 79, so a fenced packet is admitted only while
+1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112. Every other held
+admission lowers the sum too, so while any fence bit is set each held
+packet is admitted only within the same room. The arbiter registers the
+room from the next counts, as 1024 - (2 ``D`` + 112) - ``reserved``, takes
+the pending held length off after the register as for rule 4, and the
+new-traffic ingress compares it with ``R`` + ``L``. At the reset depth the
+queues may then hold 691 segments with the fenced packet, at any ``LIMIT``,
+and above ``D`` = 409 the room is never there. Otherwise the held packet
+waits at the key register as before, which happens only while the queues
+are nearly full.
+
+The argument holds for one ``D``. A depth raised while fenced packets hold
+their places can leave 1024 - ``reserved`` - ``R`` below the new ``D`` +
+``L`` of the fenced bypass entries, and rule 2 then stops at ``free`` =
+``R`` for good. The core therefore takes new settings only in a cycle in
+which no fence bit is set and no SOP at the key register waits on its
+flow's bypass packet, keeps its traffic disabled while they wait, and
+admits no fenced packet meanwhile (interface specification, section
+Registers). The fenced entries then pass rule 3 by the depth of their
+admission, as the argument above needs.
 
 A SOP moves on from the key register in its first cycle when both of its
 routes have room, so that the tracker's late answer only selects the route
@@ -346,13 +361,14 @@ and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
      - 1 to 1400
      - none
 
-The RTL of release 1.3 (fce91ad, with the bench of e71eda2) gives 1.0 in
-``heavy`` at seeds 1 to 120, and in ``workload`` at 339 of seeds 1 to 400.
-At 61 seeds the pair case with hairpins of eight other flows at 40% loses
-1 to 5 cycles in 4,000, and at seed 127 the short-packet window of every
-length also loses one. Both are listed misses in the verification notes. With
-the bench of release 1.2, the same RTL gives 1.0 in ``workload`` at seeds 1
-to 400 but 127.
+The RTL of release 1.4 (515114a, with the bench of 8be88cc) gives 1.0 in
+``heavy`` at seeds 1 to 60, and in ``workload`` at 167 of seeds 1 to 200.
+At the other 33 the pair case with hairpins of eight other flows at 40%
+loses 1 to 7 cycles in 4,000 (one cycle at 19 of them), a listed miss in
+the verification notes. The pairs at a ``LIMIT`` of 150 to 271 lose none.
+The RTL of release 1.3 (fce91ad, with the bench of e71eda2) gave 1.0 in
+``workload`` at 339 of seeds 1 to 400, with the same miss at 61 seeds and
+one more cycle at seed 127 in the short-packet window of every length.
 
 At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
 for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
@@ -367,8 +383,8 @@ path then shows on ``mo_``:
   parser on it,
 - a SOP waits at the key register while a packet of its flow is in the
   bypass FIFO, its flow is not known untracked and one of its routes has no
-  room, and a held SOP waits there on its flow's bypass packet while
-  ``promised`` is below the fence bound,
+  room, and a held SOP waits there on its flow's bypass packet while the
+  fence room is not there,
 - a held segment waits while a hairpin takes its arm, so a held packet
   arrives at less than one segment a cycle while hairpins of other flows
   are written, and a reader that follows it can run dry (the misses of the
@@ -563,8 +579,10 @@ Why the rules hold
   never stalls for credits, and the oldest queued packet is always eligible by
   tag. Every read raises ``free`` or ``promised``. A fenced head waits only
   for the bypass packets that were in the FIFO at its admission, which go
-  first and pass rule 3 by the fence bound whatever the reads do (section
-  New traffic), so its wait ends without any read.
+  first. The fence room keeps ``free`` + ``promised`` at ``R`` + ``D`` + 33
+  or more until they are chosen, so rule 2 returns credits until they pass
+  rule 3 whatever the reads do (section New traffic), and the wait ends
+  without any read.
 - A hairpin always finds a queue with room. It arrives only while the lookup
   stage holds ``L`` credits, so at least ``R`` + ``L`` places are unassigned.
   A queue's free slots are contiguous in its ring, so if no queue could take
@@ -1362,13 +1380,27 @@ Changes after the freeze:
    * - Commit
      - Change
      - Reason
+   * - 515114a
+     - A held packet behind a bypass packet of its flow is admitted fenced
+       while 1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112 (the
+       registered ``fence_free`` of ``hra_arbiter``), every held admission
+       meets the same room while a fence stands, and ``hra_ahb_regs`` takes
+       new settings only while no fence stands and no SOP at the key register
+       waits on its flow's bypass packet, holding traffic disabled until then
+       (112,609 cells, 39,966 flops). Part of release 1.4.
+     - Failing tests: the depth change behind fenced packets in ``credit``
+       deadlocks, and the pair case of ``workload`` at a ``LIMIT`` of 150 to
+       271 loses 352 and 359 cycles in 4,000, on the RTL of release 1.3 at
+       seeds 1 and 2 (Hopak-HRA verification, section Fence room and
+       settings behind a fence).
    * - fce91ad
      - A hairpin SOP clears the clean flags and a waiting SOP's known route
        in ``hra_nt_ingress`` only when it carries that flow or may take its
        bucket's overflow entry (``bucket_may_overflow`` from
        ``hra_tracker``). A held packet behind a bypass packet of its flow is
-       admitted while ``promised`` >= 2 ``D`` + 112, with a fence flag in its
-       descriptor and fence bits on the flow's FIFO SOP entries, and
+       admitted fenced, then while ``promised`` >= 2 ``D`` + 112, with a
+       fence flag in its descriptor and fence bits on the flow's FIFO SOP
+       entries, and
        ``hra_arbiter`` chooses a fenced head only after they are issued
        (112,661 cells, 39,953 flops). Part of release 1.3.
      - Failing tests: the case of untracked new traffic beside hairpins of

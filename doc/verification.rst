@@ -217,8 +217,10 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        2,048 bytes right behind it, and a one-segment hairpin of the flow in
        the cycle after A's SOP is taken, so that A goes through the bypass
        FIFO and B is held. The second window adds hairpins of eight other
-       flows at 40% of ``mo_``. Every cycle must carry a segment, and at
-       least a quarter of the pairs must show A untracked and B tracked,
+       flows at 40% of ``mo_``, and a third runs as the first at a random
+       ``LIMIT`` of 150 to 271, after the lookup stage has spent the credits
+       that it held above that limit. Every cycle must carry a segment, and
+       at least a quarter of the pairs must show A untracked and B tracked,
        leaving after the hairpin and after A.
    * - ``heavy``
      - As ``workload`` with all traffic in one flow, mixed lengths, and a
@@ -262,8 +264,8 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        short packets of three flows on both inputs with ``mo_tready`` at 70%;
        5,000 cycles of one-segment packets of two flows, with the parser
        always offering and a hairpin in two cycles of five, which fill both
-       held write-buffer entries of every bank; and, after a core reset with
-       ``LIMIT`` = 256, which keeps ``promised`` below the fence bound, a
+       held write-buffer entries of every bank; and, after a core reset at
+       ``D`` = 400 and ``LIMIT`` = 512, where the fence room is never there, a
        held SOP of 32 segments that waits at the key register on a
        3-segment bypass packet of its flow (at most a few of its segments
        may be taken before that packet leaves) while a complete 25-segment
@@ -275,7 +277,7 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        another bucket and a new packet of the flow that reaches the key
        register in the cycle after its bypass packet has left: it must be
        held, leave after the hairpin and carry the hairpin's tag plus one.
-       ``LIMIT`` returns to 512 after these two cases. Last, a one-segment
+       ``D`` returns to 64 after these two cases. Last, a one-segment
        hairpin that bypasses the descriptor ring into a
        queue holding one head, swept across the cycle before that head is
        chosen, must leave in the cycle after the head (the case must arise
@@ -299,8 +301,8 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        turn, timed so that both inputs join one overflow entry in the same
        cycles. Then twice a full table of one-segment hairpins with ``mo_``
        held and one more flow in bucket 0, which must leave with tag 0 and
-       be counted by ``OVERFLOW_PACKETS``. Then, after a core reset with
-       ``LIMIT`` = 256, 24 times a full table with ``mo_`` held, an unknown
+       be counted by ``OVERFLOW_PACKETS``. Then, after a core reset at ``D``
+       = 400 and ``LIMIT`` = 512, 24 times a full table with ``mo_`` held, an unknown
        flow's two one-segment packets three cycles apart and a hairpin of a
        new flow of its bucket swept from 4 cycles before to 7 after them,
        twice over with the second SOPs from each slot of the input FIFO: the
@@ -312,9 +314,17 @@ The twelve runs take about 10 s together in the simulator at seed 1.
      - ``LIMIT`` = 64 returned exactly into an empty buffer; traffic within it;
        traffic disabled with everything inside still leaving; a held packet
        of 32 segments without room while hairpins of its flow keep arriving
-       and leaving; counterexample 3 of the protocol models (below); a core
-       reset in mid-traffic. The lookup stage's reset is released a cycle
-       late.
+       and leaving; counterexample 3 of the protocol models (below); four
+       times at the reset settings, with every credit held and ``mo_`` held,
+       a 12-segment bypass packet, a bypass packet A of a flow, a hairpin of
+       the flow in the cycle after A's SOP and two or eleven 2,048-byte
+       packets of the flow, which are admitted fenced (``RESERVED`` must
+       show them), then ``CTRL`` = 0 and ``LOOKUP_DEPTH`` 867, 600 to 800 or
+       400 to 800 with ``LIMIT`` 899, with traffic enabled again at once in
+       two of the four. ``DEPTH_IN_USE`` must still read 64, every packet
+       must leave once ``mo_`` runs, the held packets after A and the
+       hairpin, and the new settings must then be in use; a core reset in
+       mid-traffic. The lookup stage's reset is released a cycle late.
    * - ``resets``
      - Each reset alone and both together in mid-traffic. A write in the cycle
        before ``hresetn`` ends must have no effect and one in the first cycle
@@ -854,10 +864,11 @@ flag, and makes a waiting SOP's route unknown, only when it carries the
 entry's or the SOP's flow or takes its bucket's overflow entry. In the SOP's
 own cycle the tracker's registered per-bucket hint stands in for the late
 overflow answer. A held packet whose flow has a packet in the bypass FIFO is
-admitted fenced while ``promised`` >= 2 ``D`` + 112, and the arbiter
-chooses it only after the fenced bypass SOPs have been issued. Each stall
-has a case in the bench, and both fail on the RTL of release 1.2 (d04bcc1)
-with the bench of this release at every seed tried.
+admitted fenced within the fence room (1024 - ``reserved`` - ``L`` >= ``R``
++ 2 ``D`` + 112, release 1.4), and the arbiter chooses it only after the
+fenced bypass SOPs have been issued. Each stall has a case in the bench, and
+both fail on the RTL of release 1.2 (d04bcc1) with the bench of this release
+at every seed tried.
 
 .. list-table::
    :header-rows: 1
@@ -889,35 +900,109 @@ show A untracked and B held behind the hairpin and A without other
 hairpins, and 38 to 48 of 73 or 74 with them (seeds 1 to 3), where the
 rest are legal pairs whose hairpin left before B reached the tracker.
 
-Two assertions guard the new rules, and each was seen to fail on a
-throw-away copy of the RTL. ``overflow_hint_covers`` in the tracker holds
-that the hint is set whenever a hairpin SOP could take the overflow entry.
-Without the term for a join in the cycle before, it fails in the tracker's
-unit bench at seed 1, while ``overflow``, ``order``, ``full``, ``credit``,
-``workload`` and ``heavy`` at seeds 1 to 3 pass. ``fenced_bypass_has_credit``
-in the arbiter holds that a fenced bypass SOP due for choice passes rule 3.
-With the fence admitted at any ``promised``, it fails in ``order`` at seeds
-1 to 3, where a held packet arrives behind a bypass packet held back by
-rule 3. The protocol model (Protocol models, section Release 1.3)
-deadlocks without the bound and breaks the per-flow order without the
-fenced head's wait.
+``overflow_hint_covers`` in the tracker holds that the hint is set whenever
+a hairpin SOP could take the overflow entry. Without the term for a join in
+the cycle before, it fails in the tracker's unit bench at seed 1, while
+``overflow``, ``order``, ``full``, ``credit``, ``workload`` and ``heavy`` at
+seeds 1 to 3 pass.
 
 A probe that printed every fenced admission counted 1,013 of them in
-``order`` at seed 1. One was the held packet of the ``order`` case of a held
-SOP behind its flow's bypass packet (section Eleven bypass entries): the
-credits returned while ``mo_`` is held lifted ``promised`` above the bound,
-so it was fenced and no longer waited at the key register, and the case
-still passed, because its check did not tell a fenced packet from a waiting
-one. That case and the next (the eleven rounds of a stale clean flag) now
-run at ``LIMIT`` = 256, so that the bound is never met, and the first
-checks that at most a few of the held packet's 32 segments were taken
-before its flow's bypass packet left. With ``LIMIT`` at 512 that check fails
-(``the held packet did not wait at nt_ on the bypass packet of its flow
-behind the long hairpin, so the case did not arise``), and on a copy of the
-RTL without ``bypass_blocking`` in ``pick_bypass`` the case loses 8 cycles
-at seeds 1 and 2, as it did on release 1.1. The two cases of
-rule 3 holding a bypass packet back reach the wait as they are, since the
-bound lies above ``promised`` there (``D`` = 400 puts it above ``LIMIT``).
+``order`` at seed 1 on release 1.3. One was the held packet of the ``order``
+case of a held SOP behind its flow's bypass packet (section Eleven bypass
+entries), which was fenced and no longer waited at the key register, and the
+case still passed, because its check did not tell a fenced packet from a
+waiting one. That case and the next (the eleven rounds of a stale clean
+flag) therefore run at ``D`` = 400, where the fence needs 1024 -
+``reserved`` - ``L`` >= 1005 and the room is never there beside their
+hairpins, and the first checks that at most a few of the held packet's 32
+segments were taken before its flow's bypass packet left. Without that wait
+the check fails (``the held packet did not wait at nt_ on the bypass packet
+of its flow behind the long hairpin, so the case did not arise``, seen at
+seeds 1 to 4 with the settings of release 1.3, ``LIMIT`` = 256, which no
+longer keep the fence down), and on a copy of the RTL without
+``bypass_blocking`` in ``pick_bypass`` the case loses 8 cycles at seeds 1
+and 2, as it did on release 1.1. The two cases of rule 3 holding a bypass
+packet back reach the wait as they are.
+
+Fence room and settings behind a fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 admitted a fenced packet while ``promised`` >= 2 ``D`` + 112
+(registered against 2 ``D`` + 144) and took new settings whenever its
+traffic was disabled. Release 1.4 (RTL of 515114a) bounds the fence by
+``free`` + ``promised`` instead, gates every held admission by the same room
+while a fence stands, and keeps the settings in use until no fence stands
+(Hopak-HRA plan, section New traffic). Each rule has a case, run on the RTL
+of release 1.3 (cceacfd) and of release 1.4 with the bench of 8be88cc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.3 RTL
+     - Release 1.4 RTL
+   * - ``credit``, two or eleven 2,048-byte packets fenced behind a bypass
+       packet with every credit held and ``mo_`` held, then ``LOOKUP_DEPTH``
+       867 (600 to 800, 400 to 800) and ``LIMIT`` 899
+     - deadlock at seeds 1 and 2, 3 packets inside and 867 credits held;
+       ``DEPTH_IN_USE`` reads 867 while the fence stands
+     - every packet leaves at seeds 1 to 4, ``DEPTH_IN_USE`` reads 64 until
+       the fence clears and 867 after
+   * - ``workload``, pairs A and B of one flow around its hairpin at a
+       random ``LIMIT`` of 150 to 271
+     - 352 and 359 empty cycles in 4,000 at seeds 1 and 2 (``LIMIT`` 266
+       and 177)
+     - none at seeds 1 to 4
+
+At seed 1 on release 1.3 the first case ends with ``drain: 3 packets still
+inside, 0 returns, 0 directed hairpins and 0 new-traffic packets waiting
+after 6000 cycles (fenced packets across a depth change)`` and the watchdog.
+The register unit bench holds the core's fence signal high while it writes
+new settings and enables traffic, and checks that the settings and the
+enable wait and are taken together once it falls. On a copy of
+``hra_ahb_regs`` that takes the settings at once it fails at seed 1
+(``settings changed while a held packet may be fenced: 500 600``).
+
+Three cases of ``credit`` check the room itself at the ports: with 21
+hairpins of 32 segments inside at ``LIMIT`` 200 the held packet must wait
+at ``nt_`` (``RESERVED`` reads 667 with the bypass packet still in the
+FIFO); with 20 it is fenced and a held packet of a hairpin flow right behind
+it must wait; and at ``LIMIT`` 96 a fenced bypass packet short of rule 3 as
+``mo_`` runs must get its credits from rule 2. Three assertions in the
+arbiter guard the argument, and each was seen to fail on a throw-away copy
+of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Assertion
+     - Holds
+     - Copy that fails it (``credit``, seeds 1 and 2)
+   * - ``fence_keeps_room``
+     - while a fence bit is set, ``free`` + ``promised`` >= ``R`` + ``D`` +
+       33
+     - fence room always true: 559 failures, and ``RESERVED`` reads 699
+       against 667
+   * - ``fenced_head_gets_credit``
+     - a ready fenced bypass head short of rule 3 gets a credit in the
+       cycle in which the reader needs a packet
+     - no credit while a fence stands: 4,895 failures and a deadlock with
+       2 packets inside
+   * - ``fence_keeps_depth``
+     - the depth does not change while a fence bit is set
+     - settings taken at once: fails with ``fence_keeps_room`` in the
+       depth-change cases
+
+A copy without the gating of other admissions while a fence stands passes
+every assertion and fails only the case with 20 hairpins inside (``699
+places reserved, expected 667``). The room argument assumes that every
+hairpin is a packet that the lookup pipeline took from ``mo_``, so that
+``D`` bounds those still to come, as the bound of release 1.3 did. The
+bench's directed hairpins are made up, and ``fence_keeps_room`` would fail
+where they spent more than the pipeline could hold while a fence stands. It
+did not fail in any run of the bench at seeds 1 to 3.
 
 Reset tests
 -----------
@@ -1223,43 +1308,42 @@ Known weaknesses
   parser.
 - The throughput claim rests on the saturated runs in simulation, at the
   seeds tried, and the present RTL misses it. With ``+full_rate`` and every
-  case inside (simulator runs at e71eda2, the RTL of fce91ad), ``heavy``
-  gives 1.0 at seeds 1 to 120 and ``workload`` at 339 of seeds 1 to 400.
-  These are listed misses:
+  case inside (simulator runs of the bench of 8be88cc on the RTL of
+  515114a), ``heavy`` gives 1.0 at seeds 1 to 60 and ``workload`` at 167 of
+  seeds 1 to 200. This is a listed miss: at the other 33 seeds (8, 27, 28,
+  44, 51 and more) the pair case with hairpins of eight other flows at 40%
+  of ``mo_`` loses 1 to 7 cycles in 4,000 (one cycle at 19 of them). On
+  release 1.3 every such cycle fell in the middle of a held packet B that
+  the reader follows while it arrives. Hairpin segments take B's arm, so B
+  arrives at less than one segment a cycle and the reader runs dry
+  (``mo_packet open`` in the bench's idle note). A probe that chose such a
+  packet only with four segments pushed ahead still lost cycles at 7 of
+  seeds 1 to 70 (11 before) and was not taken. On release 1.3 the Verilator
+  build missed it at 9 of ``+seed=1`` to ``+seed=60`` (1 or 3 cycles); it
+  was not swept again on release 1.4. Sign-off's bench passes at its own
+  seed. ``make bench`` fails, at ``workload`` seeds 8, 55, 77, 89, 101 and
+  132 of ``BENCH_CASES``.
 
-  - At 61 seeds (6, 25, 26, 27, 36 and more) the pair case with hairpins of
-    eight other flows at 40% of ``mo_`` loses 1 to 5 cycles in 4,000 (one
-    cycle at 34 of them), every
-    time in the middle of a held packet B that the reader follows while it
-    arrives. Hairpin segments take B's arm, so B arrives at less than one
-    segment a cycle and the reader runs dry (``mo_packet open`` in the
-    bench's idle note). A probe that chose such a packet only with four
-    segments pushed ahead still lost cycles at 7 of seeds 1 to 70 (11
-    before) and was not taken. ``make bench-sim BENCH_RUNS=workload
-    BENCH_SEEDS=6 BENCH_CASES=`` fails on it. The Verilator build misses it
-    at 9 of ``+seed=1`` to ``+seed=60`` with ``+full_rate`` (1 or 3
-    cycles), and passes at sign-off's own seed. ``make bench`` therefore
-    fails, at ``workload`` seeds 25, 46 and 159 of ``BENCH_CASES``
-    among others.
-  - At seed 127 the short-packet window of every length also loses one
-    cycle in 6,000, where a hairpin push closes the bank that the reader needs next.
-    Release 1.2 passed this seed, and the changed order of choices leads
-    there.
-
-  Release 1.2 (RTL of d04bcc1) lost one cycle of
-  ``workload`` at seed 61 of 1 to 400, where a held SOP waited at the key
-  register on its flow's bypass packet, and it misses the two cases of
-  section Fenced held packets and exact clean flags by 2 to 598 cycles in
-  4,000. Releases 1.1 and 1.0 miss the claim with short packets and with
-  the held path (section Eleven bypass entries).
-- A held packet behind a bypass packet of its flow is fenced only while
-  ``promised`` >= 2 ``D`` + 112, and otherwise waits at the key register as
-  in release 1.2. The arbiter compares 2 ``D`` + 144 with the count of the
-  cycle before, and ``LIMIT`` is at most 899, so above ``D`` = 377 no packet
-  is ever fenced, and a lookup stage that keeps ``promised`` low brings the
-  wait back. The bound rests on the argument in
-  the plan and the assertion ``fenced_bypass_has_credit``. The protocol
-  model checks it at its own scale with one flow and ``LIMIT`` = 8 only.
+  Release 1.3 (RTL of fce91ad) lost one more cycle at seed 127 in the
+  short-packet window of every length, which release 1.4 passes. Release
+  1.2 (RTL of d04bcc1) lost one cycle of ``workload`` at seed 61 of 1 to
+  400, where a held SOP waited at the key register on its flow's bypass
+  packet, and it misses the two cases of section Fenced held packets and
+  exact clean flags by 2 to 598 cycles in 4,000. Releases 1.1 and 1.0 miss
+  the claim with short packets and with the held path (section Eleven
+  bypass entries).
+- A held packet behind a bypass packet of its flow is fenced only within
+  the fence room, 1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112, so
+  with the queues nearly full, or above ``D`` = 409 at any fill, it waits at
+  the key register as in release 1.2. The room rests on the argument in the
+  plan, on the assertions ``fence_keeps_room``, ``fenced_head_gets_credit``
+  and ``fence_keeps_depth``, on the cases of section Fence room and settings
+  behind a fence, and on the protocol model at its own scale with one flow
+  and a fixed ``D``. No run measures throughput with the queues that full.
+- New settings written while a held packet waits fenced are taken only once
+  its flow's bypass packets have been chosen, and traffic stays disabled
+  until then. With ``mo_tready`` held low that lasts for as long, and no run
+  measures how long software may wait for ``DEPTH_IN_USE`` in traffic.
 - Sign-off's power figure takes its activity over the whole ``workload``
   run, which now carries the short-packet case after its window, so the
   figure of release 1.2 is not comparable with release 1.1's 134.4 mW and
