@@ -258,8 +258,9 @@ if {$vt_swaps > 0} {
 # as its faster twin of the same footprint and as each SLVT gate that fits in its place, whose setup
 # at these slews is up to 3 ps shorter. Each also moves its gated branch by a few ps, so a change
 # stays only where its own end gains most and the worst setup of the other ends and the worst hold
-# stay above their targets or where they were. A narrower gate moves its pins, so its nets are
-# routed again.
+# stay met or where they were. The hold that a later branch takes is then repaired to the margin
+# above with delay cells, and a narrower gate moves its pins, so the nets are routed again. On the
+# tenth layout an ICGx1 at copy21 gave +0.4 ps there and took hold to 0.5 ps.
 proc worst_other_setup {pin} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1 -sort_by_slack] {
         if {[get_full_name [[$path_end vertex] pin]] ne [get_full_name $pin]} { return [expr {[$path_end slack] * 1e12}] }
@@ -299,8 +300,8 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
         set after [endpoint_slack $end_pin max]
         set other_after [worst_other_setup $end_pin]
         set hold_after [sta::worst_slack -min]
-        set fits [expr {!($other_after < $vt_setup_target && $other_after < $other_before) &&
-                        !($hold_after < $vt_hold_target && $hold_after < $hold_before)}]
+        set fits [expr {!($other_after < 0 && $other_after < $other_before) &&
+                        !($hold_after < 0 && $hold_after < $hold_before)}]
         puts $gate_log [format "%s: %s -> %s, end %.1f -> %.1f ps, other setup %.1f -> %.1f ps, hold %.1f -> %.1f ps%s" \
             $end_name [$master getName] [$candidate getName] $before $after $other_before $other_after \
             $hold_before $hold_after [expr {$fits ? "" : ", outside the targets"}]]
@@ -322,9 +323,12 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
 puts $gate_log "clock gates changed: $gate_swaps, $gate_moved_pins of them narrower"
 close $gate_log
 puts "eco: $gate_swaps clock gates changed at their own enable check"
-if {$gate_moved_pins > 0} {
+if {$gate_moved_pins > 0 || ($gate_swaps > 0 && [sta::worst_slack -min] < $eco_hold_margin)} {
     remove_fillers
     global_route -start_incremental
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    }
     detailed_placement
     global_route -end_incremental
     filler_placement $fillers
