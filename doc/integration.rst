@@ -10,13 +10,15 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views below are those of release 1.3, the ninth routed layout (RTL of
-fce91ad, flow of 3b7a7da), built by ``make handoff`` from the final layout
-of the whole ``make signoff`` from a clean clone of 6d9f6c5, which gave
-SIGNOFF FAIL on its mutant check alone (run record "Ninth layout"). Its LEF abstract, which obstructs
+The views below are those of release 1.4, the tenth routed layout (RTL of
+515114a, flow of eed0dba), built by ``make handoff`` from the final layout
+of the whole ``make signoff`` from a clean clone of baabb91, which gave
+SIGNOFF FAIL on its gate-level runs alone (run record "Tenth layout"). Its LEF abstract, which obstructs
 M8 and M9 over the L except on the straps, equals the committed one. The
 clock arrivals, port slacks and IR drop below come from that layout, with
-release 1.2's (the eighth layout) beside them where they moved.
+release 1.3's (the ninth layout) beside them where they moved. The ECO step
+of 6a977ae changes one clock gate and adds hold cells after that run, and
+the views were not built again from it.
 
 Pins
 ----
@@ -71,20 +73,19 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 419 / 305 / 240 ps
+     - 490 / 355 / 279 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 275 / 202 / 160 ps
+     - 244 / 178 / 140 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the ninth layout, on the open
-extractor's parasitics: 388.8 to 448.6 ps at SS, 283.1 to 325.9 ps at TT and
-223.5 to 256.7 ps at FF for ``core_clk``, 257.4 to 293.5, 188.7 to 214.8 and
-149.9 to 170.1 ps for ``hclk``). Release 1.2 gave 444 / 323 / 255 ps and
-256 / 186 / 146 ps, so the ``core_clk`` port registers of release 1.3 are
-clocked up to 25 ps earlier and the ``hclk`` ones up to 19 ps later. The
+constraints refer to (``make handoff`` on the tenth layout, on the open
+extractor's parasitics: 456.2 to 522.9 ps at SS for ``core_clk``).
+Release 1.3 gave 419 / 305 / 240 ps and 275 / 202 / 160 ps, so the
+``core_clk`` port registers of release 1.4 are clocked up to 71 ps later
+and the ``hclk`` ones up to 31 ps earlier. The
 chip must clock the registers that talk to our ports at these arrivals,
 because the port budgets below count from them.
 
@@ -133,52 +134,52 @@ not a release (run record, Seventh layout).
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 8 / 26, 105 / 22, 149 / 15
+     - 2 / 34, 102 / 14, 155 / 5
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 52 / 121, 125 / 92, 169 / 76
+     - 107 / 75, 166 / 51, 197 / 36
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 17 / 19, 131 / 20, 180 / 16
+     - 16 / 33, 127 / 25, 178 / 14
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 93 / 112, 183 / 74, 235 / 55
+     - 121 / 102, 189 / 71, 227 / 51
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 63 / 81, 168 / 52, 220 / 31
+     - 38 / 80, 133 / 49, 185 / 29
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 28 / 41, 127 / 27, 183 / 21
+     - 0 / 37, 94 / 26, 142 / 18
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 598 / 128, 813 / 85, 914 / 63
+     - 544 / 137, 770 / 88, 882 / 63
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 525 / 183, 729 / 120, 853 / 86
+     - 190 / 185, 525 / 123, 713 / 89
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 81 / 45, 189 / 28, 246 / 16
+     - 78 / 45, 200 / 31, 252 / 19
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
-the worst setup slack at SS is 6.3 ns.
+the worst setup slack at SS is 5.9 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the ninth layout
+constraints, from the hand-off run on the tenth layout
 (``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
 extractor's SPEF that the hand-off delivers. Sign-off's whole run of the
 same layout met setup and hold at every corner in both modes (worst setup
-+5.7 ps at func/SS, worst hold +8.2 ps at FF). The hairpin inputs are the
-tightest group in setup (8 ps at SS) and in hold at FF (15.0 ps), with the
-scan inputs (15.7 ps), the new-traffic inputs (15.7 ps) and ``mo_tready``
-(21.0 ps) next. On
++0.3 ps at func/SS, worst hold +4.6 ps at FF). ``mo_tready`` is the
+tightest group in setup (0.5 ps at SS, through the enables of the egress
+clock gates), then the hairpin inputs (2.4 ps), which are also the tightest
+in hold at FF (4.8 ps), with the new-traffic inputs (14.5 ps) next. On
 the fourth layout, with the layout tool's extraction, this table read
 3 / 42 at SS and 140 / 4 at FF for them, and sign-off read hold -0.95 ps.
 
@@ -250,23 +251,23 @@ neighbour.
 The specification limits the static drop to 3% of each rail at 1.25 times peak
 power. The block is one flat level with the bumps straight above it, so the
 whole budget is given to the block, measured from ideal bumps. Peak power is
-138.3 mW in the workload run of the ninth layout's whole sign-off run, with
+135.0 mW in the workload run of the tenth layout's whole sign-off run, with
 each macro counted at 3.0 mW; that run also carries the short-packet case and
-the two pair cases at full rate after the workload window. At 1.25 times
-that, the worst drop of the ninth layout is 2.65% on VDD (18.5 mV at 211.2,
-125.6 um, just below the notch's south edge near the elbow) and 2.68% on VSS
-(18.7 mV at 227.2, 125.3 um), within the 3% that the block may take, which
-leaves 0.35% and 0.32% to the package and the chip's bump supply (release
-1.2: 2.05% and 2.27%). The third layout read 3.52% and 3.10% at the notch
+the three pair cases at full rate after the workload window. At 1.25 times
+that, the worst drop of the tenth layout is 1.88% on VDD (13.2 mV at 179.5,
+123.4 um, below the notch's south edge) and 2.33% on VSS (16.3 mV at 2.2,
+229.5 um, at the west edge), within the 3% that the block may take, which
+leaves 1.12% and 0.67% to the package and the chip's bump supply (release
+1.3: 2.65% and 2.68%). The third layout read 3.52% and 3.10% at the notch
 corner, over that budget, because of its staggered rail stacks above the
 notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_ninth_layout.png
+.. image:: ir_map_tenth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the ninth layout's
+The map and the drop figures come from the IR check of the tenth layout's
 whole sign-off run (``make signoff SIGNOFF_RECORD=1`` from a clean clone of
-6d9f6c5: 2.14% on the worse rail at peak power against 2.4%), scaled by
+baabb91: 1.86% on the worse rail at peak power against 2.4%), scaled by
 1.25. ``make
 handoff`` writes the same data
 for each rail, a row for each supply pin, worst first.
@@ -275,9 +276,9 @@ Test
 ----
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
-domain and chain 15 the ``hclk`` domain (314 flops), 39,953 flops in all on
-the ninth layout (2,642 or 2,643 in each ``core_clk`` chain; 39,899 on the
-eighth), so
+domain and chain 15 the ``hclk`` domain (314 flops), 39,962 flops in all on
+the tenth layout (2,643 or 2,644 in each ``core_clk`` chain; 39,953 on the
+ninth), so
 no chain crosses a domain. The scan flops have an inverting output, which the
 patterns must allow for (the interface specification, section Ports, gives
 each chain's behaviour). For shift, ``scan_en`` and ``test_mode`` are held at
@@ -290,9 +291,9 @@ Memory BIST runs March C- over all 20 macros in parallel.
 1. After a core reset, and before traffic is first enabled, write 1 to
    ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
    refused and sets ``STATUS`` bit 4.
-2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the ninth
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the tenth
    layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` on the
-   layout of the whole ``make signoff`` from a clean clone of 6d9f6c5).
+   layout of the whole ``make signoff`` from a clean clone of baabb91).
 3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
    cleared after BIST, and traffic may then be enabled.
 

@@ -1052,10 +1052,13 @@ bench at commit 31a27ee.
 Mutants
 -------
 
-The whole sign-off run of the ninth layout (clean clone of 6d9f6c5) caught
-25 of 30 mutants over all modules, one short of the 85% bar, and passed the
-control draw with 15 of 20. Two survivors are new, and both change logic of
-release 1.3's mends in ways that the fence hides at the ports:
+The whole sign-off run of the tenth layout (clean clone of baabb91) caught
+27 of 30 mutants over all modules and 15 of 20 of the control draw, both
+passing. The survivors are 10, 21 and 32, and 98, 101, 103, 104 and 109 in
+control logic, the same as in the function checks of e880e1d. The run of
+the ninth layout (clean clone of 6d9f6c5) caught 25 of 30, one short of the
+85% bar, with two survivors that changed logic of release 1.3's mends in
+ways that the fence hides at the ports:
 
 - 16 loads the clean flag of bypass entry 2 or 3 on the neighbouring write,
   as mutant 16 of release 1.2 did. A new packet of a tracked flow is then
@@ -1076,8 +1079,10 @@ taken out fail ``order`` and ``overflow`` with the new cases at seeds 1 to
 3, with a packet that never leaves, and pass with the bench before them. The
 function checks of sign-off at e880e1d (``make ci-function``: lock, design,
 bench, mutants and coverage) then caught 27 of 30 and 15 of 20, with
-survivors 10, 21 and 32 (20 of the table above renumbered). A whole run with
-these cases is still to be made.
+survivors 10, 21 and 32 (20 of the table above renumbered), as the whole run
+of the tenth layout did. The cases at ``LIMIT`` = 256 of that paragraph now
+run at ``D`` = 400 (section Fenced held packets and exact clean flags), and
+they were not tried again on hand-made copies of 16 and 20.
 
 The whole sign-off runs of the eighth layout (clean clones of 9ca974d and
 5ccdbe9) caught 27 of 30 mutants over all modules and passed the control draw
@@ -1321,8 +1326,16 @@ Known weaknesses
   seeds 1 to 70 (11 before) and was not taken. On release 1.3 the Verilator
   build missed it at 9 of ``+seed=1`` to ``+seed=60`` (1 or 3 cycles); it
   was not swept again on release 1.4. Sign-off's bench passes at its own
-  seed. ``make bench`` fails, at ``workload`` seeds 8, 55, 77, 89, 101 and
-  132 of ``BENCH_CASES``.
+  seed, but its gate-level runs of ``workload`` from random start 3 lose 2
+  cycles there on both netlists, so the whole run of the tenth layout gave
+  SIGNOFF FAIL on ``gatesim`` (run record, Tenth layout). ``make bench``
+  fails, at ``workload`` seeds 8, 55, 77, 89, 101 and 132 of
+  ``BENCH_CASES``.
+
+  A probe with the pair case at the least ``LIMIT`` of the reset depth (96)
+  and at 120, not committed, kept one segment a cycle without other
+  hairpins at seeds 1 to 4, and lost 2 to 9 cycles with the other hairpins
+  at 40% (at all four seeds, against 1 cycle at ``LIMIT`` 200 at seed 1).
 
   Release 1.3 (RTL of fce91ad) lost one more cycle at seed 127 in the
   short-packet window of every length, which release 1.4 passes. Release
