@@ -386,6 +386,41 @@ Runs
      - workload below 1.0 at 7 of seeds 1 to 70 (11 before); 110 to 281
        empty cycles a window
      - 6d9f6c5 with the one change each
+   * - Trial of the tenth layout: the release 1.4 RTL through the flow of
+       release 1.3 in a clone of 4662b14, then with the gate step of the
+       ECO (tenth_layout.rst, The flow); signoff --only slack,electrical
+     - final layout
+     - -3.7, then +0.3 (sign-off, func/SS); -4.1, then -0.0 (flow)
+     - 
+     - +4.9 ps, then +4.6 ps at FF (sign-off)
+     - 489 gcell edges
+     - 0 router violations
+     - 66.4% of the L placed (listed miss)
+     - 515114a RTL, 3b7a7da flow, then eed0dba
+   * - Tenth layout, release 1.4, whole make signoff from a clean clone of
+       baabb91 beside the locked limits with --record: SIGNOFF FAIL on
+       gatesim alone (the workload pair case from start 3), 28 passed, lock
+       among them (tenth_layout.rst)
+     - whole sign-off run and own checks
+     - +0.3 (sign-off, func/SS); -0.0 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +4.6 ps at FF (sign-off); +4.9 ps (flow)
+     - 489 gcell edges
+     - no marker (sign-off); 0 router violations
+     - 70.27% of the L routed, 66.4% placed (listed miss); 24,963 um2 of
+       cells
+     - 515114a RTL, eed0dba flow, run from a clean clone of baabb91
+   * - Tenth layout with the hold-keeping gate step (6a977ae), trial clone,
+       signoff --only slack,electrical (tenth_layout.rst, CI on the same
+       layout)
+     - final layout
+     - +0.9 (sign-off, func/SS); +0.2 (flow)
+     - 
+     - +5.3 ps at FF (sign-off); +4.8 ps (flow)
+     - 489 gcell edges
+     - 0 router violations
+     - 66.4% of the L placed (listed miss)
+     - 515114a RTL, 6a977ae flow
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -399,9 +434,10 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the ninth layout (``make signoff SIGNOFF_RECORD=1``
-from a clean clone of 6d9f6c5), copied from that clone, and is not edited
-by hand. The eighth layout's run from a clean clone of 5ccdbe9 wrote the
+whole sign-off run of the tenth layout (``make signoff SIGNOFF_RECORD=1``
+from a clean clone of baabb91), copied from that clone, and is not edited
+by hand. The ninth layout's run from a clean clone of 6d9f6c5 wrote the one
+of release 1.3. The eighth layout's run from a clean clone of 5ccdbe9 wrote the
 one of release 1.2. The sixth layout's run from a clean clone of 2eb1812 wrote the one
 of release 1.1, and the fifth layout's run at bc187a8 the one of release
 1.0. The seventh layout's whole run wrote its own copy in its clone, which
@@ -425,3 +461,9 @@ Release 1.3 is the ninth layout: the RTL of fce91ad and the flow of
 3b7a7da, with the figures of the whole run from a clean clone of 6d9f6c5.
 It rebuilds from 6d9f6c5 with ``make final``, ``make signoff`` and ``make
 handoff``.
+
+Release 1.4 is the tenth layout: the RTL of 515114a and the flow of
+eed0dba, with the figures of the whole run from a clean clone of baabb91,
+which failed sign-off's gate-level runs on the open throughput miss. It
+rebuilds from baabb91 with ``make final``, ``make signoff`` and ``make
+handoff``. From 6a977ae the ECO stage builds it with the changed gate step.

@@ -201,5 +201,8 @@ own check, which read setup -0.0 ps at ``u_output_gate.u_icg_copy21`` where
 sign-off read +0.3 ps. 6a977ae lists the new floorplan figure and lets the
 gate step take a change that keeps the worst hold met, repairing hold to
 the ECO's 1.5 ps margin afterwards. On the trial the flow then reads setup
-+0.2 ps and hold +4.8 ps, with copy21 an ICGx1 of SLVT. That layout has not
-had a whole sign-off run.
++0.2 ps and hold +4.8 ps, with copy21 an ICGx1 of SLVT, and ``signoff run
+--only slack,electrical`` read setup +0.9 ps at func/SS and hold +5.3 ps at
+FF with no pin over an electrical limit. The flow and floorplan checks and
+their failing cases passed on it. That layout has not had a whole sign-off
+run.

@@ -7,67 +7,83 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Ninth routed layout, release 1.3 (RTL of fce91ad, flow of 3b7a7da): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Tenth routed layout, release 1.4 (RTL of 515114a, flow of eed0dba): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3 is not signed off.** It is release 1.2 with two RTL mends for
-new traffic that stopped at the key register, each with a bench case that
-fails on the RTL of release 1.2, laid out again by the flow of release 1.2
-in the same outline (the ninth layout: RTL of fce91ad, flow of 3b7a7da).
-The ninth layout is a new run of the whole flow, not an ECO on release
-1.2's routed database, so no ECO script or metal patch was written for the
-mends. Its whole sign-off run gave SIGNOFF FAIL: every check but `mutants`
-passed, and `mutants` caught 25 of 30 against the 26 required, since two
-mutants of the mends' logic survived (doc/verification.rst, Mutants). The
-bench of e880e1d adds cases that catch both in hand-made copies of the RTL;
-the function checks of sign-off at e880e1d (`make ci-function`: lock,
-design, bench, mutants and coverage) then passed with 27 of 30 and 15 of 20
-mutants caught. A whole run at e880e1d or later is the next step, and
-release 1.2 below stays the last signed-off release.
+**Release 1.4 is not signed off.** It is release 1.3 with two RTL mends of its
+fence, each with a bench case that fails on the RTL of release 1.3, laid out
+again in the same outline (the tenth layout: RTL of 515114a, flow of
+eed0dba). The tenth layout is a new run of the whole flow, not an ECO on
+release 1.3's routed database, so no ECO script or metal patch was written
+for the mends. Release 1.2 below stays the last signed-off release.
 
-- Untracked new traffic beside hairpins of other flows: a hairpin SOP
-  clears a bypass entry's clean flag, and makes a waiting SOP's route
-  unknown, only when it carries that flow or may take its bucket's overflow
-  entry. The case in `heavy` loses 434 to 598 cycles in 4,000 on release
-  1.2 with all flows in one bucket, and 2 to 4 with them spread, and none on
-  release 1.3 at seeds 1 to 120.
-- Held packets behind a bypass packet of their flow: while `promised` >=
-  2 `D` + 112 such a packet goes into its queue fenced and is chosen only
-  after its flow's bypass packets, which go first, in place of waiting at
-  `nt_`. The pair case in `workload` loses 326 to 374 cycles on release 1.2
-  (71 to 181 with hairpins of other flows at 40%). The bound keeps the
-  fenced bypass packets within rule 3 whatever the reads do; the protocol
-  model deadlocks without it (doc/protocol_models.rst, Release 1.3).
-- Listed misses: `workload` with `+full_rate` gives 1.0 at 339 of
-  simulator seeds 1 to 400. At 61 seeds its pair case with hairpins of
-  other flows at 40% loses 1 to 5 cycles in 4,000, in the middle of a held
-  packet that the reader follows while hairpins take its arm, and at seed
-  127 its short-packet window of every length loses one more. `heavy`
-  gives 1.0 at seeds 1 to 120, and the sign-off bench passes at its own
-  seed (doc/verification.rst, Known weaknesses). `make bench` fails on
-  these seeds among its cases. The placed design fills 66.8% of the L, over
-  the floorplan check's window of 62 to 66% (checks/floorplan_misses.txt).
-  The pair case is mended at the wait for the bypass packet, but with other
-  hairpins it does not yet carry a segment in every cycle at every seed.
+- Held packets behind a bypass packet of their flow: such a packet goes
+  into its queue fenced while 1024 - `reserved` - `L` >= `R` + 2 `D` + 112,
+  and while a fence stands every held packet is admitted only within that
+  room, so rule 2 keeps returning credits until the fenced bypass packets
+  pass rule 3 whether or not any queue is read. Release 1.3 asked
+  `promised` >= 2 `D` + 112 instead, which no `LIMIT` below 272 allows: its
+  pair case in `workload` at a `LIMIT` of 150 to 271 loses 352 and 359
+  cycles in 4,000 there, and none on release 1.4.
+- Settings behind a fence: the core takes new `LOOKUP_DEPTH` and
+  `CREDIT_LIMIT` only while no fence stands, and keeps its traffic disabled
+  until then. On release 1.3 a depth raised with fenced packets inside
+  deadlocked the block (the depth-change case in `credit`). The protocol
+  model passes with the room and its gate and deadlocks without either
+  (doc/protocol_models.rst, Fence).
+- Flow: the ECO stage tries a clock gate that misses its own enable check
+  as its faster twin or a narrower SLVT gate (eed0dba). Two egress gates fed
+  from `mo_tready` missed setup by 3.7 and 0.1 ps without it
+  (runs/tenth_layout.rst).
+- Open, and listed: `workload` with `+full_rate` gives 1.0 at 167 of
+  simulator seeds 1 to 200 (8be88cc). At the other 33 its pair case with
+  hairpins of other flows at 40% loses 1 to 7 cycles in 4,000, in a held
+  packet that the reader follows while hairpins take its arm (the open
+  issue of release 1.3's merged output). `heavy` gives 1.0 at seeds 1 to
+  60, and the sign-off bench passes at its own seed. `make bench` fails on
+  these seeds among its cases. The placed design fills 66.4% of the L,
+  over the floorplan check's window of 62 to 66% (checks/floorplan_misses.txt).
 
 Its figures come from one whole `make signoff SIGNOFF_RECORD=1` run from a
-clean clone of 6d9f6c5 beside the locked limits, with an empty build and
-home folder: **SIGNOFF FAIL**, 28 checks passed (lock among them; frozen, antenna, levels, faults and record not applicable) and `mutants` failed. Setup is +5.7 ps at func/SS and hold +8.2 ps at FF. The power figure (138.34 mW) is again not comparable with the earlier releases, since the `workload` run whose activity sign-off takes now carries the two pair cases too (runs/ninth_layout.rst,
-runs/signoff_ninth_excerpt.txt; runs/signoff.csv rewritten by `--record`).
-From 6d9f6c5 to the commit that states this release only tb/ (e880e1d),
-the documents and the run records changed; rtl/, constraints/, flow/,
-checks/ and signoff/ did not. Open: the mutant figure, the listed misses
-above and the weaknesses in doc/verification.rst.
+clean clone of baabb91 beside the locked limits, with an empty build and
+home folder: **SIGNOFF FAIL**, 28 checks passed (lock among them; frozen,
+antenna, levels, faults and record not applicable) and `gatesim` failed.
+The gate-level runs of `workload` from sign-off's random start 3 lose 2
+cycles in the pair case with other hairpins at 40% on both netlists, the
+open miss above, so the release cannot be signed off until that miss is
+mended. Setup is +0.3 ps at func/SS and hold +4.6 ps at FF, and `mutants`
+caught 27 of 30 and 15 of 20 (runs/tenth_layout.rst,
+runs/signoff_tenth_excerpt.txt; runs/signoff.csv rewritten by `--record`).
+The project's own checks that `make signoff` runs after the verdict passed on
+that layout, each with its failing case. CI's checks on the same layout (a
+clean clone of e6d7bb2) failed twice: the floorplan check listed the miss at
+66.8% where the layout gave 66.4%, and the flow's own check read setup
+-0.0 ps at the second gate, which sign-off read as +0.3 ps. 6a977ae lists
+the new figure and changes the ECO step for clock gates.
+The layout of 6a977ae differs from the whole run's in that gate and in the
+hold cells that the step adds. `signoff run --only slack,electrical` on it
+gave setup +0.9 ps at func/SS and hold +5.3 ps at FF, with `slack` and
+`electrical` passed, and it has had no whole run. CI (.ci/run from a clean clone
+of 6a977ae with an empty home folder) passed (make test exit 0 in 1,663 s) and wrote the same final DEF as
+that trial (equal SHA-256).
 
-To rebuild the ninth layout, check out 6d9f6c5 (or e880e1d, whose flow
-inputs are the same) and run `make final`, then `make signoff` and `make
-handoff`. The run record is runs/ninth_layout.rst.
+To rebuild the tenth layout as its whole run judged it, check out baabb91
+and run `make final`, then `make signoff` and `make handoff`; 6a977ae and
+later build the layout with the changed gate step.
+
+## Release 1.3
+
+Release 1.3 (the ninth layout: RTL of fce91ad, flow of 3b7a7da) is not signed
+off. Its whole run from a clean clone of 6d9f6c5 gave SIGNOFF FAIL on
+`mutants` alone (25 of 30 against 26), and release 1.4 replaces its fence
+(runs/ninth_layout.rst, runs/signoff_ninth_excerpt.txt). It rebuilds from
+6d9f6c5 with `make final`, `make signoff` and `make handoff`.
 
 ## Release 1.2
 
@@ -205,7 +221,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last ones those of release 1.2). Eight routed layouts exist:
+changes since, the last ones those of release 1.4). Ten routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -234,35 +250,38 @@ changes since, the last ones those of release 1.2). Eight routed layouts exist:
   the clock pins (runs/eighth_layout.rst).
 - The ninth layout, release 1.3, carries the two mends for new traffic at
   the key register, through the flow of release 1.2 (runs/ninth_layout.rst).
+- The tenth layout, release 1.4, carries the fence room and the settings
+  that wait for it, and the ECO step for clock gates at their own enable
+  check (runs/tenth_layout.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-| Target | Release 1.3 (ninth layout) | Release 1.2 (eighth layout) |
+| Target | Release 1.4 (tenth layout, whole run at baabb91) | Release 1.3 (ninth layout) |
 |---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 120 and in `workload` at 339 of seeds 1 to 400, its new cases included (e71eda2); 61 seeds lose 1 to 5 cycles in the pair case with other hairpins at 40% (listed miss) | 1.0 in the sign-off bench; 1.0 in `workload` at seeds 1 to 400 but 61 (0.9998, listed miss) and in `heavy` at 1 to 120 with `+full_rate`, their short-packet cases included (13f7cc4) |
-| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5105) | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5145) |
+| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 60 and in `workload` at 167 of seeds 1 to 200 (8be88cc); 33 seeds lose 1 to 7 cycles in the pair case with other hairpins at 40%, and so do sign-off's gate-level runs from start 3 (listed miss, `gatesim` failed) | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 120 and in `workload` at 339 of seeds 1 to 400, its new cases included (e71eda2); 61 seeds lose 1 to 5 cycles in the pair case with other hairpins at 40% (listed miss) |
+| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5138) | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5105) |
 | Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 112,641 standard cells from synthesis (sign-off's `synth_cells`) | 112,562 standard cells from synthesis (sign-off's `synth_cells`) |
+| Cells (planned about 80,000, replaced by the synthesized size) | 112,589 standard cells from synthesis (sign-off's `synth_cells`) | 112,641 standard cells from synthesis (sign-off's `synth_cells`) |
 | Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | 104,714 um2 (409.10 x 255.96 um) |
-| Elbow cut below the notch, about 70% of its free tracks | 2,224 nets on 3,077 free tracks (72%, make cut-tracks) | 2,168 nets on 3,077 free tracks (70%, make cut-tracks) |
-| Global route after repair | 665 gcell edges over the adjusted capacity, none short of tracks | 481 gcell edges over the adjusted capacity, none short of tracks |
+| Elbow cut below the notch, about 70% of its free tracks | not measured on this layout | 2,224 nets on 3,077 free tracks (72%, make cut-tracks) |
+| Global route after repair | 489 gcell edges over the adjusted capacity, none short of tracks | 665 gcell edges over the adjusted capacity, none short of tracks |
 | Router violations | 0 (detailed route and ECO) | 0 (detailed route and ECO) |
-| Setup slack after routing | +5.7 ps at func/SS in sign-off's timing reports | +7.9 ps at func/SS in sign-off's timing reports (`slack` passed) |
-| Hold slack after routing | +8.2 ps at FF | +7.3 ps at FF (`slack` passed) |
+| Setup slack after routing | +0.3 ps at func/SS in sign-off's timing reports (`slack` passed) | +5.7 ps at func/SS in sign-off's timing reports |
+| Hold slack after routing | +4.6 ps at FF (`slack` passed) | +8.2 ps at FF |
 | DRC | no marker of a judged rule | no marker of a judged rule |
 | Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over (sign-off `electrical`) |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 15.3 ps of their mean at SS, 13.0 ps at TT; clock pin slew 35.4 ps at TT; `make check-clocks` 58.9 ps at SS at its worst pin (limit 60 ps) |
-| Static IR drop 2.4% at peak | 2.12% VDD, 2.14% VSS (near the elbow below the notch) | 1.64% VDD, 1.82% VSS |
-| IR map at 1.25 times peak, within 3% | doc/ir_map_ninth_layout.png: 2.65% VDD, 2.68% VSS | doc/ir_map_eighth_layout.png: 2.05% VDD, 2.27% VSS |
-| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (28 checks passed, lock among them; `mutants` failed, so SIGNOFF FAIL) | pass (SIGNOFF PASS, 28 checks; `lock` passed in a run of its own) |
-| Coverage, 90% lines and branches | 99.66% lines, 99.35% branches | 99.66% lines, 99.34% branches |
-| Mutants, 26 of 30 and 14 of 20 | 25 of 30 (fails), 15 of 20 in the whole run at 6d9f6c5; 27 of 30, 15 of 20 in the function checks at e880e1d | 27 of 30, 15 of 20 |
-| SLVT share at most 32%, utilization of the L | 21.58% SLVT; L at 70.05% routed, 66.8% placed (listed miss) | 19.81% SLVT; L at 69.51% routed, 66.2% placed (listed miss) |
-| Scan chains and reset state | 16 chains shift 39,953 flops; all 8 control outputs known after reset (own checks on the same layout) | 16 chains shift 39,899 flops; all 8 control outputs known after reset |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught (own checks on the same layout) | passes; 20 of 20 stuck bits caught |
-| LEF abstract | the same as release 1.2 (sign-off `rebuilt`) | M1 to M9 obstructed over the L except pins and straps, nothing in the notch (make check-notch) |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 22.0 ps of their mean at SS; clock pin slew 35.0 ps at TT; `make check-clocks` 58.3 ps at SS at its worst pin (limit 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps) |
+| Static IR drop 2.4% at peak | 1.50% VDD, 1.86% VSS | 2.12% VDD, 2.14% VSS (near the elbow below the notch) |
+| IR map at 1.25 times peak, within 3% | doc/ir_map_tenth_layout.png: 1.88% VDD, 2.33% VSS | doc/ir_map_ninth_layout.png: 2.65% VDD, 2.68% VSS |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass but `gatesim` (28 checks passed, lock among them; `gatesim` failed, so SIGNOFF FAIL) | pass (28 checks passed, lock among them; `mutants` failed, so SIGNOFF FAIL) |
+| Coverage, 90% lines and branches | 99.66% lines, 99.35% branches | 99.66% lines, 99.35% branches |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 25 of 30 (fails), 15 of 20 in the whole run at 6d9f6c5; 27 of 30, 15 of 20 in the function checks at e880e1d |
+| SLVT share at most 32%, utilization of the L | 23.56% SLVT; L at 70.27% routed, 66.4% placed (listed miss) | 21.58% SLVT; L at 70.05% routed, 66.8% placed (listed miss) |
+| Scan chains and reset state | 16 chains shift 39,962 flops; all 8 control outputs known after reset | 16 chains shift 39,953 flops; all 8 control outputs known after reset (own checks on the same layout) |
+| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught (own checks on the same layout) |
+| LEF abstract | the same as release 1.2 (sign-off `rebuilt`) | the same as release 1.2 (sign-off `rebuilt`) |
 
-Release 1.3's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of 6d9f6c5 (runs/ninth_layout.rst, runs/signoff_ninth_excerpt.txt), and release 1.2's from the whole run from a clean clone of 5ccdbe9 (runs/eighth_layout.rst). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
+Release 1.4's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of baabb91 (runs/tenth_layout.rst, runs/signoff_tenth_excerpt.txt), release 1.3's from the whole run from a clean clone of 6d9f6c5 (runs/ninth_layout.rst), and release 1.2's from the whole run from a clean clone of 5ccdbe9 (runs/eighth_layout.rst). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
 
 ## Use
 
