@@ -1,4 +1,4 @@
-// Write registers that merge the translated hairpin stream and the held stream into one write bus per arm.
+// Write registers that put the translated hairpin stream and the held stream on their own write bus in each arm.
 module hra_write_port (
   input  logic                clk,
   input  logic                rst_n,
@@ -22,17 +22,18 @@ module hra_write_port (
 
   output logic [3:0]          hp_push,
   output logic [3:0]          held_push,
-  output logic [1:0][7:0]     arm_row,
-  output logic [1:0][511:0]   arm_data,
+  output logic [1:0][7:0]     hp_arm_row,
+  output logic [1:0][511:0]   hp_arm_data,
+  output logic [1:0][7:0]     held_arm_row,
+  output logic [1:0][511:0]   held_arm_data,
   output logic [3:0]          held_done,        // last segment of a held packet pushed, per queue
   output logic [3:0]          held_queue_push   // a held segment pushed, per queue
 );
 
   // HELD STREAM
-  // A held segment waits here while the held entries of its bank may be full
-  // when it arrives, or while a hairpin segment takes its arm in the same
-  // cycle. The bank count is read a cycle ahead of the push, so a push already
-  // on the bus counts as an entry in use.
+  // A held segment waits here only while the held entries of its bank may be
+  // full when it arrives. The bank count is read a cycle ahead of the push, so
+  // a push already on the bus counts as an entry in use.
   logic         held_stream_valid;
   logic [1:0]   held_stream_queue;
   logic [1:0]   held_stream_bank;
@@ -40,13 +41,11 @@ module hra_write_port (
   logic [7:0]   held_stream_row;
   logic [511:0] held_stream_data;
   logic         held_bank_room;
-  logic         held_arm_taken;
   logic         held_go;
   logic         held_clock;
 
   assign held_bank_room = bank_held_empty[held_stream_bank] | (~bank_held_full[held_stream_bank] & ~held_push[held_stream_bank]);
-  assign held_arm_taken = hp_valid & (hp_slot[1] == held_stream_bank[1]);
-  assign held_go = held_stream_valid & held_bank_room & ~held_arm_taken;
+  assign held_go = held_stream_valid & held_bank_room;
   assign held_ready = ~held_stream_valid | held_go;
 
   always_ff @(posedge clk) begin
@@ -92,9 +91,10 @@ module hra_write_port (
   end
 
   // ARM WRITE REGISTERS
-  // A hairpin segment takes its arm's register straight from the translator,
-  // and a held segment takes the other arm's.
-  logic [1:0] arm_clock;
+  // Each arm has a hairpin bus and a held bus, so a held segment never waits
+  // for a hairpin segment written to the same arm.
+  logic [1:0] hp_arm_clock;
+  logic [1:0] held_arm_clock;
 
   for (genvar a = 0; a < 2; a++) begin : g_arm
     logic hp_here;
@@ -103,21 +103,28 @@ module hra_write_port (
     assign hp_here = hp_valid & (hp_slot[1] == 1'(a));
     assign held_here = held_go & (held_stream_bank[1] == 1'(a));
 
-    hra_clock_gate u_arm_gate (
+    hra_clock_gate u_hp_arm_gate (
       .clk         (clk),
-      .enable      (hp_here | held_here),
+      .enable      (hp_here),
       .test_enable (scan_en),
-      .gclk        (arm_clock[a])
+      .gclk        (hp_arm_clock[a])
     );
 
-    always_ff @(posedge arm_clock[a]) begin
-      if (hp_here) begin
-        arm_row[a] <= {hp_queue, hp_slot[7:2]};
-        arm_data[a] <= hp_data;
-      end else begin
-        arm_row[a] <= held_stream_row;
-        arm_data[a] <= held_stream_data;
-      end
+    hra_clock_gate u_held_arm_gate (
+      .clk         (clk),
+      .enable      (held_here),
+      .test_enable (scan_en),
+      .gclk        (held_arm_clock[a])
+    );
+
+    always_ff @(posedge hp_arm_clock[a]) begin
+      hp_arm_row[a] <= {hp_queue, hp_slot[7:2]};
+      hp_arm_data[a] <= hp_data;
+    end
+
+    always_ff @(posedge held_arm_clock[a]) begin
+      held_arm_row[a] <= held_stream_row;
+      held_arm_data[a] <= held_stream_data;
     end
   end
 
@@ -133,6 +140,6 @@ module hra_write_port (
   end
 
   load_only_when_ready: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_load |-> held_ready);
-  one_push_per_arm: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones({hp_push[1:0], held_push[1:0]}) <= 1 && $countones({hp_push[3:2], held_push[3:2]}) <= 1);
+  one_push_per_bus: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones(hp_push[1:0]) <= 1 && $countones(hp_push[3:2]) <= 1 && $countones(held_push[1:0]) <= 1 && $countones(held_push[3:2]) <= 1);
 
 endmodule
