@@ -315,6 +315,7 @@ module hra_nt_ingress #(
   logic                     flow_untracked;    // the key register's flow is known untracked
   logic [BYPASS_DEPTH-1:0]  entry_clean;       // no hairpin SOP that makes the entry's flow tracked since it was routed
   logic [BYPASS_DEPTH-1:0]  entry_fence;       // a held packet of the entry's flow waits until its SOP is issued
+  logic [BYPASS_DEPTH-1:0]  entry_issued;      // taken by the reader, not yet popped
   logic                     hp_key_now;        // hairpin SOP now that may make the key register's flow tracked
   logic                     hp_key_taken;      // hairpin SOP now that makes the key register's flow tracked
   logic                     entry_write;
@@ -585,6 +586,7 @@ module hra_nt_ingress #(
       entry_valid <= '0;
       entry_clean <= '0;
       entry_fence <= '0;
+      entry_issued <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       issue_pointer <= '0;
@@ -600,10 +602,16 @@ module hra_nt_ingress #(
           entry_clean[i] <= ~hp_key_taken;
         else if (hp_entry_taken[i])
           entry_clean[i] <= 1'b0;
+        // A SOP that the reader has taken leaves ahead of any packet chosen
+        // later, so a held admission of its flow sets no fence bit on it.
         if ((bypass_token && issue_pointer == POINTER_WIDTH'(i)) || (bypass_pop && read_pointer == POINTER_WIDTH'(i)))
           entry_fence[i] <= 1'b0;
-        else if (admit && flow_in_bypass && key_match[i])
+        else if (admit && flow_in_bypass && key_match[i] && !entry_issued[i])
           entry_fence[i] <= 1'b1;
+        if (entry_keep && write_pointer == POINTER_WIDTH'(i))
+          entry_issued[i] <= 1'b0;
+        else if (bypass_token && issue_pointer == POINTER_WIDTH'(i))
+          entry_issued[i] <= 1'b1;
       end
       if (entry_keep)
         write_pointer <= write_after;
@@ -747,6 +755,7 @@ module hra_nt_ingress #(
   bypass_load_covers_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_write |-> entry_load);
   bypass_load_into_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_load |-> !entry_valid[write_pointer] || (bypass_pop && write_pointer == read_pointer));
   read_select_matches: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({read_select, read_pointer})) read_select == BYPASS_DEPTH'(1) << read_pointer);
+  fence_only_unissued: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (entry_fence & entry_issued) == '0);
   no_token_past_fill: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bypass_token |-> unissued != '0);
 
 endmodule
