@@ -40,6 +40,7 @@
     held_behind_bypass_pairs(40, 512);
     // the same pairs below CREDIT_LIMIT 272, where promised alone can never cover 2D + 112
     held_behind_bypass_pairs(0, $urandom_range(271, 150));
+    held_pairs_beside_hairpins();
   endtask
 
   // SATURATED, ONE HEAVY FLOW
@@ -288,6 +289,139 @@
       fail($sformatf("order: only %0d of %0d pairs had A through the bypass and B held behind H and A with %s, so the case did not arise",
                      arose, first.size(), what));
     check_counters("after held packets behind a bypass packet of their flow", 0);
+  endtask
+
+  // HELD PACKETS BESIDE A RUN OF OTHER HAIRPINS
+  // Fixed traffic at the reset settings. As in the pair case, packets of 1 to 128 bytes from 16
+  // flows that never hairpin surround pairs A (6 segments) and B (24 segments) of a fresh flow,
+  // and its one-segment hairpin H is sent right after A's SOP is taken. While B arrives, hairpins
+  // of other flows of 4 to 7, 4, 4, 4 and 1 segments follow each other on hp_. Their start after
+  // B's SOP and the length of the first take four values each, so that the hairpin writes meet
+  // B's segments in every bank phase. Every cycle of the window must carry a segment.
+  task automatic held_pairs_beside_hairpins();
+    int delays[] = '{7, 8, 9, 10};
+    int leads[] = '{4, 5, 6, 7};
+    int runs[] = '{4, 4, 4, 1};
+    logic [31:0] fillers[$];
+    logic [31:0] others[$];
+    hra_packet first[$];
+    hra_packet second[$];
+    hra_packet hairpin[$];
+    hra_scheduled entry;
+    int pairs;
+    int current;
+    int idle[];
+    bit followed[];
+    int arose;
+    int read_early;
+    int filler;
+    string lost;
+    string what;
+
+    if (registers.limit_in_use() != LIMIT_RESET || registers.depth_in_use() != DEPTH_RESET) begin
+      disable_traffic();
+      write_settings(DEPTH_RESET, LIMIT_RESET);
+      check_settings_in_use("for the pairs beside other hairpins");
+      enable_traffic();
+    end
+    parser_auto = 1'b0;
+    lookup_share = 0;
+
+    // Packet contents come from a seed of their own, so the traffic is the same at every simulator seed
+    void'($urandom(4096));
+    for (int i = 0; i < 16; i++)
+      fillers.push_back(32'hC0DE_0000 + 32'(i) * 32'h0001_1111);
+    for (int i = 0; i < 8; i++)
+      others.push_back(32'h0BE0_0000 + 32'(i) * 32'h0010_0101);
+    pairs = delays.size() * leads.size();
+    idle = new[pairs];
+    followed = new[pairs];
+
+    // Two long hairpins first fill the bypass FIFO, so that the first pair finds it as full as the later ones do.
+    send_hairpin(make_packet(1'b1, others[6], 16 * SEGMENT_BYTES));
+    send_hairpin(make_packet(1'b1, others[7], 16 * SEGMENT_BYTES));
+    filler = 0;
+    for (int k = 0; k <= pairs; k++) begin
+      for (int i = 0; i < (k == 0 ? 60 : 40); i++) begin
+        filler++;
+        send_new(make_packet(1'b0, fillers[filler % 16], 1 + (53 * filler) % (2 * SEGMENT_BYTES)));
+      end
+      if (k == pairs)
+        break;
+      first.push_back(make_packet(1'b0, 32'hA5A5_0000 + 32'(k), 6 * SEGMENT_BYTES - 31));
+      second.push_back(make_packet(1'b0, 32'hA5A5_0000 + 32'(k), 24 * SEGMENT_BYTES));
+      hairpin.push_back(make_packet(1'b1, 32'hA5A5_0000 + 32'(k), 36));
+      send_new(first[k]);
+      send_new(second[k]);
+    end
+
+    // window from the first A
+    while (first[0].arrival < 0)
+      core_wait(1);
+    window_cycles = 0;
+    window_segments = 0;
+    window_recirculated = 0;
+    window_on = 1'b1;
+    current = 0;
+    fork
+      // H as soon as A's SOP is taken, the others after B's SOP
+      for (int k = 0; k < pairs; k++) begin
+        while (first[k].arrival < 0)
+          core_wait(1);
+        current = k;
+        entry = new(hairpin[k], 0);
+        directed.push_front(entry);
+        while (second[k].arrival < 0)
+          core_wait(1);
+        send_hairpin(make_packet(1'b1, others[(5 * k) % 8], leads[k % leads.size()] * SEGMENT_BYTES),
+                     second[k].arrival + delays[k / leads.size()]);
+        foreach (runs[j])
+          send_hairpin(make_packet(1'b1, others[(5 * k + j + 1) % 8], runs[j] * SEGMENT_BYTES),
+                       second[k].arrival + delays[k / leads.size()]);
+      end
+
+      // empty cycles by pair, and whether B left before its last segment was taken
+      while (second[pairs - 1].emitted < second[pairs - 1].segments()) begin
+        @(negedge core_clk);
+        if (mo_tvalid !== 1'b1)
+          idle[current]++;
+        if (second[current].departure >= 0 && nt_packet == second[current])
+          followed[current] = 1'b1;
+      end
+    join
+    window_on = 1'b0;
+
+    lost = "";
+    read_early = 0;
+    foreach (idle[k]) begin
+      if (idle[k] != 0)
+        lost = {lost, $sformatf(" %0d (%0d, %0d)", idle[k], delays[k / leads.size()], leads[k % leads.size()])};
+      if (followed[k])
+        read_early++;
+    end
+    what = "held packets behind a bypass packet and a hairpin of their flow, with hairpins of other flows while they arrive";
+    note($sformatf("workload: %0d pairs of %s, %0d segments in %0d cycles, %0d recirculated, B left before its last segment was taken in %0d pairs",
+                   pairs, what, window_segments, window_cycles, window_recirculated, read_early));
+    if (window_segments < window_cycles) begin
+      note($sformatf("workload: empty cycles by pair (cycles from B's SOP to the other hairpins, segments of the first):%s", lost));
+      fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with %s",
+                     window_cycles - window_segments, window_cycles, what));
+    end
+    drain(8000, "held packets beside other hairpins");
+
+    arose = 0;
+    foreach (first[i])
+      if (!first[i].tracked && second[i].tracked && hairpin[i].arrival == first[i].arrival + 1 &&
+          second[i].arrival > hairpin[i].arrival && second[i].departure > hairpin[i].departure &&
+          second[i].departure > first[i].departure)
+        arose++;
+    note($sformatf("workload: %0d of %0d pairs had A through the bypass and B held behind H and A, beside other hairpins",
+                   arose, pairs));
+    // nothing else is sent on hp_, so every pair must show the case
+    if (arose < pairs)
+      fail($sformatf("order: only %0d of %0d pairs beside other hairpins had A through the bypass and B held behind H and A, so the case did not arise",
+                     arose, pairs));
+    check_counters("after held packets beside other hairpins", 0);
   endtask
 
   // UNCONTENDED HAIRPIN LATENCY
