@@ -388,10 +388,11 @@ module hopak_hra #(
   logic [3:0]        bank_held_full;
   logic [3:0]        hp_push;
   logic [3:0]        held_push;
-  logic [1:0][7:0]   hp_arm_row;
-  logic [1:0][511:0] hp_arm_data;
-  logic [1:0][7:0]   held_arm_row;
-  logic [1:0][511:0] held_arm_data;
+  logic [1:0][7:0]   arm_row;
+  logic [1:0][511:0] arm_data;
+  logic              following_held;
+  logic              late_push;
+  logic [9:0]        late_place;
   logic [3:0]        held_done;
   logic [3:0]        held_queue_push;
 
@@ -414,10 +415,11 @@ module hopak_hra #(
     .bank_held_full  (bank_held_full),
     .hp_push         (hp_push),
     .held_push       (held_push),
-    .hp_arm_row      (hp_arm_row),
-    .hp_arm_data     (hp_arm_data),
-    .held_arm_row    (held_arm_row),
-    .held_arm_data   (held_arm_data),
+    .arm_row         (arm_row),
+    .arm_data        (arm_data),
+    .following_held  (following_held),
+    .late_push       (late_push),
+    .late_place      (late_place),
     .held_done       (held_done),
     .held_queue_push (held_queue_push)
   );
@@ -455,10 +457,8 @@ module hopak_hra #(
     .clear           (clear_queues),
     .hp_push         (hp_push[0]),
     .held_push       (held_push[0]),
-    .hp_write_row    (hp_arm_row[0]),
-    .hp_write_data   (hp_arm_data[0]),
-    .held_write_row  (held_arm_row[0]),
-    .held_write_data (held_arm_data[0]),
+    .write_row       (arm_row[0]),
+    .write_data      (arm_data[0]),
     .busy            (bank_busy[0]),
     .held_empty      (bank_held_empty[0]),
     .held_full       (bank_held_full[0]),
@@ -506,10 +506,8 @@ module hopak_hra #(
     .clear           (clear_queues),
     .hp_push         (hp_push[1]),
     .held_push       (held_push[1]),
-    .hp_write_row    (hp_arm_row[0]),
-    .hp_write_data   (hp_arm_data[0]),
-    .held_write_row  (held_arm_row[0]),
-    .held_write_data (held_arm_data[0]),
+    .write_row       (arm_row[0]),
+    .write_data      (arm_data[0]),
     .busy            (bank_busy[1]),
     .held_empty      (bank_held_empty[1]),
     .held_full       (bank_held_full[1]),
@@ -557,10 +555,8 @@ module hopak_hra #(
     .clear           (clear_queues),
     .hp_push         (hp_push[2]),
     .held_push       (held_push[2]),
-    .hp_write_row    (hp_arm_row[1]),
-    .hp_write_data   (hp_arm_data[1]),
-    .held_write_row  (held_arm_row[1]),
-    .held_write_data (held_arm_data[1]),
+    .write_row       (arm_row[1]),
+    .write_data      (arm_data[1]),
     .busy            (bank_busy[2]),
     .held_empty      (bank_held_empty[2]),
     .held_full       (bank_held_full[2]),
@@ -608,10 +604,8 @@ module hopak_hra #(
     .clear           (clear_queues),
     .hp_push         (hp_push[3]),
     .held_push       (held_push[3]),
-    .hp_write_row    (hp_arm_row[1]),
-    .hp_write_data   (hp_arm_data[1]),
-    .held_write_row  (held_arm_row[1]),
-    .held_write_data (held_arm_data[1]),
+    .write_row       (arm_row[1]),
+    .write_data      (arm_data[1]),
     .busy            (bank_busy[3]),
     .held_empty      (bank_held_empty[3]),
     .held_full       (bank_held_full[3]),
@@ -700,6 +694,9 @@ module hopak_hra #(
     .settings_due      (settings_due),
     .fence_free        (fence_free),
     .bank_busy         (bank_busy),
+    .following_held    (following_held),
+    .late_push         (late_push),
+    .late_place        (late_place),
     .read_valid        (read_valid),
     .read_row          (read_row),
     .free_valid        (free_valid),

@@ -50,6 +50,8 @@ module hra_arbiter #(
 
   // bank reads
   input  logic [3:0]                        bank_busy,
+  input  logic                              late_push,        // a hairpin segment a cycle late is pushed now
+  input  logic [9:0]                        late_place,
   output logic [3:0]                        read_valid,
   output logic [7:0]                        read_row,
   output logic                              free_valid,
@@ -59,6 +61,7 @@ module hra_arbiter #(
   output logic                              lane_valid,
   output logic                              lane_bypass,
   output logic [1:0]                        lane_bank,
+  output logic                              following_held,   // the reader follows a held packet that is still arriving
   output logic                              lane_last,
   output logic [95:0]                       lane_user,
   output logic [10:0]                       lane_tag,
@@ -140,6 +143,13 @@ module hra_arbiter #(
   logic [5:0]                   issued_count;
   logic                         pushed_ahead;
 
+  // A hairpin segment that waited in the write port's skid reaches its bank a
+  // cycle late, so a reader that trails its packet by the least distance
+  // waits a cycle for it.
+  logic late_here;
+
+  assign late_here = late_push & (late_place == {reader_queue, reader_slot});
+
   // A held packet read while it arrives is read only up to its last pushed
   // segment, which is in the bank's write buffer or macro from the next cycle.
   assign pushed_ahead = ~follow | ~open_active[reader_queue] | (issued_count < open_pushed[reader_queue]);
@@ -148,7 +158,7 @@ module hra_arbiter #(
     if (source_bypass)
       can_issue = bypass_available;
     else
-      can_issue = ~bank_busy[reader_slot[1:0]] & pushed_ahead;
+      can_issue = ~bank_busy[{reader_slot[0], reader_slot[1]}] & pushed_ahead & ~late_here;
   end
 
   assign issue = active & can_issue & (accepted ? below_depth_after : below_depth);
@@ -406,6 +416,8 @@ module hra_arbiter #(
     end
   end
 
+  assign following_held = active & follow;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       follow <= 1'b0;
@@ -449,7 +461,7 @@ module hra_arbiter #(
   // READ REQUESTS
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_valid[b] = issue & ~source_bypass & (reader_slot[1:0] == 2'(b));
+      read_valid[b] = issue & ~source_bypass & ({reader_slot[0], reader_slot[1]} == 2'(b));
     end
   end
 
@@ -499,7 +511,7 @@ module hra_arbiter #(
 
   always_ff @(posedge stage_clock[0]) begin
     stage_bypass[0] <= source_bypass;
-    stage_bank[0] <= reader_slot[1:0];
+    stage_bank[0] <= {reader_slot[0], reader_slot[1]};
     stage_last[0] <= final_segment;
     stage_user[0] <= reader_user;
     stage_tag[0] <= reader_tag;

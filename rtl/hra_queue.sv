@@ -13,10 +13,8 @@ module hra_queue #(
   // segment writes
   input  logic                  hp_push,
   input  logic                  held_push,
-  input  logic [7:0]            hp_write_row,     // arm's hairpin bus
-  input  logic [511:0]          hp_write_data,
-  input  logic [7:0]            held_write_row,   // arm's held bus
-  input  logic [511:0]          held_write_data,
+  input  logic [7:0]            write_row,        // arm write bus
+  input  logic [511:0]          write_data,
   output logic                  busy,             // closed to reads in this cycle
   output logic                  held_empty,
   output logic                  held_full,
@@ -86,9 +84,8 @@ module hra_queue #(
   endfunction
 
   // WRITE BUFFERS
-  // Each stream has its own two entries, loaded from its own bus of the arm,
-  // and a hairpin push and a held push may come in the same cycle. A hairpin
-  // push then goes first to the macro. A hairpin write never waits
+  // Each stream has its own two entries, both loaded from the arm's one write
+  // bus, which carries at most one push a cycle. A hairpin write never waits
   // upstream, so with two hairpin entries held a read would leave no room for
   // a push in the same cycle, and the bank is closed to reads in such a cycle.
   // A held write waits in the write port until its entries are sure to have
@@ -163,13 +160,13 @@ module hra_queue #(
     );
 
     always_ff @(posedge hp_clock[i]) begin
-      hp_row_stored <= hp_write_row;
-      hp_data_stored <= hp_write_data;
+      hp_row_stored <= write_row;
+      hp_data_stored <= write_data;
     end
 
     always_ff @(posedge held_clock[i]) begin
-      held_row_stored <= held_write_row;
-      held_data_stored <= held_write_data;
+      held_row_stored <= write_row;
+      held_data_stored <= write_data;
     end
 
     assign hp_entry_row[i] = hp_row_stored;
@@ -238,7 +235,7 @@ module hra_queue #(
     else if (drain_held)
       port_row <= held_entry_row[held_head];
     else
-      port_row <= hp_push ? hp_write_row : held_write_row;
+      port_row <= write_row;
     port_forward <= read_now & forward_hit;
     port_entry <= forward_entry;
   end
@@ -269,7 +266,7 @@ module hra_queue #(
     else if (held_count != 2'd0)
       port_data <= held_entry_data[held_head];
     else
-      port_data <= hp_push ? hp_write_data : held_write_data;
+      port_data <= write_data;
   end
 
   // DATA MACROS
@@ -737,9 +734,9 @@ module hra_queue #(
   hairpin_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
   held_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
   forward_entry_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
-  read_trails_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && hp_push |-> read_row != hp_write_row);
-  read_trails_held_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && held_push |-> read_row != held_write_row);
-  pushes_to_other_rows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) hp_push && held_push |-> hp_write_row != held_write_row);
+  read_trails_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
+  read_trails_held_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && held_push |-> read_row != write_row);
+  one_push_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));
   one_descriptor_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_desc_valid, held_desc_valid})) !(in_hp && in_held));
   head_arrival_fits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) arrival |-> after_pop < COUNT_WIDTH'(HEAD_DEPTH));
   next_read_follows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) next_valid |-> {next_read_index, next_read_tag} == read_fields(next_desc));
