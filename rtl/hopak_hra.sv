@@ -301,6 +301,7 @@ module hopak_hra #(
   // NEW-TRAFFIC INGRESS
   logic         held_ready;
   logic         held_load;
+  logic         held_capture;
   logic         held_valid;
   logic [511:0] held_data;
   logic [1:0]   held_stream_queue;
@@ -356,6 +357,7 @@ module hopak_hra #(
     .placer_slot      (held_slot),
     .held_ready       (held_ready),
     .held_load        (held_load),
+    .held_capture     (held_capture),
     .held_valid       (held_valid),
     .held_data        (held_data),
     .held_queue       (held_stream_queue),
@@ -405,6 +407,7 @@ module hopak_hra #(
     .hp_slot        (translated_slot),
     .hp_data        (translated_data),
     .held_load      (held_load),
+    .held_capture   (held_capture),
     .held_valid     (held_valid),
     .held_queue     (held_stream_queue),
     .held_slot      (held_stream_slot),

@@ -43,6 +43,7 @@ module hra_nt_ingress #(
   // held stream
   input  logic         held_ready,
   output logic         held_load,
+  output logic         held_capture,     // the held stream's data may load, ahead of the route
   output logic         held_valid,
   output logic [511:0] held_data,
   output logic [1:0]   held_queue,
@@ -517,6 +518,12 @@ module hra_nt_ingress #(
   end
 
   assign held_load = fresh ? (room & sop_advance) : (advance & mode_held);
+
+  // The held stream's data registers load on every SOP and held segment at
+  // the key register while the stream is ready, since the room and route of a
+  // SOP come too late for the clock gate ahead of them. Only a load with
+  // held_load is ever pushed.
+  assign held_capture = key_valid & held_ready & (fresh | mode_held);
   assign held_valid = route_held;
   assign held_data = key_data;
   assign held_queue = fresh ? placer_queue : packet_queue;

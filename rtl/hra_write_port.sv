@@ -10,6 +10,7 @@ module hra_write_port (
   input  logic [511:0]        hp_data,
 
   input  logic                held_load,
+  input  logic                held_capture,
   input  logic                held_valid,
   input  logic [1:0]          held_queue,
   input  logic [7:0]          held_slot,
@@ -97,7 +98,7 @@ module hra_write_port (
 
   hra_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (held_load),
+    .enable      (held_capture),
     .test_enable (scan_en),
     .gclk        (held_clock)
   );
@@ -202,6 +203,7 @@ module hra_write_port (
       reset_seen <= 1'b1;
   end
 
+  load_is_captured: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_load |-> held_capture);
   load_only_when_ready: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) held_load |-> held_ready);
   one_push_per_arm: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones({hp_push[1:0], held_push[1:0]}) <= 1 && $countones({hp_push[3:2], held_push[3:2]}) <= 1);
   skid_keeps_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) skid_valid && hp_valid && hp_go |-> hp_arm != skid_arm);
