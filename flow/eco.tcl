@@ -404,3 +404,49 @@ if {$skew_inserted > 0} {
     write_final
     extract_and_report eco
 }
+
+# ROUTER VIOLATIONS
+# A violation that the router leaves between a cell's pin and a wire beside it (an end-of-line
+# keep-out on M2 at u_egress.mo_tkeep[49] on the eleventh layout, after every round of every
+# detailed_route above) is a knot of pin access that rerouting its nets alone did not open. Each
+# cell that the report names is moved six sites east, or west where that leaves the knot, and its
+# nets are routed again.
+proc router_violations {} {
+    set cells {}
+    set count 0
+    set report [open $::reports/eco_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^violation type:} $line]} { incr count }
+        foreach name [regexp -all -inline {inst:(\S+)} $line] {
+            if {[string match inst:* $name]} continue
+            if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+        }
+    }
+    close $report
+    list $count $cells
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set site_width 0.054
+foreach sites {6 -6} {
+    lassign [router_violations] violations cells
+    if {$violations == 0} break
+    puts "eco: $violations router violations at cells $cells, moving them by $sites sites"
+    remove_fillers
+    global_route -start_incremental
+    foreach name $cells {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "eco: router violation at unknown cell $name" }
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + round($sites * $site_width * $dbu)}] $y
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 900
+    write_final
+    extract_and_report eco
+}
