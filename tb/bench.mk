@@ -13,10 +13,11 @@ BENCH_SEEDS ?= 1 2
 # The saturated runs fail below one segment a cycle. Each case is a run at a simulator seed
 # of its own (run:seed). Workload at 25 once gave 0.9985, the next seeds are those of 1 to 400
 # at which the 8-entry bypass FIFO of release 1.0 lost cycles (0.9975 to 0.9998), and at 765 and
-# 1035 the 11 entries alone lost cycles while a held SOP waited on its flow's bypass packet.
+# 1035 the 11 entries alone lost cycles while a held SOP waited on its flow's bypass packet. At 118,
+# 513, 721 and 1095 a fence bit set on a bypass SOP already being read held back a fenced head.
 BENCH_FULL_RATE ?= workload heavy
 BENCH_CASES ?= workload:25 $(addprefix workload:,8 46 50 55 77 82 89 101 117 132 158 159 231 256 258 266 \
-    267 282 304 324 338 346 349 365 376 765 1035)
+    267 282 304 324 338 346 349 365 376 765 1035 118 513 721 1095)
 # From a random start at seed 5 these runs once stopped at 0 ns on an RTL assertion.
 BENCH_RANDOM_CASES ?= resets:5 order:5 overflow:5
 BENCH_DIR ?= build/bench
