@@ -105,7 +105,8 @@ First review
        2,500 horizontal wires across x = 184 against about 2,000 usable.
      - Serious
      - Each arm has one write bus from its own register in the write port,
-       and a held segment waits while a hairpin takes its arm. The SE arm's
+       and a held segment and a hairpin segment that want the same arm take
+       turns (plan, Striped buffer). The SE arm's
        two banks are combined before the elbow register, so one write bus
        and one read bus cross, about 1,630 wires in all, which the plan
        derives.
@@ -201,7 +202,7 @@ Second review
        one heavy flow could not sustain one segment per cycle.
      - Serious
      - Each packet's segments are striped over the four banks (slot ``j`` of
-       queue ``q`` in bank ``j % 4``, row ``64*q + j/4``). Each bank serves a
+       queue ``q`` in bank {``j[0]``, ``j[1]``}, row ``64*q + j/4``). Each bank serves a
        read first and holds delayed writes in a four-entry write buffer that
        forwards to reads.
      - heavy run with mixed lengths and a directed pattern

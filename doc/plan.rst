@@ -361,14 +361,10 @@ and release 1.1 (11 entries and the bypass-first rule above) at 7120047.
      - 1 to 1400
      - none
 
-The RTL of release 1.4 (515114a, with the bench of 8be88cc) gives 1.0 in
-``heavy`` at seeds 1 to 60, and in ``workload`` at 167 of seeds 1 to 200.
-At the other 33 the pair case with hairpins of eight other flows at 40%
-loses 1 to 7 cycles in 4,000 (one cycle at 19 of them), a listed miss in
-the verification notes. The pairs at a ``LIMIT`` of 150 to 271 lose none.
-The RTL of release 1.3 (fce91ad, with the bench of e71eda2) gave 1.0 in
-``workload`` at 339 of seeds 1 to 400, with the same miss at 61 seeds and
-one more cycle at seed 127 in the short-packet window of every length.
+The RTL of b50d605 gives 1.0 in ``heavy`` at seeds 1 to 120, and in
+``workload`` at seeds 1 to 1,200 with every case inside, the pairs with
+hairpins of eight other flows at 40%, at a ``LIMIT`` of 150 to 271 and
+beside runs of other hairpins among them (simulator runs of b50d605).
 
 At commit 96626d7 the Verilator build of ``make bench`` (seed 3) gave 1.0000
 for ``heavy`` and 0.9995 for ``workload``. The sign-off bench run measures
@@ -385,12 +381,18 @@ path then shows on ``mo_``:
   bypass FIFO, its flow is not known untracked and one of its routes has no
   room, and a held SOP waits there on its flow's bypass packet while the
   fence room is not there,
-- a held segment waits while a hairpin takes its arm, so a held packet
-  arrives at less than one segment a cycle while hairpins of other flows
-  are written, and a reader that follows it can run dry (the misses of the
-  pair case above),
-- a hairpin push closes its bank to reads in its cycle (the miss at seed
-  127).
+- a held segment waits for a hairpin segment in its arm while the reader
+  does not follow its packet, and at the start of a held packet, so a held
+  packet can enter at less than one segment a cycle until the reader
+  chooses it (section Striped buffer),
+- a reader that trails a hairpin by one segment waits a cycle for a segment
+  pushed late from the write port's skid,
+- a fenced head waits while any fence bit is set, also one of another
+  flow's packet, and fence bits stand only on SOPs that the reader has not
+  yet taken,
+- a hairpin push closes its bank to reads in its cycle when the bank's two
+  hairpin entries are full, which four reads in a row on one bank can cause
+  (seed 191 of ``workload`` lost a cycle this way on the RTL of 9c92ad6).
 
 In release 1.0 the bypass FIFO held eight segments, and new traffic built no
 reserve beyond that while the reader was on a long queued packet. Its misses
@@ -411,7 +413,7 @@ Striped buffer
 --------------
 
 The buffer has 1,024 segment places in four logical queues of 256. Slot ``j``
-of queue ``q`` is held in bank ``j % 4`` at row ``64*q + j/4``. A packet takes
+of queue ``q`` is held in bank {``j[0]``, ``j[1]``} at row ``64*q + j/4``. A packet takes
 consecutive slots of one queue, so its segments rotate over the four banks
 from a start bank set by the queue's tail. One stream, either a hairpin being
 written or a packet being read, therefore meets each bank at most once in
@@ -445,14 +447,31 @@ A hairpin write never waits upstream, and it always takes its arm's register
 in the cycle after the translator. A bank whose two hairpin entries are full
 is closed to reads (its busy flag) in a cycle with a hairpin push, and the
 reader waits a cycle. A read leaves the entries as they are, so it needs
-room only for a push in the same cycle. A held segment waits in the held
-stream register while a hairpin segment goes to the same arm in that cycle,
-or while its bank's held entries could be full when it arrives. The write
-port reads the bank's count a cycle ahead of the push, so a held push
-already on the arm bus counts as an entry in use. The new-traffic pipeline
-waits behind a waiting held segment. Within a packet both streams step
-through the banks in turn, so after one wait the held stream runs in the
-other arm from the hairpin stream and seldom waits again.
+room only for a push in the same cycle.
+
+Slot ``j`` of a queue lies in bank {``j[0]``, ``j[1]``}, so each stream
+changes arm from one segment to the next (banks 0, 2, 1, 3 in turn). When a
+hairpin segment and a held segment want the same arm, one of them waits a
+cycle, and the two streams then run in opposite arms until one of them
+starts a new packet. While the reader follows a held packet that is still
+arriving, the held segment goes first and the hairpin segment waits in a
+skid register of the write port. The skid drains in the next cycle, since the
+held stream has moved to the other arm, so a hairpin stream is at most one
+cycle late and never waits upstream. At other times the hairpin segment goes
+first, because the reader may trail a hairpin by the least distance, and the
+held segment waits in the held stream register. The held segment also waits
+where it would take the arm of the skid's segment, which happens only at the
+start of a held packet, and while its bank's held entries could be full when
+it arrives. The write port reads the bank's count a cycle ahead of the push,
+so a held push already on the arm bus counts as an entry in use. The
+new-traffic pipeline waits behind a waiting held segment.
+
+A followed held packet therefore enters the buffer at the pace of the parser
+once its first segment is in. A hairpin segment that came from the skid
+reaches its bank a cycle late, and a reader that trails that hairpin by one
+segment waits a cycle for it. A second write bus for each arm would remove
+the waits of either stream, but it brings 520 more wires across the elbow to
+the SE arm (run record, Eleventh layout).
 
 The descriptor macro of each queue is a ring of 256 descriptors with a valid
 bit per slot kept in flops. A head refill read has priority over a descriptor
@@ -1380,6 +1399,37 @@ Changes after the freeze:
    * - Commit
      - Change
      - Reason
+   * - b50d605
+     - The held stream's data registers in ``hra_write_port`` load on
+       ``held_capture`` from ``hra_nt_ingress`` (a SOP still to be routed
+       or a held body segment at the key register, with the stream ready)
+       instead of ``held_load`` (113,919 cells, 40,511 flops). Part of
+       release 1.5.
+     - The layout of ae81f54 ended its ECO stage at setup -28.8 ps, all at
+       copies of the held stream's clock gate, whose enable waited for the
+       admission room (run record, Eleventh layout).
+   * - ae81f54
+     - Slot ``j`` lies in bank {``j[0]``, ``j[1]``}, so each stream changes
+       arm at every segment. While the reader follows an arriving held
+       packet its segments take their arm ahead of a hairpin segment, which
+       waits a cycle in a skid register of ``hra_write_port``. The reader
+       waits a cycle for a hairpin segment pushed late from the skid
+       (``late_push``). 520 skid flops. Part of release 1.5.
+     - Failing tests: the pair case of ``workload`` with other hairpins at
+       40% lost 1 to 7 cycles at 80 of seeds 1 to 600 on the RTL of
+       515114a, sign-off's gate-level runs from start 3 lost 2, and the case
+       of pairs beside a run of other hairpins loses 12 to 21 cycles at
+       seeds 1 to 20 (Hopak-HRA verification, section Held stream beside
+       hairpins).
+   * - 9c92ad6
+     - ``hra_nt_ingress`` sets a fence bit only on a bypass SOP entry that
+       the reader has not yet taken (an issued flag for each entry, 11
+       flops). Part of release 1.5.
+     - Seeds 118, 513, 721 and 1095 of ``workload`` lost a cycle each in
+       the pair case with other hairpins at 40% once held segments no
+       longer waited for hairpins: a fence bit set on the SOP being read
+       stood for two cycles and held back another flow's fenced head
+       (Hopak-HRA verification, section Held stream beside hairpins).
    * - 515114a
      - A held packet behind a bypass packet of its flow is admitted fenced
        while 1024 - ``reserved`` - ``L`` >= ``R`` + 2 ``D`` + 112 (the

@@ -1004,6 +1004,83 @@ bench's directed hairpins are made up, and ``fence_keeps_room`` would fail
 where they spent more than the pipeline could hold while a fence stands. It
 did not fail in any run of the bench at seeds 1 to 3.
 
+Held stream beside hairpins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 (RTL of b50d605) keeps a held packet that the reader follows
+at the pace of the parser while hairpins of other flows are written
+(Hopak-HRA plan, section Striped buffer). On release 1.4 a held segment
+waited whenever a hairpin segment took its arm, up to three times at each
+new hairpin packet, and the reader ran dry in the middle of the followed
+packet (``mo_packet open`` in the bench's idle note). The case
+``held_pairs_beside_hairpins`` at the end of ``workload`` sends 16 pairs of
+A (6 segments) and B (24 segments) of a fresh flow with the flow's
+one-segment hairpin right after A's SOP, and five hairpins of other flows
+back to back while B arrives. Their start (7 to 10 cycles after B's SOP)
+and the length of the first (4 to 7 segments) take four values each. The
+traffic comes from a seed of its own, and the case fails on any empty cycle
+of ``mo_`` in its window and unless all 16 pairs arise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run (simulator, ``+full_rate``)
+     - Release 1.4 RTL (515114a)
+     - Release 1.5 RTL (b50d605)
+   * - ``held_pairs_beside_hairpins``
+     - 21 and 16 empty cycles at seeds 1 and 2, 12 to 21 at seeds 3 to 20
+     - none at seeds 1 to 1,200
+   * - ``workload`` with every case inside
+     - 1.0 at 520 of seeds 1 to 600, all 80 misses in the pair case with
+       other hairpins at 40%
+     - 1.0 at seeds 1 to 1,200
+   * - ``heavy``
+     - 1.0 at seeds 1 to 60
+     - 1.0 at seeds 1 to 120
+
+The other runs pass at seeds 1 to 10 on release 1.5, and the uncontended
+hairpin latency stays at 11 cycles. b50d605 differs from ae81f54 only in
+when the held stream's data registers load, which changes no pushed segment
+(Hopak-HRA plan, changes after the freeze). Two steps came before the present
+write port, and both were measured:
+
+- A held bus beside the hairpin bus in each arm (d1937c4) removed every
+  held wait, and ``workload`` gave 1.0 at 1,195 of seeds 1 to 1,200. Its
+  layout could not carry it (run record, Eleventh layout), so it was
+  replaced.
+- With the held waits gone, seeds 118, 513, 721 and 1095 still lost a cycle
+  each in the pair case with other hairpins at 40%. A held admission had
+  set a fence bit on the bypass SOP that the reader was already reading,
+  and that fence held back another flow's fenced head for two cycles.
+  9c92ad6 sets fence bits only on SOP entries that the reader has not
+  taken, as the protocol model marks only bypass packets not yet chosen.
+  The assertion ``fence_only_unissued`` failed at seed 118 on a copy
+  without that mask.
+
+Three assertions in the write port and the arbiter's wait for a late
+hairpin segment guard the present scheme. Each was seen to fail on a
+throw-away copy at ``workload`` seed 1 or ``order`` seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Holds
+     - Copy that fails it
+   * - ``skid_keeps_order``
+     - a hairpin segment goes past the skid only to the other arm
+     - hairpin segment ignoring the skid: fails with ``one_push_per_arm``
+   * - ``held_waits_only_for_hairpins``
+     - a held segment with room waits only for the skid's arm or, while its
+       packet is not followed, for a hairpin segment in its arm
+     - held segment waiting for any hairpin in its arm
+   * - ``read_trails_write`` (bank)
+     - no read meets the hairpin push of its own row
+     - arbiter without the wait for ``late_push``: fails at ``order`` seed
+       1 with a SOP of an unknown packet on ``mo_``
+
 Reset tests
 -----------
 
@@ -1312,33 +1389,30 @@ Known weaknesses
   bypass packet already does. No run measures throughput with a slow
   parser.
 - The throughput claim rests on the saturated runs in simulation, at the
-  seeds tried, and the present RTL misses it. With ``+full_rate`` and every
-  case inside (simulator runs of the bench of 8be88cc on the RTL of
-  515114a), ``heavy`` gives 1.0 at seeds 1 to 60 and ``workload`` at 167 of
-  seeds 1 to 200. This is a listed miss: at the other 33 seeds (8, 27, 28,
-  44, 51 and more) the pair case with hairpins of eight other flows at 40%
-  of ``mo_`` loses 1 to 7 cycles in 4,000 (one cycle at 19 of them). On
-  release 1.3 every such cycle fell in the middle of a held packet B that
-  the reader follows while it arrives. Hairpin segments take B's arm, so B
-  arrives at less than one segment a cycle and the reader runs dry
-  (``mo_packet open`` in the bench's idle note). A probe that chose such a
-  packet only with four segments pushed ahead still lost cycles at 7 of
-  seeds 1 to 70 (11 before) and was not taken. On release 1.3 the Verilator
-  build missed it at 9 of ``+seed=1`` to ``+seed=60`` (1 or 3 cycles); it
-  was not swept again on release 1.4. Sign-off's bench passes at its own
-  seed, but its gate-level runs of ``workload`` from random start 3 lose 2
-  cycles there on both netlists, so the whole run of the tenth layout gave
-  SIGNOFF FAIL on ``gatesim`` (run record, Tenth layout). ``make bench``
-  fails, at ``workload`` seeds 8, 55, 77, 89, 101 and 132 of
-  ``BENCH_CASES``.
+  seeds tried. With ``+full_rate`` and every case inside (simulator runs of
+  b50d605), ``heavy`` gives 1.0 at seeds 1 to 120 and ``workload`` at seeds
+  1 to 1,200. The Verilator build of ae81f54 (the same cycles as b50d605)
+  gives 1.0 from a random start with ``+full_rate`` in ``workload`` at
+  ``+seed=1`` to ``+seed=200`` and in ``heavy`` at 1 to 60. A held segment
+  still waits for a hairpin segment while the
+  reader does not follow its packet and at the start of a held packet, and
+  a reader that trails a hairpin by one segment still waits a cycle for a
+  segment from the skid (Hopak-HRA plan, section Throughput). No run lost a
+  cycle to either, but no proof bounds them. The case of pairs beside other
+  hairpins loses cycles only where the other hairpins start 6 to 13 cycles
+  after B's SOP on release 1.4, and the sweep of 7 to 10 keeps a margin from
+  both edges. Release 1.4 missed the claim at 80 of seeds 1 to 600 (section
+  Held stream beside hairpins).
 
-  A probe with the pair case at the least ``LIMIT`` of the reset depth (96)
-  and at 120, not committed, kept one segment a cycle without other
-  hairpins at seeds 1 to 4, and lost 2 to 9 cycles with the other hairpins
-  at 40% (at all four seeds, against 1 cycle at ``LIMIT`` 200 at seed 1).
+  A probe with the pair case and the other hairpins at 40% at ``LIMIT`` 96
+  and 120, not committed, kept one segment a cycle at 120 at seeds 1 to 24
+  and lost 1 to 15 cycles at 96 at 19 of them. At 96 the idle cycles come
+  with ``nt_tready`` low and about 70 credits held, so new traffic waits for
+  room while the queues hold no complete head. No committed run measures
+  throughput below ``LIMIT`` 150.
 
   Release 1.3 (RTL of fce91ad) lost one more cycle at seed 127 in the
-  short-packet window of every length, which release 1.4 passes. Release
+  short-packet window of every length, which later releases pass. Release
   1.2 (RTL of d04bcc1) lost one cycle of ``workload`` at seed 61 of 1 to
   400, where a held SOP waited at the key register on its flow's bypass
   packet, and it misses the two cases of section Fenced held packets and
