@@ -276,10 +276,9 @@ Test
 ----
 
 The block has full scan with 16 chains. Chains 0 to 14 hold the ``core_clk``
-domain and chain 15 the ``hclk`` domain (314 flops), 39,962 flops in all on
-the tenth layout (2,643 or 2,644 in each ``core_clk`` chain; 39,953 on the
-ninth), so
-no chain crosses a domain. The scan flops have an inverting output, which the
+domain and chain 15 the ``hclk`` domain, so no chain crosses a domain. The
+interface specification, section Ports, gives each chain's length in the
+released netlist. The scan flops have an inverting output, which the
 patterns must allow for (the interface specification, section Ports, gives
 each chain's behaviour). For shift, ``scan_en`` and ``test_mode`` are held at
 1 and both clocks run at up to 100 MHz from their own pins. In functional
