@@ -443,8 +443,9 @@ a full hairpin buffer drains its oldest entry and refills it with the next
 push. A read that matched the entry being drained then takes its data from
 the bank port register, which holds the same copy for the write.
 
-A hairpin write never waits upstream, and it always takes its arm's register
-in the cycle after the translator. A bank whose two hairpin entries are full
+A hairpin write never waits upstream, and it takes its arm's register in
+the cycle after the translator, or a cycle later from the skid described
+below. A bank whose two hairpin entries are full
 is closed to reads (its busy flag) in a cycle with a hairpin push, and the
 reader waits a cycle. A read leaves the entries as they are, so it needs
 room only for a push in the same cycle.

@@ -122,8 +122,10 @@ into its queue, fenced behind that packet (Hopak-HRA plan, section New
 traffic). The protocol model has it behind ``FENCE``. A fenced admission
 marks every bypass packet of the flow and gives the descriptor a fence flag,
 a fenced head is not chosen while a marked packet remains, and the bypass
-head goes first while one remains and its credits allow. The fence is
-global, as in the RTL.
+head goes first while one remains and its credits allow. A bypass packet
+leaves the model's FIFO when it is chosen, so only packets not yet chosen
+are marked, as the RTL sets fence bits only on SOP entries that the reader
+has not taken. The fence is global, as in the RTL.
 
 Since release 1.4 the fence is bounded by room rather than by credits
 (release 1.3 asked ``promised`` >= 2 ``D`` + 112). A fenced admission is

@@ -1484,11 +1484,11 @@ Known weaknesses
   BIST notes the case.
 - ``ERROR[5]`` is kept through a core reset, since it lives with the
   registers, but no run sets it before a core reset.
-- The placed design of the tenth layout fills 66.4% of the L, over the
+- The placed design of the eleventh layout fills 66.9% of the L, over the
   floorplan check's window of 62 to 66%, and the fault is listed (Sign-off
-  checks below; run record, Tenth layout). Its netlist with scan flops, taps
-  and macros fills 64.6% of the frozen outline, which leaves the repairs 1.4
-  points of the window, and they take 1.8.
+  checks below; run record, Eleventh layout). Its netlist with scan flops,
+  taps and macros fills 65.0% of the frozen outline, which leaves the
+  repairs 1.0 point of the window, and they take 2.0.
 
 Sign-off checks
 ---------------
@@ -1584,11 +1584,11 @@ and reason; the check still prints it, as a listed miss, and fails on any
 fault outside the list, on a listed fault whose words (and so its figure)
 have changed, and on a listed miss that no longer shows. Its failing cases run
 the placed design with an empty list, which must fail on each listed miss,
-and with a list that names a miss that does not show. The tenth layout's
-placed design fills 66.4% of the L, which is listed: the synthesized
-netlist of release 1.4 with its scan flops, taps and macros fills 64.6% of
-the L in the frozen outline (112,589 synthesized cells, 112,641 in release
-1.3), and placement's repairs add 1.8 points (2.3 on the ninth layout).
+and with a list that names a miss that does not show. The eleventh layout's
+placed design fills 66.9% of the L, which is listed: the synthesized
+netlist of release 1.5 with its scan flops, taps and macros fills 65.0% of
+the L in the frozen outline (113,919 synthesized cells), and placement's
+repairs add 2.0 points.
 
 The clock check reads the final database with both corners' libraries and
 propagated clocks, once for each mode. The port registers are those with a
