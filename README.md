@@ -7,12 +7,52 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Tenth routed layout, release 1.4 (RTL of 515114a, flow of eed0dba): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Eleventh routed layout, release 1.5 (RTL of b50d605, flow of a985e36): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
+
+## Release 1.5
+
+**Release 1.5 is signed off: SIGNOFF PASS.** It is release 1.4 with the merged output's miss mended,
+laid out again in the same outline (the eleventh layout: RTL of b50d605,
+flow of a985e36). The layout is a new run of the whole flow, not an ECO on
+release 1.4's routed database, so no ECO script or metal patch was written
+for the mend.
+
+- Held packets beside hairpins: slot `j` lies in bank {`j[0]`, `j[1]`}, so
+  each stream changes arm at every segment, and while the reader follows a
+  held packet that is still arriving its segments take their arm ahead of
+  hairpin segments, which wait a cycle in a skid of the write port (ae81f54).
+  On release 1.4 a held segment waited whenever a hairpin took its arm, and
+  the reader ran dry in the middle of the followed packet. The new case of
+  `workload`, pairs beside a run of other hairpins, loses 21 and 16 cycles at
+  seeds 1 and 2 on release 1.4 and none at seeds 1 to 1,200 on release 1.5
+  (doc/verification.rst, Held stream beside hairpins).
+- Fence bits: a held admission sets no fence bit on a bypass SOP that the
+  reader has already taken (9c92ad6), as the protocol model has it.
+- Throughput: with `+full_rate`, `workload` gives 1.0 at simulator seeds 1
+  to 1,200 and `heavy` at 1 to 120 (b50d605), and the Verilator build from a
+  random start at `+seed=1` to 200 and 1 to 60. `make bench` passes.
+- Flow: the held stream's clock gate opens from registers (b50d605), and the
+  ECO stage moves a cell that the router's last violations name (a985e36).
+  A held write bus beside the hairpin bus in each arm (d1937c4) removed every
+  held wait but overfilled the elbow (3,118 nets on 3,077 free tracks), and
+  was replaced (runs/eleventh_layout.rst).
+- Listed: the placed design fills 66.9% of the L, over the floorplan check's
+  window of 62 to 66% (checks/floorplan_misses.txt).
+
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` in the working
+tree at f5bdeb7 on the layout that `make final` built (not a clean clone):
+**SIGNOFF PASS**, 29 checks passed (lock among them; frozen, antenna,
+levels, faults and record not applicable), and "make signoff: SIGNOFF PASS
+and every own check passed". Setup +0.2 ps at func/SS, hold +7.9 ps at FF,
+power 136.05 mW, 113,919 synthesized cells, merged output 1.0, recirculated
+share 0.5312, latency 11 cycles (runs/eleventh_layout.rst). CI for these
+commits runs on landing and was not run by hand. Release 1.2 was the last
+signed-off release before it.
 
 ## Release 1.4
 
