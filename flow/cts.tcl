@@ -154,11 +154,11 @@ set_wire_rc -clock -layer M5
 # TREES
 # Leaves of up to 32 pins within 40 um, and no BUFx12f in the shared tree below its root: that size
 # had driven fanouts of one to ten at eight levels of the old tree.
-# The clock pins' own nets stay over the constraints' 60 ps, since the specification's BUFx2 drives
-# 87 um of wire to the first row. Held to 60 ps on them, the builder left 75 to 84 ps of skew (runs A
-# and G of the seventh layout); built against 120 ps, it left 595 pins over 60 ps (run H). It is
-# shown a BUFx12f at the clock pins instead, which moves every sink alike, and the constraints, read
-# again after the tree, give the BUFx2 back to all later timing.
+# The builder places each root buffer at the centre of its tree, so while it builds, a clock pin's
+# own net runs from the die edge to that centre. Held to 60 ps there with the specification's BUFx2,
+# the builder left 75 to 84 ps of skew (runs A and G of the seventh layout). It is shown a BUFx12f at
+# the clock pins instead, which moves every sink alike; the roots then move to the pins (below), and
+# the constraints, read again after the tree, give the BUFx2 back to all later timing.
 set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {core_clk hclk}]
 
 # The tree is built to 55 ps on its clock paths, inside the constraints' 60 ps, because the routed
@@ -169,22 +169,68 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 32 -sink_clustering_max_diameter 40 {*}[run_hook cts_options]
 
 # ROOT BUFFERS AT THE PORTS
-# The clock pins sit 87 um below the first row, between macros. Each root buffer is moved from the
-# centre of its tree to the row above its pin, so that the chip's driver charges no more wire than
-# that, and the BUFx12f root drives the rest. This delays every sink alike.
+# Each root buffer moves from the centre of its tree to a root row at the bottom of the elbow channel,
+# right above its clock pin (flow/taps.tcl), so that the specification's BUFx2 at the pin drives a few
+# um of wire and the root's input, and the BUFx12f root drives the wire up the channel to the tree.
+# This delays every sink alike. The roots stay FIRM there, with fillers in the rest of the rows.
+source flow/root_rows.tcl
+clear_root_rows
+set root_index 0
 foreach clock_port {core_clk hclk} {
     set port [$block findBTerm $clock_port]
     set port_box [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-    foreach iterm [[$port getNet] getITerms] {
-        set root [$iterm getInst]
-        if {![string match BUF* [[$root getMaster] getName]]} { error "$clock_port drives [$root getName], not a buffer" }
-        $root setLocation $x $y
-        $root setPlacementStatus PLACED
-    }
+    set row [lindex [root_rows] $root_index]
+    if {$row eq ""} { error "no root row $root_index for $clock_port" }
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set roots [lmap iterm [[$port getNet] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $roots] != 1} { error "$clock_port drives [llength $roots] cells, not one root buffer" }
+    set root [lindex $roots 0]
+    if {![string match BUF* [[$root getMaster] getName]]} { error "$clock_port drives [$root getName], not a buffer" }
+    set width [[$root getMaster] getWidth]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - $width / 2}]
+    set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site_width) * $site_width}]
+    set x [expr {min(max($x, [$row_box xMin] + 2 * $site_width), [$row_box xMax] - 2 * $site_width - $width)}]
+    $root setOrient [$row getOrient]
+    $root setLocation $x [$row_box yMin]
+    $root setPlacementStatus FIRM
+    puts [format "root %s of %s at %.3f %.3f um" [$root getName] $clock_port [expr {$x / double([$block getDbUnitsPerMicron])}] \
+        [expr {[$row_box yMin] / double([$block getDbUnitsPerMicron])}]]
+    incr root_index
 }
+puts "root rows: [fill_root_rows] fillers"
+
+# REPEATERS AT THE CHANNEL MOUTH
+# A root's first tree buffer lies 110 to 150 um away, up the channel and on across the strip, farther
+# than a clock wire runs within 60 ps of slew at any corner, since the wire's own delay sets the edge.
+# A BUFx12f in the first row above the macros, at the mouth of the channel, splits each root's net.
+set mouth_y ""
+foreach row [$block getRows] {
+    if {[string match ROOT_ROW_* [$row getName]]} continue
+    set y [[$row getBBox] yMin]
+    if {$mouth_y eq "" || $y < $mouth_y} { set mouth_y $y }
+}
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach clock_port {core_clk hclk} {
+    set root [[lindex [lmap iterm [[[$block findBTerm $clock_port] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+    set net [[$root findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set mouth_net [odb::dbNet_create $block "clknet_mouth_$clock_port"]
+    $mouth_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $mouth_net setNonDefaultRule [$net getNonDefaultRule] }
+    set repeater [odb::dbInst_create $block $repeater_master "clkbuf_mouth_$clock_port"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $mouth_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $mouth_net
+    lassign [$root getLocation] x y
+    $repeater setLocation $x $mouth_y
+    $repeater setPlacementStatus PLACED
+    puts [format "repeater %s at the mouth above %s, %d loads" [$repeater getName] [$root getName] [llength $loads]]
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 

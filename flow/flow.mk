@@ -28,6 +28,15 @@ LIBS_FAST = $(foreach vt,LVT RVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
     $(LIB_DIR)/fakeram_256x128.lib
 
+# The typical view is read only by the clock check, which reads the slew on the tree at every corner.
+LIBS_TYPICAL = $(foreach vt,LVT RVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib
+
 # DFFHQx4 has no scan twin, the falling-edge flops and latches have no place in this design, and the
 # double-clock gates are only larger.
 DONT_USE = DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC*
@@ -35,7 +44,7 @@ DONT_USE = DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC*
 FLOW_SDC = constraints/$(FLOW_TOP).func.sdc
 SDC_FILES = $(wildcard constraints/$(FLOW_TOP).*.sdc)
 
-export FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_SDC PLATFORM_DIR LIBS_SLOW LIBS_FAST DONT_USE
+export FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_SDC PLATFORM_DIR LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE
 export FLOW_NETLIST = $(SYNTH_BUILD)/$(FLOW_TOP).v
 
 .PHONY: synth floorplan place cts route final picture check-floorplan check-floorplan-selftest flow-inputs-changed
@@ -85,7 +94,7 @@ STAGES = \
     6_1_fill:fill:$(FLOW_BUILD)/5_2_detail_route.odb \
     6_2_eco:eco:$(FLOW_BUILD)/6_1_fill.odb
 
-STAGE_COMMON = flow/flow.mk flow/load.tcl flow/read_extracted.tcl flow/extract.tcl $(STAGE_HOOKS) $(SDC_FILES)
+STAGE_COMMON = flow/flow.mk flow/root_rows.tcl flow/load.tcl flow/read_extracted.tcl flow/extract.tcl $(STAGE_HOOKS) $(SDC_FILES)
 
 define stage_rule
 $(FLOW_BUILD)/$(1).inputs: flow/$(2).tcl $(3) $(STAGE_COMMON) flow-inputs-changed

@@ -10,7 +10,18 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 # The stages from the clock tree on also repair hold at the fast corner, so they read both corners.
-if {[info exists ::env(LIBS_FAST)] && [info exists two_corners]} {
+# The clock check reads the typical corner between them.
+if {[info exists three_corners]} {
+    foreach name {LIBS_SLOW LIBS_TYPICAL LIBS_FAST} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set, so the three corners cannot be read" }
+    }
+    define_corners slow typical fast
+    foreach {corner name} {slow LIBS_SLOW typical LIBS_TYPICAL fast LIBS_FAST} {
+        foreach lib $::env($name) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} elseif {[info exists ::env(LIBS_FAST)] && [info exists two_corners]} {
     define_corners slow fast
     foreach lib $::env(LIBS_SLOW) {
         read_liberty -corner slow $lib

@@ -77,16 +77,26 @@ spread [controls_in_middle [ports mo_*]] north $margin [expr {$notch_x - $margin
 spread [controls_in_middle [ports hp_*]] notch [expr {$notch_y + $margin}] [expr {$height - $margin}] {M4 M6}
 
 # SOUTH EDGE
-# The core clock enters near the centroid of the L (5/12 of the width) so that its tree starts in
-# the middle. The fabric side sits at the elbow, beside the registers and the crossings. Chains 0
-# to 14 are stitched in strips from west to east, so their scan pins are spread the same way, and
-# chain 15 runs on the fabric clock beside the AHB-Lite pins.
+# Both clock pins enter in the middle of the elbow channel, the gap between the two arms' macros at
+# the middle of the width, where a few rows at the bottom of the channel hold the root buffers right
+# above the pins (flow/taps.tcl, flow/cts.tcl). The specification's BUFx2 at each clock pin then
+# drives a few um of wire and one buffer input, within the constraints' 60 ps clock-path limit, where
+# the first row above the macros lies 85 um from the die edge. The core reset keeps
+# its place near the centroid of the L (5/12 of the width). The fabric side sits at the elbow, beside
+# the registers and the crossings, with the clock pins in the middle of its span. Chains 0 to 14 are
+# stitched in strips from west to east, so their scan pins are spread the same way, and chain 15 runs
+# on the fabric clock beside the AHB-Lite pins.
 set core_clock_x [expr {5.0 * $width / 12.0}]
-spread {core_rst_n core_clk} south [expr {$core_clock_x - 1.5}] [expr {$core_clock_x + 1.5}] {M5}
-set fabric [concat hclk hresetn [ports hsel] [ports haddr*] [ports htrans*] [ports hwrite] [ports hsize*] \
+set clock_gap 1.5
+spread {core_rst_n} south [expr {$core_clock_x - 1.5}] [expr {$core_clock_x + 1.5}] {M5}
+spread {core_clk} south [expr {$notch_x - $clock_gap}] [expr {$notch_x - $clock_gap + 0.5}] {M5}
+spread {hclk} south [expr {$notch_x + $clock_gap - 0.5}] [expr {$notch_x + $clock_gap}] {M5}
+set fabric [concat hresetn [ports hsel] [ports haddr*] [ports htrans*] [ports hwrite] [ports hsize*] \
     [ports hwdata*] [ports hready] [ports hrdata*] [ports hreadyout] [ports hresp] [ports bist_*] \
     {scan_in[15] scan_out[15]}]
-spread $fabric south [expr {$notch_x - 20.0}] [expr {$notch_x + 20.0}] {M5 M7}
+set half [expr {[llength $fabric] / 2}]
+spread [lrange $fabric 0 [expr {$half - 1}]] south [expr {$notch_x - 20.0}] [expr {$notch_x - $clock_gap - 0.5}] {M5 M7}
+spread [lrange $fabric $half end] south [expr {$notch_x + $clock_gap + 0.5}] [expr {$notch_x + 20.0}] {M5 M7}
 spread {scan_en test_mode} south [expr {$core_clock_x - 6.0}] [expr {$core_clock_x - 3.0}] {M5}
 set free [list [list $margin [expr {$core_clock_x - 8.0}]] \
               [list [expr {$core_clock_x + 8.0}] [expr {$notch_x - 22.0}]] \
