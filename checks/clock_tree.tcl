@@ -1,9 +1,9 @@
-set two_corners 1
+set three_corners 1
 source flow/load.tcl
 
 set mode $::env(CLOCK_MODE)
 set report_file $::env(CLOCK_REPORT)
-set scenes {slow SS fast FF}
+set scenes {slow SS typical TT fast FF}
 
 set faults 0
 set lines {}
@@ -87,19 +87,19 @@ proc run_checks {} {
     } else {
         say "clock slew limit $limit ps, from [file tail $sdc]"
     }
-    # The clock pins and the root buffers' inputs on their own nets are driven by the specification's
-    # BUFx2 through the wire from the die edge to the first row, which the tree cannot change. They are
-    # reported with that reason and not held to the limit.
-    set chip_driven {}
+    # The clock pins and the inputs on their own nets are held to the limit like every other pin, and
+    # their slews are also given one by one, since the chip's driver sets them.
+    set port_net_pins {}
     foreach port $sources {
-        dict set chip_driven [get_full_name $port] 1
+        dict set port_net_pins [get_full_name $port] 1
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-            dict set chip_driven [get_full_name $load] 1
+            dict set port_net_pins [get_full_name $load] 1
         }
     }
     foreach {scene corner} $scenes {
         set worst 0.0
         set worst_pin ""
+        set port_slews {}
         set worst_sink 0.0
         set worst_sink_pin ""
         set over {}
@@ -110,10 +110,8 @@ proc run_checks {} {
                 return
             }
             set slew [expr {max($rise, $fall)}]
-            if {[dict exists $chip_driven [get_full_name $pin]]} {
-                say [format "clock slew %s %s: %.1f ps at %s, not held to the limit: driven from the clock pin by the specification's BUFx2 over the pin's own wire" \
-                    $mode $corner $slew [get_full_name $pin]]
-                continue
+            if {[dict exists $port_net_pins [get_full_name $pin]]} {
+                lappend port_slews [format "%s %.1f ps" [get_full_name $pin] $slew]
             }
             if {$slew > $worst} {
                 set worst $slew
@@ -127,6 +125,10 @@ proc run_checks {} {
         }
         say [format "clock slew %s %s: worst %.1f ps at %s, worst clock pin %.1f ps at %s" \
             $mode $corner $worst $worst_pin $worst_sink $worst_sink_pin]
+        if {[llength $port_slews] != [dict size $port_net_pins]} {
+            fault "the clock pins' own nets have [dict size $port_net_pins] pins, and [llength $port_slews] of them lie in the tree at $corner"
+        }
+        say "clock slew $mode $corner at the clock pins' own nets: [join $port_slews {, }]"
         if {[llength $over]} {
             fault "[llength $over] clock pins over $limit ps in $mode at $corner"
             foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {

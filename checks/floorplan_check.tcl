@@ -114,9 +114,24 @@ proc run_checks {} {
         }
         if {!$side} { fault "$name is off its edge" }
     }
-    set clock_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
-    if {abs($clock_x - 5.0 * $width / 12.0) > 0.05 * $width} { fault "core_clk enters at x = [format %.1f $clock_x] um, away from the middle of the L" }
+    # Both clock pins enter near the middle of the south edge, each below the root rows at the bottom
+    # of the elbow channel, which hold the root buffers right above the pins.
+    set root_rows {}
+    foreach row [$block getRows] {
+        if {[string match ROOT_ROW_* [$row getName]]} { lappend root_rows [$row getBBox] }
+    }
+    if {![llength $root_rows]} { fault "no root rows at the bottom of the elbow channel" }
+    foreach clock_pin {core_clk hclk} {
+        set clock_box [lindex [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBoxes] 0]
+        set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+        set clock_um [format %.1f [expr {$clock_x / double($dbu)}]]
+        if {abs($clock_x / double($dbu) - $width / 2.0) > 0.05 * $width} { fault "$clock_pin enters at x = $clock_um um, away from the middle of the south edge" }
+        set below 0
+        foreach row $root_rows {
+            if {[$row xMin] <= $clock_x && $clock_x <= [$row xMax]} { set below 1 }
+        }
+        if {[llength $root_rows] && !$below} { fault "$clock_pin enters at x = $clock_um um, below no root row" }
+    }
 
     # MACROS
     set macros 0
