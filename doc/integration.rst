@@ -20,6 +20,12 @@ release 1.3's (the ninth layout) beside them where they moved. The ECO step
 of 6a977ae changes one clock gate and adds hold cells after that run, and
 the views were not built again from it.
 
+Release 1.6 (the twelfth layout, flow of 3661a18) moves the clock pins into
+the elbow channel and the AHB-Lite pins to both sides of them; the pin
+positions below and the committed LEF abstract are release 1.6's (run
+record "Twelfth layout"). The timing views, clock arrivals, port slacks and
+IR figures below were not built again for it.
+
 Pins
 ----
 
@@ -56,9 +62,12 @@ The pins on the notch edge stop 0.1 um short of it, so that they keep their
 spacing from the notch obstruction. The chip's wires to them must reach
 0.1 um into the block's outline there. The abstract leaves that strip open.
 
-On the south edge ``core_clk`` is at x = 171.2 um and ``hclk`` at 184.8 um
-(both M5), with the resets beside them. The AHB-Lite pins lie between
-x = 186.1 and 222.6 um, and the scan pins are spread along the whole edge.
+On the south edge ``core_clk`` is at x = 203.3 um and ``hclk`` at 205.8 um
+(both M5), in the middle of the elbow channel between the two arms' macros,
+with the root buffers of the block's clock trees right above them.
+``core_rst_n`` is at x = 170.5 um and ``hresetn`` at 184.8 um. The AHB-Lite
+pins lie between x = 184.8 and 224.3 um on both sides of the clock pins, and
+the scan pins are spread along the whole edge.
 
 Clocks and resets
 -----------------
@@ -116,12 +125,10 @@ the block, counted from the mean clock arrival at the block's port registers.
 The block has the rest of the period, less 20 ps of setup uncertainty, and
 the table gives the slack that it leaves there. Every input is assumed to be
 driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF, the clock
-pins ``core_clk`` and ``hclk`` included, as the specification sets. The
-clock pins sit on the south edge between macros, 87 um below the first row
-of the block, so the root buffers' inputs see a slow edge (86 to 101 ps at
-SS on the seventh layout). A layout of the seventh layout's flow that assumed
-a BUFx12f at the clock pins failed sign-off's constraint check for it and is
-not a release (run record, Seventh layout).
+pins ``core_clk`` and ``hclk`` included, as the specification sets. Each
+clock pin drives a few um of wire and the input of one BUFx12f, the root of
+its tree, so a BUFx2 at the pin keeps the edge within the 60 ps clock-path
+limit of the constraints at every corner.
 
 .. list-table::
    :header-rows: 1

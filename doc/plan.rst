@@ -951,7 +951,8 @@ the mouths of its channels on the side nearest the elbow.
 
 Each arm holds ten macros in one row along the south edge, 167 um of its
 202 um width, so the channels of an arm are 5.8 um wide. They carry
-placement blockages and serve for pin access only. The pins reach the register
+placement blockages and serve for pin access only, but for the root rows at
+the bottom of the elbow channel (Clocking). The pins reach the register
 strip on M5 to M7 over the macros, which block only M1 to M4. The macro row
 takes 84 um of the arm's 126 um height (y = 2.16 to 86.16 um), which leaves
 about 42 um for the register strip on the elbow side and the south-edge
@@ -1096,11 +1097,15 @@ Horizontal edges take pins on M5 and M7, and vertical edges on M4 and M6.
      - AHB-Lite, ``bist_*``, ``scan_*``, ``test_mode``, clocks and resets
      - 126
 
-``core_clk`` enters on the south edge at x = 171.2, below the centroid of the
-L at (170.5, 106.7), so the tree starts close to it. The AHB-Lite pins lie
-between x = 186.1 and 222.6 beside the registers, and the scan pins are
-spread along the edge to suit the stitching. The pins on the notch edge stop
-0.1 um short of it, to keep their spacing from the notch's obstructions.
+Both clock pins enter on the south edge in the middle of the elbow channel,
+``core_clk`` at x = 203.3 and ``hclk`` at x = 205.8, the only place on that
+edge where rows can stand right above a pin with both supplies' straps over
+them (Clocking, below). The AHB-Lite pins lie between x = 184.8 and 224.3
+beside the registers, on both sides of the clock pins; ``core_rst_n`` stays
+at x = 170.5, below the centroid of the L at (170.5, 106.7), and the scan
+pins are spread along the edge to suit the stitching. The pins on the notch
+edge stop 0.1 um short of it, to keep their spacing from the notch's
+obstructions.
 
 Bumps and power grid
 --------------------
@@ -1266,14 +1271,21 @@ Clocking
 
 ``core_clk`` reaches 39,503 sinks: 20 macros, 3,874 registers on the shared
 tree, and 35,629 registers behind the 98 clock gates of the RTL. ``hclk``
-reaches 315 registers. Both clock pins sit on the south edge between the
-macros, 87 um below the first row, and the specification takes every input,
-the clock pins included, as driven by a BUFx2. Over that wire the root
-buffers' inputs see 86 to 101 ps of slew at SS, above the clock-path limit
-below. No tree can mend that wire. The tree is therefore built as if a
-BUFx12f drove the pins, which moves every sink alike, and the project's
-clock check names the two pins and the root buffers' inputs with that reason
-instead of holding them to the limit (run record, Seventh layout).
+reaches 315 registers. The specification takes every input, the clock pins
+included, as driven by a BUFx2, and the clock-path limit below holds at the
+clock pins and the root buffers' inputs too. A BUFx2 meets 60 ps at SS only
+up to about 9 fF, some 40 um of wire, while above the macros the first row
+lies 85 um from the south edge. Four rows at the bottom of the elbow
+channel, between the macros' halos (x = 199.2 to 210.0 um, y = 2.16 to
+3.24 um), therefore hold the two root buffers right above their pins, with
+a tap at each end of each row and fixed fillers in the rest, and the
+channel's placement blockage starts above them. The M7 straps of both
+supplies cross that channel (VDD at x = 199.1, VSS at 204.5), which no
+channel nearer the centroid has. Each root, a BUFx12f, drives the 85 um up
+the channel to its tree, which delays every sink alike. The tree builder
+places a root at the centre of its tree while it builds, so it is shown a
+BUFx12f at the clock pins for the build; the constraints, read again after
+the tree, give the BUFx2 back to all later timing.
 
 A gate's clock pin is a 2.2 fF load, four and a half times a register's, and
 the gate and everything above it switch at the full clock rate. Below a gate

@@ -1442,14 +1442,20 @@ Known weaknesses
   flops of a chain now often sit below different gated branches. The ends
   were repaired, not fixed at their cause, which is a stitch in the order of
   the tree's branches after it is built.
-- On release 1.2 the clock-path slew limit is met with little room: 58.9 ps
-  at SS against 60 ps at a macro's clock driver, with the tree built to
-  55 ps (the seventh layout read 59.4 ps at a leaf buffer). The tree stage itself estimates clock wires on
+- The clock-path slew limit is met with little room: on the twelfth layout
+  the macros' clock drivers read up to 57.9 ps at SS in the clock check
+  and 58.7 ps on the sign-off run's SPEF, against 60 ps, with the tree
+  built to 55 ps (release 1.2 read 58.9 ps, the seventh layout 59.4 ps). The tree stage itself estimates clock wires on
   M5, which the router does not keep to, so a small change to the tree can
   take a pin over the limit, and ``make check-clocks`` is the only guard.
-- The clock check's exemption of the clock pins' own nets (the pins and
-  the root buffers' inputs) has no failing case of its own. Its scope is
-  the loads of the clock ports' nets, read from the database.
+- The clock check reads the flow's own extraction of the final layout at
+  all three corners, which reads lower than the sign-off command's. On the
+  twelfth layout its worst pin at SS read 57.9 ps, where a timer session on
+  the SPEF of the whole sign-off run read 58.7 ps at
+  ``u_queue0.u_data0.u_macro_clock_driver/Y``; on release 1.5's layout it
+  read the clock pins' nets at 87.2 to 92.6 ps at SS, where a sign-off run
+  from a clean checkout of 5eca611 read up to 114.3 ps. Its margin to the
+  60 ps limit is therefore less than it shows.
 - The cluster steps of release 1.2 (100 and 300 ps of enable slack at
   placement) were set from the losses of one placement. A gate near a step
   can fall on either side in a new placement, and its enable then has more
@@ -1484,11 +1490,11 @@ Known weaknesses
   BIST notes the case.
 - ``ERROR[5]`` is kept through a core reset, since it lives with the
   registers, but no run sets it before a core reset.
-- The placed design of the eleventh layout fills 66.9% of the L, over the
+- The placed design of the twelfth layout fills 66.8% of the L, over the
   floorplan check's window of 62 to 66%, and the fault is listed (Sign-off
-  checks below; run record, Eleventh layout). Its netlist with scan flops,
-  taps and macros fills 65.0% of the frozen outline, which leaves the
-  repairs 1.0 point of the window, and they take 2.0.
+  checks below; run record, Twelfth layout). Its netlist with scan flops,
+  taps and macros fills 64.9% of the frozen outline, which leaves the
+  repairs 1.1 points of the window, and they take 1.9.
 
 Sign-off checks
 ---------------
@@ -1527,12 +1533,13 @@ the verdict is ``SIGNOFF PASS`` and every own check passed. Each check has a
      - a limit of 1%, and every RVT cell made SLVT
    * - ``check-floorplan-final``
      - The floorplan and scan targets of placement: outline, notch keep-out,
-       pin edges, macro orientation and arms, chains and their clocks. The
+       pin edges, both clock pins in the middle of the south edge below the
+       root rows, macro orientation and arms, chains and their clocks. The
        utilization of the L is reported.
      - one macro turned upside down
    * - ``check-clocks``
      - Insertion delay and skew of the port registers, and the slew at every
-       pin of both clock trees, at SS and FF.
+       pin of both clock trees, the clock pins included, at SS, TT and FF.
      - a clock-path slew limit of 20 ps and a skew limit of 2 ps, and the
        placed database, which has no tree
    * - ``ir-map``
@@ -1584,31 +1591,26 @@ and reason; the check still prints it, as a listed miss, and fails on any
 fault outside the list, on a listed fault whose words (and so its figure)
 have changed, and on a listed miss that no longer shows. Its failing cases run
 the placed design with an empty list, which must fail on each listed miss,
-and with a list that names a miss that does not show. The eleventh layout's
-placed design fills 66.9% of the L, which is listed: the synthesized
-netlist of release 1.5 with its scan flops, taps and macros fills 65.0% of
+and with a list that names a miss that does not show. The twelfth layout's
+placed design fills 66.8% of the L, which is listed: the synthesized
+netlist of release 1.5 with its scan flops, taps and macros fills 64.9% of
 the L in the frozen outline (113,919 synthesized cells), and placement's
-repairs add 2.0 points.
+repairs add 1.9 points.
 
-The clock check reads the final database with both corners' libraries and
-propagated clocks, once for each mode. The port registers are those with a
+The clock check reads the final database with the libraries of SS, TT and
+FF and propagated clocks, once for each mode. The port registers are those with a
 path from or to a port of ``hp_``, ``nt_``, ``mo_``, the AHB-Lite ports or
 ``bist_`` in ``func``. For each interface and clock it gives the least,
 greatest and mean insertion delay (late arrival of the rising edge, derates
-included) and the skew between them, at SS and FF. The plan gives no limit
+included) and the skew between them, at SS, TT and FF. The plan gives no limit
 for these, so they are reported without a verdict in
 ``build/layout/checks/clocks.txt``; the sign-off command's own clock check
 judges the spread of the port registers. From release 1.2 on, both modes'
 constraints set a clock-path slew limit of 60 ps
-(``set_max_transition -clock_path``), and every pin of both trees (buffers,
-gates, register and macro clock pins) is held to it in each mode at SS and
-FF, on the flow's extraction of the final layout. A pin over it fails
-``make signoff``. The clock pins and the root buffers' inputs on their own
-nets are reported with their slew and the reason instead: the
-specification's BUFx2 drives them over the 87 um from the die edge to the
-first row, which the tree cannot change. TT is not read by this check: its slews lie between those
-of SS and FF, and sign-off reads the register clock pins at TT against the
-same 60 ps. Release 1.1 set no such limit.
+(``set_max_transition -clock_path``), and every pin of both trees, the clock
+pins and the root buffers' inputs among them, is held to it in each mode at
+SS, TT and FF, on the flow's extraction of the final layout. A pin over it
+fails ``make signoff``. Release 1.1 set no such limit.
 
 The IR map reads the voltage files that the sign-off ``ir`` check writes,
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` under the run's folder, with

@@ -421,6 +421,29 @@ Runs
      - 0 router violations
      - 66.4% of the L placed (listed miss)
      - 515114a RTL, 6a977ae flow
+   * - Eleventh layout, release 1.5, whole make signoff with --record in the
+       working tree at f5bdeb7: SIGNOFF PASS, 29 passed (eleventh_layout.rst);
+       its clock pins break the constraints' clock-path limit, which that
+       sign-off command does not judge (twelfth_layout.rst)
+     - whole sign-off run and own checks
+     - +0.2 (sign-off, func/SS); +0.2 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +7.9 ps at FF (sign-off); +7.9 ps (flow)
+     - 536 gcell edges
+     - no marker (sign-off); 0 router violations after the ECO stage
+     - 66.9% of the L placed (listed miss)
+     - b50d605 RTL, a985e36 flow
+   * - Twelfth layout, run A: root buffers in the elbow channel without the
+       mouth repeaters; signoff --only slack,electrical (twelfth_layout.rst)
+     - final layout
+     - +2.2 (sign-off, func/SS); +2.2 (flow)
+     - 0 (sign-off)
+     - +7.2 ps at FF (sign-off); +7.2 ps (flow)
+     - 452 gcell edges
+     - 0 router violations
+     - not run; the clock check failed at ``clkbuf_1_0_0_hclk/A`` (71.8 ps
+       at SS)
+     - b50d605 RTL, flow of 3661a18 without its repeaters
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
