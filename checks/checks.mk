@@ -135,8 +135,9 @@ check-bist-selftest: $(CHECK_BUILD)/netlist.v checks/bist_macros.py checks/bist_
 	    || { echo "FAIL bist check missed the disabled macro"; tail -5 $(BIST_SELFTEST)/check.log; exit 1; }
 
 # CLOCK TREE
-# Insertion delay and skew of the port registers in func, and the slew at every pin of the tree in
-# both modes, at SS and FF. The limits come from the constraints, or from the variables below.
+# Insertion delay and skew of the port registers in func, and the slew at every pin of the tree, the
+# clock pins included, in both modes at SS, TT and FF. The limits come from the constraints, or from
+# the variables below.
 CLOCK_MODES = func shift
 CLOCK_SLEW_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=

@@ -369,9 +369,9 @@ mean) were found sound on run C. The eight findings below were accepted.
        failed the whole run of 046ae23 on it.
      - Minor as found, serious after the whole run
      - The driver goes back to the specification's BUFx2, and the notes say
-       so. The tree is built as if a BUFx12f drove the clock pins, and the
-       project's clock check names the pins on the clock pins' own nets
-       with their reason instead of holding them to 60 ps.
+       so. The tree is built as if a BUFx12f drove the clock pins. The
+       clock pins' own nets stayed over 60 ps until release 1.6 (section
+       Sign-off of release 1.5 from a clean checkout).
      - sign-off ``sdc`` and ``electrical`` passed in the whole run of the
        eighth layout (clean clone of 5ccdbe9, SIGNOFF PASS,
        runs/eighth_layout.rst); run I of the seventh layout's run record
@@ -397,9 +397,41 @@ mean) were found sound on run C. The eight findings below were accepted.
        limit; the check reads SS and FF, not TT; its port skew has no
        verdict by default.
      - Minor
-     - The notes give the 60 ps limit, say that TT is not read and why
-       (its slews lie between SS and FF, and sign-off reads the register
-       pins at TT). The port skew stays without a verdict in the project's
-       check, since sign-off's ``clocks`` judges it.
+     - The notes give the 60 ps limit. The port skew stays without a
+       verdict in the project's check, since sign-off's ``clocks`` judges
+       it. From release 1.6 the check reads TT too (section Sign-off of
+       release 1.5 from a clean checkout).
      - not a test; the documents
 
+Sign-off of release 1.5 from a clean checkout
+---------------------------------------------
+
+A sign-off run of 5eca611 from a clean checkout, with a sign-off command
+that holds clock paths to the constraints' ``set_max_transition
+-clock_path``, reported the clock pins and the root buffers' inputs over
+60 ps in both modes (run record, Twelfth layout). The finding below was
+accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Clock pins over the clock-path limit
+     - ``hopak_hra:electrical:slew/func/SS``: 4 pins over; worst
+       ``clkbuf_0_hclk/A`` 0.1143 ns, ``hclk`` 0.1107 ns; TT 3 pins over
+       (0.07913 ns), FF 1 pin (0.06137 ns), ``shift`` the same. The
+       project's clock check passed release 1.5: it reported the clock
+       pins' own nets without a verdict and read no TT.
+     - Serious
+     - The clock pins enter in the elbow channel, with the root buffers in
+       rows right above them and a repeater at the channel mouth
+       (3661a18). The clock check holds every pin of both trees, the clock
+       pins included, at SS, TT and FF (a04a1d6).
+     - ``make check-clocks`` in ``make signoff`` on the twelfth layout:
+       clock pins 19.6 to 19.8 ps at SS, worst pin 57.9 ps at SS; on
+       release 1.5's layout it fails with 4 pins over at SS and 2 at TT
