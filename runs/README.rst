@@ -444,6 +444,17 @@ Runs
      - not run; the clock check failed at ``clkbuf_1_0_0_hclk/A`` (71.8 ps
        at SS)
      - b50d605 RTL, flow of 3661a18 without its repeaters
+   * - Twelfth layout, release 1.6 (run B), whole make signoff with --record
+       in the working tree at b4685be: SIGNOFF PASS, 29 passed, every own
+       check passed (twelfth_layout.rst)
+     - whole sign-off run and own checks
+     - +3.1 (sign-off, func/SS); +2.8 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +6.8 ps at FF (sign-off); +6.8 ps (flow)
+     - 639 gcell edges
+     - no marker (sign-off); 0 router violations
+     - 69.97% of the L routed, 66.8% placed (listed miss)
+     - b50d605 RTL, 3661a18 flow
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -457,9 +468,10 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the tenth layout (``make signoff SIGNOFF_RECORD=1``
-from a clean clone of baabb91), copied from that clone, and is not edited
-by hand. The ninth layout's run from a clean clone of 6d9f6c5 wrote the one
+whole sign-off run of the twelfth layout (``make signoff SIGNOFF_RECORD=1``
+in the working tree at b4685be), and is not edited by hand. The eleventh
+layout's run at f5bdeb7 wrote the one of release 1.5, and the tenth
+layout's run from a clean clone of baabb91 the one of release 1.4. The ninth layout's run from a clean clone of 6d9f6c5 wrote the one
 of release 1.3. The eighth layout's run from a clean clone of 5ccdbe9 wrote the
 one of release 1.2. The sixth layout's run from a clean clone of 2eb1812 wrote the one
 of release 1.1, and the fifth layout's run at bc187a8 the one of release

@@ -116,3 +116,24 @@ mouth repeaters' inputs at 31.5 and 34.4 ps, and the worst pin at 58.7 ps
 placed (the netlist 64.9%), and ``make check-floorplan-selftest`` passes.
 The LEF abstract changes at the south edge only; it is committed as built
 (2c07e93).
+
+Whole sign-off run
+------------------
+
+One whole ``make signoff SIGNOFF_RECORD=1`` ran alone in the working tree at
+b4685be on run B's layout (not from a clean clone), and ended:
+
+.. code-block:: text
+
+   sign-off run: SIGNOFF PASS hopak_hra: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   make signoff: SIGNOFF PASS and every own check passed
+
+Its figures: setup +3.1 ps at func/SS, hold +6.8 ps at FF, power 132.15 mW,
+merged output 1.0, recirculated share 0.5312, uncontended hairpin latency 11
+cycles. The own clock check in that run read the clock pins' own nets at
+19.6 to 19.8 ps at SS, 13.7 to 13.8 ps at TT and 10.7 to 10.8 ps at FF in
+both modes, and its worst pin at 57.9 ps at SS. The sign-off command here
+(1.6d) does not hold clock paths to the constraints' limit in
+``electrical``. ``make check-flow``, ``make check-flow-selftest``, ``make
+ci-early``, ``make ci-scan`` and ``make ci-equiv`` passed on this layout.
+No CI run was made by hand.

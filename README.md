@@ -7,16 +7,79 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Eleventh routed layout, release 1.5 (RTL of b50d605, flow of a985e36): the L-shaped core with the notch, the 20 macros along the south edge, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Twelfth routed layout, release 1.6 (RTL of b50d605, flow of 3661a18): the L-shaped core with the notch, the 20 macros along the south edge with the clock and AHB-Lite pins at the elbow channel, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
 
+## Release 1.6
+
+**Release 1.6 is signed off: SIGNOFF PASS**, and `make check-clocks` holds the constraints' clock-path limit that this sign-off command does not judge. It is release 1.5 with its clock pins
+mended (the twelfth layout: RTL of b50d605, flow of 3661a18), laid out again
+in the same outline; only the south edge's pins and the clock roots moved.
+
+- Clock pins: `core_clk` and `hclk` enter in the middle of the elbow
+  channel (x = 203.3 and 205.8 um), where four rows at the bottom of the
+  channel hold each clock's root buffer right above its pin, and a second
+  buffer at the channel mouth carries the net on to the tree (3661a18; plan,
+  Clocking). The specification's BUFx2 at each pin now drives a few um of
+  wire: the clock pins and the roots' inputs read 19.6 to 19.8 ps at SS and
+  13.7 to 13.8 ps at TT in `make check-clocks`, against the constraints'
+  60 ps.
+- Clock check: `make check-clocks` holds every pin of both trees, the clock
+  pins and the roots' inputs among them, to the constraints' clock-path
+  limit at SS, TT and FF in both modes, and fails `make signoff` on a pin
+  over it (a04a1d6). On release 1.5's layout it fails with 4 pins over at SS
+  and 2 at TT in each mode. Its worst pin on the twelfth layout reads
+  57.9 ps at SS (42.1 ps at TT, 34.3 ps at FF), at a macro's clock driver.
+- The sign-off command on this machine (1.6d) holds slews in `electrical`
+  to Liberty's 0.32 ns alone and does not read the constraints'
+  `set_max_transition -clock_path`, so `make check-clocks` stands in for
+  that part of `electrical` (doc/verification.rst, Sign-off checks).
+- The floorplan check wants both clock pins near the middle of the south
+  edge, each below a root row (a04a1d6); the listed utilization miss is now
+  66.8% of the L placed.
+
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` in the working
+tree at b4685be on the layout that `make final` built (not a clean clone):
+**SIGNOFF PASS**, 29 checks passed (lock among them; frozen, antenna,
+levels, faults and record not applicable), and "make signoff: SIGNOFF PASS
+and every own check passed". Setup +3.1 ps at func/SS, hold +6.8 ps at FF,
+power 132.15 mW, 113,919 synthesized cells (the netlist of release 1.5; sign-off's `synth_cells`
+1.139e+05), merged output 1.0, recirculated share 0.5312, latency 11 cycles
+(runs/twelfth_layout.rst, runs/signoff_twelfth_excerpt.txt). `make check-flow`,
+`make ci-early`, `make ci-scan` and `make ci-equiv` passed on the same layout;
+CI for these commits runs on landing and was not run by hand.
+
+### Known issues of release 1.5
+
+A sign-off run of 5eca611 from a clean checkout, with a sign-off command
+that holds clock paths to the constraints' limit, reported these items,
+which release 1.6 mends (runs/twelfth_layout.rst):
+
+- `hopak_hra:electrical:slew/func/SS`: 4 pins over; worst
+  `clkbuf_0_hclk/A` 0.1143 ns and `hclk` 0.1107 ns, against 0.06 ns
+- `hopak_hra:electrical:slew/func/TT`: 3 pins over; worst
+  `clkbuf_0_hclk/A` 0.07913 ns and `hclk` 0.07336 ns
+- `hopak_hra:electrical:slew/func/FF`: 1 pin over; `clkbuf_0_hclk/A`
+  0.06137 ns
+- `hopak_hra:electrical:slew/shift/SS`: 4 pins over; worst
+  `clkbuf_0_hclk/A` 0.1143 ns and `hclk` 0.1107 ns
+- `hopak_hra:electrical`: two more items, which the report counts without
+  naming them
+
+The clock pins sat over macros, 85 um below the first row, so the BUFx2 at
+each pin drove that wire, and the project's clock check of release 1.5 read
+those pins without holding them to the limit and read no TT.
+
 ## Release 1.5
 
-**Release 1.5 is signed off: SIGNOFF PASS.** It is release 1.4 with the merged output's miss mended,
+**Release 1.5 is signed off: SIGNOFF PASS**, by the sign-off command on
+this machine, which does not judge the constraints' clock-path limit; its
+clock pins are over that limit (Known issues of release 1.5, above). It is
+release 1.4 with the merged output's miss mended,
 laid out again in the same outline (the eleventh layout: RTL of b50d605,
 flow of a985e36). The layout is a new run of the whole flow, not an ECO on
 release 1.4's routed database, so no ECO script or metal patch was written
@@ -261,7 +324,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last ones those of release 1.4). Ten routed layouts exist:
+changes since, the last ones those of release 1.5). Twelve routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -293,8 +356,14 @@ changes since, the last ones those of release 1.4). Ten routed layouts exist:
 - The tenth layout, release 1.4, carries the fence room and the settings
   that wait for it, and the ECO step for clock gates at their own enable
   check (runs/tenth_layout.rst).
+- The eleventh layout, release 1.5, carries the held stream's mends and the
+  ECO step for the router's last violations (runs/eleventh_layout.rst).
+- The twelfth layout, release 1.6, moves the clock pins into the elbow
+  channel, with root rows and mouth repeaters (runs/twelfth_layout.rst).
 
-The block is flat, so flat timing across a hierarchy does not apply.
+The block is flat, so flat timing across a hierarchy does not apply. The
+table below gives releases 1.4 and 1.3; the figures of releases 1.5 and 1.6
+are in their sections above and in their run records.
 
 | Target | Release 1.4 (tenth layout, whole run at baabb91) | Release 1.3 (ninth layout) |
 |---|---|---|
@@ -310,7 +379,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Hold slack after routing | +4.6 ps at FF (`slack` passed) | +8.2 ps at FF |
 | DRC | no marker of a judged rule | no marker of a judged rule |
 | Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over (sign-off `electrical`) |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 22.0 ps of their mean at SS; clock pin slew 35.0 ps at TT; `make check-clocks` 58.3 ps at SS at its worst pin (limit 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps) |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 22.0 ps of their mean at SS; clock pin slew 35.0 ps at TT; `make check-clocks` 58.3 ps at SS at its worst pin (limit 60 ps), with the clock pins' own nets reported but not held to it | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps), with the clock pins' own nets reported but not held to it |
 | Static IR drop 2.4% at peak | 1.50% VDD, 1.86% VSS | 2.12% VDD, 2.14% VSS (near the elbow below the notch) |
 | IR map at 1.25 times peak, within 3% | doc/ir_map_tenth_layout.png: 1.88% VDD, 2.33% VSS | doc/ir_map_ninth_layout.png: 2.65% VDD, 2.68% VSS |
 | Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass but `gatesim` (28 checks passed, lock among them; `gatesim` failed, so SIGNOFF FAIL) | pass (28 checks passed, lock among them; `mutants` failed, so SIGNOFF FAIL) |
