@@ -51,7 +51,7 @@ ci-scan: $(FLOW_BUILD)/$(CI_STAGE).odb
 ci-equiv: $(FLOW_BUILD)/$(CI_STAGE).odb | ci-scan
 	$(MAKE) --no-print-directory equiv-routed equiv-routed-selftest RELEASE_STAGE=$(CI_STAGE)
 
-unit: unit-tracker unit-regs unit-mbist
+unit: unit-tracker unit-regs unit-mbist unit-queue
 
 # SIGN-OFF
 signoff-quick:

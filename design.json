@@ -69,7 +69,8 @@
       "+test=reset_min",
       "+test=ahb",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=banks"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,8 @@ module hra_queue #(
   parameter int QUEUE = 0,
   parameter int INDEX_WIDTH = 8,
   parameter int DESC_WIDTH = 117 + INDEX_WIDTH,
-  parameter int HEAD_DEPTH = 6
+  parameter int HEAD_DEPTH = 6,
+  parameter int HP_ENTRIES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -84,18 +85,26 @@ module hra_queue #(
   endfunction
 
   // WRITE BUFFERS
-  // Each stream has its own two entries, both loaded from the arm's one write
-  // bus, which carries at most one push a cycle. A hairpin write never waits
-  // upstream, so with two hairpin entries held a read would leave no room for
-  // a push in the same cycle, and the bank is closed to reads in such a cycle.
-  // A held write waits in the write port until its entries are sure to have
-  // room. A push is copied into the tail entry even when it goes straight to
-  // the macro, and is counted only when it stays, so the late read stays off
-  // the clock gates.
-  logic [7:0]   hp_entry_row [2];
-  logic [511:0] hp_entry_data [2];
-  logic         hp_head;
-  logic [1:0]   hp_count;
+  // The hairpin stream has four entries and the held stream two, all loaded
+  // from the arm's one write bus, which carries at most one push a cycle. A
+  // hairpin write never waits upstream. The bank drains an entry only in a
+  // cycle without a read, and a queue's slots in one bank are four apart, so
+  // the reader reads a bank in at most four cycles in a row (one head of each
+  // queue) and a hairpin stream whose packets take consecutive slots of their
+  // queues pushes to it in at most four. Four hairpin entries therefore hold
+  // every push of such a run. A bank whose hairpin entries are all in use is
+  // still closed to reads (busy) in a cycle with a hairpin push, since a read
+  // would then leave no room for it. A held write waits in the write port
+  // until its entries are sure to have room. A push is copied into the tail
+  // entry even when it goes straight to the macro, and is counted only when it
+  // stays, so the late read stays off the clock gates.
+  localparam int HP_POINTER = $clog2(HP_ENTRIES);
+  localparam int HP_COUNT = $clog2(HP_ENTRIES + 1);
+
+  logic [7:0]   hp_entry_row [HP_ENTRIES];
+  logic [511:0] hp_entry_data [HP_ENTRIES];
+  logic [HP_POINTER-1:0] hp_head;
+  logic [HP_COUNT-1:0]   hp_count;
   logic [7:0]   held_entry_row [2];
   logic [511:0] held_entry_data [2];
   logic         held_head;
@@ -107,50 +116,63 @@ module hra_queue #(
   logic         direct_held;
   logic         store_hp;
   logic         store_held;
-  logic         hp_tail;
+  logic [HP_POINTER-1:0] hp_tail;
   logic         held_tail;
-  logic [1:0]   hp_clock;
+  logic [HP_ENTRIES-1:0] hp_clock;
   logic [1:0]   held_clock;
+  logic         hp_any;
 
-  assign busy = (hp_count == 2'd2) & hp_push;
+  assign hp_any = (hp_count != '0);
+  assign busy = (hp_count == HP_COUNT'(HP_ENTRIES)) & hp_push;
   assign held_empty = (held_count == 2'd0);
   assign held_full = (held_count == 2'd2);
   assign read_now = read_valid & ~bist_local;
-  assign drain_hp = ~bist_local & ~read_now & (hp_count != 2'd0);
-  assign drain_held = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count != 2'd0);
-  assign direct_hp = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & hp_push;
-  assign direct_held = ~bist_local & ~read_now & (hp_count == 2'd0) & (held_count == 2'd0) & ~hp_push & held_push;
+  assign drain_hp = ~bist_local & ~read_now & hp_any;
+  assign drain_held = ~bist_local & ~read_now & ~hp_any & (held_count != 2'd0);
+  assign direct_hp = ~bist_local & ~read_now & ~hp_any & (held_count == 2'd0) & hp_push;
+  assign direct_held = ~bist_local & ~read_now & ~hp_any & (held_count == 2'd0) & ~hp_push & held_push;
   assign store_hp = hp_push & ~direct_hp;
   assign store_held = held_push & ~direct_held;
-  assign hp_tail = hp_head ^ hp_count[0];
+  assign hp_tail = hp_head + HP_POINTER'(hp_count);
   assign held_tail = held_head ^ held_count[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      hp_head <= 1'b0;
-      hp_count <= 2'd0;
+      hp_head <= '0;
+      hp_count <= '0;
       held_head <= 1'b0;
       held_count <= 2'd0;
     end else begin
-      hp_head <= hp_head ^ drain_hp;
-      hp_count <= hp_count - 2'(drain_hp) + 2'(store_hp);
+      hp_head <= hp_head + HP_POINTER'(drain_hp);
+      hp_count <= hp_count - HP_COUNT'(drain_hp) + HP_COUNT'(store_hp);
       held_head <= held_head ^ drain_held;
       held_count <= held_count - 2'(drain_held) + 2'(store_held);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_buffer
+  for (genvar i = 0; i < HP_ENTRIES; i++) begin : g_hp_buffer
     logic [7:0]   hp_row_stored;
     logic [511:0] hp_data_stored;
-    logic [7:0]   held_row_stored;
-    logic [511:0] held_data_stored;
 
     hra_clock_gate u_hp_entry_gate (
       .clk         (clk),
-      .enable      (hp_push & (hp_tail == 1'(i))),
+      .enable      (hp_push & (hp_tail == HP_POINTER'(i))),
       .test_enable (scan_en),
       .gclk        (hp_clock[i])
     );
+
+    always_ff @(posedge hp_clock[i]) begin
+      hp_row_stored <= write_row;
+      hp_data_stored <= write_data;
+    end
+
+    assign hp_entry_row[i] = hp_row_stored;
+    assign hp_entry_data[i] = hp_data_stored;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic [7:0]   held_row_stored;
+    logic [511:0] held_data_stored;
 
     hra_clock_gate u_held_entry_gate (
       .clk         (clk),
@@ -159,18 +181,11 @@ module hra_queue #(
       .gclk        (held_clock[i])
     );
 
-    always_ff @(posedge hp_clock[i]) begin
-      hp_row_stored <= write_row;
-      hp_data_stored <= write_data;
-    end
-
     always_ff @(posedge held_clock[i]) begin
       held_row_stored <= write_row;
       held_data_stored <= write_data;
     end
 
-    assign hp_entry_row[i] = hp_row_stored;
-    assign hp_entry_data[i] = hp_data_stored;
     assign held_entry_row[i] = held_row_stored;
     assign held_entry_data[i] = held_data_stored;
   end
@@ -180,22 +195,22 @@ module hra_queue #(
   // buffer drains and refills the same entry in the cycle after the read, so
   // a forwarded entry that drains then is taken from the port data register,
   // which holds its copy for the write a cycle longer.
-  logic       forward_hit;
-  logic [1:0] forward_entry;          // {held, position}
+  logic                  forward_hit;
+  logic [HP_POINTER:0]   forward_entry;          // {held, position}
 
   always_comb begin
     forward_hit = 1'b0;
-    forward_entry = 2'd0;
-    for (int k = 0; k < 2; k++) begin
-      if (2'(k) < hp_count && hp_entry_row[hp_head ^ 1'(k)] == read_row) begin
+    forward_entry = '0;
+    for (int k = 0; k < HP_ENTRIES; k++) begin
+      if (HP_COUNT'(k) < hp_count && hp_entry_row[HP_POINTER'(hp_head + HP_POINTER'(k))] == read_row) begin
         forward_hit = 1'b1;
-        forward_entry = {1'b0, hp_head ^ 1'(k)};
+        forward_entry = {1'b0, HP_POINTER'(hp_head + HP_POINTER'(k))};
       end
     end
     for (int k = 0; k < 2; k++) begin
       if (2'(k) < held_count && held_entry_row[held_head ^ 1'(k)] == read_row) begin
         forward_hit = 1'b1;
-        forward_entry = {1'b1, held_head ^ 1'(k)};
+        forward_entry = {1'b1, HP_POINTER'(held_head ^ 1'(k))};
       end
     end
   end
@@ -207,7 +222,7 @@ module hra_queue #(
   logic [511:0] port_data;
   logic         port_read;
   logic         port_forward;
-  logic [1:0]   port_entry;
+  logic [HP_POINTER:0] port_entry;
   logic         port_write;
   logic         port_clock;
 
@@ -242,14 +257,14 @@ module hra_queue #(
 
   logic forward_drained;
 
-  assign forward_drained = port_entry[1] ? (drain_held & (port_entry[0] == held_head)) : (drain_hp & (port_entry[0] == hp_head));
+  assign forward_drained = port_entry[HP_POINTER] ? (drain_held & (port_entry[0] == held_head)) : (drain_hp & (port_entry[HP_POINTER-1:0] == hp_head));
 
   // The data register loads whenever a write is waiting, read or not, so the
   // late read request reaches only the write enable. The select follows the
   // write order and needs no read either.
   logic write_waiting;
 
-  assign write_waiting = (hp_count != 2'd0) | (held_count != 2'd0) | hp_push | held_push;
+  assign write_waiting = hp_any | (held_count != 2'd0) | hp_push | held_push;
 
   hra_clock_gate u_port_gate (
     .clk         (clk),
@@ -261,7 +276,7 @@ module hra_queue #(
   always_ff @(posedge port_clock) begin
     if (bist_local)
       port_data <= {512{bist_data}};
-    else if (hp_count != 2'd0)
+    else if (hp_any)
       port_data <= hp_entry_data[hp_head];
     else if (held_count != 2'd0)
       port_data <= held_entry_data[held_head];
@@ -312,7 +327,7 @@ module hra_queue #(
   logic       macro_read;
   logic       macro_forward;
   logic       macro_from_port;
-  logic [1:0] macro_entry;
+  logic [HP_POINTER:0] macro_entry;
   logic       read_clock;
 
   always_ff @(posedge clk) begin
@@ -343,10 +358,10 @@ module hra_queue #(
       read_data <= macro_data;
     else if (macro_from_port)
       read_data <= port_data;
-    else if (macro_entry[1])
+    else if (macro_entry[HP_POINTER])
       read_data <= held_entry_data[macro_entry[0]];
     else
-      read_data <= hp_entry_data[macro_entry[0]];
+      read_data <= hp_entry_data[macro_entry[HP_POINTER-1:0]];
   end
 
   // DESCRIPTOR INPUT
@@ -731,9 +746,9 @@ module hra_queue #(
   end
 
   no_read_into_busy_bank: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid |-> !busy);
-  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == 2'd2));
+  hairpin_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_count, bist_local})) !(store_hp && !drain_hp && hp_count == HP_COUNT'(HP_ENTRIES)));
   held_entries_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({held_count, hp_count, bist_local})) !(store_held && !drain_held && held_count == 2'd2));
-  forward_entry_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[1] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[0]));
+  forward_entry_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) port_forward && !forward_drained |-> !(port_entry[HP_POINTER] ? held_push && held_tail == port_entry[0] : hp_push && hp_tail == port_entry[HP_POINTER-1:0]));
   read_trails_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && hp_push |-> read_row != write_row);
   read_trails_held_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_valid && held_push |-> read_row != write_row);
   one_push_a_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({hp_push, held_push})) !(hp_push && held_push));

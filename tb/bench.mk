@@ -8,7 +8,7 @@ include tools/tools.mk
 endif
 
 BENCH_TOP ?= hopak_hra_tb
-BENCH_RUNS ?= workload heavy latency order full overflow credit resets reset_min ahb bist errors
+BENCH_RUNS ?= workload heavy latency order full overflow credit resets reset_min ahb bist errors banks
 BENCH_SEEDS ?= 1 2
 # The saturated runs fail below one segment a cycle. Each case is a run at a simulator seed
 # of its own (run:seed). Workload at 25 once gave 0.9985, the next seeds are those of 1 to 400
@@ -20,6 +20,9 @@ BENCH_CASES ?= workload:25 $(addprefix workload:,8 46 50 55 77 82 89 101 117 132
     267 282 304 324 338 346 349 365 376 765 1035 118 513 721 1095)
 # From a random start at seed 5 these runs once stopped at 0 ns on an RTL assertion.
 BENCH_RANDOM_CASES ?= resets:5 order:5 overflow:5
+# At these seeds banks lost a cycle on mo_ with two hairpin entries a bank, where a hairpin push
+# closed a bank that four reads in a row had kept full.
+BENCH_BANK_CASES ?= banks:633
 BENCH_DIR ?= build/bench
 BENCH_CLOCK = +period_ns=0.68
 BENCH_SOURCES = design.json tb/tb.f $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tb/models/*.v)
@@ -53,7 +56,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 	  > $(BENCH_DIR)/verilator.log 2>&1
 
 bench-verilator: $(BENCH_DIR)/obj/bench
-	@for job in $(addsuffix :3,$(BENCH_RUNS)) $(BENCH_RANDOM_CASES); do \
+	@for job in $(addsuffix :3,$(BENCH_RUNS)) $(BENCH_RANDOM_CASES) $(BENCH_BANK_CASES); do \
 	  run=$${job%%:*}; seed=$${job##*:}; \
 	  $< +test=$$run +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 $(BENCH_CLOCK) \
 	    > $(BENCH_DIR)/$$run.$$seed.verilator.out 2>&1; \

@@ -16,6 +16,7 @@
       "ahb":       test_ahb();
       "bist":      test_bist();
       "errors":    test_errors();
+      "banks":     test_banks();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -41,6 +42,29 @@
     // the same pairs below CREDIT_LIMIT 272, where promised alone can never cover 2D + 112
     held_behind_bypass_pairs(0, $urandom_range(271, 150));
     held_pairs_beside_hairpins();
+  endtask
+
+  // SHORT PACKETS FROM RESET, HALF RECIRCULATED
+  // Reset settings, eight flows shared by both inputs, packets of 1 to 128 bytes back to back
+  // at nt_ and hairpins of the same flows and lengths making half of mo_ (+share=N sets another
+  // share), each credit spent as it comes back. With a queue's head in every bank at random,
+  // the reader now and then reads one bank in four cycles in a row while hairpins are pushed
+  // to it, and every cycle of the window must still carry a segment.
+  task automatic test_banks();
+    int share;
+    if (!$value$plusargs("share=%d", share))
+      share = 50;
+    set_flows(parser_flows, 8);
+    hairpin_flows = parser_flows;
+    length_mode = LENGTH_UP_TO;
+    length_most = 2 * SEGMENT_BYTES;
+    lookup_delay = registers.depth_in_use();
+    lookup_share = share;
+    parser_auto = 1'b1;
+    enable_traffic();
+    no_idle_window(2000, 4000, $sformatf("eight flows from reset, packets of 1 to 128 bytes, %0d%% recirculated", share));
+    drain(8000, "banks");
+    check_counters("after short packets from reset", 0);
   endtask
 
   // SATURATED, ONE HEAVY FLOW
@@ -150,8 +174,8 @@
   // queue's new head must be eligible in the cycle after the pop, whatever its flow.
   task automatic no_idle_window(int warmup, int length, string what);
     run_window(warmup, length);
-    note($sformatf("workload: short packets, %s, %0d segments in %0d cycles, %0d recirculated",
-                   what, window_segments, window_cycles, window_recirculated));
+    note($sformatf("%s: short packets, %s, %0d segments in %0d cycles, %0d recirculated",
+                   test_name, what, window_segments, window_cycles, window_recirculated));
     if (window_segments < window_cycles)
       fail($sformatf("throughput: %0d empty cycles on mo_ in a window of %0d cycles with %s",
                      window_cycles - window_segments, window_cycles, what));

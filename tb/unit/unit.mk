@@ -31,3 +31,23 @@ unit-tracker:
 	@tail -n 1 $(UNIT_LOG_DIR)/tracker/verilator_run.log | grep -qx 'BENCH PASS' \
 	  || { echo "unit-tracker: Verilator run failed, see $(UNIT_LOG_DIR)/tracker/verilator_run.log"; exit 1; }
 	@echo "unit-tracker: BENCH PASS"
+
+# UNIT BENCH: BANK WRITE ENTRIES
+# Four reads of one bank in a row beside four hairpin pushes, then random streams over the
+# four queues' slots, at several seeds and once as a Verilator build.
+.PHONY: unit-queue
+
+unit-queue:
+	@mkdir -p $(UNIT_LOG_DIR)/queue
+	@for seed in $(UNIT_SEEDS); do \
+	  $(call SIM_RUN,tb/unit/hra_queue.f,hra_queue_tb,$$seed,$(SIM_PICOSECONDS) +seed=$$seed) \
+	    > $(UNIT_LOG_DIR)/queue/seed$$seed.log 2>&1 \
+	    && tail -n 1 $(UNIT_LOG_DIR)/queue/seed$$seed.log | grep -qx 'BENCH PASS' \
+	    || { echo "unit-queue: seed $$seed failed, see $(UNIT_LOG_DIR)/queue/seed$$seed.log"; exit 1; }; \
+	done
+	$(UNIT_VERILATOR) --assert --Mdir $(UNIT_LOG_DIR)/queue/obj --top-module hra_queue_tb -f tb/unit/hra_queue.f -o bench \
+	  > $(UNIT_LOG_DIR)/queue/verilator.log 2>&1
+	$(UNIT_LOG_DIR)/queue/obj/bench +seed=5 +verilator+seed+5 +verilator+rand+reset+2 | grep -v '^- ' > $(UNIT_LOG_DIR)/queue/verilator_run.log
+	@tail -n 1 $(UNIT_LOG_DIR)/queue/verilator_run.log | grep -qx 'BENCH PASS' \
+	  || { echo "unit-queue: Verilator run failed, see $(UNIT_LOG_DIR)/queue/verilator_run.log"; exit 1; }
+	@echo "unit-queue: BENCH PASS"
