@@ -389,10 +389,7 @@ path then shows on ``mo_``:
   pushed late from the write port's skid,
 - a fenced head waits while any fence bit is set, also one of another
   flow's packet, and fence bits stand only on SOPs that the reader has not
-  yet taken,
-- a hairpin push closes its bank to reads in its cycle when the bank's two
-  hairpin entries are full, which four reads in a row on one bank can cause
-  (seed 191 of ``workload`` lost a cycle this way on the RTL of 9c92ad6).
+  yet taken.
 
 In release 1.0 the bypass FIFO held eight segments, and new traffic built no
 reserve beyond that while the reader was on a long queued packet. Its misses
@@ -432,8 +429,8 @@ does one access per cycle, in this order:
 
 Each arm has one write bus of row and 512 data bits from its own register in
 the write port, so at most one segment enters an arm per cycle. Each bank
-keeps two write entries for each stream, and both kinds are loaded from the
-arm's bus. A read of a row that is
+keeps four write entries for the hairpin stream and two for the held stream,
+and both kinds are loaded from the arm's bus. A read of a row that is
 still in an entry takes the data from it, so a read never waits for a write
 to reach the macro. A place is never written twice before it is read, so a
 read matches at most one entry.
@@ -445,10 +442,26 @@ the bank port register, which holds the same copy for the write.
 
 A hairpin write never waits upstream, and it takes its arm's register in
 the cycle after the translator, or a cycle later from the skid described
-below. A bank whose two hairpin entries are full
-is closed to reads (its busy flag) in a cycle with a hairpin push, and the
-reader waits a cycle. A read leaves the entries as they are, so it needs
-room only for a push in the same cycle.
+below. A bank drains an entry only in a cycle without a read, so the
+hairpin entries must hold every push that arrives while the bank is read.
+The slots of one queue in a bank lie four apart, and both the reader and a
+hairpin packet take a queue's slots in order, so in any run of cycles each
+queue gives a bank at most one read and one push in four. The reader
+therefore reads a bank in at most four cycles in a row (a head of each
+queue in that bank), and at most four pushes arrive in those cycles. After
+such a run the next heads and tails of those queues lie in other banks, and
+the bank drains faster than pushes reach it. Four hairpin entries cover the
+run, and the bank stays open to reads. With two, a third push in a run of
+reads found both entries in use and the bank had to close to the read, which
+cost a segment on ``mo_``.
+
+The busy flag remains as the guard of the entries. A bank whose four
+hairpin entries are all in use is closed to reads in a cycle with a hairpin
+push, because a read leaves the entries as they are and needs room for the
+push. The bound above does not cover hairpin packets of one queue that
+have held packets between them in its slots, where the pushes to a bank may
+come closer than one in four (Hopak-HRA verification, section Known
+weaknesses).
 
 Slot ``j`` of a queue lies in bank {``j[0]``, ``j[1]``}, so each stream
 changes arm from one segment to the next (banks 0, 2, 1, 3 in turn). When a
@@ -1412,6 +1425,16 @@ Changes after the freeze:
    * - Commit
      - Change
      - Reason
+   * - c200501
+     - Each bank of ``hra_queue`` keeps four hairpin write entries instead
+       of two (``HP_ENTRIES``), so a run of reads on one bank no longer
+       closes it to a read (123,416 cells, 44,687 flops). Part of release
+       1.7.
+     - Failing test: ``banks`` at Verilator seed 633 lost a cycle on ``mo_``
+       on the RTL of release 1.6, where a third hairpin push during four
+       reads in a row on one bank found both entries in use. ``make
+       unit-queue`` closes the bank to the third read on that RTL and passes
+       with four entries.
    * - b50d605
      - The held stream's data registers in ``hra_write_port`` load on
        ``held_capture`` from ``hra_nt_ingress`` (a SOP still to be routed
