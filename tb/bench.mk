@@ -15,13 +15,14 @@ BENCH_SEEDS ?= 1 2
 # at which the 8-entry bypass FIFO of release 1.0 lost cycles (0.9975 to 0.9998), and at 765 and
 # 1035 the 11 entries alone lost cycles while a held SOP waited on its flow's bypass packet. At 118,
 # 513, 721 and 1095 a fence bit set on a bypass SOP already being read held back a fenced head.
+# Banks at 1545 lost a cycle with two hairpin entries a bank.
 BENCH_FULL_RATE ?= workload heavy
 BENCH_CASES ?= workload:25 $(addprefix workload:,8 46 50 55 77 82 89 101 117 132 158 159 231 256 258 266 \
-    267 282 304 324 338 346 349 365 376 765 1035 118 513 721 1095)
+    267 282 304 324 338 346 349 365 376 765 1035 118 513 721 1095) banks:1545
 # From a random start at seed 5 these runs once stopped at 0 ns on an RTL assertion.
 BENCH_RANDOM_CASES ?= resets:5 order:5 overflow:5
-# At these seeds banks lost a cycle on mo_ with two hairpin entries a bank, where a hairpin push
-# closed a bank that four reads in a row had kept full.
+# From a random start at seed 633 banks lost a cycle on mo_ with two hairpin entries a bank,
+# where a hairpin push closed a bank that a run of reads had kept full.
 BENCH_BANK_CASES ?= banks:633
 BENCH_DIR ?= build/bench
 BENCH_CLOCK = +period_ns=0.68
