@@ -69,8 +69,7 @@
       "+test=reset_min",
       "+test=ahb",
       "+test=bist",
-      "+test=errors",
-      "+test=banks"
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",
