@@ -10,21 +10,13 @@ Every port, the metadata, the credit rules and the register map are specified
 in the Hopak-HRA interface specification. These notes cover what the chip
 around the block must provide and what it receives.
 
-The views below are those of release 1.4, the tenth routed layout (RTL of
-515114a, flow of eed0dba), built by ``make handoff`` from the final layout
-of the whole ``make signoff`` from a clean clone of baabb91, which gave
-SIGNOFF FAIL on its gate-level runs alone (run record "Tenth layout"). Its LEF abstract, which obstructs
-M8 and M9 over the L except on the straps, equals the committed one. The
-clock arrivals, port slacks and IR drop below come from that layout, with
-release 1.3's (the ninth layout) beside them where they moved. The ECO step
-of 6a977ae changes one clock gate and adds hold cells after that run, and
-the views were not built again from it.
-
-Release 1.6 (the twelfth layout, flow of 3661a18) moves the clock pins into
-the elbow channel and the AHB-Lite pins to both sides of them; the pin
-positions below and the committed LEF abstract are release 1.6's (run
-record "Twelfth layout"). The timing views, clock arrivals, port slacks and
-IR figures below were not built again for it.
+The views below are those of release 1.7, the thirteenth routed layout (RTL
+of c200501, flow of 3661a18), built from the final layout of the whole
+``make signoff SIGNOFF_RECORD=1`` in the working tree at 9ed4e32, which
+builds them after its run (run record "Thirteenth layout"). Its LEF
+abstract, which obstructs M8 and M9 over the L except on the straps, equals
+the committed one. The pins, clock arrivals, port slacks and IR drop below
+come from that layout.
 
 Pins
 ----
@@ -82,19 +74,19 @@ Clocks and resets
    * - ``core_clk``
      - 1.47 GHz (680 ps)
      - 100 MHz
-     - 490 / 355 / 279 ps
+     - 518 / 381 / 303 ps
    * - ``hclk``
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - 100 MHz
-     - 244 / 178 / 140 ps
+     - 260 / 194 / 156 ps
 
 The arrivals are measured from the clock pin on the routed tree, midway
 between the early and late arrival of the register that the port
-constraints refer to (``make handoff`` on the tenth layout, on the open
-extractor's parasitics: 456.2 to 522.9 ps at SS for ``core_clk``).
-Release 1.3 gave 419 / 305 / 240 ps and 275 / 202 / 160 ps, so the
-``core_clk`` port registers of release 1.4 are clocked up to 71 ps later
-and the ``hclk`` ones up to 31 ps earlier. The
+constraints refer to (the hand-off views of the thirteenth layout, on the
+open extractor's parasitics: 479.8 to 556.1 ps at SS for ``core_clk``).
+Release 1.4 gave 490 / 355 / 279 ps and 244 / 178 / 140 ps, so the
+``core_clk`` port registers of release 1.7 are clocked 24 to 28 ps later
+and the ``hclk`` ones 16 ps later. The
 chip must clock the registers that talk to our ports at these arrivals,
 because the port budgets below count from them.
 
@@ -141,54 +133,52 @@ limit of the constraints at every corner.
    * - ``hp_*`` inputs
      - ``core_clk``
      - 360 ps
-     - 2 / 34, 102 / 14, 155 / 5
+     - 1 / 24, 98 / 15, 148 / 5
    * - ``hp_credit_valid``
      - ``core_clk``
      - 360 ps
-     - 107 / 75, 166 / 51, 197 / 36
+     - 62 / 110, 145 / 84, 173 / 48
    * - ``nt_*`` inputs
      - ``core_clk``
      - 310 ps
-     - 16 / 33, 127 / 25, 178 / 14
+     - 23 / 29, 129 / 19, 183 / 10
    * - ``nt_tready``
      - ``core_clk``
      - 310 ps
-     - 121 / 102, 189 / 71, 227 / 51
+     - 90 / 103, 176 / 69, 228 / 53
    * - ``mo_*`` outputs
      - ``core_clk``
      - 270 ps
-     - 38 / 80, 133 / 49, 185 / 29
+     - 51 / 77, 164 / 48, 226 / 24
    * - ``mo_tready``
      - ``core_clk``
      - 270 ps
-     - 0 / 37, 94 / 26, 142 / 18
+     - 23 / 32, 132 / 23, 183 / 18
    * - AHB-Lite inputs
      - ``hclk``
      - 1.25 ns
-     - 544 / 137, 770 / 88, 882 / 63
+     - 484 / 113, 726 / 76, 860 / 57
    * - AHB-Lite outputs, ``bist_done``, ``bist_fail``
      - ``hclk``
      - 1.25 ns
-     - 190 / 185, 525 / 123, 713 / 89
+     - 181 / 264, 524 / 173, 722 / 122
    * - ``scan_*``, ``test_mode`` (func)
      - either
      - 30% of the period
-     - 78 / 45, 200 / 31, 252 / 19
+     - 72 / 38, 167 / 30, 221 / 19
 
 In ``shift`` every port has 30% of the 10 ns period outside the block, and
 the worst setup slack at SS is 5.9 ns.
 
 The figures are the worst slack of each group under the project's
-constraints, from the hand-off run on the tenth layout
+constraints, from the hand-off views of the thirteenth layout
 (``sdc/ports.MODE.CORNER.txt``), one corner a session, on the open
 extractor's SPEF that the hand-off delivers. Sign-off's whole run of the
 same layout met setup and hold at every corner in both modes (worst setup
-+0.3 ps at func/SS, worst hold +4.6 ps at FF). ``mo_tready`` is the
-tightest group in setup (0.5 ps at SS, through the enables of the egress
-clock gates), then the hairpin inputs (2.4 ps), which are also the tightest
-in hold at FF (4.8 ps), with the new-traffic inputs (14.5 ps) next. On
-the fourth layout, with the layout tool's extraction, this table read
-3 / 42 at SS and 140 / 4 at FF for them, and sign-off read hold -0.95 ps.
++2.3 ps at func/SS, worst hold +5.2 ps at FF). The hairpin inputs are
+the tightest group in setup (1.1 ps at SS) and in hold at FF (5.3 ps), with
+the new-traffic inputs (10.2 ps) next in hold. The new-traffic inputs and
+``mo_tready`` follow in setup at SS (22.8 and 23.3 ps).
 
 Lookup depth and credits
 ------------------------
@@ -258,26 +248,25 @@ neighbour.
 The specification limits the static drop to 3% of each rail at 1.25 times peak
 power. The block is one flat level with the bumps straight above it, so the
 whole budget is given to the block, measured from ideal bumps. Peak power is
-135.0 mW in the workload run of the tenth layout's whole sign-off run, with
-each macro counted at 3.0 mW; that run also carries the short-packet case and
-the three pair cases at full rate after the workload window. At 1.25 times
-that, the worst drop of the tenth layout is 1.88% on VDD (13.2 mV at 179.5,
-123.4 um, below the notch's south edge) and 2.33% on VSS (16.3 mV at 2.2,
-229.5 um, at the west edge), within the 3% that the block may take, which
-leaves 1.12% and 0.67% to the package and the chip's bump supply (release
-1.3: 2.65% and 2.68%). The third layout read 3.52% and 3.10% at the notch
-corner, over that budget, because of its staggered rail stacks above the
-notch row; the fourth layout keeps the stagger below it.
+134.1 mW in the workload run of the thirteenth layout's whole sign-off run,
+with each macro counted at 3.0 mW; that run also carries the short-packet
+case and the three pair cases at full rate after the workload window. At
+1.25 times that, the worst drop of the thirteenth layout is 1.73% on VDD
+(12.1 mV at 178.0, 121.2 um, below the notch's south edge) and 2.75% on VSS
+(19.2 mV at 2.4, 239.2 um, at the west edge), within the 3% that the block
+may take, which leaves 1.27% and 0.25% to the package and the chip's bump
+supply (release 1.4: 1.88% and 2.33%). The third layout read 3.52% and
+3.10% at the notch corner, over that budget, because of its staggered rail
+stacks above the notch row; the fourth layout keeps the stagger below it.
 
-.. image:: ir_map_tenth_layout.png
+.. image:: ir_map_thirteenth_layout.png
    :alt: static drop of VDD and VSS at 1.25 times peak power
 
-The map and the drop figures come from the IR check of the tenth layout's
-whole sign-off run (``make signoff SIGNOFF_RECORD=1`` from a clean clone of
-baabb91: 1.86% on the worse rail at peak power against 2.4%), scaled by
-1.25. ``make
-handoff`` writes the same data
-for each rail, a row for each supply pin, worst first.
+The map and the drop figures come from the IR check of the thirteenth
+layout's whole sign-off run (``make signoff SIGNOFF_RECORD=1`` in the working
+tree at 9ed4e32: 2.20% on the worse rail at peak power against 2.4%), scaled
+by 1.25. ``make handoff`` writes the same data for each rail, a row for each
+supply pin, worst first.
 
 Test
 ----
@@ -297,9 +286,9 @@ Memory BIST runs March C- over all 20 macros in parallel.
 1. After a core reset, and before traffic is first enabled, write 1 to
    ``CTRL.BIST_START`` over AHB-Lite. A start after traffic was enabled is
    refused and sets ``STATUS`` bit 4.
-2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the tenth
-   layout a run took 2,596 core cycles (1.77 us, ``make check-bist`` on the
-   layout of the whole ``make signoff`` from a clean clone of baabb91).
+2. ``STATUS`` bit 1 shows BIST running. On the final netlist of the
+   thirteenth layout a run took 2,596 core cycles (1.77 us, ``make
+   check-bist`` in the whole ``make signoff`` at 9ed4e32).
 3. ``bist_done`` rises at the end, with ``bist_fail`` valid. The queues are
    cleared after BIST, and traffic may then be enabled.
 

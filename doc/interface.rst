@@ -132,9 +132,9 @@ In functional operation ``scan_en`` and ``test_mode`` are 0. The scan chains are
 stitched in the layout, so the RTL leaves ``scan_in`` unread and drives
 ``scan_out`` low.
 
-In the released netlist chains 0 to 14 hold 2,679 or 2,680 flops of the
-``core_clk`` domain each (2,680 in chains 0, 2, 4, 6, 8, 10, 12 and 14) and
-chain 15 holds the 314 flops of the ``hclk`` domain, 40,507 flops in all. With ``scan_en`` and ``test_mode`` at 1, every rising edge of a chain's
+In the released netlist chains 0 to 14 hold 2,958 flops of the ``core_clk``
+domain each (2,957 in chain 7) and chain 15 holds the 314 flops of the
+``hclk`` domain, 44,683 flops in all. With ``scan_en`` and ``test_mode`` at 1, every rising edge of a chain's
 clock moves it by one flop, so a bit reaches ``scan_out`` after as many edges as
 the chain has flops. The scan flops have an inverting output, so a chain
 passes a bit inverted or not according to its length and the inverters on

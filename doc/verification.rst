@@ -189,7 +189,7 @@ b111c24).
 Runs
 ----
 
-The twelve runs take about 10 s together in the simulator at seed 1.
+The thirteen runs take about 10 s together in the simulator at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,14 @@ The twelve runs take about 10 s together in the simulator at seed 1.
        2,048 bytes), lengths 0 and above 2,048, ``tlast`` and ``tkeep`` against
        the length, and odd offsets, each on the input it applies to, with the
        one ``ERROR`` bit that it sets; then a core reset that clears ``ERROR``.
+   * - ``banks``
+     - From reset at the reset settings, eight flows shared by both inputs,
+       back-to-back packets of 1 to 128 bytes at ``nt_`` and hairpins of the
+       same flows and lengths making half of ``mo_`` (``+share=N`` sets
+       another share). Every cycle of a 4,000-cycle window after 2,000
+       cycles must carry a segment. The queues' heads and tails then often
+       lie in one bank, and the reader reads it several cycles in a row while
+       hairpins are pushed to it (section Bank write entries).
 
 Review coverage
 ---------------
@@ -1081,6 +1089,47 @@ throw-away copy at ``workload`` seed 1 or ``order`` seed 1:
      - arbiter without the wait for ``late_push``: fails at ``order`` seed
        1 with a SOP of an unknown packet on ``mo_``
 
+Bank write entries
+------------------
+
+Release 1.7 (RTL of c200501) keeps four hairpin write entries in each bank
+instead of two (Hopak-HRA plan, section Striped buffer). With two, a run of
+reads on one bank beside three hairpin pushes to it filled both entries,
+and the third push closed the bank to the reader, so ``mo_`` lost a cycle
+four cycles later. The run ``banks`` (section Runs) brings such runs about
+at random, and the unit bench of one bank (``make unit-queue``) builds one
+on purpose, with the four queues' heads and tails all in one bank and four
+reads in a row beside four pushes. Its random part then runs a hairpin
+stream and a reader over the four queues' slots, each packet on consecutive
+slots, and fails on any cycle in which the reader would wait on a busy bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.6 RTL (e6a9ebb)
+     - Release 1.7 RTL (c200501)
+   * - ``make unit-queue``, four reads beside four pushes
+     - bank closed to the third read, read data lost
+     - passes at seeds 1 to 4 and in Verilator
+   * - ``banks``, simulator seeds 1 to 2,000 at 50% and at 45%
+     - one cycle lost at 50% seed 1545 and at 45% seed 1264
+     - no cycle lost
+   * - ``banks``, Verilator from a random start, ``+seed=1`` to 2,000 at 50%
+     - one cycle lost at seed 633
+     - no cycle lost
+
+Seed 1545 is a case of ``make bench-sim`` and seed 633 of ``make
+bench-verilator``. In the same sweeps the order model failed ``banks`` at
+simulator seeds 1497 and 1794 at 50% and 1027 and 1723 at 45%, and at
+Verilator seeds 653, 1492, 1644 and 1897, on both RTLs (section Known
+weaknesses). No RTL fault lies behind these. A trace of three of them showed
+the new-traffic SOP looked up with no entry of its flow and sent to the
+bypass, as the interface specification has it, and a hairpin of the flow
+sampled 2 to 6 cycles later that overtook it, which its section Ordering
+allows.
+
 Reset tests
 -----------
 
@@ -1470,10 +1519,23 @@ Known weaknesses
   overflow entry, can make a flow tracked, on the assertions
   ``known_untracked_holds``, ``untracked_in_bypass`` and
   ``overflow_hint_covers``, and on mutant trials.
-- A bank with two hairpin entries is open to reads in a cycle without a
-  hairpin push. That rests on the bench's data checks and the queue's
-  assertions, not on an argument over every forwarding hazard of the write
-  buffers.
+- A bank is open to reads in a cycle without a hairpin push, and with four
+  hairpin entries it stays open through a run of reads on it. That rests on
+  the bench's data checks, the queue's assertions and the bound in the plan,
+  not on an argument over every forwarding hazard of the write buffers. The
+  bound holds where each queue's hairpin packets take consecutive slots.
+  Held packets between them in a queue's slots let one queue push to a
+  bank more often than once in four cycles, which no run forces and no
+  proof covers. The busy flag then still guards the entries, at the cost of
+  a cycle.
+- The order model of the bench fails a bypassed new-traffic packet when a
+  tracked packet of its flow leaves on ``mo_`` more than 16 segments after
+  the packet's SOP, without looking at when that tracked packet arrived. A
+  hairpin that arrives after the SOP and overtakes the packet in the bypass
+  FIFO, which the interface specification allows, then fails the run.
+  ``banks`` shows it early after reset in about one run in 500 (section
+  Bank write entries). The model is not mended in release 1.7, and the
+  bench's cases and seeds avoid those runs.
 - The reference model has no view of the bucket overflow entries. Their
   tags are checked exactly only in the restart case and the table-size fit
   of ``overflow``, and elsewhere only the order is checked.
@@ -1490,11 +1552,11 @@ Known weaknesses
   BIST notes the case.
 - ``ERROR[5]`` is kept through a core reset, since it lives with the
   registers, but no run sets it before a core reset.
-- The placed design of the twelfth layout fills 66.8% of the L, over the
-  floorplan check's window of 62 to 66%, and the fault is listed (Sign-off
-  checks below; run record, Twelfth layout). Its netlist with scan flops,
-  taps and macros fills 64.9% of the frozen outline, which leaves the
-  repairs 1.1 points of the window, and they take 1.9.
+- The placed design of the thirteenth layout fills 69.6% of the L, over
+  the floorplan check's window of 62 to 66%, and the fault is listed
+  (Sign-off checks below; run record, Thirteenth layout). Its netlist with
+  scan flops, taps and macros fills 67.7% of the frozen outline, already
+  over the window, and the repairs add 1.9 points.
 
 Sign-off checks
 ---------------
@@ -1591,10 +1653,10 @@ and reason; the check still prints it, as a listed miss, and fails on any
 fault outside the list, on a listed fault whose words (and so its figure)
 have changed, and on a listed miss that no longer shows. Its failing cases run
 the placed design with an empty list, which must fail on each listed miss,
-and with a list that names a miss that does not show. The twelfth layout's
-placed design fills 66.8% of the L, which is listed: the synthesized
-netlist of release 1.5 with its scan flops, taps and macros fills 64.9% of
-the L in the frozen outline (113,919 synthesized cells), and placement's
+and with a list that names a miss that does not show. The thirteenth layout's
+placed design fills 69.6% of the L, which is listed: the synthesized
+netlist of release 1.7 with its scan flops, taps and macros fills 67.7% of
+the L in the frozen outline (123,416 synthesized cells), and placement's
 repairs add 1.9 points.
 
 The clock check reads the final database with the libraries of SS, TT and

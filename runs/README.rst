@@ -455,6 +455,17 @@ Runs
      - no marker (sign-off); 0 router violations
      - 69.97% of the L routed, 66.8% placed (listed miss)
      - b50d605 RTL, 3661a18 flow
+   * - Thirteenth layout, release 1.7, whole make signoff with --record
+       in the working tree at 9ed4e32: SIGNOFF FAIL, 28 passed, failed design alone (13 bench runs, at most 12); function checks passed at b0f64d2
+       (thirteenth_layout.rst)
+     - whole sign-off run and own checks
+     - +2.3 (sign-off, func/SS); +4.1 (flow)
+     - 0 (sign-off); 0 (flow)
+     - +5.2 ps at FF (sign-off); +5.3 ps (flow)
+     - 842 gcell edges
+     - no marker (sign-off); 0 router violations
+     - 73.50% of the L routed, 69.6% placed (listed miss)
+     - c200501 RTL, 3661a18 flow
 
 Mutants of the last run (sign-off lock, design, bench, coverage and mutants,
 commit 30e0202): 22 of 30 and 15 of 20 caught, against 26 and 14 needed; the
@@ -468,8 +479,10 @@ more than 24 of 30.
 runs/signoff.csv is a generated file: the sign-off command writes it when it
 runs with ``--record`` (``signoff run signoff/hopak_hra.toml -j 4 --record``),
 and later runs compare their main figures with it. It was last written by the
-whole sign-off run of the twelfth layout (``make signoff SIGNOFF_RECORD=1``
-in the working tree at b4685be), and is not edited by hand. The eleventh
+whole sign-off run of the thirteenth layout (``make signoff SIGNOFF_RECORD=1``
+in the working tree at 9ed4e32), which failed its ``design`` check alone, and
+is not edited by hand. The twelfth
+layout's run at b4685be wrote the one of release 1.6, and the eleventh
 layout's run at f5bdeb7 wrote the one of release 1.5, and the tenth
 layout's run from a clean clone of baabb91 the one of release 1.4. The ninth layout's run from a clean clone of 6d9f6c5 wrote the one
 of release 1.3. The eighth layout's run from a clean clone of 5ccdbe9 wrote the
@@ -502,3 +515,9 @@ eed0dba, with the figures of the whole run from a clean clone of baabb91,
 which failed sign-off's gate-level runs on the open throughput miss. It
 rebuilds from baabb91 with ``make final``, ``make signoff`` and ``make
 handoff``. From 6a977ae the ECO stage builds it with the changed gate step.
+
+Release 1.7 is the thirteenth layout: the RTL of c200501 and the flow of
+3661a18, with the figures of the whole run in the working tree at 9ed4e32,
+which failed its ``design`` check alone, and of the function checks at
+b0f64d2. It is not signed off. It rebuilds from b0f64d2 or later with ``make
+final`` and ``make signoff``, which also builds the hand-off views.

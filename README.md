@@ -7,12 +7,56 @@ queues of 20 `fakeram_256x128` macros and merges them with new traffic from
 `nt_` onto `mo_`, returning buffer credits to the lookup stage. One flat ASAP7
 level, core clock 1.47 GHz, AHB-Lite registers on a 400 MHz fabric clock.
 
-![Twelfth routed layout, release 1.6 (RTL of b50d605, flow of 3661a18): the L-shaped core with the notch, the 20 macros along the south edge with the clock and AHB-Lite pins at the elbow channel, the placement density of the cells, and the thinned strip above the SE macros from the elbow to bank 2](doc/layout.png)
+![Thirteenth routed layout, release 1.7 (RTL of c200501, flow of 3661a18): the L-shaped core with the notch, the 20 macros along the south edge with the clock and AHB-Lite pins at the elbow channel, and the placement density of the cells](doc/layout.png)
 
 The specification is doc/plan.rst and doc/interface.rst; the review table is
 doc/design_review.rst; the integration notes are doc/integration.rst; the
 tools and their versions are in tools/README.rst. The run records are in
 runs/.
+
+## Release 1.7
+
+**Release 1.7 is not signed off: its whole sign-off run failed the `design` check alone**, and release 1.6 stays the signed-off release. Release 1.7 is release 1.6 with the
+merged output's lost cycle at a closed bank mended (the thirteenth layout:
+RTL of c200501, flow of 3661a18), laid out again in the same outline by a
+new run of the whole flow. No ECO script or metal patch was written for the
+mend.
+
+- Bank write entries: each bank keeps four hairpin write entries instead of
+  two, so a run of reads on one bank (a head of each queue in it) beside
+  hairpin pushes to it no longer closes the bank to the reader (c200501;
+  plan, Striped buffer). With two, `mo_` lost a cycle now and then with
+  short packets at half recirculated.
+- Tests that fail on release 1.6's RTL and pass now: `make unit-queue`
+  (four reads of one bank in a row beside four pushes) and the new bench
+  run `banks` (eight flows, packets of 1 to 128 bytes, half recirculated),
+  whose simulator seed 1545 and Verilator seed 633 are cases of `make
+  bench`. Over simulator seeds 1 to 2,000 at 50% and at 45% release 1.6
+  lost a cycle at two runs and release 1.7 at none (doc/verification.rst,
+  Bank write entries).
+- Listed: the placed design fills 69.6% of the L, over the floorplan
+  check's window of 62 to 66%; the netlist alone fills 67.7%
+  (checks/floorplan_misses.txt). The bench's order model fails `banks` at
+  about one run in 500 where a hairpin overtakes a bypass packet of its
+  flow, which the interface allows (doc/verification.rst, Known
+  weaknesses).
+
+Its figures come from one whole `make signoff SIGNOFF_RECORD=1` in the
+working tree at 9ed4e32 on the layout that `make final` built (not a clean
+clone). That run listed `banks` as a 13th run of sign-off's bench, and its
+`design` check failed: "bench/runs: 13 runs (at most 12)". The other 28
+checks and every own check passed: setup +2.3 ps at func/SS, hold +5.2 ps at
+FF, power 134.06 mW, merged output 1.0, recirculated share 0.5312, latency
+11 cycles, and `make check-clocks` 58.8 ps at SS at its worst pin. b0f64d2 takes `banks` off sign-off's run list again (it stays in `make
+bench`), and `signoff run --only lock,design,bench,mutants,coverage` at
+b0f64d2 then passed all five checks. No whole run was made after that
+change, so release 1.7 has no whole SIGNOFF PASS. `make check-clocks` holds
+the constraints' clock-path limit, which the sign-off command on this
+machine (1.6d) does not judge in `electrical`. The hand-off views are those
+of that run (doc/integration.rst). `make check-floorplan`, `make ci-early`,
+`make ci-scan`, `make ci-equiv`, `make check-flow` and their failing cases
+passed on the same layout; CI for these commits runs on landing and was not
+run by hand (runs/thirteenth_layout.rst).
 
 ## Release 1.6
 
@@ -324,7 +368,7 @@ laid out for release 1.0 (doc/verification.rst, Bypass FIFO depth).
 ## Layouts
 
 The RTL is frozen at 2a86996 (doc/plan.rst, RTL freeze, which lists the
-changes since, the last ones those of release 1.5). Twelve routed layouts exist:
+changes since, the last one that of release 1.7). Thirteen routed layouts exist:
 
 - The first layout (flow of 1d12a21) went through the whole sign-off run in
   both modes (runs/signoff_first.rst).
@@ -360,37 +404,40 @@ changes since, the last ones those of release 1.5). Twelve routed layouts exist:
   ECO step for the router's last violations (runs/eleventh_layout.rst).
 - The twelfth layout, release 1.6, moves the clock pins into the elbow
   channel, with root rows and mouth repeaters (runs/twelfth_layout.rst).
+- The thirteenth layout, release 1.7, carries four hairpin write entries
+  in each bank, through the flow of release 1.6 (runs/thirteenth_layout.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply. The
-table below gives releases 1.4 and 1.3; the figures of releases 1.5 and 1.6
-are in their sections above and in their run records.
+table gives the targets against release 1.7, whose whole run failed only
+its `design` check (section Release 1.7); release 1.6, the last signed-off
+release, and earlier ones give their figures in their sections above and in
+their run records.
 
-| Target | Release 1.4 (tenth layout, whole run at baabb91) | Release 1.3 (ninth layout) |
-|---|---|---|
-| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 60 and in `workload` at 167 of seeds 1 to 200 (8be88cc); 33 seeds lose 1 to 7 cycles in the pair case with other hairpins at 40%, and so do sign-off's gate-level runs from start 3 (listed miss, `gatesim` failed) | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `heavy` at seeds 1 to 120 and in `workload` at 339 of seeds 1 to 400, its new cases included (e71eda2); 61 seeds lose 1 to 5 cycles in the pair case with other hairpins at 40% (listed miss) |
-| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5138) | 0.5312 in the sign-off bench (lowest of `workload` and `heavy` 0.5105) |
-| Uncontended hairpin latency, at most 14 cycles | 11 | 11 |
-| Cells (planned about 80,000, replaced by the synthesized size) | 112,589 standard cells from synthesis (sign-off's `synth_cells`) | 112,641 standard cells from synthesis (sign-off's `synth_cells`) |
-| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) | 104,714 um2 (409.10 x 255.96 um) |
-| Elbow cut below the notch, about 70% of its free tracks | not measured on this layout | 2,224 nets on 3,077 free tracks (72%, make cut-tracks) |
-| Global route after repair | 489 gcell edges over the adjusted capacity, none short of tracks | 665 gcell edges over the adjusted capacity, none short of tracks |
-| Router violations | 0 (detailed route and ECO) | 0 (detailed route and ECO) |
-| Setup slack after routing | +0.3 ps at func/SS in sign-off's timing reports (`slack` passed) | +5.7 ps at func/SS in sign-off's timing reports |
-| Hold slack after routing | +4.6 ps at FF (`slack` passed) | +8.2 ps at FF |
-| DRC | no marker of a judged rule | no marker of a judged rule |
-| Slew at most 0.32 ns | no pin over (sign-off `electrical`) | no pin over (sign-off `electrical`) |
-| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 22.0 ps of their mean at SS; clock pin slew 35.0 ps at TT; `make check-clocks` 58.3 ps at SS at its worst pin (limit 60 ps), with the clock pins' own nets reported but not held to it | pass (sign-off `clocks`): func port registers of `core_clk` within 14.4 ps of their mean at SS; clock pin slew 36.9 ps at TT; `make check-clocks` 58.6 ps at SS at its worst pin (limit 60 ps), with the clock pins' own nets reported but not held to it |
-| Static IR drop 2.4% at peak | 1.50% VDD, 1.86% VSS | 2.12% VDD, 2.14% VSS (near the elbow below the notch) |
-| IR map at 1.25 times peak, within 3% | doc/ir_map_tenth_layout.png: 1.88% VDD, 2.33% VSS | doc/ir_map_ninth_layout.png: 2.65% VDD, 2.68% VSS |
-| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass but `gatesim` (28 checks passed, lock among them; `gatesim` failed, so SIGNOFF FAIL) | pass (28 checks passed, lock among them; `mutants` failed, so SIGNOFF FAIL) |
-| Coverage, 90% lines and branches | 99.66% lines, 99.35% branches | 99.66% lines, 99.35% branches |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 25 of 30 (fails), 15 of 20 in the whole run at 6d9f6c5; 27 of 30, 15 of 20 in the function checks at e880e1d |
-| SLVT share at most 32%, utilization of the L | 23.56% SLVT; L at 70.27% routed, 66.4% placed (listed miss) | 21.58% SLVT; L at 70.05% routed, 66.8% placed (listed miss) |
-| Scan chains and reset state | 16 chains shift 39,962 flops; all 8 control outputs known after reset | 16 chains shift 39,953 flops; all 8 control outputs known after reset (own checks on the same layout) |
-| Memory BIST over AHB-Lite on the routed netlist | passes; 20 of 20 stuck bits caught | passes; 20 of 20 stuck bits caught (own checks on the same layout) |
-| LEF abstract | the same as release 1.2 (sign-off `rebuilt`) | the same as release 1.2 (sign-off `rebuilt`) |
-
-Release 1.4's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a clean clone of baabb91 (runs/tenth_layout.rst, runs/signoff_tenth_excerpt.txt), release 1.3's from the whole run from a clean clone of 6d9f6c5 (runs/ninth_layout.rst), and release 1.2's from the whole run from a clean clone of 5ccdbe9 (runs/eighth_layout.rst). Release 1.1's come from the whole run from a clean clone of 2eb1812 (runs/sixth_layout.rst), and release 1.0's from the whole run at bc187a8 (runs/fifth_layout.rst).
+| Target | Release 1.7 (thirteenth layout, whole run at 9ed4e32, function checks at b0f64d2) |
+|---|---|
+| Merged output, segments per cycle, at least 1.0 | 1.0 in the sign-off bench; with `+full_rate`, 1.0 in `workload` at simulator seeds 1 to 300 and in `heavy` at 1 to 100; `banks` keeps a segment in every cycle at seeds 1 to 2,000 at 50% and 45% recirculated, but for the order model's failures (Known weaknesses) |
+| Recirculated share, at least 0.5 | 0.5312 in the sign-off bench |
+| Uncontended hairpin latency, at most 14 cycles | 11 (sign-off bench) |
+| Cells (planned about 80,000, replaced by the synthesized size) | 123,416 standard cells from synthesis (sign-off's `synth_cells` 1.234e+05) |
+| Die area, at most 104,720 um2 | 104,714 um2 (409.10 x 255.96 um) |
+| Elbow cut below the notch, about 70% of its free tracks | 2,218 nets on 3,066 free tracks (72%, `make cut-tracks`) |
+| Global route after repair | 842 gcell edges over the adjusted capacity, none short of tracks |
+| Router violations | 0 (detailed route and ECO) |
+| Setup slack after routing | +2.3 ps at func/SS in sign-off's timing reports |
+| Hold slack after routing | +5.2 ps at FF |
+| DRC | no marker of a judged rule (sign-off `drc`) |
+| Slew at most 0.32 ns | no pin over (sign-off `electrical`); worst 0.286 ns at SS |
+| Clock tree (port register skew at most 34 ps, clock pin slew at most 60 ps) | pass (sign-off `clocks`): func port registers of `core_clk` within 21.1 ps of their mean at SS; clock pin slew 36.6 ps at TT; `make check-clocks` 58.8 ps at SS at its worst pin (limit 60 ps), the clock pins and the roots' inputs 19.8 to 20.1 ps |
+| Static IR drop 2.4% at peak | 1.38% VDD, 2.20% VSS (sign-off `ir`) |
+| IR map at 1.25 times peak, within 3% | doc/ir_map_thirteenth_layout.png: 1.73% VDD, 2.75% VSS |
+| Power | 134.06 mW in the sign-off workload run |
+| Other sign-off checks (LVS, routing, placement, grid, macros, power, parasitics, corners, equivalence, structure, crossings, exceptions, constraints, gate simulation, rebuilt views) | pass (28 checks passed, lock among them); `design` failed on the bench's 13 runs, so SIGNOFF FAIL; `design` passed at b0f64d2 |
+| Coverage, 90% lines and branches | 99.67% lines, 99.36% branches (b0f64d2) |
+| Mutants, 26 of 30 and 14 of 20 | 28 of 30, 16 of 20 (b0f64d2; survivors 10 and 21, and 99, 102, 104 and 105 of the control draw) |
+| SLVT share at most 32%, utilization of the L | 20.56% SLVT; L at 73.50% routed, 69.6% placed (listed miss) |
+| Scan chains and reset state | 16 chains shift 44,683 flops; all 8 control outputs known after reset (own checks of the same run) |
+| Memory BIST over AHB-Lite on the routed netlist | passes in 2,596 core cycles; 20 of 20 stuck bits caught (own checks of the same run) |
+| LEF abstract | the same as release 1.6 (sign-off `rebuilt`) |
 
 ## Use
 
@@ -411,9 +458,9 @@ Release 1.4's figures come from the whole `make signoff SIGNOFF_RECORD=1` from a
   with that file.
 - `make handoff`: the views for chip integration (GDS, LEF abstract, timing
   models at SS, TT and FF, netlist, SPEF, stand-alone SDC, IR drop data) under
-  `build/handoff/` (doc/integration.rst). The hand-off views of release 1.2
-  are built from a checkout of 5ccdbe9, and those of release 1.1 from a
-  checkout of 2eb1812.
+  `build/handoff/` (doc/integration.rst). `make signoff` builds them too,
+  after its run. The hand-off views of release 1.7 are built from the layout
+  of a checkout of 9ed4e32 (doc/integration.rst).
 - `make cut-tracks`: nets and free tracks across the two elbow cuts.
 - `make place`, `make picture`, `make bench`.
 
